@@ -248,8 +248,10 @@ module vault_response #(
   always_ff @(posedge ck_core) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
+      rsp_last <= 1'b0;
     end else if (advance) begin
       rsp_valid <= out_valid;
+      rsp_last <= out_valid && out_head[FLIT_W];
     end
   end
 
@@ -262,7 +264,6 @@ module vault_response #(
 
   always_ff @(posedge output_clock) begin
     rsp_data <= out_head[FLIT_W-1:0];
-    rsp_last <= out_head[FLIT_W];
   end
 
   // RELEASES
