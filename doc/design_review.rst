@@ -1,0 +1,267 @@
+Kirkenes-VC design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it and read only the
+requirements and the plan. Rows R1 to R11 come from that review, rows R12 to R17 from a second
+reading of the plan, rows R18 and R19 from writing the interface specification, rows R20 to R24
+from the vault pipeline model, rows R25 to R27 from the link message model, and rows R28 and R29
+from writing the scheduler and the top. Each row has a failing case worked through the plan or the specification,
+and the plan or the specification was changed for it. No requirement was eased.
+
+The last column names the run or check that must cover the case. Vault and top testbench runs
+are named by their plusargs (``test=forward``), the Murphi models run under ``make model``, and
+the project's own scripts and the sign-off checks are named as such. A row claims no result.
+Model results are in Ordering and replay models, and run results in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The top's ck_core registers were tapped along the trunk (about 230 ps) while vault
+       registers arrived at about 500 ps. That is 270 ps of skew across the hierarchy against
+       120 ps, and the split of the vault bus budget had assumed no skew: an ``rsp_*`` path kept
+       506 ps instead of 776, and holding 700 bus bits at FF cost about 150 ps of padding.
+     - high
+     - Every register at both levels is balanced to one mean arrival of about 590 ps, the top's
+       registers on a delayed branch. Partition budgets count from mean arrivals, with 24 ps of
+       uncertainty and 120 ps of skew set aside, 456 ps to the top and 200 ps to the vault.
+     - flat timing script at SS and FF; skew and insertion script (120 ps across levels) at both
+       corners
+   * - R2
+     - The dividers were held by the synchronous core reset, so ck_dram and ck_cfg stopped during
+       reset and their registers never saw it. The window, bank state, the ``tsv_*`` command
+       registers and ``kvc_cfg`` came out of reset unknown.
+     - high
+     - The dividers are released from an early stage of the reset pipeline, the same in every
+       vault and at the top, and the ck_dram and ck_cfg logic four slow edges later. The minimum
+       reset length covers it (design plan, section Resets).
+     - four-state simulation; vault ``test=reset`` and top ``test=reset_core`` (first access after
+       reset); divider phase simulation in all four vaults
+   * - R3
+     - The egress arbiter merged one packet at a time, one FLIT a cycle (20 GB/s). Two vaults
+       streaming 64-byte reads need 1.56 G FLIT/s and the link carries 1.875, so each vault was
+       held to 8 GB/s against 10.
+     - high
+     - The arbiter writes two packets at once from two vaults into different egress banks, two
+       FLITs a cycle, with space reserved at the header. The stream figure is measured with two
+       vaults streaming at once.
+     - top ``test=workload`` (``FIGURE stream_gbps``, goal 10.0); top ``test=linkrate``
+   * - R4
+     - A forward needs four cycles of the write-buffer read port, which a write stream uses every
+       cycle. Either a write beat slipped, breaking the fixed write latency, or the forward waited
+       and its line was reused, returning wrong data.
+     - high
+     - The scheduler picks a forward like a column command and reserves the write-buffer read
+       port and the read-return write port for it. A write-buffer line is freed only after its
+       DRAM write and its last forward.
+     - vault pipeline model; vault ``test=forward`` (write stream with forwarded reads
+       interleaved)
+   * - R5
+     - W1 (64 bytes), W2 (bytes 0 to 15) and R (64 bytes) to one line: the rule "an older write
+       covers completely" forwarded W1's data and returned stale bytes 0 to 15. The same with an
+       atomic in place of W2.
+     - high
+     - A read forwards only from the youngest older request to its line, and only when that is a
+       write that covers the read completely. Otherwise the read waits.
+     - vault ``test=forward`` (this sequence) and ``test=atomic`` (the atomic variant); vault
+       pipeline model
+   * - R6
+     - A core reset alone with 600 FLITs held lost 616 credits and the link stopped. A link reset
+       alone restarted at 1,024 credits with 600 FLITs still held, 1,624 in flight for 1,024
+       places. A cut packet left a header without its tail.
+     - high
+     - After any reset that touches the ingress path, credits are advertised from the actual free
+       space, and a cut packet is dropped whole.
+     - top ``test=reset_core``, ``test=reset_link`` and ``test=reset_both`` in mid-traffic with the
+       credit scoreboard; message model
+   * - R7
+     - A reset synchronized into one domain could not hold both sides of a link FIFO: the read side
+       saw 11 entries in an 8-deep FIFO, or the unsynchronized reset crossing failed the crossing
+       check. The credit return also crossed from ck_core to ck_link outside the FIFOs.
+     - high
+     - Each reset is synchronized into every domain it holds, as listed reset crossings. Ports
+       keep ready or valid low until both sides are out of reset. The freed-FLIT count crosses as
+       Gray counts through ``kvc_sync``.
+     - top ``test=reset_core``, ``test=reset_link`` and ``test=reset_both`` with the reset in each
+       cycle of a FIFO transfer, alone and together; sign-off crossing check at the top
+   * - R8
+     - ck_cfg is divided inside the top and ``cfg_*`` is timed at 1.76 ns on it, but no port
+       carried ck_cfg or its phase, so the configuration network could launch on the wrong
+       ck_core edge.
+     - high
+     - ck_cfg is forwarded on ``cfg_ck`` (generated clock ``ck_cfg_fwd``). The ``cfg_*`` budgets
+       stay against the mean arrival of ck_cfg.
+     - sign-off constraint and slack checks of the top on ``cfg_*``; top ``test=cfg``, which
+       drives ``cfg_*`` from ``cfg_ck``
+   * - R9
+     - The four egress SRAMs alone draw 16 mW over about 79 x 84 um (2.4 W/mm2). Scaled from
+       known grids, point feeds at 40 um give about 2.6% and pad-sized feeds about 1.25%,
+       against a top share of 1.2%.
+     - high
+     - The 2% is split as 1.5% to the top and 0.5% to the vault (a block's own drop is near
+       0.2%). Feeds are pad-sized on the M9 straps and denser over the SRAMs, with M6 and M7
+       straps over the SRAM groups.
+     - sign-off IR check at both levels at SS; IR sum script
+   * - R10
+     - A vault of 98 x 180 um gave 60.4% utilization, not 63%.
+     - low
+     - Vault 96 x 176 um, die 417 x 278 um, to be corrected again after the first synthesis
+       (which gave 98 x 178 um with 7.5 um channels in the same die).
+     - utilization and channel check on the placed partition
+   * - R11
+     - The ck_dram tree had about 180 ps after the divider to span the vault. With trees of 260 to
+       300 ps, the divided and core clocks came near 640 ps against the 650 ps limit.
+     - medium
+     - Latency plan: 200 ps to the vault pin, 130 ps for the divider path, a 260 ps ck_dram tree
+       and a ck_core tree padded to 390 ps, one mean of 590 ps.
+     - skew and insertion script at both corners (650 ps, 765 ps, 60 ps)
+   * - R12
+     - W, then reads R1 and R2 to one line. R1 forwards from W. R2 waited only behind R1, and once
+       R1 left it could read DRAM before W's DRAM write and return old data.
+     - high
+     - When a read leaves by forwarding, every entry whose dependency is that read takes the
+       read's own dependency (the write). It then forwards from it or waits for its DRAM write.
+     - vault ``test=forward``; vault pipeline model
+   * - R13
+     - Nothing refreshed the DRAM.
+     - high
+     - Per-bank refresh with ``tsv_row_ref`` on the row bus and registers T_REFI and T_RFC. Each
+       bank is refreshed within T_REFI, which the DRAM model checks.
+     - vault ``test=refresh``
+   * - R14
+     - One Gray-coded credit count steps by two when two FLITs are freed in one ck_core cycle (2
+       to 4 is Gray 011 to 110, two bits), and ck_link could read 5.
+     - high
+     - Two Gray counts, one per freed-FLIT lane, each stepping at most once a ck_core cycle, with
+       their differences added in ck_link.
+     - top ``test=linkrate`` and the top reset runs with the credit scoreboard; sign-off crossing
+       check
+   * - R15
+     - A core reset alone left the two ends of the link with different credit counts.
+     - high
+     - Link restart by ready: while either ready is low both ends drop their credits, and once
+       both are high each receiver returns its actual free space (interface specification,
+       section Link).
+     - top ``test=reset_core``, ``test=reset_link`` and ``test=restart``; message model
+   * - R16
+     - After a core reset the vault took open banks as closed and could accept old read data.
+     - high
+     - Start-up sequence: read data ignored for 40 cycles, a worst-case wait, all banks
+       precharged, T_RP, then ready. The DRAM model keeps its state across the vault's reset.
+     - vault ``test=reset``
+   * - R17
+     - A steady write stream could hold off a read in the same vault for ever, because T_WTR
+       restarts with each write.
+     - high
+     - Starvation bound AGE_LIMIT: once the oldest request has waited that long, its bank serves
+       only it and no column command of the other direction issues until it has gone (R28).
+     - vault ``test=starve``
+   * - R18
+     - With a bank falling due every T_REFI / 16 cycles (304 at the default), a bank that is idle
+       at one turn and just activated at the next is refreshed 4,864 + 31 cycles apart, above
+       4,875. A stream of row hits to a due bank could also put off its precharge without end.
+     - high
+     - The refresh step is floor(T_REFI / 16) − floor(T_REFI / 256), which keeps a sixteenth of
+       T_REFI for the delay from due to refresh, and a due bank takes no new column command. T_REFI
+       has a lower limit (interface specification, section Vault registers).
+     - vault ``test=refresh``
+   * - R19
+     - A refresh launched in the last ck_dram cycle before a core reset reaches the array when the
+       clock restarts. The start-up wait of max(T_RAS, T_WR + 4, T_RTP) cycles (21) let the vault
+       activate that bank within T_RFC (96) of the refresh.
+     - high
+     - The start-up wait also covers T_RFC and the 40 cycles of ignored read data: 96 cycles at
+       the reset values.
+     - vault ``test=reset`` with a refresh in flight at the reset
+   * - R20
+     - W, then R1 to one line. R1 forwards from W (it has gone but is still in the window) and R2
+       arrives with R1 as its dependency, already gone. R2 reads DRAM before W's write and returns
+       stale data, and a write in place of R2 reaches DRAM before W.
+     - high
+     - A new request takes as its dependency the youngest older request to its line that has not
+       gone, which is then the forward's source write.
+     - vault pipeline model; vault ``test=forward``
+   * - R21
+     - R1 is picked as a DRAM read in the cycle in which R2 to the same line arrives and records
+       R1. The gone signal of that cycle misses R2, which then waits for ever, or on an unrelated
+       request once R1's entry is reused. With a forward pick R2 misses the hand-over of R12.
+     - high
+     - The dependency search on arrival counts the entry picked in the same cycle as gone.
+     - vault pipeline model; vault ``test=forward``
+   * - R22
+     - A DRAM read of two beats is picked, then a read that forwards. The forward's write into the
+       read-return memory lands in the cycle of the DRAM read's second beat, two writes in one
+       cycle, because read beats were taken whenever they came.
+     - high
+     - Read beats are written at a fixed offset from the pick, the array returns them exactly
+       T_RL after the read, and the scheduler books the read-return write port for DRAM reads as
+       well as forwards.
+     - vault pipeline model; vault ``test=forward`` with reads and forwards interleaved
+   * - R23
+     - A0 (atomic, bank closed), W (covering its beat) and A1 (atomic) to one line. A1 forwards
+       from W and holds the only atomic unit, A1's write waits for W, W waits for A0, and A0
+       waits for the unit: deadlock.
+     - high
+     - Atomics never forward. An atomic waits until its dependency has gone and then reads DRAM.
+     - vault pipeline model (three write-buffer lines); vault ``test=atomic``
+   * - R24
+     - A write of two or more beats freed its write-buffer line at the pick. Intake reused the
+       line while the write's later beats were still to be read.
+     - high
+     - A write-buffer line is freed at the edge of its last read (the write's last beat or the
+       atomic's operand).
+     - vault pipeline model; vault ``test=forward`` and ``test=workload`` (write streams)
+   * - R25
+     - A link reset alone leaves the vaults running. A write with tag 0 completes in a vault, the
+       link restarts, and its response leaves after the restart. The partner had ended tag 0 at
+       the restart and reused it, so the old response answers the new request. Keeping tags over
+       the restart fails too, because a request lost in a core reset is never answered.
+     - high
+     - A restart ends every outstanding request. The top counts requests in each vault, drops every
+       response until the counts are 0, and raises ``link_rx_ready`` only then.
+     - message model; top ``test=reset_link`` and ``test=restart``
+   * - R26
+     - The partner drops its ready after the header of a two-FLIT write and sends a one-FLIT read
+       after the restart. The header is already in the ingress buffer, and the switch takes the
+       read as the write's data FLIT.
+     - high
+     - Every restart empties the ingress FIFO and the ingress buffer and frees their places.
+     - message model; top ``test=restart``
+   * - R27
+     - The receiver hands out two credits, the partner uses one and restarts. The receiver still
+       counts one credit handed out, so one place is never advertised again, and each restart
+       loses more.
+     - high
+     - At a restart each receiver clears its count of credits handed out.
+     - message model; top ``test=restart`` with the credit scoreboard
+   * - R28
+     - The first starvation rule (only the oldest request's commands) would hold a full window in
+       starvation nearly all the time, because 48 entries of 64 bytes are 192 cycles of data
+       against an AGE_LIMIT of 64, and the vault would serve one command at a time. Serving only
+       the oldest request's bank instead lets a write stream in other banks restart T_WTR, which
+       applies to any bank, and a read starves again.
+     - high
+     - While a request starves, its bank serves only it, its row command goes first, and no column
+       command of the other direction issues in any bank. Other banks go on in the same direction.
+     - vault ``test=starve`` with the write stream in other banks; vault ``test=workload``
+   * - R29
+     - The egress arbiter picks one packet every two cycles and a port rests two cycles between
+       packets. Five-FLIT read responses then move at 1.43 FLITs a ck_core cycle and one-FLIT write
+       responses at 0.5, against the link's 1.5, so the egress buffer does not carry the full link
+       rate when all four vaults answer.
+     - medium
+     - Open. Two streaming vaults (1.25 FLITs a cycle) are carried. The arbiter must start the next
+       packet on a port in the cycle after the last FLIT of the previous one, or pick a packet
+       every cycle.
+     - top ``test=linkrate`` with read and write responses from all four vaults
+
+Two cases were suspected and not shown, and stay covered by runs: the ingress buffer may take two
+writes and two reads in one cycle only at some pointer offsets (top ``test=linkrate`` carries the
+full link rate both ways), and hold padding on the vault buses after R1 may be large (flat timing
+script at FF).

@@ -1,0 +1,595 @@
+Kirkenes-VC design plan
+=======================
+
+Kirkenes-VC is one quadrant of the logic die of a stacked-DRAM memory cube, built in ASAP7 for a
+1.25 GHz core clock. A quadrant switches request packets from one serial link to four vault
+controllers, each of which drives the DRAM of its vault through TSVs, and merges their responses
+back onto the link. Four quadrants, sixteen vaults in all, make up the die, which carries
+160 GB/s.
+
+We build the quadrant as one top level, ``kvc_quadrant``, that holds four copies of one hardened
+partition, ``kvc_vault``. This plan gives the structure, clocks, resets, memories, floorplan and
+budgets. What is seen at the ports and registers is in the interface specification, which holds
+where the two differ.
+
+Figures marked as a first estimate rest on cell estimates. The floorplan has been corrected once,
+after the first synthesis of the vault, and is fixed at RTL freeze. Nothing in this plan has been
+measured on a layout yet.
+
+
+Design and data flow
+--------------------
+
+Requests travel north, from the link PHY on the south edge to the vaults and their TSV arrays
+on the north edge, and responses travel south.
+
+Top level
+~~~~~~~~~
+
+========================  ========  ==================================================================
+Unit                      Clock     Function
+========================  ========  ==================================================================
+``kvc_link_rx``           ck_link   registers two FLITs a cycle from ``link_rx_*``, writes the ingress
+                                    link FIFO, returns credits
+``kvc_async_fifo`` (2)    both      256 bits by 8, Gray pointers, storage in flops, one per direction
+``kvc_ingress_buffer``    ck_core   1,024 FLITs in four ``fakeram_256x128``, interleaved by FLIT
+``kvc_switch``            ck_core   parses headers, routes whole packets by ``addr[7:6]`` to a small
+                                    queue per vault and on to its ``req_*``
+``kvc_egress_arbiter``    ck_core   merges the four ``rsp_*`` streams round robin, two packets at once
+``kvc_egress_buffer``     ck_core   four ``fakeram_256x128``, interleaved by FLIT, space reserved at the
+                                    header
+``kvc_link_tx``           ck_link   reads the egress link FIFO and sends while it holds credits
+``kvc_cfg``               ck_cfg    serves ``cfg_*``, drives ``cfg_ck``, holds the quadrant registers,
+                                    passes vault accesses to each vault's ``reg_*``
+``kvc_clock_reset``       ck_core   clock muxes, ck_cfg divider, reset synchronizers, reset pipeline
+========================  ========  ==================================================================
+
+The ingress buffer takes two FLITs and gives two FLITs a cycle, one per bank, and the switch
+starts a packet towards a vault only once the packet's last FLIT is in the buffer, so that a
+link restart can never leave half a packet in a vault. A vault bus moves one FLIT per
+ck_core cycle.
+
+Vault partition
+~~~~~~~~~~~~~~~
+
+======================  ========  ================================================================
+Unit                    Clock     Function
+======================  ========  ================================================================
+``vault_intake``        ck_core   decodes headers, splits the address, allocates a window entry and
+                                  a write-buffer line, writes the header and data macros
+``vault_window``        ck_dram   ``WINDOW_DEPTH`` entries (bank, row, column, kind, length, links),
+                                  age matrix, same-line dependency set on insert
+``vault_bank_state``    ck_dram   open row, state and timing counters of 16 banks
+``vault_scheduler``     ck_dram   picks one command a cycle and updates bank state in that cycle,
+                                  refresh, start-up, starvation bound
+``vault_write_path``    ck_dram   reads write-buffer beats, SEC-DED encoding, ``tsv_wdata``
+``vault_read_path``     ck_dram   ``tsv_rdata``, SEC-DED decoding and correction, read-return
+                                  macros
+``vault_atomic``        ck_dram   the six atomic operations on 16 bytes
+``vault_response``      ck_core   reads the read-return and header macros, builds ``rsp_*`` packets
+``vault_regs``          ck_core   timing registers, ECC counters and status on ``reg_*``
+``vault_clock``         ck_core   divide-by-2, bypass, ICG, forwarded clock, ``dram_phase``
+======================  ========  ================================================================
+
+The scheduler picks, in each ck_dram cycle, the oldest ready row-hit column command, else the
+oldest ready activate or precharge. Forwards are picked like column commands, so that they hold
+the write-buffer read port and the read-return write port for their beats and never collide with
+a DRAM write. A write-buffer line is freed at the edge of its last read, once its DRAM write and
+every forward from it have read it, and a read is picked only when a read-return line is free.
+The scheduler also books the read-return write port for DRAM reads: beat k of a read picked in
+cycle 0 is written in cycle 1 + T_RL + 4 + k, 4 being the stages of the read path (pin register,
+decoding and correction). Atomics never forward, and one atomic unit serves an atomic from its
+read to its write. With the pick in ck_dram cycle 0, the write-buffer read is in cycle 1, the
+column command and the first write beat are at the TSV pins in cycles 1 and 2, and the last of
+four beats in cycle 5. That meets the requirement of five cycles from pick to last write beat.
+
+The ordering rules (same line, forwarding, atomics, refresh, start-up and starvation) are given
+in the interface specification, section Ordering and conflicts.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The ordering rules are model-checked in Murphi (``make model``) before the window, scheduler,
+write buffer and atomic RTL. One model covers the link messages (credits, tags and responses
+across resets and restarts), the other the vault pipeline cycle by cycle at the smallest size at
+which requests collide. Their sizes, checks, results and what they leave out are in Ordering and
+replay models. Each counterexample changed a rule of the interface specification, is a row of the
+design review, and is a directed case of a testbench.
+
+
+Levels and units
+----------------
+
+==========  ================  ==============================  ===========================
+Level       Module            Instances                       Cells, first estimate
+==========  ================  ==============================  ===========================
+partition   ``kvc_vault``     ``u_vault0`` to ``u_vault3``    70,000 each
+top         ``kvc_quadrant``  one                             28,000 of its own
+==========  ================  ==============================  ===========================
+
+The whole quadrant is about 310,000 placed instances with 28 SRAM macros. The top instantiates
+the partition without a parameter override.
+
+The first synthesis gave 65,796 cells for the vault at ``WINDOW_DEPTH`` 48 and 47,500 for the top
+alone (flat), 4 x 65,796 + 47,500 = 310,684 in all. The top is 19,500 cells over its estimate,
+mostly in the two link FIFOs (15,900 cells for 2 x 2,070 data flops and their read multiplexers).
+Its band of 417 x 98 um, less the eight SRAMs (11,232 um2) and the keep-out (3,600 um2), leaves
+about 26,000 um2 for those cells, so the estimate changes no outline. These counts are before
+scan insertion and repair.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``WINDOW_DEPTH`` of ``kvc_vault`` moves the partition's size the most. It is planned at 48
+entries, and 16 to 56 are accepted. We set it once, after the first synthesis, to the value in
+that range that brings the partition nearest 70,000 cells. If trial synthesis gives more cells
+than the sign-off fits in one level on ASAP7 (about 110,000), the parameter may go below 16.
+The first synthesis at 48 gave 65,796 cells without the register policy that keeps constant and
+equal registers, which adds about 5%, so 48 is close to the target. The value is not set yet.
+
+The window depth does not limit the stream rate. An entry of a 64-byte read lives about 60
+ck_dram cycles from insert to release (lookahead for the next activate, read latency, four beats,
+the crossing to ck_core and the five response FLITs), and a stream needs one entry every four
+cycles, so about 15 entries keep a stream going. The rest rides out refresh of the streamed bank
+and mixed traffic. This is an estimate to be checked by the workload run.
+
+
+Clocks
+------
+
+=====================================  ===========================  ==========  ========================================
+SDC name                               Source                       Period      Made
+=====================================  ===========================  ==========  ========================================
+``ck_link``                            top port ``ck_link``         1.06667 ns  link PHY, asynchronous to the rest
+``ck_core``                            top port ``ck_core``         0.8 ns      die PLL, master of the family
+``ck_dram``                            divide-by-2 of ck_core       1.6 ns      in each vault, from its ``ck_core`` pin
+``ck_dram_fwd``, ``ck_dram_fwdN``      forwarded ck_dram            1.6 ns      generated clock on the vault's ``tsv_ck``
+                                                                                and on the top's ``tsvN_ck``
+``ck_cfg``                             divide-by-4 of ck_core       3.2 ns      at the top
+``ck_cfg_fwd``                         forwarded ck_cfg             3.2 ns      generated clock on ``cfg_ck``
+``ck_scan``                            top port ``ck_scan``         10 ns       tester, shift mode only
+=====================================  ===========================  ==========  ========================================
+
+Setup uncertainty is 3% of each period (24 ps on ck_core, 48 ps on ck_dram, 96 ps on ck_cfg,
+32 ps on ck_link) and hold uncertainty 8 ps. Timing is closed at SS (0.63 V, 100 C) with 5% OCV,
+and hold also at FF.
+
+The synchronous family
+~~~~~~~~~~~~~~~~~~~~~~
+
+ck_core, ck_dram and ck_cfg are one synchronous family. Every path among them is timed at both
+corners with no false path, clock group or multicycle path. The tightest edge pair of a ck_core
+to ck_dram path (launch on the ck_core edge in the middle of a ck_dram cycle, capture at the end
+of that cycle) gives one 800 ps window, and the same holds from ck_dram to ck_core and between
+ck_core and ck_cfg. No path runs directly between ck_dram and ck_cfg.
+
+Each divider is reset from the reset pipeline (section Resets), so its phase to ck_core after
+reset is fixed and is the same in all four vaults. ck_core logic sees the phase through
+registers. ``dram_phase`` in each vault is 1 in the ck_core cycle that begins at a rising edge of
+ck_dram. ``cfg_phase`` at the top counts the four ck_core cycles of a ck_cfg cycle and is 0 in
+the one that begins at a rising edge of ck_cfg.
+
+* A ck_core register that feeds ck_dram or ck_cfg logic changes at one fixed ck_core edge in
+  each slow cycle, never at the edge where the slow clock rises, and holds for a whole slow
+  cycle. Into ck_dram that is the edge 800 ps after the rising edge (it loads when ``dram_phase``
+  is 1), and into ck_cfg the edge 1.6 ns after it (it loads when ``cfg_phase`` is 1).
+* A ck_core register that samples ck_dram or ck_cfg logic loads at a fixed edge after the slow
+  edge, at the earliest 800 ps after it, and each slow value is consumed once.
+
+The specified phase counts ck_core edges from the release of the synchronized core reset, in
+the depths of the reset pipeline (section Resets). The dividers are released at depth 5. ck_dram
+rises at depths 6, 8, 10 and so on in every vault (a toggle register), and ck_cfg at depths 7,
+11, 15 and so on (bit 1 of a two-bit counter). ``dram_phase`` is 1, and ``cfg_phase`` 0, in the
+ck_core cycles that begin at those edges. The divider phase simulation checks this in all four
+vaults and at the top.
+
+ck_link crosses to ck_core only through the two asynchronous FIFOs and the credit return. The
+ingress buffer frees up to two FLITs a ck_core cycle, so it keeps two Gray-coded counts of freed
+FLITs, one per read lane, each stepping at most once a ck_core cycle. Both cross to ck_link
+through ``kvc_sync``, where their differences are added. A single Gray count could step by two in
+one cycle (2 to 4 is 011 to 110 in Gray code, two bits), and ck_link could then read 5. Every
+path between ck_link and ck_core, the Gray buses and the FIFO pointers among them, is bounded in
+the constraints to 800 ps by a maximum delay that ignores clock latency, with no hold check. That
+is one ck_core period, so the bits of a Gray count reach the synchronizers within one step.
+
+Modes
+~~~~~
+
+* ``func``: the clocks above.
+* ``shift``: ``test_mode`` is 1, ``kvc_clock_mux`` on ck_core and on ck_link selects ck_scan, the
+  divider bypass muxes pass ck_core's tree clock, and every register is clocked by ck_scan. Only
+  scan shift is timed in this mode, with 4.0 ns of input and output delay on every port.
+
+Each divider drives an ICG after its register and bypass mux, and the generated clock is defined
+on that gate's output.
+
+
+Resets
+------
+
+The quadrant has two resets, ``rst_core_n`` and ``rst_link_n``, asynchronous and active low at
+the top pins. Each is synchronized by ``kvc_sync`` (two plain D flops) into every domain that it
+holds: ``rst_core_n`` into ck_core and ck_link, ``rst_link_n`` into ck_link and ck_core. These are
+listed reset crossings. Everything after the synchronizers is reset synchronously, because the
+ASAP7 scan flops have no asynchronous reset.
+
+Reset pipeline
+~~~~~~~~~~~~~~
+
+The synchronized core reset runs down a shift register on ck_core. Depths are counted in ck_core
+cycles from the synchronizer's output. Assertion and release both run down the pipeline, so every
+stage is low for as long as the synchronizer output was.
+
+=======  =====  ==================================================================
+Stage    Depth  Use
+=======  =====  ==================================================================
+s1..s4   1..4   top, s4 with one register per vault driving its ``rst_core_n``
+v0       5      each vault: resets the ck_dram divider (held, output low)
+c0       5      top: resets the ck_cfg divider
+         13     vault ck_core and ck_dram logic, top ck_core logic
+         21     top ck_cfg logic
+=======  =====  ==================================================================
+
+A held divider stops its clock, so ck_dram and ck_cfg logic can only take its reset once the
+clock runs again. The reset of each slow domain changes only at its fixed ck_core edge, as every
+value into that domain does, and is released well after its divider restarts. The ck_dram logic
+sees four edges in reset (depths 6 to 12), and its first edge out of reset is at depth 14. The
+ck_cfg logic sees five (depths 7 to 23), and its first edge out of reset is at depth 27, because
+its depth-21 release is taken at the next edge 1.6 ns into a ck_cfg cycle.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+================  ===============================================  ===================================
+Reset             Domains reset                                    Untouched
+================  ===============================================  ===================================
+``rst_core_n``    ck_core, ck_dram and ck_cfg logic at both        the DRAM array
+                  levels, ck_link logic through its synchronizer,
+                  both link FIFOs
+``rst_link_n``    ck_link logic, both link FIFOs on both sides,    vaults, ``kvc_cfg``, the count of
+                  the credit counters and the link control in      requests outstanding in each vault
+                  ck_core
+================  ===============================================  ===================================
+
+Both sides of each link FIFO stay in reset until both sides have left reset, through a two-way
+handshake in ``kvc_sync``. ``link_rx_ready`` and ``link_tx_valid`` stay low until then, which
+restarts the link as the interface specification, section Link, describes.
+
+Every restart, whether from a reset or from the partner's ready, empties the ingress FIFO and the
+ingress buffer and frees their places through the credit counters, so the receiver comes back
+with all 1,024 places. The top keeps a count for each vault of requests sent less responses taken,
+which only the core reset clears. After a restart it drops every response until all four counts
+are 0 and only then raises ``link_rx_ready``, so no response of a request from before the restart
+reaches the link. After a core reset every vault runs its start-up sequence (interface
+specification, section Start-up) before it takes a request. ``cfg_ck`` and every ``tsvN_ck`` stop
+while their dividers are held.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset is held low at the pin for at least 40 ck_core cycles (32 ns, 30 ck_link cycles). The
+length must cover every clock, pipeline and handshake that the reset clears. With L the length in
+ck_core cycles, the synchronizer output is low for at least L − 1 cycles because the pin is not
+aligned to the clock.
+
+==================================================  ==========================================  ======
+What must be cleared                                Condition                                   L
+==================================================  ==========================================  ======
+capture by the two-flop synchronizers               longer than one ck_link period (1.07 ns)    2
+divider held in its reset state                     at least one cycle at stage v0 or c0        2
+ck_dram logic: at least three edges after restart   stage 13 low through 8 cycles after v0      9
+                                                    releases (four edges)
+ck_cfg logic: at least three edges after restart    stage 21 low through 16 cycles after c0     17
+                                                    releases (four edges)
+link FIFO handshake and pointer synchronizers       both sides in reset together for one        18
+                                                    synchronizer delay (4 ck_core cycles): the
+                                                    core side asserts at depth 13, up to 16
+                                                    cycles after the pin, the link side within
+                                                    3 ck_link cycles
+credit Gray counters and their synchronizers        cleared under the same handshake            18
+link partner sees ready low                         at least 4 ck_link cycles                   7
+==================================================  ==========================================  ======
+
+The longest need of ``rst_core_n`` is 18 cycles. ``rst_link_n`` needs less (about 9): its two
+synchronizers assert within 3 ck_core and 3 ck_link cycles of the pin, and the handshake needs
+the same overlap of 4 cycles. We fix one length of 40 cycles for both resets. It leaves 22 cycles
+for later changes of the pipeline depths without a change of the testbenches, which hold each
+reset for exactly 40 cycles.
+
+The vault start-up is not part of the reset. It follows it, with ``req_ready`` low, and takes
+about 121 ck_dram cycles at the reset values of the timing registers.
+
+
+Memories
+--------
+
+Every memory is an ASAP7 platform macro behind a wrapper, with a behavioural model of our own
+under the macro's name.
+
+====================  ======================  =====  =================================  =========================
+Use                   Macro                   Count  Clocks                             Wrapper
+====================  ======================  =====  =================================  =========================
+ingress FLIT buffer   ``fakeram_256x128``     4      ck_core                            ``kvc_sram_sp_256x128``
+egress FLIT buffer    ``fakeram_256x128``     4      ck_core                            ``kvc_sram_sp_256x128``
+request headers       ``fakeregfile_64x64``   1 per  write and read ck_core             ``vault_rf_64x64``
+                                              vault
+write data            ``fakeregfile_128x64``  2 per  write ck_core, read ck_dram        ``vault_rf_128x64``
+                                              vault
+read return           ``fakeregfile_128x64``  2 per  write ck_dram, read ck_core        ``vault_rf_128x64``
+                                              vault
+====================  ======================  =====  =================================  =========================
+
+That is 8 macros at the top and 5 in each vault, 28 in all. The two write-data macros form 32
+lines of four 128-bit beats, and so do the two read-return macros. The fakeram models are
+typical-only, so every SRAM timing and power figure in this project is an estimate.
+
+===========================  ==================  ============  =========
+Macro                        Size (um)           Area (um2)    Power
+===========================  ==================  ============  =========
+``fakeram_256x128``          16.72 x 84.0        1,404         4 mW
+``fakeregfile_128x64``       8.36 x 33.6         281           2.5 mW
+``fakeregfile_64x64``        8.36 x 28.0         234           1.5 mW
+===========================  ==================  ============  =========
+
+The powers are those the requirements give for IR analysis, not figures of the models.
+
+
+Floorplan
+---------
+
+The floorplan was first estimated from the cell counts and then corrected after the first
+synthesis. It is fixed at RTL freeze. No placed design has been checked against it yet.
+
+Vault
+~~~~~
+
+The first estimate took about 12,000 scan flops of 0.36 um2 and 58,000 other cells of about
+0.085 um2 on average, 4,320 + 4,930 = 9,250 um2 of cells, and 1,360 um2 of macros (four 128x64
+and one 64x64). At 63% utilization the core needs (9,250 + 1,360) / 0.63 = 16,840 um2, so we
+planned 96 x 176 um (16,896 um2).
+
+The first synthesis at ``WINDOW_DEPTH`` 48 gave 65,796 cells and 11,947 registers, and 10,600 um2
+with scan flops, taps and the five macros. That is 65% of a 96 x 176 um core. The corrected vault
+is 98 x 178 um with a core of 95.84 x 175.84 um (1.08 um margin), where 10,600 um2 is 63%.
+
+Inside the vault, intake and response are placed at the south, window, scheduler and bank state
+in the centre, and the ECC and TSV registers along the north edge. The two write-data macros
+(written on ck_core) are stacked at the west core edge, mirrored so that their pins face east, and
+the two read-return macros at the east edge with their pins facing west. The header macro sits at
+the south, at 45% of the width.
+
+=====================================  ==================================================  =====
+Edge                                   Pins                                                Count
+=====================================  ==================================================  =====
+north, whole edge                      ``tsv_*``                                           329
+south, from 45% of the width to the    ``req_*``, ``rsp_*``, ``reg_*``                     337
+end nearest the die centre
+south, at 70% to 80% of the width      ``ck_core``, ``rst_core_n``, ``test_mode``          3
+south, beside the buses                ``scan_en``, ``scan_in``, ``scan_out``              9
+=====================================  ==================================================  =====
+
+Pins on the north and south edges are on M5 (vertical), and pins on the sides would be on M4. The
+346 south pins in 54 um are about 0.16 um apart, more than three M5 tracks (0.048 um), and the
+329 TSV pins along 96 um about 0.29 um apart.
+
+Die
+~~~
+
+The four vaults stand in a row along the north edge with 7.5 um channels between them, their TSV
+pins facing the die's north edge. The row is 4 x 98 + 3 x 7.5 = 414.5 um wide, and 1.25 um is
+left at each side, so the die is 417 um wide. At 3:2 it is 278 um high. The vaults stand 2 um below
+the north edge, which leaves room for the top's TSV pins, and the top band below them is 98 um
+high.
+
+===========  ==================  ===========  ===========
+Vault        x (um)              y (um)       Orientation
+===========  ==================  ===========  ===========
+u_vault0     1.25 to 99.25       98 to 276    R0
+u_vault1     106.75 to 204.75    98 to 276    R0
+u_vault2     212.25 to 310.25    98 to 276    MY
+u_vault3     317.75 to 415.75    98 to 276    MY
+===========  ==================  ===========  ===========
+
+Vaults 0 and 1 are placed R0 and vaults 2 and 3 mirrored (MY), so that every vault's ``req_*``,
+``rsp_*`` and ``reg_*`` pins sit at the end of its south edge nearest the die centre and the
+vault buses stay short. Channels are at most 12 um wide.
+
+The top band holds the link FIFOs at the south centre next to the link pins, the four ingress
+SRAMs to the west and the four egress SRAMs to the east with their pins facing the switch, and
+``kvc_switch`` and ``kvc_egress_arbiter`` between them. The ingress SRAMs stand in a row from
+x = 12 um, mirrored, with an 11 um column for ``kvc_cfg`` at the west edge next to the ``cfg_*``
+pins. The egress SRAMs stand flush with the east edge. All eight are at y = 4 um with 5 um gaps.
+The link, clock, reset and test pins are on the south edge.
+
+The 60 x 60 um keep-out for the quadrant's power and thermal TSV field covers x 228 to 288 um and
+y 30 to 90 um, east of centre between the switch and vault 2. It blocks placement (rows are cut)
+and routing on M1 to M7. The 256-bit spine from the link FIFOs and the buses to vaults 2 and 3
+route around its west side and through the 8 um between its top and the vault row.
+
+
+Port budgets
+------------
+
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF in the constraints, because
+the requirements name no driver or load. Budgets count from the mean clock arrival at the
+registers.
+
+=============================  ==============  =======================  ====================  ==========
+Ports                          Clock           Reference                Input, output         Edge
+=============================  ==============  =======================  ====================  ==========
+``link_rx_*``, ``link_tx_*``   ck_link         mean arrival             430 ps, 430 ps        south
+``tsvN_*``                     ck_dram_fwdN    forwarded clock at pin   720 ps, 560 ps        north
+``cfg_*``                      ck_cfg          mean arrival             1.76 ns, 1.76 ns      west
+every port, shift mode         ck_scan         mean arrival             4.0 ns, 4.0 ns
+=============================  ==============  =======================  ====================  ==========
+
+Vault buses
+~~~~~~~~~~~
+
+A path between a top register and a vault register has one ck_core period, 800 ps. We set aside
+24 ps of uncertainty (3%) and 120 ps for the skew allowed across the hierarchy, and split the 656
+ps left as 456 ps to the top (its register, the wire across the strip and its buffers) and 200 ps
+to the vault (its pin buffer and the register placed next to the pin).
+
+At the vault every ``req_*``, ``rsp_*`` and ``reg_*`` input and output therefore gets 456 +
+120 = 576 ps of input or output delay against the mean ck_core arrival, which leaves 800 − 576 −
+24 = 200 ps inside. The minimum delays are 0 ps, and hold across the boundary is checked by flat
+timing at FF.
+
+Every vault input and output is registered next to its pin, except ``rsp_ready``. It drives the
+enable of the response output registers, the output queue and ``rsp_valid`` in its own cycle,
+because a registered ready would come a cycle late and lose or repeat FLITs. Its path must fit
+in the same 200 ps, which the constraints hold it to. The first synthesis estimate shows it
+short by up to 128 ps with longer wires, so it is the first vault path to watch.
+
+TSV ports
+~~~~~~~~~
+
+The TSV budgets are set against ``tsvN_ck`` at the top port, because the array samples on that
+clock. The vault touches the north edge, so between a vault pin and its top port lie only the
+top's port buffer and a short stub, on data and on the clock alike. We allow 40 ps for the top
+there. For an output, the top's data delay beyond that of the clock is at most 40 ps, so the
+vault's output delay is 560 + 40 = 600 ps. For an input, the clock leaves through one of the top's
+buffers and the data returns through another, so the two add and the vault's input delay is
+720 + 40 = 760 ps.
+
+======================================  ===========================  =======  =======  ===========
+Vault ports                             Reference                    Input    Output   Left inside
+======================================  ===========================  =======  =======  ===========
+``req_*``, ``rsp_*``, ``reg_*``         mean ck_core arrival         576 ps   576 ps   200 ps
+``tsv_*`` outputs                       ``tsv_ck`` at the vault pin           600 ps   952 ps
+``tsv_*`` inputs                        ``tsv_ck`` at the vault pin  760 ps            792 ps
+======================================  ===========================  =======  =======  ===========
+
+The last column is the period less the delay and the setup uncertainty (1,600 − 600 − 48 and
+1,600 − 760 − 48 on ck_dram).
+
+``tsv_ck`` is a leaf of the ck_dram tree at the north edge, so the forwarded clock leaves with the
+TSV registers' clock and the vault's own share is not eaten by its tree.
+
+
+Clock trees
+-----------
+
+The ck_core port is at the south centre. The top's tree is a trunk to the strip below the vaults
+and an H to the four vault ``ck_core`` pins, which sit at the same place in every copy (mirrored
+for vaults 2 and 3). Every register, in each vault and at the top, is balanced to one mean arrival
+of about 590 ps from the top pin. The divided clocks must meet ck_core within 60 ps at crossing
+registers, each domain spreads by up to 60 ps, and registers at the two levels may differ by at
+most 120 ps, so one common mean serves all three limits.
+
+=======================================  =========  =========
+Stretch                                  ck_core    ck_dram
+=======================================  =========  =========
+top pin to vault ``ck_core`` pin         200 ps     200 ps
+divider buffer, register, mux and ICG               130 ps
+vault tree                               390 ps     260 ps
+mean arrival                             590 ps     590 ps
+limit                                    650 ps     765 ps
+margin                                   60 ps      175 ps
+=======================================  =========  =========
+
+The ck_dram path is 200 + 130 + 260 = 590 ps. The vault's ck_core tree is the same 260 ps tree
+with 130 ps of delay at its root to match the divider path, 200 + 390 = 590 ps. The ck_dram
+divider is clocked from a buffer at the vault's ``ck_core`` pin, ahead of the ck_core tree. The
+top's own ck_core registers hang on a delayed branch of the top tree that arrives with the vault
+registers (as the vault's timing view gives them). ck_cfg is made at the top root and balanced to
+the same 590 ps, within its 765 ps limit. SRAM clock pins join the register tree of their clock,
+with no separate macro tree.
+
+Skew limits, at both corners:
+
+* 60 ps within a domain in a partition,
+* 120 ps across the hierarchy,
+* 60 ps between ck_core and ck_dram at crossing registers.
+
+The divider path is made of different cells from the ck_core padding, so the two scale apart at
+FF, and the extra insertion delay of the divided tree shows up as hold there. Hold is repaired at
+FF. These figures are a first estimate, checked by the skew and insertion script at both corners.
+
+
+Power
+-----
+
+The vault uses M1 to M5 for everything. Its grid is M1 and M2 rails with M5 straps. The straps
+are its power pins and also cross the macros' M4 supply pins.
+
+The top routes signals on M1 to M7 and carries power on M8 and M9. It drops via stacks onto the
+vault straps, has M5 straps of its own in the top band, and adds M6 and M7 straps over the SRAM
+groups. There the given macro power alone is about 2.3 W/mm2 (four egress macros, 16 mW over
+about 82 x 84 um). Bumps are pad-sized feed points on the M9 straps, on a 40 um grid per rail and
+denser over the SRAMs.
+
+The 2% static drop allowed at SS (12.6 mV at 0.63 V) is split between the levels, because their
+drops add: 1.5% (9.45 mV) to the top, from the bumps to the vault pins, and 0.5% (3.15 mV) to the
+vault. The IR sum script adds the two levels' figures.
+
+================  ============================  ==========
+Level             Macro power for analysis      Total
+================  ============================  ==========
+top               8 x 4 mW                      32 mW
+each vault        4 x 2.5 mW + 1 x 1.5 mW       11.5 mW
+================  ============================  ==========
+
+Cell power comes from the activity of the workload run.
+
+
+Scan and clock gating
+---------------------
+
+Both levels have full scan. The vault has four chains and the top four of its own, so the top
+has 20 scan inputs and outputs (vault k on bits 4k + 4 to 4k + 7). With about 12,000 flops a vault
+chain holds about 3,000 flops. A chain stays in one clock tree where it can, and gets a lockup
+latch (``DLLx1``) where it changes tree. No chain ends on a synchronizer's first stage. The scan
+ports stand in the RTL with their outputs tied low until insertion.
+
+Clock gates (``ICGx1``) are inferred by synthesis, and the large enables are instantiated behind
+``kvc_clock_gate``. Their test enable is ``scan_en``. SLVT cells may make up at most 28% of the
+cells at each level.
+
+
+Throughput
+----------
+
+One 144-bit beat carries 16 bytes of data, and at one beat per ck_dram cycle a vault moves
+16 B x 625 MHz = 10.0 GB/s. An open-row stream of 64-byte requests keeps the data bus full with
+one column command every four cycles, because each command carries four beats and T_CCD (1) is
+shorter. Activates for the next row are issued ahead from the window, so row changes cost no
+beat while the stream stays in one bank per row.
+
+At the top two vaults stream at once. A 64-byte read is a one-FLIT request and a five-FLIT
+response, a 64-byte write the reverse. At 10 GB/s a vault handles 156.25 M requests/s, so two
+vaults need 2 x 5 x 156.25 M = 1.5625 G FLIT/s (25 GB/s) in the busy direction. The link carries
+2 x 937.5 M = 1.875 G FLIT/s (30 GB/s) each way, 83% used.
+
+The egress path must carry that too. Its arbiter writes two packets at once from two vaults into
+different banks, so its ports peak at two FLITs a ck_core cycle (2.5 G FLIT/s, 40 GB/s), against
+the link's 1.5 a cycle (1.875 G FLIT/s). A single packet at a time would give one FLIT a cycle
+(1.25 G FLIT/s), below the 1.5625 G FLIT/s that two streaming vaults need. Each vault bus moves one
+FLIT a ck_core cycle (1.25 G FLIT/s), against the 0.78 G FLIT/s of one streaming vault. The
+ingress buffer writes the link's 1.5 FLITs per ck_core cycle on average and reads up to two.
+
+As the first top RTL stands, the arbiter picks one packet every two cycles and a port rests two
+cycles between packets, so five-FLIT responses move at 2 x 5/7 = 1.43 FLITs a cycle (1.79 G
+FLIT/s) and one-FLIT responses at 0.5 a cycle. That carries two streaming vaults, but it is 5%
+short of the link's rate for read responses and far short for write responses, against the
+requirement that the egress buffer carry the full link rate. The top's ``test=linkrate`` run
+measures it, and the design review keeps it open.
+
+Requests to one line follow each other at one every three ck_dram cycles at best, because the
+ready bits are registered and a dependency is released a cycle after its pick. A stream of
+16-byte reads to the beats of one line therefore runs at a third of the bus rate, while 64-byte
+streams to different lines are not slowed.
+
+The stream figure, ``FIGURE stream_gbps``, is defined in the interface specification, section
+Throughput. Its goal is 10.0.
+
+
+Verification
+------------
+
+The specification and a SystemVerilog reference model come first. A top testbench and a vault
+testbench are written from the interface specification by an engineer other than the RTL's
+author. They drive the link and the partition ports, and use a DRAM model that checks every bank
+timing rule. The design review keeps the failing cases found in the plan and names the run or
+script that covers each. Their results are kept in the run records, and this plan claims none.
