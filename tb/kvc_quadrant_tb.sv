@@ -1,0 +1,1140 @@
+module kvc_quadrant_tb;
+
+  import kvc_pkg::*;
+  import kvc_ref_model::*;
+
+  localparam int RESET_CYCLES = 40;       // minimum reset length, ck_core cycles
+  localparam int LINK_PLACES = 1024;
+  localparam int CFG_ACK_LIMIT = 16;
+  localparam int FIGURE_WINDOW = 1000;    // ck_dram cycles
+  localparam int RESTART_LOW = 8;         // ck_link cycles the partner holds its ready low
+  localparam int STARTUP_WAIT = 96;       // vault start-up wait, ck_dram cycles
+
+  // CLOCKS
+  real period_ns;
+  real link_period_ns;
+  logic ck_core = 1'b0;
+  logic ck_link = 1'b0;
+  longint core_cycle = 0;
+  longint link_cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.8;
+    end
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      ck_core = ~ck_core;
+    end
+  end
+
+  // ck_link keeps the ratio of the two clocks and starts at an unrelated phase.
+  initial begin
+    link_period_ns = period_ns * 1.06667 / 0.8;
+    #(0.137 * 1ns);
+    forever begin
+      #(link_period_ns * 0.5 * 1ns);
+      ck_link = ~ck_link;
+    end
+  end
+
+  always @(posedge ck_core) begin
+    core_cycle++;
+  end
+
+  always @(posedge ck_link) begin
+    link_cycle++;
+  end
+
+  // DUT
+  logic rst_core_n = 1'b0;
+  logic rst_link_n = 1'b0;
+  logic [19:0] scan_out;
+  logic [255:0] link_rx_data = '0;
+  logic [1:0] link_rx_valid = 2'b00;
+  logic link_rx_ready;
+  logic [1:0] link_rx_credit;
+  logic [255:0] link_tx_data;
+  logic [1:0] link_tx_valid;
+  logic link_tx_ready = 1'b1;
+  bit partner_ready = 1'b1;  // next value of link_tx_ready, so that no FLIT goes out with it low
+  logic [1:0] link_tx_credit = 2'b00;
+  logic cfg_ck;
+  logic cfg_valid = 1'b0;
+  logic cfg_write = 1'b0;
+  logic [10:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic tsv0_ck;
+  logic tsv0_row_act;
+  logic tsv0_row_pre;
+  logic tsv0_row_ref;
+  logic [3:0] tsv0_row_bank;
+  logic [17:0] tsv0_row_addr;
+  logic tsv0_col_rd;
+  logic tsv0_col_wr;
+  logic [3:0] tsv0_col_bank;
+  logic [5:0] tsv0_col_addr;
+  logic [1:0] tsv0_col_beats;
+  logic [143:0] tsv0_wdata;
+  logic [143:0] tsv0_rdata;
+  logic tsv0_rdata_valid;
+  logic tsv1_ck;
+  logic tsv1_row_act;
+  logic tsv1_row_pre;
+  logic tsv1_row_ref;
+  logic [3:0] tsv1_row_bank;
+  logic [17:0] tsv1_row_addr;
+  logic tsv1_col_rd;
+  logic tsv1_col_wr;
+  logic [3:0] tsv1_col_bank;
+  logic [5:0] tsv1_col_addr;
+  logic [1:0] tsv1_col_beats;
+  logic [143:0] tsv1_wdata;
+  logic [143:0] tsv1_rdata;
+  logic tsv1_rdata_valid;
+  logic tsv2_ck;
+  logic tsv2_row_act;
+  logic tsv2_row_pre;
+  logic tsv2_row_ref;
+  logic [3:0] tsv2_row_bank;
+  logic [17:0] tsv2_row_addr;
+  logic tsv2_col_rd;
+  logic tsv2_col_wr;
+  logic [3:0] tsv2_col_bank;
+  logic [5:0] tsv2_col_addr;
+  logic [1:0] tsv2_col_beats;
+  logic [143:0] tsv2_wdata;
+  logic [143:0] tsv2_rdata;
+  logic tsv2_rdata_valid;
+  logic tsv3_ck;
+  logic tsv3_row_act;
+  logic tsv3_row_pre;
+  logic tsv3_row_ref;
+  logic [3:0] tsv3_row_bank;
+  logic [17:0] tsv3_row_addr;
+  logic tsv3_col_rd;
+  logic tsv3_col_wr;
+  logic [3:0] tsv3_col_bank;
+  logic [5:0] tsv3_col_addr;
+  logic [1:0] tsv3_col_beats;
+  logic [143:0] tsv3_wdata;
+  logic [143:0] tsv3_rdata;
+  logic tsv3_rdata_valid;
+  kvc_quadrant dut (
+    .ck_core         (ck_core),
+    .ck_link         (ck_link),
+    .ck_scan         (1'b0),
+    .rst_core_n      (rst_core_n),
+    .rst_link_n      (rst_link_n),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (20'h0),
+    .scan_out        (scan_out),
+    .link_rx_data    (link_rx_data),
+    .link_rx_valid   (link_rx_valid),
+    .link_rx_ready   (link_rx_ready),
+    .link_rx_credit  (link_rx_credit),
+    .link_tx_data    (link_tx_data),
+    .link_tx_valid   (link_tx_valid),
+    .link_tx_ready   (link_tx_ready),
+    .link_tx_credit  (link_tx_credit),
+    .tsv0_ck          (tsv0_ck),
+    .tsv0_row_act     (tsv0_row_act),
+    .tsv0_row_pre     (tsv0_row_pre),
+    .tsv0_row_ref     (tsv0_row_ref),
+    .tsv0_row_bank    (tsv0_row_bank),
+    .tsv0_row_addr    (tsv0_row_addr),
+    .tsv0_col_rd      (tsv0_col_rd),
+    .tsv0_col_wr      (tsv0_col_wr),
+    .tsv0_col_bank    (tsv0_col_bank),
+    .tsv0_col_addr    (tsv0_col_addr),
+    .tsv0_col_beats   (tsv0_col_beats),
+    .tsv0_wdata       (tsv0_wdata),
+    .tsv0_rdata       (tsv0_rdata),
+    .tsv0_rdata_valid (tsv0_rdata_valid),
+    .tsv1_ck          (tsv1_ck),
+    .tsv1_row_act     (tsv1_row_act),
+    .tsv1_row_pre     (tsv1_row_pre),
+    .tsv1_row_ref     (tsv1_row_ref),
+    .tsv1_row_bank    (tsv1_row_bank),
+    .tsv1_row_addr    (tsv1_row_addr),
+    .tsv1_col_rd      (tsv1_col_rd),
+    .tsv1_col_wr      (tsv1_col_wr),
+    .tsv1_col_bank    (tsv1_col_bank),
+    .tsv1_col_addr    (tsv1_col_addr),
+    .tsv1_col_beats   (tsv1_col_beats),
+    .tsv1_wdata       (tsv1_wdata),
+    .tsv1_rdata       (tsv1_rdata),
+    .tsv1_rdata_valid (tsv1_rdata_valid),
+    .tsv2_ck          (tsv2_ck),
+    .tsv2_row_act     (tsv2_row_act),
+    .tsv2_row_pre     (tsv2_row_pre),
+    .tsv2_row_ref     (tsv2_row_ref),
+    .tsv2_row_bank    (tsv2_row_bank),
+    .tsv2_row_addr    (tsv2_row_addr),
+    .tsv2_col_rd      (tsv2_col_rd),
+    .tsv2_col_wr      (tsv2_col_wr),
+    .tsv2_col_bank    (tsv2_col_bank),
+    .tsv2_col_addr    (tsv2_col_addr),
+    .tsv2_col_beats   (tsv2_col_beats),
+    .tsv2_wdata       (tsv2_wdata),
+    .tsv2_rdata       (tsv2_rdata),
+    .tsv2_rdata_valid (tsv2_rdata_valid),
+    .tsv3_ck          (tsv3_ck),
+    .tsv3_row_act     (tsv3_row_act),
+    .tsv3_row_pre     (tsv3_row_pre),
+    .tsv3_row_ref     (tsv3_row_ref),
+    .tsv3_row_bank    (tsv3_row_bank),
+    .tsv3_row_addr    (tsv3_row_addr),
+    .tsv3_col_rd      (tsv3_col_rd),
+    .tsv3_col_wr      (tsv3_col_wr),
+    .tsv3_col_bank    (tsv3_col_bank),
+    .tsv3_col_addr    (tsv3_col_addr),
+    .tsv3_col_beats   (tsv3_col_beats),
+    .tsv3_wdata       (tsv3_wdata),
+    .tsv3_rdata       (tsv3_rdata),
+    .tsv3_rdata_valid (tsv3_rdata_valid),
+    .cfg_ck          (cfg_ck),
+    .cfg_valid       (cfg_valid),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_ack         (cfg_ack),
+    .cfg_rdata       (cfg_rdata)
+  );
+
+  kvc_dram_model dram0 (
+    .tsv_ck          (tsv0_ck),
+    .tsv_row_act     (tsv0_row_act),
+    .tsv_row_pre     (tsv0_row_pre),
+    .tsv_row_ref     (tsv0_row_ref),
+    .tsv_row_bank    (tsv0_row_bank),
+    .tsv_row_addr    (tsv0_row_addr),
+    .tsv_col_rd      (tsv0_col_rd),
+    .tsv_col_wr      (tsv0_col_wr),
+    .tsv_col_bank    (tsv0_col_bank),
+    .tsv_col_addr    (tsv0_col_addr),
+    .tsv_col_beats   (tsv0_col_beats),
+    .tsv_wdata       (tsv0_wdata),
+    .tsv_rdata       (tsv0_rdata),
+    .tsv_rdata_valid (tsv0_rdata_valid)
+  );
+
+  kvc_dram_model dram1 (
+    .tsv_ck          (tsv1_ck),
+    .tsv_row_act     (tsv1_row_act),
+    .tsv_row_pre     (tsv1_row_pre),
+    .tsv_row_ref     (tsv1_row_ref),
+    .tsv_row_bank    (tsv1_row_bank),
+    .tsv_row_addr    (tsv1_row_addr),
+    .tsv_col_rd      (tsv1_col_rd),
+    .tsv_col_wr      (tsv1_col_wr),
+    .tsv_col_bank    (tsv1_col_bank),
+    .tsv_col_addr    (tsv1_col_addr),
+    .tsv_col_beats   (tsv1_col_beats),
+    .tsv_wdata       (tsv1_wdata),
+    .tsv_rdata       (tsv1_rdata),
+    .tsv_rdata_valid (tsv1_rdata_valid)
+  );
+
+  kvc_dram_model dram2 (
+    .tsv_ck          (tsv2_ck),
+    .tsv_row_act     (tsv2_row_act),
+    .tsv_row_pre     (tsv2_row_pre),
+    .tsv_row_ref     (tsv2_row_ref),
+    .tsv_row_bank    (tsv2_row_bank),
+    .tsv_row_addr    (tsv2_row_addr),
+    .tsv_col_rd      (tsv2_col_rd),
+    .tsv_col_wr      (tsv2_col_wr),
+    .tsv_col_bank    (tsv2_col_bank),
+    .tsv_col_addr    (tsv2_col_addr),
+    .tsv_col_beats   (tsv2_col_beats),
+    .tsv_wdata       (tsv2_wdata),
+    .tsv_rdata       (tsv2_rdata),
+    .tsv_rdata_valid (tsv2_rdata_valid)
+  );
+
+  kvc_dram_model dram3 (
+    .tsv_ck          (tsv3_ck),
+    .tsv_row_act     (tsv3_row_act),
+    .tsv_row_pre     (tsv3_row_pre),
+    .tsv_row_ref     (tsv3_row_ref),
+    .tsv_row_bank    (tsv3_row_bank),
+    .tsv_row_addr    (tsv3_row_addr),
+    .tsv_col_rd      (tsv3_col_rd),
+    .tsv_col_wr      (tsv3_col_wr),
+    .tsv_col_bank    (tsv3_col_bank),
+    .tsv_col_addr    (tsv3_col_addr),
+    .tsv_col_beats   (tsv3_col_beats),
+    .tsv_wdata       (tsv3_wdata),
+    .tsv_rdata       (tsv3_rdata),
+    .tsv_rdata_valid (tsv3_rdata_valid)
+  );
+  // BENCH STATE
+  memory_ref model = new("quadrant");
+  random_source rng = new(1);
+  random_source link_rng = new(2);
+  string test = "workload";
+  int unsigned seed = 1;
+  int unsigned bench_errors = 0;
+
+  function automatic void fail(input string text);
+    bench_errors++;
+    $error("core cycle %0d, link cycle %0d: %s", core_cycle, link_cycle, text);
+  endfunction
+
+  function automatic int dram_errors();
+    return dram0.errors + dram1.errors + dram2.errors + dram3.errors;
+  endfunction
+
+  // ADDRESSES
+  function automatic logic [ADDR_W-1:0] address(input int vault, input int bank, input int row, input int line,
+                                                input int beat);
+    /* verilator no_inline_task */
+    logic [ADDR_W-1:0] addr;
+    addr = '0;
+    addr[5:4] = 2'(beat);
+    addr[7:6] = 2'(vault);
+    addr[11:8] = 4'(line);
+    addr[15:12] = 4'(bank);
+    addr[33:16] = 18'(row);
+    return addr;
+  endfunction
+
+  // Open-row stream of one vault: consecutive lines, sixteen to a row, then the next bank.
+  function automatic logic [ADDR_W-1:0] stream_address(input int vault, input int index, input int row);
+    /* verilator no_inline_task */
+    return address(vault, (index / 16) % BANKS, row, index % 16, 0);
+  endfunction
+
+  function automatic logic [511:0] random_data();
+    return {rng.wide(), rng.wide(), rng.wide(), rng.wide()};
+  endfunction
+
+  // REQUEST QUEUE
+  request_t send_queue [$];
+  int send_serial [$];
+  int next_serial = 0;
+  logic [LINE_W-1:0] touched [$];
+  bit touched_seen [logic [LINE_W-1:0]];
+  int outstanding_limit = 1500;
+
+  function automatic int send(input request_t request);
+    logic [LINE_W-1:0] line;
+    line = request.addr[ADDR_W-1:6];
+    if (!touched_seen.exists(line)) begin
+      touched_seen[line] = 1;
+      touched.push_back(line);
+    end
+    send_queue.push_back(request);
+    send_serial.push_back(next_serial);
+    next_serial++;
+    return next_serial - 1;
+  endfunction
+
+  function automatic void send_read(input logic [ADDR_W-1:0] addr, input int beats);
+    void'(send(make_read(addr, beats, '0)));
+  endfunction
+
+  function automatic void send_write(input logic [ADDR_W-1:0] addr, input int beats, input logic [511:0] data);
+    void'(send(make_write(addr, beats, data, '0)));
+  endfunction
+
+  function automatic void send_atomic(input logic [ADDR_W-1:0] addr, input logic [2:0] op,
+                                      input logic [127:0] operand);
+    void'(send(make_atomic(addr, op, operand, '0)));
+  endfunction
+
+  function automatic void read_back_touched();
+    foreach (touched[i]) begin
+      send_read({touched[i], 6'h00}, 4);
+    end
+  endfunction
+
+  function automatic void random_traffic(input int count, input int vaults, input int banks, input int rows,
+                                         input int lines);
+    int kind;
+    int beat;
+    int beats;
+    logic [ADDR_W-1:0] addr;
+    for (int i = 0; i < count; i++) begin
+      beat = rng.below(4);
+      beats = 1 + rng.below(4 - beat);
+      addr = address(rng.below(vaults), (rng.below(banks) * 5) % BANKS, rng.below(rows) * 37,
+                     rng.below(lines) * 3 % 16, beat);
+      kind = rng.below(100);
+      if (kind < 3) begin
+        void'(send(make_read(addr | 34'h8, 1, '0)));
+      end else if (kind < 45) begin
+        send_read(addr, beats);
+      end else if (kind < 85) begin
+        send_write(addr, beats, random_data());
+      end else begin
+        send_atomic(addr, 3'(rng.below(6)), rng.wide());
+      end
+    end
+  endfunction
+
+  // LINK PARTNER, TRANSMIT SIDE
+  // FLITs of the packet being sent, with its serial. A packet gets its tag when it is started.
+  logic [FLIT_W-1:0] flit_queue [$];
+  bit flit_last [$];
+  int flit_serial [$];
+  request_t started [int];
+  bit tag_used [1 << TAG_W];
+  logic [TAG_W-1:0] next_tag = '0;
+  int serial_of_tag [1 << TAG_W];
+  longint submit_at [int];
+  longint response_at [int];
+
+  int rx_credits = 0;           // credits we hold for the quadrant's receiver
+  int rx_credits_since = 0;     // credits returned since the last restart ended
+  int sent_since = 0;           // FLITs sent since the last restart ended
+  bit restart = 1;
+  int ready_low_run = 0;
+  longint flits_sent = 0;
+  longint flits_received = 0;
+  int gap_percent = 0;
+  bit send_enable = 1;
+  int restarts = 0;
+  int cut_requests = 0;
+  bit hold_after_restart = 0;  // no new request until the fate of the old ones is settled
+
+  function automatic logic [TAG_W-1:0] new_tag();
+    for (int i = 0; i < (1 << TAG_W); i++) begin
+      next_tag = next_tag + 1'b1;
+      if (!tag_used[next_tag] && !model.tag_busy(next_tag)) begin
+        tag_used[next_tag] = 1;
+        return next_tag;
+      end
+    end
+    fail("no free tag");
+    return next_tag;
+  endfunction
+
+  function automatic void start_packet();
+    request_t request;
+    logic [639:0] packet;
+    int flits;
+    int serial;
+    request = send_queue.pop_front();
+    serial = send_serial.pop_front();
+    request.tag = new_tag();
+    serial_of_tag[request.tag] = serial;
+    started[serial] = request;
+    packet = request_packet(request);
+    flits = request_flits(request);
+    for (int k = 0; k < flits; k++) begin
+      flit_queue.push_back(packet[FLIT_W*k +: FLIT_W]);
+      flit_last.push_back(k == flits - 1);
+      flit_serial.push_back(serial);
+    end
+  endfunction
+
+  int flits_of_head_sent = 0;
+
+  // A packet cut by a restart is dropped whole by the quadrant, so its remaining FLITs go too.
+  function automatic void drop_cut_packet();
+    int serial;
+    if (flit_queue.size() == 0) begin
+      return;
+    end
+    serial = flit_serial[0];
+    if (started.exists(serial) && flits_of_head_sent > 0) begin
+      while (flit_queue.size() > 0 && flit_serial[0] == serial) begin
+        void'(flit_queue.pop_front());
+        void'(flit_last.pop_front());
+        void'(flit_serial.pop_front());
+      end
+      tag_used[started[serial].tag] = 0;
+      started.delete(serial);
+      cut_requests++;
+    end
+  endfunction
+
+  always @(posedge ck_link) begin : partner_transmit
+    int count;
+    bit now_restart;
+
+    // transfers of the cycle that ended
+    count = 0;
+    if (link_rx_valid[0] && link_rx_ready && !restart) begin
+      count = link_rx_valid[1] ? 2 : 1;
+    end
+    for (int k = 0; k < count; k++) begin
+      flits_sent++;
+      sent_since++;
+      flits_of_head_sent++;
+      if (flit_last[0]) begin
+        model.submit(started[flit_serial[0]], link_cycle);
+        submit_at[flit_serial[0]] = link_cycle;
+        started.delete(flit_serial[0]);
+        flits_of_head_sent = 0;
+      end
+      void'(flit_queue.pop_front());
+      void'(flit_last.pop_front());
+      void'(flit_serial.pop_front());
+    end
+
+    // restart: both ends drop their credits while either ready is low
+    now_restart = !link_rx_ready || !link_tx_ready;
+    if (!link_rx_ready) begin
+      ready_low_run++;
+    end else begin
+      if (ready_low_run > 0 && ready_low_run < 4) begin
+        fail($sformatf("link_rx_ready low for only %0d cycles", ready_low_run));
+      end
+      ready_low_run = 0;
+    end
+    // A restart gives up every request not yet sent, and no new one is sent until the requests
+    // outstanding across it have been settled, because they may or may not take effect.
+    if (now_restart && !restart) begin
+      restarts++;
+      drop_cut_packet();
+      flits_of_head_sent = 0;
+      model.make_optional();
+      while (flit_queue.size() > 0) begin
+        if (flit_last[0]) begin
+          tag_used[started[flit_serial[0]].tag] = 0;
+          started.delete(flit_serial[0]);
+        end
+        void'(flit_queue.pop_front());
+        void'(flit_last.pop_front());
+        void'(flit_serial.pop_front());
+      end
+      send_queue.delete();
+      send_serial.delete();
+      hold_after_restart = 1;
+    end
+    restart = now_restart;
+    if (restart) begin
+      rx_credits = 0;
+      rx_credits_since = 0;
+      sent_since = 0;
+    end else begin
+      rx_credits += int'(link_rx_credit[0]) + int'(link_rx_credit[1]);
+      rx_credits_since += int'(link_rx_credit[0]) + int'(link_rx_credit[1]);
+      if (rx_credits > LINK_PLACES || rx_credits_since - sent_since > LINK_PLACES) begin
+        fail($sformatf("link_rx_credit: %0d credits held, %0d returned against %0d FLITs since the restart",
+                       rx_credits, rx_credits_since, sent_since));
+      end
+    end
+
+    // next FLITs
+    while (flit_queue.size() < 4 && send_queue.size() > 0 && model.outstanding() < outstanding_limit &&
+           !hold_after_restart) begin
+      start_packet();
+    end
+    link_tx_ready <= partner_ready;
+    count = 0;
+    if (!restart && partner_ready && send_enable && (gap_percent == 0 || link_rng.below(100) >= gap_percent)) begin
+      count = flit_queue.size() < rx_credits ? flit_queue.size() : rx_credits;
+      count = count > 2 ? 2 : count;
+    end
+    link_rx_valid <= count == 2 ? 2'b11 : count == 1 ? 2'b01 : 2'b00;
+    link_rx_data <= {count == 2 ? flit_queue[1] : 128'h0, count >= 1 ? flit_queue[0] : 128'h0};
+    rx_credits -= count;
+  end
+
+  // LINK PARTNER, RECEIVE SIDE
+  int tx_places = LINK_PLACES;  // free places in our receive buffer not yet granted
+  int tx_held = 0;              // FLITs held in our receive buffer
+  int tx_granted = 0;           // credits the quadrant holds
+  int hold_percent = 0;
+  logic [FLIT_W*MAX_FLITS-1:0] rsp_packet = '0;
+  int rsp_count = 0;
+  int rsp_flits = 0;
+  bit tx_restart = 1;
+
+  function automatic void take_flit(input logic [FLIT_W-1:0] flit);
+    logic [TAG_W-1:0] tag;
+    flits_received++;
+    tx_held++;
+    if (tx_granted <= 0) begin
+      fail("link_tx FLIT sent without credit");
+    end
+    tx_granted--;
+    if (rsp_count == 0) begin
+      rsp_flits = hdr_lng(flit[63:0]);
+      if (rsp_flits < 1 || rsp_flits > MAX_FLITS) begin
+        fail($sformatf("response header with lng %0d", rsp_flits));
+        rsp_flits = 1;
+      end
+    end
+    rsp_packet[FLIT_W*rsp_count +: FLIT_W] = flit;
+    rsp_count++;
+    if (rsp_count == rsp_flits) begin
+      model.check_response(rsp_packet, rsp_count, link_cycle, tag);
+      response_at[serial_of_tag[tag]] = link_cycle;
+      tag_used[tag] = 0;
+      rsp_count = 0;
+      rsp_packet = '0;
+    end
+  endfunction
+
+  // Both ends see a ready fall a few cycles late through their pin registers. A ready stays low for
+  // at least four cycles so that FLITs already on their way arrive within them, so FLITs in the
+  // first four cycles of a restart are dropped with the cut packet and later ones are errors.
+  int restart_cycles = 0;
+
+  always @(posedge ck_link) begin : partner_receive
+    int grant;
+    bit now_restart;
+    now_restart = !link_rx_ready || !link_tx_ready;
+    restart_cycles = now_restart ? restart_cycles + 1 : 0;
+
+    if (link_tx_valid[1] && !link_tx_valid[0]) begin
+      fail("link_tx_valid lane 1 without lane 0");
+    end
+    if (link_tx_valid != 2'b00 && (now_restart || tx_restart)) begin
+      if (restart_cycles > 4) begin
+        fail($sformatf("link_tx_valid %0d cycles into a restart", restart_cycles));
+      end
+    end else if (link_tx_valid[0] && link_tx_ready) begin
+      take_flit(link_tx_data[127:0]);
+      if (link_tx_valid[1]) begin
+        take_flit(link_tx_data[255:128]);
+      end
+    end
+
+    // the quadrant counts our grants of the cycle that ended
+    if (!now_restart && !tx_restart) begin
+      tx_granted += int'(link_tx_credit[0]) + int'(link_tx_credit[1]);
+    end
+
+    // a cut response is lost, and we grant our whole free space again after the restart
+    if (now_restart && !tx_restart) begin
+      rsp_count = 0;
+      rsp_packet = '0;
+    end
+    if (now_restart) begin
+      tx_granted = 0;
+      tx_places = LINK_PLACES - tx_held;
+    end
+    tx_restart = now_restart;
+
+    // free held FLITs, then grant
+    while (tx_held > 0 && (hold_percent == 0 || link_rng.below(100) >= hold_percent)) begin
+      tx_held--;
+      tx_places++;
+      if (hold_percent > 0) begin
+        break;
+      end
+    end
+    grant = 0;
+    if (!now_restart) begin
+      grant = tx_places > 2 ? 2 : tx_places;
+    end
+    tx_places -= grant;
+    link_tx_credit <= grant == 2 ? 2'b11 : grant == 1 ? 2'b01 : 2'b00;
+  end
+
+  // CONFIGURATION PORT
+  bit cfg_op_write [$];
+  logic [10:0] cfg_op_addr [$];
+  logic [31:0] cfg_op_data [$];
+  bit cfg_op_check [$];
+  string cfg_op_what [$];
+  bit cfg_busy = 0;
+  int cfg_waited = 0;
+  bit cfg_hold = 0;
+  bit cfg_ack_seen = 0;
+  logic [31:0] cfg_last_read = '0;
+
+  always @(posedge cfg_ck) begin : configuration_driver
+    if (cfg_ack && cfg_ack_seen) begin
+      fail("cfg_ack high for two cycles");
+    end
+    if (cfg_ack && !cfg_valid) begin
+      fail("cfg_ack without cfg_valid");
+    end
+    cfg_ack_seen <= cfg_ack;
+    if (cfg_busy) begin
+      if (cfg_ack && cfg_valid) begin
+        cfg_last_read = cfg_rdata;
+        if (cfg_op_check[0] && cfg_rdata !== cfg_op_data[0]) begin
+          fail($sformatf("%s: cfg 0x%03h reads 0x%08h, expected 0x%08h", cfg_op_what[0], cfg_op_addr[0],
+                         cfg_rdata, cfg_op_data[0]));
+        end
+        cfg_busy = 0;
+        void'(cfg_op_write.pop_front());
+        void'(cfg_op_addr.pop_front());
+        void'(cfg_op_data.pop_front());
+        void'(cfg_op_check.pop_front());
+        void'(cfg_op_what.pop_front());
+        cfg_valid <= 1'b0;
+        cfg_write <= 1'b0;
+      end else begin
+        cfg_waited++;
+        if (cfg_waited == CFG_ACK_LIMIT && !cfg_hold) begin
+          fail($sformatf("no cfg_ack within %0d ck_cfg cycles for 0x%03h", CFG_ACK_LIMIT, cfg_op_addr[0]));
+        end
+      end
+    end else if (cfg_op_addr.size() > 0) begin
+      cfg_valid <= 1'b1;
+      cfg_write <= cfg_op_write[0];
+      cfg_addr <= cfg_op_addr[0];
+      cfg_wdata <= cfg_op_write[0] ? cfg_op_data[0] : 32'h0;
+      cfg_busy = 1;
+      cfg_waited = 0;
+    end
+  end
+
+  function automatic void cfg_push(input bit write, input logic [10:0] addr, input logic [31:0] data,
+                                   input bit check, input string what);
+    cfg_op_write.push_back(write);
+    cfg_op_addr.push_back(addr);
+    cfg_op_data.push_back(data);
+    cfg_op_check.push_back(check);
+    cfg_op_what.push_back(what);
+  endfunction
+
+  function automatic void cfg_write_word(input logic [10:0] addr, input logic [31:0] value);
+    cfg_push(1'b1, addr, value, 1'b0, "");
+  endfunction
+
+  function automatic void cfg_expect(input logic [10:0] addr, input logic [31:0] value, input string what);
+    cfg_push(1'b0, addr, value, 1'b1, what);
+  endfunction
+
+  task automatic cfg_sync();
+    while (cfg_op_addr.size() > 0 || cfg_busy) begin
+      @(posedge ck_core);
+    end
+  endtask
+
+  // DRAM MODELS
+  // The vault's start-up ends T_RP after it has precharged banks 0 to 15 in consecutive cycles, and
+  // the refresh deadline runs from there. The bench cannot see the vault's req_ready at this level.
+  int precharge_run [4];
+  always @(posedge tsv0_ck) watch_startup(0, tsv0_row_pre, tsv0_row_bank);
+  always @(posedge tsv1_ck) watch_startup(1, tsv1_row_pre, tsv1_row_bank);
+  always @(posedge tsv2_ck) watch_startup(2, tsv2_row_pre, tsv2_row_bank);
+  always @(posedge tsv3_ck) watch_startup(3, tsv3_row_pre, tsv3_row_bank);
+
+  function automatic void watch_startup(input int vault, input logic pre, input logic [3:0] bank);
+    if (pre && int'(bank) == precharge_run[vault]) begin
+      precharge_run[vault]++;
+    end else begin
+      precharge_run[vault] = (pre && bank == 0) ? 1 : 0;
+    end
+    if (precharge_run[vault] == BANKS) begin
+      case (vault)
+        0: dram0.restart_refresh(dram0.t_refi + dram0.t_rp);
+        1: dram1.restart_refresh(dram1.t_refi + dram1.t_rp);
+        2: dram2.restart_refresh(dram2.t_refi + dram2.t_rp);
+        default: dram3.restart_refresh(dram3.t_refi + dram3.t_rp);
+      endcase
+      precharge_run[vault] = 0;
+    end
+  endfunction
+
+  function automatic longint read_beats(input int vault);
+    case (vault)
+      0: return dram0.read_beats;
+      1: return dram1.read_beats;
+      2: return dram2.read_beats;
+      default: return dram3.read_beats;
+    endcase
+  endfunction
+
+  function automatic longint write_beats(input int vault);
+    case (vault)
+      0: return dram0.write_beats;
+      1: return dram1.write_beats;
+      2: return dram2.write_beats;
+      default: return dram3.write_beats;
+    endcase
+  endfunction
+
+  // RESETS AND DRAINS
+  task automatic wait_link_up(input int limit);
+    int waited;
+    waited = 0;
+    while (!(link_rx_ready && link_tx_ready && rx_credits_since > 0)) begin
+      @(posedge ck_link);
+      waited++;
+      if (waited > limit) begin
+        fail("link did not come up");
+        break;
+      end
+    end
+  endtask
+
+  // The quadrant is empty, so every place of the ingress buffer must come back as a credit.
+  task automatic check_credits(input string what);
+    int waited;
+    waited = 0;
+    while (rx_credits + int'(link_rx_valid[0]) + int'(link_rx_valid[1]) != LINK_PLACES && waited < 200) begin
+      @(posedge ck_link);
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail($sformatf("%s: %0d link credits held with the quadrant empty, %0d expected", what, rx_credits,
+                     LINK_PLACES));
+    end
+  endtask
+
+  task automatic drain(input int limit, input string what);
+    int waited;
+    int responses;
+    waited = 0;
+    responses = model.responses;
+    while (send_queue.size() > 0 || flit_queue.size() > 0 || model.required_outstanding() > 0 ||
+           cfg_op_addr.size() > 0) begin
+      @(posedge ck_link);
+      waited++;
+      if (model.responses != responses) begin
+        responses = model.responses;
+        waited = 0;
+      end
+      if (waited > limit) begin
+        foreach (model.expected[tag]) begin
+          if (!model.expected[tag].optional) begin
+            $display("first missing: tag 0x%03h cmd 0x%02h addr 0x%09h sent at link cycle %0d", tag,
+                     model.expected[tag].cmd, model.expected[tag].addr, model.expected[tag].sent_cycle);
+            break;
+          end
+        end
+        fail($sformatf("%s: %0d requests queued and %0d responses missing, none for %0d cycles", what,
+                       send_queue.size() + flit_queue.size(), model.required_outstanding(), limit));
+        break;
+      end
+    end
+    repeat (20) @(posedge ck_link);
+  endtask
+
+  // Responses of requests that a reset or restart may have lost come, if at all, within this wait.
+  task automatic settle_lost(input string what);
+    logic [LINE_W-1:0] lines [$];
+    repeat (3000) @(posedge ck_link);
+    model.drop_optional();
+    for (int t = 0; t < (1 << TAG_W); t++) begin
+      tag_used[t] = model.tag_busy(TAG_W'(t));
+    end
+    hold_after_restart = 0;
+    model.unknown_lines(lines);
+    foreach (lines[i]) begin
+      send_write({lines[i], 6'h00}, 4, random_data());
+    end
+    drain(6000, what);
+  endtask
+
+  task automatic pulse_reset(input bit core, input bit link);
+    if (core) begin
+      rst_core_n <= 1'b0;
+    end
+    if (link) begin
+      rst_link_n <= 1'b0;
+    end
+    repeat (RESET_CYCLES) @(posedge ck_core);
+    rst_core_n <= 1'b1;
+    rst_link_n <= 1'b1;
+    if (core) begin
+      for (int v = 0; v < 4; v++) begin
+        model.clear_counts(v);
+      end
+      dram0.expect_startup(STARTUP_WAIT);
+      dram1.expect_startup(STARTUP_WAIT);
+      dram2.expect_startup(STARTUP_WAIT);
+      dram3.expect_startup(STARTUP_WAIT);
+    end
+  endtask
+
+  // TESTS
+  task automatic measure_streams(input int vault_a, input int vault_b, input bit writes, output real gbps);
+    longint start_a;
+    longint start_b;
+    real rate_a;
+    real rate_b;
+    while ((writes ? write_beats(vault_a) : read_beats(vault_a)) < 64 ||
+           (writes ? write_beats(vault_b) : read_beats(vault_b)) < 64) begin
+      @(posedge tsv0_ck);
+    end
+    start_a = writes ? write_beats(vault_a) : read_beats(vault_a);
+    start_b = writes ? write_beats(vault_b) : read_beats(vault_b);
+    repeat (FIGURE_WINDOW) @(posedge tsv0_ck);
+    rate_a = real'((writes ? write_beats(vault_a) : read_beats(vault_a)) - start_a) * 16.0 /
+             (real'(FIGURE_WINDOW) * 2.0 * period_ns);
+    rate_b = real'((writes ? write_beats(vault_b) : read_beats(vault_b)) - start_b) * 16.0 /
+             (real'(FIGURE_WINDOW) * 2.0 * period_ns);
+    $display("vault %0d %0.2f GB/s, vault %0d %0.2f GB/s, %s", vault_a, rate_a, vault_b, rate_b,
+             writes ? "writes" : "reads");
+    gbps = rate_a < rate_b ? rate_a : rate_b;
+  endtask
+
+  task automatic test_workload();
+    real figure;
+    real gbps;
+    figure = 1000.0;
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int i = 0; i < 500; i++) begin
+        send_read(stream_address(pair, i, 11), 4);
+        send_read(stream_address(pair + 2, i, 11), 4);
+      end
+      measure_streams(pair, pair + 2, 1'b0, gbps);
+      figure = gbps < figure ? gbps : figure;
+      drain(6000, "read streams");
+      for (int i = 0; i < 500; i++) begin
+        send_write(stream_address(pair, i, 11), 4, random_data());
+        send_write(stream_address(pair + 2, i, 11), 4, random_data());
+      end
+      measure_streams(pair, pair + 2, 1'b1, gbps);
+      figure = gbps < figure ? gbps : figure;
+      drain(6000, "write streams");
+    end
+    for (int i = 0; i < 64; i++) begin
+      send_read(stream_address(i % 4, i * 7, 11), 4);
+    end
+    drain(6000, "read back");
+    $display("FIGURE stream_gbps %0.2f", figure);
+  endtask
+
+  task automatic test_linkrate();
+    longint rx_start;
+    longint tx_start;
+    real rx_rate;
+    real tx_rate;
+
+    // 32-byte writes to vaults 0 and 1 and 32-byte reads from vaults 2 and 3, in turn, fill both
+    // directions of the link and load those vaults to three quarters, with no read-write turnaround.
+    for (int i = 0; i < 3000; i++) begin
+      send_write(stream_address(i % 2, i / 2, 5) | 34'h20 * (i / 2 % 2), 2, random_data());
+      send_read(stream_address(2 + i % 2, i / 2, 5) | 34'h20 * (i / 2 % 2), 2);
+    end
+    repeat (1500) @(posedge ck_link);
+    rx_start = flits_sent;
+    tx_start = flits_received;
+    repeat (1000) @(posedge ck_link);
+    rx_rate = real'(flits_sent - rx_start) / 1000.0;
+    tx_rate = real'(flits_received - tx_start) / 1000.0;
+    $display("link rx %0.3f, tx %0.3f FLITs per ck_link cycle", rx_rate, tx_rate);
+    if (rx_rate < 1.95 || tx_rate < 1.95) begin
+      fail($sformatf("link not at full rate: rx %0.3f, tx %0.3f FLITs per cycle, 2 expected", rx_rate, tx_rate));
+    end
+    drain(6000, "link rate");
+    check_credits("after link rate");
+  endtask
+
+  task automatic test_random();
+    gap_percent = 15;
+    hold_percent = 30;
+    random_traffic(2500, 4, 3, 2, 4);
+    drain(6000, "random traffic");
+    gap_percent = 0;
+    hold_percent = 0;
+    read_back_touched();
+    drain(6000, "read back");
+    check_credits("after random traffic");
+  endtask
+
+  task automatic reset_round(input bit core, input bit link, input int offset);
+    int waited;
+    gap_percent = 5;
+    random_traffic(600, 4, 2, 4, 0);
+    repeat (100 + rng.below(300)) @(posedge ck_link);
+
+    // place the reset after a transfer into the link FIFO
+    waited = 0;
+    while (!(link_rx_valid[0] && link_rx_ready) && waited < 5000) begin
+      @(posedge ck_link);
+      waited++;
+    end
+    if (waited >= 5000) begin
+      fail("no link transfer to place the reset on");
+    end
+    repeat (offset) @(posedge ck_link);
+    $display("link cycle %0d: reset core %0d link %0d, %0d ck_link cycles after a transfer", link_cycle, core,
+             link, offset);
+    send_queue.delete();
+    send_serial.delete();
+    model.make_optional();
+    pulse_reset(core, link);
+    wait_link_up(5000);
+    gap_percent = 0;
+    settle_lost("after reset");
+    read_back_touched();
+    drain(6000, "read back after reset");
+    check_credits("after reset");
+  endtask
+
+  task automatic test_reset(input bit core, input bit link);
+    for (int offset = 0; offset < 5; offset++) begin
+      reset_round(core, link, offset);
+    end
+  endtask
+
+  task automatic test_restart();
+    for (int round = 0; round < 4; round++) begin
+      gap_percent = 5;
+      random_traffic(500, 4, 2, 4, 0);
+      repeat (200 + rng.below(500)) @(posedge ck_link);
+      $display("link cycle %0d: partner restart", link_cycle);
+      partner_ready = 1'b0;
+      repeat (RESTART_LOW + 1) @(posedge ck_link);
+      partner_ready = 1'b1;
+      wait_link_up(2000);
+      drain(6000, "after restart");
+      settle_lost("after restart");
+      check_credits("after restart");
+    end
+    read_back_touched();
+    drain(6000, "read back");
+  endtask
+
+  task automatic test_cfg();
+    cfg_expect({3'd0, QREG_ID}, QUADRANT_ID, "quadrant ID");
+    cfg_expect({3'd0, QREG_STATUS}, 32'h0000_001f, "quadrant STATUS");
+    cfg_expect({3'd0, QREG_SCRATCH}, 32'h0, "SCRATCH reset");
+    cfg_write_word({3'd0, QREG_SCRATCH}, 32'h5a5a_c3c3);
+    cfg_expect({3'd0, QREG_SCRATCH}, 32'h5a5a_c3c3, "SCRATCH");
+    cfg_write_word({3'd0, QREG_SCRATCH}, 32'ha5a5_3c3c);
+    cfg_expect({3'd0, QREG_SCRATCH}, 32'ha5a5_3c3c, "SCRATCH");
+    cfg_write_word({3'd0, QREG_ID}, 32'h0);
+    cfg_expect({3'd0, QREG_ID}, QUADRANT_ID, "quadrant ID after write");
+    cfg_write_word({3'd0, 8'h40}, 32'hffff_ffff);
+    cfg_expect({3'd0, 8'h40}, 32'h0, "unknown quadrant word");
+    for (int target = 1; target < 4; target++) begin
+      cfg_write_word({3'(target), 8'h02}, 32'h1234_5678);
+      cfg_expect({3'(target), 8'h02}, 32'h0, "empty target");
+    end
+    for (int vault = 0; vault < 4; vault++) begin
+      cfg_expect({3'(4 + vault), REG_ID}, VAULT_ID, "vault ID");
+      cfg_expect({3'(4 + vault), REG_STATUS}, 32'h0000_0003, "vault STATUS");
+      cfg_expect({3'(4 + vault), REG_T_RCD}, DEF_T_RCD, "vault T_RCD");
+      cfg_expect({3'(4 + vault), REG_T_REFI}, DEF_T_REFI, "vault T_REFI");
+      cfg_write_word({3'(4 + vault), REG_AGE_LIMIT}, 32'(20 + vault));
+    end
+    for (int vault = 0; vault < 4; vault++) begin
+      cfg_expect({3'(4 + vault), REG_AGE_LIMIT}, 32'(20 + vault), "vault AGE_LIMIT");
+      cfg_expect({3'(4 + vault), REG_ECC_CORRECTED}, 32'h0, "vault ECC count");
+    end
+    cfg_sync();
+
+    // register traffic beside request traffic
+    random_traffic(400, 4, 2, 4, 0);
+    for (int i = 0; i < 40; i++) begin
+      cfg_expect({3'(4 + i % 4), REG_ID}, VAULT_ID, "vault ID under traffic");
+      cfg_write_word({3'd0, QREG_SCRATCH}, 32'(i));
+      cfg_expect({3'd0, QREG_SCRATCH}, 32'(i), "SCRATCH under traffic");
+    end
+    drain(6000, "cfg under traffic");
+    cfg_sync();
+
+    // A request open at a core reset is held by the network and served after the reset. It may
+    // also be served just before the reset takes the port, so its value is not checked.
+    cfg_hold = 1;
+    cfg_push(1'b0, {3'd5, REG_AGE_LIMIT}, '0, 1'b0, "");
+    @(posedge ck_core);
+    pulse_reset(1'b1, 1'b0);
+    wait_link_up(5000);
+    cfg_sync();
+    cfg_hold = 0;
+    cfg_expect({3'd5, REG_AGE_LIMIT}, DEF_AGE_LIMIT, "vault AGE_LIMIT after reset");
+    cfg_expect({3'd0, QREG_SCRATCH}, 32'h0, "SCRATCH after reset");
+    repeat (600) @(posedge ck_core);
+    cfg_expect({3'd0, QREG_STATUS}, 32'h0000_001f, "quadrant STATUS after reset");
+    cfg_sync();
+  endtask
+
+  task automatic test_forward();
+    logic [ADDR_W-1:0] line;
+    for (int vault = 0; vault < 4; vault++) begin
+      line = address(vault, 2, 100, 3, 0);
+      send_write(line, 4, random_data());
+      send_write(line, 1, random_data());
+      send_read(line, 4);
+      line = address(vault, 4, 100, 5, 0);
+      send_write(line, 4, random_data());
+      send_atomic(line, OP_ADD128, rng.wide());
+      send_read(line, 4);
+      line = address(vault, 6, 7, 1, 0);
+      send_read(address(vault, 6, 7, 9, 0), 4);
+      send_write(line, 4, random_data());
+      send_read(line, 4);
+      send_read(line | 34'h10, 2);
+    end
+    drain(6000, "forward sequences");
+    for (int i = 0; i < 200; i++) begin
+      line = stream_address(i % 4, i, 21);
+      send_write(line, 4, random_data());
+      send_read(line, 4);
+      if (i % 3 == 0) begin
+        send_read(line | 34'h20, 2);
+      end
+    end
+    drain(6000, "write stream with reads");
+    read_back_touched();
+    drain(6000, "read back");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(150_000 * 1ns);
+    fail("watchdog: run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    link_rng = new(seed + 100);
+
+    repeat (RESET_CYCLES) @(posedge ck_core);
+    rst_core_n <= 1'b1;
+    rst_link_n <= 1'b1;
+
+    // The TSV registers hold their power-up state until the ck_dram reset has taken them, so the DRAM
+    // models start listening once that has passed the reset pipeline. Their cycle count starts at
+    // the restart of ck_dram, so the start-up wait ends at cycle 96.
+    repeat (24) @(posedge ck_core);
+    dram0.active = 1;
+    dram1.active = 1;
+    dram2.active = 1;
+    dram3.active = 1;
+    dram0.quiet_first = 2;
+    dram1.quiet_first = 2;
+    dram2.quiet_first = 2;
+    dram3.quiet_first = 2;
+    dram0.quiet_last = STARTUP_WAIT;
+    dram1.quiet_last = STARTUP_WAIT;
+    dram2.quiet_last = STARTUP_WAIT;
+    dram3.quiet_last = STARTUP_WAIT;
+    dram0.name = "dram0";
+    dram1.name = "dram1";
+    dram2.name = "dram2";
+    dram3.name = "dram3";
+    wait_link_up(5000);
+    repeat (600) @(posedge ck_core);
+
+    case (test)
+      "workload": test_workload();
+      "linkrate": test_linkrate();
+      "random": test_random();
+      "reset_core": test_reset(1'b1, 1'b0);
+      "reset_link": test_reset(1'b0, 1'b1);
+      "reset_both": test_reset(1'b1, 1'b1);
+      "restart": test_restart();
+      "cfg": test_cfg();
+      "forward": test_forward();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    drain(6000, "end of run");
+    $display("%0d responses checked, %0d dropped, %0d requests cut, %0d restarts, %0d core cycles",
+             model.responses, model.dropped, cut_requests, restarts, core_cycle);
+    if (bench_errors == 0 && model.errors == 0 && dram_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("bench %0d, model %0d, DRAM %0d errors", bench_errors, model.errors, dram_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

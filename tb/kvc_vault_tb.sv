@@ -1,0 +1,1276 @@
+module kvc_vault_tb;
+
+  import kvc_pkg::*;
+  import kvc_ref_model::*;
+
+  localparam int RESET_CYCLES = 40;      // minimum reset length, ck_core cycles
+  localparam int RESET_REACH = 12;       // ck_core cycles until the vault's logic is held
+  localparam int READY_LIMIT = 2 * 200 + 16;  // ck_core cycles from reset release to req_ready
+  localparam int REG_ACK_LIMIT = 8;
+  localparam int TIMING_QUIET = 300;     // ck_dram cycles with the window empty before a timing write
+  localparam int STARTUP_WAIT = 96;      // max(40, T_RAS, T_WR + 4, T_RTP, T_RFC) at reset values
+  localparam int MAX_WINDOW = 56;
+  localparam int FIGURE_WINDOW = 1000;   // ck_dram cycles
+
+  // CLOCK
+  real period_ns;
+  logic ck_core = 1'b0;
+  longint core_cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.8;
+    end
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      ck_core = ~ck_core;
+    end
+  end
+
+  always @(posedge ck_core) begin
+    core_cycle++;
+  end
+
+  // DUT
+  logic rst_core_n = 1'b0;
+  logic [3:0] scan_out;
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [FLIT_W-1:0] req_data = '0;
+  logic req_last = 1'b0;
+  logic rsp_valid;
+  logic rsp_ready = 1'b0;
+  logic [FLIT_W-1:0] rsp_data;
+  logic rsp_last;
+  logic reg_valid = 1'b0;
+  logic reg_write = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic tsv_ck;
+  logic tsv_row_act;
+  logic tsv_row_pre;
+  logic tsv_row_ref;
+  logic [3:0] tsv_row_bank;
+  logic [17:0] tsv_row_addr;
+  logic tsv_col_rd;
+  logic tsv_col_wr;
+  logic [3:0] tsv_col_bank;
+  logic [5:0] tsv_col_addr;
+  logic [1:0] tsv_col_beats;
+  logic [143:0] tsv_wdata;
+  logic [143:0] tsv_rdata;
+  logic tsv_rdata_valid;
+
+  kvc_vault dut (
+    .ck_core        (ck_core),
+    .rst_core_n     (rst_core_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (4'h0),
+    .scan_out       (scan_out),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_data       (req_data),
+    .req_last       (req_last),
+    .rsp_valid      (rsp_valid),
+    .rsp_ready      (rsp_ready),
+    .rsp_data       (rsp_data),
+    .rsp_last       (rsp_last),
+    .reg_valid      (reg_valid),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .tsv_ck         (tsv_ck),
+    .tsv_row_act    (tsv_row_act),
+    .tsv_row_pre    (tsv_row_pre),
+    .tsv_row_ref    (tsv_row_ref),
+    .tsv_row_bank   (tsv_row_bank),
+    .tsv_row_addr   (tsv_row_addr),
+    .tsv_col_rd     (tsv_col_rd),
+    .tsv_col_wr     (tsv_col_wr),
+    .tsv_col_bank   (tsv_col_bank),
+    .tsv_col_addr   (tsv_col_addr),
+    .tsv_col_beats  (tsv_col_beats),
+    .tsv_wdata      (tsv_wdata),
+    .tsv_rdata      (tsv_rdata),
+    .tsv_rdata_valid(tsv_rdata_valid)
+  );
+
+  kvc_dram_model dram (
+    .tsv_ck         (tsv_ck),
+    .tsv_row_act    (tsv_row_act),
+    .tsv_row_pre    (tsv_row_pre),
+    .tsv_row_ref    (tsv_row_ref),
+    .tsv_row_bank   (tsv_row_bank),
+    .tsv_row_addr   (tsv_row_addr),
+    .tsv_col_rd     (tsv_col_rd),
+    .tsv_col_wr     (tsv_col_wr),
+    .tsv_col_bank   (tsv_col_bank),
+    .tsv_col_addr   (tsv_col_addr),
+    .tsv_col_beats  (tsv_col_beats),
+    .tsv_wdata      (tsv_wdata),
+    .tsv_rdata      (tsv_rdata),
+    .tsv_rdata_valid(tsv_rdata_valid)
+  );
+
+  // BENCH STATE
+  memory_ref model = new("vault");
+  random_source rng = new(1);
+  random_source gap_rng = new(2);
+  random_source stall_rng = new(3);
+  string test = "workload";
+  int unsigned seed = 1;
+  int unsigned bench_errors = 0;
+
+  request_t send_queue [$];
+  int send_serial [$];
+  int next_serial = 0;
+  request_t current;
+  int current_serial = 0;
+  logic [FLIT_W*MAX_FLITS-1:0] current_packet;
+  int current_flits = 0;
+  bit sending = 0;
+  int send_index = 0;
+  bit send_flush = 0;
+  int gap_percent = 0;
+  int stall_percent = 0;
+  int outstanding_limit = 1024;
+  bit tag_used [1 << TAG_W];
+  logic [TAG_W-1:0] next_tag = '0;
+  int serial_of_tag [1 << TAG_W];
+  longint accept_at [int];
+  longint response_at [int];
+  longint accept_log [$];
+
+  logic [FLIT_W*MAX_FLITS-1:0] rsp_packet = '0;
+  int rsp_count = 0;
+
+  bit reset_quiet = 0;
+  bit in_reset = 1;
+  longint ready_cycle = 0;
+
+  logic [LINE_W-1:0] touched [$];
+  bit touched_seen [logic [LINE_W-1:0]];
+
+
+  function automatic void fail(input string text);
+    bench_errors++;
+    $error("cycle %0d: %s", core_cycle, text);
+  endfunction
+
+  // ADDRESSES
+  function automatic logic [ADDR_W-1:0] address(input int bank, input int row, input int line,
+                                                input int beat);
+    /* verilator no_inline_task */
+    logic [ADDR_W-1:0] addr;
+    addr = '0;
+    addr[5:4] = 2'(beat);
+    addr[11:8] = 4'(line);
+    addr[15:12] = 4'(bank);
+    addr[33:16] = 18'(row);
+    return addr;
+  endfunction
+
+  function automatic logic [ADDR_W-1:0] line_address(input logic [LINE_W-1:0] line);
+    /* verilator no_inline_task */
+    return {line, 6'h00};
+  endfunction
+
+  function automatic dram_key_t key_of(input logic [ADDR_W-1:0] addr);
+    /* verilator no_inline_task */
+    return key_of_beat(addr[ADDR_W-1:4]);
+  endfunction
+
+  // Open-row stream: consecutive lines, sixteen to a row, then the next bank.
+  function automatic logic [ADDR_W-1:0] stream_address(input int index, input int row);
+    /* verilator no_inline_task */
+    return address((index / 16) % BANKS, row, index % 16, 0);
+  endfunction
+
+  // REQUESTS
+  function automatic logic [TAG_W-1:0] new_tag();
+    for (int i = 0; i < (1 << TAG_W); i++) begin
+      next_tag = next_tag + 1'b1;
+      if (!tag_used[next_tag] && !model.tag_busy(next_tag)) begin
+        tag_used[next_tag] = 1;
+        return next_tag;
+      end
+    end
+    fail("no free tag");
+    return next_tag;
+  endfunction
+
+  function automatic void rebuild_tags();
+    for (int t = 0; t < (1 << TAG_W); t++) begin
+      tag_used[t] = model.tag_busy(TAG_W'(t));
+    end
+  endfunction
+
+  // Requests are queued here and get their tags when the driver starts them.
+  function automatic int send(input request_t request);
+    logic [LINE_W-1:0] line;
+    line = request.addr[ADDR_W-1:6];
+    if (!touched_seen.exists(line)) begin
+      touched_seen[line] = 1;
+      touched.push_back(line);
+    end
+    send_queue.push_back(request);
+    send_serial.push_back(next_serial);
+    next_serial++;
+    return next_serial - 1;
+  endfunction
+
+  function automatic void send_read(input logic [ADDR_W-1:0] addr, input int beats);
+    void'(send(make_read(addr, beats, '0)));
+  endfunction
+
+  function automatic void send_write(input logic [ADDR_W-1:0] addr, input int beats,
+                                     input logic [511:0] data);
+    void'(send(make_write(addr, beats, data, '0)));
+  endfunction
+
+  function automatic void send_atomic(input logic [ADDR_W-1:0] addr, input logic [2:0] op,
+                                      input logic [127:0] operand);
+    void'(send(make_atomic(addr, op, operand, '0)));
+  endfunction
+
+  function automatic logic [511:0] random_data();
+    return {rng.wide(), rng.wide(), rng.wide(), rng.wide()};
+  endfunction
+
+  // REQUEST DRIVER
+  always @(posedge ck_core) begin : driver
+    if (req_valid && req_ready) begin
+      accept_log.push_back(core_cycle);
+      if (accept_log.size() > 64) begin
+        void'(accept_log.pop_front());
+      end
+      if (req_last) begin
+        sending = 0;
+        send_index = 0;
+        accept_at[current_serial] = core_cycle;
+        model.submit(current, core_cycle);
+      end else begin
+        send_index++;
+      end
+    end
+    if (send_flush) begin
+      send_queue.delete();
+      send_serial.delete();
+      sending = 0;
+      send_index = 0;
+      send_flush = 0;
+      req_valid <= 1'b0;
+      req_last <= 1'b0;
+    end else if (req_valid && !req_ready) begin
+      // held until taken
+    end else begin
+      if (!sending && send_queue.size() > 0 && model.outstanding() < outstanding_limit) begin
+        current = send_queue.pop_front();
+        current_serial = send_serial.pop_front();
+        current.tag = new_tag();
+        serial_of_tag[current.tag] = current_serial;
+        current_packet = request_packet(current);
+        current_flits = request_flits(current);
+        sending = 1;
+        send_index = 0;
+      end
+      if (sending && (gap_percent == 0 || gap_rng.below(100) >= gap_percent)) begin
+        req_valid <= 1'b1;
+        req_data <= current_packet[FLIT_W*send_index +: FLIT_W];
+        req_last <= (send_index == current_flits - 1);
+      end else begin
+        req_valid <= 1'b0;
+        req_last <= 1'b0;
+      end
+    end
+  end
+
+  function automatic longint first_accept_after(input longint cycle);
+    foreach (accept_log[i]) begin
+      if (accept_log[i] >= cycle) begin
+        return accept_log[i];
+      end
+    end
+    return -1;
+  endfunction
+
+  // RESPONSE MONITOR
+  logic rsp_ready_held = 1'b0;
+  logic rsp_valid_seen = 1'b0;
+  logic [FLIT_W-1:0] rsp_data_seen;
+  logic rsp_last_seen;
+  logic reg_ack_seen = 1'b0;
+
+  always @(posedge ck_core) begin : monitor
+    logic [TAG_W-1:0] tag;
+    if (!in_reset && rsp_valid_seen && !rsp_ready_held && (!rsp_valid || rsp_data != rsp_data_seen ||
+                                                         rsp_last != rsp_last_seen)) begin
+      fail("rsp_valid dropped or rsp_data changed before rsp_ready");
+    end
+    rsp_valid_seen <= rsp_valid;
+    rsp_data_seen <= rsp_data;
+    rsp_last_seen <= rsp_last;
+    rsp_ready_held <= rsp_ready;
+    if (rsp_valid && rsp_ready) begin
+      if (rsp_count < MAX_FLITS) begin
+        rsp_packet[FLIT_W*rsp_count +: FLIT_W] = rsp_data;
+      end
+      rsp_count++;
+      if (rsp_last) begin
+        model.check_response(rsp_packet, rsp_count, core_cycle, tag);
+        response_at[serial_of_tag[tag]] = core_cycle;
+        tag_used[tag] = 0;
+        rsp_count = 0;
+        rsp_packet = '0;
+      end else if (rsp_count >= MAX_FLITS) begin
+        fail("response longer than five FLITs");
+        rsp_count = 0;
+      end
+    end
+    if (reset_quiet) begin
+      if (req_ready) begin
+        fail("req_ready high while the vault is in reset");
+      end
+      if (rsp_valid) begin
+        fail("rsp_valid high while the vault is in reset");
+      end
+      if (reg_ack) begin
+        fail("reg_ack high while the vault is in reset");
+      end
+    end
+    if (!in_reset && reg_ack && !reg_valid) begin
+      fail("reg_ack without reg_valid");
+    end
+    if (!in_reset && reg_ack && reg_ack_seen) begin
+      fail("reg_ack high for two cycles");
+    end
+    reg_ack_seen <= reg_ack;
+    rsp_ready <= stall_percent == 0 || stall_rng.below(100) >= stall_percent;
+  end
+
+  // REGISTER BUS
+  bit reg_op_write [$];
+  logic [7:0] reg_op_addr [$];
+  logic [31:0] reg_op_data [$];
+  bit reg_op_check [$];
+  string reg_op_what [$];
+  bit reg_busy = 0;
+  bit reg_hold = 1;
+  int reg_waited = 0;
+  logic [31:0] reg_last_read = '0;
+
+  always @(posedge ck_core) begin : register_driver
+    if (reg_busy) begin
+      if (reg_ack && reg_valid) begin
+        reg_last_read = reg_rdata;
+        if (reg_op_write[0] && reg_op_addr[0] >= REG_T_RCD && reg_op_addr[0] <= REG_T_RL) begin
+          model_timing(reg_op_addr[0], int'(reg_op_data[0]));
+        end
+        if (reg_op_check[0] && reg_rdata !== reg_op_data[0]) begin
+          fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", reg_op_what[0], reg_op_addr[0],
+                         reg_rdata, reg_op_data[0]));
+        end
+        reg_busy = 0;
+      end else begin
+        reg_waited++;
+        if (reg_waited == REG_ACK_LIMIT) begin
+          fail($sformatf("no reg_ack within %0d cycles for address 0x%02h", REG_ACK_LIMIT, reg_op_addr[0]));
+        end
+        if (reg_waited > 200) begin
+          reg_busy = 0;
+        end
+      end
+      if (!reg_busy) begin
+        void'(reg_op_write.pop_front());
+        void'(reg_op_addr.pop_front());
+        void'(reg_op_data.pop_front());
+        void'(reg_op_check.pop_front());
+        void'(reg_op_what.pop_front());
+        reg_valid <= 1'b0;
+        reg_write <= 1'b0;
+      end
+    end else if (reg_op_addr.size() > 0 && !reg_hold) begin
+      reg_valid <= 1'b1;
+      reg_write <= reg_op_write[0];
+      reg_addr <= reg_op_addr[0];
+      reg_wdata <= reg_op_write[0] ? reg_op_data[0] : 32'h0;
+      reg_busy = 1;
+      reg_waited = 0;
+    end
+  end
+
+  function automatic void reg_push(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                                   input bit check, input string what);
+    reg_op_write.push_back(write);
+    reg_op_addr.push_back(addr);
+    reg_op_data.push_back(data);
+    reg_op_check.push_back(check);
+    reg_op_what.push_back(what);
+  endfunction
+
+  function automatic void reg_write_word(input logic [7:0] addr, input logic [31:0] value);
+    reg_push(1'b1, addr, value, 1'b0, "");
+  endfunction
+
+  function automatic void reg_expect(input logic [7:0] addr, input logic [31:0] expected, input string what);
+    reg_push(1'b0, addr, expected, 1'b1, what);
+  endfunction
+
+  task automatic reg_sync();
+    while (reg_op_addr.size() > 0 || reg_busy) begin
+      @(posedge ck_core);
+    end
+  endtask
+
+  task automatic reg_read_word(input logic [7:0] addr, output logic [31:0] value);
+    reg_push(1'b0, addr, '0, 1'b0, "");
+    reg_sync();
+    value = reg_last_read;
+  endtask
+
+  // TIMING REGISTERS
+  function automatic void model_timing(input logic [7:0] addr, input int value);
+    if (addr == REG_T_REFI && dram.refresh_check) begin
+      dram.restart_refresh(dram.t_refi > value ? dram.t_refi : value);
+    end
+    if (addr >= REG_T_RCD && addr <= REG_T_RL) begin
+      dram.set_timing(addr, value);
+    end
+  endfunction
+
+  function automatic int default_of(input int addr);
+    /* verilator no_inline_task */
+    case (addr)
+      REG_T_RCD: return DEF_T_RCD;
+      REG_T_RP: return DEF_T_RP;
+      REG_T_RAS: return DEF_T_RAS;
+      REG_T_RC: return DEF_T_RC;
+      REG_T_CCD: return DEF_T_CCD;
+      REG_T_RRD: return DEF_T_RRD;
+      REG_T_WR: return DEF_T_WR;
+      REG_T_RTP: return DEF_T_RTP;
+      REG_T_WTR: return DEF_T_WTR;
+      REG_T_RTW: return DEF_T_RTW;
+      REG_T_RFC: return DEF_T_RFC;
+      REG_T_REFI: return DEF_T_REFI;
+      REG_T_RL: return DEF_T_RL;
+      REG_AGE_LIMIT: return DEF_AGE_LIMIT;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic void default_timing();
+    for (int addr = REG_T_RCD; addr <= REG_T_RL; addr++) begin
+      model_timing(8'(addr), default_of(addr));
+    end
+  endfunction
+
+  // The DRAM model takes a timing value at its reg_ack, from when the vault applies it. The caller
+  // runs quiesce first, because a timing register may change only in an empty, settled window.
+  function automatic void set_timing(input logic [7:0] addr, input int value);
+    reg_write_word(addr, 32'(value));
+  endfunction
+
+  task automatic quiesce();
+    drain(6000, "before a timing write");
+    repeat (TIMING_QUIET + 10) @(posedge tsv_ck);
+  endtask
+
+  task automatic restore_timing();
+    for (int addr = REG_T_RCD; addr <= REG_T_RL; addr++) begin
+      set_timing(8'(addr), default_of(addr));
+    end
+    reg_sync();
+  endtask
+
+  task automatic random_timing();
+    set_timing(REG_T_RCD, rng.range(3, 16));
+    set_timing(REG_T_RP, rng.range(3, 16));
+    set_timing(REG_T_RAS, rng.range(8, 32));
+    set_timing(REG_T_RC, rng.range(12, 48));
+    set_timing(REG_T_CCD, rng.range(1, 6));
+    set_timing(REG_T_RRD, rng.range(1, 8));
+    set_timing(REG_T_WR, rng.range(2, 16));
+    set_timing(REG_T_RTP, rng.range(2, 10));
+    set_timing(REG_T_WTR, rng.range(2, 10));
+    set_timing(REG_T_RTW, rng.range(6, 14));
+    set_timing(REG_T_RFC, rng.range(20, 96));
+    set_timing(REG_T_RL, rng.range(2, RL_MAX));
+    reg_sync();
+    $display("timing: tRCD %0d tRP %0d tRAS %0d tRC %0d tCCD %0d tRRD %0d tWR %0d tRTP %0d tWTR %0d tRTW %0d tRFC %0d RL %0d",
+             dram.t_rcd, dram.t_rp, dram.t_ras, dram.t_rc, dram.t_ccd, dram.t_rrd, dram.t_wr, dram.t_rtp, dram.t_wtr,
+             dram.t_rtw, dram.t_rfc, dram.t_rl);
+  endtask
+
+  // RESET
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (!req_ready) begin
+      @(posedge ck_core);
+      waited++;
+      if (waited == READY_LIMIT) begin
+        fail($sformatf("req_ready not up %0d cycles after reset", READY_LIMIT));
+      end
+      if (waited > 20 * READY_LIMIT) begin
+        break;
+      end
+    end
+    ready_cycle = core_cycle;
+    reset_quiet = 0;
+    in_reset = 0;
+    reg_hold = 0;
+    dram.restart_refresh(dram.t_refi);
+  endtask
+
+  // Holds rst_core_n low for the minimum length. Requests still open are dropped, and the lines
+  // they wrote become unknown until they are written again. The first request after the reset
+  // waits on the bus, so it is taken in the first cycle that req_ready is high.
+  task automatic core_reset(input int length, input request_t first_after);
+    @(posedge ck_core);
+    rst_core_n <= 1'b0;
+    in_reset = 1;
+    reg_hold = 1;
+    send_flush = 1;
+    model.make_optional();
+    repeat (RESET_REACH) @(posedge ck_core);
+    reset_quiet = 1;
+
+    // Packets completed in the cycles before the reset reached the vault are lost as well.
+    model.make_optional();
+    model.drop_optional();
+    model.clear_counts(0);
+    rebuild_tags();
+    rsp_count = 0;
+    rsp_packet = '0;
+    reg_op_addr.delete();
+    reg_op_write.delete();
+    reg_op_data.delete();
+    reg_op_check.delete();
+    reg_op_what.delete();
+    reg_busy = 0;
+    void'(send(first_after));
+    repeat (length - RESET_REACH) @(posedge ck_core);
+    rst_core_n <= 1'b1;
+    dram.expect_startup(STARTUP_WAIT);
+    default_timing();
+    reset_quiet = 0;
+    repeat (RESET_REACH + 4) @(posedge ck_core);
+
+    // the register bus works during start-up
+    reg_hold = 0;
+    reg_expect(REG_ID, VAULT_ID, "ID during start-up");
+    reg_expect(REG_T_RCD, DEF_T_RCD, "T_RCD during start-up");
+    wait_ready();
+    repeat (3) @(posedge ck_core);
+    if (first_accept_after(ready_cycle - 1) < ready_cycle - 1 || first_accept_after(ready_cycle - 1) > ready_cycle + 1) begin
+      fail($sformatf("first request taken at cycle %0d, req_ready rose at %0d", first_accept_after(ready_cycle),
+                     ready_cycle));
+    end
+  endtask
+
+  // Waits for every queued request and its response. It fails when no response has come for
+  // limit cycles, so a slow but moving vault is given time.
+  task automatic drain(input int limit, input string what);
+    int waited;
+    int responses;
+    waited = 0;
+    responses = model.responses;
+    while (send_queue.size() > 0 || sending || model.outstanding() > 0 || reg_op_addr.size() > 0) begin
+      @(posedge ck_core);
+      waited++;
+      if (model.responses != responses) begin
+        responses = model.responses;
+        waited = 0;
+      end
+      if (waited > limit) begin
+        foreach (model.expected[tag]) begin
+          $display("first missing: tag 0x%03h cmd 0x%02h addr 0x%09h sent at cycle %0d", tag,
+                   model.expected[tag].cmd, model.expected[tag].addr, model.expected[tag].sent_cycle);
+          break;
+        end
+        $display("DRAM cycle %0d: %0d activates, %0d reads, %0d writes, last column command at %0d",
+                 dram.cycle, dram.activates, dram.reads, dram.writes, dram.last_col_any);
+        fail($sformatf("%s: %0d requests queued and %0d responses missing, none for %0d cycles", what,
+                       send_queue.size(), model.outstanding(), limit));
+        break;
+      end
+    end
+    repeat (20) @(posedge ck_core);
+  endtask
+
+  function automatic void read_back_touched();
+    foreach (touched[i]) begin
+      send_read(line_address(touched[i]), 4);
+    end
+  endfunction
+
+  // STIMULUS
+  function automatic request_t malformed_request(input int choice, input logic [ADDR_W-1:0] addr);
+    /* verilator no_inline_task */
+    request_t request;
+    request = make_read(addr, 1, '0);
+    case (choice % 14)
+      0: request.addr[3] = 1'b1;
+      1: begin
+        request.cmd = 8'h13;
+        request.addr[5:4] = 2'd1;
+      end
+      2: request.cmd = 8'h14;
+      3: request.lng = 2;
+      4: begin
+        request = make_write(addr, 1, random_data(), '0);
+        request.lng = 3;
+      end
+      5: begin
+        request = make_write(addr, 4, random_data(), '0);
+        request.addr[5:4] = 2'd2;
+      end
+      6: begin
+        request = make_write(addr, 2, random_data(), '0);
+        request.addr[0] = 1'b1;
+      end
+      7: request = make_atomic(addr, 3'd6, rng.wide(), '0);
+      8: request = make_atomic(addr, 3'd7, rng.wide(), '0);
+      9: begin
+        request = make_atomic(addr, OP_ADD128, rng.wide(), '0);
+        request.lng = 1;
+      end
+      10: request.cmd = 8'h40;
+      11: request.cmd = 8'h80;
+      12: begin
+        request = make_write(addr, 1, random_data(), '0);
+        request.cmd = 8'h90;
+        request.lng = 1;
+      end
+      default: begin
+        request = make_write(addr, 2, random_data(), '0);
+        request.cmd = 8'h25;
+      end
+    endcase
+    return request;
+  endfunction
+
+  // Random traffic over a few banks, rows and lines, so that requests collide on lines and banks.
+  function automatic void random_traffic(input int count, input int banks, input int rows, input int lines,
+                                         input int malformed_percent);
+    int kind;
+    int beat;
+    int beats;
+    logic [ADDR_W-1:0] addr;
+    for (int i = 0; i < count; i++) begin
+      addr = address((rng.below(banks) * 5) % BANKS, rng.below(rows) * 37, rng.below(lines) * 3 % 16, 0);
+      kind = rng.below(100);
+      beat = rng.below(4);
+      beats = 1 + rng.below(4 - beat);
+      addr[5:4] = 2'(beat);
+      if (kind < malformed_percent) begin
+        void'(send(malformed_request(rng.below(14), addr)));
+      end else if (kind < 45) begin
+        send_read(addr, beats);
+      end else if (kind < 85) begin
+        send_write(addr, beats, random_data());
+      end else begin
+        send_atomic(addr, 3'(rng.below(6)), rng.wide());
+      end
+    end
+  endfunction
+
+  task automatic measure_stream(input bit writes, output real gbps);
+    longint start_beats;
+    longint end_beats;
+    while ((writes ? dram.write_beats : dram.read_beats) < 64) begin
+      @(posedge tsv_ck);
+    end
+    start_beats = writes ? dram.write_beats : dram.read_beats;
+    repeat (FIGURE_WINDOW) @(posedge tsv_ck);
+    end_beats = writes ? dram.write_beats : dram.read_beats;
+    gbps = real'(end_beats - start_beats) * 16.0 / (real'(FIGURE_WINDOW) * 2.0 * period_ns);
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    real read_gbps;
+    real write_gbps;
+    for (int i = 0; i < 400; i++) begin
+      send_read(stream_address(i, 11), 4);
+    end
+    measure_stream(1'b0, read_gbps);
+    drain(6000, "read stream");
+    for (int i = 0; i < 400; i++) begin
+      send_write(stream_address(i, 11), 4, random_data());
+    end
+    measure_stream(1'b1, write_gbps);
+    drain(6000, "write stream");
+    for (int i = 0; i < 64; i++) begin
+      send_read(stream_address(i * 7, 11), 4);
+    end
+    drain(5000, "read back");
+    $display("stream read %0.2f GB/s, write %0.2f GB/s", read_gbps, write_gbps);
+    $display("FIGURE stream_gbps %0.2f", read_gbps < write_gbps ? read_gbps : write_gbps);
+  endtask
+
+  task automatic test_random();
+    gap_percent = 20;
+    stall_percent = 25;
+    if (seed != 1) begin
+      quiesce();
+      random_timing();
+      reg_sync();
+    end
+    random_traffic(1500, 3, 2, 4, 4);
+    drain(6000, "random traffic");
+    gap_percent = 0;
+    stall_percent = 0;
+    read_back_touched();
+    drain(6000, "read back");
+  endtask
+
+  task automatic test_forward();
+    logic [ADDR_W-1:0] line;
+
+    // slow rows, so that the requests meet in the window
+    quiesce();
+    set_timing(REG_T_RCD, 120);
+    set_timing(REG_T_RTW, 60);
+    reg_sync();
+
+    // W1 64 B, W2 bytes 0 to 15, R 64 B
+    line = address(2, 100, 3, 0);
+    send_write(line, 4, random_data());
+    send_write(line, 1, random_data());
+    send_read(line, 4);
+    drain(3000, "W1 W2 R");
+
+    // the same with an atomic as the second request
+    line = address(4, 100, 5, 0);
+    send_write(line, 4, random_data());
+    send_atomic(line, OP_ADD128, rng.wide());
+    send_read(line, 4);
+    line = address(4, 100, 6, 0);
+    send_write(line, 4, random_data());
+    send_atomic(line | 34'h20, OP_XOR, rng.wide());
+    send_read(line, 4);
+    send_read(line | 34'h20, 1);
+    drain(3000, "W1 A R");
+
+    // a write covering only part of the read is not a forwarding source
+    line = address(5, 100, 2, 0);
+    send_write(line, 2, random_data());
+    send_read(line, 4);
+    send_read(line, 2);
+    send_read(line | 34'h10, 1);
+    drain(3000, "partial write then read");
+
+    // W then R1, R2 with the row open and tRTW running
+    line = address(6, 7, 1, 0);
+    send_read(address(6, 7, 9, 0), 4);
+    drain(3000, "row open");
+    send_read(address(6, 7, 9, 0), 4);
+    send_write(line, 4, random_data());
+    send_read(line, 4);
+    send_read(line | 34'h10, 2);
+    send_read(line, 4);
+    drain(3000, "W R1 R2 under tRTW");
+
+    quiesce();
+    restore_timing();
+    reg_sync();
+
+    // write stream with forwarded reads between the writes
+    for (int i = 0; i < 96; i++) begin
+      line = stream_address(i, 21);
+      send_write(line, 4, random_data());
+      send_read(line, 4);
+      if (i % 3 == 0) begin
+        send_read(line | 34'h20, 2);
+      end
+      if (i % 5 == 0) begin
+        send_write(line | 34'h10, 1, random_data());
+        send_read(line, 4);
+      end
+    end
+    drain(6000, "write stream with reads");
+    read_back_touched();
+    drain(6000, "read back");
+  endtask
+
+  task automatic test_atomic();
+    logic [ADDR_W-1:0] line;
+    logic [511:0] data;
+    logic [127:0] operand;
+
+    // every operation on written data, with carries
+    line = address(3, 50, 1, 0);
+    data = {128'hffff_ffff_ffff_ffff_ffff_ffff_ffff_fff0, 128'h0000_0000_0000_0001_ffff_ffff_ffff_ffff,
+            128'h0123_4567_89ab_cdef_fedc_ba98_7654_3210, 128'h8000_0000_0000_0000_8000_0000_0000_0000};
+    send_write(line, 4, data);
+    drain(2000, "atomic setup");
+    for (int op = 0; op < 5; op++) begin
+      for (int beat = 0; beat < 4; beat++) begin
+        operand = beat == 0 ? 128'h8000_0000_0000_0000_8000_0000_0000_0001 :
+                  beat == 1 ? 128'h0000_0000_0000_0000_0000_0000_0000_0001 : rng.wide();
+        send_atomic(line | (ADDR_W'(beat) << 4), 3'(op), operand);
+      end
+      send_read(line, 4);
+    end
+    drain(4000, "atomic operations");
+
+    // compare and swap, hit and miss
+    line = address(3, 50, 2, 0);
+    data = random_data();
+    send_write(line, 4, data);
+    send_atomic(line, OP_CAS, {64'h1111_2222_3333_4444, data[63:0]});
+    send_atomic(line | 34'h10, OP_CAS, {64'h5555_6666_7777_8888, ~data[191:128]});
+    send_atomic(line | 34'h20, OP_CAS, {64'h9999_aaaa_bbbb_cccc, data[319:256] ^ 64'h1});
+    send_atomic(line | 34'h30, OP_CAS, {64'hdddd_eeee_ffff_0000, data[447:384]});
+    send_read(line, 4);
+    drain(4000, "compare and swap");
+
+    // chains on one beat, and on memory never written
+    line = address(9, 1234, 7, 0);
+    for (int i = 0; i < 12; i++) begin
+      send_atomic(line | 34'h10, 3'(i % 6), rng.wide());
+    end
+    send_read(line, 4);
+    line = address(9, 1234, 8, 0);
+    send_atomic(line | 34'h30, OP_ADD64X2, {64'hffff_ffff_ffff_ffff, 64'h1});
+    send_write(line, 1, random_data());
+    send_atomic(line, OP_OR, rng.wide());
+    send_read(line, 4);
+    drain(6000, "atomic chains");
+
+    // atomics mixed with reads and writes on the same lines
+    for (int i = 0; i < 200; i++) begin
+      line = address(rng.below(3) + 12, 9, rng.below(4), rng.below(4));
+      case (rng.below(4))
+        0: send_atomic(line, 3'(rng.below(6)), rng.wide());
+        1: send_read(line, 1);
+        2: send_write(line, 1, random_data());
+        default: send_atomic(line, OP_CAS, rng.wide());
+      endcase
+    end
+    drain(6000, "atomic mix");
+    read_back_touched();
+    drain(6000, "read back");
+  endtask
+
+  function automatic void inject(input logic [ADDR_W-1:0] addr, input int first_bit, input int second_bit,
+                                 input bit returned);
+    logic [143:0] mask;
+    mask = '0;
+    mask[first_bit] = 1'b1;
+    if (second_bit >= 0) begin
+      mask[second_bit] = 1'b1;
+    end
+    if (returned) begin
+      dram.flip_returned(key_of(addr), mask);
+      model.add_returned_flip(addr, mask);
+    end else begin
+      dram.flip_stored(key_of(addr), mask);
+      model.add_stored_flip(addr, mask);
+    end
+  endfunction
+
+  // Called after a drain, so the model's counts are final.
+  function automatic void check_ecc_counters(input string what);
+    if (model.counts_exact[0]) begin
+      reg_expect(REG_ECC_CORRECTED, model.corrected[0], what);
+      reg_expect(REG_ECC_UNCORRECTED, model.uncorrected[0], what);
+    end
+  endfunction
+
+  task automatic test_ecc();
+    logic [ADDR_W-1:0] line;
+
+    check_ecc_counters("ECC counters after reset");
+    line = address(1, 300, 4, 0);
+    send_write(line, 4, random_data());
+    drain(2000, "ecc setup");
+
+    // single errors: data bits, check bits, both codewords
+    inject(line | 34'h10, 5, -1, 0);
+    send_read(line, 4);
+    drain(2000, "single data bit");
+    inject(line | 34'h20, 66, -1, 0);
+    inject(line | 34'h30, 100, -1, 0);
+    send_read(line, 4);
+    send_read(line | 34'h30, 1);
+    drain(2000, "single check bit, second codeword");
+    check_ecc_counters("single errors");
+
+    // a double error in one codeword, and single errors in both codewords of one beat
+    line = address(1, 300, 5, 0);
+    send_write(line, 4, random_data());
+    drain(2000, "ecc setup");
+    inject(line | 34'h20, 80, 90, 0);
+    inject(line | 34'h10, 3, 140, 0);
+    send_read(line, 4);
+    send_read(line | 34'h20, 1);
+    drain(2000, "double error");
+    check_ecc_counters("double error");
+
+    // a write repairs the beat
+    send_write(line | 34'h20, 1, random_data());
+    send_read(line, 4);
+    drain(2000, "rewrite");
+
+    // atomics: a single error is corrected and written back, a double error writes nothing
+    line = address(1, 300, 6, 0);
+    send_write(line, 4, random_data());
+    drain(2000, "ecc setup");
+    inject(line, 17, -1, 0);
+    inject(line | 34'h10, 20, 21, 0);
+    inject(line | 34'h20, 130, 75, 0);
+    send_atomic(line, OP_ADD128, rng.wide());
+    send_atomic(line | 34'h10, OP_XOR, rng.wide());
+    send_atomic(line | 34'h20, OP_CAS, rng.wide());
+    drain(2000, "atomic errors");
+    send_read(line, 4);
+    drain(2000, "atomic errors read back");
+    check_ecc_counters("atomics");
+
+    // errors on the returned data only
+    line = address(8, 301, 0, 0);
+    send_write(line, 4, random_data());
+    drain(2000, "ecc setup");
+    inject(line | 34'h30, 143, -1, 1);
+    send_read(line, 4);
+    drain(2000, "returned single");
+    inject(line, 0, 71, 1);
+    send_read(line, 2);
+    drain(2000, "returned double");
+    send_read(line, 4);
+    drain(2000, "clean after returned errors");
+
+    // memory never written carries a valid code as well
+    line = address(8, 302, 9, 0);
+    inject(line | 34'h10, 60, -1, 0);
+    send_read(line, 4);
+    drain(2000, "unwritten line");
+    check_ecc_counters("returned errors");
+
+    // counters clear on write
+    reg_write_word(REG_ECC_CORRECTED, 32'h1);
+    model.corrected[0] = 0;
+    check_ecc_counters("corrected count cleared");
+    reg_write_word(REG_ECC_UNCORRECTED, 32'h0);
+    model.uncorrected[0] = 0;
+    check_ecc_counters("uncorrected count cleared");
+    reg_sync();
+    inject(address(1, 300, 4, 0) | 34'h20, 30, -1, 0);
+    send_read(address(1, 300, 4, 0), 4);
+    drain(2000, "count after clear");
+    check_ecc_counters("count after clear");
+  endtask
+
+  task automatic reset_round(input int offset, input int mode);
+    request_t first;
+    logic [ADDR_W-1:0] fresh;
+    logic [LINE_W-1:0] lines [$];
+    int waited;
+
+    gap_percent = 10;
+    stall_percent = 20;
+    random_traffic(400, 4, 2, 6, 0);
+    for (int i = 0; i < 60; i++) begin
+      send_read(address(rng.below(4) * 5 % BANKS, 37, rng.below(6) * 3 % 16, 0), 4);
+    end
+    repeat (200 + rng.below(400)) @(posedge ck_core);
+
+    // place the reset against a clock or a transfer
+    waited = 0;
+    case (mode)
+      0: begin
+        @(posedge tsv_ck);
+        repeat (offset) @(posedge ck_core);
+      end
+      1: begin
+        while (!(req_valid && req_ready && send_index == offset) && waited < 5000) begin
+          @(posedge ck_core);
+          waited++;
+        end
+      end
+      default: begin
+        while (!(rsp_valid && rsp_ready && rsp_count == offset) && waited < 5000) begin
+          @(posedge ck_core);
+          waited++;
+        end
+      end
+    endcase
+    if (waited >= 5000) begin
+      fail($sformatf("reset mode %0d: no transfer at FLIT %0d to place the reset on", mode, offset));
+    end
+    $display("cycle %0d: core reset, placed by mode %0d offset %0d", core_cycle, mode, offset);
+    fresh = address(rng.below(16), 4000 + rng.below(100), rng.below(16), 0);
+    first = make_write(fresh, 4, random_data(), '0);
+    core_reset(RESET_CYCLES, first);
+    gap_percent = 0;
+    stall_percent = 0;
+    send_read(fresh, 4);
+    model.unknown_lines(lines);
+    foreach (lines[i]) begin
+      send_write(line_address(lines[i]), 4, random_data());
+    end
+    drain(6000, "after reset");
+    read_back_touched();
+    drain(6000, "read back after reset");
+    check_ecc_counters("ECC counters after reset");
+  endtask
+
+  task automatic test_reset();
+    request_t first;
+    logic [31:0] value;
+    reset_round(0, 0);
+    reset_round(1, 0);
+    reset_round(2, 1);
+    reset_round(4, 1);
+    reset_round(1, 2);
+    reset_round(3, 2);
+
+    // a second reset during start-up
+    repeat (30) @(posedge ck_core);
+    rst_core_n <= 1'b0;
+    in_reset = 1;
+    repeat (RESET_CYCLES) @(posedge ck_core);
+    rst_core_n <= 1'b1;
+    dram.expect_startup(STARTUP_WAIT);
+    repeat (60) @(posedge ck_core);
+    first = make_read(address(3, 4001, 2, 0), 4, '0);
+    core_reset(RESET_CYCLES, first);
+    reg_read_word(REG_STATUS, value);
+    if (value[0] !== 1'b1) begin
+      fail($sformatf("STATUS 0x%08h after reset, init done not set", value));
+    end
+    drain(5000, "after reset in start-up");
+  endtask
+
+  task automatic test_refresh();
+    int refi;
+    refi = 800;
+    quiesce();
+    set_timing(REG_T_REFI, refi);
+    reg_sync();
+    dram.clear_refresh_counts();
+    repeat (8 * refi) @(posedge tsv_ck);
+    if (dram.fewest_refreshes() < 6) begin
+      fail($sformatf("idle: a bank was refreshed %0d times in %0d cycles", dram.fewest_refreshes(), 8 * refi));
+    end
+
+    // refresh under load
+    dram.clear_refresh_counts();
+    gap_percent = 5;
+    random_traffic(1200, 8, 3, 8, 0);
+    drain(6000, "loaded refresh");
+    if (dram.fewest_refreshes() < 2) begin
+      fail($sformatf("loaded: a bank was refreshed only %0d times", dram.fewest_refreshes()));
+    end
+
+    // a shorter tRFC, and a longer tREFI again
+    quiesce();
+    set_timing(REG_T_RFC, 40);
+    set_timing(REG_T_REFI, 1200);
+    reg_sync();
+    for (int i = 0; i < 300; i++) begin
+      send_read(stream_address(i, 3), 4);
+    end
+    drain(6000, "stream under refresh");
+    repeat (3 * 1200) @(posedge tsv_ck);
+    read_back_touched();
+    drain(6000, "read back");
+  endtask
+
+  task automatic test_starve();
+    int age_limit;
+    int bound;
+    int took;
+    int victim;
+
+    for (int round = 0; round < 3; round++) begin
+      age_limit = round == 0 ? 16 : round == 1 ? DEF_AGE_LIMIT : 0;
+      reg_write_word(REG_AGE_LIMIT, 32'(age_limit));
+      reg_sync();
+
+      // From its arrival the read waits for the older row hits, at most a window of them at one
+      // burst of four cycles each, then at most AGE_LIMIT + 256 cycles as the oldest, then for
+      // its response.
+      bound = MAX_WINDOW * 4 + age_limit + 256 + dram.t_rl + 64;
+      victim = 0;
+      for (int i = 0; i < 900; i++) begin
+        send_write(address(7, 200, i % 16, 0), 4, random_data());
+        if (i == 60) begin
+          victim = send(make_read(address(7, 900 + round, 3, 0), 4, '0));
+        end
+      end
+      drain(6000, "write stream");
+      if (!accept_at.exists(victim) || !response_at.exists(victim)) begin
+        fail($sformatf("AGE_LIMIT %0d: the read to another row never completed", age_limit));
+      end else begin
+        took = int'((response_at[victim] - accept_at[victim]) / 2);
+        if (took > bound) begin
+          fail($sformatf("AGE_LIMIT %0d: the read to another row took %0d ck_dram cycles, bound %0d",
+                         age_limit, took, bound));
+        end else begin
+          $display("AGE_LIMIT %0d: read done in %0d ck_dram cycles, bound %0d", age_limit, took, bound);
+        end
+      end
+    end
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [7:0] unknown_addr [4];
+    int programmed [13];
+
+    quiesce();
+    reg_expect(REG_ID, VAULT_ID, "ID");
+    reg_expect(REG_STATUS, 32'h0000_0003, "STATUS idle");
+    for (int addr = REG_T_RCD; addr <= REG_AGE_LIMIT; addr++) begin
+      reg_expect(8'(addr), 32'(default_of(addr)), "reset value");
+    end
+    reg_expect(REG_ECC_CORRECTED, 0, "reset value");
+    reg_expect(REG_ECC_UNCORRECTED, 0, "reset value");
+
+    // read-only and unknown addresses
+    reg_write_word(REG_ID, 32'h0);
+    reg_write_word(REG_STATUS, 32'h0);
+    reg_expect(REG_ID, VAULT_ID, "ID after write");
+    reg_expect(REG_STATUS, 32'h0000_0003, "STATUS after write");
+    unknown_addr = '{8'h12, 8'h20, 8'h80, 8'hff};
+    foreach (unknown_addr[i]) begin
+      reg_write_word(unknown_addr[i], 32'hdead_beef);
+      reg_expect(unknown_addr[i], 32'h0, "unknown address");
+    end
+
+    // Every field written and read back, twice. The values break the refresh limit on T_REFI, so
+    // the refresh deadline check is off until the defaults are back.
+    reg_sync();
+    dram.refresh_check = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int addr = REG_T_RCD; addr <= REG_AGE_LIMIT; addr++) begin
+        value = addr == REG_T_REFI ? (round == 0 ? 32'h1555 : 32'h0aaa) :
+                addr == REG_T_RL ? (round == 0 ? 32'd33 : 32'd3) :
+                (round == 0 ? 32'h00a5 : 32'h005a) ^ 32'(addr);
+        reg_write_word(8'(addr), value);
+      end
+      for (int addr = REG_T_RCD; addr <= REG_AGE_LIMIT; addr++) begin
+        value = addr == REG_T_REFI ? (round == 0 ? 32'h1555 : 32'h0aaa) :
+                addr == REG_T_RL ? (round == 0 ? 32'd33 : 32'd3) :
+                (round == 0 ? 32'h00a5 : 32'h005a) ^ 32'(addr);
+        reg_expect(8'(addr), value, "written value");
+      end
+    end
+    reg_write_word(REG_AGE_LIMIT, DEF_AGE_LIMIT);
+    reg_expect(REG_ID, VAULT_ID, "ID after writes");
+    restore_timing();
+    reg_expect(REG_T_REFI, DEF_T_REFI, "restored");
+    reg_sync();
+    dram.restart_refresh(2 * DEF_T_REFI);
+    quiesce();
+
+    // traffic on programmed timing
+    programmed = '{13, 11, 27, 41, 3, 7, 14, 8, 9, 12, 50, 4875, 11};
+    for (int addr = REG_T_RCD; addr <= REG_T_RL; addr++) begin
+      set_timing(8'(addr), programmed[addr - REG_T_RCD]);
+    end
+    for (int addr = REG_T_RCD; addr <= REG_T_RL; addr++) begin
+      reg_expect(8'(addr), programmed[addr - REG_T_RCD], "programmed timing");
+    end
+    reg_sync();
+    random_traffic(400, 6, 3, 4, 0);
+    repeat (200) @(posedge ck_core);
+    reg_read_word(REG_STATUS, value);
+    if (value[1] != (value[15:8] == 0) || value[0] != 1'b1) begin
+      fail($sformatf("STATUS 0x%08h under traffic is not consistent", value));
+    end
+    drain(6000, "programmed timing");
+    reg_expect(REG_STATUS, 32'h0000_0003, "STATUS after traffic");
+    quiesce();
+    restore_timing();
+    read_back_touched();
+    drain(6000, "read back");
+  endtask
+
+  task automatic test_errors();
+    logic [ADDR_W-1:0] line;
+    for (int choice = 0; choice < 14; choice++) begin
+      line = address(choice, 60, choice, 0);
+      send_write(line, 4, random_data());
+      void'(send(malformed_request(choice, line)));
+      send_read(line, 4);
+      void'(send(malformed_request(choice, line | 34'h10)));
+    end
+    drain(6000, "malformed requests");
+    for (int i = 0; i < 300; i++) begin
+      if (rng.below(3) == 0) begin
+        void'(send(malformed_request(rng.below(14), address(rng.below(4), 61, rng.below(4), 0))));
+      end else begin
+        random_traffic(1, 4, 1, 4, 0);
+      end
+    end
+    drain(6000, "malformed mix");
+    read_back_touched();
+    drain(6000, "read back");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(500_000 * 1ns);
+    fail("watchdog: run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    gap_rng = new(seed + 100);
+    stall_rng = new(seed + 200);
+    default_timing();
+
+    repeat (RESET_CYCLES) @(posedge ck_core);
+    rst_core_n <= 1'b1;
+
+    // The TSV registers hold their power-up state until the ck_dram reset has taken them, four
+    // ck_dram edges after the restart, so the DRAM model starts listening after eight. Its cycle
+    // count starts at the restart of ck_dram, so the start-up wait ends at cycle 96.
+    repeat (RESET_REACH + 4) @(posedge ck_core);
+    dram.active = 1;
+    dram.quiet_first = 2;
+    dram.quiet_last = STARTUP_WAIT;
+    wait_ready();
+
+    case (test)
+      "workload": test_workload();
+      "random": test_random();
+      "forward": test_forward();
+      "atomic": test_atomic();
+      "ecc": test_ecc();
+      "reset": test_reset();
+      "refresh": test_refresh();
+      "starve": test_starve();
+      "regs": test_regs();
+      "errors": test_errors();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    drain(6000, "end of run");
+    $display("%0d responses checked, %0d dropped by resets, %0d DRAM reads, %0d DRAM writes, %0d cycles",
+             model.responses, model.dropped, dram.reads, dram.writes, core_cycle);
+    if (bench_errors == 0 && model.errors == 0 && dram.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("bench %0d, model %0d, DRAM %0d errors", bench_errors, model.errors, dram.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
