@@ -51,7 +51,6 @@ module vault_write_path #(
   localparam logic [1:0] BEAT_WRITE = 2'd0;
   localparam logic [1:0] BEAT_FORWARD = 2'd1;
   localparam logic [1:0] BEAT_OPERAND = 2'd2;
-  localparam logic [1:0] BEAT_RESULT = 2'd3;
 
   // BURST STATE
   logic               burst_active;
@@ -123,9 +122,6 @@ module vault_write_path #(
         PICK_FORWARD: issue_kind = BEAT_FORWARD;
         default: issue_kind = BEAT_OPERAND;
       endcase
-    end else if (picked && (pick_kind == PICK_ATOMIC_WRITE)) begin
-      issue_valid = 1'b1;
-      issue_kind = BEAT_RESULT;
     end else if (burst_active) begin
       wbuf_ren = 1'b1;
       issue_valid = 1'b1;
@@ -165,13 +161,26 @@ module vault_write_path #(
   assign forward_last = stage_last;
   assign forward_entry = stage_entry;
 
+  // ATOMIC RESULT STAGE
+  // The result beat has its own stage, because the scheduler may pick an atomic write while a
+  // forward still reads the write buffer. The data bus rules keep it apart from DRAM write beats.
+  logic result_valid;
+
+  always_ff @(posedge ck_dram) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= picked && (pick_kind == PICK_ATOMIC_WRITE);
+    end
+  end
+
   // ENCODE
   logic [127:0] write_beat;
   logic [143:0] codewords;
   logic         drive_beat;
 
-  assign drive_beat = stage_valid && ((stage_kind == BEAT_WRITE) || (stage_kind == BEAT_RESULT));
-  assign write_beat = (stage_kind == BEAT_RESULT) ? atomic_result : wbuf_rdata;
+  assign drive_beat = result_valid || (stage_valid && (stage_kind == BEAT_WRITE));
+  assign write_beat = result_valid ? atomic_result : wbuf_rdata;
 
   vault_secded_encode u_encode_low (
     .data    (write_beat[63:0]),
