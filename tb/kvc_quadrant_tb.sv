@@ -1,7 +1,34 @@
+package kvc_quadrant_bench;
+
+  import kvc_pkg::*;
+
+  // ADDRESSES
+  function automatic logic [ADDR_W-1:0] address(input int vault, input int bank, input int row, input int line,
+                                                input int beat);
+    /* verilator no_inline_task */
+    logic [ADDR_W-1:0] addr;
+    addr = '0;
+    addr[5:4] = 2'(beat);
+    addr[7:6] = 2'(vault);
+    addr[11:8] = 4'(line);
+    addr[15:12] = 4'(bank);
+    addr[33:16] = 18'(row);
+    return addr;
+  endfunction
+
+  // Open-row stream of one vault: consecutive lines, sixteen to a row, then the next bank.
+  function automatic logic [ADDR_W-1:0] stream_address(input int vault, input int index, input int row);
+    /* verilator no_inline_task */
+    return address(vault, (index / 16) % BANKS, row, index % 16, 0);
+  endfunction
+
+endpackage
+
 module kvc_quadrant_tb;
 
   import kvc_pkg::*;
   import kvc_ref_model::*;
+  import kvc_quadrant_bench::*;
 
   localparam int RESET_CYCLES = 40;       // minimum reset length, ck_core cycles
   localparam int LINK_PLACES = 1024;
@@ -287,26 +314,6 @@ module kvc_quadrant_tb;
 
   function automatic int dram_errors();
     return dram0.errors + dram1.errors + dram2.errors + dram3.errors;
-  endfunction
-
-  // ADDRESSES
-  function automatic logic [ADDR_W-1:0] address(input int vault, input int bank, input int row, input int line,
-                                                input int beat);
-    /* verilator no_inline_task */
-    logic [ADDR_W-1:0] addr;
-    addr = '0;
-    addr[5:4] = 2'(beat);
-    addr[7:6] = 2'(vault);
-    addr[11:8] = 4'(line);
-    addr[15:12] = 4'(bank);
-    addr[33:16] = 18'(row);
-    return addr;
-  endfunction
-
-  // Open-row stream of one vault: consecutive lines, sixteen to a row, then the next bank.
-  function automatic logic [ADDR_W-1:0] stream_address(input int vault, input int index, input int row);
-    /* verilator no_inline_task */
-    return address(vault, (index / 16) % BANKS, row, index % 16, 0);
   endfunction
 
   function automatic logic [511:0] random_data();

@@ -1,7 +1,66 @@
+package kvc_vault_bench;
+
+  import kvc_pkg::*;
+  import kvc_ref_model::*;
+
+  // ADDRESSES
+  function automatic logic [ADDR_W-1:0] address(input int bank, input int row, input int line,
+                                                input int beat);
+    /* verilator no_inline_task */
+    logic [ADDR_W-1:0] addr;
+    addr = '0;
+    addr[5:4] = 2'(beat);
+    addr[11:8] = 4'(line);
+    addr[15:12] = 4'(bank);
+    addr[33:16] = 18'(row);
+    return addr;
+  endfunction
+
+  function automatic logic [ADDR_W-1:0] line_address(input logic [LINE_W-1:0] line);
+    /* verilator no_inline_task */
+    return {line, 6'h00};
+  endfunction
+
+  function automatic dram_key_t key_of(input logic [ADDR_W-1:0] addr);
+    /* verilator no_inline_task */
+    return key_of_beat(addr[ADDR_W-1:4]);
+  endfunction
+
+  // Open-row stream: consecutive lines, sixteen to a row, then the next bank.
+  function automatic logic [ADDR_W-1:0] stream_address(input int index, input int row);
+    /* verilator no_inline_task */
+    return address((index / 16) % BANKS, row, index % 16, 0);
+  endfunction
+
+  // TIMING REGISTERS
+  function automatic int default_of(input int addr);
+    /* verilator no_inline_task */
+    case (addr)
+      REG_T_RCD: return DEF_T_RCD;
+      REG_T_RP: return DEF_T_RP;
+      REG_T_RAS: return DEF_T_RAS;
+      REG_T_RC: return DEF_T_RC;
+      REG_T_CCD: return DEF_T_CCD;
+      REG_T_RRD: return DEF_T_RRD;
+      REG_T_WR: return DEF_T_WR;
+      REG_T_RTP: return DEF_T_RTP;
+      REG_T_WTR: return DEF_T_WTR;
+      REG_T_RTW: return DEF_T_RTW;
+      REG_T_RFC: return DEF_T_RFC;
+      REG_T_REFI: return DEF_T_REFI;
+      REG_T_RL: return DEF_T_RL;
+      REG_AGE_LIMIT: return DEF_AGE_LIMIT;
+      default: return 0;
+    endcase
+  endfunction
+
+endpackage
+
 module kvc_vault_tb;
 
   import kvc_pkg::*;
   import kvc_ref_model::*;
+  import kvc_vault_bench::*;
 
   localparam int RESET_CYCLES = 40;      // minimum reset length, ck_core cycles
   localparam int RESET_REACH = 12;       // ck_core cycles until the vault's logic is held
@@ -162,35 +221,6 @@ module kvc_vault_tb;
     $error("cycle %0d: %s", core_cycle, text);
   endfunction
 
-  // ADDRESSES
-  function automatic logic [ADDR_W-1:0] address(input int bank, input int row, input int line,
-                                                input int beat);
-    /* verilator no_inline_task */
-    logic [ADDR_W-1:0] addr;
-    addr = '0;
-    addr[5:4] = 2'(beat);
-    addr[11:8] = 4'(line);
-    addr[15:12] = 4'(bank);
-    addr[33:16] = 18'(row);
-    return addr;
-  endfunction
-
-  function automatic logic [ADDR_W-1:0] line_address(input logic [LINE_W-1:0] line);
-    /* verilator no_inline_task */
-    return {line, 6'h00};
-  endfunction
-
-  function automatic dram_key_t key_of(input logic [ADDR_W-1:0] addr);
-    /* verilator no_inline_task */
-    return key_of_beat(addr[ADDR_W-1:4]);
-  endfunction
-
-  // Open-row stream: consecutive lines, sixteen to a row, then the next bank.
-  function automatic logic [ADDR_W-1:0] stream_address(input int index, input int row);
-    /* verilator no_inline_task */
-    return address((index / 16) % BANKS, row, index % 16, 0);
-  endfunction
-
   // REQUESTS
   function automatic logic [TAG_W-1:0] new_tag();
     for (int i = 0; i < (1 << TAG_W); i++) begin
@@ -316,7 +346,8 @@ module kvc_vault_tb;
     rsp_data_seen <= rsp_data;
     rsp_last_seen <= rsp_last;
     rsp_ready_held <= rsp_ready;
-    if (rsp_valid && rsp_ready) begin
+    // The ports are not judged until the power-up reset has reached the vault's logic.
+    if (rsp_valid && rsp_ready && core_cycle > RESET_REACH) begin
       if (rsp_count < MAX_FLITS) begin
         rsp_packet[FLIT_W*rsp_count +: FLIT_W] = rsp_data;
       end
@@ -441,27 +472,6 @@ module kvc_vault_tb;
     if (addr >= REG_T_RCD && addr <= REG_T_RL) begin
       dram.set_timing(addr, value);
     end
-  endfunction
-
-  function automatic int default_of(input int addr);
-    /* verilator no_inline_task */
-    case (addr)
-      REG_T_RCD: return DEF_T_RCD;
-      REG_T_RP: return DEF_T_RP;
-      REG_T_RAS: return DEF_T_RAS;
-      REG_T_RC: return DEF_T_RC;
-      REG_T_CCD: return DEF_T_CCD;
-      REG_T_RRD: return DEF_T_RRD;
-      REG_T_WR: return DEF_T_WR;
-      REG_T_RTP: return DEF_T_RTP;
-      REG_T_WTR: return DEF_T_WTR;
-      REG_T_RTW: return DEF_T_RTW;
-      REG_T_RFC: return DEF_T_RFC;
-      REG_T_REFI: return DEF_T_REFI;
-      REG_T_RL: return DEF_T_RL;
-      REG_AGE_LIMIT: return DEF_AGE_LIMIT;
-      default: return 0;
-    endcase
   endfunction
 
   function automatic void default_timing();
@@ -612,7 +622,6 @@ module kvc_vault_tb;
 
   // STIMULUS
   function automatic request_t malformed_request(input int choice, input logic [ADDR_W-1:0] addr);
-    /* verilator no_inline_task */
     request_t request;
     request = make_read(addr, 1, '0);
     case (choice % 14)
