@@ -517,6 +517,26 @@ module kvc_vault_tb;
              dram.t_rtw, dram.t_rfc, dram.t_rl);
   endtask
 
+  // DIVIDER PHASE AT THE PORT
+  // ck_dram must rise on the second ck_core edge after the vault samples rst_core_n high, and on
+  // every second edge after that, so tsv_ck is high in the cycles after odd edges.
+  int phase_edges = -1;
+
+  always @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      phase_edges <= -1;
+    end else if (phase_edges < 1_000_000) begin
+      phase_edges <= phase_edges + 1;
+    end
+  end
+
+  always @(negedge ck_core) begin
+    if (phase_edges >= 1 && tsv_ck !== phase_edges[0]) begin
+      fail($sformatf("tsv_ck is %b %0d edges after reset, against the specified divider phase",
+                     tsv_ck, phase_edges));
+    end
+  end
+
   // RESET
   task automatic wait_ready();
     int waited;
