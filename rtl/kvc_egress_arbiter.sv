@@ -9,7 +9,9 @@ module kvc_egress_arbiter (
   output logic [1:0][10:0]  port_pos,
   output logic [1:0][127:0] port_data,
   output logic [10:0]       write_limit,    // every place below it is written or on its way
-  input  logic [10:0]       release_ptr
+  input  logic [10:0]       release_ptr,
+  output logic [3:0]        rsp_done,       // last FLIT of a response taken from that vault
+  output logic              egress_empty    // every reserved place has been released
 );
 
   import kvc_pkg::*;
@@ -59,34 +61,46 @@ module kvc_egress_arbiter (
   logic [PTR_W-1:0] start [2];
   logic [3:0]       left [2];
   logic             older;             // port holding the older of two packets in flight
-  logic [1:0]       stage_valid;
+  logic [1:0]       take;
+  logic [1:0]       finish;
+  logic [1:0]       free;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      take[p] = active[p] && head_valid[vault[p]];
+      finish[p] = take[p] && (left[p] == 4'd1);
+      free[p] = !active[p] || finish[p];
+    end
+    for (int v = 0; v < 4; v++) begin
+      pop[v] = (take[0] && (vault[0] == 2'(v))) || (take[1] && (vault[1] == 2'(v)));
+    end
+  end
 
   // PICK
-  // One packet is picked and reserved every other cycle at most. The pick waits a cycle for the
-  // reservation, which keeps the selection and the pointer addition in separate cycles.
+  // A packet is picked every cycle into a one-entry stage, and reserved when a port is free or takes
+  // its last FLIT in that cycle, so a port streams packets back to back. A vault stays claimed from
+  // its pick to the last FLIT of that packet, because its queue head is not a header in between.
+  // The claimed flags are registers, which keeps the vault compares off the pick path.
   logic             pick_valid;
   logic [1:0]       pick_vault;
   logic [3:0]       pick_length;
-  logic             pick_port;
+  logic             pick_load;
   logic [1:0]       turn;
   logic [3:0]       claimed;
   logic [3:0]       candidate;
   logic             found;
   logic [1:0]       chosen;
-  logic             free_port_found;
-  logic             free_port;
   logic             room;
+  logic             reserve;
+  logic             reserve_port;
   logic [PTR_W-1:0] alloc_ptr;
   logic [PTR_W-1:0] used;
-  logic             reserve;
 
   logic [3:0] head_length [4];
 
   always_comb begin
     for (int v = 0; v < 4; v++) begin
       head_length[v] = packet_length(head_data[v][63:0]);
-      claimed[v] = (active[0] && (vault[0] == 2'(v))) || (active[1] && (vault[1] == 2'(v)))
-                || (pick_valid && (pick_vault == 2'(v)));
     end
     candidate = head_valid & ~claimed;
     found = 1'b0;
@@ -97,68 +111,70 @@ module kvc_egress_arbiter (
         chosen = 2'(turn + 2'(k));
       end
     end
-    free_port_found = !active[0] || !active[1];
-    free_port = active[0];
   end
 
-  assign reserve = pick_valid && room;
+  assign reserve = pick_valid && room && (free[0] || free[1]);
+  assign reserve_port = !free[0];
+  assign pick_load = !pick_valid || reserve;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pick_valid <= 1'b0;
       turn <= '0;
-    end else if (!pick_valid) begin
-      if (found && free_port_found) begin
-        pick_valid <= 1'b1;
+    end else if (pick_load) begin
+      pick_valid <= found;
+      if (found) begin
         turn <= chosen + 2'd1;
       end
-    end else if (reserve) begin
-      pick_valid <= 1'b0;
     end
-    if (!pick_valid) begin
+    if (pick_load) begin
       pick_vault <= chosen;
       pick_length <= head_length[chosen];
-      pick_port <= free_port;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 4; v++) begin
+      if (reset) begin
+        claimed[v] <= 1'b0;
+      end else if (pick_load && found && (chosen == 2'(v))) begin
+        claimed[v] <= 1'b1;
+      end else if ((finish[0] && (vault[0] == 2'(v))) || (finish[1] && (vault[1] == 2'(v)))) begin
+        claimed[v] <= 1'b0;
+      end
     end
   end
 
   // RESERVATION
+  // The room flag lags the pointers by two cycles, in which up to three packets of five FLITs can be
+  // reserved, so the margin is 16 places.
   always_ff @(posedge clk) begin
     if (reset) begin
       alloc_ptr <= '0;
       used <= '0;
       room <= 1'b0;
+      egress_empty <= 1'b1;
     end else begin
       if (reserve) begin
         alloc_ptr <= alloc_ptr + PTR_W'(pick_length);
       end
       used <= alloc_ptr - release_ptr;
       room <= (used <= PTR_W'(PLACES - MARGIN));
+      egress_empty <= (alloc_ptr == release_ptr);
     end
   end
 
   // STREAMING
-  logic [1:0] take;
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      take[p] = active[p] && head_valid[vault[p]];
-    end
-    for (int v = 0; v < 4; v++) begin
-      pop[v] = (take[0] && (vault[0] == 2'(v))) || (take[1] && (vault[1] == 2'(v)));
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (reset) begin
         active[p] <= 1'b0;
-      end else if (reserve && (pick_port == 1'(p))) begin
+      end else if (reserve && (reserve_port == 1'(p))) begin
         active[p] <= 1'b1;
-      end else if (take[p] && (left[p] == 4'd1)) begin
+      end else if (finish[p]) begin
         active[p] <= 1'b0;
       end
-      if (reserve && (pick_port == 1'(p))) begin
+      if (reserve && (reserve_port == 1'(p))) begin
         vault[p] <= pick_vault;
         position[p] <= alloc_ptr;
         start[p] <= alloc_ptr;
@@ -174,11 +190,23 @@ module kvc_egress_arbiter (
     if (reset) begin
       older <= 1'b0;
     end else if (reserve) begin
-      older <= active[!pick_port] ? !pick_port : pick_port;
+      older <= (active[!reserve_port] && !finish[!reserve_port]) ? !reserve_port : reserve_port;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 4; v++) begin
+      if (reset) begin
+        rsp_done[v] <= 1'b0;
+      end else begin
+        rsp_done[v] <= (finish[0] && (vault[0] == 2'(v))) || (finish[1] && (vault[1] == 2'(v)));
+      end
     end
   end
 
   // PORT STAGE
+  logic [1:0] stage_valid;
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (reset) begin
@@ -194,18 +222,16 @@ module kvc_egress_arbiter (
   assign port_valid = stage_valid;
 
   // WRITE LIMIT
-  logic [1:0] busy;
-
-  assign busy = active | stage_valid;
-
+  // A packet older than every active one has had all its FLITs taken, and they reach the bank
+  // queues no later than the limit passes them.
   always_ff @(posedge clk) begin
     if (reset) begin
       write_limit <= '0;
-    end else if (busy[0] && busy[1]) begin
+    end else if (active[0] && active[1]) begin
       write_limit <= start[older];
-    end else if (busy[0]) begin
+    end else if (active[0]) begin
       write_limit <= start[0];
-    end else if (busy[1]) begin
+    end else if (active[1]) begin
       write_limit <= start[1];
     end else begin
       write_limit <= alloc_ptr;

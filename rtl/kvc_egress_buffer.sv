@@ -10,19 +10,11 @@ module kvc_egress_buffer (
   input  logic              fifo_run,
   input  logic [3:0]        fifo_space,
   output logic              fifo_valid,
-  output logic [258:0]      fifo_data        // {last 1, last 0, two FLITs, lane 1, lane 0}
+  output logic [256:0]      fifo_data        // {two FLITs, lane 1, lane 0}
 );
-
-  import kvc_pkg::*;
 
   localparam int PTR_W = 11;
   localparam int COMMIT_DELAY = 8;
-
-  function automatic logic [3:0] packet_length(input logic [63:0] header);
-    logic [3:0] length;
-    length = hdr_lng(header);
-    return ((length == 4'd0) || (length > 4'(MAX_FLITS))) ? 4'd1 : length;
-  endfunction
 
   // BANKS
   logic         slot_parity;
@@ -78,6 +70,8 @@ module kvc_egress_buffer (
   assign read_limit = limit_delay[COMMIT_DELAY-1];
 
   // READER
+  // While the FIFO is stopped after a restart, every packet that becomes readable is released
+  // unread, which drops the responses still in the egress path.
   logic [PTR_W-1:0] read_ptr;
   logic [PTR_W-1:0] ready_count;
   logic [PTR_W-1:0] ready_base;
@@ -86,14 +80,9 @@ module kvc_egress_buffer (
   logic             read_first;
   logic             read_second;
   logic [1:0]       read_count;
-  logic             cut;               // the FIFO stopped, reads wait for the rewind
-  logic             rewind;
-  logic [PTR_W-1:0] rewind_ptr;
-  logic [PTR_W-1:0] written_ready;
-  logic [3:0]       out_remaining;
   logic             captured_done;
 
-  assign room = fifo_run && !cut && (fifo_space > {2'b00, in_flight});
+  assign room = fifo_run && (fifo_space > {2'b00, in_flight});
   assign read_first = room && (read_ptr[1] == slot_parity) && (ready_count != '0);
   assign read_second = read_first && !read_ptr[0] && (ready_count[PTR_W-1:1] != '0);
   assign read_count = {1'b0, read_first} + {1'b0, read_second};
@@ -106,34 +95,19 @@ module kvc_egress_buffer (
     end
   end
 
-  // When the FIFO stops, reads that were still on their way are dropped and the reader goes back
-  // to the first FLIT that did not reach the FIFO. A packet that reached it in part is skipped to
-  // its end once it is all written, so the link restarts on a packet boundary.
-  always_ff @(posedge clk) begin
-    if (reset || rewind) begin
-      cut <= 1'b0;
-      rewind <= 1'b0;
-    end else begin
-      if (!fifo_run) begin
-        cut <= 1'b1;
-      end
-      rewind <= cut && (in_flight == 2'd0) && (written_ready >= PTR_W'(out_remaining));
-    end
-    rewind_ptr <= release_ptr + PTR_W'(out_remaining);
-    written_ready <= read_limit - release_ptr;
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       read_ptr <= '0;
       ready_count <= '0;
       in_flight <= '0;
-    end else if (rewind) begin
-      read_ptr <= rewind_ptr;
-      ready_count <= read_limit - rewind_ptr;
     end else begin
-      read_ptr <= read_second ? (read_ptr + PTR_W'(2)) : read_first ? (read_ptr + PTR_W'(1)) : read_ptr;
-      ready_count <= (read_count == 2'd2) ? (ready_base - PTR_W'(2)) : (read_count == 2'd1) ? (ready_base - PTR_W'(1)) : ready_base;
+      if (!fifo_run) begin
+        read_ptr <= read_limit;
+        ready_count <= '0;
+      end else begin
+        read_ptr <= read_second ? (read_ptr + PTR_W'(2)) : read_first ? (read_ptr + PTR_W'(1)) : read_ptr;
+        ready_count <= (read_count == 2'd2) ? (ready_base - PTR_W'(2)) : (read_count == 2'd1) ? (ready_base - PTR_W'(1)) : ready_base;
+      end
       in_flight <= in_flight + 2'(read_first) - 2'(captured_done);
     end
   end
@@ -159,27 +133,18 @@ module kvc_egress_buffer (
     captured_data <= {bank_data[issue_bank[1] + 2'd1], bank_data[issue_bank[1]]};
   end
 
-  // PACKET FRAMING
-  // Framing and the release pointer move only with FLITs that enter the FIFO. Places are handed
-  // back to the arbiter from the release pointer, so a rewind never reaches a place in new use.
-  logic [3:0] rem_lane0;
-  logic [3:0] rem_lane1;
-
-  assign rem_lane0 = (out_remaining == 4'd0) ? (packet_length(captured_data[63:0]) - 4'd1) : (out_remaining - 4'd1);
-  assign rem_lane1 = (rem_lane0 == 4'd0) ? (packet_length(captured_data[191:128]) - 4'd1) : (rem_lane0 - 4'd1);
+  // RELEASE
+  // Places go back to the arbiter only for FLITs that entered the FIFO, or that were dropped.
   assign captured_done = captured[0];
   assign fifo_valid = captured[0] && fifo_run;
-  assign fifo_data = {rem_lane1 == 4'd0, rem_lane0 == 4'd0, captured[1], captured_data};
+  assign fifo_data = {captured[1], captured_data};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_remaining <= '0;
       release_ptr <= '0;
-    end else if (rewind) begin
-      out_remaining <= '0;
-      release_ptr <= rewind_ptr;
+    end else if (!fifo_run) begin
+      release_ptr <= read_limit;
     end else if (fifo_valid) begin
-      out_remaining <= captured[1] ? rem_lane1 : rem_lane0;
       release_ptr <= release_ptr + (captured[1] ? PTR_W'(2) : PTR_W'(1));
     end
   end

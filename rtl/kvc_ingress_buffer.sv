@@ -4,13 +4,17 @@ module kvc_ingress_buffer (
   input  logic         reset,
   input  logic         fifo_up,
   input  logic         fifo_valid,
-  input  logic [257:0] fifo_data,        // {restart, two FLITs, lane 1, lane 0}
+  input  logic [256:0] fifo_data,        // {two FLITs, lane 1, lane 0}
   output logic         fifo_pop,
   output logic [10:0]  free_gray0,
   output logic [10:0]  free_gray1,
   output logic [1:0]   out_valid,        // lane 1 only with lane 0
   output logic [255:0] out_data,
-  input  logic [1:0]   out_returned      // switch queue places freed, as read credits
+  input  logic [1:0]   out_returned,     // switch queue places freed, as read credits
+  input  logic [3:0]   out_remaining,    // FLITs of the switch's current packet not yet read
+  input  logic         vaults_empty,
+  input  logic         egress_empty,
+  output logic         drain             // holds both link FIFOs stopped after a restart
 );
 
   import kvc_pkg::*;
@@ -18,7 +22,7 @@ module kvc_ingress_buffer (
   localparam int PTR_W = 11;
   localparam int PLACES = 1024;
   localparam int COMMIT_DELAY = 6;
-  localparam int QUEUE_SLOTS = 8;
+  localparam int QUEUE_SLOTS = 16;
 
   function automatic logic [3:0] packet_length(input logic [63:0] header);
     logic [3:0] length;
@@ -28,7 +32,6 @@ module kvc_ingress_buffer (
 
   // INPUT REGISTER
   logic         in_valid;
-  logic         in_restart;
   logic         in_two;
   logic [255:0] in_data;
 
@@ -40,48 +43,34 @@ module kvc_ingress_buffer (
     end else begin
       in_valid <= fifo_valid;
     end
-    in_restart <= fifo_data[257];
     in_two <= fifo_data[256];
     in_data <= fifo_data[255:0];
   end
 
   // PACKET FRAMING
-  // Only whole packets become readable. A restart, or a stop of the FIFO, rolls the write pointer back
-  // to the end of the last whole packet, which drops the cut packet and frees its places.
+  // Only whole packets become readable. A stop of the FIFO, which every link restart causes, rolls
+  // the write pointer back to the end of the last whole packet, so the cut packet is dropped.
   logic [PTR_W-1:0] write_ptr;
   logic [PTR_W-1:0] commit_ptr;
+  logic [PTR_W-1:0] write_next;
+  logic [PTR_W-1:0] write_second;
   logic [3:0]       remaining;
-  logic [9:0]       base;
-  logic [PTR_W-1:0] base_next;
-  logic [3:0]       rem_in;
   logic [3:0]       rem_lane0;
   logic [3:0]       rem_lane1;
   logic             end_lane0;
   logic             end_lane1;
-  logic [3:0]       rolled_back;
   logic             write_lane0;
   logic             write_lane1;
+  logic             read_hold;
+  logic             trim;
+  logic [PTR_W-1:0] trim_ptr;
 
-  // Both roll-back and plain sums are formed in parallel, so the restart bit only selects.
-  logic [PTR_W-1:0] write_plus1;
-  logic [PTR_W-1:0] write_plus2;
-  logic [PTR_W-1:0] commit_plus1;
-  logic [PTR_W-1:0] commit_plus2;
-  logic [PTR_W-1:0] base_plus2;
-
-  assign write_plus1 = write_ptr + PTR_W'(1);
-  assign write_plus2 = write_ptr + PTR_W'(2);
-  assign commit_plus1 = commit_ptr + PTR_W'(1);
-  assign commit_plus2 = commit_ptr + PTR_W'(2);
-  assign base = (in_valid && in_restart) ? commit_ptr[9:0] : write_ptr[9:0];
-  assign base_next = (in_valid && in_restart) ? commit_plus1 : write_plus1;
-  assign base_plus2 = (in_valid && in_restart) ? commit_plus2 : write_plus2;
-  assign rem_in = in_restart ? 4'd0 : remaining;
-  assign rem_lane0 = (rem_in == 4'd0) ? (packet_length(in_data[63:0]) - 4'd1) : (rem_in - 4'd1);
+  assign write_next = write_ptr + PTR_W'(1);
+  assign write_second = write_ptr + PTR_W'(2);
+  assign rem_lane0 = (remaining == 4'd0) ? (packet_length(in_data[63:0]) - 4'd1) : (remaining - 4'd1);
   assign end_lane0 = (rem_lane0 == 4'd0);
   assign rem_lane1 = end_lane0 ? (packet_length(in_data[191:128]) - 4'd1) : (rem_lane0 - 4'd1);
   assign end_lane1 = (rem_lane1 == 4'd0);
-  assign rolled_back = (in_valid && in_restart) ? 4'(write_ptr - commit_ptr) : 4'd0;
   assign write_lane0 = in_valid;
   assign write_lane1 = in_valid && in_two;
 
@@ -90,16 +79,20 @@ module kvc_ingress_buffer (
       write_ptr <= '0;
       commit_ptr <= '0;
       remaining <= '0;
+    end else if (trim) begin
+      write_ptr <= trim_ptr;
+      commit_ptr <= trim_ptr;
+      remaining <= '0;
     end else if (!fifo_up) begin
       write_ptr <= commit_ptr;
       remaining <= '0;
     end else if (in_valid) begin
-      write_ptr <= in_two ? base_plus2 : base_next;
+      write_ptr <= in_two ? write_second : write_next;
       remaining <= in_two ? rem_lane1 : rem_lane0;
       if (in_two && end_lane1) begin
-        commit_ptr <= base_plus2;
+        commit_ptr <= write_second;
       end else if (end_lane0) begin
-        commit_ptr <= base_next;
+        commit_ptr <= write_next;
       end
     end
   end
@@ -123,9 +116,9 @@ module kvc_ingress_buffer (
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      push_valid[m] = (write_lane0 && (base[1:0] == 2'(m))) || (write_lane1 && (base_next[1:0] == 2'(m)));
-      push_addr[m] = (base[1:0] == 2'(m)) ? base[9:2] : base_next[9:2];
-      push_data[m] = (base[1:0] == 2'(m)) ? in_data[127:0] : in_data[255:128];
+      push_valid[m] = (write_lane0 && (write_ptr[1:0] == 2'(m))) || (write_lane1 && (write_next[1:0] == 2'(m)));
+      push_addr[m] = (write_ptr[1:0] == 2'(m)) ? write_ptr[9:2] : write_next[9:2];
+      push_data[m] = (write_ptr[1:0] == 2'(m)) ? in_data[127:0] : in_data[255:128];
     end
   end
 
@@ -160,9 +153,9 @@ module kvc_ingress_buffer (
         commit_delay[i] <= '0;
       end
     end else begin
-      commit_delay[0] <= commit_ptr;
+      commit_delay[0] <= trim ? trim_ptr : commit_ptr;
       for (int i = 1; i < COMMIT_DELAY; i++) begin
-        commit_delay[i] <= commit_delay[i-1];
+        commit_delay[i] <= trim ? trim_ptr : commit_delay[i-1];
       end
     end
   end
@@ -176,13 +169,13 @@ module kvc_ingress_buffer (
   logic [PTR_W-1:0] read_ptr_next;
   logic [PTR_W-1:0] ready_count;
   logic [PTR_W-1:0] ready_base;
-  logic [3:0]       credits;
+  logic [4:0]       credits;
   logic             read_first;
   logic             read_second;
   logic [1:0]       read_count;
 
-  assign read_first = (read_ptr[1] == slot_parity) && (ready_count != '0) && (credits != 4'd0);
-  assign read_second = read_first && !read_ptr[0] && (ready_count[PTR_W-1:1] != '0) && (credits[3:1] != 3'd0);
+  assign read_first = !read_hold && (read_ptr[1] == slot_parity) && (ready_count != '0) && (credits != '0);
+  assign read_second = read_first && !read_ptr[0] && (ready_count[PTR_W-1:1] != '0) && (credits[4:1] != '0);
   assign read_count = {1'b0, read_first} + {1'b0, read_second};
   assign read_ptr_next = read_second ? (read_ptr + PTR_W'(2)) : read_first ? (read_ptr + PTR_W'(1)) : read_ptr;
   assign ready_base = read_limit - read_ptr;
@@ -198,11 +191,11 @@ module kvc_ingress_buffer (
     if (reset) begin
       read_ptr <= '0;
       ready_count <= '0;
-      credits <= 4'(QUEUE_SLOTS);
+      credits <= 5'(QUEUE_SLOTS);
     end else begin
       read_ptr <= read_ptr_next;
       ready_count <= (read_count == 2'd2) ? (ready_base - PTR_W'(2)) : (read_count == 2'd1) ? (ready_base - PTR_W'(1)) : ready_base;
-      credits <= credits - 4'(read_count) + 4'(out_returned);
+      credits <= credits - 5'(read_count) + 5'(out_returned);
     end
   end
 
@@ -255,11 +248,54 @@ module kvc_ingress_buffer (
       free_gray0 <= '0;
       free_gray1 <= '0;
     end else begin
-      pending <= pending + PTR_W'(read_count) + PTR_W'(rolled_back) - PTR_W'(step0) - PTR_W'(step1);
+      pending <= pending + PTR_W'(read_count) - PTR_W'(step0) - PTR_W'(step1);
       freed0 <= freed0 + PTR_W'(step0);
       freed1 <= freed1 + PTR_W'(step1);
       free_gray0 <= (freed0 + PTR_W'(step0)) ^ ((freed0 + PTR_W'(step0)) >> 1);
       free_gray1 <= (freed1 + PTR_W'(step1)) ^ ((freed1 + PTR_W'(step1)) >> 1);
+    end
+  end
+
+  // RESTART DRAIN
+  // A stop of the link FIFO starts a drain, which holds both FIFOs stopped until every request taken
+  // before the restart has been answered and its response dropped. The reader first stops and lets
+  // its reads reach the switch. The switch's framing count then gives the end of the packet that is
+  // being read, which is finished, and every packet after it is dropped from the buffer.
+  localparam logic [1:0] DRAIN_WAIT = 2'd0;
+  localparam logic [1:0] DRAIN_SETTLE = 2'd1;
+  localparam logic [1:0] DRAIN_FINISH = 2'd2;
+
+  logic       fifo_up_q;
+  logic [1:0] drain_step;
+  logic       ingress_empty;
+  logic       reads_idle;
+
+  assign reads_idle = (issue_count[0] == 2'd0) && (issue_count[1] == 2'd0) && (out_valid == 2'b00);
+  assign read_hold = drain && (drain_step != DRAIN_FINISH);
+  assign trim = drain && (drain_step == DRAIN_WAIT) && reads_idle;
+  assign trim_ptr = read_ptr + PTR_W'(out_remaining);
+
+  // The empty flags of all three units are registers of the state one cycle back, so a request
+  // that moves between units in that cycle is still seen by one of them.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fifo_up_q <= 1'b0;
+      ingress_empty <= 1'b1;
+      drain <= 1'b0;
+      drain_step <= DRAIN_FINISH;
+    end else begin
+      fifo_up_q <= fifo_up;
+      ingress_empty <= (read_ptr == commit_ptr) && reads_idle;
+      if (fifo_up_q && !fifo_up) begin
+        drain <= 1'b1;
+        drain_step <= DRAIN_WAIT;
+      end else if (trim) begin
+        drain_step <= DRAIN_SETTLE;
+      end else if (drain_step == DRAIN_SETTLE) begin
+        drain_step <= DRAIN_FINISH;
+      end else if ((drain_step == DRAIN_FINISH) && ingress_empty && vaults_empty && egress_empty) begin
+        drain <= 1'b0;
+      end
     end
   end
 

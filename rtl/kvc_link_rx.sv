@@ -8,10 +8,11 @@ module kvc_link_rx (
   output logic [1:0]   link_rx_credit,
   input  logic         partner_ready,      // link_tx_ready, registered in kvc_link_tx
   output logic         link_up,
+  output logic         restart,            // one cycle after the link went down
   input  logic         fifo_run,
   input  logic         tx_fifo_run,        // the transmit FIFO runs too
   output logic         fifo_valid,
-  output logic [257:0] fifo_data,          // {restart, two FLITs, lane 1, lane 0}
+  output logic [256:0] fifo_data,          // {two FLITs, lane 1, lane 0}
   input  logic [10:0]  free_gray0,         // ck_core Gray counters of freed ingress places
   input  logic [10:0]  free_gray1
 );
@@ -71,20 +72,21 @@ module kvc_link_rx (
   end
 
   // FIFO WRITE
+  // Every restart stops both link FIFOs as a reset does. The FIFO then drops what it holds, the
+  // ingress buffer drops the cut packet, and the credit count starts again from the free space.
   logic accept0;
   logic accept1;
-  logic restart_mark;
 
   assign accept0 = up_q && up_now && valid_q[0];
   assign accept1 = accept0 && valid_q[1];
   assign fifo_valid = accept0;
-  assign fifo_data = {restart_mark, accept1, data_q};
+  assign fifo_data = {accept1, data_q};
 
   always_ff @(posedge clk) begin
-    if (reset || went_down) begin
-      restart_mark <= 1'b1;
-    end else if (accept0) begin
-      restart_mark <= 1'b0;
+    if (reset) begin
+      restart <= 1'b0;
+    end else begin
+      restart <= went_down;
     end
   end
 
@@ -129,11 +131,11 @@ module kvc_link_rx (
   end
 
   // CREDIT RETURN
+  // Credits the partner held at a restart need no count here, because the FIFO stop clears the
+  // available count and the ingress buffer then sends its whole free space again.
   logic [COUNT_W-1:0] available;      // free places not yet handed out
-  logic [COUNT_W-1:0] outstanding;    // credits held by the partner
   logic [COUNT_W-1:0] gain;           // places that came free last cycle
   logic [1:0]         returned;
-  logic [1:0]         received;
 
   always_comb begin
     returned = 2'd0;
@@ -144,22 +146,14 @@ module kvc_link_rx (
     end
   end
 
-  assign received = {1'b0, accept0} + {1'b0, accept1};
-
   always_ff @(posedge clk) begin
     if (reset || !fifo_run) begin
       available <= '0;
       gain <= '0;
-      outstanding <= '0;
       link_rx_credit <= '0;
     end else begin
-      gain <= delta0 + delta1 + (went_down ? outstanding : '0);
+      gain <= delta0 + delta1;
       available <= available + gain - COUNT_W'(returned);
-      if (went_down || !up_q) begin
-        outstanding <= '0;
-      end else begin
-        outstanding <= outstanding + COUNT_W'(returned) - COUNT_W'(received);
-      end
       link_rx_credit <= {returned == 2'd2, returned != 2'd0};
     end
   end

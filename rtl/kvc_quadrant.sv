@@ -115,14 +115,16 @@ module kvc_quadrant (
   // LINK RECEIVE
   logic         partner_ready;
   logic         link_up;
+  logic         restart;
+  logic         drain;
   logic         rx_wr_run;
   logic         rx_wr_up;
   logic [3:0]   rx_wr_space;
   logic         rx_wr_valid;
-  logic [257:0] rx_wr_data;
+  logic [256:0] rx_wr_data;
   logic         rx_rd_pop;
   logic         rx_rd_valid;
-  logic [257:0] rx_rd_data;
+  logic [256:0] rx_rd_data;
   logic         rx_rd_up;
   logic         rx_rd_run;
   logic [10:0]  free_gray0;
@@ -138,6 +140,7 @@ module kvc_quadrant (
     .link_rx_credit(link_rx_credit),
     .partner_ready (partner_ready),
     .link_up       (link_up),
+    .restart       (restart),
     .fifo_run      (rx_wr_run),
     .tx_fifo_run   (tx_rd_run),
     .fifo_valid    (rx_wr_valid),
@@ -147,18 +150,18 @@ module kvc_quadrant (
   );
 
   kvc_async_fifo #(
-    .WIDTH(258),
+    .WIDTH(257),
     .DEPTH(8)
   ) u_rx_fifo (
     .wr_clk  (link_clk),
-    .wr_reset(link_reset),
+    .wr_reset(link_reset || restart),
     .wr_valid(rx_wr_valid),
     .wr_data (rx_wr_data),
     .wr_up   (rx_wr_up),
     .wr_run  (rx_wr_run),
     .wr_space(rx_wr_space),
     .rd_clk  (core_clk),
-    .rd_reset(fifo_core_reset[0]),
+    .rd_reset(fifo_core_reset[0] || drain),
     .rd_pop  (rx_rd_pop),
     .rd_valid(rx_rd_valid),
     .rd_data (rx_rd_data),
@@ -170,10 +173,14 @@ module kvc_quadrant (
   logic [1:0]        ingress_valid;
   logic [255:0]      ingress_data;
   logic [1:0]        ingress_returned;
+  logic [3:0]        ingress_remaining;
   logic [3:0]        req_valid;
   logic [3:0]        req_ready;
   logic [3:0][127:0] req_data;
   logic [3:0]        req_last;
+  logic [3:0]        rsp_done;
+  logic              vaults_empty;
+  logic              egress_empty;
 
   kvc_ingress_buffer u_ingress (
     .clk         (core_clk),
@@ -186,7 +193,11 @@ module kvc_quadrant (
     .free_gray1  (free_gray1),
     .out_valid   (ingress_valid),
     .out_data    (ingress_data),
-    .out_returned(ingress_returned)
+    .out_returned(ingress_returned),
+    .out_remaining(ingress_remaining),
+    .vaults_empty(vaults_empty),
+    .egress_empty(egress_empty),
+    .drain       (drain)
   );
 
   kvc_switch u_switch (
@@ -195,10 +206,13 @@ module kvc_quadrant (
     .in_valid   (ingress_valid),
     .in_data    (ingress_data),
     .in_returned(ingress_returned),
+    .in_remaining(ingress_remaining),
     .req_valid  (req_valid),
     .req_data   (req_data),
     .req_last   (req_last),
-    .req_ready  (req_ready)
+    .req_ready  (req_ready),
+    .rsp_done   (rsp_done),
+    .vaults_empty(vaults_empty)
   );
 
   // EGRESS
@@ -212,13 +226,13 @@ module kvc_quadrant (
   logic [10:0]       write_limit;
   logic [10:0]       egress_release_ptr;
   logic              tx_wr_valid;
-  logic [258:0]      tx_wr_data;
+  logic [256:0]      tx_wr_data;
   logic              tx_wr_up;
   logic              tx_wr_run;
   logic [3:0]        tx_wr_space;
   logic              tx_rd_pop;
   logic              tx_rd_valid;
-  logic [258:0]      tx_rd_data;
+  logic [256:0]      tx_rd_data;
   logic              tx_rd_up;
 
   kvc_egress_arbiter u_egress_arbiter (
@@ -231,7 +245,9 @@ module kvc_quadrant (
     .port_pos   (port_pos),
     .port_data  (port_data),
     .write_limit(write_limit),
-    .release_ptr(egress_release_ptr)
+    .release_ptr(egress_release_ptr),
+    .rsp_done   (rsp_done),
+    .egress_empty(egress_empty)
   );
 
   kvc_egress_buffer u_egress (
@@ -249,18 +265,18 @@ module kvc_quadrant (
   );
 
   kvc_async_fifo #(
-    .WIDTH(259),
+    .WIDTH(257),
     .DEPTH(8)
   ) u_tx_fifo (
     .wr_clk  (core_clk),
-    .wr_reset(fifo_core_reset[1]),
+    .wr_reset(fifo_core_reset[1] || drain),
     .wr_valid(tx_wr_valid),
     .wr_data (tx_wr_data),
     .wr_up   (tx_wr_up),
     .wr_run  (tx_wr_run),
     .wr_space(tx_wr_space),
     .rd_clk  (link_clk),
-    .rd_reset(link_reset),
+    .rd_reset(link_reset || restart),
     .rd_pop  (tx_rd_pop),
     .rd_valid(tx_rd_valid),
     .rd_data (tx_rd_data),
