@@ -1,0 +1,34 @@
+set_units -time ps -capacitance fF
+
+# CLOCKS
+# In shift the top drives ck_scan onto the vault's ck_core pin.
+create_clock -name ck_scan -period 10000 [get_ports ck_core]
+set_clock_uncertainty -setup 300 [get_clocks ck_scan]
+set_clock_uncertainty -hold 8 [get_clocks ck_scan]
+
+# MODE
+# Test clocking: the divider is bypassed, so every register runs on ck_scan.
+set_case_analysis 1 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register files have a typical view only, so they get twice the cells' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+
+# PORT ELECTRICALS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PORTS
+set scan_clock [at_mean_arrival ck_scan]
+set_input_delay {*}$scan_clock -max 4000 [all_inputs -no_clocks]
+set_input_delay {*}$scan_clock -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$scan_clock -max 4000 [all_outputs]
+set_output_delay {*}$scan_clock -min 0 [all_outputs]

@@ -1,0 +1,11 @@
+# LAYOUT PICTURE
+set kit $::env(PLATFORM_DIR)
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $kit/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+save_image -resolution $::env(RESOLUTION) $::env(PICTURE)

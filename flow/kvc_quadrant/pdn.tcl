@@ -1,0 +1,38 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails, M5 straps in the band and the channels, and an M8 and M9 mesh over the die
+# that the bumps feed. Signals keep M1 to M7.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.44
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+# pdngen's default cut arrays between M8 and M9 break the deck's spacing, so the cuts get a pitch.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# VAULTS
+# Each vault's supply pins are its M5 straps, reached by via stacks from the M8 straps above.
+define_pdn_grid -name vaults -voltage_domains CORE -macro -cells kvc_vault -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid vaults -layers {M5 M8}
+
+# FLIT BUFFER SRAMS
+# The eight SRAMs draw most of the band's current, so M6 and M7 straps over them carry it down
+# from M8 to M5 straps that cross their M4 supply bars.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram_256x128 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.44
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -offset 2.88
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.128 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+# pdngen's default vias between M6 and M7 stand 34 nm apart, under the deck's 45 nm.
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid srams -layers {M7 M8}
