@@ -114,10 +114,11 @@ ci:
 ci-function:
 	signoff run signoff/kvc_vault.toml --only coverage,mutants --out $(BUILD)/signoff/kvc_vault.function -j 6
 
+# The stock flow's make file is not safe in parallel, so the layout runs one job at a time.
 ci-layout:
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	$(MAKE) -j1 place
+	$(MAKE) -j1 early
+	$(MAKE) -j1 check-floorplan
 
 # PICTURES
 # The layout tool draws no pictures, so the open one draws the placed levels.
