@@ -4,9 +4,10 @@ Kirkenes-VC design review
 The plan was reviewed before design work by reviewers who had no part in it and read only the
 requirements and the plan. Rows R1 to R11 come from that review, rows R12 to R17 from a second
 reading of the plan, rows R18 and R19 from writing the interface specification, rows R20 to R24
-from the vault pipeline model, rows R25 to R27 from the link message model, and rows R28 and R29
-from writing the scheduler and the top. Each row has a failing case worked through the plan or the specification,
-and the plan or the specification was changed for it. No requirement was eased.
+from the vault pipeline model, rows R25 to R27 from the link message model, and rows R28 to R31
+from writing and running the vault and the top. Each row has a failing case worked through the
+plan or the specification, and the plan or the specification was changed for it, except where
+the fix is still open. No requirement was eased.
 
 The last column names the run or check that must cover the case. Vault and top testbench runs
 are named by their plusargs (``test=forward``), the Murphi models run under ``make model``, and
@@ -111,8 +112,9 @@ Model results are in Ordering and replay models, and run results in the run reco
    * - R10
      - A vault of 98 x 180 um gave 60.4% utilization, not 63%.
      - low
-     - Vault 96 x 176 um, die 417 x 278 um, to be corrected again after the first synthesis
-       (which gave 98 x 178 um with 7.5 um channels in the same die).
+     - Vault 96 x 176 um, die 417 x 278 um, to be corrected again after the first synthesis.
+       With ``WINDOW_DEPTH`` set to 56 it became 100 x 180 um in a die of 426 x 284 um, with
+       7.5 um channels (design plan, section Floorplan).
      - utilization and channel check on the placed partition
    * - R11
      - The ck_dram tree had about 180 ps after the divider to span the vault. With trees of 260 to
@@ -256,10 +258,28 @@ Model results are in Ordering and replay models, and run results in the run reco
        responses at 0.5, against the link's 1.5, so the egress buffer does not carry the full link
        rate when all four vaults answer.
      - medium
-     - Open. Two streaming vaults (1.25 FLITs a cycle) are carried. The arbiter must start the next
-       packet on a port in the cycle after the last FLIT of the previous one, or pick a packet
-       every cycle.
-     - top ``test=linkrate`` with read and write responses from all four vaults
+     - The arbiter picks a packet every cycle, and a port takes its next packet in the cycle after
+       the last FLIT of the one before. One-FLIT responses then leave at one FLIT a cycle, which is
+       all that well-formed traffic at the full link rate needs.
+     - top ``test=linkrate`` with read and write responses from all four vaults; top
+       ``test=workload``
+   * - R30
+     - A per-bank refresh starts just before an address stream reaches that bank. The vault then
+       stops for about T_RFC, and because the four vaults refresh in step, all four stop
+       together. At the full link rate the egress buffer runs empty and the
+       link cannot make up the lost FLITs afterwards.
+     - medium
+     - Open, to be settled. For example, the vault could refresh first a due bank that no queued
+       request needs.
+     - top ``test=linkrate``
+   * - R31
+     - The plan registers every vault port next to its pin. A registered ``rsp_ready`` comes a
+       cycle late on a valid/ready bus, so the vault would lose or repeat response FLITs.
+     - medium
+     - ``rsp_ready`` is used in the cycle in which it arrives and drives the response output
+       registers and ``rsp_valid``. The constraints hold its path within the vault's 200 ps share,
+       and the top drives it from a register.
+     - placed timing of the vault; flat timing script at SS and FF, later
 
 Two cases were suspected and not shown, and stay covered by runs: the ingress buffer may take two
 writes and two reads in one cycle only at some pointer offsets (top ``test=linkrate`` carries the

@@ -1,12 +1,12 @@
 Kirkenes-VC integration notes
 =============================
 
-Kirkenes-VC is one quadrant of the cube's logic die: a 417 x 278 um hard block, ``kvc_quadrant``,
+Kirkenes-VC is one quadrant of the cube's logic die: a 426 x 284 um hard block, ``kvc_quadrant``,
 with the link PHY at its south edge, the four vault TSV arrays at its north edge and the
 configuration network at its west edge. These notes list what the block needs from the die and
 what it hands over. This is a first version. Nothing here has been checked in a die-level run,
-and the physical figures are those of the floorplan as corrected after the first synthesis,
-which may still change until RTL freeze.
+and the physical figures are those of the floorplan as corrected after synthesis and the first
+placement, which may still change until RTL freeze.
 
 Port behaviour and registers are specified in the interface specification. Clocks, resets,
 budgets and the floorplan are derived in the design plan.
@@ -56,16 +56,18 @@ specification, section Link. In short:
 * It sends a FLIT only while it holds a credit from the quadrant. The quadrant has 1,024 places
   and returns credits on ``link_rx_credit``, at most two a ck_link cycle.
 * It grants credits to the quadrant on ``link_tx_credit``, at most 1,024 at a time.
-* It takes part in the restart. While either ready is low it sends nothing and drops every
-  credit it holds. Once both are high it grants its actual free space. It keeps its own ready low
-  for at least 4 ck_link cycles when it restarts.
+* It takes part in every restart, whether the quadrant's ready or its own fell. While either
+  ready is low it sends nothing and drops every credit it holds. Once both are high it counts the
+  quadrant's credits from zero, taking only those returned after that, and grants its own actual
+  free space. It keeps its own ready low for at least 4 ck_link cycles when it restarts.
 * It drops a packet cut by a restart whole. A restart ends every request outstanding at the
   partner: no response to any of them comes after it, every tag may be reused once both readies
   are high, and the lines of ended writes and atomics must be taken as unknown.
 * After a restart the quadrant keeps ``link_rx_ready`` low until its vaults have finished the
-  ended requests. The partner must not time out before that. At the default settings it takes
-  under 30 us in the worst case, a full window of at most 56 requests served one after another
-  within the starvation bound (AGE_LIMIT + 256 ck_dram cycles each), and far less in practice.
+  ended requests, which with full vault windows takes hundreds of ck_link cycles. The partner
+  must not time out before that. At the default settings it takes under 30 us in the worst case,
+  a full window of 56 requests served one after another within the starvation bound
+  (AGE_LIMIT + 256 ck_dram cycles each).
 
 The link pins are timed at 430 ps input and output delay against the mean ``ck_link`` arrival.
 
@@ -102,11 +104,12 @@ the vault's T_RL register (default 6 cycles, at most 36).
 Physical interface
 ------------------
 
-* The outline is 417 x 278 um (3:2) and is fixed at RTL freeze.
+* The outline is 426 x 284 um (3:2) and is fixed at RTL freeze. The four vaults stand in a row
+  along the north edge, with a 5 um strip of the top's TSV port buffers above them.
 * The link, clock, reset and test pins are on the south edge, ``cfg_*`` on the west edge and
   ``tsvN_*`` on the north edge above each vault.
-* A 60 x 60 um keep-out at x 228 to 288 um, y 30 to 90 um is left free of cells and of M1 to M7
-  for the quadrant's power and thermal TSV field.
+* A 60 x 60 um keep-out at x 236.75 to 296.75 um, y 12 to 72 um, centred under vault 2, is
+  left free of cells and of M1 to M7 for the quadrant's power and thermal TSV field.
 * Signals use M1 to M7. M8 and M9 carry power, with pad-sized feed points on the M9 straps on a
   40 um grid per rail and denser over the SRAM groups. The block's static IR drop from its feed
   points to every cell is budgeted at 2% at SS. The die's own drop up to the feed points is not

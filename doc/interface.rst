@@ -215,14 +215,17 @@ outstanding at the partner.
   every credit they hold. The quadrant sets its transmit credit count to 0 and ignores
   ``link_tx_credit``. The partner sets its count of credits for the quadrant's receiver to 0.
   Each receiver also clears its count of credits handed out.
-* The quadrant empties its ingress path (link FIFO and ingress buffer) at every restart, so a
-  packet cut by the restart is dropped whole and no request packet is passed to a vault in part.
+* Every restart stops both link FIFOs as a reset does, and the quadrant empties its ingress
+  path. A packet cut by the restart is dropped, and so is every whole packet that has not yet
+  started towards a vault. No request packet is passed to a vault in part.
 * The quadrant sends no response for any request whose header it took before the restart. It
-  keeps ``link_rx_ready`` low until every such request has left the vaults, and drops their
-  responses and every response still in its egress path. The partner drops a response packet cut
-  by the restart.
-* When both readies are high again, each receiver returns one credit for each free place, that
-  is its actual free space (1,024 places at the quadrant), and the partner may reuse every tag.
+  counts the requests in each vault, and keeps ``link_rx_ready`` and ``link_tx_valid`` low until
+  every count is 0, dropping every response that leaves a vault meanwhile and every response
+  still in its egress path. Only a core reset clears the counts. With full vault windows
+  ``link_rx_ready`` can stay low for hundreds of ck_link cycles. The partner drops a response
+  packet cut by the restart.
+* When both readies are high again, each receiver advertises its free space anew, one credit for
+  each free place (1,024 places at the quadrant), and the partner may reuse every tag.
   The quadrant returns its first credit once both readies have been high for 8 ck_link cycles.
 * Each end keeps its ready low for at least 4 ck_link cycles, so that FLITs and credits already
   on their way when it fell have arrived before the restart ends. Both ends see a ready change in
@@ -329,6 +332,10 @@ The top sends only whole packets, in link order for the vault, and may leave idl
 a packet. The vault may hold ``req_ready`` low at any time. The vault may leave idle cycles inside
 a response packet, and the top accepts them. Once ``valid`` is high it stays high, with the same
 data, until the FLIT is taken.
+
+The vault uses ``rsp_ready`` in the cycle in which it arrives, with no register at its pin, so
+the top must drive it from a register within the vault's input budget (design plan, section
+Vault buses).
 
 Register bus
 ~~~~~~~~~~~~
@@ -476,8 +483,8 @@ The vault refreshes one bank at a time with ``tsv_row_ref``. Every P = floor(T_R
 floor(T_REFI / 256) cycles (285 at the default) the next bank, in the order 0 to 15, falls due.
 A due bank gets no new activate or column command. If it is open, it is precharged as soon as its
 timing rules allow. It is refreshed once T_RP has passed since its last precharge. Both commands
-go ahead of every other row command, and the bank may be activated again T_RFC after the
-refresh.
+go ahead of every other row command at once, and ahead of column commands once they have waited
+one cycle. The bank may be activated again T_RFC after the refresh.
 
 Each bank is therefore refreshed every 16 × P cycles (4,560 at the default), and the rest of
 T_REFI covers the delay from due to refresh. That delay is at most max(T_RAS, T_WR + 5, T_RTP) +
@@ -503,9 +510,9 @@ counts from that edge:
 4. It waits T_RP, then sets STATUS bit 0 and raises ``req_ready``.
 
 ``req_ready`` rises about 121 ck_dram cycles after the ck_dram logic leaves reset, and never
-later than 200. The register bus works during start-up. A core reset while the timing registers hold values
-above their reset values can break the DRAM's timing rules at start-up. The testbench resets in
-traffic only with the reset values.
+later than 200. The register bus works during start-up. A core reset while the timing registers
+hold values above their reset values can break the DRAM's timing rules at start-up. The
+testbench resets in traffic only with the reset values.
 
 
 Throughput
@@ -565,21 +572,23 @@ Other order
   independent, and one vault that stops taking requests can hold up the others once its queue
   at the top is full.
 * The egress buffer takes packets from two vaults at once into different banks and grants the
-  vaults round robin, so a waiting vault is granted within three grants to others. Response
-  packets never interleave on the link.
+  vaults round robin, so a waiting vault is granted within three grants to others. It starts at
+  most one packet a ck_core cycle, so one-FLIT responses leave at one FLIT a cycle, and each
+  vault has at most one packet in flight. Response packets never interleave on the link.
 * The ingress buffer writes two FLITs and reads two FLITs a cycle over four banks. When two
   accesses meet on one bank in a cycle, one waits. Which one is free, and no FLIT is lost or
   reordered.
 * Refresh delays requests to the due bank and changes no data and no order.
 * Starvation: the oldest request in the window starves once it has waited between three
-  quarters of AGE_LIMIT and AGE_LIMIT cycles since it arrived. While it starves, its bank serves
-  only its commands (and the write of an atomic that holds the atomic unit), its activate or
-  precharge goes ahead of every other command but refresh, and no column command of the other
-  direction issues in any bank (no write while a read starves, no read while a write starves),
-  so that T_WTR or T_RTW cannot start again. Other banks go on in the same direction, and
-  refresh goes on. With ``rsp_ready`` high and the timing registers at their defaults, the
-  oldest request has gone within AGE_LIMIT + 256 cycles of becoming the oldest. AGE_LIMIT 0
-  keeps the vault close to arrival order.
+  quarters of AGE_LIMIT and AGE_LIMIT cycles since it arrived. While it starves, the vault serves
+  a target, which is the starving request, or the atomic that holds the atomic unit when the
+  starving request is an atomic waiting for the unit. The target's bank serves only the target,
+  and the target's activate or precharge goes ahead of every other command but refresh. Other
+  banks issue only commands of requests in the target's direction (DRAM reads and atomic reads
+  for a read, DRAM writes and atomic writes for a write), so that T_WTR or T_RTW cannot start
+  again. Forwards and refresh go on. With ``rsp_ready`` high and the timing registers at their
+  defaults, the oldest request has gone within AGE_LIMIT + 256 cycles of becoming the oldest.
+  AGE_LIMIT 0 keeps the vault close to arrival order.
 * Register writes: AGE_LIMIT and the ECC counters may be written at any time. A codeword counted
   in the cycle of a clearing write is kept, so the counter reads 1 or 2 after it. A timing
   register (0x02 to 0x0e) may be written only while STATUS bit 1 is set and 300 ck_dram cycles
@@ -599,7 +608,9 @@ derives that length. No port takes a transfer while the logic behind it is in re
 every reset passes a synchronizer and the reset pipeline, the ports reach their reset values a
 few cycles after the pin falls: the link ports within 4 ck_link cycles, the vault ports within
 12 ck_core cycles of ``rst_core_n`` falling at the vault and within 14 of it falling at the
-quadrant. Testbenches judge no port inside that time.
+quadrant. Testbenches judge no port inside that time. The same holds at power-up, where the ports
+start from arbitrary values until the first reset reaches them, so a transfer seen then is not
+judged.
 
 ===============  ==========================================================================
 Reset            Effect at the ports

@@ -113,6 +113,11 @@ Rules the model settled
 - An atomic forwards only from a write whose own ``dep`` is gone. It reserves
   a read-return line at its read pick, and the old value is written there for
   the response. It picks its write only once its ``dep`` is gone.
+- The RTL never forwards to an atomic. An atomic waits until its ``dep`` is
+  gone and reads DRAM. The model's rule is the wider one, because its free
+  scheduler may always pick that DRAM read instead of a forward. Every
+  schedule of the RTL is therefore one of the model's, and the model covers
+  the RTL's choices.
 - A forward needs no bank and no data-bus cycle.
 - A write completes at its DRAM write pick.
 

@@ -12,9 +12,11 @@ partition, ``kvc_vault``. This plan gives the structure, clocks, resets, memorie
 budgets. What is seen at the ports and registers is in the interface specification, which holds
 where the two differ.
 
-Figures marked as a first estimate rest on cell estimates. The floorplan has been corrected once,
-after the first synthesis of the vault, and is fixed at RTL freeze. Nothing in this plan has been
-measured on a layout yet.
+Figures marked as a first estimate rest on cell estimates. Cell counts named as synthesis counts
+come from the flow's synthesis with the project's synthesis script, at SS and before scan
+insertion. The floorplan was corrected after that synthesis set the window depth and after the
+first placement of the top, and is fixed at RTL freeze. Placed figures are kept in the run
+records.
 
 
 Design and data flow
@@ -31,11 +33,15 @@ Unit                      Clock     Function
 ========================  ========  ==================================================================
 ``kvc_link_rx``           ck_link   registers two FLITs a cycle from ``link_rx_*``, writes the ingress
                                     link FIFO, returns credits
-``kvc_async_fifo`` (2)    both      256 bits by 8, Gray pointers, storage in flops, one per direction
-``kvc_ingress_buffer``    ck_core   1,024 FLITs in four ``fakeram_256x128``, interleaved by FLIT
-``kvc_switch``            ck_core   parses headers, routes whole packets by ``addr[7:6]`` to a small
-                                    queue per vault and on to its ``req_*``
-``kvc_egress_arbiter``    ck_core   merges the four ``rsp_*`` streams round robin, two packets at once
+``kvc_async_fifo`` (2)    both      257 bits by 8 (two FLITs and a two-FLIT flag), Gray pointers,
+                                    storage in flops, one per direction
+``kvc_ingress_buffer``    ck_core   1,024 FLITs in four ``fakeram_256x128``, interleaved by FLIT,
+                                    drains the ingress path after a restart
+``kvc_switch``            ck_core   parses headers, routes whole packets by ``addr[7:6]`` from a
+                                    16-FLIT input queue to a four-FLIT queue per vault and on to
+                                    its ``req_*``, counts the requests outstanding in each vault
+``kvc_egress_arbiter``    ck_core   merges the four ``rsp_*`` streams round robin, starts up to one
+                                    packet a cycle on two write ports
 ``kvc_egress_buffer``     ck_core   four ``fakeram_256x128``, interleaved by FLIT, space reserved at the
                                     header
 ``kvc_link_tx``           ck_link   reads the egress link FIFO and sends while it holds credits
@@ -100,32 +106,30 @@ design review, and is a directed case of a testbench.
 Levels and units
 ----------------
 
-==========  ================  ==============================  ===========================
-Level       Module            Instances                       Cells, first estimate
-==========  ================  ==============================  ===========================
-partition   ``kvc_vault``     ``u_vault0`` to ``u_vault3``    70,000 each
-top         ``kvc_quadrant``  one                             28,000 of its own
-==========  ================  ==============================  ===========================
+==========  ================  ==============================  =====================  =================
+Level       Module            Instances                       Cells, first estimate  Cells, synthesis
+==========  ================  ==============================  =====================  =================
+partition   ``kvc_vault``     ``u_vault0`` to ``u_vault3``    70,000 each            59,415 each
+top         ``kvc_quadrant``  one                             28,000 of its own      46,986 of its own
+==========  ================  ==============================  =====================  =================
 
-The whole quadrant is about 310,000 placed instances with 28 SRAM macros. The top instantiates
-the partition without a parameter override.
+The synthesis counts are flat, at ``WINDOW_DEPTH`` 56. The quadrant comes to 4 x 59,415 + 46,986
+= 284,646 cells with 28 SRAM macros, before scan insertion and the buffers of placement. The top
+instantiates the partition without a parameter override.
 
-The first synthesis gave 65,796 cells for the vault at ``WINDOW_DEPTH`` 48 and 47,500 for the top
-alone (flat), 4 x 65,796 + 47,500 = 310,684 in all. The top is 19,500 cells over its estimate,
-mostly in the two link FIFOs (15,900 cells for 2 x 2,070 data flops and their read multiplexers).
-Its band of 417 x 98 um, less the eight SRAMs (11,232 um2) and the keep-out (3,600 um2), leaves
-about 26,000 um2 for those cells, so the estimate changes no outline. These counts are before
-scan insertion and repair.
+The top is 18,986 cells over its estimate. Most of them are in the two link FIFOs (8 entries of
+257 bits each, in flops, with their read multiplexers) and in the switch, whose 16-FLIT input
+queue and four-FLIT vault queues carry the full link rate. Its band of 426 x 99 um, less the
+eight SRAMs (11,232 um2) and the keep-out (3,600 um2), leaves about 27,000 um2 for those cells,
+so the outline takes them.
 
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
-``WINDOW_DEPTH`` of ``kvc_vault`` moves the partition's size the most. It is planned at 48
-entries, and 16 to 56 are accepted. We set it once, after the first synthesis, to the value in
-that range that brings the partition nearest 70,000 cells. If trial synthesis gives more cells
-than the sign-off fits in one level on ASAP7 (about 110,000), the parameter may go below 16.
-The first synthesis at 48 gave 65,796 cells without the register policy that keeps constant and
-equal registers, which adds about 5%, so 48 is close to the target. The value is not set yet.
+``WINDOW_DEPTH`` of ``kvc_vault`` moves the partition's size the most. It was planned at 48
+entries, 16 to 56 are accepted, and we set it to the value in that range that brings the
+partition nearest 70,000 cells. At 48 the synthesis gave 51,852 cells and at 56 it gives 59,415,
+so ``WINDOW_DEPTH`` is 56. Only the window and the scheduler grow with the depth.
 
 The window depth does not limit the stream rate. An entry of a 64-byte read lives about 60
 ck_dram cycles from insert to release (lookahead for the next activate, read latency, four beats,
@@ -255,12 +259,23 @@ Both sides of each link FIFO stay in reset until both sides have left reset, thr
 handshake in ``kvc_sync``. ``link_rx_ready`` and ``link_tx_valid`` stay low until then, which
 restarts the link as the interface specification, section Link, describes.
 
-Every restart, whether from a reset or from the partner's ready, empties the ingress FIFO and the
-ingress buffer and frees their places through the credit counters, so the receiver comes back
-with all 1,024 places. The top keeps a count for each vault of requests sent less responses taken,
-which only the core reset clears. After a restart it drops every response until all four counts
-are 0 and only then raises ``link_rx_ready``, so no response of a request from before the restart
-reaches the link. After a core reset every vault runs its start-up sequence (interface
+Every restart, whether from a reset or from the partner's ready, stops the ck_link side of both
+link FIFOs as a reset does. The FIFOs drop what they hold, ``link_rx_ready`` falls, and
+``kvc_link_rx`` clears its credit state. The stop of the receive FIFO starts a drain in
+``kvc_ingress_buffer``, which holds the ck_core sides of both FIFOs stopped while it runs:
+
+* The reader finishes the packet that it is passing to the switch, so no vault gets part of a
+  packet, and every later packet in the ingress buffer is dropped whole.
+* The egress reader releases every readable place without sending it, so no response of a
+  request from before the restart reaches the link.
+* The switch counts the requests in each vault (sent less responses taken by the arbiter). Only
+  the core reset clears these counts.
+
+The drain ends when the ingress buffer is empty, all four counts are 0 and every place reserved
+in the egress buffer has been released. The ingress buffer then advertises its free space again
+through the Gray counts, 1,024 places with the quadrant empty, and ``link_rx_ready`` rises once
+both FIFOs run. The drain waits for the vaults, so with full windows it can last hundreds of
+ck_core cycles. After a core reset every vault runs its start-up sequence (interface
 specification, section Start-up) before it takes a request. ``cfg_ck`` and every ``tsvN_ck`` stop
 while their dividers are held.
 
@@ -337,8 +352,9 @@ The powers are those the requirements give for IR analysis, not figures of the m
 Floorplan
 ---------
 
-The floorplan was first estimated from the cell counts and then corrected after the first
-synthesis. It is fixed at RTL freeze. No placed design has been checked against it yet.
+The floorplan was first estimated from the cell counts and then corrected once synthesis had set
+the window depth. The keep-out was moved after the first placement of the top. The floorplan is
+fixed at RTL freeze.
 
 Vault
 ~~~~~
@@ -348,15 +364,25 @@ The first estimate took about 12,000 scan flops of 0.36 um2 and 58,000 other cel
 and one 64x64). At 63% utilization the core needs (9,250 + 1,360) / 0.63 = 16,840 um2, so we
 planned 96 x 176 um (16,896 um2).
 
-The first synthesis at ``WINDOW_DEPTH`` 48 gave 65,796 cells and 11,947 registers, and 10,600 um2
-with scan flops, taps and the five macros. That is 65% of a 96 x 176 um core. The corrected vault
-is 98 x 178 um with a core of 95.84 x 175.84 um (1.08 um margin), where 10,600 um2 is 63%.
+At ``WINDOW_DEPTH`` 56 the synthesized vault takes 10,916 um2 at floorplan, with scan flops,
+taps and the five macros (1,358 um2). At 63% the core needs 10,916 / 0.63 = 17,327 um2. We keep
+the planned shape and make the vault 100 x 180 um, with a core of 97.84 x 177.84 um (1.08 um
+margin, 17,400 um2) that the vault fills to 62.7% at floorplan.
 
 Inside the vault, intake and response are placed at the south, window, scheduler and bank state
 in the centre, and the ECC and TSV registers along the north edge. The two write-data macros
-(written on ck_core) are stacked at the west core edge, mirrored so that their pins face east, and
-the two read-return macros at the east edge with their pins facing west. The header macro sits at
-the south, at 45% of the width.
+(written on ck_core) stand in a column at the west core edge, mirrored so that their pins face
+east, and the two read-return macros (written on ck_dram) in a column at the east edge with their
+pins facing west. Each column is centred on the core's height.
+
+The two macros of a column are 20 um apart, with a soft blockage over the gap. A macro has its
+data pins in the lower half of its pin edge, so with no gap the upper macro's data pins would sit
+right above the lower one's mask and control pins, and both pin groups and the logic they draw
+would crowd into one spot. The gap spreads them, and the blockage keeps the placer from filling
+it with logic. We chose 20 um from trial routes over a range of gaps.
+
+The header macro sits flush with the south core edge at 25% of the width, mirrored. At 45% it
+stood under the request and response pins, which start there, and their wires crowded round it.
 
 =====================================  ==================================================  =====
 Edge                                   Pins                                                Count
@@ -369,42 +395,49 @@ south, beside the buses                ``scan_en``, ``scan_in``, ``scan_out``   
 =====================================  ==================================================  =====
 
 Pins on the north and south edges are on M5 (vertical), and pins on the sides would be on M4. The
-346 south pins in 54 um are about 0.16 um apart, more than three M5 tracks (0.048 um), and the
+346 south pins in 53 um are about 0.15 um apart, more than three M5 tracks (0.048 um), and the
 329 TSV pins along 96 um about 0.29 um apart.
 
 Die
 ~~~
 
 The four vaults stand in a row along the north edge with 7.5 um channels between them, their TSV
-pins facing the die's north edge. The row is 4 x 98 + 3 x 7.5 = 414.5 um wide, and 1.25 um is
-left at each side, so the die is 417 um wide. At 3:2 it is 278 um high. The vaults stand 2 um below
-the north edge, which leaves room for the top's TSV pins, and the top band below them is 98 um
-high.
+pins facing the die's north edge. The row is 4 x 100 + 3 x 7.5 = 422.5 um wide, and 1.75 um is
+left at each side, so the die is 426 um wide. At 3:2 it is 284 um high. A 5 um strip of rows
+above the vaults holds the top's TSV port buffers, so the vaults stand at y = 99 um and the top
+band below them is 99 um high. The flow computes these positions from the size of the vault's
+layout.
 
 ===========  ==================  ===========  ===========
 Vault        x (um)              y (um)       Orientation
 ===========  ==================  ===========  ===========
-u_vault0     1.25 to 99.25       98 to 276    R0
-u_vault1     106.75 to 204.75    98 to 276    R0
-u_vault2     212.25 to 310.25    98 to 276    MY
-u_vault3     317.75 to 415.75    98 to 276    MY
+u_vault0     1.75 to 101.75      99 to 279    R0
+u_vault1     109.25 to 209.25    99 to 279    R0
+u_vault2     216.75 to 316.75    99 to 279    MY
+u_vault3     324.25 to 424.25    99 to 279    MY
 ===========  ==================  ===========  ===========
 
 Vaults 0 and 1 are placed R0 and vaults 2 and 3 mirrored (MY), so that every vault's ``req_*``,
 ``rsp_*`` and ``reg_*`` pins sit at the end of its south edge nearest the die centre and the
-vault buses stay short. Channels are at most 12 um wide.
+vault buses stay short. Each ``tsvN_*`` pin stands straight above its vault's pin. Channels are
+at most 12 um wide.
 
 The top band holds the link FIFOs at the south centre next to the link pins, the four ingress
 SRAMs to the west and the four egress SRAMs to the east with their pins facing the switch, and
 ``kvc_switch`` and ``kvc_egress_arbiter`` between them. The ingress SRAMs stand in a row from
 x = 12 um, mirrored, with an 11 um column for ``kvc_cfg`` at the west edge next to the ``cfg_*``
-pins. The egress SRAMs stand flush with the east edge. All eight are at y = 4 um with 5 um gaps.
-The link, clock, reset and test pins are on the south edge.
+pins. The egress SRAMs stand flush with the east core edge. All eight are at y = 4 um with 8 um
+channels between them. The link, clock, reset and test pins are on the south edge.
 
-The 60 x 60 um keep-out for the quadrant's power and thermal TSV field covers x 228 to 288 um and
-y 30 to 90 um, east of centre between the switch and vault 2. It blocks placement (rows are cut)
-and routing on M1 to M7. The 256-bit spine from the link FIFOs and the buses to vaults 2 and 3
-route around its west side and through the 8 um between its top and the vault row.
+Soft blockages cover the channels between the SRAMs and between the vaults. Without them the
+placer fills these channels with logic, and the macros' wires overflow at their mouths.
+
+The 60 x 60 um keep-out for the quadrant's power and thermal TSV field is centred under vault 2,
+at x 236.75 to 296.75 um and y 12 to 72 um, east of the switch. It blocks placement (rows are
+cut) and routing on M1 to M7. The 256-bit spine from the link FIFOs and the buses to vaults 2
+and 3 route around its west side and through the 27 um between its top and the vault row. It
+stood at y 30 to 90 um at first, and the 9 um then left below vault 2 held nearly all of the
+top's routing overflow.
 
 
 Port budgets
@@ -420,8 +453,13 @@ Ports                          Clock           Reference                Input, o
 ``link_rx_*``, ``link_tx_*``   ck_link         mean arrival             430 ps, 430 ps        south
 ``tsvN_*``                     ck_dram_fwdN    forwarded clock at pin   720 ps, 560 ps        north
 ``cfg_*``                      ck_cfg          mean arrival             1.76 ns, 1.76 ns      west
+``test_mode``, ``scan_*``      ck_core         mean arrival             200 ps, 200 ps        south
 every port, shift mode         ck_scan         mean arrival             4.0 ns, 4.0 ns
 =============================  ==============  =======================  ====================  ==========
+
+The test ports carry nothing in ``func`` mode, so their short budget leaves the scan enable tree
+most of the period and keeps the shift paths in view of hold repair. At the vault they get 400 ps,
+because the top keeps 400 ps for its ``scan_en`` pin, tree and wires to the four vaults.
 
 Vault buses
 ~~~~~~~~~~~
@@ -439,8 +477,8 @@ timing at FF.
 Every vault input and output is registered next to its pin, except ``rsp_ready``. It drives the
 enable of the response output registers, the output queue and ``rsp_valid`` in its own cycle,
 because a registered ready would come a cycle late and lose or repeat FLITs. Its path must fit
-in the same 200 ps, which the constraints hold it to. The first synthesis estimate shows it
-short by up to 128 ps with longer wires, so it is the first vault path to watch.
+in the same 200 ps, which the constraints hold it to, and the top drives it from a register. It
+is the first vault path to watch in placed and flat timing (design review, R31).
 
 TSV ports
 ~~~~~~~~~
@@ -466,6 +504,10 @@ The last column is the period less the delay and the setup uncertainty (1,600 âˆ
 
 ``tsv_ck`` is a leaf of the ck_dram tree at the north edge, so the forwarded clock leaves with the
 TSV registers' clock and the vault's own share is not eaten by its tree.
+
+The vault's timing view times its ``tsv_*`` pins against ck_core, although inside the vault they
+are ck_dram paths. The top's placed timing is therefore reported with and without the paths
+through those pins, with no multicycle path set, and flat timing settles them.
 
 
 Clock trees
@@ -566,15 +608,24 @@ The egress path must carry that too. Its arbiter writes two packets at once from
 different banks, so its ports peak at two FLITs a ck_core cycle (2.5 G FLIT/s, 40 GB/s), against
 the link's 1.5 a cycle (1.875 G FLIT/s). A single packet at a time would give one FLIT a cycle
 (1.25 G FLIT/s), below the 1.5625 G FLIT/s that two streaming vaults need. Each vault bus moves one
-FLIT a ck_core cycle (1.25 G FLIT/s), against the 0.78 G FLIT/s of one streaming vault. The
-ingress buffer writes the link's 1.5 FLITs per ck_core cycle on average and reads up to two.
+FLIT a ck_core cycle (1.25 G FLIT/s), against the 0.78 G FLIT/s of one streaming vault.
 
-As the first top RTL stands, the arbiter picks one packet every two cycles and a port rests two
-cycles between packets, so five-FLIT responses move at 2 x 5/7 = 1.43 FLITs a cycle (1.79 G
-FLIT/s) and one-FLIT responses at 0.5 a cycle. That carries two streaming vaults, but it is 5%
-short of the link's rate for read responses and far short for write responses, against the
-requirement that the egress buffer carry the full link rate. The top's ``test=linkrate`` run
-measures it, and the design review keeps it open.
+The arbiter starts at most one packet a cycle, and a port takes its next packet in the cycle
+after the last FLIT of the one before, so packets on a port follow back to back. One-FLIT
+responses therefore leave at one FLIT per ck_core cycle. Well-formed traffic at the full link
+rate needs at most one packet a cycle (16-byte reads and writes mixed half and half need the
+most), and only a stream of malformed one-FLIT requests would need more. A vault has one packet
+in flight at most and rests two cycles between its own packets, five FLITs in seven cycles,
+above the 0.625 FLITs a cycle of one streaming vault.
+
+The ingress buffer writes the link's 1.5 FLITs per ck_core cycle on average and reads up to two.
+Its reads are credited against the switch's 16-FLIT input queue, whose credit loop takes seven
+cycles, so the loop allows more than two FLITs a cycle. The vault queues hold four FLITs, which
+keeps a burst to one vault from blocking the others.
+
+The four vaults leave start-up together and refresh their banks in step. A refresh that starts
+just before a stream reaches its bank stops the vault for about T_RFC, and at the full link rate
+the egress buffer runs empty meanwhile. The design review keeps this open (R30).
 
 Requests to one line follow each other at one every three ck_dram cycles at best, because the
 ready bits are registered and a dependency is released a cycle after its pick. A stream of
