@@ -103,22 +103,15 @@ check-floorplan: place
 	$(call check_floorplan,kvc_vault)
 	$(call check_floorplan,kvc_quadrant)
 
-# The benches' mutants and coverage run beside the layout. The quadrant joins them once every
-# run of its bench passes.
+# The partition's coverage and mutants run after the layout: side by side the two ran the
+# machine out of memory. The quadrant joins them once every run of its bench passes.
 ci:
 	signoff run signoff/kvc_vault.toml --only lock,design,bench
 	signoff run signoff/kvc_quadrant.toml --only lock,design,bench
-	$(MAKE) -j2 ci-function ci-layout
-
-.PHONY: ci-function ci-layout
-ci-function:
-	signoff run signoff/kvc_vault.toml --only coverage,mutants --out $(BUILD)/signoff/kvc_vault.function -j 6
-
-# The stock flow's make file is not safe in parallel, so the layout runs one job at a time.
-ci-layout:
-	$(MAKE) -j1 place
-	$(MAKE) -j1 early
-	$(MAKE) -j1 check-floorplan
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	signoff run signoff/kvc_vault.toml --only coverage,mutants --out $(BUILD)/signoff/kvc_vault.function -j 8
 
 # PICTURES
 # The layout tool draws no pictures, so the open one draws the placed levels.
