@@ -267,11 +267,17 @@ Model results are in Ordering and replay models, and run results in the run reco
      - A per-bank refresh starts just before an address stream reaches that bank. The vault then
        stops for about T_RFC, and because the four vaults refresh in step, all four stop
        together. At the full link rate the egress buffer runs empty and the
-       link cannot make up the lost FLITs afterwards.
+       link cannot make up the lost FLITs afterwards (1.92 FLITs per ck_link cycle against 2).
+       In a write stream the refresh held the 16 writes of the bank for about T_RFC, and the
+       starvation rule then put their activate ahead of a column command (9.99 GB/s).
      - medium
-     - Open, to be settled. For example, the vault could refresh first a due bank that no queued
-       request needs.
-     - top ``test=linkrate``
+     - A bank that falls due waits while a stream is close below it (the window holds a request
+       to it or to one of the three banks below, or the last column command went there). The
+       wait lasts at most min(16 × floor(T_REFI / 256), P) − R − 16 cycles, R being the delay
+       from the end of the wait to the refresh, 237 at the defaults, so every bank is still
+       refreshed within T_REFI (interface specification, section Refresh).
+     - top ``test=linkrate`` (full link rate both ways) and ``test=workload`` (write streams);
+       vault ``test=refresh`` (T_REFI deadline at 800 and 1,200)
    * - R31
      - The plan registers every vault port next to its pin. A registered ``rsp_ready`` comes a
        cycle late on a valid/ready bus, so the vault would lose or repeat response FLITs.

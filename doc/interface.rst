@@ -481,16 +481,30 @@ Refresh
 
 The vault refreshes one bank at a time with ``tsv_row_ref``. Every P = floor(T_REFI / 16) −
 floor(T_REFI / 256) cycles (285 at the default) the next bank, in the order 0 to 15, falls due.
-A due bank gets no new activate or column command. If it is open, it is precharged as soon as its
-timing rules allow. It is refreshed once T_RP has passed since its last precharge. Both commands
-go ahead of every other row command at once, and ahead of column commands once they have waited
-one cycle. The bank may be activated again T_RFC after the refresh.
+A due bank may first wait while an address stream is close below it, as described below. Once
+it no longer waits, it gets no new activate or column command. If it is open, it is precharged
+as soon as its timing rules allow. It is refreshed once T_RP has passed since its last
+precharge. Both commands go ahead of every other row command at once, and ahead of column
+commands once they have waited one cycle. The bank may be activated again T_RFC after the
+refresh.
 
 Each bank is therefore refreshed every 16 × P cycles (4,560 at the default), and the rest of
-T_REFI covers the delay from due to refresh. That delay is at most max(T_RAS, T_WR + 5, T_RTP) +
-T_RP + 2 cycles (32 at the defaults). The lower limit on T_REFI in the section Vault registers
-keeps it below both P and the remaining margin. The DRAM model's T_REFI check starts again
-when a vault's start-up ends, because a core reset postpones refresh (section Start-up).
+T_REFI covers the delay from due to refresh. Without a wait that delay is at most R =
+max(T_RAS, T_WR + 5, T_RTP) + T_RP + 2 cycles (32 at the defaults). The lower limit on T_REFI in
+the section Vault registers keeps it below both P and the remaining margin. The DRAM model's
+T_REFI check starts again when a vault's start-up ends, because a core reset postpones refresh
+(section Start-up).
+
+Consecutive addresses fill the lines of one row and then go on to the next bank, so a stream
+reaches the banks in rising order. A refresh that starts just before a stream reaches its bank
+stops the stream for about T_RFC. To avoid this, a bank that falls due waits while the stream
+is close below it, which is while the window holds a request to the bank or to one of the three
+banks below it (bank numbers taken modulo 16), or while the last column command or forward of
+the past 63 cycles went to one of them. The wait ends when the stream has passed the bank, and after at most
+B = min(16 × floor(T_REFI / 256), P) − R − 16 cycles (237 at the defaults). The delay from due
+to refresh is then at most B + R + 1 cycles, which stays 15 cycles inside the margin. Where B is
+0 or less (T_REFI below 1,024 at the defaults) no bank waits. A bank of an idle vault never
+waits, so every wait has ended before a timing register may be written (section Other order).
 
 Start-up
 ~~~~~~~~

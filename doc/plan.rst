@@ -623,9 +623,12 @@ Its reads are credited against the switch's 16-FLIT input queue, whose credit lo
 cycles, so the loop allows more than two FLITs a cycle. The vault queues hold four FLITs, which
 keeps a burst to one vault from blocking the others.
 
-The four vaults leave start-up together and refresh their banks in step. A refresh that starts
-just before a stream reaches its bank stops the vault for about T_RFC, and at the full link rate
-the egress buffer runs empty meanwhile. The design review keeps this open (R30).
+The four vaults leave start-up together and refresh their banks in step. A refresh that started
+just before a stream reached its bank stopped every vault for about T_RFC at once, and at the
+full link rate the egress buffer ran empty. A stream reaches the banks in rising order, so a bank
+that falls due now waits while a stream is close below it, for at most 237 cycles at the default
+T_REFI, and is refreshed once the stream has passed. The rule and its bound are in the interface
+specification, section Refresh.
 
 Requests to one line follow each other at one every three ck_dram cycles at best, because the
 ready bits are registered and a dependency is released a cycle after its pick. A stream of

@@ -483,13 +483,15 @@ module kvc_quadrant (
   );
 
   // SCAN
-  // The chains are stitched after synthesis. Until then the scan outputs are tied low, and the FIFO
-  // state flags and response last bits, which the top does not use, are collected here.
-  assign scan_out = '0;
+  // The vaults' chains pass straight through. The top's own chains are stitched after synthesis,
+  // so their outputs are tied low until then. The FIFO state flags and response last bits, which
+  // the top does not use, are collected here.
+  assign scan_out[3:0]  = '0;
+  assign scan_out[19:4] = vault_scan_out;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = &{scan_in[3:0], vault_scan_out, rsp_last, rx_wr_up, rx_wr_space, tx_wr_up, tx_rd_up, rx_rd_run};
+  assign unused = &{scan_in[3:0], rsp_last, rx_wr_up, rx_wr_space, tx_wr_up, tx_rd_up, rx_rd_run};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -329,6 +329,10 @@ module kvc_vault #(
   ) u_scheduler (
     .clk                (ck_dram),
     .rst_n              (dram_rst_n),
+    .t_rp               (t_rp),
+    .t_ras              (t_ras),
+    .t_wr               (t_wr),
+    .t_rtp              (t_rtp),
     .t_rl               (t_rl),
     .t_refi             (t_refi),
     .age_limit          (age_limit),

@@ -10,6 +10,10 @@ module vault_scheduler
   input  logic                             rst_n,
 
   // TIMING REGISTERS
+  input  logic [T_W-1:0]                   t_rp,
+  input  logic [T_W-1:0]                   t_ras,
+  input  logic [T_W-1:0]                   t_wr,
+  input  logic [T_W-1:0]                   t_rtp,
   input  logic [T_W-1:0]                   t_rl,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [REFI_W-1:0]                t_refi,
@@ -131,9 +135,17 @@ module vault_scheduler
   logic [T_W-1:0] rl_q;
   logic [REFI_W-1:4] refi_q;                    // tREFI/16
   logic [5:0] age_quarter_q;                    // AGE_LIMIT/4, rounded down
+  logic [T_W-1:0] rp_q;
+  logic [T_W-1:0] ras_q;
+  logic [T_W-1:0] wr_q;
+  logic [T_W-1:0] rtp_q;
 
   always_ff @(posedge clk) begin
     rl_q <= t_rl;
+    rp_q <= t_rp;
+    ras_q <= t_ras;
+    wr_q <= t_wr;
+    rtp_q <= t_rtp;
     refi_q <= t_refi[REFI_W-1:4];
     age_quarter_q <= age_limit[7:2];
   end
@@ -248,15 +260,16 @@ module vault_scheduler
   end
 
   // REFRESH
-  // Every tREFI/16 less tREFI/256 cycles the next bank falls due. A due bank takes no new
-  // activate or column command, is precharged as soon as its rules allow and then refreshed.
+  // Every tREFI/16 less tREFI/256 cycles the next bank falls due. Once it no longer waits (see
+  // the deferral below), a due bank takes no new activate or column command, is precharged as
+  // soon as its rules allow and then refreshed.
   // Refresh commands go ahead of row commands at once and ahead of column commands after one
   // cycle of waiting, which bounds their delay without breaking an open-row stream.
   logic [REFI_W-5:0] ref_interval;
   logic [REFI_W-5:0] ref_timer;
   logic [1:0] ref_owed;
   logic [BANK_W-1:0] ref_bank;
-  logic ref_active;
+  logic ref_active;                             // a refresh is owed and no longer waits
   logic ref_pre_ready;
   logic ref_ref_ready;
   logic ref_ready;
@@ -265,10 +278,12 @@ module vault_scheduler
   logic [BANKS-1:0] ref_block;
   logic ref_tick;
   logic ref_pick;
+  logic ref_defer;
+  logic ref_defer_next;
+  logic [1:0] ref_owed_next;
 
   assign ref_interval = refi_q - (REFI_W-4)'(refi_q[REFI_W-1:8]);
   assign ref_tick = init_done_q && (ref_timer == '0);
-  assign ref_active = (ref_owed != '0);
   assign ref_pre_ready = ref_active && bank_open[ref_bank] && bank_pre_ok[ref_bank];
   assign ref_ref_ready = ref_active && !bank_open[ref_bank] && bank_act_ok[ref_bank];
   assign ref_ready = ref_pre_ready || ref_ref_ready;
@@ -279,12 +294,24 @@ module vault_scheduler
     end
   end
 
+  always_comb begin
+    ref_owed_next = ref_owed;
+    if (ref_pick && cmd_ref) begin
+      if (!ref_tick) begin
+        ref_owed_next = ref_owed - 1'b1;
+      end
+    end else if (ref_tick && (ref_owed != 2'd3)) begin
+      ref_owed_next = ref_owed + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ref_timer <= '0;
       ref_owed <= '0;
       ref_bank <= '0;
       ref_waited <= 1'b0;
+      ref_active <= 1'b0;
     end else begin
       ref_waited <= ref_ready && !ref_pick;
       if (!init_done_q || ref_tick) begin
@@ -294,12 +321,9 @@ module vault_scheduler
       end
       if (ref_pick && cmd_ref) begin
         ref_bank <= ref_bank + 1'b1;
-        if (!ref_tick) begin
-          ref_owed <= ref_owed - 1'b1;
-        end
-      end else if (ref_tick && (ref_owed != 2'd3)) begin
-        ref_owed <= ref_owed + 1'b1;
       end
+      ref_owed <= ref_owed_next;
+      ref_active <= (ref_owed_next != '0) && !ref_defer_next;
     end
   end
 
@@ -560,14 +584,17 @@ module vault_scheduler
   logic [ROW_W-1:0] last_row;
   logic last_act;
   logic last_close;
+  logic last_column;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_write <= 1'b0;
       last_act <= 1'b0;
       last_close <= 1'b0;
+      last_column <= 1'b0;
     end else begin
       last_write <= col_pick && (col_kind == PICK_DRAM_WRITE);
+      last_column <= col_pick;
       last_act <= cmd_act;
       last_close <= cmd_pre || cmd_ref;
     end
@@ -582,6 +609,88 @@ module vault_scheduler
   assign event_close = last_close;
   assign event_bank = last_bank;
   assign event_row = last_row;
+
+  // REFRESH DEFERRAL
+  // A bank that falls due just ahead of an address stream waits, because its refresh would stop
+  // the stream for tRFC once the stream got there. The stream counts as close while the window
+  // holds a request to the bank or to one of the three banks below it, or while the last column
+  // pick of the past 63 cycles went to one of them. The wait lasts at most
+  // min(16 * floor(tREFI/256), P) - recovery_q cycles, so that the precharge and the refresh
+  // still fit into tREFI. Without room for a wait, or far from a stream, the bank does not wait.
+  localparam int NEAR_BANKS = 4;
+  localparam int RECOVERY_W = T_W + 2;
+
+  logic [RECOVERY_W-1:0] recovery_q;            // longest wait to the refresh, plus 16
+  logic [REFI_W-5:0] span_q;
+  logic [REFI_W-5:0] defer_end_q;               // ref_timer value that ends the wait
+  logic defer_room_q;
+  logic [BANK_W-1:0] stream_bank;               // bank of the last column pick
+  logic [5:0] stream_hold;                      // cycles for which stream_bank still counts
+  logic [BANKS-1:0] bank_wanted;
+  logic [BANKS-1:0] bank_wanted_q;
+  logic [BANKS-1:0] wanted_below;
+  logic ref_near_q;
+
+  // wait limit from the timing registers
+  always_ff @(posedge clk) begin
+    logic [T_W:0] row_recovery;
+    logic [REFI_W-4:0] defer_span;
+    row_recovery = (ras_q > rtp_q) ? {1'b0, ras_q} : {1'b0, rtp_q};
+    if (({1'b0, wr_q} + (T_W+1)'(5)) > row_recovery) begin
+      row_recovery = {1'b0, wr_q} + (T_W+1)'(5);
+    end
+    recovery_q <= RECOVERY_W'(row_recovery) + RECOVERY_W'(rp_q) + RECOVERY_W'(18);
+    span_q <= ({refi_q[REFI_W-1:8], 4'b0000} < ref_interval) ? {refi_q[REFI_W-1:8], 4'b0000} : ref_interval;
+    defer_span = {1'b0, span_q} - (REFI_W-3)'(recovery_q);
+    defer_room_q <= !defer_span[REFI_W-4] && (defer_span != '0);
+    defer_end_q <= ref_interval - 1'b1 - defer_span[REFI_W-5:0];
+  end
+
+  // banks close below the due bank
+  always_comb begin
+    bank_wanted = '0;
+    bank_wanted[stream_bank] = (stream_hold != '0);
+    for (int e = 0; e < D; e++) begin
+      if (entry_pending[e]) begin
+        bank_wanted[bank[e]] = 1'b1;
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      wanted_below[b] = 1'b0;
+      for (int n = 0; n < NEAR_BANKS; n++) begin
+        wanted_below[b] = wanted_below[b] | bank_wanted_q[(b - n) & (BANKS - 1)];
+      end
+    end
+  end
+
+  always_comb begin
+    ref_defer_next = ref_defer;
+    if (ref_tick && (ref_owed == '0)) begin
+      ref_defer_next = ref_near_q && defer_room_q;
+    end else if (!ref_near_q || (ref_timer <= defer_end_q) || (ref_owed != 2'd1)) begin
+      ref_defer_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_bank <= '0;
+      stream_hold <= '0;
+      bank_wanted_q <= '0;
+      ref_near_q <= 1'b0;
+      ref_defer <= 1'b0;
+    end else begin
+      if (last_column) begin
+        stream_bank <= last_bank;
+        stream_hold <= '1;
+      end else if (stream_hold != '0) begin
+        stream_hold <= stream_hold - 1'b1;
+      end
+      bank_wanted_q <= bank_wanted;
+      ref_near_q <= wanted_below[ref_bank];
+      ref_defer <= ref_defer_next;
+    end
+  end
 
   // WRITE BUFFER PORT AND LINE RETURN
   // A write frees its line in the cycle after its last write-buffer read. A forward only reads
