@@ -29,7 +29,8 @@ define synthesize
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_NETLIST=$(abspath $(2))/$(1).v \
 	SYNTH_REPORTS=$(abspath $(2))/reports \
-	$(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -40 $(2)/synth.log; false)
+	/usr/bin/time -f 'synth$(if $(6),_units) %e s' -a -o $(BUILD)/$(1)/stage_times.txt \
+	  $(GATESYN) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -40 $(2)/synth.log; false)
 	grep -E "FLOW-040|FLOW-042|ERROR" $(2)/synth.log || true
 endef
 
@@ -37,8 +38,10 @@ endef
 # The layout runs in the stock flow's make file, with laypnr as its OpenROAD. The flow gets the
 # netlist and constraints as if its own synthesis had made them (-o keeps it from making them).
 # $(1) level, $(2) flow folder, $(3) netlist, $(4) make targets
-orfs_results = $(abspath $(2))/results/asap7/$(1)/base
+orfs_results = $(abspath $(2))/results/asap7/$(1)/$(if $(3),$(3),base)
+orfs_reports = $(abspath $(2))/reports/asap7/$(1)/$(if $(3),$(3),base)
 
+# The flow's hooks source layout_settings.tcl for the options that only laypnr has.
 orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
   PROJECT_ROOT=$(abspath .) \
@@ -47,6 +50,7 @@ orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  TOOL_SETTINGS_TCL=$(abspath tools/layout_settings.tcl) \
   $($(1)_layout_views) \
   -o $(call orfs_results,$(1),$(2))/1_2_yosys.v -o $(call orfs_results,$(1),$(2))/1_2_yosys.sdc
 
@@ -54,19 +58,19 @@ define layout
 	mkdir -p $(call orfs_results,$(1),$(2))
 	cp $(3) $(call orfs_results,$(1),$(2))/1_2_yosys.v
 	cp constraints/$(1)_func.sdc $(call orfs_results,$(1),$(2))/1_2_yosys.sdc
-	$(call orfs_make,$(1),$(2),$(3)) $(4)
+	/usr/bin/time -f '$(4) %e s' -a -o $(BUILD)/$(1)/stage_times.txt $(call orfs_make,$(1),$(2),$(3)) $(4)
 endef
 
 # DEF and an abstract for the level above, written from the flow's database
 # $(1) database, $(2) DEF, $(3) LEF or empty
 define export_layout
-	DATABASE=$(abspath $(1)) DEF_OUT=$(abspath $(2)) LEF_OUT=$(if $(3),$(abspath $(3))) \
-	$(LAYPNR) -exit flow/common/export.tcl > $(2).log 2>&1 || (tail -20 $(2).log; false)
+	DATABASE=$(abspath $(1)) DEF_OUT=$(if $(2),$(abspath $(2))) LEF_OUT=$(if $(3),$(abspath $(3))) \
+	$(LAYPNR) -exit flow/common/export.tcl > $(or $(2),$(3)).log 2>&1 || (tail -20 $(or $(2),$(3)).log; false)
 endef
 
 # Timing and congestion of a placed level, $(1) level, $(2) flow folder, $(3) report
 define report_placed
-	$(call orfs_make,$(1),$(2),$(BUILD)/$(1)/synth/$(1).v) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) \
+	$(call orfs_make,$(1),$(2),$(BUILD)/$(1)/synth/$(1).v) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) CORNERS= \
 	  REPORT_OUT=$(abspath $(3)) > $(3).log 2>&1 || (tail -20 $(3).log; false)
 endef
 
@@ -77,17 +81,57 @@ define check_floorplan
 	$(LAYPNR) -exit -no_init flow/check_floorplan.tcl
 endef
 
-# Liberty views of a partition at SS, TT and FF, $(1) level, $(2) flow folder, $(3) database
+# Stages after placement, $(1) level, $(2) flow folder, $(3) stage, $(4) make targets and
+# settings. Each stage's time goes into stage_times.txt beside its log.
+define layout_stage
+	/usr/bin/time -f '$(3) %e s' -a -o $(BUILD)/$(1)/stage_times.txt \
+	  $(call orfs_make,$(1),$(2),$(BUILD)/$(1)/synth/$(1).v) $(4) > $(BUILD)/$(1)/$(3).log 2>&1 \
+	  || (tail -40 $(BUILD)/$(1)/$(3).log; false)
+endef
+
+# ECO on the routed database, $(1) level, $(2) flow folder. The script writes the mended
+# database into the flow variant eco, whose final report and GDS the flow then makes. It times
+# the functional mode only: a second pass with the shift constraints padded hold on bus port
+# paths and lost 100 ps of their functional setup.
+define eco
+	mkdir -p $(call orfs_results,$(1),$(2),eco) $(call orfs_reports,$(1),$(2),eco)
+	$(call layout_stage,$(1),$(2),eco,run FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/common/eco.tcl) \
+	  ECO_DATABASE=$(call orfs_results,$(1),$(2))/6_final.odb \
+	  ECO_DRC=$(call orfs_reports,$(1),$(2))/5_route_drc.rpt ECO_SDC=$(abspath constraints/$(1)_func.sdc))
+	$(call layout_stage,$(1),$(2),eco_final,FLOW_VARIANT=eco do-6_report do-gds)
+endef
+
+# Timing, router and antenna figures of a routed level, $(1) level, $(2) flow folder, $(3) flow
+# variant, $(4) report. The functional mode is timed first, then the shift mode in a session of
+# its own.
+define final_report_mode
+	$(call layout_stage,$(1),$(2),report_$(notdir $(basename $(4)))_$(5),run FLOW_VARIANT=$(3) \
+	  RUN_SCRIPT=$(abspath flow/common/final_report.tcl) \
+	  REPORT_DATABASE=$(call orfs_results,$(1),$(2),$(3))/6_final.odb \
+	  REPORT_SPEF=$(call orfs_results,$(1),$(2),$(3))/6_final.spef \
+	  REPORT_DRC=$(call orfs_reports,$(1),$(2),$(3))/5_route_drc.rpt REPORT_OUT=$(abspath $(4)) \
+	  REPORT_SDC=$(abspath constraints/$(1)_$(5).sdc) REPORT_MODE=$(5) REPORT_APPEND=$(6))
+endef
+
+define final_report
+	$(call final_report_mode,$(1),$(2),$(3),$(4),func,0)
+	$(call final_report_mode,$(1),$(2),$(3),$(4),shift,1)
+endef
+
+# Liberty views at SS, TT and FF and the abstract of a routed level, $(1) level, $(2) flow
+# folder, $(3) database, $(4) parasitics. Each corner is written in a session of its own, with
+# the flow's corners turned off.
 define write_view
 	$(call orfs_make,$(1),$(2),$(BUILD)/$(1)/synth/$(1).v) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
-	  CORNER=$(4) VIEW_CORNER=$(5) VIEW_DATABASE=$(3) VIEW_SDC=$(abspath $(BUILD)/$(1)/views.sdc) \
-	  VIEW_OUT=$(abspath $(BUILD)/$(1))/$(1)_$(5).lib > $(BUILD)/$(1)/views_$(5).log 2>&1 \
-	  || (tail -20 $(BUILD)/$(1)/views_$(5).log; false)
+	  CORNERS= CORNER=$(5) VIEW_CORNER=$(6) VIEW_DATABASE=$(3) VIEW_SPEF=$(4) \
+	  VIEW_SDC=$(abspath $(BUILD)/$(1)/views.sdc) VIEW_OUT=$(abspath $(BUILD)/$(1))/$(1)_$(6).lib \
+	  > $(BUILD)/$(1)/views_$(6).log 2>&1 || (tail -20 $(BUILD)/$(1)/views_$(6).log; false)
 endef
 
 define write_views
 	grep -v set_driving_cell constraints/$(1)_func.sdc > $(BUILD)/$(1)/views.sdc
-	$(call write_view,$(1),$(2),$(3),WC,SS)
-	$(call write_view,$(1),$(2),$(3),TC,TT)
-	$(call write_view,$(1),$(2),$(3),BC,FF)
+	$(call write_view,$(1),$(2),$(3),$(4),WC,SS)
+	$(call write_view,$(1),$(2),$(3),$(4),TC,TT)
+	$(call write_view,$(1),$(2),$(3),$(4),BC,FF)
+	$(call export_layout,$(3),,$(BUILD)/$(1)/$(1).lef)
 endef
