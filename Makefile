@@ -7,15 +7,23 @@ SHELL := /bin/bash
 
 BUILD := build/flow
 LEVELS := kvc_vault kvc_quadrant
+STAGES := synth floorplan place cts route final eco views
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 include tools/tools.mk
+include checks/checks.mk
 
 KIT := $(FLOW_HOME)/platforms/asap7
 REGISTER_FILE_LIBS := $(KIT)/lib/NLDM/fakeregfile_128x64.lib $(KIT)/lib/NLDM/fakeregfile_64x64.lib
 SRAM_LIBS := $(KIT)/lib/NLDM/fakeram_256x128.lib
+
+# Inputs of the stages after placement that both levels share
+CTS_COMMON := flow/common/pre_cts.tcl flow/common/post_cts.tcl tools/layout_settings.tcl
+FINAL_COMMON := flow/common/final_report.tcl
+ECO_COMMON := flow/common/eco.tcl
+VIEWS_COMMON := flow/common/write_views.tcl flow/common/export.tcl
 
 # PARTITION
 kvc_vault_parameters :=
@@ -26,10 +34,17 @@ kvc_vault_synth_inputs := $(call design_files,kvc_vault) tools/synth.tcl tools/t
 kvc_vault_floorplan_inputs := flow/kvc_vault/config.mk flow/kvc_vault/macros.tcl \
   flow/kvc_vault/pdn.tcl flow/common/scan_swap.tcl flow/common/tapcell.tcl flow/common/export.tcl
 kvc_vault_place_inputs := flow/kvc_vault/pins.tcl flow/common/scan_stitch.tcl \
-  flow/common/post_place.tcl flow/common/report_place.tcl flow/common/write_views.tcl
+  flow/common/post_place.tcl flow/common/port_registers.tcl flow/common/report_place.tcl \
+  tools/layout_settings.tcl
+kvc_vault_cts_inputs := flow/kvc_vault/cts.mk flow/kvc_vault/clock_tree.tcl \
+  flow/kvc_vault/clock_finish.tcl $(CTS_COMMON)
+kvc_vault_route_inputs :=
+kvc_vault_final_inputs := $(FINAL_COMMON)
+kvc_vault_eco_inputs := flow/kvc_vault/eco.mk $(ECO_COMMON) $(FINAL_COMMON)
+kvc_vault_views_inputs := $(VIEWS_COMMON)
 
 # TOP
-# The partition is a black box in synthesis, and the abstract of its placed layout in the top's.
+# The partition is a black box in synthesis, and the abstract of its routed layout in the top's.
 kvc_quadrant_parameters :=
 kvc_quadrant_macro_libs := $(SRAM_LIBS) $(BUILD)/kvc_vault/kvc_vault_SS.lib
 kvc_quadrant_blackboxes := kvc_vault
@@ -38,61 +53,118 @@ kvc_quadrant_synth_inputs := $(call design_files,kvc_quadrant) tools/synth.tcl t
 kvc_quadrant_floorplan_inputs := flow/kvc_quadrant/config.mk flow/kvc_quadrant/macros.tcl \
   flow/kvc_quadrant/pdn.tcl flow/common/scan_swap.tcl flow/common/tapcell.tcl flow/common/export.tcl
 kvc_quadrant_layout_views := VAULT_LEF=$(abspath $(BUILD)/kvc_vault/kvc_vault.lef) \
-  VAULT_LIB=$(abspath $(BUILD)/kvc_vault/kvc_vault_SS.lib)
+  VAULT_LIB=$(abspath $(BUILD)/kvc_vault/kvc_vault_SS.lib) \
+  VAULT_FAST_LIB=$(abspath $(BUILD)/kvc_vault/kvc_vault_FF.lib) \
+  VAULT_GDS=$(abspath $(BUILD)/kvc_vault/final.gds)
 kvc_quadrant_place_inputs := flow/kvc_quadrant/pins.tcl flow/common/scan_stitch.tcl \
-  flow/common/post_place.tcl flow/common/report_place.tcl
+  flow/common/post_place.tcl flow/common/port_registers.tcl flow/common/report_place.tcl \
+  tools/layout_settings.tcl
+kvc_quadrant_cts_inputs := flow/kvc_quadrant/cts.mk flow/kvc_quadrant/clock_tree.tcl \
+  flow/kvc_quadrant/clock_common.tcl flow/kvc_quadrant/scan_enable.tcl \
+  flow/kvc_quadrant/clock_balance.tcl $(CTS_COMMON)
+kvc_quadrant_route_inputs := flow/kvc_quadrant/route.mk flow/kvc_quadrant/global_route.tcl
+kvc_quadrant_final_inputs := flow/kvc_quadrant/final.mk flow/kvc_quadrant/final_layers.tcl \
+  flow/kvc_quadrant/final_power.tcl flow/kvc_quadrant/bumps.tcl $(FINAL_COMMON)
+kvc_quadrant_eco_inputs := flow/kvc_quadrant/eco.mk $(ECO_COMMON) $(FINAL_COMMON)
+kvc_quadrant_views_inputs := $(VIEWS_COMMON)
 
 # STAGE KEYS
 # Each key hashes a stage's own inputs with the key of the stage before it. The top's
-# synthesis follows the partition's placement, whose views it reads.
+# synthesis follows the partition's views, which it reads.
 stage_key = $(shell (echo $(1) $(3); cat $(2) 2>/dev/null) | sha256sum | cut -c1-16)
+define level_keys
+$(1)_floorplan_key := $$(call stage_key,,$$($(1)_floorplan_inputs),$$($(1)_synth_key))
+$(1)_place_key := $$(call stage_key,,$$($(1)_place_inputs),$$($(1)_floorplan_key))
+$(1)_cts_key := $$(call stage_key,,$$($(1)_cts_inputs),$$($(1)_place_key))
+$(1)_route_key := $$(call stage_key,,$$($(1)_route_inputs),$$($(1)_cts_key))
+$(1)_final_key := $$(call stage_key,,$$($(1)_final_inputs),$$($(1)_route_key))
+$(1)_eco_key := $$(call stage_key,,$$($(1)_eco_inputs),$$($(1)_final_key))
+$(1)_views_key := $$(call stage_key,,$$($(1)_views_inputs),$$($(1)_eco_key))
+endef
 kvc_vault_synth_key := $(call stage_key,$(kvc_vault_parameters),$(kvc_vault_synth_inputs),)
-kvc_vault_floorplan_key := $(call stage_key,,$(kvc_vault_floorplan_inputs),$(kvc_vault_synth_key))
-kvc_vault_place_key := $(call stage_key,,$(kvc_vault_place_inputs),$(kvc_vault_floorplan_key))
-kvc_quadrant_synth_key := $(call stage_key,$(kvc_quadrant_parameters),$(kvc_quadrant_synth_inputs),$(kvc_vault_place_key))
-kvc_quadrant_floorplan_key := $(call stage_key,,$(kvc_quadrant_floorplan_inputs),$(kvc_quadrant_synth_key))
-kvc_quadrant_place_key := $(call stage_key,,$(kvc_quadrant_place_inputs),$(kvc_quadrant_floorplan_key))
+$(eval $(call level_keys,kvc_vault))
+kvc_quadrant_synth_key := $(call stage_key,$(kvc_quadrant_parameters),$(kvc_quadrant_synth_inputs),$(kvc_vault_views_key))
+$(eval $(call level_keys,kvc_quadrant))
 
 stamp = $(BUILD)/$(1)/stamps/$(2)-$($(1)_$(2)_key)
+results = $(call orfs_results,$(1),$(BUILD)/$(1)/orfs,$(2))
+reports = $(call orfs_reports,$(1),$(BUILD)/$(1)/orfs,$(2))
 
 # STAGES
+# A stage deletes its own results and those of the stages after it, so that a stage of the
+# flow's make never finds an older file to go on from.
 define level_rules
 $(call stamp,$(1),synth): | $(2)
-	rm -rf $(BUILD)/$(1)/stamps $(BUILD)/$(1)/synth $(BUILD)/$(1)/orfs
+	rm -rf $(BUILD)/$(1)/stamps $(BUILD)/$(1)/synth $(BUILD)/$(1)/orfs $(BUILD)/$(1)/stage_times.txt
 	$(call synthesize,$(1),$(BUILD)/$(1)/synth,$($(1)_macro_libs),$($(1)_parameters),$($(1)_blackboxes))
 	$(call synthesize,$(1),$(BUILD)/$(1)/synth/units,$($(1)_macro_libs),$($(1)_parameters),$($(1)_blackboxes),1)
 	python3 flow/cell_counts.py $(BUILD)/$(1)/synth/units/reports/cells.txt > $(BUILD)/$(1)/synth/units.txt
 	mkdir -p $(BUILD)/$(1)/stamps && touch $$@
 
 $(call stamp,$(1),floorplan): | $(call stamp,$(1),synth)
-	rm -rf $(BUILD)/$(1)/orfs $(BUILD)/$(1)/stamps/floorplan-* $(BUILD)/$(1)/stamps/place-*
+	rm -rf $(BUILD)/$(1)/orfs $(foreach stage,$(wordlist 2,8,$(STAGES)),$(BUILD)/$(1)/stamps/$(stage)-*)
 	$(call layout,$(1),$(BUILD)/$(1)/orfs,$(BUILD)/$(1)/synth/$(1).v,floorplan)
-	$(call export_layout,$(call orfs_results,$(1),$(BUILD)/$(1)/orfs)/2_floorplan.odb,$(BUILD)/$(1)/floorplan.def,)
+	$(call export_layout,$(call results,$(1))/2_floorplan.odb,$(BUILD)/$(1)/floorplan.def,)
 	touch $$@
 
 $(call stamp,$(1),place): | $(call stamp,$(1),floorplan)
-	rm -rf $(BUILD)/$(1)/stamps/place-* $(call orfs_results,$(1),$(BUILD)/$(1)/orfs)/3_*
+	rm -rf $(foreach stage,$(wordlist 3,8,$(STAGES)),$(BUILD)/$(1)/stamps/$(stage)-*) \
+	  $(call results,$(1))/[3-6]_* $(call results,$(1),eco)
 	$(call layout,$(1),$(BUILD)/$(1)/orfs,$(BUILD)/$(1)/synth/$(1).v,place)
-	$(call export_layout,$(call orfs_results,$(1),$(BUILD)/$(1)/orfs)/3_place.odb,$(BUILD)/$(1)/placed.def,$(BUILD)/$(1)/$(1).lef)
+	$(call export_layout,$(call results,$(1))/3_place.odb,$(BUILD)/$(1)/placed.def,)
 	$(call report_placed,$(1),$(BUILD)/$(1)/orfs,$(BUILD)/$(1)/placed.rpt)
 	cat $(BUILD)/$(1)/placed.rpt
-	$(if $(filter kvc_vault,$(1)),$(call write_views,$(1),$(BUILD)/$(1)/orfs,3_place.odb))
 	touch $$@
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1)
-synth-$(1): $(call stamp,$(1),synth)
-floorplan-$(1): $(call stamp,$(1),floorplan)
-place-$(1): $(call stamp,$(1),place)
+$(call stamp,$(1),cts): | $(call stamp,$(1),place)
+	rm -rf $(foreach stage,$(wordlist 4,8,$(STAGES)),$(BUILD)/$(1)/stamps/$(stage)-*) \
+	  $(call results,$(1))/[4-6]_* $(call results,$(1),eco)
+	$(call layout_stage,$(1),$(BUILD)/$(1)/orfs,cts,do-cts)
+	touch $$@
+
+$(call stamp,$(1),route): | $(call stamp,$(1),cts)
+	rm -rf $(foreach stage,$(wordlist 5,8,$(STAGES)),$(BUILD)/$(1)/stamps/$(stage)-*) \
+	  $(call results,$(1))/[5-6]_* $(call results,$(1),eco)
+	$(call layout_stage,$(1),$(BUILD)/$(1)/orfs,global_route,do-5_1_grt)
+	$(call layout_stage,$(1),$(BUILD)/$(1)/orfs,detailed_route,do-5_2_route)
+	touch $$@
+
+$(call stamp,$(1),final): | $(call stamp,$(1),route)
+	rm -rf $(foreach stage,$(wordlist 6,8,$(STAGES)),$(BUILD)/$(1)/stamps/$(stage)-*) \
+	  $(call results,$(1))/5_3_* $(call results,$(1))/5_route* $(call results,$(1))/6_* $(call results,$(1),eco)
+	$(call layout_stage,$(1),$(BUILD)/$(1)/orfs,final,do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	$(call final_report,$(1),$(BUILD)/$(1)/orfs,base,$(BUILD)/$(1)/routed.rpt)
+	cat $(BUILD)/$(1)/routed.rpt
+	touch $$@
+
+$(call stamp,$(1),eco): | $(call stamp,$(1),final)
+	rm -rf $(BUILD)/$(1)/stamps/eco-* $(BUILD)/$(1)/stamps/views-* $(call results,$(1),eco) $(call reports,$(1),eco)
+	$(call eco,$(1),$(BUILD)/$(1)/orfs)
+	for kind in def gds v spef; do cp $(call results,$(1),eco)/6_final.$$$$kind $(BUILD)/$(1)/final.$$$$kind; done
+	cp $(call results,$(1),eco)/6_1_fill.sdc $(BUILD)/$(1)/final.sdc
+	$(call final_report,$(1),$(BUILD)/$(1)/orfs,eco,$(BUILD)/$(1)/final.rpt)
+	cat $(BUILD)/$(1)/final.rpt
+	touch $$@
+
+$(call stamp,$(1),views): | $(call stamp,$(1),eco)
+	rm -rf $(BUILD)/$(1)/stamps/views-*
+	$(call write_views,$(1),$(BUILD)/$(1)/orfs,$(call results,$(1),eco)/6_final.odb,$(call results,$(1),eco)/6_final.spef)
+	touch $$@
+
+.PHONY: $(foreach stage,$(STAGES),$(stage)-$(1)) check-routed-$(1)
+$(foreach stage,$(STAGES),$(eval $(stage)-$(1): $(call stamp,$(1),$(stage))))
+
+check-routed-$(1): $(call stamp,$(1),eco)
+	python3 flow/common/check_routed.py $(1) $(BUILD)/$(1)/final.rpt signoff/pending
 endef
 
 $(eval $(call level_rules,kvc_vault,))
-$(eval $(call level_rules,kvc_quadrant,$(call stamp,kvc_vault,place)))
+$(eval $(call level_rules,kvc_quadrant,$(call stamp,kvc_vault,views)))
 
-.PHONY: all synth floorplan place ci check-floorplan early pictures
-synth: $(foreach level,$(LEVELS),synth-$(level))
-floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
-place: $(foreach level,$(LEVELS),place-$(level))
-all: place
+.PHONY: all ci check-floorplan check-routed check-routed-cases early pictures $(STAGES)
+$(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
+all: views
 
 # CHECKS
 early: place
@@ -103,6 +175,16 @@ check-floorplan: place
 	$(call check_floorplan,kvc_vault)
 	$(call check_floorplan,kvc_quadrant)
 
+check-routed: $(foreach level,$(LEVELS),check-routed-$(level))
+
+# The check must fail on each of these reports, which hold a router violation or a negative
+# slack that the pending list of the case does not name.
+check-routed-cases:
+	for case in tests/cases/check_routed/*.rpt; do \
+	  if python3 flow/common/check_routed.py kvc_vault $$case tests/cases/check_routed/pending; then \
+	    echo "$$case passed the routed check"; exit 1; fi; \
+	done
+
 # The partition's coverage and mutants run after the layout: side by side the two ran the
 # machine out of memory. The quadrant joins them once every run of its bench passes.
 ci:
@@ -111,14 +193,28 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-routed-cases
+	$(MAKE) check-routed
 	signoff run signoff/kvc_vault.toml --only coverage,mutants --out $(BUILD)/signoff/kvc_vault.function -j 8
 
 # PICTURES
-# The layout tool draws no pictures, so the open one draws the placed levels.
-pictures: place
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/kvc_vault/placed.def PLATFORM_DIR=$(KIT) \
-	  MACRO_LEFS="$(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeregfile_64x64.lef" \
-	  RESOLUTION=0.1 PICTURE=$(abspath $(BUILD))/kvc_vault/placed.png openroad -exit -no_init flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/kvc_quadrant/placed.def PLATFORM_DIR=$(KIT) \
-	  MACRO_LEFS="$(KIT)/lef/fakeram_256x128.lef $(BUILD)/kvc_vault/kvc_vault.lef" \
-	  RESOLUTION=0.25 PICTURE=$(abspath $(BUILD))/kvc_quadrant/placed.png openroad -exit -no_init flow/common/picture.tcl
+# The layout tool draws no pictures, so the open one draws each level placed and routed.
+define picture
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/$(1)/$(2).def PLATFORM_DIR=$(KIT) MACRO_LEFS="$($(1)_picture_lefs)" \
+	  RESOLUTION=$($(1)_picture_resolution) HIDDEN_LAYERS="$($(1)_picture_hidden)" \
+	  PICTURE=$(abspath $(BUILD))/$(1)/$(2).png \
+	  openroad -exit -no_init flow/common/picture.tcl > $(BUILD)/$(1)/$(2).png.log 2>&1
+endef
+
+kvc_vault_picture_lefs := $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeregfile_64x64.lef
+kvc_vault_picture_resolution := 0.25
+kvc_vault_picture_hidden := M5 V4
+kvc_quadrant_picture_lefs := $(KIT)/lef/fakeram_256x128.lef $(BUILD)/kvc_vault/kvc_vault.lef
+kvc_quadrant_picture_resolution := 0.5
+
+.PHONY: $(foreach level,$(LEVELS),pictures-$(level))
+pictures: $(foreach level,$(LEVELS),pictures-$(level))
+$(foreach level,$(LEVELS),$(eval pictures-$(level): $(call stamp,$(level),eco)))
+$(foreach level,$(LEVELS),pictures-$(level)):
+	$(call picture,$(@:pictures-%=%),placed)
+	$(call picture,$(@:pictures-%=%),final)

@@ -90,6 +90,10 @@ set_false_path -hold -from [get_clocks ck_link] -to [get_clocks ck_core]
 set_max_delay 800 -ignore_clock_latency -from [get_clocks ck_core] -to [get_clocks ck_link]
 # Core to link: no hold check, because the two clocks have no fixed phase.
 set_false_path -hold -from [get_clocks ck_core] -to [get_clocks ck_link]
+# Test inputs to ck_link registers: their delay counts from the ck_core tree's mean arrival, which
+# -ignore_clock_latency does not take off a port's delay, so they get one ck_core period for that
+# latency and one for the path.
+set_max_delay 1600 -ignore_clock_latency -from [get_ports {scan_en scan_in*}] -to [get_clocks ck_link]
 
 # RESETS
 # Both resets are asynchronous at the pins and reach only kvc_sync first stages in ck_core and

@@ -364,10 +364,12 @@ The first estimate took about 12,000 scan flops of 0.36 um2 and 58,000 other cel
 and one 64x64). At 63% utilization the core needs (9,250 + 1,360) / 0.63 = 16,840 um2, so we
 planned 96 x 176 um (16,896 um2).
 
-At ``WINDOW_DEPTH`` 56 the synthesized vault takes 10,916 um2 at floorplan, with scan flops,
-taps and the five macros (1,358 um2). At 63% the core needs 10,916 / 0.63 = 17,327 um2. We keep
-the planned shape and make the vault 100 x 180 um, with a core of 97.84 x 177.84 um (1.08 um
-margin, 17,400 um2) that the vault fills to 62.7% at floorplan.
+At ``WINDOW_DEPTH`` 56 the synthesized vault took 10,916 um2 at floorplan, with scan flops,
+taps and the five macros (1,358 um2), and we made it 100 x 180 um. The frozen RTL fills 63.9% of
+that core (97.84 x 177.84 um). To start at 63% the core is scaled at the same shape by the root
+of 63.9 / 63, to 98.55 x 179.01 um, rounded to the placement grid (1,825 sites of 0.054 um by 663
+rows of 0.27 um). With the 1.08 um margin the vault is 100.71 x 181.17 um, and the frozen RTL
+fills 62.9% of its core at floorplan.
 
 Inside the vault, intake and response are placed at the south, window, scheduler and bank state
 in the centre, and the ECC and TSV registers along the north edge. The two write-data macros

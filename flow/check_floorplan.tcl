@@ -384,10 +384,37 @@ if {$chained != $scan_flops} {
 } else {
   pass "$chains chains of [join $lengths {, }] flops hold all $scan_flops scan flops"
 }
-set plain 0
-foreach inst [$block getInsts] {
-  if {[regexp {^DFF[HL]QN} [[$inst getMaster] getName]]} { incr plain }
+# A register whose output reaches a clock gate's clock pin within three cells makes a clock (a
+# divider). It is clocked ahead of the tree and bypassed in shift, so it stays a plain flop.
+proc makes_clock {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match ICG* [[$load getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          return 1
+        }
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal]} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
 }
+
+set plain 0
+set dividers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFF[HL]QN} [[$inst getMaster] getName]]} continue
+  if {[makes_clock $inst]} { incr dividers } else { incr plain }
+}
+if {$dividers} { puts "note $dividers divider flops stay off the chains" }
 if {$plain} { fail "$plain flops were not swapped for scan flops" }
 
 if {$failures} {

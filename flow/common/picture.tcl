@@ -8,4 +8,10 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
-save_image -resolution $::env(RESOLUTION) $::env(PICTURE)
+
+# Layers that would cover the rest, such as the top layer of a block's grid and signals
+set options {}
+foreach layer [expr {[info exists ::env(HIDDEN_LAYERS)] ? $::env(HIDDEN_LAYERS) : {}}] {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution $::env(RESOLUTION) {*}$options $::env(PICTURE)

@@ -1,3 +1,11 @@
+# LAYOUT TOOL SETTINGS
+if {[info exists ::env(TOOL_SETTINGS_TCL)]} {
+  source $::env(TOOL_SETTINGS_TCL)
+}
+
+source [file join [file dirname [info script]] port_registers.tcl]
+detailed_placement
+
 # TIMING REPAIR AFTER PLACEMENT
 # Repair against ideal clocks here, so that the placed timing and the partition's views start
 # from repaired paths. The scan enable nets are the main reason, since the fanout and slew

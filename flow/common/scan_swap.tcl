@@ -9,10 +9,30 @@ if {$scan_enable eq "NULL"} {
   utl::error FLW 1 "scan_en has no net in the netlist"
 }
 
+# A divider's register is clocked from a buffer at the clock pin, ahead of the tree, so a scan
+# enable or scan input timed against the tree's mean arrival could never reach it in time. It is
+# bypassed in shift, so it is left as a plain flop, off the chains.
+set clock_makers {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} continue
+    set gate [get_full_name [get_property $source instance]]
+    foreach cell [get_fanin -to [get_pins $gate/CLK] -flat -only_cells] {
+      if {[string match DFF* [get_property $cell ref_name]]} {
+        lappend clock_makers [get_full_name $cell]
+      }
+    }
+  }
+}
+
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> edge drive flavour]} {
+    continue
+  }
+  if {[$inst getName] in $clock_makers} {
+    utl::info FLW 6 "[$inst getName] makes a clock and stays off the scan chains"
     continue
   }
   set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_${flavour}]

@@ -15,14 +15,16 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
-# pdngen's default cut arrays between M8 and M9 break the deck's spacing, so the cuts get a pitch.
+# pdngen's default cut arrays break the deck's spacing on V6 (34 nm for 45) in the stacks from
+# M5 to M8 and on V8 between M8 and M9, so those cuts get a pitch. A stack under a 1.6 um M8
+# strap also leaves M6 pads as tall as the strap, over M6's 640 nm, so it has 7 rows at most.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # VAULTS
 # Each vault's supply pins are its M5 straps, reached by via stacks from the M8 straps above.
 define_pdn_grid -name vaults -voltage_domains CORE -macro -cells kvc_vault -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid vaults -layers {M5 M8}
+add_pdn_connect -grid vaults -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 
 # FLIT BUFFER SRAMS
 # The eight SRAMs draw most of the band's current, so M6 and M7 straps over them carry it down

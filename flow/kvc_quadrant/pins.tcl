@@ -18,11 +18,28 @@ proc port_names {patterns} {
 }
 
 # SOUTH
+# scan_en stands next to ck_core, since its own H to the four vault pins has the same reach as
+# the clock's and about 140 ps for it.
 set_io_pin_constraint -pin_names [port_names {ck_core}] -region bottom:[expr {$middle - 1}]-[expr {$middle + 1}]
-set_io_pin_constraint -pin_names [port_names {ck_link ck_scan rst_core_n rst_link_n test_mode scan_en scan_in* scan_out*}] \
+set_io_pin_constraint -pin_names [port_names {scan_en}] -region bottom:[expr {$middle + 1.5}]-[expr {$middle + 4}]
+set_io_pin_constraint -pin_names [port_names {ck_link ck_scan rst_core_n rst_link_n test_mode scan_in* scan_out*}] \
   -region bottom:[expr {$middle - 30}]-[expr {$middle + 30}]
-set_io_pin_constraint -pin_names [port_names {link_rx_*}] -region bottom:[expr {$middle - 140}]-[expr {$middle - 5}]
-set_io_pin_constraint -pin_names [port_names {link_tx_*}] -region bottom:[expr {$middle + 5}]-[expr {$middle + 140}]
+
+# The link buses keep clear of the strip under the FLIT buffer SRAMs, which stand 3 um above the
+# core edge. Pins under them crowded that strip with horizontal wires.
+set ingress_east 0
+set egress_west $width
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set box [$inst getBBox]
+  if {[string match u_ingress.* [$inst getName]]} {
+    set ingress_east [expr {max($ingress_east, [ord::dbu_to_microns [$box xMax]])}]
+  } else {
+    set egress_west [expr {min($egress_west, [ord::dbu_to_microns [$box xMin]])}]
+  }
+}
+set_io_pin_constraint -pin_names [port_names {link_rx_*}] -region bottom:[expr {$ingress_east + 2}]-[expr {$middle - 5}]
+set_io_pin_constraint -pin_names [port_names {link_tx_*}] -region bottom:[expr {$middle + 5}]-[expr {$egress_west - 2}]
 
 # WEST
 set_io_pin_constraint -pin_names [port_names {cfg_*}] -region left:4-[expr {$height / 3}]

@@ -22,11 +22,17 @@ export ADDITIONAL_LIBS = $(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeregfil
 export GDS_ALLOW_EMPTY = fake.*
 export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
+# Timing is repaired at SS and FF, so that hold is mended where it is tightest.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # FLOORPLAN
-# At WINDOW_DEPTH 56 the floorplan holds 10,916 um2 of cells, scan flops, taps and the five
-# register files (1,358 um2), which is 63% of a 97.8 x 177.8 um core.
-export DIE_AREA          = 0 0 100 180
-export CORE_AREA         = 1.08 1.08 98.92 178.92
+# The frozen RTL fills 63.9% of a 97.84 x 177.84 um core at the floorplan, with scan flops,
+# taps and the five register files. The core is scaled by the root of 63.9 / 63 at the same
+# shape, to 98.55 x 179.01 um (1,825 sites by 663 rows).
+export DIE_AREA          = 0 0 100.71 181.17
+export CORE_AREA         = 1.08 1.08 99.63 180.09
 export REGISTER_FILE_GAP = 20
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
@@ -50,12 +56,9 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/common/post_place.tcl
 export PLACE_DENSITY                 = 0.70
 export SCAN_CHAINS                   = 4
 
-# CLOCK TREE
-# Port budgets follow the tree, so the constraints are read again once it is built.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
-
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+
+# LATER STAGES
+# The clock tree's and the ECO's settings stand in files of their own, keyed with their stages.
+include $(LEVEL_DIR)/cts.mk $(LEVEL_DIR)/eco.mk

@@ -1,0 +1,187 @@
+# ROUTED DATABASE
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DATABASE)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# The same extraction as the final report's, read for each corner.
+proc extracted_timing {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/eco.spef
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $::env(RESULTS_DIR)/eco.spef
+  }
+}
+
+proc misses {side} {
+  return [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+}
+
+extracted_timing
+utl::info FLW 50 "before the ECO: [llength [misses max]] setup and [llength [misses min]] hold ends miss"
+
+# HOLD
+# The fast corner's misses are mended first, with the margin that the setup trade below keeps,
+# so that the trade starts from met hold and keeps it.
+set hold_kept $::env(ECO_HOLD_KEPT)
+set setup_aim $::env(ECO_SETUP_AIM)
+remove_fillers
+global_route -start_incremental
+if {[llength [misses min]]} {
+  repair_timing -hold -hold_margin $hold_kept -setup_margin 0 -verbose
+}
+
+# SLEW AND LOAD
+# Extracted wires can put a long net over the slew limit that the placement estimate kept.
+repair_design
+detailed_placement
+
+# HOLD BUFFERS ON LATE PATHS
+# Hold is repaired at FF with a margin. On the short paths from the bus ports that margin can
+# take the setup slack of SS. A path that misses setup therefore gets its hold buffers made
+# faster (LVT, then SLVT) one at a time, and given back where that is not enough, for as long
+# as the hold slack through each buffer stays above ECO_HOLD_KEPT.
+set db [ord::get_db]
+
+# The hold buffers of a path, each with the pin that it drives on the path.
+proc hold_buffers {path} {
+  set found {}
+  set buffer ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {$buffer ne ""} {
+      lappend found [list $buffer [get_full_name $pin]]
+      set buffer ""
+    }
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+    set inst [get_property $pin instance]
+    if {[string match hold* [get_name $inst]] && [string match BUF* [get_property $inst ref_name]]} {
+      set buffer [get_name $inst]
+    }
+  }
+  return $found
+}
+
+proc fast_delay {name} {
+  return [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+}
+
+proc met {endpoint} {
+  global setup_aim
+  return [expr {[get_property [get_pins $endpoint] slack_max] >= $setup_aim}]
+}
+
+set late {}
+foreach path [misses max] {
+  lappend late [list [get_full_name [get_property $path endpoint]] [hold_buffers $path]]
+}
+set faster 0
+set given_back {}
+set moved 0
+foreach entry $late {
+  lassign $entry endpoint buffers
+  foreach buffer $buffers {
+    lassign $buffer name load
+    if {[met $endpoint]} break
+    if {$name in $given_back} continue
+    set inst [$block findInst $name]
+
+    # faster cell
+    foreach flavour {L SL} {
+      set before [$inst getMaster]
+      regsub {_(R|L|SL)$} [$before getName] _$flavour faster_name
+      if {$faster_name eq [$before getName]} continue
+      $inst swapMaster [$db findMaster $faster_name]
+      if {[get_property [get_pins $name/Y] slack_min] < $hold_kept} {
+        $inst swapMaster $before
+        break
+      }
+      incr faster
+      if {[met $endpoint]} break
+    }
+    if {[met $endpoint]} break
+
+    # buffer given back
+    if {[get_property [get_pins $name/Y] slack_min] - [fast_delay $name] >= $hold_kept} {
+      remove_buffers [get_cells $name]
+      lappend given_back $name
+      continue
+    }
+
+    # A buffer shared with loads that need its delay keeps them, and the late load alone is
+    # moved ahead of it where its own hold allows.
+    if {[get_property [get_pins $load] slack_min] - [fast_delay $name] >= $hold_kept} {
+      set load_term [[$block findInst [get_full_name [get_property [get_pins $load] instance]]] \
+        findITerm [get_property [get_pins $load] name]]
+      set input_net [[$inst findITerm A] getNet]
+      $load_term disconnect
+      $load_term connect $input_net
+      incr moved
+    }
+  }
+}
+utl::info FLW 51 "late paths: $faster hold buffers made faster, [llength $given_back] given back, $moved loads moved ahead of one"
+
+detailed_placement
+
+# NETS WITH ROUTER VIOLATIONS
+# Their wires are taken out, so that the router lays them again rather than mending around them.
+# Where a violation is left at a register file's pin, one more round with the new neighbours
+# has cleared it.
+proc marked_nets {report} {
+  set block [ord::get_db_block]
+  set marked {}
+  if {![file exists $report]} {
+    return $marked
+  }
+  set file [open $report]
+  foreach {all name} [regexp -all -inline -line {^\s*srcs:.*?net:(\S+)} [read $file]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && $name ni $marked} {
+      lappend marked $name
+    }
+  }
+  close $file
+  return $marked
+}
+
+proc reroute {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+}
+
+# INCREMENTAL ROUTE
+set marked [marked_nets $::env(ECO_DRC)]
+utl::info FLW 53 "[llength $marked] nets with router violations routed again: $marked"
+reroute $marked
+for {set round 0} {$round < 2} {incr round} {
+  set marked [marked_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+  if {![llength $marked]} break
+  utl::info FLW 55 "round [expr {$round + 1}]: [llength $marked] nets routed again: $marked"
+  global_route -start_incremental
+  reroute $marked
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+
+extracted_timing
+utl::info FLW 54 "after the ECO: [llength [misses max]] setup and [llength [misses min]] hold ends miss"
+report_checks -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1 -format end
+report_checks -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1 -format end
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
