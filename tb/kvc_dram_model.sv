@@ -59,6 +59,16 @@ module kvc_dram_model (
 
   logic [143:0] memory [dram_key_t];
   logic [143:0] returned_flip [dram_key_t];
+  int unsigned line_writes [logic [25:0]];  // {row, bank, column[5:2]}
+  longint refresh_cycle [$];                // every refresh, for spacing checks
+  int refresh_bank [$];
+  bit log_columns = 0;
+  longint column_cycle [$];                 // column commands while log_columns is set
+  int column_bank [$];
+  longint closed_cycle [$];                 // precharges that closed an open row
+  int closed_bank [$];
+  logic [17:0] closed_row [$];
+  int unsigned line_reads [logic [25:0]];
 
   typedef struct packed {
     longint       cycle;
@@ -253,6 +263,23 @@ module kvc_dram_model (
     return fewest;
   endfunction
 
+  // Column commands seen for one line of a row, for the bench's forwarding checks.
+  function automatic int unsigned writes_to_line(input logic [3:0] bank, input logic [17:0] row,
+                                                 input logic [3:0] line);
+    if (line_writes.exists({row, bank, line})) begin
+      return line_writes[{row, bank, line}];
+    end
+    return 0;
+  endfunction
+
+  function automatic int unsigned reads_of_line(input logic [3:0] bank, input logic [17:0] row,
+                                                input logic [3:0] line);
+    if (line_reads.exists({row, bank, line})) begin
+      return line_reads[{row, bank, line}];
+    end
+    return 0;
+  endfunction
+
   function automatic void clear_refresh_counts();
     for (int b = 0; b < BANKS; b++) begin
       refreshes[b] = 0;
@@ -310,6 +337,11 @@ module kvc_dram_model (
         last_act_any = cycle;
       end
       if (tsv_row_pre) begin
+        if (bank_state[bank] == BANK_OPEN && cycle > quiet_last + BANKS) begin
+          closed_cycle.push_back(cycle);
+          closed_bank.push_back(bank);
+          closed_row.push_back(open_row[bank]);
+        end
         if (bank_state[bank] == BANK_OPEN) begin
           check_gap("tRAS", last_act[bank], t_ras, bank, REG_T_RAS);
           check_gap("tWR", last_wr_end[bank], t_wr, bank, REG_T_WR);
@@ -328,6 +360,8 @@ module kvc_dram_model (
         check_gap("tRFC between refreshes", last_ref[bank], t_rfc, bank, REG_T_RFC);
         last_ref[bank] = cycle;
         refreshes[bank]++;
+        refresh_cycle.push_back(cycle);
+        refresh_bank.push_back(bank);
         refresh_deadline[bank] = cycle + t_refi;
       end
 
@@ -337,6 +371,10 @@ module kvc_dram_model (
       end
       bank = tsv_col_bank;
       beats = int'(tsv_col_beats) + 1;
+      if ((tsv_col_rd || tsv_col_wr) && log_columns) begin
+        column_cycle.push_back(cycle);
+        column_bank.push_back(bank);
+      end
       if (tsv_col_rd || tsv_col_wr) begin
         if (bank_state[bank] != BANK_OPEN) begin
           breach($sformatf("column command to bank %0d, which is not open (%s)", bank,
@@ -353,6 +391,8 @@ module kvc_dram_model (
       end
       if (tsv_col_rd) begin
         reads++;
+        line_reads[{open_row[bank], 4'(bank), tsv_col_addr[5:2]}] =
+            reads_of_line(4'(bank), open_row[bank], tsv_col_addr[5:2]) + 1;
         first = cycle + t_rl;
         check_gap("tWTR", last_wr_end_any, t_wtr, bank, REG_T_WTR);
         for (int k = 0; k < beats; k++) begin
@@ -370,6 +410,8 @@ module kvc_dram_model (
       end
       if (tsv_col_wr) begin
         writes++;
+        line_writes[{open_row[bank], 4'(bank), tsv_col_addr[5:2]}] =
+            writes_to_line(4'(bank), open_row[bank], tsv_col_addr[5:2]) + 1;
         first = cycle + 1;
         check_gap("tRTW", last_rd_any, t_rtw, bank, REG_T_RTW);
         for (int k = 0; k < beats; k++) begin

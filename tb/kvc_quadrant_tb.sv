@@ -408,6 +408,7 @@ module kvc_quadrant_tb;
   int restarts = 0;
   int cut_requests = 0;
   bit hold_after_restart = 0;  // no new request until the fate of the old ones is settled
+  bit core_reset_on = 0;       // a write answered now can still lose its last beats
 
   function automatic logic [TAG_W-1:0] new_tag();
     for (int i = 0; i < (1 << TAG_W); i++) begin
@@ -485,9 +486,10 @@ module kvc_quadrant_tb;
       void'(flit_serial.pop_front());
     end
 
-    // restart: both ends drop their credits while either ready is low
-    now_restart = !link_rx_ready || !link_tx_ready;
-    if (!link_rx_ready) begin
+    // Restart: both ends drop their credits while either ready is low. A ready that is still
+    // unknown at power-up counts as low, or the partner would take the first rise for a restart.
+    now_restart = (link_rx_ready !== 1'b1) || (link_tx_ready !== 1'b1);
+    if (link_rx_ready !== 1'b1) begin
       ready_low_run++;
     end else begin
       if (ready_low_run > 0 && ready_low_run < 4) begin
@@ -550,6 +552,7 @@ module kvc_quadrant_tb;
   int tx_held = 0;              // FLITs held in our receive buffer
   int tx_granted = 0;           // credits the quadrant holds
   int hold_percent = 0;
+  int tx_window = LINK_PLACES;  // places the partner lets the quadrant fill
   logic [FLIT_W*MAX_FLITS-1:0] rsp_packet = '0;
   int rsp_count = 0;
   int rsp_flits = 0;
@@ -573,6 +576,9 @@ module kvc_quadrant_tb;
     rsp_packet[FLIT_W*rsp_count +: FLIT_W] = flit;
     rsp_count++;
     if (rsp_count == rsp_flits) begin
+      if (core_reset_on) begin
+        model.forget(hdr_tag(rsp_packet[63:0]));
+      end
       model.check_response(rsp_packet, rsp_count, link_cycle, tag);
       response_at[serial_of_tag[tag]] = link_cycle;
       tag_used[tag] = 0;
@@ -589,7 +595,7 @@ module kvc_quadrant_tb;
   always @(posedge ck_link) begin : partner_receive
     int grant;
     bit now_restart;
-    now_restart = !link_rx_ready || !link_tx_ready;
+    now_restart = (link_rx_ready !== 1'b1) || (link_tx_ready !== 1'b1);
     restart_cycles = now_restart ? restart_cycles + 1 : 0;
 
     if (link_tx_valid[1] && !link_tx_valid[0]) begin
@@ -633,6 +639,9 @@ module kvc_quadrant_tb;
     grant = 0;
     if (!now_restart) begin
       grant = tx_places > 2 ? 2 : tx_places;
+      if (grant > tx_window - tx_granted - tx_held) begin
+        grant = tx_window - tx_granted - tx_held > 0 ? tx_window - tx_granted - tx_held : 0;
+      end
     end
     tx_places -= grant;
     link_tx_credit <= grant == 2 ? 2'b11 : grant == 1 ? 2'b01 : 2'b00;
@@ -832,6 +841,7 @@ module kvc_quadrant_tb;
   task automatic pulse_reset(input bit core, input bit link);
     if (core) begin
       rst_core_n <= 1'b0;
+      core_reset_on = 1;
     end
     if (link) begin
       rst_link_n <= 1'b0;
@@ -839,6 +849,7 @@ module kvc_quadrant_tb;
     repeat (RESET_CYCLES) @(posedge ck_core);
     rst_core_n <= 1'b1;
     rst_link_n <= 1'b1;
+    core_reset_on = 0;
     if (core) begin
       for (int v = 0; v < 4; v++) begin
         model.clear_counts(v);
@@ -856,8 +867,10 @@ module kvc_quadrant_tb;
     longint start_b;
     real rate_a;
     real rate_b;
-    while ((writes ? write_beats(vault_a) : read_beats(vault_a)) < 64 ||
-           (writes ? write_beats(vault_b) : read_beats(vault_b)) < 64) begin
+    start_a = writes ? write_beats(vault_a) : read_beats(vault_a);
+    start_b = writes ? write_beats(vault_b) : read_beats(vault_b);
+    while ((writes ? write_beats(vault_a) : read_beats(vault_a)) < start_a + 64 ||
+           (writes ? write_beats(vault_b) : read_beats(vault_b)) < start_b + 64) begin
       @(posedge tsv0_ck);
     end
     start_a = writes ? write_beats(vault_a) : read_beats(vault_a);
@@ -872,18 +885,13 @@ module kvc_quadrant_tb;
     gbps = rate_a < rate_b ? rate_a : rate_b;
   endtask
 
+  // Each pair of vaults reads back the lines that its write streams have just written, so the
+  // reference model checks every beat of the read streams.
   task automatic test_workload();
     real figure;
     real gbps;
     figure = 1000.0;
     for (int pair = 0; pair < 2; pair++) begin
-      for (int i = 0; i < 500; i++) begin
-        send_read(stream_address(pair, i, 11), 4);
-        send_read(stream_address(pair + 2, i, 11), 4);
-      end
-      measure_streams(pair, pair + 2, 1'b0, gbps);
-      figure = gbps < figure ? gbps : figure;
-      drain(6000, "read streams");
       for (int i = 0; i < 500; i++) begin
         send_write(stream_address(pair, i, 11), 4, random_data());
         send_write(stream_address(pair + 2, i, 11), 4, random_data());
@@ -891,11 +899,14 @@ module kvc_quadrant_tb;
       measure_streams(pair, pair + 2, 1'b1, gbps);
       figure = gbps < figure ? gbps : figure;
       drain(6000, "write streams");
+      for (int i = 0; i < 500; i++) begin
+        send_read(stream_address(pair, i, 11), 4);
+        send_read(stream_address(pair + 2, i, 11), 4);
+      end
+      measure_streams(pair, pair + 2, 1'b0, gbps);
+      figure = gbps < figure ? gbps : figure;
+      drain(6000, "read streams");
     end
-    for (int i = 0; i < 64; i++) begin
-      send_read(stream_address(i % 4, i * 7, 11), 4);
-    end
-    drain(6000, "read back");
     $display("FIGURE stream_gbps %0.2f", figure);
   endtask
 
@@ -930,6 +941,13 @@ module kvc_quadrant_tb;
     hold_percent = 30;
     random_traffic(2500, 4, 3, 2, 4);
     drain(6000, "random traffic");
+
+    // a partner that lets only five FLITs be outstanding, so credits come one at a time
+    tx_window = 5;
+    hold_percent = 50;
+    random_traffic(300, 4, 3, 2, 4);
+    drain(6000, "random traffic with few credits");
+    tx_window = LINK_PLACES;
     gap_percent = 0;
     hold_percent = 0;
     read_back_touched();
@@ -991,6 +1009,24 @@ module kvc_quadrant_tb;
     drain(6000, "read back");
   endtask
 
+  function automatic int timing_default(input int register);
+    case (register)
+      REG_T_RCD: return DEF_T_RCD;
+      REG_T_RP: return DEF_T_RP;
+      REG_T_RAS: return DEF_T_RAS;
+      REG_T_RC: return DEF_T_RC;
+      REG_T_CCD: return DEF_T_CCD;
+      REG_T_RRD: return DEF_T_RRD;
+      REG_T_WR: return DEF_T_WR;
+      REG_T_RTP: return DEF_T_RTP;
+      REG_T_WTR: return DEF_T_WTR;
+      REG_T_RTW: return DEF_T_RTW;
+      REG_T_RFC: return DEF_T_RFC;
+      REG_T_REFI: return DEF_T_REFI;
+      default: return DEF_T_RL;
+    endcase
+  endfunction
+
   task automatic test_cfg();
     cfg_expect({3'd0, QREG_ID}, QUADRANT_ID, "quadrant ID");
     cfg_expect({3'd0, QREG_STATUS}, 32'h0000_001f, "quadrant STATUS");
@@ -1017,6 +1053,22 @@ module kvc_quadrant_tb;
     for (int vault = 0; vault < 4; vault++) begin
       cfg_expect({3'(4 + vault), REG_AGE_LIMIT}, 32'(20 + vault), "vault AGE_LIMIT");
       cfg_expect({3'(4 + vault), REG_ECC_CORRECTED}, 32'h0, "vault ECC count");
+      cfg_expect({3'(4 + vault), REG_ECC_UNCORRECTED}, 32'h0, "vault ECC count");
+    end
+    cfg_sync();
+
+    // The vaults have been idle since start-up, so their timing registers may be written. Each
+    // gets its reset value again, which leaves the DRAM models' timing as it is.
+    repeat (700) @(posedge ck_core);
+    for (int vault = 0; vault < 4; vault++) begin
+      for (int register = REG_T_RCD; register <= REG_T_RL; register++) begin
+        cfg_write_word({3'(4 + vault), 8'(register)}, 32'(timing_default(register)));
+      end
+      for (int register = REG_T_RCD; register <= REG_T_RL; register++) begin
+        cfg_expect({3'(4 + vault), 8'(register)}, 32'(timing_default(register)), "vault timing register");
+      end
+      cfg_write_word({3'(4 + vault), 8'h30}, 32'hffff_ffff);
+      cfg_expect({3'(4 + vault), 8'h30}, 32'h0, "unknown vault word");
     end
     cfg_sync();
 

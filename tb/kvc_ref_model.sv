@@ -440,6 +440,21 @@ package kvc_ref_model;
       end
     endfunction
 
+    // A write or atomic answered while a core reset is on its way to the vault can still lose
+    // the beats behind its DRAM command, so its beats become unknown.
+    function void forget(input logic [TAG_W-1:0] tag);
+      expectation_t response;
+      if (!expected.exists(int'(tag))) begin
+        return;
+      end
+      response = expected[int'(tag)];
+      if (response.kind == EXP_WRITE || response.kind == EXP_ATOMIC) begin
+        for (int k = 0; k <= int'(response.beats); k++) begin
+          unknown[response.addr[ADDR_W-1:4] + beat_addr_t'(k)] = 1;
+        end
+      end
+    endfunction
+
     function int outstanding();
       return expected.size();
     endfunction

@@ -215,6 +215,22 @@ module kvc_vault_tb;
   logic [LINE_W-1:0] touched [$];
   bit touched_seen [logic [LINE_W-1:0]];
 
+  // A read answered before every older write to its line has reached the DRAM was forwarded.
+  int unsigned line_updates [logic [LINE_W-1:0]];  // writes and atomics taken
+  int unsigned line_aborts [logic [LINE_W-1:0]];   // atomics that wrote nothing
+  int unsigned updates_before [int];               // by serial, for reads
+  logic [LINE_W-1:0] line_of_read [int];
+  bit forward_expected [int];                      // 1 must forward, 0 must not
+  int forwards = 0;
+
+  int age_limit_set = DEF_AGE_LIMIT;
+  bit non_default [logic [7:0]];                   // timing registers away from reset values
+  int oldest_tag = -1;
+  longint oldest_since = 0;
+  bit oldest_reported = 0;
+  longint suspect_cycle [$];                       // precharges still to be explained
+  int suspect_bank [$];
+
 
   function automatic void fail(input string text);
     bench_errors++;
@@ -272,6 +288,75 @@ module kvc_vault_tb;
     return {rng.wide(), rng.wide(), rng.wide(), rng.wide()};
   endfunction
 
+  // FORWARDING
+  function automatic int unsigned updates_of(input logic [LINE_W-1:0] line);
+    return line_updates.exists(line) ? line_updates[line] : 0;
+  endfunction
+
+  function automatic int unsigned dram_writes_of(input logic [LINE_W-1:0] line);
+    logic [ADDR_W-1:0] addr;
+    addr = line_address(line);
+    return dram.writes_to_line(addr[15:12], addr[33:16], addr[11:8]) +
+           (line_aborts.exists(line) ? line_aborts[line] : 0);
+  endfunction
+
+  function automatic void note_accept(input request_t request, input int serial);
+    logic [LINE_W-1:0] line;
+    line = request.addr[ADDR_W-1:6];
+    if (request_beats(request) < 0) begin
+      return;
+    end
+    if (request.cmd[7:4] == KIND_READ) begin
+      updates_before[serial] = updates_of(line);
+      line_of_read[serial] = line;
+    end else begin
+      line_updates[line] = updates_of(line) + 1;
+    end
+  endfunction
+
+  function automatic void note_response(input int serial, input logic [63:0] header, input logic [7:0] errstat);
+    bit forwarded;
+    logic [LINE_W-1:0] line;
+    if (hdr_cmd(header) == {KIND_ATOMIC_RSP, 4'h0} && errstat[ERR_UNCORRECTABLE]) begin
+      line = hdr_addr(header)[ADDR_W-1:6];
+      line_aborts[line] = (line_aborts.exists(line) ? line_aborts[line] : 0) + 1;
+    end
+    if (!updates_before.exists(serial)) begin
+      return;
+    end
+    forwarded = dram_writes_of(line_of_read[serial]) < updates_before[serial];
+    if (forwarded) begin
+      forwards++;
+    end
+    if (forward_expected.exists(serial)) begin
+      if (forward_expected[serial] && !forwarded) begin
+        fail($sformatf("read of 0x%09h was not forwarded from the covering write ahead of it",
+                       hdr_addr(header)));
+      end
+      if (!forward_expected[serial] && forwarded) begin
+        fail($sformatf("read of 0x%09h was answered before the older write to its line reached the DRAM, though that write does not cover it",
+                       hdr_addr(header)));
+      end
+      forward_expected.delete(serial);
+    end
+    updates_before.delete(serial);
+    line_of_read.delete(serial);
+  endfunction
+
+  // After a reset, writes that were lost never reach the DRAM.
+  function automatic void resync_updates();
+    foreach (line_updates[line]) begin
+      line_updates[line] = dram_writes_of(line);
+    end
+    updates_before.delete();
+    line_of_read.delete();
+    forward_expected.delete();
+  endfunction
+
+  function automatic void expect_forward(input logic [ADDR_W-1:0] addr, input int beats, input bit expected);
+    forward_expected[send(make_read(addr, beats, '0))] = expected;
+  endfunction
+
   // REQUEST DRIVER
   always @(posedge ck_core) begin : driver
     if (req_valid && req_ready) begin
@@ -284,6 +369,7 @@ module kvc_vault_tb;
         send_index = 0;
         accept_at[current_serial] = core_cycle;
         model.submit(current, core_cycle);
+        note_accept(current, current_serial);
       end else begin
         send_index++;
       end
@@ -353,8 +439,14 @@ module kvc_vault_tb;
       end
       rsp_count++;
       if (rsp_last) begin
+        if (in_reset) begin
+          model.forget(hdr_tag(rsp_packet[63:0]));
+        end
         model.check_response(rsp_packet, rsp_count, core_cycle, tag);
         response_at[serial_of_tag[tag]] = core_cycle;
+        if (rsp_count <= MAX_FLITS) begin
+          note_response(serial_of_tag[tag], rsp_packet[63:0], rsp_packet[FLIT_W*(rsp_count-1) + 64 +: 8]);
+        end
         tag_used[tag] = 0;
         rsp_count = 0;
         rsp_packet = '0;
@@ -401,6 +493,10 @@ module kvc_vault_tb;
         reg_last_read = reg_rdata;
         if (reg_op_write[0] && reg_op_addr[0] >= REG_T_RCD && reg_op_addr[0] <= REG_T_RL) begin
           model_timing(reg_op_addr[0], int'(reg_op_data[0]));
+        end
+        if (reg_op_write[0] && reg_op_addr[0] == REG_AGE_LIMIT) begin
+          age_limit_set = int'(reg_op_data[0][7:0]);
+          oldest_tag = -1;
         end
         if (reg_op_check[0] && reg_rdata !== reg_op_data[0]) begin
           fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", reg_op_what[0], reg_op_addr[0],
@@ -466,6 +562,7 @@ module kvc_vault_tb;
 
   // TIMING REGISTERS
   function automatic void model_timing(input logic [7:0] addr, input int value);
+    non_default[addr] = value != default_of(addr);
     if (addr == REG_T_REFI && dram.refresh_check) begin
       dram.restart_refresh(dram.t_refi > value ? dram.t_refi : value);
     end
@@ -537,6 +634,85 @@ module kvc_vault_tb;
     end
   end
 
+  // OLDEST REQUEST
+  // With rsp_ready high and the timing registers at their reset values, the oldest request has
+  // gone within AGE_LIMIT + 256 ck_dram cycles of becoming the oldest, and is answered within the
+  // read latency and the response path after that. The bench sees the oldest unanswered request,
+  // which became the oldest in the vault no later than here.
+  function automatic bit timing_at_defaults();
+    foreach (non_default[addr]) begin
+      if (non_default[addr]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  always @(posedge ck_core) begin
+    int tag;
+    longint first;
+    if (in_reset || stall_percent != 0 || !timing_at_defaults()) begin
+      oldest_tag = -1;
+    end else begin
+      tag = -1;
+      first = 0;
+      foreach (model.expected[t]) begin
+        if (model.expected[t].kind != EXP_MALFORMED && (tag < 0 || model.expected[t].sent_cycle < first)) begin
+          tag = t;
+          first = model.expected[t].sent_cycle;
+        end
+      end
+      if (tag != oldest_tag) begin
+        oldest_tag = tag;
+        oldest_since = core_cycle;
+        oldest_reported = 0;
+      end else if (tag >= 0 && !oldest_reported &&
+                   (core_cycle - oldest_since) / 2 > age_limit_set + 256 + dram.t_rl + 64) begin
+        fail($sformatf("the oldest request (tag 0x%03h, addr 0x%09h) has waited %0d ck_dram cycles as the oldest, bound %0d",
+                       tag, model.expected[tag].addr, (core_cycle - oldest_since) / 2, age_limit_set + 256 + dram.t_rl + 64));
+        oldest_reported = 1;
+      end
+    end
+  end
+
+  // PRECHARGES
+  // An open row is closed only for a request to another row of its bank, or for a refresh of
+  // that bank, which follows T_RP after the precharge.
+  function automatic bit other_row_wanted(input int bank, input logic [17:0] row);
+    foreach (model.expected[tag]) begin
+      if (model.expected[tag].kind != EXP_MALFORMED && model.expected[tag].addr[15:12] == 4'(bank) &&
+          model.expected[tag].addr[33:16] != row) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A refresh that a reset cuts off never comes, so a reset clears the suspects.
+  always @(posedge tsv_ck) begin
+    if (in_reset) begin
+      suspect_cycle.delete();
+      suspect_bank.delete();
+    end
+    while (dram.closed_cycle.size() > 0) begin
+      if (!in_reset && !other_row_wanted(dram.closed_bank[0], dram.closed_row[0])) begin
+        suspect_cycle.push_back(dram.closed_cycle[0]);
+        suspect_bank.push_back(dram.closed_bank[0]);
+      end
+      void'(dram.closed_cycle.pop_front());
+      void'(dram.closed_bank.pop_front());
+      void'(dram.closed_row.pop_front());
+    end
+    while (suspect_cycle.size() > 0 && dram.cycle > suspect_cycle[0] + dram.t_rp + 8) begin
+      if (dram.last_ref[suspect_bank[0]] < suspect_cycle[0]) begin
+        fail($sformatf("DRAM cycle %0d: bank %0d precharged with no request for another row and no refresh after it",
+                       suspect_cycle[0], suspect_bank[0]));
+      end
+      void'(suspect_cycle.pop_front());
+      void'(suspect_bank.pop_front());
+    end
+  end
+
   // RESET
   task automatic wait_ready();
     int waited;
@@ -556,6 +732,7 @@ module kvc_vault_tb;
     in_reset = 0;
     reg_hold = 0;
     dram.restart_refresh(dram.t_refi);
+    resync_updates();
   endtask
 
   // Holds rst_core_n low for the minimum length. Requests still open are dropped, and the lines
@@ -713,7 +890,8 @@ module kvc_vault_tb;
   task automatic measure_stream(input bit writes, output real gbps);
     longint start_beats;
     longint end_beats;
-    while ((writes ? dram.write_beats : dram.read_beats) < 64) begin
+    start_beats = writes ? dram.write_beats : dram.read_beats;
+    while ((writes ? dram.write_beats : dram.read_beats) < start_beats + 64) begin
       @(posedge tsv_ck);
     end
     start_beats = writes ? dram.write_beats : dram.read_beats;
@@ -723,23 +901,21 @@ module kvc_vault_tb;
   endtask
 
   // TESTS
+  // The read stream goes over the lines that the write stream has just written, so the reference
+  // model checks every beat it returns.
   task automatic test_workload();
     real read_gbps;
     real write_gbps;
-    for (int i = 0; i < 400; i++) begin
-      send_read(stream_address(i, 11), 4);
-    end
-    measure_stream(1'b0, read_gbps);
-    drain(6000, "read stream");
     for (int i = 0; i < 400; i++) begin
       send_write(stream_address(i, 11), 4, random_data());
     end
     measure_stream(1'b1, write_gbps);
     drain(6000, "write stream");
-    for (int i = 0; i < 64; i++) begin
-      send_read(stream_address(i * 7, 11), 4);
+    for (int i = 0; i < 400; i++) begin
+      send_read(stream_address(i, 11), 4);
     end
-    drain(5000, "read back");
+    measure_stream(1'b0, read_gbps);
+    drain(6000, "read stream");
     $display("stream read %0.2f GB/s, write %0.2f GB/s", read_gbps, write_gbps);
     $display("FIGURE stream_gbps %0.2f", read_gbps < write_gbps ? read_gbps : write_gbps);
   endtask
@@ -756,45 +932,135 @@ module kvc_vault_tb;
     drain(6000, "random traffic");
     gap_percent = 0;
     stall_percent = 0;
+    write_then_miss();
+    conflict_traffic(1200);
+    drain(6000, "row conflicts");
     read_back_touched();
     drain(6000, "read back");
   endtask
 
+  // A write right after its activate, then a request to another row of the same bank. The
+  // precharge between them waits for T_WR after the last write beat, and for T_RAS, whichever
+  // ends later, in every bank and for every burst length.
+  task automatic write_then_miss();
+    for (int beats = 1; beats <= 4; beats++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        send_write(address(bank, 500 + 2 * beats, 1, 0), beats, random_data());
+        send_read(address(bank, 501 + 2 * beats, 1, 0), 4);
+      end
+      drain(6000, "write then row miss");
+    end
+  endtask
+
+  // Row conflicts in fifteen banks keep the window full of requests that wait for activates and
+  // precharges, while bank 0 streams reads from one open row, which no other request needs closed.
+  function automatic void conflict_traffic(input int count);
+    logic [ADDR_W-1:0] addr;
+    int beat;
+    for (int i = 0; i < count; i++) begin
+      if (i % 3 == 0) begin
+        send_read(address(0, 5, (i / 3) % 16, 0), 4);
+      end else begin
+        beat = rng.below(4);
+        addr = address(1 + rng.below(15), rng.below(64) * 13, rng.below(16), beat);
+        if (rng.below(2) == 0) begin
+          send_read(addr, 1 + rng.below(4 - beat));
+        end else begin
+          send_write(addr, 1 + rng.below(4 - beat), random_data());
+        end
+      end
+    end
+  endfunction
+
   task automatic test_forward();
     logic [ADDR_W-1:0] line;
+    int pair;
+    int first_forwards;
+    bit covered;
 
-    // slow rows, so that the requests meet in the window
+    // Slow rows, so that the requests meet in the window and a write to a closed row reaches
+    // the DRAM only long after a read behind it could have been forwarded.
     quiesce();
     set_timing(REG_T_RCD, 120);
     set_timing(REG_T_RTW, 60);
     reg_sync();
 
+    // a covering write ahead of a read
+    line = address(2, 100, 1, 0);
+    send_write(line, 4, random_data());
+    expect_forward(line, 4, 1);
+    drain(3000, "W R");
+
     // W1 64 B, W2 bytes 0 to 15, R 64 B
     line = address(2, 100, 3, 0);
     send_write(line, 4, random_data());
     send_write(line, 1, random_data());
-    send_read(line, 4);
+    expect_forward(line, 4, 0);
     drain(3000, "W1 W2 R");
 
     // the same with an atomic as the second request
     line = address(4, 100, 5, 0);
     send_write(line, 4, random_data());
     send_atomic(line, OP_ADD128, rng.wide());
-    send_read(line, 4);
+    expect_forward(line, 4, 0);
     line = address(4, 100, 6, 0);
     send_write(line, 4, random_data());
     send_atomic(line | 34'h20, OP_XOR, rng.wide());
-    send_read(line, 4);
+    expect_forward(line, 4, 0);
     send_read(line | 34'h20, 1);
     drain(3000, "W1 A R");
 
     // a write covering only part of the read is not a forwarding source
     line = address(5, 100, 2, 0);
     send_write(line, 2, random_data());
-    send_read(line, 4);
+    expect_forward(line, 4, 0);
     send_read(line, 2);
     send_read(line | 34'h10, 1);
     drain(3000, "partial write then read");
+
+    // Every write burst against every read burst, one pair to a closed row. A few requests go
+    // ahead of each round, so that the pairs land in other window entries.
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < round; k++) begin
+        send_read(address(15, 300, k, 0), 1);
+      end
+      pair = 0;
+      for (int write_beat = 0; write_beat < 4; write_beat++) begin
+        for (int write_beats = 1; write_beat + write_beats <= 4; write_beats++) begin
+          for (int read_beat = 0; read_beat < 4; read_beat++) begin
+            for (int read_beats = 1; read_beat + read_beats <= 4; read_beats++) begin
+              line = address(pair % 15, 400 + 100 * round + pair, pair % 16, 0);
+              covered = (write_beat <= read_beat) && (read_beat + read_beats <= write_beat + write_beats);
+              send_write(line | (ADDR_W'(write_beat) << 4), write_beats, random_data());
+              expect_forward(line | (ADDR_W'(read_beat) << 4), read_beats, covered);
+              pair++;
+            end
+          end
+        end
+      end
+      drain(6000, "write and read bursts");
+    end
+
+    // W, R1 and a third request to the line. R1 forwards, and the third takes W as its
+    // dependency, so it forwards from W or waits for W's DRAM write. There are enough of them
+    // to fill the window.
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < round; k++) begin
+        send_read(address(15, 301, k, 0), 1);
+      end
+      for (int triple = 0; triple < 40; triple++) begin
+        line = address(triple % 15, 700 + 100 * round + triple, triple % 16, 0);
+        send_write(line, 4, random_data());
+        expect_forward(line, 4, 1);
+        case (triple % 4)
+          0: send_read(line, 4);
+          1: send_read(line | 34'h20, 1);
+          2: send_write(line | 34'h10, 1, random_data());
+          default: send_atomic(line | 34'h30, OP_XOR, rng.wide());
+        endcase
+      end
+      drain(6000, "forward hand-over");
+    end
 
     // W then R1, R2 with the row open and tRTW running
     line = address(6, 7, 1, 0);
@@ -812,6 +1078,7 @@ module kvc_vault_tb;
     reg_sync();
 
     // write stream with forwarded reads between the writes
+    first_forwards = forwards;
     for (int i = 0; i < 96; i++) begin
       line = stream_address(i, 21);
       send_write(line, 4, random_data());
@@ -825,6 +1092,7 @@ module kvc_vault_tb;
       end
     end
     drain(6000, "write stream with reads");
+    $display("write stream: %0d reads forwarded", forwards - first_forwards);
     read_back_touched();
     drain(6000, "read back");
   endtask
@@ -1079,8 +1347,105 @@ module kvc_vault_tb;
     drain(5000, "after reset in start-up");
   endtask
 
+  // The latest due of refresh j in the log is first + j * step, first being taken from the idle
+  // refreshes at its start. A refresh well before the bound, with the last column command in
+  // the banks just below it through the whole time in which its wait could have ended, came
+  // too early.
+  task automatic check_refresh_waits(input int step, input int recovery);
+    longint first;
+    longint due;
+    longint bound;
+    longint last;
+    int last_bank;
+    int idle;
+    int checked;
+    int early;
+    int column;
+    bit near;
+    idle = 0;
+    first = 0;
+    while (idle < dram.refresh_cycle.size() && dram.refresh_cycle[idle] < dram.column_cycle[0]) begin
+      if (idle == 0 || dram.refresh_cycle[idle] - longint'(idle * step) < first) begin
+        first = dram.refresh_cycle[idle] - longint'(idle * step);
+      end
+      idle++;
+    end
+    bound = (16 * (DEF_T_REFI / 256) < step ? 16 * (DEF_T_REFI / 256) : step) - recovery - 16;
+    checked = 0;
+    early = 0;
+    column = 0;
+    for (int j = idle; j < dram.refresh_cycle.size(); j++) begin
+      due = first + longint'(j * step) - recovery;
+      if (dram.refresh_cycle[j] - due >= bound - 4) begin
+        continue;
+      end
+      checked++;
+      near = 1;
+      for (longint t = dram.refresh_cycle[j] - recovery - 3; t < dram.refresh_cycle[j]; t++) begin
+        while (column < dram.column_cycle.size() && dram.column_cycle[column] <= t - 4) begin
+          column++;
+        end
+        last = column > 0 ? dram.column_cycle[column - 1] : -1;
+        last_bank = column > 0 ? dram.column_bank[column - 1] : 0;
+        if (last < 0 || t - last > 56 || (dram.refresh_bank[j] - last_bank + BANKS) % BANKS > 3) begin
+          near = 0;
+          break;
+        end
+      end
+      if (near) begin
+        early++;
+        fail($sformatf("bank %0d refreshed at DRAM cycle %0d, at most %0d cycles after falling due, while the stream was just below it",
+                       dram.refresh_bank[j], dram.refresh_cycle[j], dram.refresh_cycle[j] - due));
+      end
+    end
+    $display("refresh waits: %0d refreshes under the streams, %0d before the bound checked, %0d too early",
+             dram.refresh_cycle.size() - idle, checked, early);
+  endtask
+
   task automatic test_refresh();
     int refi;
+    int step;
+    int recovery;
+    int gap;
+
+    // An idle vault at the default T_REFI: no bank waits, so each is refreshed within R of
+    // falling due, and refreshes come P apart, give or take R.
+    step = DEF_T_REFI / 16 - DEF_T_REFI / 256;
+    recovery = (dram.t_ras > dram.t_wr + 5 ? dram.t_ras : dram.t_wr + 5) + dram.t_rp + 2;
+    dram.refresh_cycle.delete();
+    dram.refresh_bank.delete();
+    repeat (17 * step + 100) @(posedge tsv_ck);
+    for (int i = 1; i < dram.refresh_cycle.size(); i++) begin
+      gap = int'(dram.refresh_cycle[i] - dram.refresh_cycle[i - 1]);
+      if (dram.refresh_bank[i] != (dram.refresh_bank[i - 1] + 1) % BANKS || gap < step - recovery ||
+          gap > step + recovery) begin
+        fail($sformatf("idle: bank %0d refreshed %0d cycles after bank %0d, %0d +- %0d expected",
+                       dram.refresh_bank[i], gap, dram.refresh_bank[i - 1], step, recovery));
+      end
+    end
+    if (dram.refresh_cycle.size() < BANKS) begin
+      fail($sformatf("idle: %0d refreshes in %0d cycles", dram.refresh_cycle.size(), 17 * step + 100));
+    end
+
+    // Streams of 64-byte reads and writes at three quarters of the bus cross several refreshes.
+    // A bank that falls due while the stream is in it or in one of the three banks below must
+    // wait until the stream has passed or until the wait has lasted B cycles. The dues follow
+    // the idle refreshes at P cycles each.
+    dram.column_cycle.delete();
+    dram.column_bank.delete();
+    dram.log_columns = 1;
+    for (int i = 0; i < 1800; i++) begin
+      if (i < 900) begin
+        send_read(stream_address(i, 3), 4);
+      end else begin
+        send_write(stream_address(i, 3), 4, random_data());
+      end
+      repeat (i % 3 == 2 ? 11 : 10) @(posedge ck_core);
+    end
+    drain(6000, "streams at three quarters");
+    dram.log_columns = 0;
+    check_refresh_waits(step, recovery);
+
     refi = 800;
     quiesce();
     set_timing(REG_T_REFI, refi);
@@ -1114,41 +1479,69 @@ module kvc_vault_tb;
     drain(6000, "read back");
   endtask
 
-  task automatic test_starve();
-    int age_limit;
+  // The victim goes to bank 7 behind a stream of 64-byte requests of the other direction, either
+  // to another row of its own bank or to open rows of the fifteen other banks. In the second case
+  // only the starvation rule keeps tWTR or tRTW, which apply across banks, from holding it off
+  // until the stream ends.
+  task automatic starve_round(input int age_limit, input bit other_banks, input bit victim_writes, input int round);
     int bound;
     int took;
     int victim;
+    int bank;
+    logic [ADDR_W-1:0] addr;
+    string what;
 
-    for (int round = 0; round < 3; round++) begin
-      age_limit = round == 0 ? 16 : round == 1 ? DEF_AGE_LIMIT : 0;
-      reg_write_word(REG_AGE_LIMIT, 32'(age_limit));
-      reg_sync();
+    what = victim_writes ? "write victim" : "read victim";
+    what = {what, other_banks ? " behind other banks" : " behind its own bank"};
+    reg_write_word(REG_AGE_LIMIT, 32'(age_limit));
+    reg_sync();
 
-      // From its arrival the read waits for the older row hits, at most a window of them at one
-      // burst of four cycles each, then at most AGE_LIMIT + 256 cycles as the oldest, then for
-      // its response.
-      bound = MAX_WINDOW * 4 + age_limit + 256 + dram.t_rl + 64;
-      victim = 0;
-      for (int i = 0; i < 900; i++) begin
-        send_write(address(7, 200, i % 16, 0), 4, random_data());
-        if (i == 60) begin
-          victim = send(make_read(address(7, 900 + round, 3, 0), 4, '0));
-        end
-      end
-      drain(6000, "write stream");
-      if (!accept_at.exists(victim) || !response_at.exists(victim)) begin
-        fail($sformatf("AGE_LIMIT %0d: the read to another row never completed", age_limit));
+    // From its arrival the victim waits for the older row hits, at most a window of them at one
+    // burst of four cycles each, then at most AGE_LIMIT + 256 cycles as the oldest, then for
+    // its response.
+    bound = MAX_WINDOW * 4 + age_limit + 256 + dram.t_rl + 64;
+    victim = 0;
+    for (int i = 0; i < 900; i++) begin
+      if (other_banks) begin
+        bank = i % 15;
+        bank = bank >= 7 ? bank + 1 : bank;
+        addr = address(bank, 200, (i / 15) % 16, 0);
       end else begin
-        took = int'((response_at[victim] - accept_at[victim]) / 2);
-        if (took > bound) begin
-          fail($sformatf("AGE_LIMIT %0d: the read to another row took %0d ck_dram cycles, bound %0d",
-                         age_limit, took, bound));
-        end else begin
-          $display("AGE_LIMIT %0d: read done in %0d ck_dram cycles, bound %0d", age_limit, took, bound);
-        end
+        addr = address(7, 200, i % 16, 0);
+      end
+      if (victim_writes) begin
+        send_read(addr, 4);
+      end else begin
+        send_write(addr, 4, random_data());
+      end
+      if (i == 60) begin
+        addr = address(7, 900 + round, 3, 0);
+        victim = send(victim_writes ? make_write(addr, 4, random_data(), '0) : make_read(addr, 4, '0));
       end
     end
+    drain(6000, "stream");
+    if (!accept_at.exists(victim) || !response_at.exists(victim)) begin
+      fail($sformatf("AGE_LIMIT %0d, %s: never completed", age_limit, what));
+    end else begin
+      took = int'((response_at[victim] - accept_at[victim]) / 2);
+      if (took > bound) begin
+        fail($sformatf("AGE_LIMIT %0d, %s: done in %0d ck_dram cycles, bound %0d", age_limit, what, took, bound));
+      end else begin
+        $display("AGE_LIMIT %0d, %s: done in %0d ck_dram cycles, bound %0d", age_limit, what, took, bound);
+      end
+    end
+  endtask
+
+  task automatic test_starve();
+    starve_round(16, 1'b0, 1'b0, 0);
+    starve_round(DEF_AGE_LIMIT, 1'b0, 1'b0, 1);
+    starve_round(0, 1'b0, 1'b0, 2);
+    starve_round(DEF_AGE_LIMIT, 1'b1, 1'b0, 3);
+    starve_round(DEF_AGE_LIMIT, 1'b1, 1'b1, 4);
+    starve_round(16, 1'b1, 1'b1, 5);
+    reg_write_word(REG_AGE_LIMIT, DEF_AGE_LIMIT);
+    read_back_touched();
+    drain(6000, "read back");
   endtask
 
   task automatic test_regs();
@@ -1291,8 +1684,8 @@ module kvc_vault_tb;
     endcase
 
     drain(6000, "end of run");
-    $display("%0d responses checked, %0d dropped by resets, %0d DRAM reads, %0d DRAM writes, %0d cycles",
-             model.responses, model.dropped, dram.reads, dram.writes, core_cycle);
+    $display("%0d responses checked, %0d dropped by resets, %0d forwarded, %0d DRAM reads, %0d DRAM writes, %0d cycles",
+             model.responses, model.dropped, forwards, dram.reads, dram.writes, core_cycle);
     if (bench_errors == 0 && model.errors == 0 && dram.errors == 0) begin
       $display("BENCH PASS");
     end else begin
