@@ -1,0 +1,33 @@
+# EQUIVALENCE
+# Each level's last netlist against its RTL. The netlists are those of tests/tests.mk. At the top
+# the partition is a black box compared at its pins, as are the SRAMs, and synthesis treats it so
+# too. The hints are the stages of the level's synthesis.
+EQCHECK_BUILD := build/eqcheck
+EQCHECK_WALL_S ?= 1800
+kvc_vault_eqcheck_clocks := ck_core
+kvc_quadrant_eqcheck_clocks := ck_core ck_link ck_scan
+kvc_vault_eqcheck_hints ?= $(BUILD)/kvc_vault/synth/stages
+kvc_quadrant_eqcheck_hints ?= $(BUILD)/kvc_quadrant/synth/stages
+
+# $(1) level, $(2) netlist, $(3) folder, $(4) a case that changes one gate, or empty
+define eqcheck
+	python3 -B tools/eqcheck_run.py --top $(1) --design designs/$(1).json --netlist $(2) \
+	  --libs $(SS_CELL_LIBS) $($(1)_macro_libs) --blackbox $($(1)_blackboxes) \
+	  --clocks $($(1)_eqcheck_clocks) --hints $($(1)_eqcheck_hints) $(if $(4),--case $(4)) \
+	  --wall $(EQCHECK_WALL_S) --threads $(THREADS) --gatesyn $(GATESYN) --eqcheck $(EQCHECK) --out $(3)
+endef
+
+.PHONY: eqcheck eqcheck-kvc_vault eqcheck-kvc_quadrant eqcheck-changed-gate
+eqcheck: eqcheck-kvc_vault eqcheck-kvc_quadrant
+
+eqcheck-kvc_vault: $(kvc_vault_netlist)
+	$(call eqcheck,kvc_vault,$(kvc_vault_netlist),$(EQCHECK_BUILD)/kvc_vault,)
+
+eqcheck-kvc_quadrant: $(kvc_quadrant_netlist)
+	$(call eqcheck,kvc_quadrant,$(kvc_quadrant_netlist),$(EQCHECK_BUILD)/kvc_quadrant,)
+
+# BAD INPUT
+# A copy of the partition's netlist with one gate changed (tests/cases/eq_changed_gate.json). The
+# check must fail on it.
+eqcheck-changed-gate: $(kvc_vault_netlist)
+	$(call eqcheck,kvc_vault,$(kvc_vault_netlist),$(EQCHECK_BUILD)/changed_gate,tests/cases/eq_changed_gate.json)
