@@ -13,6 +13,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 include tools/tools.mk
+include tools/checks.mk
 include checks/checks.mk
 
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -185,17 +186,34 @@ check-routed-cases:
 	    echo "$$case passed the routed check"; exit 1; fi; \
 	done
 
-# The partition's coverage and mutants run after the layout: side by side the two ran the
-# machine out of memory. The quadrant joins them once every run of its bench passes.
+# The coverage and mutants run after the layout: side by side the two ran the machine out of
+# memory. Equivalence is left out until it finishes at level size (signoff/pending, eqcheck).
 ci:
 	signoff run signoff/kvc_vault.toml --only lock,design,bench
 	signoff run signoff/kvc_quadrant.toml --only lock,design,bench
-	$(MAKE) place
+	$(MAKE) all
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-routed-cases
 	$(MAKE) check-routed
+	$(MAKE) checks-cases
 	signoff run signoff/kvc_vault.toml --only coverage,mutants --out $(BUILD)/signoff/kvc_vault.function -j 8
+
+# SIGN-OFF
+# Each level whole, one at a time, then the own checks and the netlist simulations. Every step
+# runs before the target fails.
+.PHONY: signoff
+signoff: all
+	status=0; \
+	signoff run signoff/kvc_vault.toml --record -j 4 || status=1; \
+	signoff run signoff/kvc_quadrant.toml --record -j 4 || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k simulations || status=1; \
+	$(MAKE) -k eqcheck || status=1; \
+	exit $$status
+
+include tests/tests.mk
+include tools/eqcheck.mk
 
 # PICTURES
 # The layout tool draws no pictures, so the open one draws each level placed and routed.

@@ -37,11 +37,11 @@ checks_flat = PLATFORM_DIR=$(CHECKS_KIT) DESIGN=kvc_quadrant CORNER=$$corner MOD
   NETLIST=$(CHECKS_TOP_NETLIST) SPEF=$(CHECKS_TOP_SPEF) SDC=constraints/kvc_quadrant_$$mode.sdc \
   VAULT_NETLIST=$(CHECKS_VAULT_NETLIST) VAULT_SPEF=$(CHECKS_VAULT_SPEF) \
   DRAM_UNCERTAINTY="$(checks_dram_uncertainty)" CLOCK_TREE_BUILT=$(CHECKS_CLOCK_TREE_BUILT) $(CHECKS_CLOCK_TARGETS) \
-  REPORT=$(CHECKS_OUT)/$(2)_$${mode}_$$corner.rpt $(LAYPNR) -threads $(THREADS) -exit checks/$(1)
+  REPORT=$(CHECKS_OUT)/$(2)_$${mode}_$$corner.rpt $(LAYOUT_TOOL) -threads $(THREADS) -exit checks/$(1)
 checks_vault = PLATFORM_DIR=$(CHECKS_KIT) DESIGN=kvc_vault CORNER=$$corner MODE=$$mode \
   NETLIST=$(CHECKS_VAULT_NETLIST) SPEF=$(CHECKS_VAULT_SPEF) SDC=constraints/kvc_vault_$$mode.sdc \
   CLOCK_TREE_BUILT=$(CHECKS_CLOCK_TREE_BUILT) $(CHECKS_CLOCK_TARGETS) \
-  REPORT=$(CHECKS_OUT)/$(2)_$${mode}_$$corner.rpt $(LAYPNR) -threads $(THREADS) -exit checks/$(1)
+  REPORT=$(CHECKS_OUT)/$(2)_$${mode}_$$corner.rpt $(LAYOUT_TOOL) -threads $(THREADS) -exit checks/$(1)
 
 # Every corner and mode runs before the target fails. A log without a verdict fails too.
 checks_each = for corner in $(CHECKS_CORNERS); do for mode in $(CHECKS_MODES); do \
@@ -52,7 +52,7 @@ checks_each = for corner in $(CHECKS_CORNERS); do for mode in $(CHECKS_MODES); d
 
 checks_floorplan = log=$(CHECKS_OUT)/$(3).log; \
   PLATFORM_DIR=$(CHECKS_KIT) LEVEL=$(1) DEF=$(2) REPORT=$(CHECKS_OUT)/$(3).rpt $(4) \
-  $(LAYPNR) -exit checks/floorplan.tcl > $$log 2>&1 || status=1; \
+  $(LAYOUT_TOOL) -exit checks/floorplan.tcl > $$log 2>&1 || status=1; \
   grep -hE '^(pass|FAIL|note) |^Error' $$log || { echo "FAIL $(3): no verdict in $$log"; status=1; }
 
 .PHONY: checks checks-timing checks-clocks checks-slvt checks-floorplan checks-ir checks-placed checks-cases
@@ -97,7 +97,7 @@ checks-ir:
 CHECKS_PLACED = $(CHECKS_OUT)/placed
 checks_views = CORNER=SS PLATFORM_DIR=$(CHECKS_KIT) DEF=$(BUILD)/$(1)/placed.def VAULT_LEF=$(2) \
   SPEF_OUT=$(CHECKS_PLACED)/$(1).spef NETLIST_OUT=$(CHECKS_PLACED)/$(1).v \
-  $(LAYPNR) -threads $(THREADS) -exit checks/placed_views.tcl > $(CHECKS_PLACED)/$(1)_views.log 2>&1 \
+  $(LAYOUT_TOOL) -threads $(THREADS) -exit checks/placed_views.tcl > $(CHECKS_PLACED)/$(1)_views.log 2>&1 \
   || (tail -5 $(CHECKS_PLACED)/$(1)_views.log; false)
 
 checks-placed:
@@ -128,13 +128,13 @@ case_layout = tests/cases/checks_layout
 checks-cases:
 	mkdir -p $(CHECKS_CASES)
 	$(call checks_case,timing,$(call case_timing,timing) SPEF=tests/cases/checks_timing/kvc_quadrant.spef \
-	  VAULT_SPEF=tests/cases/checks_timing/kvc_vault.spef $(LAYPNR) -exit checks/flat_timing.tcl)
+	  VAULT_SPEF=tests/cases/checks_timing/kvc_vault.spef $(LAYOUT_TOOL) -exit checks/flat_timing.tcl)
 	@$(call checks_expect,timing,FAIL kvc_quadrant func SS setup ck_dram_fwd0)
 	$(call checks_case,timing_no_spef,$(call case_timing,timing_no_spef) SPEF=tests/cases/checks_timing/missing.spef \
-	  VAULT_SPEF=tests/cases/checks_timing/kvc_vault.spef $(LAYPNR) -exit checks/flat_timing.tcl)
+	  VAULT_SPEF=tests/cases/checks_timing/kvc_vault.spef $(LAYOUT_TOOL) -exit checks/flat_timing.tcl)
 	@$(call checks_expect,timing_no_spef,SPEF tests/cases/checks_timing/missing.spef cannot be read)
 	$(call checks_case,clocks,$(call case_timing,clocks) SPEF=tests/cases/checks_timing/kvc_quadrant_slow_clock.spef \
-	  VAULT_SPEF=tests/cases/checks_timing/kvc_vault_slow_clock.spef $(LAYPNR) -exit checks/clock_tree.tcl)
+	  VAULT_SPEF=tests/cases/checks_timing/kvc_vault_slow_clock.spef $(LAYOUT_TOOL) -exit checks/clock_tree.tcl)
 	@$(call checks_expect,clocks,FAIL kvc_quadrant func SS slew)
 	@$(call checks_expect,clocks,FAIL kvc_quadrant func SS insertion ck_core)
 	@$(call checks_expect,clocks,FAIL kvc_quadrant func SS insertion ck_dram)
@@ -142,16 +142,16 @@ checks-cases:
 	@$(call checks_expect,clocks,FAIL kvc_quadrant func SS skew ck_core across levels)
 	@$(call checks_expect,clocks,FAIL kvc_quadrant func SS skew ck_core-ck_dram0 crossing)
 	$(call checks_case,clocks_vault,$(call case_vault,clocks_vault) SPEF=tests/cases/checks_timing/kvc_vault_slow_clock.spef \
-	  $(LAYPNR) -exit checks/clock_tree.tcl)
+	  $(LAYOUT_TOOL) -exit checks/clock_tree.tcl)
 	@$(call checks_expect,clocks_vault,FAIL kvc_vault func SS skew ck_core-ck_dram crossing)
 	@$(call checks_expect,clocks_vault,clock-path limit (100 ps))
 	$(call checks_case,floorplan_vault,PLATFORM_DIR=$(CHECKS_KIT) LEVEL=kvc_vault DEF=$(case_layout)/kvc_vault.def \
 	  START_UTILIZATION_PCT=$(CHECKS_START_UTILIZATION_PCT) REPORT=$(CHECKS_CASES)/floorplan_vault.rpt \
-	  $(LAYPNR) -exit checks/floorplan.tcl)
+	  $(LAYOUT_TOOL) -exit checks/floorplan.tcl)
 	@$(call checks_expect,floorplan_vault,FAIL kvc_vault starting utilization)
 	$(call checks_case,floorplan_top,PLATFORM_DIR=$(CHECKS_KIT) LEVEL=kvc_quadrant DEF=$(case_layout)/kvc_quadrant.def \
 	  VAULT_LEF=$(case_layout)/kvc_vault.lef CHANNEL_UM=$(CHECKS_CHANNEL_UM) KEEPOUT_UM=$(CHECKS_KEEPOUT_UM) \
-	  REPORT=$(CHECKS_CASES)/floorplan_top.rpt $(LAYPNR) -exit checks/floorplan.tcl)
+	  REPORT=$(CHECKS_CASES)/floorplan_top.rpt $(LAYOUT_TOOL) -exit checks/floorplan.tcl)
 	@$(call checks_expect,floorplan_top,FAIL kvc_quadrant widest channel among the vaults)
 	@$(call checks_expect,floorplan_top,FAIL kvc_quadrant keep-out 50.00 x 60.00 um)
 	@$(call checks_expect,floorplan_top,FAIL kvc_quadrant 1 instances in the keep-out)

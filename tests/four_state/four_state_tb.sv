@@ -66,6 +66,14 @@ module four_state_monitor #(
 endmodule
 
 
+// In a stitched netlist scan_out comes from the last register of each chain, which holds data
+// until scan_en is asserted, so there it is checked only in shift. The RTL ties it low.
+`ifdef FOUR_STATE_NETLIST
+`define SCAN_OUT_QUALIFIER scan_en
+`else
+`define SCAN_OUT_QUALIFIER 1'b1
+`endif
+
 module four_state_vault_tb;
 
   timeunit 1ns;
@@ -174,7 +182,7 @@ module four_state_vault_tb;
   four_state_monitor #(.NAME("tsv_col_rd wr"), .WIDTH(2)) u_col_command (
     ck_core, checking, 1'b1, {tsv_col_rd, tsv_col_wr});
   four_state_monitor #(.NAME("scan_out"), .WIDTH(4)) u_scan_out (
-    ck_core, checking, 1'b1, scan_out);
+    ck_core, checking, `SCAN_OUT_QUALIFIER, scan_out);
 
   // DATA WITH ITS QUALIFIER
   // Checked from reset release on, so that the start-up precharges are included. tsv_wdata is
@@ -412,8 +420,17 @@ module four_state_quadrant_tb;
 
   logic [3:0] init_done;
 
+`ifdef FOUR_STATE_NETLIST
+  // A netlist keeps no init_done net. The scheduler's register holds it, and its scan flop has
+  // only the inverted output.
+  assign init_done = ~{dut.u_vault3.\u_scheduler.init_done_q$_DFFE_PP_ .QN,
+                       dut.u_vault2.\u_scheduler.init_done_q$_DFFE_PP_ .QN,
+                       dut.u_vault1.\u_scheduler.init_done_q$_DFFE_PP_ .QN,
+                       dut.u_vault0.\u_scheduler.init_done_q$_DFFE_PP_ .QN};
+`else
   assign init_done = {dut.u_vault3.init_done, dut.u_vault2.init_done,
                       dut.u_vault1.init_done, dut.u_vault0.init_done};
+`endif
 
   // LINK AND CONFIGURATION
   // The link outputs belong to ck_link but are sampled on ck_core. Registers without delays never
@@ -432,7 +449,7 @@ module four_state_quadrant_tb;
   four_state_monitor #(.NAME("cfg_ack"), .WIDTH(1)) u_cfg_ack (
     ck_core, checking, 1'b1, cfg_ack);
   four_state_monitor #(.NAME("scan_out"), .WIDTH(20)) u_scan_out (
-    ck_core, checking, 1'b1, scan_out);
+    ck_core, checking, `SCAN_OUT_QUALIFIER, scan_out);
   four_state_monitor #(.NAME("link_tx_data lane 0 with valid"), .WIDTH(128)) u_tx_lane0 (
     ck_core, released, link_tx_valid[0], link_tx_data[127:0]);
   four_state_monitor #(.NAME("link_tx_data lane 1 with valid"), .WIDTH(128)) u_tx_lane1 (
