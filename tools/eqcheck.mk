@@ -17,7 +17,8 @@ define eqcheck
 	  --wall $(EQCHECK_WALL_S) --threads $(THREADS) --gatesyn $(GATESYN) --eqcheck $(EQCHECK) --out $(3)
 endef
 
-.PHONY: eqcheck eqcheck-kvc_vault eqcheck-kvc_quadrant eqcheck-changed-gate
+.PHONY: equivalence eqcheck eqcheck-kvc_vault eqcheck-kvc_quadrant eqcheck-changed-gate
+equivalence: eqcheck
 eqcheck: eqcheck-kvc_vault eqcheck-kvc_quadrant
 
 eqcheck-kvc_vault: $(kvc_vault_netlist)
