@@ -187,7 +187,7 @@ check-routed-cases:
 	done
 
 # The coverage and mutants run after the layout: side by side the two ran the machine out of
-# memory. Equivalence is left out until it finishes at level size (signoff/pending, eqcheck).
+# memory. Equivalence is left out until it finishes at level size (signoff/pending, equivalence).
 ci:
 	signoff run signoff/kvc_vault.toml --only lock,design,bench
 	signoff run signoff/kvc_quadrant.toml --only lock,design,bench
@@ -209,7 +209,7 @@ signoff: all
 	signoff run signoff/kvc_quadrant.toml --record -j 4 || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k simulations || status=1; \
-	$(MAKE) -k eqcheck || status=1; \
+	$(MAKE) -k equivalence || status=1; \
 	exit $$status
 
 include tests/tests.mk
