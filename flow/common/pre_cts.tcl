@@ -23,8 +23,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # middle of its gate's registers gets a copy of the gate next to it, with the same enables.
 # Only the small gates of synthesis are looked at, not those of the dividers or the wide buses.
 # Driven over 15 um by the gate alone, one such register had 125 ps of clock slew at SS. The
-# copies take names of their own, since the sign-off extraction lost nets named after a gate
-# with a dollar sign in its name.
+# copies and their clock nets take names of their own, since a net named like an instance is
+# lost in the parasitics and stops the netlist readers of sign-off.
 set block [ord::get_db_block]
 set reach [ord::microns_to_dbu 10]
 set copies 0
@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block clock_gate_copy_$copies]
+    set net [odb::dbNet_create $block clock_gate_copy_${copies}_clock]
     [$copy findITerm GCLK] connect $net
     $term disconnect
     $term connect $net
