@@ -293,17 +293,25 @@ package kvc_ref_model;
       stored_flip.delete(beat);
     endfunction
 
-    // Bit flips that the bench has also put into the DRAM model.
+    // Bit flips that the bench has also put into the DRAM model. A missing entry is created
+    // first, because reading one inside the same expression creates it from the array's
+    // default, which the two-state simulator randomizes at start-up.
     function void add_stored_flip(input logic [ADDR_W-1:0] addr, input logic [143:0] mask);
       beat_addr_t beat;
       beat = addr[ADDR_W-1:4];
-      stored_flip[beat] = (stored_flip.exists(beat) ? stored_flip[beat] : 144'h0) ^ mask;
+      if (!stored_flip.exists(beat)) begin
+        stored_flip[beat] = '0;
+      end
+      stored_flip[beat] = stored_flip[beat] ^ mask;
     endfunction
 
     function void add_returned_flip(input logic [ADDR_W-1:0] addr, input logic [143:0] mask);
       beat_addr_t beat;
       beat = addr[ADDR_W-1:4];
-      returned_flip[beat] = (returned_flip.exists(beat) ? returned_flip[beat] : 144'h0) ^ mask;
+      if (!returned_flip.exists(beat)) begin
+        returned_flip[beat] = '0;
+      end
+      returned_flip[beat] = returned_flip[beat] ^ mask;
     endfunction
 
     function bit tag_busy(input logic [TAG_W-1:0] tag);
