@@ -4,8 +4,8 @@ Kirkenes-VC design review
 The plan was reviewed before design work by reviewers who had no part in it and read only the
 requirements and the plan. Rows R1 to R11 come from that review, rows R12 to R17 from a second
 reading of the plan, rows R18 and R19 from writing the interface specification, rows R20 to R24
-from the vault pipeline model, rows R25 to R27 from the link message model, and rows R28 to R31
-from writing and running the vault and the top. Each row has a failing case worked through the
+from the vault pipeline model, rows R25 to R27 from the link message model, and rows R28 to R35
+from writing, laying out and signing off the vault and the top. Each row has a failing case worked through the
 plan or the specification, and the plan or the specification was changed for it, except where
 the fix is still open. No requirement was eased.
 
@@ -286,6 +286,37 @@ Model results are in Ordering and replay models, and run results in the run reco
        registers and ``rsp_valid``. The constraints hold its path within the vault's 200 ps share,
        and the top drives it from a register.
      - placed timing of the vault; flat timing script at SS and FF, later
+   * - R32
+     - ``tsv_ck`` hangs on the ck_dram leaf nearest its port, so the forwarded clock leaves the
+       vault after the TSV registers' clock. At the top the TSV outputs then miss hold against it
+       (-5.0 ps at SS, -18.9 ps at FF in flat timing).
+     - medium
+     - Open. Take ``tsv_ck`` from a point of the tree that arrives with or before the TSV
+       registers, or pad the TSV output paths in the vault.
+     - flat timing script at SS and FF
+   * - R33
+     - In shift mode the top's constraints time ``cfg_ck`` as a data output against ck_scan, and
+       give ``rst_core_n`` and ``rst_link_n`` no maximum delay without hold check, as the
+       functional constraints do. Flat timing in shift then misses hold by 159 ps on ``cfg_ck``
+       and by 73 to 77 ps at the two reset synchronizers.
+     - low
+     - Open. Declare ``cfg_ck`` a forwarded clock in shift, and bound the resets as in func.
+     - flat timing script in shift at SS and FF
+   * - R34
+     - The vault's bus inputs keep 200 ps of the period for their register, and the hold buffers
+       that FF needs against a 0 ps minimum input delay must fit in that share. In shift mode
+       ``tsv_rdata`` counts from the mean arrival, not from ``tsv_ck``. A few ends miss hold by up
+       to 23 ps, and a second ECO pass in shift mode cost 100 ps of functional setup.
+     - low
+     - Open. Repair hold at FF in both modes in one pass, with the setup slack of these ports as a
+       bound.
+     - sign-off slack at FF in both modes
+   * - R35
+     - A copied clock gate and its clock net had the same name, so the sign-off's netlist reader
+       refused the final netlist and the extraction lost those nets.
+     - high
+     - Fixed: the nets of copied gates are named ``clock_gate_copy_N_clock``.
+     - sign-off rtl, structure, equiv and parasitics on the final netlist
 
 Two cases were suspected and not shown, and stay covered by runs: the ingress buffer may take two
 writes and two reads in one cycle only at some pointer offsets (top ``test=linkrate`` carries the

@@ -404,20 +404,20 @@ Die
 ~~~
 
 The four vaults stand in a row along the north edge with 7.5 um channels between them, their TSV
-pins facing the die's north edge. The row is 4 x 100 + 3 x 7.5 = 422.5 um wide, and 1.75 um is
-left at each side, so the die is 426 um wide. At 3:2 it is 284 um high. A 5 um strip of rows
-above the vaults holds the top's TSV port buffers, so the vaults stand at y = 99 um and the top
-band below them is 99 um high. The flow computes these positions from the size of the vault's
-layout.
+pins facing the die's north edge. The row is 4 x 100.71 + 3 x 7.5 = 425.34 um wide, and 1.75 um
+is left at each side, so the die is 428.84 um wide. At 3:2 it is 285.89 um high. A 5 um strip of
+rows above the vaults holds the top's TSV port buffers, so the vaults stand at y = 99.72 um and
+the top band below them is 99.72 um high. The flow computes these positions from the size of the
+vault's layout and snaps them to the placement grid.
 
-===========  ==================  ===========  ===========
-Vault        x (um)              y (um)       Orientation
-===========  ==================  ===========  ===========
-u_vault0     1.75 to 101.75      99 to 279    R0
-u_vault1     109.25 to 209.25    99 to 279    R0
-u_vault2     216.75 to 316.75    99 to 279    MY
-u_vault3     324.25 to 424.25    99 to 279    MY
-===========  ==================  ===========  ===========
+===========  ====================  ================  ===========
+Vault        x (um)                y (um)            Orientation
+===========  ====================  ================  ===========
+u_vault0     1.78 to 102.49        99.72 to 280.89   R0
+u_vault1     109.97 to 210.68      99.72 to 280.89   R0
+u_vault2     218.18 to 318.89      99.72 to 280.89   MY
+u_vault3     326.42 to 427.13      99.72 to 280.89   MY
+===========  ====================  ================  ===========
 
 Vaults 0 and 1 are placed R0 and vaults 2 and 3 mirrored (MY), so that every vault's ``req_*``,
 ``rsp_*`` and ``reg_*`` pins sit at the end of its south edge nearest the die centre and the
@@ -435,11 +435,32 @@ Soft blockages cover the channels between the SRAMs and between the vaults. With
 placer fills these channels with logic, and the macros' wires overflow at their mouths.
 
 The 60 x 60 um keep-out for the quadrant's power and thermal TSV field is centred under vault 2,
-at x 236.75 to 296.75 um and y 12 to 72 um, east of the switch. It blocks placement (rows are
+at x 238.53 to 298.53 um and y 12 to 72 um, east of the switch. It blocks placement (rows are
 cut) and routing on M1 to M7. The 256-bit spine from the link FIFOs and the buses to vaults 2
-and 3 route around its west side and through the 27 um between its top and the vault row. It
+and 3 route around its west side and through the 27.7 um between its top and the vault row. It
 stood at y 30 to 90 um at first, and the 9 um then left below vault 2 held nearly all of the
 top's routing overflow.
+
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``c6199bb``, and the outline with it. The frozen vault fills 63.9% of
+the 97.84 x 177.84 um core at floorplan. Scaled to start at 63%, the partition is
+100.71 x 181.17 um (core 98.55 x 179.01 um), and the frozen RTL fills 62.9% of it. The die
+follows from four such vaults, three 7.5 um channels and 1.75 um at each side.
+
+=========================  ======================  ===================================
+Item                       Size (um)               Position (um)
+=========================  ======================  ===================================
+die (3:2)                  428.84 x 285.89         origin
+core                       426.68 x 283.77         1.08 from the edges
+``kvc_vault`` (4 copies)   100.71 x 181.17         y 99.72, x as in the vault table
+TSV strip                  425.34 x 5.00           y 280.89
+keep-out (M1 to M7)        60 x 60                 x 238.53 to 298.53, y 12 to 72
+=========================  ======================  ===================================
+
+After the freeze an RTL change needs a reason from a report, a review finding or a failing test.
 
 
 Port budgets

@@ -5,19 +5,30 @@ Each row is a run that decided something. Timing is setup at SS with 5% derates 
 specification's uncertainty, ideal clocks before the clock tree; hold likewise. Overflow is the
 tracks over capacity at a trial global route. Area is the standard-cell area.
 
-===================================  ======  ===========  ==========  ===========  =========  ======  =====  =========
-Run                                  Level   Stage        WNS (ps)    TNS (ps)     Hold (ps)  Over    DRC    Area um2
-===================================  ======  ===========  ==========  ===========  =========  ======  =====  =========
-first placement, depth 48            vault   placement    -26.4       -808.8       0          6,774   n/a    9,159
-first placement, depth 48            top     placement    -59.2 (1)   -11,095 (1)  0          n/a     n/a    9,166
-placement, depth 56                  vault   placement    +6.5        0            +9.2       1,714   n/a    10,251
-placement, depth 56                  top     placement    -32.6 (2)   -32.6 (2)    +25.0      746     n/a    10,600
-===================================  ======  ===========  ==========  ===========  =========  ======  =====  =========
+=========================  =====  ===========  =========  ===========  =========  =======  =====  ========
+Run                        Level  Stage        WNS (ps)   TNS (ps)     Hold (ps)  Over     DRC    Area um2
+=========================  =====  ===========  =========  ===========  =========  =======  =====  ========
+first placement, depth 48  vault  placement    -26.4      -808.8       0          6,774    n/a    9,159
+first placement, depth 48  top    placement    -59.2 (1)  -11,095 (1)  0          n/a      n/a    9,166
+placement, depth 56        vault  placement    +6.5       0            +9.2       1,714    n/a    10,251
+placement, depth 56        top    placement    -32.6 (2)  -32.6 (2)    +25.0      746      n/a    10,600
+frozen RTL, 63% outline    vault  routed, ECO  +5.4       0            -2.9 (3)   625 (4)  0      10,874
+frozen RTL, 63% outline    top    routed, ECO  +39.3 (2)  0 (2)        +11.2 (5)  4 (4)    0      10,685
+whole sign-off             vault  sign-off     +3.0       0            -22.9 (6)  n/a      0 (7)  10,874
+flat timing, both levels   all    own check    +39.8      0            -18.9 (8)  n/a      n/a    n/a
+=========================  =====  ===========  =========  ===========  =========  =======  =====  ========
 
 (1) all on paths through the partitions' ``tsv_*`` pins, which the partition's timing view times
 against ck_core. (2) leaving those paths out; with them -261.2 ps.
+(3) at FF in functional mode, 5 bus input ends; -21.0 ps in shift. (4) tracks over the
+adjusted capacity at global route, every edge with free tracks; the router ends with 0
+violations. (5) functional hold at FF without the TSV paths, which the partition's view mis-times
+(-539.9 ps there). (6) shift hold at FF on ``tsv_rdata``; functional hold -0.2 fs. (7) no marker
+outside the rules that stock blocks break too. (8) at the TSV outputs at FF; shift hold -158.8 ps
+at SS (constraints).
 
-Nothing is routed yet, so no router DRC count exists.
+Timing in the routed rows is the flow's own report on extracted parasitics with propagated
+clocks, and in the sign-off rows the sign-off command's.
 
 Records:
 
@@ -25,7 +36,13 @@ Records:
 * placement_first.rst: the first placement of both levels.
 * placement_depth56.rst: the outline at 56 entries, congestion and placed timing.
 * verification_first.rst: benches, mutants, coverage, models and own simulations.
+* layout_first.rst: clock trees, routing, ECO and views of both levels on the frozen RTL.
+* verification_mutants.rst: tests for the mutant survivors and the bench weaknesses, coverage.
+* signoff_first.rst: the first whole sign-off of each level and the own checks.
 
-Pictures: kvc_vault_placed.png and kvc_quadrant_placed.png, the placed levels of the depth-56
-run. The depth-56 rows come from the clean-checkout CI run at commit ``9d7a215``; the depth-48
-rows from the working tree before the flow's first commit.
+Pictures: kvc_vault_routed.png and kvc_quadrant_routed.png are the routed levels, and
+kvc_vault_placed.png and kvc_quadrant_placed.png their placed stage, all from the build of the
+frozen RTL recorded in layout_first.rst (flow of commit ``9b717e6``, with the clock-gate net
+names of ``fd7dc93``). The depth-56 rows come from the clean-checkout CI run at commit
+``9d7a215``; the depth-48 rows from the working tree before the flow's first commit. signoff.csv
+holds the figures that the sign-off command recorded (``--record``).

@@ -242,6 +242,25 @@ from = ["u_ingress.free_gray0", "u_ingress.free_gray1"]
 reason = "Gray-coded counters of freed ingress places, each bit through kvc_sync into ck_link"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_link_rx.up_q"]
+reason = "link-up flag of the receiver, through kvc_sync into ck_core for the configuration registers"
+
+[[crossing]]
+scheme = "other"
+from = ["u_link_rx.data_q*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a top scan chain may end on a ck_link register; scan_out carries data only in shift, where every register is on ck_scan"
+
+[[crossing]]
+scheme = "other"
+from = ["u_vault*.tsv_ck"]
+to = ["tsv*_ck"]
+modes = ["shift"]
+reason = "each vault's forwarded TSV clock, which in shift comes from ck_scan through the vault; the partition's view gives it no arc, so it reads as asynchronous"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_rx_fifo.storage", "u_tx_fifo.storage"]
 reason = "FIFO words, read only behind the synchronized write pointer"

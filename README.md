@@ -9,73 +9,89 @@ divided DRAM clock. It is built in ASAP7 at a 1.25 GHz core clock as one top lev
 (`kvc_quadrant`, 8 SRAM macros) with four copies of one hardened partition (`kvc_vault`, 5
 register-file macros each).
 
-![Placed quadrant](runs/kvc_quadrant_placed.png)
+![Routed quadrant](runs/kvc_quadrant_routed.png)
 
-The picture is the placed top with the four vault abstracts along the north edge, from the run
-recorded in runs/placement_depth56.rst.
+The picture is the routed top with the four routed vaults along the north edge and the empty
+keep-out below vault 2, from the build recorded in runs/layout_first.rst.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized, floorplanned and placed at full
-size at the real clocks. No clock tree, routing or GDS exists yet, so the sign-off command has
-only judged the lock, design, bench, coverage and mutant checks and the early constraint checks.
-RTL freeze is not declared.
+The design is **not signed off**. Both levels are routed to GDS at full size and at the real
+clocks. The sign-off command has run whole on the partition once, and its whole run on the top
+was still going at landing. The RTL is frozen at commit
+`c6199bb`, with the outline given in doc/plan.rst (Floorplan, Outline at RTL freeze): vault
+100.71 x 181.17 um, die 428.84 x 285.89 um.
 
-Closed so far:
+Closed:
 
-* specification (doc/plan.rst, doc/interface.rst), review table (doc/design_review.rst),
-  integration notes (doc/integration.rst);
-* ordering and link protocol model checks (doc/models.rst, `make -C model model`), both passing;
-* RTL of both levels at full size, `WINDOW_DEPTH` set to 56;
-* vault bench: all 12 runs pass under the sign-off command, stream figure 10.00 GB/s;
-  coverage and mutants pass;
-* quadrant bench: 8 of 9 runs pass;
-* four-state run after reset and divider phase run pass at both levels;
-* placed timing at SS: the partition meets both clocks; the top's own paths are within 33 ps.
+* specification, review table (R1 to R31), integration notes, ordering and link models;
+* RTL of both levels at full size, frozen; the refresh stall of review row R30 is fixed, and
+  the quadrant's link runs at 2.000 and 1.994 FLITs per ck_link cycle;
+* benches: vault 12 of 12 runs, quadrant 9 of 9, stream figure 10.00 GB/s at both levels;
+  coverage 99.8% of lines and 98.7% of branches (vault), 99.7% and 98.7% (quadrant); vault
+  mutants 28 of 30;
+* clock trees as planned: insertion, skew and clock slew within their limits at SS and FF
+  (own script, flat);
+* both levels routed with 0 router violations; vault setup met at every corner in sign-off;
+* sign-off checks that pass on the vault: placement, grid, macros, routing, electrical, corners,
+  DRC, LVS (as far as the kit allows), SDC, constrained, exceptions, clocks, bench, coverage,
+  mutants, goals, and on the renamed netlist equivalence and crossings; at the top: placement,
+  grid, macros, routing, LVS, RTL, structure, equivalence, parasitics, corners and bench;
+* own checks: flat timing setup at every clock, insertion, skew and clock slew, SLVT share
+  13.7%, starting utilization 62.9%, channels 7.5 to 8 um, keep-out empty; scan shift through
+  every chain and the four-state run on both final netlists; divider phase.
 
 Open (each row is in signoff/pending with its figure):
 
-* quadrant `linkrate` run: the transmit side reaches 1.92 FLITs per ck_link cycle against 2,
-  because a refresh stall in the vaults empties the egress buffer;
-* quadrant stream figure 9.99 GB/s against 10.0;
-* partition mutants pass at 26 of 30 (the bare minimum), with six survivors not yet answered by
-  a better test (runs/verification_first.rst); the quadrant's coverage and mutants wait for
-  `linkrate`;
-* the partition's timing view times its `tsv_*` pins against ck_core, so the top's TSV paths
-  read as misses there; the flat timing script that judges them is not written yet;
-* clock trees, routing, GDS, hand-off views, scan shift simulation, equivalence in CI, IR drop,
-  skew and insertion delay, and the whole sign-off runs.
+* hold at the TSV outputs in flat timing (-5.0 ps SS, -18.9 ps FF), because `tsv_ck` leaves the
+  ck_dram tree after the TSV registers' clock (review R32);
+* hold in shift mode: vault -22.9 ps at FF on `tsv_rdata` (R34); at the top `cfg_ck` is timed as
+  data and the resets reach their synchronizers early in shift, constraint faults (R33);
+* the partition's timing view times its `tsv_*` pins against ck_core, so the top's own report
+  and sign-off read the TSV paths as misses; flat timing judges them, where setup is met;
+* at the top 24 pins exceed the slew limit (worst 490.8 ps) on the TSV port nets, which are
+  kept from repair;
+* the vault's netlist-based checks (power, IR, parasitics, gate-level runs) have not been judged
+  again since the clock-gate copies were renamed; the sign-off's RTL reader did not finish the
+  vault in 15 minutes once;
+* the top's whole sign-off run was still running at landing (DRC, power, IR, gate-level runs,
+  mutants and clocks not yet reported), so the IR sum of both levels has not run;
+* the equivalence checker ends undecided on a whole level (each vault unit proves alone), so it
+  is not in CI.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| ck_core | 0.8 ns at SS, 5% OCV | vault +22.3 ps, top own paths -32.6 ps (placed, ideal clocks) | placement_depth56 |
-| ck_dram | 1.6 ns | vault +6.5 ps (placed, ideal clocks) | placement_depth56 |
-| Stream throughput per vault | 10.0 GB/s | vault bench 10.00, quadrant bench 9.99 | verification_first |
-| Full link rate both ways | 2 FLITs per ck_link cycle | rx 2.000, tx 1.920 | verification_first |
-| Partition size | about 70,000 cells | 59,415 flat (65,130 with units kept) at depth 56 | synthesis_first |
-| Top size | about 28,000 cells | 43,605 flat | synthesis_first |
-| Starting utilization | 63% | 62.7% at floorplan, 66.8% placed (vault) | placement_depth56 |
-| Outline | 3:2 | 426 x 284 um, vault 100 x 180 um | placement_depth56 |
-| Channels | at most 12 um | 7.5 um | placement_depth56 |
-| SLVT share | at most 28% | 13.9% vault, 6.4% top, counted from the placed DEFs (no script yet) | placement_depth56 |
-| Skew, insertion delay | 60, 120, 60 ps; 650, 765 ps | not measured, no clock tree yet | |
-| Static IR drop | 2% (1.5% top, 0.5% vault) | not measured | |
-| Sign-off | SIGNOFF PASS at both levels | not run whole | |
+| ck_core, ck_dram setup | 0.8 ns, 1.6 ns at SS, 5% OCV | vault +3.0 ps (sign-off, every corner); flat quadrant +39.8 ps ck_core, +40.9 ps ck_dram | signoff_first |
+| Hold | met at FF and SS, both modes | vault func -0.2 fs (1 end), shift -22.9 ps; flat TSV outputs -18.7 ps FF, shift -158.8 ps SS | signoff_first |
+| Stream throughput per vault | 10.0 GB/s | 10.00 at both levels | verification_mutants |
+| Full link rate both ways | 2 FLITs per ck_link cycle | rx 2.000, tx 1.994 | verification_mutants |
+| Partition size | about 70,000 cells | 60,218 synthesized, 72,662 routed | signoff_first |
+| Starting utilization | 63% | 62.9% (vault at floorplan) | layout_first |
+| Outline | 3:2 | 428.84 x 285.89 um | layout_first |
+| Channels | at most 12 um | 7.53 um (vaults), 8.00 um (SRAMs) | signoff_first |
+| Insertion delay | 650 ps ck_core, 765 ps ck_dram and ck_cfg | 574.5, 574.1, 550.0 ps at SS | signoff_first |
+| Skew | 60 ps in a domain, 120 ps across levels, 60 ps at crossings | 41.8, 57.5, 36.2 ps at SS | signoff_first |
+| SLVT share | at most 28% | 14.1% vault, 11.5% top, 13.7% quadrant | signoff_first |
+| Static IR drop | 2% (1.5% top, 0.5% vault) | not judged yet | |
+| Router DRC | 0 | 0 at both levels | layout_first |
+| Sign-off | SIGNOFF PASS at both levels | vault SIGNOFF FAIL; top run unfinished at landing | signoff_first |
 
-Figures come from the runs named. The placement and synthesis figures at depth 56 are those of the
-clean-checkout CI run at commit `9d7a215`; runs/README.rst gives the rest.
+Figures come from the run records named, in runs/. The layout and sign-off figures are of the
+build of the frozen RTL with the flow at commit `9b717e6` and the clock-gate net names of the
+following commit; runs/README.rst gives the table of runs.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock,
-design and bench checks at both levels, the partition's coverage and mutants beside the flow
-through placement, the early sign-off on both placed levels, and the floorplan and scan check
-(flow/check_floorplan.tcl). `make` rebuilds every result from the committed files; each stage
-is keyed on its inputs' content. Other targets: `make synth`, `make place`, `make early`,
-`make check-floorplan`, `make pictures`, `make -C model model` (outside CI),
-`tests/four_state/run.sh` and `tests/divider_phase.sh`.
+design and bench checks at both levels, the flow at full size through detailed routing, ECO and
+views at both levels, the early sign-off on both placed levels, the floorplan and scan check,
+the routed check (flow/common/check_routed.py, which fails on a router violation or negative
+slack that signoff/pending does not list), the own checks' bad cases, and the partition's
+coverage and mutants. `make` rebuilds every result from the committed files; each stage is keyed
+on its inputs' content. `make signoff` runs the sign-off command whole on both levels and the own
+checks (`make checks`, checks/checks.mk), and the netlist simulations (tests/tests.mk).
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7 platform
 (`FLOW_HOME`), OpenROAD, rumur for the models, and the synthesis, layout, simulation and
@@ -88,11 +104,12 @@ tools lives in tools/.
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file; rtl/models/ holds our own macro models |
 | tb/ | testbenches, reference model, DRAM model, divider phase bench |
-| tests/ | four-state run and divider phase script |
+| tests/ | four-state, divider phase and scan shift runs, bad inputs of the own checks |
 | model/ | Murphi models |
 | constraints/ | SDC by level and mode |
-| flow/ | floorplan, macro, pin, power grid, scan and placement scripts per level |
+| flow/ | floorplan, macro, pin, power grid, scan, clock tree, routing and ECO scripts per level |
+| checks/ | own sign-off scripts: flat timing, clock trees, SLVT share, floorplan, IR sum |
 | designs/, signoff/ | sign-off configurations, locked limits and the pending list |
 | doc/ | specification, interface, review table, models, integration notes |
-| runs/ | run table, run records and layout pictures |
+| runs/ | run table, run records, sign-off figures and layout pictures |
 | tools/ | everything that names a specific tool |
