@@ -47,8 +47,13 @@ Top
 ``signoff run signoff/kvc_quadrant.toml --record`` ran from 07:22 UTC on the top built at 07:22
 with the renamed vault.
 
-The run had not finished when this record was written (about 38 minutes in, with the DRC
-deck, the gate-level runs, power and IR still to come). Its results so far::
+It took about 80 minutes, most of it in the DRC deck::
+
+    SIGNOFF FAIL kvc_quadrant (not signed off): 6 passed; open: mutants, gatesim, crossings,
+    ir, slack, clocks, electrical, levels
+
+The checks listed as failed besides these failed only on pending rows that named nothing
+failing. Results in order::
 
     FAIL  placement, grid, parasitics, corners, lvs, rtl, routing, structure, equiv, macros:
           nothing fails under the pending row: remove the row
@@ -68,10 +73,16 @@ bench pass at the top. The open items are these:
 * electrical: 24 pins over the 320 ps slew limit at SS (worst 490.8 ps at
   ``u_vault3/tsv_row_act``), because the TSV port nets are kept from repair at the top.
 * crossings: three crossings without an entry, since listed with their reasons.
+* ir: 3.04% on VDD and 1.58% on VSS against the top's 1.5% share.
+* mutants: 21 of 30 caught, against 85%.
+* gatesim: the workload and linkrate runs fail on the synthesized netlist at core cycle 4.
+* clocks: port skew on the two ck_cfg divider registers, clocked ahead of the tree.
 
 A second run of the partition with ``--only`` on the renamed netlist (from 07:33, beside the top
 run) passes equiv and crossings. Its structure check found 19 unread register data inputs,
 since listed under [[allow]], and its RTL reader did not finish the vault in 15 minutes.
+Its IR check reads 0.77% on VDD against the vault's 0.5% share, worst at the header register
+file. Power, parasitics and the gate-level runs pass there.
 
 Own checks
 ----------

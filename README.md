@@ -17,8 +17,8 @@ keep-out below vault 2, from the build recorded in runs/layout_first.rst.
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS at full size and at the real
-clocks. The sign-off command has run whole on the partition once, and its whole run on the top
-was still going at landing. The RTL is frozen at commit
+clocks. The sign-off command has run whole on each level once (both SIGNOFF FAIL), and again with
+`--only` on the partition after a naming fault was mended. The RTL is frozen at commit
 `c6199bb`, with the outline given in doc/plan.rst (Floorplan, Outline at RTL freeze): vault
 100.71 x 181.17 um, die 428.84 x 285.89 um.
 
@@ -35,8 +35,9 @@ Closed:
 * both levels routed with 0 router violations; vault setup met at every corner in sign-off;
 * sign-off checks that pass on the vault: placement, grid, macros, routing, electrical, corners,
   DRC, LVS (as far as the kit allows), SDC, constrained, exceptions, clocks, bench, coverage,
-  mutants, goals, and on the renamed netlist equivalence and crossings; at the top: placement,
-  grid, macros, routing, LVS, RTL, structure, equivalence, parasitics, corners and bench;
+  mutants, goals, and on the renamed netlist equivalence, crossings, power, parasitics and the
+  gate-level runs; at the top: placement, grid, macros, routing, DRC, LVS, RTL, structure,
+  equivalence, parasitics, corners, power, SDC, constrained, exceptions, bench and coverage;
 * own checks: flat timing setup at every clock, insertion, skew and clock slew, SLVT share
   13.7%, starting utilization 62.9%, channels 7.5 to 8 um, keep-out empty; scan shift through
   every chain and the four-state run on both final netlists; divider phase.
@@ -51,11 +52,11 @@ Open (each row is in signoff/pending with its figure):
   and sign-off read the TSV paths as misses; flat timing judges them, where setup is met;
 * at the top 24 pins exceed the slew limit (worst 490.8 ps) on the TSV port nets, which are
   kept from repair;
-* the vault's netlist-based checks (power, IR, parasitics, gate-level runs) have not been judged
-  again since the clock-gate copies were renamed; the sign-off's RTL reader did not finish the
-  vault in 15 minutes once;
-* the top's whole sign-off run was still running at landing (DRC, power, IR, gate-level runs,
-  mutants and clocks not yet reported), so the IR sum of both levels has not run;
+* static IR drop: vault 0.77% against its 0.5% share, top 3.04% on VDD against 1.5%;
+* quadrant mutants 21 of 30 (at least 85% needed), so they are not in CI yet; the gate-level
+  runs of the quadrant's workload and linkrate fail on its synthesized netlist at core cycle 4
+  (cause not yet found); the ck_cfg divider registers fail port skew by design choice;
+* the sign-off's RTL reader did not finish the vault in 15 minutes once;
 * the equivalence checker ends undecided on a whole level (each vault unit proves alone), so it
   is not in CI.
 
@@ -74,9 +75,9 @@ Open (each row is in signoff/pending with its figure):
 | Insertion delay | 650 ps ck_core, 765 ps ck_dram and ck_cfg | 574.5, 574.1, 550.0 ps at SS | signoff_first |
 | Skew | 60 ps in a domain, 120 ps across levels, 60 ps at crossings | 41.8, 57.5, 36.2 ps at SS | signoff_first |
 | SLVT share | at most 28% | 14.1% vault, 11.5% top, 13.7% quadrant | signoff_first |
-| Static IR drop | 2% (1.5% top, 0.5% vault) | not judged yet | |
+| Static IR drop | 2% (1.5% top, 0.5% vault) | vault 0.77%, top 3.04% (VDD) | signoff_first |
 | Router DRC | 0 | 0 at both levels | layout_first |
-| Sign-off | SIGNOFF PASS at both levels | vault SIGNOFF FAIL; top run unfinished at landing | signoff_first |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels | signoff_first |
 
 Figures come from the run records named, in runs/. The layout and sign-off figures are of the
 build of the frozen RTL with the flow at commit `9b717e6` and the clock-gate net names of the
