@@ -4,7 +4,7 @@ Kirkenes-VC design review
 The plan was reviewed before design work by reviewers who had no part in it and read only the
 requirements and the plan. Rows R1 to R11 come from that review, rows R12 to R17 from a second
 reading of the plan, rows R18 and R19 from writing the interface specification, rows R20 to R24
-from the vault pipeline model, rows R25 to R27 from the link message model, and rows R28 to R35
+from the vault pipeline model, rows R25 to R27 from the link message model, and rows R28 to R36
 from writing, laying out and signing off the vault and the top. Each row has a failing case worked through the
 plan or the specification, and the plan or the specification was changed for it, except where
 the fix is still open. No requirement was eased.
@@ -317,6 +317,13 @@ Model results are in Ordering and replay models, and run results in the run reco
      - high
      - Fixed: the nets of copied gates are named ``clock_gate_copy_N_clock``.
      - sign-off rtl, structure, equiv and parasitics on the final netlist
+   * - R36
+     - The window's age matrix is an unpacked array written bit by bit. The sign-off's RTL reader
+       infers a memory from it with 3,080 write and 3,080 read ports and maps it to logic with a
+       term for each pair of ports, so it passed 36 GB in 12 minutes without finishing the vault.
+     - medium
+     - Fixed: ``first_older`` is a packed vector. The reader then takes 53 s and 2.4 GB.
+     - sign-off rtl on the vault, against the routed netlist of the frozen RTL (pass, 9 minutes)
 
 Two cases were suspected and not shown, and stay covered by runs: the ingress buffer may take two
 writes and two reads in one cycle only at some pointer offsets (top ``test=linkrate`` carries the

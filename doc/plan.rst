@@ -462,6 +462,12 @@ keep-out (M1 to M7)        60 x 60                 x 238.53 to 298.53, y 12 to 7
 
 After the freeze an RTL change needs a reason from a report, a review finding or a failing test.
 
+One change was made after the freeze (review row R36). The window's age matrix ``first_older``
+was declared as an unpacked array, which the sign-off's RTL reader took as a memory with 3,080
+write and 3,080 read ports and expanded past 36 GB. It is now a packed two-dimensional vector.
+The function is unchanged: the sign-off's rtl check on the new RTL matched the routed netlist of
+the frozen RTL.
+
 
 Port budgets
 ------------

@@ -379,7 +379,7 @@ module vault_window
 
   // AGE ORDER
   // Only one triangle is stored. A new entry is younger than every other one.
-  logic [D-1:0] first_older [D];                // [i][j], i < j: i arrived before j
+  logic [D-1:0][D-1:0] first_older;              // [i][j], i < j: i arrived before j
   logic [D-1:0] older [D];                      // [e][j]: j arrived before e
 
   always_ff @(posedge clk) begin
