@@ -3,8 +3,13 @@ set_units -time ps -capacitance fF
 # CLOCKS
 # In shift the top drives ck_scan onto the vault's ck_core pin.
 create_clock -name ck_scan -period 10000 [get_ports ck_core]
-set_clock_uncertainty -setup 300 [get_clocks ck_scan]
-set_clock_uncertainty -hold 8 [get_clocks ck_scan]
+
+# tsv_ck carries ck_scan through the bypassed divider and its gate, so it is a forwarded clock
+# here too and not a data output.
+create_generated_clock -name ck_scan_fwd -source [get_ports ck_core] -divide_by 1 [get_ports tsv_ck]
+
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
 # Test clocking: the divider is bypassed, so every register runs on ck_scan.
@@ -30,5 +35,6 @@ source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival ck_scan]
 set_input_delay {*}$scan_clock -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$scan_clock -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$scan_clock -max 4000 [all_outputs]
-set_output_delay {*}$scan_clock -min 0 [all_outputs]
+set data_outputs [get_ports {req_ready rsp_* reg_ack reg_rdata* tsv_row_* tsv_col_* tsv_wdata* scan_out*}]
+set_output_delay {*}$scan_clock -max 4000 $data_outputs
+set_output_delay {*}$scan_clock -min 0 $data_outputs

@@ -37,6 +37,46 @@ if {[llength [misses min]]} {
   repair_timing -hold -hold_margin $hold_kept -setup_margin 0 -verbose
 }
 
+# PORT BUFFERS
+# An output's port buffer that the placer left beside its register drives the whole wire to the
+# pin, and a partition's view gives the pin that wire's slew. Where ECO_PORT_BUFFERS_AT_PINS is
+# set, such a buffer is moved to its pin and the wire from the register is repaired below.
+# Clock ports keep their buffers, which the tree has placed.
+if {[info exists ::env(ECO_PORT_BUFFERS_AT_PINS)] && $::env(ECO_PORT_BUFFERS_AT_PINS)} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set reach [ord::microns_to_dbu 20]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffers_moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    if {abs($buffer_x - $x) + abs($buffer_y - $y) < $reach} continue
+    $buffer setLocation $x $y
+    foreach term [$buffer getITerms] {
+      set buffer_net [$term getNet]
+      if {$buffer_net ne "NULL" && [$buffer_net getSigType] eq "SIGNAL" && [$buffer_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$buffer_net getWire]
+      }
+    }
+    incr buffers_moved
+  }
+  utl::info FLW 56 "$buffers_moved port buffers moved to their pins"
+}
+
 # SLEW AND LOAD
 # Extracted wires can put a long net over the slew limit that the placement estimate kept.
 repair_design
@@ -151,6 +191,36 @@ proc marked_nets {report} {
   return $marked
 }
 
+# Signal nets of the cells within 2 um of each violation. A pin that stays hemmed in after its
+# own net is routed again needs its neighbours' wires out of the way too.
+proc nets_near_markers {report} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu 2.0]
+  set boxes {}
+  set file [open $report]
+  foreach {all x1 y1 x2 y2} [regexp -all -inline -line {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $file]] {
+    lappend boxes [list [expr {[ord::microns_to_dbu $x1] - $reach}] [expr {[ord::microns_to_dbu $y1] - $reach}] \
+      [expr {[ord::microns_to_dbu $x2] + $reach}] [expr {[ord::microns_to_dbu $y2] + $reach}]]
+  }
+  close $file
+  set near {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $near} {
+          lappend near [$net getName]
+        }
+      }
+    }
+  }
+  return $near
+}
+
 proc reroute {names} {
   set block [ord::get_db_block]
   foreach name $names {
@@ -167,9 +237,12 @@ proc reroute {names} {
 set marked [marked_nets $::env(ECO_DRC)]
 utl::info FLW 53 "[llength $marked] nets with router violations routed again: $marked"
 reroute $marked
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
   set marked [marked_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
   if {![llength $marked]} break
+  if {$round > 0} {
+    set marked [lsort -unique [concat $marked [nets_near_markers $::env(REPORTS_DIR)/5_route_drc.rpt]]]
+  }
   utl::info FLW 55 "round [expr {$round + 1}]: [llength $marked] nets routed again: $marked"
   global_route -start_incremental
   reroute $marked

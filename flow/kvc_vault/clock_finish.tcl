@@ -58,18 +58,48 @@ proc nearest_leaf {leaves place} {
 set dram_leaves [tree_leaves [[$gate findITerm GCLK] getNet]]
 
 # FORWARDED CLOCK
-# tsv_ck leaves the vault with the TSV registers' clock, so its port buffer hangs on the
-# ck_dram leaf nearest to it at the north edge.
+# tsv_ck must leave no later than the TSV registers' clock, or the outputs miss hold at the array.
+# Hung on the nearest ck_dram leaf it came about 30 ps late at SS (about 19 ps of hold at FF at
+# the top), so the port buffer climbs the tree from that leaf, one buffer at a time, until it
+# arrives at least FORWARD_LEAD ps ahead of the TSV registers' mean clock at SS.
 set forward_net [[$block findBTerm tsv_ck] getNet]
 set forward_driver [$forward_net getFirstOutput]
 if {$forward_driver eq "NULL"} {
   utl::error FLW 22 "tsv_ck has no port buffer"
 }
 set forward_input [lindex [lmap term [[$forward_driver getInst] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+set ::forward_output [get_pins [[$forward_driver getInst] getName]/[[$forward_driver getMTerm] getName]]
 set net [nearest_leaf $dram_leaves [location $forward_input]]
 $forward_input disconnect
 $forward_input connect $net
-utl::info FLW 23 "tsv_ck port buffer [[$forward_driver getInst] getName] on leaf [$net getName]"
+estimate_parasitics -placement
+
+set tsv_registers [get_fanin -to [get_ports {tsv_row_* tsv_col_* tsv_wdata*}] -startpoints_only -only_cells]
+set ::tsv_clock_pins [lmap register $tsv_registers {get_pins [get_full_name $register]/CLK}]
+proc forward_lead {} {
+  set total 0.0
+  foreach pin $::tsv_clock_pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $::tsv_clock_pins] - [get_property $::forward_output arrival_max_rise]}]
+}
+
+set root [[$gate findITerm GCLK] getNet]
+set lead [forward_lead]
+while {$lead < $::env(FORWARD_LEAD) && $net ne $root} {
+  set driver [$net getFirstOutput]
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set driver_input [lindex [lmap term [[$driver getInst] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+  set net [$driver_input getNet]
+  $forward_input disconnect
+  $forward_input connect $net
+  estimate_parasitics -placement
+  set lead [forward_lead]
+}
+utl::info FLW 23 [format "tsv_ck port buffer %s on %s, %.1f ps ahead of the TSV registers' mean at SS" \
+  [[$forward_driver getInst] getName] [$net getName] $lead]
 
 # DIVIDER CLOCK
 # The divider and the bypass mux's test input take ck_core from a buffer of their own at the

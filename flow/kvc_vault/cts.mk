@@ -7,6 +7,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
 export CLOCK_FINISH_TCL       = $(LEVEL_DIR)/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# tsv_ck leads the TSV registers' clock by this much at SS, in ps, which leaves the array about
+# 10 ps of hold at FF.
+export FORWARD_LEAD = 25
+
 # SLVT buffers keep the vault's share of the insertion delay near the planned 390 ps. The slew
 # aim leaves room for what routing adds to the 60 ps limit, at SS, and the skew limit leaves
 # 20 ps of the 60 ps within a domain for routing.

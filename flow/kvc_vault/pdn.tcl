@@ -12,6 +12,20 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.44 \
   -extend_to_boundary
+
+# The header file draws its current through the M4 bars that two straps cross, and at 2.88 um
+# its middle dropped 0.77% against the vault's 0.5% share. Straps halfway between the others
+# run over it and one pitch past its east side, where the clock leaves beside it also dropped.
+set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    lassign [$inst getLocation] header_x
+    set header_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  }
+}
+set first_strap [expr {int(([ord::dbu_to_microns $header_x] - $core_left) / 2.88) * 2.88}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset $first_strap \
+  -number_of_straps [expr {int($header_width / 2.88) + 3}] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
