@@ -68,6 +68,17 @@ foreach vault {0 1 2 3} {
   set_output_delay -clock ck_dram_fwd$vault -min 0 $tsv_outputs
 }
 
+# The partition's timing view gives its TSV registers, which run on ck_dram inside, as arcs from
+# its ck_core pin, because a Liberty view cannot carry the divided clock. They launch and sample
+# only on the ck_core edges that start a ck_dram cycle, so each TSV path has one ck_dram period:
+# two ck_core cycles for setup, and the same edge for hold.
+set tsv_inputs [get_ports tsv*_rdata*]
+set tsv_outputs [get_ports {tsv*_row_* tsv*_col_* tsv*_wdata*}]
+set_multicycle_path -setup -start 2 -from [get_clocks ck_core] -to $tsv_outputs
+set_multicycle_path -hold -start 1 -from [get_clocks ck_core] -to $tsv_outputs
+set_multicycle_path -setup -end 2 -from $tsv_inputs -to [get_clocks ck_core]
+set_multicycle_path -hold -end 1 -from $tsv_inputs -to [get_clocks ck_core]
+
 # TEST PORTS
 # test_mode and the scan ports carry nothing in functional operation. They get a short outside
 # delay of 200 ps, which leaves the scan enable tree most of the period and keeps the shift

@@ -35,6 +35,6 @@ source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival ck_scan]
 set_input_delay {*}$scan_clock -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$scan_clock -min 0 [all_inputs -no_clocks]
-set data_outputs [get_ports {req_ready rsp_* reg_ack reg_rdata* tsv_row_* tsv_col_* tsv_wdata* scan_out*}]
+set data_outputs [get_ports {req_ready rsp_valid rsp_data* rsp_last reg_ack reg_rdata* tsv_row_* tsv_col_* tsv_wdata* scan_out*}]
 set_output_delay {*}$scan_clock -max 4000 $data_outputs
 set_output_delay {*}$scan_clock -min 0 $data_outputs

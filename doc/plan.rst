@@ -166,6 +166,9 @@ corners with no false path, clock group or multicycle path. The tightest edge pa
 to ck_dram path (launch on the ck_core edge in the middle of a ck_dram cycle, capture at the end
 of that cycle) gives one 800 ps window, and the same holds from ck_dram to ck_core and between
 ck_core and ck_cfg. No path runs directly between ck_dram and ck_cfg.
+The one exception is at the top, where the vault is a timing view: the TSV paths through the
+view have the multicycle paths described under Port budgets, because the view cannot name
+ck_dram. Flat timing, where ck_dram is a clock, has none.
 
 Each divider is reset from the reset pipeline (section Resets), so its phase to ck_core after
 reset is fixed and is the same in all four vaults. ck_core logic sees the phase through
@@ -531,12 +534,19 @@ Vault ports                             Reference                    Input    Ou
 The last column is the period less the delay and the setup uncertainty (1,600 − 600 − 48 and
 1,600 − 760 − 48 on ck_dram).
 
-``tsv_ck`` is a leaf of the ck_dram tree at the north edge, so the forwarded clock leaves with the
-TSV registers' clock and the vault's own share is not eaten by its tree.
+``tsv_ck`` is taken from the ck_dram tree at the point where it leads the TSV registers' mean
+clock by at least 25 ps at SS. A forwarded clock that left after the registers' clock cost the
+outputs hold at the array (review R32).
 
-The vault's timing view times its ``tsv_*`` pins against ck_core, although inside the vault they
-are ck_dram paths. The top's placed timing is therefore reported with and without the paths
-through those pins, with no multicycle path set, and flat timing settles them.
+The vault's timing view gives its ``tsv_*`` pins arcs from its ck_core pin, because a Liberty view
+cannot carry the divided clock, and it copies the arcs from ck_core to ``tsv_ck`` from a second
+model written with the generated clocks removed, so the top's ``ck_dram_fwdN`` gets its latency.
+The TSV registers load only on the ck_core edges that start a ck_dram cycle. The top's functional
+constraints therefore give the TSV paths two ck_core cycles for setup and the same edge for hold
+(multicycle paths with their reason). The DRAM model checks that this holds: a TSV output that
+changes while ``tsv_ck`` is low fails the run, and read data carry noise around the ck_core edge
+between two ``tsv_ck`` edges. Flat timing stays the judge of TSV hold, since the view gives the
+top credit for its common clock path.
 
 
 Clock trees
@@ -588,8 +598,11 @@ are its power pins and also cross the macros' M4 supply pins.
 The top routes signals on M1 to M7 and carries power on M8 and M9. It drops via stacks onto the
 vault straps, has M5 straps of its own in the top band, and adds M6 and M7 straps over the SRAM
 groups. There the given macro power alone is about 2.3 W/mm2 (four egress macros, 16 mW over
-about 82 x 84 um). Bumps are pad-sized feed points on the M9 straps, on a 40 um grid per rail and
-denser over the SRAMs.
+about 82 x 84 um). Bumps are 16 um pads in one 20 um array over the die, VDD and VSS
+alternating along rows and columns, so each rail has a bump every 40 um along a row, staggered by
+20 um between rows. The sign-off takes each pad as points every 2 um along the M9 straps of its
+rail under the pad. The last pair of M8 straps lies over the strip above the vaults, which
+carries the TSV port buffers.
 
 The 2% static drop allowed at SS (12.6 mV at 0.63 V) is split between the levels, because their
 drops add: 1.5% (9.45 mV) to the top, from the bumps to the vault pins, and 0.5% (3.15 mV) to the

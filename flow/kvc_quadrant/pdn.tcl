@@ -11,7 +11,21 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.44
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
+
+# The strip above the vaults holds the TSV port buffers, and its rails reach the bumps only through
+# an M8 pair over it. The pairs are therefore spread evenly, at about 10 um, from the foot of the
+# core to a last pair that ends at the core's top edge. Its VSS strap overhangs the vaults by about
+# 0.3 um, where they have no metal above M5. Straps of 1 um and more must stand 1 um apart.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_height [ord::dbu_to_microns [$core dy]]
+set m8_width 1.6
+set m8_spacing 1.0
+set first_strap 2.0
+set last_strap [expr {$core_height - 0.05 - 1.5 * $m8_width - $m8_spacing}]
+set m8_pitch [expr {($last_strap - $first_strap) / round(($last_strap - $first_strap) / 10.0)}]
+set m8_pitch [expr {floor($m8_pitch * 1000) / 1000}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $first_strap
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
