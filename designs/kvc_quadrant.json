@@ -81,7 +81,9 @@
       "+test=reset_both",
       "+test=restart",
       "+test=cfg",
-      "+test=forward"
+      "+test=forward",
+      "+test=ecc",
+      "+test=shift"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,12 +36,15 @@ module kvc_quadrant_tb;
   localparam int FIGURE_WINDOW = 1000;    // ck_dram cycles
   localparam int RESTART_LOW = 8;         // ck_link cycles the partner holds its ready low
   localparam int STARTUP_WAIT = 96;       // vault start-up wait, ck_dram cycles
+  localparam real SCAN_PERIOD_NS = 10.0;
 
   // CLOCKS
   real period_ns;
   real link_period_ns;
   logic ck_core = 1'b0;
   logic ck_link = 1'b0;
+  logic ck_scan = 1'b0;
+  bit shift_run = $test$plusargs("test=shift");
   longint core_cycle = 0;
   longint link_cycle = 0;
 
@@ -61,7 +64,17 @@ module kvc_quadrant_tb;
     #(0.137 * 1ns);
     forever begin
       #(link_period_ns * 0.5 * 1ns);
-      ck_link = ~ck_link;
+      ck_link = ~ck_link && !shift_run;
+    end
+  end
+
+  // ck_scan runs only in the shift-mode run, where ck_link is stopped.
+  initial begin
+    if (shift_run) begin
+      forever begin
+        #(SCAN_PERIOD_NS * 0.5 * 1ns);
+        ck_scan = ~ck_scan;
+      end
     end
   end
 
@@ -76,6 +89,8 @@ module kvc_quadrant_tb;
   // DUT
   logic rst_core_n = 1'b0;
   logic rst_link_n = 1'b0;
+  logic test_mode = shift_run;
+  logic scan_en = 1'b0;
   logic [19:0] scan_out;
   logic [255:0] link_rx_data = '0;
   logic [1:0] link_rx_valid = 2'b00;
@@ -152,11 +167,11 @@ module kvc_quadrant_tb;
   kvc_quadrant dut (
     .ck_core         (ck_core),
     .ck_link         (ck_link),
-    .ck_scan         (1'b0),
+    .ck_scan         (ck_scan),
     .rst_core_n      (rst_core_n),
     .rst_link_n      (rst_link_n),
-    .test_mode       (1'b0),
-    .scan_en         (1'b0),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .scan_in         (20'h0),
     .scan_out        (scan_out),
     .link_rx_data    (link_rx_data),
@@ -409,6 +424,7 @@ module kvc_quadrant_tb;
   int cut_requests = 0;
   bit hold_after_restart = 0;  // no new request until the fate of the old ones is settled
   bit core_reset_on = 0;       // a write answered now can still lose its last beats
+  bit outputs_settled = 0;     // the first reset has acted on every port
 
   function automatic logic [TAG_W-1:0] new_tag();
     for (int i = 0; i < (1 << TAG_W); i++) begin
@@ -488,11 +504,11 @@ module kvc_quadrant_tb;
 
     // Restart: both ends drop their credits while either ready is low. A ready that is still
     // unknown at power-up counts as low, or the partner would take the first rise for a restart.
-    now_restart = (link_rx_ready !== 1'b1) || (link_tx_ready !== 1'b1);
+    now_restart = !outputs_settled || (link_rx_ready !== 1'b1) || (link_tx_ready !== 1'b1);
     if (link_rx_ready !== 1'b1) begin
       ready_low_run++;
     end else begin
-      if (ready_low_run > 0 && ready_low_run < 4) begin
+      if (ready_low_run > 0 && ready_low_run < 4 && outputs_settled) begin
         fail($sformatf("link_rx_ready low for only %0d cycles", ready_low_run));
       end
       ready_low_run = 0;
@@ -595,14 +611,14 @@ module kvc_quadrant_tb;
   always @(posedge ck_link) begin : partner_receive
     int grant;
     bit now_restart;
-    now_restart = (link_rx_ready !== 1'b1) || (link_tx_ready !== 1'b1);
+    now_restart = !outputs_settled || (link_rx_ready !== 1'b1) || (link_tx_ready !== 1'b1);
     restart_cycles = now_restart ? restart_cycles + 1 : 0;
 
-    if (link_tx_valid[1] && !link_tx_valid[0]) begin
+    if (link_tx_valid[1] && !link_tx_valid[0] && outputs_settled) begin
       fail("link_tx_valid lane 1 without lane 0");
     end
     if (link_tx_valid != 2'b00 && (now_restart || tx_restart)) begin
-      if (restart_cycles > 4) begin
+      if (restart_cycles > 4 && outputs_settled) begin
         fail($sformatf("link_tx_valid %0d cycles into a restart", restart_cycles));
       end
     end else if (link_tx_valid[0] && link_tx_ready) begin
@@ -660,10 +676,11 @@ module kvc_quadrant_tb;
   logic [31:0] cfg_last_read = '0;
 
   always @(posedge cfg_ck) begin : configuration_driver
-    if (cfg_ack && cfg_ack_seen) begin
+    // The port is judged once the first reset has acted, and never in shift mode.
+    if (cfg_ack && cfg_ack_seen && outputs_settled) begin
       fail("cfg_ack high for two cycles");
     end
-    if (cfg_ack && !cfg_valid) begin
+    if (cfg_ack && !cfg_valid && outputs_settled) begin
       fail("cfg_ack without cfg_valid");
     end
     cfg_ack_seen <= cfg_ack;
@@ -725,10 +742,32 @@ module kvc_quadrant_tb;
   // The vault's start-up ends T_RP after it has precharged banks 0 to 15 in consecutive cycles, and
   // the refresh deadline runs from there. The bench cannot see the vault's req_ready at this level.
   int precharge_run [4];
-  always @(posedge tsv0_ck) watch_startup(0, tsv0_row_pre, tsv0_row_bank);
-  always @(posedge tsv1_ck) watch_startup(1, tsv1_row_pre, tsv1_row_bank);
-  always @(posedge tsv2_ck) watch_startup(2, tsv2_row_pre, tsv2_row_bank);
-  always @(posedge tsv3_ck) watch_startup(3, tsv3_row_pre, tsv3_row_bank);
+  always @(posedge tsv0_ck) watch_rows(0, tsv0_row_act, tsv0_row_pre, tsv0_row_ref, tsv0_row_bank, tsv0_row_addr);
+  always @(posedge tsv1_ck) watch_rows(1, tsv1_row_act, tsv1_row_pre, tsv1_row_ref, tsv1_row_bank, tsv1_row_addr);
+  always @(posedge tsv2_ck) watch_rows(2, tsv2_row_act, tsv2_row_pre, tsv2_row_ref, tsv2_row_bank, tsv2_row_addr);
+  always @(posedge tsv3_ck) watch_rows(3, tsv3_row_act, tsv3_row_pre, tsv3_row_ref, tsv3_row_bank, tsv3_row_addr);
+
+  // activates and refreshes while row_log_on is set
+  bit row_log_on = 0;
+  int act_vault [$];
+  int act_bank [$];
+  logic [17:0] act_row [$];
+  int ref_vault [$];
+  int ref_bank [$];
+
+  function automatic void watch_rows(input int vault, input logic act, input logic pre, input logic refresh,
+                                     input logic [3:0] bank, input logic [17:0] row);
+    watch_startup(vault, pre, bank);
+    if (row_log_on && act === 1'b1) begin
+      act_vault.push_back(vault);
+      act_bank.push_back(int'(bank));
+      act_row.push_back(row);
+    end
+    if (row_log_on && refresh === 1'b1) begin
+      ref_vault.push_back(vault);
+      ref_bank.push_back(int'(bank));
+    end
+  endfunction
 
   function automatic void watch_startup(input int vault, input logic pre, input logic [3:0] bank);
     if (pre && int'(bank) == precharge_run[vault]) begin
@@ -936,7 +975,61 @@ module kvc_quadrant_tb;
     check_credits("after link rate");
   endtask
 
+  // Every vault gets one 64-byte read in each of its sixteen banks, all closed and long unused, so
+  // after tRRD each bank is as ready as the others and the oldest ready activate is the oldest
+  // request's. The activates must then come in arrival order. A bank refreshed meanwhile is left
+  // out, because a due bank takes no activate until its refresh and tRFC are over.
+  task automatic bank_sweep(input int row_base);
+    int order [BANKS];
+    bit refreshed [4][BANKS];
+    int expected [$];
+    int seen [$];
+    int index;
+
+    for (int k = 0; k < BANKS; k++) begin
+      order[k] = (7 * k + 3) % BANKS;
+    end
+    act_vault.delete();
+    act_bank.delete();
+    act_row.delete();
+    ref_vault.delete();
+    ref_bank.delete();
+    row_log_on = 1;
+    for (int k = 0; k < BANKS; k++) begin
+      for (int vault = 0; vault < 4; vault++) begin
+        send_read(address(vault, order[k], row_base + k, k, 0), 4);
+      end
+    end
+    drain(6000, "bank sweep");
+    row_log_on = 0;
+
+    foreach (ref_vault[i]) begin
+      refreshed[ref_vault[i]][ref_bank[i]] = 1;
+    end
+    for (int vault = 0; vault < 4; vault++) begin
+      expected.delete();
+      seen.delete();
+      for (int k = 0; k < BANKS; k++) begin
+        if (!refreshed[vault][order[k]]) begin
+          expected.push_back(order[k]);
+        end
+      end
+      foreach (act_vault[i]) begin
+        index = int'(act_row[i]) - row_base;
+        if (act_vault[i] == vault && index >= 0 && index < BANKS && order[index] == act_bank[i] &&
+            !refreshed[vault][act_bank[i]]) begin
+          seen.push_back(act_bank[i]);
+        end
+      end
+      if (seen != expected) begin
+        fail($sformatf("vault %0d bank sweep: activates in bank order %p, requests in %p", vault, seen, expected));
+      end
+    end
+  endtask
+
   task automatic test_random();
+    bank_sweep(500);
+
     gap_percent = 15;
     hold_percent = 30;
     random_traffic(2500, 4, 3, 2, 4);
@@ -1009,7 +1102,7 @@ module kvc_quadrant_tb;
     drain(6000, "read back");
   endtask
 
-  function automatic int timing_default(input int register);
+  function automatic int reset_value(input int register);
     case (register)
       REG_T_RCD: return DEF_T_RCD;
       REG_T_RP: return DEF_T_RP;
@@ -1023,11 +1116,36 @@ module kvc_quadrant_tb;
       REG_T_RTW: return DEF_T_RTW;
       REG_T_RFC: return DEF_T_RFC;
       REG_T_REFI: return DEF_T_REFI;
-      default: return DEF_T_RL;
+      REG_T_RL: return DEF_T_RL;
+      REG_AGE_LIMIT: return DEF_AGE_LIMIT;
+      REG_ID: return VAULT_ID;
+      REG_STATUS: return 32'h0000_0003;
+      default: return 0;
     endcase
   endfunction
 
+  // Values that set every bit of a field between them, each a legal setting, with the bits above
+  // the field set as well so that the write must drop them. T_RL stays within 1 to 36.
+  function automatic void field_patterns(input int register, ref logic [31:0] written [$],
+                                         ref logic [31:0] read [$]);
+    written.delete();
+    read.delete();
+    if (register == REG_T_REFI) begin
+      written = '{32'hffff_f555, 32'hffff_eaaa};
+      read = '{32'h0000_1555, 32'h0000_0aaa};
+    end else if (register == REG_T_RL) begin
+      written = '{32'hffff_ff15, 32'hffff_ff22, 32'hffff_ff0a};
+      read = '{32'h0000_0015, 32'h0000_0022, 32'h0000_000a};
+    end else begin
+      written = '{32'hffff_ff55, 32'hffff_ffaa};
+      read = '{32'h0000_0055, 32'h0000_00aa};
+    end
+  endfunction
+
   task automatic test_cfg();
+    logic [31:0] written [$];
+    logic [31:0] read [$];
+
     cfg_expect({3'd0, QREG_ID}, QUADRANT_ID, "quadrant ID");
     cfg_expect({3'd0, QREG_STATUS}, 32'h0000_001f, "quadrant STATUS");
     cfg_expect({3'd0, QREG_SCRATCH}, 32'h0, "SCRATCH reset");
@@ -1044,10 +1162,9 @@ module kvc_quadrant_tb;
       cfg_expect({3'(target), 8'h02}, 32'h0, "empty target");
     end
     for (int vault = 0; vault < 4; vault++) begin
-      cfg_expect({3'(4 + vault), REG_ID}, VAULT_ID, "vault ID");
-      cfg_expect({3'(4 + vault), REG_STATUS}, 32'h0000_0003, "vault STATUS");
-      cfg_expect({3'(4 + vault), REG_T_RCD}, DEF_T_RCD, "vault T_RCD");
-      cfg_expect({3'(4 + vault), REG_T_REFI}, DEF_T_REFI, "vault T_REFI");
+      for (int register = REG_ID; register <= REG_ECC_UNCORRECTED; register++) begin
+        cfg_expect({3'(4 + vault), 8'(register)}, 32'(reset_value(register)), "vault register reset value");
+      end
       cfg_write_word({3'(4 + vault), REG_AGE_LIMIT}, 32'(20 + vault));
     end
     for (int vault = 0; vault < 4; vault++) begin
@@ -1058,14 +1175,21 @@ module kvc_quadrant_tb;
     cfg_sync();
 
     // The vaults have been idle since start-up, so their timing registers may be written. Each
-    // gets its reset value again, which leaves the DRAM models' timing as it is.
+    // takes its patterns and then its reset value again, which leaves the DRAM models' timing as
+    // it is. No request is sent meanwhile, so the patterns time nothing but refreshes.
     repeat (700) @(posedge ck_core);
     for (int vault = 0; vault < 4; vault++) begin
-      for (int register = REG_T_RCD; register <= REG_T_RL; register++) begin
-        cfg_write_word({3'(4 + vault), 8'(register)}, 32'(timing_default(register)));
+      for (int register = REG_T_RCD; register <= REG_AGE_LIMIT; register++) begin
+        field_patterns(register, written, read);
+        foreach (written[i]) begin
+          cfg_write_word({3'(4 + vault), 8'(register)}, written[i]);
+          cfg_expect({3'(4 + vault), 8'(register)}, read[i], "vault register pattern");
+        end
+        cfg_write_word({3'(4 + vault), 8'(register)}, 32'(reset_value(register)));
       end
+      cfg_write_word({3'(4 + vault), REG_AGE_LIMIT}, 32'(20 + vault));
       for (int register = REG_T_RCD; register <= REG_T_RL; register++) begin
-        cfg_expect({3'(4 + vault), 8'(register)}, 32'(timing_default(register)), "vault timing register");
+        cfg_expect({3'(4 + vault), 8'(register)}, 32'(reset_value(register)), "vault timing register");
       end
       cfg_write_word({3'(4 + vault), 8'h30}, 32'hffff_ffff);
       cfg_expect({3'(4 + vault), 8'h30}, 32'h0, "unknown vault word");
@@ -1098,6 +1222,63 @@ module kvc_quadrant_tb;
     cfg_sync();
   endtask
 
+  // 64-byte reads keep one open row busy, so writes to that row wait for tRTW while reads and
+  // forwards go on around them.
+  function automatic void stream_with_forwards(input int vault, input int row, input int step);
+    case (step)
+      0, 1, 2, 3: send_read(address(vault, 9, row, step, 0), 4);
+      4: send_write(address(vault, 9, row, 8, 0), 4, random_data());
+      5: send_read(address(vault, 9, row, 8, 0), 4);
+      6: send_read(address(vault, 9, row, 8, 1), 2);
+      7, 8: send_read(address(vault, 9, row, step - 3, 0), 4);
+      9: send_write(address(vault, 9, row, 9, 0), 4, random_data());
+      10: send_read(address(vault, 9, row, 9, 2), 1);
+      11: send_atomic(address(vault, 9, row, 9, 2), OP_XOR, rng.wide());
+      12, 13: send_read(address(vault, 9, row, step - 6, 0), 4);
+      14: send_write(address(vault, 9, row, 10, 0), 4, random_data());
+      15: send_read(address(vault, 9, row, 10, 0), 4);
+      16: send_write(address(vault, 9, row, 10, 3), 1, random_data());
+      17, 18, 19, 20: send_read(address(vault, 9, row, step - 17, 0), 4);
+      default: begin
+        for (int line = 8; line <= 10; line++) begin
+          send_read(address(vault, 9, row, line, 0), 4);
+        end
+      end
+    endcase
+  endfunction
+
+  // T_RTW at 100 holds writes back long after the last read, while reads may go, and AGE_LIMIT
+  // at 255 keeps the oldest request from taking over meanwhile. A read that opens a row, a
+  // 16-byte write to it and 0 to 4 reads of that line (not covered, so waiting for the write)
+  // take the lowest window entries, and ten groups of five requests follow, so that over the five
+  // rounds the members of the groups pass through nearly every window entry. In a group a 64-byte read forwards from a held write
+  // and takes the write-buffer port for four cycles, so the 16-byte read behind it waits to forward
+  // while a third request to the line arrives and depends on it. The third must still see the
+  // write's data (a read forwards, an atomic waits for the DRAM write). A read of the
+  // neighbouring line, sent between them, must not.
+  function automatic void held_write_round(input int fillers);
+    logic [ADDR_W-1:0] line;
+    for (int vault = 0; vault < 4; vault++) begin
+      send_read(address(vault, 13, 70 + fillers, 15, 0), 1);
+      send_write(address(vault, 13, 70 + fillers, 14, 0), 1, random_data());
+      for (int k = 0; k < fillers; k++) begin
+        send_read(address(vault, 13, 70 + fillers, 14, 1 + k), 1);
+      end
+      for (int group = 0; group < 10; group++) begin
+        line = address(vault, 3 + group, 70 + fillers, 2 * ((group + fillers) % 7), 0);
+        send_write(line, 4, random_data());
+        send_read(line + 34'h100, 4);
+        send_read(line, 4);
+        send_read(line | 34'h10, 1);
+        if ((group + fillers) % 2 == 0) begin
+          send_read(line | 34'h20, 1);
+        end else begin
+          send_atomic(line | 34'h20, OP_ADD128, rng.wide());
+        end
+      end
+    end
+  endfunction
+
   task automatic test_forward();
     logic [ADDR_W-1:0] line;
     for (int vault = 0; vault < 4; vault++) begin
@@ -1116,6 +1297,33 @@ module kvc_quadrant_tb;
       send_read(line | 34'h10, 2);
     end
     drain(6000, "forward sequences");
+
+    // forwards inside a read stream
+    for (int round = 0; round < 2; round++) begin
+      for (int step = 0; step < 22; step++) begin
+        for (int vault = 0; vault < 4; vault++) begin
+          stream_with_forwards(vault, 60 + round, step);
+        end
+      end
+      drain(6000, "forwards inside a read stream");
+    end
+
+    // forwards from a write that is held back
+    for (int vault = 0; vault < 4; vault++) begin
+      cfg_write_word({3'(4 + vault), REG_T_RTW}, 32'd100);
+      cfg_write_word({3'(4 + vault), REG_AGE_LIMIT}, 32'd255);
+    end
+    cfg_sync();
+    for (int fillers = 0; fillers < 5; fillers++) begin
+      held_write_round(fillers);
+      drain(6000, "forwards from held writes");
+    end
+    for (int vault = 0; vault < 4; vault++) begin
+      cfg_write_word({3'(4 + vault), REG_T_RTW}, 32'(DEF_T_RTW));
+      cfg_write_word({3'(4 + vault), REG_AGE_LIMIT}, 32'(DEF_AGE_LIMIT));
+    end
+    cfg_sync();
+
     for (int i = 0; i < 200; i++) begin
       line = stream_address(i % 4, i, 21);
       send_write(line, 4, random_data());
@@ -1127,6 +1335,195 @@ module kvc_quadrant_tb;
     drain(6000, "write stream with reads");
     read_back_touched();
     drain(6000, "read back");
+  endtask
+
+  // ERROR INJECTION
+  // Flips bits of one beat in the DRAM model of the beat's vault, either stored or on the next read
+  // only, and tells the reference model.
+  function automatic void inject(input logic [ADDR_W-1:0] addr, input int first_bit, input int second_bit,
+                                 input bit returned);
+    logic [143:0] mask;
+    logic [27:0] key;
+    mask = '0;
+    mask[first_bit] = 1'b1;
+    if (second_bit >= 0) begin
+      mask[second_bit] = 1'b1;
+    end
+    key = {addr[33:16], addr[15:12], addr[11:8], addr[5:4]};
+    case (addr[7:6])
+      2'd0: if (returned) dram0.flip_returned(key, mask); else dram0.flip_stored(key, mask);
+      2'd1: if (returned) dram1.flip_returned(key, mask); else dram1.flip_stored(key, mask);
+      2'd2: if (returned) dram2.flip_returned(key, mask); else dram2.flip_stored(key, mask);
+      default: if (returned) dram3.flip_returned(key, mask); else dram3.flip_stored(key, mask);
+    endcase
+    if (returned) begin
+      model.add_returned_flip(addr, mask);
+    end else begin
+      model.add_stored_flip(addr, mask);
+    end
+  endfunction
+
+  // Called after a drain, so the model's counts are final.
+  task automatic check_ecc_counters(input string what);
+    for (int vault = 0; vault < 4; vault++) begin
+      if (model.counts_exact[vault]) begin
+        cfg_expect({3'(4 + vault), REG_ECC_CORRECTED}, model.corrected[vault], what);
+        cfg_expect({3'(4 + vault), REG_ECC_UNCORRECTED}, model.uncorrected[vault], what);
+      end
+    end
+    cfg_sync();
+  endtask
+
+  task automatic test_ecc();
+    logic [ADDR_W-1:0] line;
+    logic [511:0] data [4];
+    logic [63:0] low;
+    logic [63:0] high;
+
+    // atomics in a chain on one beat, each answered with the result of the one before
+    for (int vault = 0; vault < 4; vault++) begin
+      data[vault] = random_data();
+      send_write(address(vault, 5, 200, 2, 0), 4, data[vault]);
+    end
+    for (int vault = 0; vault < 4; vault++) begin
+      line = address(vault, 5, 200, 2, 0);
+      send_atomic(line, OP_ADD128, {64'h0, 64'hffff_ffff_ffff_ffff});
+      send_atomic(line, OP_ADD64X2, rng.wide());
+      send_atomic(line, OP_AND, rng.wide());
+      send_atomic(line, OP_OR, rng.wide());
+      send_atomic(line, OP_XOR, rng.wide());
+      send_atomic(line, OP_ADD128, rng.wide());
+    end
+
+    // compare-and-swap: a match swaps the low half, so the next one must compare with the new value
+    for (int vault = 0; vault < 4; vault++) begin
+      line = address(vault, 5, 200, 2, 1);
+      low = data[vault][128 +: 64];
+      for (int i = 0; i < 3; i++) begin
+        high = {rng.next(), rng.next()};
+        send_atomic(line, OP_CAS, {high, low});
+        low = high;
+      end
+      send_atomic(line, OP_CAS, {rng.wide()});
+      send_atomic(address(vault, 5, 200, 2, 2), OP_CAS, {64'h1, data[vault][256 +: 64] ^ 64'h1});
+      send_read(address(vault, 5, 200, 2, 0), 4);
+    end
+    drain(6000, "atomic chains");
+    check_ecc_counters("ECC counters with clean data");
+
+    // single errors: data bits, check bits, both codewords
+    for (int vault = 0; vault < 4; vault++) begin
+      send_write(address(vault, 1, 300, 4, 0), 4, random_data());
+      send_write(address(vault, 1, 300, 5, 0), 4, random_data());
+      send_write(address(vault, 1, 300, 6, 0), 4, random_data());
+      send_write(address(vault, 8, 301, 0, 0), 4, random_data());
+    end
+    drain(6000, "ECC lines written");
+    for (int vault = 0; vault < 4; vault++) begin
+      line = address(vault, 1, 300, 4, 0);
+      inject(line | 34'h10, 5 + vault, -1, 0);
+      inject(line | 34'h20, 66, -1, 0);
+      inject(line | 34'h30, 100 + vault, -1, 0);
+      send_read(line, 4);
+      send_read(line | 34'h30, 1);
+    end
+    drain(6000, "single errors");
+    check_ecc_counters("single errors");
+
+    // A double error in the first beat of a burst must mark the whole response. Single errors in
+    // both codewords of one beat count twice.
+    for (int vault = 0; vault < 4; vault++) begin
+      line = address(vault, 1, 300, 5, 0);
+      inject(line, 80, 90 + vault, 0);
+      inject(line | 34'h10, 3, 140, 0);
+      send_read(line, 4);
+      send_read(line | 34'h10, 3);
+      send_read(line | 34'h20, 1);
+    end
+    drain(6000, "double errors");
+    check_ecc_counters("double errors");
+
+    // a write repairs the beat
+    for (int vault = 0; vault < 4; vault++) begin
+      line = address(vault, 1, 300, 5, 0);
+      send_write(line, 1, random_data());
+      send_read(line, 4);
+    end
+    drain(6000, "rewrite");
+
+    // atomics: a single error is corrected and written back, a double error writes nothing
+    for (int vault = 0; vault < 4; vault++) begin
+      line = address(vault, 1, 300, 6, 0);
+      inject(line, 17, -1, 0);
+      inject(line | 34'h10, 20, 21, 0);
+      inject(line | 34'h20, 130, 75, 0);
+      send_atomic(line, OP_ADD128, rng.wide());
+      send_atomic(line | 34'h10, OP_XOR, rng.wide());
+      send_atomic(line | 34'h20, OP_CAS, rng.wide());
+    end
+    drain(6000, "atomic errors");
+    for (int vault = 0; vault < 4; vault++) begin
+      send_read(address(vault, 1, 300, 6, 0), 4);
+    end
+    drain(6000, "atomic errors read back");
+    check_ecc_counters("atomics");
+
+    // errors on the returned data only
+    for (int vault = 0; vault < 4; vault++) begin
+      line = address(vault, 8, 301, 0, 0);
+      inject(line | 34'h30, 143, -1, 1);
+      inject(line, 0, 71, 1);
+      send_read(line, 4);
+      send_read(line, 2);
+    end
+    drain(6000, "returned errors");
+    check_ecc_counters("returned errors");
+
+    // the counters clear on a write of any value
+    for (int vault = 0; vault < 4; vault++) begin
+      cfg_write_word({3'(4 + vault), REG_ECC_CORRECTED}, 32'h1);
+      cfg_write_word({3'(4 + vault), REG_ECC_UNCORRECTED}, 32'h0);
+      model.corrected[vault] = 0;
+      model.uncorrected[vault] = 0;
+    end
+    check_ecc_counters("counters cleared");
+    for (int vault = 0; vault < 4; vault++) begin
+      line = address(vault, 1, 300, 4, 0);
+      inject(line | 34'h20, 30, -1, 0);
+      send_read(line, 4);
+    end
+    drain(6000, "count after clear");
+    check_ecc_counters("count after clear");
+  endtask
+
+  // In shift mode every register is clocked by ck_scan, so every forwarded clock must follow it,
+  // with scan_en high and low. Nothing else of the function applies in this mode.
+  longint forwarded_rises [5];
+  always @(posedge tsv0_ck) forwarded_rises[0]++;
+  always @(posedge tsv1_ck) forwarded_rises[1]++;
+  always @(posedge tsv2_ck) forwarded_rises[2]++;
+  always @(posedge tsv3_ck) forwarded_rises[3]++;
+  always @(posedge cfg_ck) forwarded_rises[4]++;
+
+  task automatic test_shift();
+    longint start [5];
+    string names [5] = '{"tsv0_ck", "tsv1_ck", "tsv2_ck", "tsv3_ck", "cfg_ck"};
+    repeat (RESET_CYCLES) @(posedge ck_scan);
+    rst_core_n <= 1'b1;
+    rst_link_n <= 1'b1;
+    repeat (40) @(posedge ck_scan);
+    for (int phase = 0; phase < 2; phase++) begin
+      scan_en <= (phase == 0);
+      @(negedge ck_scan);
+      start = forwarded_rises;
+      repeat (64) @(negedge ck_scan);
+      for (int k = 0; k < 5; k++) begin
+        if (forwarded_rises[k] - start[k] != 64) begin
+          fail($sformatf("shift mode, scan_en %0d: %s rose %0d times in 64 ck_scan cycles", phase == 0, names[k],
+                         forwarded_rises[k] - start[k]));
+        end
+      end
+    end
   endtask
 
   // WATCHDOG
@@ -1144,6 +1541,17 @@ module kvc_quadrant_tb;
     rng = new(seed);
     link_rng = new(seed + 100);
 
+    if (shift_run) begin
+      test_shift();
+      $display("%0d forwarded clock edges counted", forwarded_rises[0]);
+      if (bench_errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
+      $finish;
+    end
+
     repeat (RESET_CYCLES) @(posedge ck_core);
     rst_core_n <= 1'b1;
     rst_link_n <= 1'b1;
@@ -1152,6 +1560,7 @@ module kvc_quadrant_tb;
     // models start listening once that has passed the reset pipeline. Their cycle count starts at
     // the restart of ck_dram, so the start-up wait ends at cycle 96.
     repeat (24) @(posedge ck_core);
+    outputs_settled = 1;
     dram0.active = 1;
     dram1.active = 1;
     dram2.active = 1;
@@ -1181,6 +1590,7 @@ module kvc_quadrant_tb;
       "restart": test_restart();
       "cfg": test_cfg();
       "forward": test_forward();
+      "ecc": test_ecc();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
