@@ -4,7 +4,7 @@ Kirkenes-VC design review
 The plan was reviewed before design work by reviewers who had no part in it and read only the
 requirements and the plan. Rows R1 to R11 come from that review, rows R12 to R17 from a second
 reading of the plan, rows R18 and R19 from writing the interface specification, rows R20 to R24
-from the vault pipeline model, rows R25 to R27 from the link message model, and rows R28 to R36
+from the vault pipeline model, rows R25 to R27 from the link message model, and rows R28 to R38
 from writing, laying out and signing off the vault and the top. Each row has a failing case worked through the
 plan or the specification, and the plan or the specification was changed for it, except where
 the fix is still open. No requirement was eased.
@@ -291,8 +291,8 @@ Model results are in Ordering and replay models, and run results in the run reco
        vault after the TSV registers' clock. At the top the TSV outputs then miss hold against it
        (-5.0 ps at SS, -18.9 ps at FF in flat timing).
      - medium
-     - Open. Take ``tsv_ck`` from a point of the tree that arrives with or before the TSV
-       registers, or pad the TSV output paths in the vault.
+     - Fixed: the port buffer of ``tsv_ck`` climbs the ck_dram tree until it leads the TSV
+       registers' mean clock by at least 25 ps at SS (36.4 ps reached).
      - flat timing script at SS and FF
    * - R33
      - In shift mode the top's constraints time ``cfg_ck`` as a data output against ck_scan, and
@@ -300,16 +300,19 @@ Model results are in Ordering and replay models, and run results in the run reco
        functional constraints do. Flat timing in shift then misses hold by 159 ps on ``cfg_ck``
        and by 73 to 77 ps at the two reset synchronizers.
      - low
-     - Open. Declare ``cfg_ck`` a forwarded clock in shift, and bound the resets as in func.
-     - flat timing script in shift at SS and FF
+     - Fixed in the constraints: ``cfg_ck`` is a forwarded clock of ck_scan in shift, and both
+       resets get the functional bound without hold check. The top's shift hold between the
+       trees that ck_scan drives together is still open (listed).
+     - flat timing script in shift at SS and FF; sign-off slack in shift
    * - R34
      - The vault's bus inputs keep 200 ps of the period for their register, and the hold buffers
        that FF needs against a 0 ps minimum input delay must fit in that share. In shift mode
        ``tsv_rdata`` counts from the mean arrival, not from ``tsv_ck``. A few ends miss hold by up
        to 23 ps, and a second ECO pass in shift mode cost 100 ps of functional setup.
      - low
-     - Open. Repair hold at FF in both modes in one pass, with the setup slack of these ports as a
-       bound.
+     - Fixed for ``tsv_rdata``: with ``tsv_ck`` earlier (R32) the functional repair pads those
+       inputs, and their shift hold is +44.6 ps at SS. A bus input (``reg_wdata[7]``) still
+       misses by under 1 ps at FF (listed).
      - sign-off slack at FF in both modes
    * - R35
      - A copied clock gate and its clock net had the same name, so the sign-off's netlist reader
@@ -324,6 +327,28 @@ Model results are in Ordering and replay models, and run results in the run reco
      - medium
      - Fixed: ``first_older`` is a packed vector. The reader then takes 53 s and 2.4 GB.
      - sign-off rtl on the vault, against the routed netlist of the frozen RTL (pass, 9 minutes)
+   * - R37
+     - The partition's timing view relates its ck_dram registers to its ck_core pin and gave
+       ``tsv_ck`` no arc. At the top the forwarded clocks then had no latency, and every TSV
+       path was timed between ck_core edges half a ck_dram cycle apart (-881 ps setup, -544 ps
+       hold at SS).
+     - high
+     - Fixed: the views copy the arcs from ck_core to ``tsv_ck`` from a model written without the
+       generated clocks, and the top's functional constraints give the TSV paths through the view
+       one ck_dram period (multicycle, with its reason). The DRAM model fails a run in which a
+       TSV output changes off a ``tsv_ck`` rise, and puts noise on read data around the ck_core
+       edge between two ``tsv_ck`` rises. It does not catch a capture register that is clocked by
+       ck_core but loads on the ck_dram edge, which only the vault's own timing guards.
+     - top sign-off slack; both benches; flat timing script
+   * - R38
+     - A vault output whose register also feeds the logic kept its port buffer beside the
+       register, 130 to 147 um from the pin. The view then gave the pin that wire's slew
+       (403 ps at the smallest load), and the top failed its slew limit on 24 pins.
+     - medium
+     - Fixed: the ECO moves every output port buffer farther than 20 um from its pin to the pin,
+       and repairs the long input wire against placement estimates, since the extracted
+       parasitics still describe the old place.
+     - sign-off electrical at both levels
 
 Two cases were suspected and not shown, and stay covered by runs: the ingress buffer may take two
 writes and two reads in one cycle only at some pointer offsets (top ``test=linkrate`` carries the

@@ -75,6 +75,16 @@ if {[info exists ::env(ECO_PORT_BUFFERS_AT_PINS)] && $::env(ECO_PORT_BUFFERS_AT_
     incr buffers_moved
   }
   utl::info FLW 56 "$buffers_moved port buffers moved to their pins"
+
+  # The moved buffers' nets have no wires and keep the parasitics of their old place, so the
+  # repair below would not see their length. Placement estimates serve for this one repair, and
+  # the extracted parasitics are read again after it, since the layout cannot be extracted
+  # before the new cells are routed.
+  estimate_parasitics -placement
+  repair_design
+  foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $::env(RESULTS_DIR)/eco.spef
+  }
 }
 
 # SLEW AND LOAD
