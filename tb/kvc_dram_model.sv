@@ -95,6 +95,15 @@ module kvc_dram_model (
   int unsigned errors = 0;
   logic [31:0] noise = 32'h1234_5678;
 
+  // READ DATA DRIVE
+  // The pins carry read_data and read_valid, inverted while noise_on is set.
+  logic [143:0] read_data = '0;
+  logic         read_valid = 1'b0;
+  bit           noise_on = 0;
+
+  assign tsv_rdata = noise_on ? ~read_data : read_data;
+  assign tsv_rdata_valid = noise_on ? ~read_valid : read_valid;
+
   initial begin
     for (int b = 0; b < BANKS; b++) begin
       bank_state[b] = BANK_UNKNOWN;
@@ -107,8 +116,6 @@ module kvc_dram_model (
       refresh_deadline[b] = 0;
       refreshes[b] = 0;
     end
-    tsv_rdata = '0;
-    tsv_rdata_valid = 1'b0;
   end
 
   function automatic void breach(input string text);
@@ -298,7 +305,7 @@ module kvc_dram_model (
 
     cycle++;
     if (!active) begin
-      tsv_rdata_valid <= 1'b0;
+      read_valid <= 1'b0;
     end else begin
 
       // write data of earlier commands
@@ -439,18 +446,101 @@ module kvc_dram_model (
       noise = noise ^ (noise << 5);
       if (read_queue.size() > 0 && read_queue[0].cycle == cycle + 1) begin
         read_beat = read_queue.pop_front();
-        tsv_rdata <= read_beat.data;
-        tsv_rdata_valid <= 1'b1;
+        read_data <= read_beat.data;
+        read_valid <= 1'b1;
         read_beats++;
       end else begin
-        tsv_rdata <= {noise, noise, noise, noise, noise[15:0]};
-        tsv_rdata_valid <= 1'b0;
+        read_data <= {noise, noise, noise, noise, noise[15:0]};
+        read_valid <= 1'b0;
       end
       while (read_queue.size() > 0 && read_queue[0].cycle <= cycle) begin
         breach($sformatf("read beat for cycle %0d missed its slot (T_RL %0d)", read_queue[0].cycle, t_rl));
         void'(read_queue.pop_front());
       end
     end
+  end
+
+  // READ DATA NOISE
+  // Data and valid are inverted from a quarter to three quarters of a tsv_ck period after each
+  // rise, so a vault register that samples them on the ck_core edge between two rises takes a
+  // wrong or spurious beat. The period is taken from two equal intervals, because the interval
+  // across a vault reset, while the divider is held, is longer.
+  realtime last_rise = 0;
+  realtime last_interval = 0;
+  realtime period = 0;
+  longint unsigned rises = 0;
+
+  always @(posedge tsv_ck) begin
+    realtime interval;
+    automatic longint unsigned this_rise;
+    automatic realtime window;
+
+    interval = $realtime - last_rise;
+    if (rises > 1 && interval > 0 && interval - last_interval < 0.001 * interval &&
+        last_interval - interval < 0.001 * interval) begin
+      period = interval;
+    end
+    last_interval = interval;
+    last_rise = $realtime;
+    rises++;
+
+    this_rise = rises;
+    window = period;
+    if (active && window > 0) begin
+      fork
+        begin
+          #(window * 0.25);
+          if (rises == this_rise) begin
+            noise_on = 1;
+          end
+          #(window * 0.5);
+          noise_on = 0;
+        end
+      join_none
+    end
+  end
+
+  // TSV OUTPUT TIMING
+  // The top times every tsv_* output as a two-cycle path from ck_core, so an output may change only
+  // on a tsv_ck rise. A change is judged at the next rise, not when it is seen, because the change
+  // and the clock edge of one time step can arrive in either order.
+  bit pending = 0;
+  realtime pending_time = 0;
+  realtime checked_rise = -1;
+  string pending_bus = "";
+
+  function automatic void output_changed(input string bus);
+    if (!active) begin
+      return;
+    end
+    if (pending && pending_time != $realtime && pending_time != checked_rise) begin
+      breach($sformatf("%s changed at %0t, not on a tsv_ck rise, so the top's two-cycle TSV paths do not hold",
+                       pending_bus, pending_time));
+    end
+    pending = 1;
+    pending_time = $realtime;
+    pending_bus = bus;
+  endfunction
+
+  always @(posedge tsv_ck) begin
+    if (pending && pending_time != $realtime && pending_time != checked_rise) begin
+      breach($sformatf("%s changed at %0t, not on a tsv_ck rise, so the top's two-cycle TSV paths do not hold",
+                       pending_bus, pending_time));
+    end
+    pending = 0;
+    checked_rise = $realtime;
+  end
+
+  always @(tsv_row_act, tsv_row_pre, tsv_row_ref, tsv_row_bank, tsv_row_addr) begin
+    output_changed("tsv_row_*");
+  end
+
+  always @(tsv_col_rd, tsv_col_wr, tsv_col_bank, tsv_col_addr, tsv_col_beats) begin
+    output_changed("tsv_col_*");
+  end
+
+  always @(tsv_wdata) begin
+    output_changed("tsv_wdata");
   end
 
 endmodule
