@@ -16,6 +16,9 @@ frozen RTL, 63% outline    vault  routed, ECO  +5.4       0            -2.9 (3) 
 frozen RTL, 63% outline    top    routed, ECO  +39.3 (2)  0 (2)        +11.2 (5)  4 (4)    0      10,685
 whole sign-off             vault  sign-off     +3.0       0            -22.9 (6)  n/a      0 (7)  10,874
 flat timing, both levels   all    own check    +39.8      0            -18.9 (8)  n/a      n/a    n/a
+second whole sign-off      vault  sign-off     +5.0       0            -0.7 (9)   n/a      0      10,992
+second whole sign-off      top    sign-off     met (10)   0            -31.3 (11) n/a      0      10,555
+second flat timing         all    own check    +35.1      0            -27.2 (12) n/a      n/a    n/a
 =========================  =====  ===========  =========  ===========  =========  =======  =====  ========
 
 (1) all on paths through the partitions' ``tsv_*`` pins, which the partition's timing view times
@@ -25,7 +28,10 @@ adjusted capacity at global route, every edge with free tracks; the router ends 
 violations. (5) functional hold at FF without the TSV paths, which the partition's view mis-times
 (-539.9 ps there). (6) shift hold at FF on ``tsv_rdata``; functional hold -0.2 fs. (7) no marker
 outside the rules that stock blocks break too. (8) at the TSV outputs at FF; shift hold -158.8 ps
-at SS (constraints).
+at SS (constraints). (9) at FF in shift mode at one bus input; -0.4 ps in func. (10) every
+functional item at SS, TT and FF, the TSV paths included. (11) shift mode at FF; functional hold
+met. (12) shift mode at FF; ``tsvN_rdata`` into the vaults -9.7 ps at FF in func, TSV outputs
++28.3 ps.
 
 Timing in the routed rows is the flow's own report on extracted parasitics with propagated
 clocks, and in the sign-off rows the sign-off command's.
@@ -39,10 +45,12 @@ Records:
 * layout_first.rst: clock trees, routing, ECO and views of both levels on the frozen RTL.
 * verification_mutants.rst: tests for the mutant survivors and the bench weaknesses, coverage.
 * signoff_first.rst: the first whole sign-off of each level and the own checks.
+* verification_quadrant_mutants.rst: quadrant tests for the mutant survivors, gate-level start.
+* signoff_second.rst: second whole sign-off of both levels, own checks, what changed.
 
-Pictures: kvc_vault_routed.png and kvc_quadrant_routed.png are the routed levels, and
-kvc_vault_placed.png and kvc_quadrant_placed.png their placed stage, all from the build of the
-frozen RTL recorded in layout_first.rst (flow of commit ``9b717e6``, with the clock-gate net
-names of ``fd7dc93``). The depth-56 rows come from the clean-checkout CI run at commit
+Pictures: kvc_vault_routed.png and kvc_quadrant_routed.png are the routed levels of the build
+judged in signoff_second.rst (partition of commit ``a6c4f03``). kvc_vault_placed.png and
+kvc_quadrant_placed.png are the placed stage of the build of the frozen RTL recorded in
+layout_first.rst (flow of commit ``9b717e6``, with the clock-gate net names of ``fd7dc93``). The depth-56 rows come from the clean-checkout CI run at commit
 ``9d7a215``; the depth-48 rows from the working tree before the flow's first commit. signoff.csv
 holds the figures that the sign-off command recorded (``--record``).

@@ -12,76 +12,76 @@ register-file macros each).
 ![Routed quadrant](runs/kvc_quadrant_routed.png)
 
 The picture is the routed top with the four routed vaults along the north edge and the empty
-keep-out below vault 2, from the build recorded in runs/layout_first.rst.
+keep-out below vault 2, from the build recorded in runs/signoff_second.rst.
 
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS at full size and at the real
-clocks. The sign-off command has run whole on each level once (both SIGNOFF FAIL), and again with
-`--only` on the partition after a naming fault was mended. The RTL is frozen at commit
-`c6199bb`, with the outline given in doc/plan.rst (Floorplan, Outline at RTL freeze): vault
+clocks. The sign-off command last ran whole on the partition at commit `a6c4f03` and on the top
+built on it (both SIGNOFF FAIL), recorded in runs/signoff_second.rst. The RTL is frozen at
+commit `c6199bb` with one coding change for the sign-off's RTL reader (`e8bdc3c`, function
+unchanged), and the outline is given in doc/plan.rst (Floorplan, Outline at RTL freeze): vault
 100.71 x 181.17 um, die 428.84 x 285.89 um.
 
 Closed:
 
-* specification, review table (R1 to R31), integration notes, ordering and link models;
-* RTL of both levels at full size, frozen; the refresh stall of review row R30 is fixed, and
-  the quadrant's link runs at 2.000 and 1.994 FLITs per ck_link cycle;
-* benches: vault 12 of 12 runs, quadrant 9 of 9, stream figure 10.00 GB/s at both levels;
-  coverage 99.8% of lines and 98.7% of branches (vault), 99.7% and 98.7% (quadrant); vault
-  mutants 28 of 30;
+* specification, review table (R1 to R38), integration notes, ordering and link models;
+* RTL of both levels at full size, frozen;
+* benches: vault 12 of 12 runs, quadrant 11 of 11, stream figure 10.00 GB/s at both levels;
+  coverage 99.8% of lines and 98.7% of branches (vault), 99.7% and 98.8% (quadrant); vault
+  mutants 28 of 30; the DRAM model checks the TSV edge rule behind the top's multicycle paths;
 * clock trees as planned: insertion, skew and clock slew within their limits at SS and FF
-  (own script, flat);
-* both levels routed with 0 router violations; vault setup met at every corner in sign-off;
-* sign-off checks that pass on the vault: placement, grid, macros, routing, electrical, corners,
-  DRC, LVS (as far as the kit allows), SDC, constrained, exceptions, clocks, bench, coverage,
-  mutants, goals, and on the renamed netlist equivalence, crossings, power, parasitics and the
-  gate-level runs; at the top: placement, grid, macros, routing, DRC, LVS, RTL, structure,
-  equivalence, parasitics, corners, power, SDC, constrained, exceptions, bench and coverage;
-* own checks: flat timing setup at every clock, insertion, skew and clock slew, SLVT share
-  13.7%, starting utilization 62.9%, channels 7.5 to 8 um, keep-out empty; scan shift through
-  every chain and the four-state run on both final netlists; divider phase.
+  (own script, flat); `tsv_ck` leaves ahead of the TSV registers, and the TSV outputs meet hold
+  flat (+28.3 ps at FF);
+* both levels routed with 0 router violations;
+* sign-off checks that pass on the vault: placement, size, structure, grid, design, crossings,
+  macros, equivalence, LVS (as far as the kit allows), parasitics, corners, bench, coverage,
+  power, DRC, IR (0.34%), routing, gate-level runs, exceptions, constrained, clocks, RTL, mutants
+  and goals; at the top: placement, size, structure, design, grid, crossings, RTL, equivalence,
+  electrical, parasitics, corners, LVS, macros, routing, coverage, bench, power, exceptions,
+  clocks (with the ck_cfg divider listed as an offset), constrained and SDC, and every
+  functional timing item;
+* own checks: flat setup at every clock, insertion, skew, clock slew, SLVT share 14.3%, starting
+  utilization 62.9%, channels 7.5 to 8 um, keep-out empty; scan shift through every chain and
+  the four-state run on both final netlists; divider phase.
 
 Open (each row is in signoff/pending with its figure):
 
-* hold at the TSV outputs in flat timing (-5.0 ps SS, -18.9 ps FF), because `tsv_ck` leaves the
-  ck_dram tree after the TSV registers' clock (review R32);
-* hold in shift mode: vault -22.9 ps at FF on `tsv_rdata` (R34); at the top `cfg_ck` is timed as
-  data and the resets reach their synchronizers early in shift, constraint faults (R33);
-* the partition's timing view times its `tsv_*` pins against ck_core, so the top's own report
-  and sign-off read the TSV paths as misses; flat timing judges them, where setup is met;
-* at the top 24 pins exceed the slew limit (worst 490.8 ps) on the TSV port nets, which are
-  kept from repair;
-* static IR drop: vault 0.77% against its 0.5% share, top 3.04% on VDD against 1.5%;
-* quadrant mutants 21 of 30 (at least 85% needed), so they are not in CI yet; the gate-level
-  runs of the quadrant's workload and linkrate fail on its synthesized netlist at core cycle 4
-  (cause not yet found); the ck_cfg divider registers fail port skew by design choice;
-* the sign-off's RTL reader did not finish the vault in 15 minutes once;
+* vault: slew on 11 pins where the ECO moved port buffers to their pins (mended at `cb52429`,
+  judged with `--only`, not yet by a whole run); a shift constraint on an input (mended); hold
+  at FF short by under 1 ps at `reg_wdata[7]`; the run's figures are not yet recorded;
+* top: static IR drop 2.24% on VDD at the vaults' current nodes against its 1.5% share, cause
+  not yet found; hold in shift mode (-31.3 ps at FF) between trees that ck_scan drives together;
+  the gate-level shift run on the final netlist from non-zero starts; quadrant mutants 25 of 30
+  in the whole run (85% needed), so they are not in CI; the top is open while the vault's whole
+  run fails; both levels' recorded figures are those of the first runs;
+* flat timing: `tsvN_rdata` hold into the vaults at FF (-9.7 ps), and shift hold;
+* the IR sum waits for the top's drop;
 * the equivalence checker ends undecided on a whole level (each vault unit proves alone), so it
-  is not in CI.
+  is not in CI; the sign-off's own equiv and rtl checks pass.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| ck_core, ck_dram setup | 0.8 ns, 1.6 ns at SS, 5% OCV | vault +3.0 ps (sign-off, every corner); flat quadrant +39.8 ps ck_core, +40.9 ps ck_dram | signoff_first |
-| Hold | met at FF and SS, both modes | vault func -0.2 fs (1 end), shift -22.9 ps; flat TSV outputs -18.7 ps FF, shift -158.8 ps SS | signoff_first |
-| Stream throughput per vault | 10.0 GB/s | 10.00 at both levels | verification_mutants |
+| ck_core, ck_dram setup | 0.8 ns, 1.6 ns at SS, 5% OCV | vault +5.0 ps (sign-off); top met at every corner; flat met at every clock | signoff_second |
+| Hold | met at FF and SS, both modes | vault -0.4 ps func, -0.7 ps shift at FF (1 end); top shift -31.3 ps at FF; flat `tsvN_rdata` -9.7 ps at FF | signoff_second |
+| Stream throughput per vault | 10.0 GB/s | 10.00 at both levels | signoff_second |
 | Full link rate both ways | 2 FLITs per ck_link cycle | rx 2.000, tx 1.994 | verification_mutants |
-| Partition size | about 70,000 cells | 60,218 synthesized, 72,662 routed | signoff_first |
-| Starting utilization | 63% | 62.9% (vault at floorplan) | layout_first |
+| Partition size | about 70,000 cells | 60,218 synthesized, 76,288 routed | signoff_second |
+| Starting utilization | 63% | 62.9% (vault at floorplan) | signoff_second |
 | Outline | 3:2 | 428.84 x 285.89 um | layout_first |
-| Channels | at most 12 um | 7.53 um (vaults), 8.00 um (SRAMs) | signoff_first |
-| Insertion delay | 650 ps ck_core, 765 ps ck_dram and ck_cfg | 574.5, 574.1, 550.0 ps at SS | signoff_first |
-| Skew | 60 ps in a domain, 120 ps across levels, 60 ps at crossings | 41.8, 57.5, 36.2 ps at SS | signoff_first |
-| SLVT share | at most 28% | 14.1% vault, 11.5% top, 13.7% quadrant | signoff_first |
-| Static IR drop | 2% (1.5% top, 0.5% vault) | vault 0.77%, top 3.04% (VDD) | signoff_first |
-| Router DRC | 0 | 0 at both levels | layout_first |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels | signoff_first |
+| Channels | at most 12 um | 7.53 um (vaults), 8.00 um (SRAMs) | signoff_second |
+| Insertion delay | 650 ps ck_core, 765 ps ck_dram and ck_cfg | 563.6, 557.3, 553.6 ps at SS | signoff_second |
+| Skew | 60 ps in a domain, 120 ps across levels, 60 ps at crossings | 34.7, 45.3, 34.2 ps at SS | signoff_second |
+| SLVT share | at most 28% | 15.2% vault, 9.4% top, 14.3% quadrant | signoff_second |
+| Static IR drop | 2% (1.5% top, 0.5% vault) | vault 0.34%, top 2.24% (VDD) | signoff_second |
+| Router DRC | 0 | 0 at both levels | signoff_second |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels | signoff_second |
 
-Figures come from the run records named, in runs/. The layout and sign-off figures are of the
-build of the frozen RTL with the flow at commit `9b717e6` and the clock-gate net names of the
-following commit; runs/README.rst gives the table of runs.
+Figures come from the run records named, in runs/. The layout and sign-off figures of
+signoff_second are of the partition built at commit `a6c4f03` and the top built on it with the
+files of commit `d74efcb`; runs/README.rst gives the table of runs.
 
 ## Building and testing
 
