@@ -90,7 +90,7 @@ Open causes
 -----------
 
 * The top's 2.24% drop is read at the node where each vault's 52.2 mW is drawn. A scratch run on
-  the same top grid with an earlier partition build read 0.571%, and the difference is not yet
-  explained.
+  the same top grid read 0.571%, but it gave the vaults no power, so the grid had not been judged
+  with the vaults' current. Where the drop arises is not yet known.
 * Shift hold at the top needs a hold repair in shift mode that keeps the functional setup.
 * The TSV input hold in flat timing needs a larger hold margin on ``tsv_rdata`` in the vault.

@@ -50,8 +50,8 @@ Open (each row is in signoff/pending with its figure):
 * vault: slew on 11 pins where the ECO moved port buffers to their pins (mended at `cb52429`,
   judged with `--only`, not yet by a whole run); a shift constraint on an input (mended); hold
   at FF short by under 1 ps at `reg_wdata[7]`; the run's figures are not yet recorded;
-* top: static IR drop 2.24% on VDD at the vaults' current nodes against its 1.5% share, cause
-  not yet found; hold in shift mode (-31.3 ps at FF) between trees that ck_scan drives together;
+* top: static IR drop 2.24% on VDD at the vaults' current nodes against its 1.5% share (the grid
+  had been judged without the vaults' current before); hold in shift mode (-31.3 ps at FF) between trees that ck_scan drives together;
   the gate-level shift run on the final netlist from non-zero starts; quadrant mutants 25 of 30
   in the whole run (85% needed), so they are not in CI; the top is open while the vault's whole
   run fails; both levels' recorded figures are those of the first runs;
