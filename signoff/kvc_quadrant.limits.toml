@@ -76,3 +76,7 @@ macro_mw.fakeram_256x128 = 4.0
 [[goal]]
 figure = "bench_stream_gbps"
 min = 10.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 122610.0

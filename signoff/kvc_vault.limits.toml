@@ -35,3 +35,7 @@ macro_mw.fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "bench_stream_gbps"
 min = 10.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 18250.0
