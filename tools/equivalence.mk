@@ -3,7 +3,7 @@
 # the partition is a black box compared at its pins, as are the SRAMs, and synthesis treats it so
 # too. The hints are the inner stages and the notes on gated registers that the level's synthesis
 # writes.
-EQCHECK_BUILD := build/eqcheck
+EQCHECK_BUILD := build/equivalence
 EQCHECK_WALL_S ?= 1800
 kvc_vault_eqcheck_clocks := ck_core
 kvc_quadrant_eqcheck_clocks := ck_core ck_link ck_scan
@@ -18,23 +18,22 @@ define eqcheck
 	  --wall $(EQCHECK_WALL_S) --threads $(THREADS) --gatesyn $(GATESYN) --eqcheck $(EQCHECK) --out $(3)
 endef
 
-.PHONY: equivalence eqcheck eqcheck-kvc_vault eqcheck-kvc_quadrant eqcheck-changed-gate \
-  eqcheck-changed-gate-kvc_quadrant
-equivalence: eqcheck
-eqcheck: eqcheck-kvc_vault eqcheck-kvc_quadrant
+.PHONY: equivalence equivalence-kvc_vault equivalence-kvc_quadrant equivalence-bad-kvc_vault \
+  equivalence-bad-kvc_quadrant
+equivalence: equivalence-kvc_vault equivalence-kvc_quadrant
 
-eqcheck-kvc_vault: $(kvc_vault_netlist)
+equivalence-kvc_vault: $(kvc_vault_netlist)
 	$(call eqcheck,kvc_vault,$(kvc_vault_netlist),$(EQCHECK_BUILD)/kvc_vault,)
 
-eqcheck-kvc_quadrant: $(kvc_quadrant_netlist)
+equivalence-kvc_quadrant: $(kvc_quadrant_netlist)
 	$(call eqcheck,kvc_quadrant,$(kvc_quadrant_netlist),$(EQCHECK_BUILD)/kvc_quadrant,)
 
 # BAD INPUT
 # A copy of a level's netlist with one gate changed (tests/cases/eq_changed_gate.json). The check
 # must fail on it, so these targets fail where it passes. The partition's case shows nothing while
 # its proof of the unchanged netlist ends undecided (signoff/pending, equivalence).
-eqcheck-changed-gate: $(kvc_vault_netlist)
+equivalence-bad-kvc_vault: $(kvc_vault_netlist)
 	! $(call eqcheck,kvc_vault,$(kvc_vault_netlist),$(EQCHECK_BUILD)/changed_gate,tests/cases/eq_changed_gate.json)
 
-eqcheck-changed-gate-kvc_quadrant: $(kvc_quadrant_netlist)
+equivalence-bad-kvc_quadrant: $(kvc_quadrant_netlist)
 	! $(call eqcheck,kvc_quadrant,$(kvc_quadrant_netlist),$(EQCHECK_BUILD)/changed_gate_kvc_quadrant,tests/cases/eq_changed_gate.json)
