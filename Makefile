@@ -202,8 +202,8 @@ ci:
 	$(MAKE) check-routed-cases
 	$(MAKE) check-routed
 	$(MAKE) checks-cases
-	$(MAKE) eqcheck-kvc_quadrant
-	$(MAKE) eqcheck-changed-gate-kvc_quadrant
+	$(MAKE) equivalence-kvc_quadrant
+	$(MAKE) equivalence-bad-kvc_quadrant
 	signoff run signoff/kvc_vault.toml --only coverage,mutants --out $(BUILD)/signoff/kvc_vault.function -j 8
 	signoff run signoff/kvc_quadrant.toml --only coverage,mutants --out $(BUILD)/signoff/kvc_quadrant.function -j 8
 
@@ -221,7 +221,7 @@ signoff: all
 	exit $$status
 
 include tests/tests.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # PICTURES
 # The layout tool draws no pictures, so the open one draws each level placed and routed.

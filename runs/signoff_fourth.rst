@@ -27,7 +27,7 @@ Equivalence
 ==========================================  ==========================  =========
 Run                                         Result                      Time
 ==========================================  ==========================  =========
-top, final netlist (``eqcheck-kvc_quadrant``)  EQUIVALENT, exit 0         31 s
+top, final netlist (``equivalence-kvc_quadrant``)  EQUIVALENT, exit 0         31 s
 top, one AND2 turned into OR2 (bad input)   NOT-EQUIVALENT, exit 1      2.5 min
 vault, synthesized netlist, as in CI        no answer, exit 2           900 s
 vault, reset named, ``test_mode`` at 0      no answer, exit 2           700 s

@@ -102,7 +102,7 @@ the top's final netlist against its RTL and its bad case (a copy with one gate c
 must fail), and both levels' coverage and mutants. `make` rebuilds every result from the
 committed files; each stage is keyed on its inputs' content. `make signoff` runs the sign-off
 command whole on both levels, the own checks (`make checks`, checks/checks.mk), the netlist
-simulations (tests/tests.mk) and the equivalence proofs of both levels (tools/eqcheck.mk), and
+simulations (tests/tests.mk) and the equivalence proofs of both levels (tools/equivalence.mk), and
 fails while the partition's proof stays undecided.
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7 platform
