@@ -173,8 +173,8 @@ all: views
 
 # CHECKS
 early: place
-	signoff run signoff/kvc_vault.toml --early $(BUILD)/kvc_vault/placed.def
-	signoff run signoff/kvc_quadrant.toml --early $(BUILD)/kvc_quadrant/placed.def
+	signoff run signoff/kvc_vault.toml --early $(BUILD)/kvc_vault/placed.def --out build/signoff/kvc_vault.early
+	signoff run signoff/kvc_quadrant.toml --early $(BUILD)/kvc_quadrant/placed.def --out build/signoff/kvc_quadrant.early
 
 check-floorplan: place
 	$(call check_floorplan,kvc_vault)
@@ -190,22 +190,47 @@ check-routed-cases:
 	    echo "$$case passed the routed check"; exit 1; fi; \
 	done
 
-# The coverage and mutants run after the layout: side by side the two ran the machine out of
-# memory. The top's final netlist is proved equal to its RTL, and a copy with one gate changed
-# must fail. The partition's proof ends undecided and stays out (signoff/pending, equivalence).
+# Steps that don't wait for each other run side by side, at most CI_JOBS at a time: the benches
+# and the bad cases beside the partition's layout, each level's early run beside the stages
+# after its placement, and the partition's coverage and mutants beside the top's layout. The
+# top's coverage and mutants follow the partition's, because the two side by side with a layout
+# ran the machine out of memory. Each sign-off run has a folder of its own. The top's final
+# netlist is proved equal to its RTL, and a copy with one gate changed must fail. The
+# partition's proof ends undecided and stays out (signoff/pending, equivalence).
+CI_JOBS ?= 4
+CI_SIGNOFF := build/signoff/ci
 ci:
-	signoff run signoff/kvc_vault.toml --only lock,design,bench
-	signoff run signoff/kvc_quadrant.toml --only lock,design,bench
-	$(MAKE) all
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-routed-cases
-	$(MAKE) check-routed
-	$(MAKE) checks-cases
-	$(MAKE) equivalence-kvc_quadrant
-	$(MAKE) equivalence-bad-kvc_quadrant
-	signoff run signoff/kvc_vault.toml --only coverage,mutants --out $(BUILD)/signoff/kvc_vault.function -j 8
-	signoff run signoff/kvc_quadrant.toml --only coverage,mutants --out $(BUILD)/signoff/kvc_quadrant.function -j 8
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-steps
+
+.PHONY: ci-steps ci-bench ci-cases ci-floorplan ci-routed $(foreach level,$(LEVELS),ci-early-$(level) ci-function-$(level))
+ci-steps: ci-bench ci-cases views ci-floorplan ci-routed $(foreach level,$(LEVELS),ci-early-$(level) ci-function-$(level))
+
+ci-bench:
+	signoff run signoff/kvc_vault.toml --only lock,design,bench --out $(CI_SIGNOFF)/kvc_vault.bench
+	signoff run signoff/kvc_quadrant.toml --only lock,design,bench --out $(CI_SIGNOFF)/kvc_quadrant.bench
+
+ci-cases:
+	$(MAKE) --no-print-directory check-routed-cases
+	$(MAKE) --no-print-directory checks-cases
+
+$(foreach level,$(LEVELS),$(eval ci-early-$(level): $(call stamp,$(level),place)))
+ci-early-%:
+	signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def --out $(CI_SIGNOFF)/$*.early
+
+ci-floorplan: $(foreach level,$(LEVELS),$(call stamp,$(level),place))
+	$(call check_floorplan,kvc_vault)
+	$(call check_floorplan,kvc_quadrant)
+
+ci-routed: $(foreach level,$(LEVELS),$(call stamp,$(level),views))
+	$(MAKE) --no-print-directory check-routed
+	$(MAKE) --no-print-directory equivalence-kvc_quadrant
+	$(MAKE) --no-print-directory equivalence-bad-kvc_quadrant
+
+ci-function-kvc_vault: $(call stamp,kvc_vault,views)
+	signoff run signoff/kvc_vault.toml --only coverage,mutants --out $(CI_SIGNOFF)/kvc_vault.function -j 4
+
+ci-function-kvc_quadrant: ci-function-kvc_vault
+	signoff run signoff/kvc_quadrant.toml --only coverage,mutants --out $(CI_SIGNOFF)/kvc_quadrant.function -j 6
 
 # SIGN-OFF
 # Each level whole, one at a time, then the own checks and the netlist simulations. Every step
