@@ -44,8 +44,10 @@ endef
 orfs_results = $(abspath $(2))/results/asap7/$(1)/$(if $(3),$(3),base)
 orfs_reports = $(abspath $(2))/reports/asap7/$(1)/$(if $(3),$(3),base)
 
-# The flow's hooks source layout_settings.tcl for the options that only laypnr has.
-orfs_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's hooks source layout_settings.tcl for the options that only laypnr has. The stock
+# flow's make runs one job at a time: under the jobs of a parallel CI its floorplan step looked
+# for 2_1_floorplan.sdc before it was written ("No rule to make target").
+orfs_make = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
   PROJECT_ROOT=$(abspath .) \
   WORK_HOME=$(abspath $(2)) \
