@@ -138,9 +138,15 @@ checks-cases:
 	@$(call checks_expect,clocks,FAIL kvc_quadrant func SS slew)
 	@$(call checks_expect,clocks,FAIL kvc_quadrant func SS insertion ck_core)
 	@$(call checks_expect,clocks,FAIL kvc_quadrant func SS insertion ck_dram)
+	@$(call checks_expect,clocks,FAIL kvc_quadrant func SS insertion u_vault0 ck_dram)
 	@$(call checks_expect,clocks,FAIL kvc_quadrant func SS skew kvc_quadrant ck_core)
 	@$(call checks_expect,clocks,FAIL kvc_quadrant func SS skew ck_core across levels)
 	@$(call checks_expect,clocks,FAIL kvc_quadrant func SS skew ck_core-ck_dram0 crossing)
+	$(call checks_case,clocks_no_dram,$(call case_timing,clocks_no_dram) \
+	  NETLIST=tests/cases/checks_timing/kvc_quadrant_vault3_no_dram.v SPEF=tests/cases/checks_timing/kvc_quadrant.spef \
+	  VAULT_SPEF=tests/cases/checks_timing/kvc_vault.spef $(LAYOUT_TOOL) -exit checks/clock_tree.tcl)
+	@$(call checks_expect,clocks_no_dram,FAIL kvc_quadrant func SS insertion u_vault3 ck_dram: no register)
+	@$(call checks_expect,clocks_no_dram,FAIL kvc_quadrant func SS no path crosses between ck_core and ck_dram3)
 	$(call checks_case,clocks_vault,$(call case_vault,clocks_vault) SPEF=tests/cases/checks_timing/kvc_vault_slow_clock.spef \
 	  $(LAYOUT_TOOL) -exit checks/clock_tree.tcl)
 	@$(call checks_expect,clocks_vault,FAIL kvc_vault func SS skew ck_core-ck_dram crossing)

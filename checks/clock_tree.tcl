@@ -157,8 +157,12 @@ proc spread {times} {
 }
 
 # INSERTION DELAY
-# Judged from the top's clock pin, so only on the whole quadrant.
+# Judged from the top's clock pin, so only on the whole quadrant, where each vault's ck_dram is
+# judged on its own as well. A domain that is expected in a part and reaches no register there
+# fails, so that no line goes missing.
 set limits [dict create ck_core $::env(CORE_LATENCY_PS) ck_dram $::env(DIVIDED_LATENCY_PS) ck_cfg $::env(DIVIDED_LATENCY_PS)]
+set expected [dict create $::env(DESIGN) [expr {$flat ? {ck_cfg ck_core ck_link} : {ck_core ck_dram}}]]
+foreach vault $vaults { dict set expected $vault {ck_core ck_dram} }
 set by_domain {}
 set by_part {}
 dict for {clock pins} $latency {
@@ -167,17 +171,38 @@ dict for {clock pins} $latency {
     dict lappend by_part [list [part_of $pin] [domain_of $clock]] $pin $time
   }
 }
-dict for {domain times} $by_domain {
-  set pins [lsort -real -stride 2 -index 1 $times]
+
+proc insertion {figure domain group key} {
+  global label failures flat limits
+  if {![dict exists $group $key]} {
+    note "FAIL $label $figure: no register receives $domain"
+    incr failures
+    return
+  }
+  set pins [lsort -real -stride 2 -index 1 [dict get $group $key]]
   set where "at [lindex $pins end-1], least [format %.1f [lindex $pins 1]] ps, [expr {[llength $pins] / 2}] sinks"
   if {$flat && [dict exists $limits $domain]} {
-    judge "insertion $domain" [lindex $pins end] [dict get $limits $domain] $where
+    judge $figure [lindex $pins end] [dict get $limits $domain] $where
   } else {
-    note [format "note %s %-28s %7.1f ps %s" $label "insertion $domain" [lindex $pins end] $where]
+    note [format "note %s %-28s %7.1f ps %s" $label $figure [lindex $pins end] $where]
   }
 }
 
+foreach domain [lsort -unique [concat {*}[dict values $expected] [dict keys $by_domain]]] {
+  insertion "insertion $domain" $domain $by_domain $domain
+}
+foreach vault $vaults {
+  insertion "insertion $vault ck_dram" ck_dram $by_part [list $vault ck_dram]
+}
+
 # SKEW WITHIN A DOMAIN
+dict for {part domains} $expected {
+  foreach domain $domains {
+    if {[dict exists $by_part [list $part $domain]]} continue
+    note "FAIL $label skew $part $domain: no register receives $domain"
+    incr failures
+  }
+}
 dict for {key times} $by_part {
   lassign [spread $times] skew early late
   judge "skew [join $key { }]" $skew $::env(DOMAIN_SKEW_PS) "from $early to $late"
@@ -196,8 +221,10 @@ if {$flat} {
 
 # SKEW AT CROSSING REGISTERS
 # The registers of each vault that launch or capture a path between ck_core and ck_dram. Their
-# spread bounds the skew of every crossing pair.
-foreach dram [lsort [dict keys $latency ck_dram*]] {
+# spread bounds the skew of every crossing pair. Each vault's clock is named, so that a vault
+# without crossing registers fails too.
+set drams [expr {$flat ? [lmap vault $vaults { string map {u_vault ck_dram} $vault }] : {ck_dram}}]
+foreach dram [lsort -unique [concat $drams [dict keys $latency ck_dram*]]] {
   set crossing {}
   foreach {from to} [list ck_core $dram $dram ck_core] {
     set ends {}
