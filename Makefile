@@ -213,9 +213,12 @@ ci-cases:
 	$(MAKE) --no-print-directory check-routed-cases
 	$(MAKE) --no-print-directory checks-cases
 
-$(foreach level,$(LEVELS),$(eval ci-early-$(level): $(call stamp,$(level),place)))
-ci-early-%:
-	signoff run signoff/$*.toml --early $(BUILD)/$*/placed.def --out $(CI_SIGNOFF)/$*.early
+# Phony targets take no pattern rule, so each level's early run is written out.
+define ci_early
+ci-early-$(1): $(call stamp,$(1),place)
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/placed.def --out $(CI_SIGNOFF)/$(1).early
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_early,$(level))))
 
 ci-floorplan: $(foreach level,$(LEVELS),$(call stamp,$(level),place))
 	$(call check_floorplan,kvc_vault)
