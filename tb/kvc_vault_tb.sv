@@ -92,6 +92,7 @@ module kvc_vault_tb;
 
   // DUT
   logic rst_core_n = 1'b0;
+  logic test_mode = 1'b0;
   logic [3:0] scan_out;
   logic req_valid = 1'b0;
   logic req_ready;
@@ -125,7 +126,7 @@ module kvc_vault_tb;
   kvc_vault dut (
     .ck_core        (ck_core),
     .rst_core_n     (rst_core_n),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (4'h0),
     .scan_out       (scan_out),
@@ -634,6 +635,21 @@ module kvc_vault_tb;
     end
   end
 
+  // CLOCK HELD IN RESET
+  // Once a core reset has reached the vault with scan_en low, tsv_ck stays low until the reset
+  // ends, in functional and in shift mode alike.
+  int reset_low = 0;
+
+  always @(posedge ck_core) begin
+    reset_low <= rst_core_n ? 0 : reset_low + 1;
+  end
+
+  always @(posedge tsv_ck) begin
+    if (reset_low > RESET_REACH) begin
+      fail($sformatf("tsv_ck rose %0d cycles into a core reset, test_mode %b", reset_low, test_mode));
+    end
+  end
+
   // OLDEST REQUEST
   // With rsp_ready high and the timing registers at their reset values, the oldest request has
   // gone within AGE_LIMIT + 256 ck_dram cycles of becoming the oldest, and is answered within the
@@ -738,7 +754,7 @@ module kvc_vault_tb;
   // Holds rst_core_n low for the minimum length. Requests still open are dropped, and the lines
   // they wrote become unknown until they are written again. The first request after the reset
   // waits on the bus, so it is taken in the first cycle that req_ready is high.
-  task automatic core_reset(input int length, input request_t first_after);
+  task automatic core_reset(input int length, input request_t first_after, input bit shift_mode = 1'b0);
     @(posedge ck_core);
     rst_core_n <= 1'b0;
     in_reset = 1;
@@ -747,6 +763,15 @@ module kvc_vault_tb;
     model.make_optional();
     repeat (RESET_REACH) @(posedge ck_core);
     reset_quiet = 1;
+
+    // With shift_mode the reset spends a whole reset length in shift mode, where the divider is
+    // bypassed and only the clock gate holds tsv_ck, and is then held as usual.
+    if (shift_mode) begin
+      test_mode <= 1'b1;
+      repeat (length) @(posedge ck_core);
+      test_mode <= 1'b0;
+      repeat (RESET_REACH) @(posedge ck_core);
+    end
 
     // Packets completed in the cycles before the reset reached the vault are lost as well.
     model.make_optional();
@@ -1345,6 +1370,12 @@ module kvc_vault_tb;
       fail($sformatf("STATUS 0x%08h after reset, init done not set", value));
     end
     drain(5000, "after reset in start-up");
+
+    // a core reset in shift mode, then traffic in functional mode
+    first = make_write(address(5, 4002, 3, 0), 4, random_data(), '0);
+    core_reset(RESET_CYCLES, first, 1'b1);
+    send_read(address(5, 4002, 3, 0), 4);
+    drain(5000, "after reset in shift mode");
   endtask
 
   // The latest due of refresh j in the log is first + j * step, first being taken from the idle
@@ -1532,6 +1563,39 @@ module kvc_vault_tb;
     end
   endtask
 
+  // Victims in a run of consecutive window entries, each to a closed row of its own bank behind
+  // open-row reads to that bank. The hits hold off every victim's precharge, so each must starve
+  // in turn once it is the oldest, and the oldest-request bound is checked on each of them.
+  task automatic starve_in_turn(input int victims);
+    int serial [$];
+    int took;
+
+    reg_write_word(REG_AGE_LIMIT, DEF_AGE_LIMIT);
+    reg_sync();
+    drain(6000, "before victims in turn");
+
+    // one read per bank opens its row, then the victims, then the stream of hits
+    for (int v = 0; v < victims; v++) begin
+      send_read(address(4 + v, 210, 0, 0), 4);
+    end
+    for (int v = 0; v < victims; v++) begin
+      serial.push_back(send(make_read(address(4 + v, 960, v, 0), 4, '0)));
+    end
+    for (int i = 0; i < 40 * victims; i++) begin
+      send_read(address(4 + i % victims, 210, 1 + (i / victims) % 15, 0), 4);
+    end
+    drain(6000, "victims in turn");
+
+    foreach (serial[v]) begin
+      if (accept_at.exists(serial[v]) && response_at.exists(serial[v])) begin
+        took = int'((response_at[serial[v]] - accept_at[serial[v]]) / 2);
+        $display("victim %0d in turn: done in %0d ck_dram cycles", v, took);
+      end else begin
+        fail($sformatf("victim %0d in turn never completed", v));
+      end
+    end
+  endtask
+
   task automatic test_starve();
     starve_round(16, 1'b0, 1'b0, 0);
     starve_round(DEF_AGE_LIMIT, 1'b0, 1'b0, 1);
@@ -1539,6 +1603,7 @@ module kvc_vault_tb;
     starve_round(DEF_AGE_LIMIT, 1'b1, 1'b0, 3);
     starve_round(DEF_AGE_LIMIT, 1'b1, 1'b1, 4);
     starve_round(16, 1'b1, 1'b1, 5);
+    starve_in_turn(8);
     reg_write_word(REG_AGE_LIMIT, DEF_AGE_LIMIT);
     read_back_touched();
     drain(6000, "read back");

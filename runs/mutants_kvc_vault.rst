@@ -1,0 +1,134 @@
+Partition mutants: answers to the last five survivors
+=====================================================
+
+The partition's last sign-off run caught 28 of the 30 mutants drawn over all modules and 17 of
+the 20 drawn in control logic, where it had also proved one mutant equivalent and replaced it
+(a constant of the bank state's column wait). Five survivors were left. Two now have tests written
+from the interface specification, two are proved equivalent on their own units, and one stays
+open because the specification leaves free what it changes. The RTL and the draw are unchanged,
+and the bench still has its twelve runs.
+
+=======  ================================================  ======================================  ==================
+Mutant   Change                                            Seen at the ports                       Answer
+=======  ================================================  ======================================  ==================
+10       intake queue count, write pointer bit 0 at 1      ``req_ready`` falls one FLIT sooner     open
+17       ck_dram gate, test enable stuck at 1              ``tsv_ck`` runs in a shift-mode reset   ``test=reset``
+92       response ``issue_read`` stuck at 1                nothing                                 proof
+102      atomic unit, ``have_operand`` set when not        nothing                                 proof
+         starting
+110      entry 9's age count cleared while pending         entry 9 never starves                   ``test=starve``
+=======  ================================================  ======================================  ==================
+
+New checks
+----------
+
+* Clock in reset. While a core reset holds the divider with ``scan_en`` low, ``tsv_ck`` must stay
+  low in either mode (interface specification, sections Quadrant ports and Resets at the ports).
+  Every run now fails on a rising ``tsv_ck`` once ``rst_core_n`` has been low for more than the
+  12 cycles the reset needs to reach the vault. ``test=reset`` adds a core reset that spends a
+  whole reset length with ``test_mode`` high, where the divider is bypassed and only the gate's
+  enable holds the clock, then returns to functional mode, starts up, and writes and reads a line.
+  In functional mode the divider itself is held at 0, so only this reset can show mutant 17.
+* Victims in turn. ``test=starve`` ends with eight 64-byte reads to closed rows of banks 4 to 11.
+  One read per bank opens row 210 just before them, and 320 reads to those open rows follow. From
+  an empty window the victims take a run of consecutive entries (8 to 15 or close to it), and the
+  open-row hits hold back each victim's precharge, so each one must starve as soon as it is the
+  oldest. The bench's oldest-request bound (AGE_LIMIT + 256 + T_RL + 64 ck_dram cycles) then
+  applies to each in turn.
+
+Each test was run on the sign-off's mutated netlist, rebuilt with the new bench, with the mutant
+on and off:
+
+=======  ===============  ===========================================================  ============
+Mutant   Run              With the mutant                                              Without
+=======  ===============  ===========================================================  ============
+17       ``test=reset``   tsv_ck rose 13 cycles into a core reset, test_mode 1         BENCH PASS
+110      ``test=starve``  the oldest request (tag 0x528, addr 0x003c05100) has waited  BENCH PASS
+                          391 ck_dram cycles as the oldest, bound 390
+=======  ===============  ===========================================================  ============
+
+The address is bank 5, the second victim, which therefore sat in entry 9. Without the mutant the eight
+victims are answered 67 to 247 ck_dram cycles after they are taken.
+
+Proofs
+------
+
+Each proof is a miter of the unit's RTL against a copy with the one change. The unit's inputs
+are free unless stated below, both copies start from zeros, and the unit's outputs are compared
+in every cycle, all but the read-return read port of mutant 92. SBY proved them with ``abc pdr`` (``aigsmt z3``, since the atomic unit holds 64-bit sums),
+after ``read_slang``, ``prep``, ``memory_map``, ``setundef -init -zero`` and ``async2sync``. The
+miters stand in a build folder only.
+
+Mutant 92. With ``issue_read`` at 1 the emitter also reads the read-return memory for the last
+FLIT of every packet (WRITE_RSP and ERROR_RSP included) and loads ``previous_high`` from that
+read. A packet's first FLIT carries the header in its low half, and a READ_RSP or ATOMIC_RSP
+reloads ``previous_high`` from its own first FLIT before a later FLIT uses it, so no FLIT changes.
+In the miter the memory's read register is modelled per copy: both take one free value when they
+read one address in the same cycle, and the mutant's takes another free value otherwise. The
+header memory's data is a shared free input, and the output register's clock gate is taken as
+its enable in both copies. ``rsp_*``, ``done_pop``, ``err_pop``, the header read and the releases
+are proved equal (40 s). As controls, comparing ``rret_ren`` as well fails at step 1 (an
+ERROR_RSP), and ``issue_read`` stuck at 0 fails at step 5.
+
+Mutant 102. The mutant sets ``have_operand`` in every cycle that does not start an atomic, where
+the design sets it when the operand arrives and clears it when the atomic ends. ``have_operand``
+is only read together with ``have_old``, and two facts make the difference unreadable:
+
+* A1. ``operand_valid`` rises exactly one ck_dram cycle after the atomic read pick that starts
+  the unit, because that pick reads the write buffer in its own cycle and no other pick issues an
+  operand beat. This is proved on ``vault_write_path`` alone by the same method.
+* A2. ``old_valid`` comes only while ``atomic_busy`` is set. The old value belongs to the atomic
+  read that set the unit busy, and the unit is freed only by the abort on that old value or by
+  the atomic write, which waits for ``atomic_ready`` and so for the old value. This rests on the
+  scheduler and the read path and is not proved. A copy of the bench that watches both facts
+  inside the design saw no miss in all twelve runs (957 old values, 964 operand beats).
+
+With A1 and A2 as assumptions the miter of ``vault_atomic`` proves every output equal (15 s).
+Without A1 it fails at step 6 and without A2 at step 4, so both are needed.
+
+Open
+----
+
+Mutant 10 reads the intake queue's fill one too high whenever the write pointer is even, so
+``req_ready`` falls one FLIT sooner when the queue backs up. A bounded check of the intake against
+its mutant finds ``req_ready`` low in the mutant at step 7, so it is not equivalent. At one FLIT a
+cycle the ready rule still passes, so a 64-byte write stream keeps 10.0 GB/s, and a backed-up
+queue is drained at the pop rate in both. The interface lets the vault hold ``req_ready`` low at
+any time and neither document states the intake's depth, so a test that counted the FLITs taken
+by a stalled vault would test this implementation rather than the specification. It stays a
+survivor within the bar.
+
+Results
+-------
+
+From the sign-off report of the coverage and mutant checks with the new bench::
+
+    PASS  coverage     3 of 3 items passed, 349 s
+    PASS  mutants      2 of 2 items passed, 804 s
+    all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+==================================  ====================  ====================
+                                    Last sign-off run     New bench
+==================================  ====================  ====================
+mutants, all modules                28 of 30              29 of 30
+mutants, control logic              17 of 20              18 of 20
+survivors                           10, 17, 92, 102, 110  10, 92, 102
+survivors with a written proof      none                  92, 102
+lines / branches                    99.75% / 98.71%       99.75% / 98.71%
+bench runs, simulation time         12, 12.2 s            12, 13.7 s
+==================================  ====================  ====================
+
+The bench check passes with every run (15 of 15 items, stream figure 10.0 GB/s).
+
+Not checked
+-----------
+
+* The sign-off command's own proof did not decide 92 or 102 (empty logs within its time limit),
+  so it counts them as survivors. Their proofs are the ones above.
+* A2 is argued from the RTL and watched in simulation, not proved. A miter of the read path and
+  the atomic unit, with the scheduler's rules as assumptions (an atomic read is one beat and is
+  picked only while the unit is idle, its write only once the unit is ready), first failed on a
+  trace with more than 32 reads outstanding, which the 32 read-return lines rule out. With that
+  bound added, ``abc pdr`` had not decided after 20 minutes (frame 54) and was stopped.
+* The proofs cover the units as written. The bench has not been run in the four-state simulator.
