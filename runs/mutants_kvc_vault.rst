@@ -55,9 +55,20 @@ Proofs
 
 Each proof is a miter of the unit's RTL against a copy with the one change. The unit's inputs
 are free unless stated below, both copies start from zeros, and the unit's outputs are compared
-in every cycle, all but the read-return read port of mutant 92. SBY proved them with ``abc pdr`` (``aigsmt z3``, since the atomic unit holds 64-bit sums),
-after ``read_slang``, ``prep``, ``memory_map``, ``setundef -init -zero`` and ``async2sync``. The
-miters stand in a build folder only.
+in every cycle, all but the read-return read port of mutant 92. SBY proved them with ``abc pdr``
+(``aigsmt z3``, since the atomic unit holds 64-bit sums), after ``read_slang``, ``prep``,
+``memory_map``, ``setundef -init -zero`` and ``async2sync``.
+
+The miters, the SBY scripts and one patch per mutant stand in ``tests/mutant_proofs/``. Make
+applies the patches to copies of the RTL files in ``build/mutant_proofs/`` (or
+``MUTANT_PROOFS_BUILD``) and renames the copied modules, so ``rtl/`` is only read. The targets run
+outside CI:
+
+* ``make mutant-proofs`` runs the proofs of A1, 102 and 92, and fails unless SBY reports PASS for
+  each. A time-out, a crash or an undecided proof fails.
+* ``make mutant-proofs-cases`` runs the controls named below and must see SBY report FAIL for each.
+* ``make mutant-proofs-m10`` runs the bounded check of mutant 10 (see Open) and passes only when it
+  finds ``req_ready`` apart.
 
 Mutant 92. With ``issue_read`` at 1 the emitter also reads the read-return memory for the last
 FLIT of every packet (WRITE_RSP and ERROR_RSP included) and loads ``previous_high`` from that
@@ -67,8 +78,9 @@ In the miter the memory's read register is modelled per copy: both take one free
 read one address in the same cycle, and the mutant's takes another free value otherwise. The
 header memory's data is a shared free input, and the output register's clock gate is taken as
 its enable in both copies. ``rsp_*``, ``done_pop``, ``err_pop``, the header read and the releases
-are proved equal (40 s). As controls, comparing ``rret_ren`` as well fails at step 1 (an
-ERROR_RSP), and ``issue_read`` stuck at 0 fails at step 5.
+are proved equal. As controls, comparing ``rret_ren`` as well fails at step 1 (an ERROR_RSP), and
+``issue_read`` stuck at 0 fails at step 5 or 6. ``abc pdr`` does not always return the shortest
+counterexample, so its step can differ between runs. A bounded run with ``smtbmc`` gives step 5.
 
 Mutant 102. The mutant sets ``have_operand`` in every cycle that does not start an atomic, where
 the design sets it when the operand arrives and clears it when the atomic ends. ``have_operand``
@@ -83,8 +95,28 @@ is only read together with ``have_old``, and two facts make the difference unrea
   scheduler and the read path and is not proved. A copy of the bench that watches both facts
   inside the design saw no miss in all twelve runs (957 old values, 964 operand beats).
 
-With A1 and A2 as assumptions the miter of ``vault_atomic`` proves every output equal (15 s).
-Without A1 it fails at step 6 and without A2 at step 4, so both are needed.
+With A1 and A2 as assumptions the miter of ``vault_atomic`` proves every output equal.
+Without A1 it fails at step 5 and without A2 at step 4, so both are needed.
+
+We ran the three targets one after the other from a clean build folder, on a loaded machine.
+The times are SBY's elapsed time for each run:
+
+==========================  =======================  =================================  ====
+Run                         Target                   Result                             Time
+==========================  =======================  =================================  ====
+A1                          ``mutant-proofs``        PASS                               1 s
+mutant 102                  ``mutant-proofs``        PASS                               11 s
+mutant 92                   ``mutant-proofs``        PASS                               30 s
+92, ``rret_ren`` compared   ``mutant-proofs-cases``  FAIL, ``rret_ren_equal``, step 1   2 s
+92, ``issue_read`` at 0     ``mutant-proofs-cases``  FAIL, ``rsp_data_equal``, step 6   2 s
+102 without A1              ``mutant-proofs-cases``  FAIL, ``ready_equal``, step 5      2 s
+102 without A2              ``mutant-proofs-cases``  FAIL, ``ready_equal``, step 4      2 s
+10, ``abc bmc3``, 16 steps  ``mutant-proofs-m10``    FAIL, ``req_ready_equal``, step 6  2 s
+==========================  =======================  =================================  ====
+
+The targets took 48 s, 13 s and 6 s of wall time, 67 s together (77 s in a second run), and
+the proof of 92 took 30 to 46 s over four runs. SBY counts steps from 0, so step 6 of mutant 10
+is the seventh cycle, the step 7 of the Open section.
 
 Open
 ----
@@ -130,5 +162,7 @@ Not checked
   the atomic unit, with the scheduler's rules as assumptions (an atomic read is one beat and is
   picked only while the unit is idle, its write only once the unit is ready), first failed on a
   trace with more than 32 reads outstanding, which the 32 read-return lines rule out. With that
-  bound added, ``abc pdr`` had not decided after 20 minutes (frame 54) and was stopped.
+  bound added, ``abc pdr`` had not decided after 20 minutes (frame 54) and was stopped. Its
+  miter and script stay in ``tests/mutant_proofs/a2/``. ``make mutant-proofs-a2`` repeats it with
+  a 30-minute limit, and fails at the limit unless it decides.
 * The proofs cover the units as written. The bench has not been run in the four-state simulator.

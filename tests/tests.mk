@@ -60,3 +60,5 @@ scan-shift-broken-link: $(kvc_vault_netlist)
 
 .PHONY: simulations
 simulations: divider-phase four-state-rtl four-state-netlist scan-shift
+
+include tests/mutant_proofs/proofs.mk
