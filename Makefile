@@ -212,6 +212,7 @@ ci-bench:
 ci-cases:
 	$(MAKE) --no-print-directory check-routed-cases
 	$(MAKE) --no-print-directory checks-cases
+	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-cases mutant-proofs-m10
 
 # Phony targets take no pattern rule, so each level's early run is written out.
 define ci_early

@@ -1,5 +1,6 @@
 # MUTANT PROOFS
-# These targets run outside CI.
+# CI runs mutant-proofs, mutant-proofs-cases and mutant-proofs-m10 (about 70 s); the A2 attempt
+# stays out, since it does not decide.
 MUTANT_PROOFS_BUILD ?= build/mutant_proofs
 proofs_source := tests/mutant_proofs
 proofs_build = $(MUTANT_PROOFS_BUILD)
