@@ -1,0 +1,54 @@
+CI time on a clean checkout
+===========================
+
+CI aims at 30 minutes. Run one after another, its steps took 108 minutes on a clean clone of
+commit ``f4a57f5`` and 91 minutes at the landing of ``433c57e``. Most steps don't wait for each
+other: the benches, the bad cases and the coverage and mutant runs read only sources, and each
+level's early sign-off needs only that level's placed database. ``make ci`` now runs its steps
+side by side under make's job control, at most four at a time (``CI_JOBS``), and no step was
+dropped. The stock flow's own make still runs one job at a time, because under the parallel
+jobs its floorplan step looked for a file before it was written::
+
+    make[2]: *** No rule to make target '.../kvc_vault/base/2_1_floorplan.sdc', needed by
+    '.../kvc_vault/base/2_floorplan.sdc'.  Stop.
+
+A first try also skipped both early runs without a word: they were phony targets with a pattern
+rule, which make does not apply to phony targets. Each level's rule is now written out.
+
+The run
+-------
+
+We cloned commit ``a8b6c1a`` into a fresh folder and ran ``env HOME= .ci/run`` under
+``/usr/bin/time`` on 25 December, 05:41 to 06:34. Other work shared the machine (a load of 10 to
+16 on 15 cores), so a quiet machine should do somewhat better. It passed (exit 0) in 52 min 33 s,
+with a peak of 25.0 GB in use on the machine, sampled every 30 s.
+
+==========================================  ==============  ===============
+Step                                        Start to end    Minutes
+==========================================  ==============  ===============
+benches, both levels                        05:41 to 05:46  4.5
+bad cases of the own checks                 05:41 to 05:46  under 5
+partition layout, synthesis to views        05:41 to 06:00  18.7
+partition early sign-off                    05:47 to 05:56  9.0
+partition coverage and mutants              06:00 to 06:11  11.4
+top layout, synthesis to views              06:00 to 06:30  30.2
+  of it the ECO (shift hold, one buffer a   06:11 to 06:28  17.6
+  time)
+top early sign-off                          06:03 to 06:09  6.5
+top coverage and mutants                    06:11 to 06:33  22.3
+top equivalence proof and its bad case      06:30 to 06:33  3.2
+==========================================  ==============  ===============
+
+The final files of this clean build (both levels' DEF, netlist, SPEF, abstract and timing views)
+are byte for byte those of the build judged by the sign-off; only the GDS headers' dates differ.
+
+What is left
+------------
+
+The path through the two layouts sets the time: 19 minutes for the partition and 30 for the top,
+of which 17.6 are the top's ECO pass on shift hold, which inserts one buffer at a time. The
+top's coverage and mutants (22 minutes) finish with it. Starting them beside the partition's
+would risk the memory that one machine has (the two function runs and a layout at once ran it
+out of memory before). CI therefore stays above its aim at about 53 minutes. The mutant proofs
+of the partition (about 70 s) joined CI after this run, beside the layout, so they add nothing
+to the path.
