@@ -83,7 +83,8 @@
       "+test=cfg",
       "+test=forward",
       "+test=ecc",
-      "+test=shift"
+      "+test=shift",
+      "+test=refresh"
     ]
   },
   "spec": "doc/interface.rst",

@@ -37,6 +37,8 @@ module kvc_quadrant_tb;
   localparam int RESTART_LOW = 8;         // ck_link cycles the partner holds its ready low
   localparam int STARTUP_WAIT = 96;       // vault start-up wait, ck_dram cycles
   localparam real SCAN_PERIOD_NS = 10.0;
+  localparam int STREAM_LINES = 80;       // refresh stream, five banks
+  localparam int STREAM_LEAD = 180;       // ck_dram cycles from the stream's start to the due
 
   // CLOCKS
   real period_ns;
@@ -804,6 +806,64 @@ module kvc_quadrant_tb;
     endcase
   endfunction
 
+  function automatic longint dram_cycle(input int vault);
+    case (vault)
+      0: return dram0.cycle;
+      1: return dram1.cycle;
+      2: return dram2.cycle;
+      default: return dram3.cycle;
+    endcase
+  endfunction
+
+  function automatic void refresh_log(input int vault, ref longint cycles [$], ref int banks [$]);
+    case (vault)
+      0: begin
+        cycles = dram0.refresh_cycle;
+        banks = dram0.refresh_bank;
+      end
+      1: begin
+        cycles = dram1.refresh_cycle;
+        banks = dram1.refresh_bank;
+      end
+      2: begin
+        cycles = dram2.refresh_cycle;
+        banks = dram2.refresh_bank;
+      end
+      default: begin
+        cycles = dram3.refresh_cycle;
+        banks = dram3.refresh_bank;
+      end
+    endcase
+  endfunction
+
+  function automatic void column_log(input int vault, ref longint cycles [$], ref int banks [$]);
+    case (vault)
+      0: begin
+        cycles = dram0.column_cycle;
+        banks = dram0.column_bank;
+      end
+      1: begin
+        cycles = dram1.column_cycle;
+        banks = dram1.column_bank;
+      end
+      2: begin
+        cycles = dram2.column_cycle;
+        banks = dram2.column_bank;
+      end
+      default: begin
+        cycles = dram3.column_cycle;
+        banks = dram3.column_bank;
+      end
+    endcase
+  endfunction
+
+  function automatic void log_columns(input bit on);
+    dram0.log_columns = on;
+    dram1.log_columns = on;
+    dram2.log_columns = on;
+    dram3.log_columns = on;
+  endfunction
+
   // RESETS AND DRAINS
   task automatic wait_link_up(input int limit);
     int waited;
@@ -1279,6 +1339,30 @@ module kvc_quadrant_tb;
     end
   endfunction
 
+  // A window filled up to its last entries. A read opens a row and starts T_RTW, a 16-byte write
+  // to the same row waits for it, and a chain of 16-byte reads that the write does not cover waits
+  // behind the write. A group as above then takes the last free entries, so that its 16-byte read
+  // forwards from one of them and hands the request behind it over to the write.
+  function automatic void full_window_round(input int chain, input int row);
+    logic [ADDR_W-1:0] line;
+    for (int vault = 0; vault < 4; vault++) begin
+      send_read(address(vault, 13, row, 15, 0), 1);
+      send_write(address(vault, 13, row, 14, 0), 1, random_data());
+    end
+    for (int k = 0; k < chain; k++) begin
+      for (int vault = 0; vault < 4; vault++) begin
+        send_read(address(vault, 13, row, 14, 1), 1);
+      end
+    end
+    for (int vault = 0; vault < 4; vault++) begin
+      line = address(vault, 6, row, 4, 0);
+      send_write(line, 4, random_data());
+      send_read(line, 4);
+      send_read(line | 34'h10, 1);
+      send_read(line | 34'h20, 1);
+    end
+  endfunction
+
   task automatic test_forward();
     logic [ADDR_W-1:0] line;
     for (int vault = 0; vault < 4; vault++) begin
@@ -1318,6 +1402,18 @@ module kvc_quadrant_tb;
       held_write_round(fillers);
       drain(6000, "forwards from held writes");
     end
+
+    // forwards from the last window entries, with T_RTW at its largest
+    repeat (600) @(posedge ck_core);
+    for (int vault = 0; vault < 4; vault++) begin
+      cfg_write_word({3'(4 + vault), REG_T_RTW}, 32'd255);
+    end
+    cfg_sync();
+    for (int chain = 49; chain < 52; chain++) begin
+      full_window_round(chain, 80 + chain);
+      drain(6000, "forwards from a full window");
+    end
+    repeat (600) @(posedge ck_core);
     for (int vault = 0; vault < 4; vault++) begin
       cfg_write_word({3'(4 + vault), REG_T_RTW}, 32'(DEF_T_RTW));
       cfg_write_word({3'(4 + vault), REG_AGE_LIMIT}, 32'(DEF_AGE_LIMIT));
@@ -1335,6 +1431,166 @@ module kvc_quadrant_tb;
     drain(6000, "write stream with reads");
     read_back_touched();
     drain(6000, "read back");
+  endtask
+
+  // REFRESH WAITS
+  // Whether the last column command at or before cycle t - 4, and at most 56 cycles before it,
+  // went to the bank or to one of the three below it. The 4 cycles cover the way from the pick to
+  // the pins.
+  function automatic bit stream_near(ref longint column_cycle [$], ref int column_bank [$], input longint t,
+                                     input int bank);
+    int last;
+    last = -1;
+    foreach (column_cycle[i]) begin
+      if (column_cycle[i] <= t - 4) begin
+        last = i;
+      end
+    end
+    return last >= 0 && t - column_cycle[last] <= 56 && (bank - column_bank[last] + BANKS) % BANKS <= 3;
+  endfunction
+
+  // The dues follow the idle refreshes before the stream at P cycles each, and each due is taken at
+  // its earliest, R before the smallest offset of an idle refresh, or at its latest, that offset. A
+  // refresh well before the end of the longest wait, with the stream close below its bank through
+  // the whole time in which its wait could have ended, came too early. One more than B + R + 1
+  // after its latest due came too late.
+  task automatic check_refresh_waits(input int vault, input int step, input int recovery);
+    longint refresh_cycle [$];
+    int refresh_bank [$];
+    longint column_cycle [$];
+    int column_bank [$];
+    longint first;
+    longint due;
+    int bound;
+    int idle;
+    int met;
+    bit near;
+    refresh_log(vault, refresh_cycle, refresh_bank);
+    column_log(vault, column_cycle, column_bank);
+    if (column_cycle.size() == 0) begin
+      fail($sformatf("vault %0d: no column command in the refresh stream", vault));
+      return;
+    end
+    idle = 0;
+    first = 0;
+    while (idle < refresh_cycle.size() && refresh_cycle[idle] < column_cycle[0]) begin
+      if (idle == 0 || refresh_cycle[idle] - longint'(idle * step) < first) begin
+        first = refresh_cycle[idle] - longint'(idle * step);
+      end
+      idle++;
+    end
+    bound = (16 * (DEF_T_REFI / 256) < step ? 16 * (DEF_T_REFI / 256) : step) - recovery - 16;
+    met = 0;
+    for (int j = idle; j < refresh_cycle.size(); j++) begin
+      due = first + longint'(j * step) - recovery;
+      if (stream_near(column_cycle, column_bank, due + recovery, refresh_bank[j])) begin
+        met++;
+      end
+      if (refresh_cycle[j] - due - recovery > bound + recovery + 1) begin
+        fail($sformatf("vault %0d: bank %0d refreshed at DRAM cycle %0d, more than B + R + 1 = %0d cycles after falling due",
+                       vault, refresh_bank[j], refresh_cycle[j], bound + recovery + 1));
+      end
+      if (refresh_cycle[j] - due >= bound - 4) begin
+        continue;
+      end
+      near = 1;
+      for (longint t = refresh_cycle[j] - recovery - 3; t < refresh_cycle[j]; t++) begin
+        if (!stream_near(column_cycle, column_bank, t, refresh_bank[j])) begin
+          near = 0;
+          break;
+        end
+      end
+      if (near) begin
+        fail($sformatf("vault %0d: bank %0d refreshed at DRAM cycle %0d, at most %0d cycles after falling due, while the stream was just below it",
+                       vault, refresh_bank[j], refresh_cycle[j], refresh_cycle[j] - due));
+      end
+    end
+    $display("vault %0d: %0d refreshes after the idle ones, %0d met by the stream", vault,
+             refresh_cycle.size() - idle, met);
+    if (met == 0) begin
+      fail($sformatf("vault %0d: the refresh stream met no due bank", vault));
+    end
+  endtask
+
+  // The vaults have been idle since their start-up, so every refresh so far came close to its due,
+  // P apart. Each vault then gets a stream of 64-byte requests at three quarters of the bus
+  // (reads in vaults 0 and 2, writes in 1 and 3), timed to run in the second bank below a due bank
+  // when that bank falls due, and on into the bank after it, which falls due P later. The due
+  // bank is taken 3 modulo 4, so that the two lie in different quarters of the bank range.
+  task automatic test_refresh();
+    int step;
+    int recovery;
+    longint cycles [$];
+    int banks [$];
+    longint due;
+    int bank;
+    int first_bank [4];
+    longint start [4];
+    longint last_due [4];
+    longint next_send [4];
+    int sent [4];
+    longint now;
+    bit sending;
+
+    step = DEF_T_REFI / 16 - DEF_T_REFI / 256;
+    recovery = (DEF_T_RAS > DEF_T_WR + 5 ? DEF_T_RAS : DEF_T_WR + 5) + DEF_T_RP + 2;
+
+    // idle refreshes give the phase of the dues
+    repeat (2 * step) @(posedge tsv0_ck);
+    for (int vault = 0; vault < 4; vault++) begin
+      refresh_log(vault, cycles, banks);
+      if (cycles.size() == 0) begin
+        fail($sformatf("vault %0d: no refresh before the stream", vault));
+        return;
+      end
+      due = cycles[cycles.size() - 1];
+      bank = banks[banks.size() - 1];
+      do begin
+        due += step;
+        bank = (bank + 1) % BANKS;
+      end while (due - dram_cycle(vault) < STREAM_LEAD || bank % 4 != 3);
+      first_bank[vault] = (bank + BANKS - 3) % BANKS;
+      last_due[vault] = due + step;
+      start[vault] = 2 * (due - dram_cycle(vault) - STREAM_LEAD);
+      next_send[vault] = start[vault];
+      sent[vault] = 0;
+      $display("vault %0d: stream from bank %0d, bank %0d due at DRAM cycle %0d", vault, first_bank[vault], bank,
+               due);
+    end
+
+    // streams
+    log_columns(1'b1);
+    now = 0;
+    sending = 1;
+    while (sending) begin
+      sending = 0;
+      for (int vault = 0; vault < 4; vault++) begin
+        if (sent[vault] < STREAM_LINES && now >= next_send[vault]) begin
+          if (vault % 2 == 0) begin
+            send_read(stream_address(vault, 16 * first_bank[vault] + sent[vault], 9), 4);
+          end else begin
+            send_write(stream_address(vault, 16 * first_bank[vault] + sent[vault], 9), 4, random_data());
+          end
+          next_send[vault] += sent[vault] % 3 == 2 ? 11 : 10;
+          sent[vault]++;
+        end
+        sending |= sent[vault] < STREAM_LINES;
+      end
+      @(posedge ck_core);
+      now++;
+    end
+    drain(6000, "refresh streams");
+    log_columns(1'b0);
+
+    // every wait of the second due has ended
+    for (int vault = 0; vault < 4; vault++) begin
+      while (dram_cycle(vault) < last_due[vault] + 2 * recovery + 300) begin
+        @(posedge ck_core);
+      end
+    end
+    for (int vault = 0; vault < 4; vault++) begin
+      check_refresh_waits(vault, step, recovery);
+    end
   endtask
 
   // ERROR INJECTION
@@ -1634,6 +1890,7 @@ module kvc_quadrant_tb;
       "restart": test_restart();
       "cfg": test_cfg();
       "forward": test_forward();
+      "refresh": test_refresh();
       "ecc": test_ecc();
       default: fail($sformatf("unknown test %s", test));
     endcase
