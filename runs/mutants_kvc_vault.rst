@@ -62,7 +62,7 @@ in every cycle, all but the read-return read port of mutant 92. SBY proved them 
 The miters, the SBY scripts and one patch per mutant stand in ``tests/mutant_proofs/``. Make
 applies the patches to copies of the RTL files in ``build/mutant_proofs/`` (or
 ``MUTANT_PROOFS_BUILD``) and renames the copied modules, so ``rtl/`` is only read. CI runs the three targets below (about
-70 s together):
+70 s together for the partition's proofs):
 
 * ``make mutant-proofs`` runs the proofs of A1, 102 and 92, and fails unless SBY reports PASS for
   each. A time-out, a crash or an undecided proof fails.

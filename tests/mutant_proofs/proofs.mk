@@ -1,5 +1,5 @@
 # MUTANT PROOFS
-# CI runs mutant-proofs, mutant-proofs-cases and mutant-proofs-m10 (about 70 s); the A2 attempt
+# CI runs mutant-proofs, mutant-proofs-cases and mutant-proofs-m10 (about four minutes); the A2 attempt
 # stays out, since it does not decide.
 MUTANT_PROOFS_BUILD ?= build/mutant_proofs
 proofs_source := tests/mutant_proofs
@@ -54,6 +54,17 @@ $(proofs_build)/m10/staged: $(call proof_inputs,m10,$(m10_rtl) vault_intake.sv)
 	$(copy_unit) rtl/vault_intake.sv $(@D)/intake_mut.sv --module intake_mut --instance u_flit_queue=fifo_mut
 	touch $@
 
+# Quadrant mutant 7, in the intake of vault 0. The control stops the FLIT index at 3, which a
+# five-FLIT packet reaches.
+q7_rtl := kvc_pkg.sv vault_fifo.sv vault_intake.sv
+$(proofs_build)/q7/staged: $(call proof_inputs,q7,$(q7_rtl))
+	$(call proof_stage,q7,$(q7_rtl))
+	$(copy_unit) rtl/vault_intake.sv $(@D)/vault_intake_mutant.sv --module vault_intake_mutant \
+	  --patch $(proofs_source)/q7/flit_index_bit0.patch
+	$(copy_unit) rtl/vault_intake.sv $(@D)/vault_intake_stop3.sv --module vault_intake_mutant \
+	  --patch $(proofs_source)/q7/flit_index_stops_at_3.patch
+	touch $@
+
 # RUNS
 # $(1) proof, $(2) run name, $(3) task of the script or empty, $(4) status that SBY must report.
 # A crash, a time-out or an undecided proof leaves another status or none, and fails.
@@ -69,19 +80,23 @@ proof_expect = grep -qF 'failed assertion $(3) ' $(proofs_build)/$(1)/$(2).log \
 
 .PHONY: mutant-proofs mutant-proofs-cases mutant-proofs-m10 mutant-proofs-a2
 
-# Mutants 92 and 102 change no output, and fact A1 holds on the write path.
-mutant-proofs: $(proofs_build)/m92/staged $(proofs_build)/m102/staged $(proofs_build)/a1/staged
+# Mutants 92 and 102 of the partition and 7 of the quadrant change no output, and fact A1 holds
+# on the write path.
+mutant-proofs: $(proofs_build)/m92/staged $(proofs_build)/m102/staged $(proofs_build)/a1/staged \
+  $(proofs_build)/q7/staged
 	status=0; \
 	$(call proof_run,a1,prove,,PASS); \
 	$(call proof_run,m102,prove,prove,PASS); \
 	$(call proof_run,m92,prove,prove,PASS); \
+	$(call proof_run,q7,prove,prove,PASS); \
 	exit $$status
 
 # BAD INPUTS
 # Each control must fail: rret_ren compared too (on that assertion), issue_read stuck at 0, and
-# mutant 102 without fact A1 or without fact A2.
-mutant-proofs-cases: $(proofs_build)/m92/staged $(proofs_build)/m102/staged
+# mutant 102 without fact A1 or without fact A2, and the quadrant's FLIT index stopped at 3.
+mutant-proofs-cases: $(proofs_build)/m92/staged $(proofs_build)/m102/staged $(proofs_build)/q7/staged
 	status=0; \
+	$(call proof_run,q7,stops_at_3,stops_at_3,FAIL); \
 	$(call proof_run,m92,compare_rret_ren,compare_rret_ren,FAIL); \
 	$(call proof_expect,m92,compare_rret_ren,response_miter.rret_ren_equal); \
 	$(call proof_run,m92,issue_read_low,issue_read_low,FAIL); \
