@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import gzip
 import json
 import os
 import re
@@ -8,7 +9,42 @@ import subprocess
 import sys
 
 
-def write_netlist_copy(source, target, removed_ports, case):
+def cut_clock(text, top, point, clock):
+    # The net behind INSTANCE/PIN is driven by a new input, which the job lists as a clock, and the
+    # pin drives a new output, so that the logic ahead of the cut is compared at that output.
+    instance, pin = point.rsplit("/", 1)
+    heads = list(re.finditer(rf"(?<![\w$\\])\\?{re.escape(instance)}\s*\(", text))
+    if len(heads) != 1:
+        raise ValueError(f"{len(heads)} instances named {instance}")
+    end = text.index(");", heads[0].end())
+    connection = re.compile(rf"\.{pin}\s*\(\s*([^()]*?)\s*\)").search(text, heads[0].end(), end)
+    if not connection or not connection.group(1):
+        raise ValueError(f"{point} is not connected")
+    net = connection.group(1)
+    source = f"{clock}_source"
+    text = text[:connection.start(1)] + source + text[connection.end(1):]
+
+    header = re.search(rf"\bmodule\s+{re.escape(top)}\s*\((.*?)\);", text, re.S)
+    if not header:
+        raise ValueError(f"no module {top}")
+    ending = text.index("endmodule", header.end())
+    text = (text[:header.end(1)] + f", {clock}, {source}" + text[header.end(1):header.end()]
+            + f"\n  input {clock};\n  output {source};" + text[header.end():ending]
+            + f"  assign {net} = {clock};\n" + text[ending:])
+    return text
+
+
+def cut_file(source, target, top, cuts):
+    opener = gzip.open if source.endswith(".gz") else open
+    with opener(source, "rt") as stream:
+        text = stream.read()
+    for clock, point in cuts:
+        text = cut_clock(text, top, point, clock)
+    with opener(target, "wt") as stream:
+        stream.write(text)
+
+
+def write_netlist_copy(source, target, removed_ports, case, top, cuts):
     text = open(source).read()
 
     # Scan outputs leave the comparison, so they become plain wires.
@@ -32,6 +68,9 @@ def write_netlist_copy(source, target, removed_ports, case):
         name = text[match.start(2):match.end(2)].strip(" (")
         text = text[:match.start()] + match.group(1) + case["to"] + match.group(2) + text[match.end():]
         print(f"case: {name} changed from {case['from']} to {case['to']}")
+
+    for clock, point in cuts:
+        text = cut_clock(text, top, point, clock)
 
     with open(target, "w") as stream:
         stream.write(text)
@@ -61,8 +100,12 @@ def main():
     parser.add_argument("--remove-ports", nargs="*", default=["scan_out"], help="outputs left out of both sides")
     parser.add_argument("--resets", nargs="*", default=[], help="inputs held at 0 while the reset lasts")
     parser.add_argument("--reset-cycles", type=int, default=40)
+    parser.add_argument("--cuts", nargs="*", default=[],
+                        help="nets cut in both designs and made clocks of the proof, as NAME=INSTANCE/PIN")
     parser.add_argument("--hints", default="")
     parser.add_argument("--case", default="", help="a JSON file that changes one gate of the copy")
+    parser.add_argument("--expect-difference", action="store_true",
+                        help="pass only where the checker finds a difference (exit 1)")
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", required=True)
@@ -80,6 +123,7 @@ def main():
     sources = [os.path.realpath(name) for name in design["files"]]
     libs = [os.path.realpath(name) for name in arguments.libs]
     removed = arguments.remove_ports
+    cuts = [tuple(item.split("=", 1)) for item in arguments.cuts]
 
     # REFERENCE
     command = [arguments.gatesyn, "ref", "--top", arguments.top, "-o", os.path.join(inputs, "ref.v"),
@@ -97,7 +141,15 @@ def main():
 
     # CANDIDATE
     case = json.load(open(arguments.case))[arguments.top] if arguments.case else None
-    if not write_netlist_copy(arguments.netlist, os.path.join(inputs, "net.v"), removed, case):
+    try:
+        if cuts:
+            reference = os.path.join(inputs, "ref.v")
+            cut_file(reference, reference, arguments.top, cuts)
+        if not write_netlist_copy(arguments.netlist, os.path.join(inputs, "net.v"), removed, case,
+                                  arguments.top, cuts):
+            return 1
+    except ValueError as error:
+        print(f"{arguments.top}: EQUIVALENCE FAIL (cut: {error})")
         return 1
 
     # JOB
@@ -116,7 +168,7 @@ def main():
         "coarse_cells: true",
         "clock_gates: as_enables",
         "control_rule: off",
-        f"clock: {quoted(arguments.clocks)}",
+        f"clock: {quoted(arguments.clocks + [clock for clock, _ in cuts])}",
         "constants: {" + ", ".join(item.replace("=", ": ") for item in arguments.constants) + "}",
         f"budget_wall_s: {arguments.wall}",
         f"threads: {arguments.threads}",
@@ -130,19 +182,39 @@ def main():
         if not os.path.isdir(arguments.hints):
             print(f"{arguments.top}: EQUIVALENCE FAIL (no hints folder {arguments.hints})")
             return 1
-        shutil.copytree(os.path.realpath(arguments.hints), os.path.join(inputs, "stages"),
-                        copy_function=link_or_copy)
+        stages = os.path.join(inputs, "stages")
+        shutil.copytree(os.path.realpath(arguments.hints), stages, copy_function=link_or_copy)
+
+        # The stages are cut alike, or the climb through them stops at the first port that the
+        # cut added.
+        names = sorted(os.listdir(stages)) if cuts else []
+        for name in [name for name in names if name.endswith((".v", ".v.gz"))]:
+            path = os.path.join(stages, name)
+            os.unlink(path)
+            try:
+                cut_file(os.path.join(os.path.realpath(arguments.hints), name), path, arguments.top, cuts)
+            except ValueError as error:
+                print(f"{arguments.top}: EQUIVALENCE FAIL (cut of stage {name}: {error})")
+                return 1
         job.append("hints: ['in/stages']")
     with open(os.path.join(out, "job.yaml"), "w") as stream:
         stream.write("\n".join(job) + "\n")
 
     # RUN
-    # Only exit 0 is a proof. A real difference can also end as 2, with no answer.
+    # Only exit 0 is a proof. A real difference can also end as 2, with no answer, so a changed
+    # netlist passes only with exit 1.
     with open(os.path.join(out, "eqcheck.out"), "w") as log:
         status = subprocess.run([arguments.eqcheck, "--config", "job.yaml"], cwd=out,
                                 stdout=log, stderr=subprocess.STDOUT).returncode
     verdicts = [line.strip() for line in open(os.path.join(out, "eqcheck.out")) if "Verdict" in line]
     print(verdicts[-1] if verdicts else "no verdict")
+    if arguments.expect_difference:
+        if status == 1:
+            print(f"{arguments.top}: CHANGED NETLIST FAILS ({arguments.case})")
+            return 0
+        print(f"{arguments.top}: EQUIVALENCE FAIL (exit {status} where a difference is expected, "
+              f"log {out}/eqcheck.out)")
+        return 1
     if status != 0:
         # The hints line tells whether the climb through the stages held, which is where a fault
         # in the netlist or in the stages shows first.

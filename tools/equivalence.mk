@@ -10,11 +10,18 @@ kvc_quadrant_eqcheck_clocks := ck_core ck_link ck_scan
 kvc_vault_eqcheck_hints ?= $(BUILD)/kvc_vault/synth/hints
 kvc_quadrant_eqcheck_hints ?= $(BUILD)/kvc_quadrant/synth/hints
 
+# The checker takes a library clock gate for an enable only where no other gate stands ahead of
+# it, so the partition is cut at the output of the divider's gate in both designs. ck_dram_cut
+# then clocks all that the gate drove, and the gate's output is compared as a port.
+kvc_vault_eqcheck_cuts := ck_dram_cut=u_clock.u_gate.u_icg/GCLK
+kvc_quadrant_eqcheck_cuts :=
+
 # $(1) level, $(2) netlist, $(3) folder, $(4) a case that changes one gate, or empty
 define eqcheck
 	python3 -B tools/eqcheck_run.py --top $(1) --design designs/$(1).json --netlist $(2) \
 	  --libs $(SS_CELL_LIBS) $($(1)_macro_libs) --blackbox $($(1)_blackboxes) \
-	  --clocks $($(1)_eqcheck_clocks) --hints $($(1)_eqcheck_hints) $(if $(4),--case $(4)) \
+	  --clocks $($(1)_eqcheck_clocks) $(if $($(1)_eqcheck_cuts),--cuts $($(1)_eqcheck_cuts)) \
+	  --hints $($(1)_eqcheck_hints) $(if $(4),--case $(4) --expect-difference) \
 	  --wall $(EQCHECK_WALL_S) --threads $(THREADS) --gatesyn $(GATESYN) --eqcheck $(EQCHECK) --out $(3)
 endef
 
@@ -29,11 +36,10 @@ equivalence-kvc_quadrant: $(kvc_quadrant_netlist)
 	$(call eqcheck,kvc_quadrant,$(kvc_quadrant_netlist),$(EQCHECK_BUILD)/kvc_quadrant,)
 
 # BAD INPUT
-# A copy of a level's netlist with one gate changed (tests/cases/eq_changed_gate.json). The check
-# must fail on it, so these targets fail where it passes. The partition's case shows nothing while
-# its proof of the unchanged netlist ends undecided (signoff/pending, equivalence).
+# A copy of a level's netlist with one gate changed (tests/cases/eq_changed_gate.json). The checker
+# must find the difference, so these targets fail where it proves the copy or ends with no answer.
 equivalence-bad-kvc_vault: $(kvc_vault_netlist)
-	! $(call eqcheck,kvc_vault,$(kvc_vault_netlist),$(EQCHECK_BUILD)/changed_gate,tests/cases/eq_changed_gate.json)
+	$(call eqcheck,kvc_vault,$(kvc_vault_netlist),$(EQCHECK_BUILD)/changed_gate,tests/cases/eq_changed_gate.json)
 
 equivalence-bad-kvc_quadrant: $(kvc_quadrant_netlist)
-	! $(call eqcheck,kvc_quadrant,$(kvc_quadrant_netlist),$(EQCHECK_BUILD)/changed_gate_kvc_quadrant,tests/cases/eq_changed_gate.json)
+	$(call eqcheck,kvc_quadrant,$(kvc_quadrant_netlist),$(EQCHECK_BUILD)/changed_gate_kvc_quadrant,tests/cases/eq_changed_gate.json)
