@@ -26,7 +26,7 @@ define eqcheck
 endef
 
 .PHONY: equivalence equivalence-kvc_vault equivalence-kvc_quadrant equivalence-bad-kvc_vault \
-  equivalence-bad-kvc_quadrant
+  equivalence-bad-kvc_quadrant equivalence-bad-cut-kvc_vault equivalence-bad-row-act-kvc_vault
 equivalence: equivalence-kvc_vault equivalence-kvc_quadrant
 
 equivalence-kvc_vault: $(kvc_vault_netlist)
@@ -40,6 +40,16 @@ equivalence-kvc_quadrant: $(kvc_quadrant_netlist)
 # must find the difference, so these targets fail where it proves the copy or ends with no answer.
 equivalence-bad-kvc_vault: $(kvc_vault_netlist)
 	$(call eqcheck,kvc_vault,$(kvc_vault_netlist),$(EQCHECK_BUILD)/changed_gate,tests/cases/eq_changed_gate.json)
+
+# The partition's first case changes a bit of a precharge wait that only a programmed tRAS, tRTP
+# or tWR far above reset reaches, and the checker ends with no answer on it, so that target fails
+# and stays out of CI. These two cases change the bypass mux ahead of the cut (eq_changed_gate_cut)
+# and a gate ahead of tsv_row_act (eq_changed_gate_row_act).
+equivalence-bad-cut-kvc_vault: $(kvc_vault_netlist)
+	$(call eqcheck,kvc_vault,$(kvc_vault_netlist),$(EQCHECK_BUILD)/changed_gate_cut,tests/cases/eq_changed_gate_cut.json)
+
+equivalence-bad-row-act-kvc_vault: $(kvc_vault_netlist)
+	$(call eqcheck,kvc_vault,$(kvc_vault_netlist),$(EQCHECK_BUILD)/changed_gate_row_act,tests/cases/eq_changed_gate_row_act.json)
 
 equivalence-bad-kvc_quadrant: $(kvc_quadrant_netlist)
 	$(call eqcheck,kvc_quadrant,$(kvc_quadrant_netlist),$(EQCHECK_BUILD)/changed_gate_kvc_quadrant,tests/cases/eq_changed_gate.json)
