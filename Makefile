@@ -194,16 +194,18 @@ check-routed-cases:
 # and the bad cases beside the partition's layout, each level's early run beside the stages
 # after its placement, and the partition's coverage and mutants beside the top's layout. The
 # top's coverage and mutants follow the partition's, because the two side by side with a layout
-# ran the machine out of memory. Each sign-off run has a folder of its own. The top's final
-# netlist is proved equal to its RTL, and a copy with one gate changed must fail. The
-# partition's proof ends undecided and stays out (signoff/pending, equivalence).
+# ran the machine out of memory. Each sign-off run has a folder of its own. Each level's final
+# netlist is proved equal to its RTL, and copies with one gate changed must fail. The partition's
+# first such copy ends with no answer and stays out (signoff/pending, equivalence).
 CI_JOBS ?= 4
 CI_SIGNOFF := build/signoff/ci
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target ci-steps
 
-.PHONY: ci-steps ci-bench ci-cases ci-floorplan ci-routed $(foreach level,$(LEVELS),ci-early-$(level) ci-function-$(level))
-ci-steps: ci-bench ci-cases views ci-floorplan ci-routed $(foreach level,$(LEVELS),ci-early-$(level) ci-function-$(level))
+.PHONY: ci-steps ci-bench ci-cases ci-floorplan ci-routed ci-equivalence-kvc_vault \
+  $(foreach level,$(LEVELS),ci-early-$(level) ci-function-$(level))
+ci-steps: ci-bench ci-cases views ci-floorplan ci-routed ci-equivalence-kvc_vault \
+  $(foreach level,$(LEVELS),ci-early-$(level) ci-function-$(level))
 
 ci-bench:
 	signoff run signoff/kvc_vault.toml --only lock,design,bench --out $(CI_SIGNOFF)/kvc_vault.bench
@@ -229,6 +231,11 @@ ci-routed: $(foreach level,$(LEVELS),$(call stamp,$(level),views))
 	$(MAKE) --no-print-directory check-routed
 	$(MAKE) --no-print-directory equivalence-kvc_quadrant
 	$(MAKE) --no-print-directory equivalence-bad-kvc_quadrant
+
+ci-equivalence-kvc_vault: $(call stamp,kvc_vault,views)
+	$(MAKE) --no-print-directory equivalence-kvc_vault
+	$(MAKE) --no-print-directory equivalence-bad-cut-kvc_vault
+	$(MAKE) --no-print-directory equivalence-bad-row-act-kvc_vault
 
 ci-function-kvc_vault: $(call stamp,kvc_vault,views)
 	signoff run signoff/kvc_vault.toml --only coverage,mutants --out $(CI_SIGNOFF)/kvc_vault.function -j 4
