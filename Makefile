@@ -196,7 +196,7 @@ check-routed-cases:
 # top's coverage and mutants follow the partition's, because the two side by side with a layout
 # ran the machine out of memory. Each sign-off run has a folder of its own. Each level's final
 # netlist is proved equal to its RTL, and copies with one gate changed must fail. The partition's
-# first such copy ends with no answer and stays out (signoff/pending, equivalence).
+# first such copy ends with no answer and stays out (signoff/pending, equivalence_bad_case).
 CI_JOBS ?= 4
 CI_SIGNOFF := build/signoff/ci
 ci:

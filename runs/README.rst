@@ -27,6 +27,9 @@ fourth whole sign-off      vault  sign-off     +5.4       0            +0.3     
 fourth, before vault (16)  top    sign-off     +59.9      0            +4.6       n/a      0      10,741
 fourth, second (18)        top    sign-off     n/a        n/a          n/a        n/a      n/a    10,741
 fourth flat timing         all    own check    +42.1      0            +7.0 (17)  n/a      n/a    n/a
+fifth whole sign-off (19)  vault  sign-off     +5.4       0            +0.3       n/a      0      11,017
+fifth whole sign-off (19)  top    sign-off     +59.9      0            +4.6       n/a      0      10,741
+fifth flat timing          all    own check    +42.1      0            +7.0 (17)  n/a      n/a    n/a
 =========================  =====  ===========  =========  ===========  =========  =======  =====  ========
 
 (1) all on paths through the partitions' ``tsv_*`` pins, which the partition's timing view times
@@ -48,7 +51,8 @@ for the equivalence proof; run on a new machine before the partition's own run, 
 (no run of the partition had judged its GDS) and power and IR left the vaults out; every other
 check passed. (17) shift mode at FF; the own checks pass. (18) after the partition's run; 26
 checks passed, and it was stopped with DRC and levels still running, so it has no
-verdict.
+verdict. (19) both levels on one commit and one build, with the benches that answer the mutant
+survivors; the build's files equal a clean CI build of ``a8b6c1a``.
 
 Timing in the routed rows is the flow's own report on extracted parasitics with propagated
 clocks, and in the sign-off rows the sign-off command's.
@@ -68,6 +72,12 @@ Records:
   vaults' pins, own checks.
 * signoff_fourth.rst: the top's netlist proved equal to its RTL, the top laid out again with
   ``u_cfg`` ungated, fourth whole sign-off of both levels, own checks, CI on a clean checkout.
+* clocks_both_corners.rst: insertion per clock and per vault, skew and clock slew at SS and FF.
+* ci_time.rst: CI with its steps side by side, timed on a clean clone.
+* mutants_kvc_vault.rst: tests and proofs for the partition's mutant survivors.
+* mutants_kvc_quadrant.rst: tests and proofs for the quadrant's mutant survivors.
+* equivalence_kvc_vault.rst: the partition's proof, decided with ck_dram cut at its gate.
+* signoff_fifth.rst: SIGNOFF PASS of both levels on one commit, own checks, simulations.
 
 Pictures: kvc_vault_routed.png and kvc_quadrant_routed.png are the routed levels of the build
 judged in signoff_third.rst (both levels of commit ``852456e``). kvc_vault_placed.png and

@@ -1,19 +1,19 @@
 name,figure,value
 kvc_quadrant,bench_stream_gbps,10
-kvc_quadrant,cell_area_um2,10788.4
+kvc_quadrant,cell_area_um2,10741.3
 kvc_quadrant,core_area_um2,121072
 kvc_quadrant,die_area_um2,122602
-kvc_quadrant,excepted_endpoints,13797
+kvc_quadrant,excepted_endpoints,13761
 kvc_quadrant,exceptions,15
-kvc_quadrant,hold_slack_ns,0.005396
+kvc_quadrant,hold_slack_ns,0.004644
 kvc_quadrant,max_delays_ns,2.4
 kvc_quadrant,multicycles,3
 kvc_quadrant,period_ns,0.8
-kvc_quadrant,power_mw,296.598
-kvc_quadrant,setup_slack_ns,0.061829
-kvc_quadrant,synth_cells,43598
-kvc_quadrant,timed_endpoints,116636
-kvc_quadrant,wire_length_um,747429
+kvc_quadrant,power_mw,296.602
+kvc_quadrant,setup_slack_ns,0.059855
+kvc_quadrant,synth_cells,43866
+kvc_quadrant,timed_endpoints,116022
+kvc_quadrant,wire_length_um,730610
 kvc_vault,bench_stream_gbps,10
 kvc_vault,cell_area_um2,11016.9
 kvc_vault,core_area_um2,17641.4
