@@ -19,8 +19,8 @@ signed off in runs/signoff_fifth.rst.
 
 Both levels are **signed off** on one commit: the sign-off command gave SIGNOFF PASS to the
 partition and then to the top, each run whole on the final files of one build
-(runs/signoff_fifth.rst, commit `2decfae`; later commits change only records and documents). Both levels are routed to GDS at full size and at the
-real clocks. The RTL is frozen at commit `c6199bb` with one coding change for the sign-off's RTL
+(runs/signoff_fifth.rst, commit `2decfae`; later commits change only records and documents).
+Both levels are routed to GDS at full size and at the real clocks. The RTL is frozen at commit `c6199bb` with one coding change for the sign-off's RTL
 reader (`e8bdc3c`, function unchanged), and the outline is given in doc/plan.rst (Floorplan,
 Outline at RTL freeze): vault 100.71 x 181.17 um, die 428.84 x 285.89 um, both within the
 die-area goals of the locked limits.
@@ -32,7 +32,7 @@ Closed:
 * benches: vault 12 runs, quadrant 12, stream figure 10.00 GB/s at both levels; coverage
   99.8% of lines and 98.7% of branches (vault), 99.7% and 98.8% (quadrant); mutants 29 of 30
   and 18 of 20 in control logic (vault), 26 of 30 and 20 of 20 (quadrant), all in CI; of the
-  survivors, four are proved or argued equivalent (runs/mutants_kvc_vault.rst,
+  survivors, five are proved or argued equivalent (runs/mutants_kvc_vault.rst,
   runs/mutants_kvc_quadrant.rst), and the proofs run in CI (`make mutant-proofs`);
 * SIGNOFF PASS at both levels, goals included (Targets below);
 * equivalence at both levels in CI: each final netlist is proved equal to its RTL by the
@@ -55,6 +55,8 @@ Open:
   reset register read inverted, which shows only with clock delays or in shift mode, whose
   function the specification leaves undefined). The proof of the partition's 102 rests on one
   fact (A2) that is argued, not proved; 15 and 19 of the quadrant are argued, not proved.
+* Hand-off: the make target for the views, the black-box views of the link PHY and the TSV
+  array, up-to-date integration notes and the release from a clean rebuild are not started.
 * The TSV and link paths rest on the specification's budgets, and the register files and SRAMs
   on typical-only models, so their timing, power and IR figures are estimates.
 
