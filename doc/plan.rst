@@ -631,7 +631,10 @@ Clock gates (``ICGx1``) are inferred by synthesis, and the large enables are ins
 ``kvc_clock_gate``. Their test enable is ``scan_en``. At the top the registers of ``u_cfg`` get no inferred
 gate and keep their enable multiplexers, so that the equivalence checker can prove the top's
 netlist (Design tools, Equivalence): most of them are clocked by ck_cfg behind the divider's own
-gate, and a second gate there leaves the proof undecided. The vault's ck_dram registers keep their inferred gates.
+gate, and a second gate there left the proof undecided. The vault's ck_dram registers keep their
+inferred gates, and the vault's proof cuts both designs at the divider gate's output instead, so
+that ck_dram is a clock of the proof. The same cut at the ck_cfg gate could let ``u_cfg`` take
+gates again, which needs a new synthesis and layout of the top and has not been tried.
 SLVT cells may make up at most 28% of the cells at each level.
 
 
