@@ -273,6 +273,7 @@ kvc_vault_picture_resolution := 0.25
 kvc_vault_picture_hidden := M5 V4
 kvc_quadrant_picture_lefs := $(KIT)/lef/fakeram_256x128.lef $(BUILD)/kvc_vault/kvc_vault.lef
 kvc_quadrant_picture_resolution := 0.5
+kvc_quadrant_picture_hidden := M4 M5 M6 M7 M8 M9 V3 V4 V5 V6 V7 V8
 
 .PHONY: $(foreach level,$(LEVELS),pictures-$(level))
 pictures: $(foreach level,$(LEVELS),pictures-$(level))

@@ -79,8 +79,10 @@ Records:
 * equivalence_kvc_vault.rst: the partition's proof, decided with ck_dram cut at its gate.
 * signoff_fifth.rst: SIGNOFF PASS of both levels on one commit, own checks, simulations.
 
-Pictures: kvc_vault_routed.png and kvc_quadrant_routed.png are the routed levels of the build
-judged in signoff_third.rst (both levels of commit ``852456e``). kvc_vault_placed.png and
+Pictures: kvc_quadrant_routed.png is the routed top of the build signed off in signoff_fifth.rst,
+drawn with M4 and the layers above it hidden (``make pictures``). kvc_vault_routed.png is the
+routed partition of the build judged in signoff_third.rst (commit ``852456e``), whose final files
+are those of the signed-off build. kvc_vault_placed.png and
 kvc_quadrant_placed.png are the placed stage of the build of the frozen RTL recorded in
 layout_first.rst (flow of commit ``9b717e6``, with the clock-gate net names of ``fd7dc93``). The depth-56 rows come from the clean-checkout CI run at commit
 ``9d7a215``; the depth-48 rows from the working tree before the flow's first commit. signoff.csv

@@ -11,9 +11,11 @@ register-file macros each).
 
 ![Routed quadrant](runs/kvc_quadrant_routed.png)
 
-The picture is the routed top with the four routed vaults along the north edge and the empty
-keep-out below vault 2, from the build recorded in runs/signoff_fourth.rst, which is the build
-signed off in runs/signoff_fifth.rst.
+The picture is the routed top with M4 and the layers above it hidden: the four routed vaults
+along the north edge, the eight SRAMs of the ingress and egress buffers, four at each end of the
+south half, the empty keep-out below vault 2, and the top's cells with their M1 to M3 wiring
+between them. It is drawn from the build signed off in runs/signoff_fifth.rst; the clock tree is
+not marked apart.
 
 ## Status
 
