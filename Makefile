@@ -258,6 +258,7 @@ signoff: all
 
 include tests/tests.mk
 include tools/equivalence.mk
+include flow/handoff.mk
 
 # PICTURES
 # The layout tool draws no pictures, so the open one draws each level placed and routed.

@@ -78,6 +78,7 @@ Records:
 * mutants_kvc_quadrant.rst: tests and proofs for the quadrant's mutant survivors.
 * equivalence_kvc_vault.rst: the partition's proof, decided with ck_dram cut at its gate.
 * signoff_fifth.rst: SIGNOFF PASS of both levels on one commit, own checks, simulations.
+* handoff_first.rst: the hand-off views of both levels and their stand-alone SDC.
 
 Pictures: kvc_quadrant_routed.png is the routed top of the build signed off in signoff_fifth.rst,
 drawn with M4 and the layers above it hidden (``make pictures``). kvc_vault_routed.png is the

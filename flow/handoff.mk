@@ -1,0 +1,67 @@
+# HAND-OFF VIEWS
+HANDOFF_DIR ?= build/handoff
+HANDOFF_MODES := func shift
+
+HANDOFF_CELL_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+kvc_vault_handoff_lefs := $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeregfile_64x64.lef
+kvc_vault_handoff_libs := $(REGISTER_FILE_LIBS)
+kvc_quadrant_handoff_lefs := $(KIT)/lef/fakeram_256x128.lef $(BUILD)/kvc_vault/kvc_vault.lef
+kvc_quadrant_handoff_libs := $(SRAM_LIBS) $(BUILD)/kvc_vault/kvc_vault_SS.lib
+
+# Build file and hand-off name of each copied view, $(1) level
+handoff_copies = final.gds:$(1).gds $(1).lef:$(1).lef \
+  $(1)_SS.lib:$(1)_SS.lib $(1)_TT.lib:$(1)_TT.lib $(1)_FF.lib:$(1)_FF.lib \
+  final.v:$(1).v final.spef:$(1).spef final.def:$(1).def
+
+handoff_files = $(foreach pair,$(call handoff_copies,$(1)),$(HANDOFF_DIR)/$(1)/$(lastword $(subst :, ,$(pair)))) \
+  $(HANDOFF_DIR)/$(1)/$(1).odb $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc)
+
+# $(1) level, $(2) build file, $(3) hand-off name
+define handoff_copy
+$(HANDOFF_DIR)/$(1)/$(3): $(2) $(call stamp,$(1),views)
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# The port budgets of the project's constraints follow the routed tree through sign-off's helper.
+# Each mode is read once on the routed level and its SPEF at SS, and the copy names the
+# reference register that the helper chose there. Sign-off extracts its own parasitics and
+# chooses again at each corner, so its register can differ by a few picoseconds of arrival.
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: constraints/$(1)_$(2).sdc flow/common/handoff_sdc.tcl $(call stamp,$(1),views)
+	mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+	HANDOFF_LEFS="$(HANDOFF_CELL_LEFS) $($(1)_handoff_lefs)" \
+	HANDOFF_LIBS="$(SS_CELL_LIBS) $($(1)_handoff_libs)" \
+	HANDOFF_DEF=$(BUILD)/$(1)/final.def HANDOFF_SPEF=$(BUILD)/$(1)/final.spef HANDOFF_CORNER=SS \
+	HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_OUT=$$@.part \
+	  openroad -exit -no_init -threads 1 flow/common/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$(1)_$(2).log 2>&1 \
+	  || (tail -20 $(HANDOFF_DIR)/logs/$(1)_$(2).log; false)
+	mv $$@.part $$@
+endef
+
+define handoff_level
+$(foreach pair,$(call handoff_copies,$(1)),\
+  $(eval $(call handoff_copy,$(1),$(BUILD)/$(1)/$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))
+$(eval $(call handoff_copy,$(1),$(call results,$(1),eco)/6_final.odb,$(1).odb))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(1),$(mode))))
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+# MANIFEST
+# Written afresh on every call, so that it names the commit of the checkout that ran it.
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+	( echo "# Kirkenes-VC hand-off views"; \
+	  echo "commit $$(git rev-parse HEAD)"; \
+	  changes=$$(git status --porcelain | wc -l); \
+	  if [ $$changes -gt 0 ]; then echo "note the checkout differs from the commit in $$changes files"; fi; \
+	  echo "readme ASAP7 has one set of RC rules, so each level has one SPEF, for the slow and the fast corner alike"; \
+	  echo "readme port budgets in LEVEL_func.sdc and LEVEL_shift.sdc count from the register nearest the mean clock arrival, chosen on this SPEF at SS"; \
+	  echo "readme LEVEL.odb is the layout tool's own database, and LEVEL.def the same layout for other tools"; \
+	  echo "# sha256 bytes file"; \
+	  cd $(HANDOFF_DIR) && for file in $$(find $(LEVELS) -type f ! -name '*.part' | sort); do \
+	    echo "$$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file"; done \
+	) > $(HANDOFF_DIR)/manifest.txt.part
+	mv $(HANDOFF_DIR)/manifest.txt.part $(HANDOFF_DIR)/manifest.txt
+	cat $(HANDOFF_DIR)/manifest.txt

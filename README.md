@@ -57,8 +57,11 @@ Open:
   reset register read inverted, which shows only with clock delays or in shift mode, whose
   function the specification leaves undefined). The proof of the partition's 102 rests on one
   fact (A2) that is argued, not proved; 15 and 19 of the quadrant are argued, not proved.
-* Hand-off: the make target for the views, the black-box views of the link PHY and the TSV
-  array, up-to-date integration notes and the release from a clean rebuild are not started.
+* Hand-off: `make handoff` builds each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
+  databases and stand-alone SDC of both modes with a manifest (runs/handoff_first.rst); the
+  stand-alone SDC's port references are within 5.7 ps of the sign-off's, not equal. The
+  black-box views of the link PHY and the TSV array, up-to-date integration notes and the
+  release from a clean rebuild are not started.
 * The TSV and link paths rest on the specification's budgets, and the register files and SRAMs
   on typical-only models, so their timing, power and IR figures are estimates.
 
