@@ -52,3 +52,8 @@ would risk the memory that one machine has (the two function runs and a layout a
 out of memory before). CI therefore stays above its aim at about 53 minutes. The mutant proofs
 of the partition (about 70 s) joined CI after this run, beside the layout, so they add nothing
 to the path.
+
+A second clean clone, of commit ``1c59e77`` (09:10 to 09:59), ran the same steps with the
+partition's equivalence proof and its two bad cases (beside the top's layout) and the mutant
+proofs with their controls (beside the partition's layout) added. It passed (exit 0) in
+48 min 57 s, on a machine that nothing else loaded this time.
