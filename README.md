@@ -21,7 +21,8 @@ not marked apart.
 
 Both levels are **signed off** on one commit: the sign-off command gave SIGNOFF PASS to the
 partition and then to the top, each run whole on the final files of one build
-(runs/signoff_fifth.rst, commit `2decfae`; later commits change only records and documents).
+(runs/signoff_fifth.rst, commit `2decfae`; later commits change no input of the sign-off or of
+the layout).
 Both levels are routed to GDS at full size and at the real clocks. The RTL is frozen at commit `c6199bb` with one coding change for the sign-off's RTL
 reader (`e8bdc3c`, function unchanged), and the outline is given in doc/plan.rst (Floorplan,
 Outline at RTL freeze): vault 100.71 x 181.17 um, die 428.84 x 285.89 um, both within the
