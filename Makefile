@@ -244,13 +244,34 @@ ci-function-kvc_quadrant: ci-function-kvc_vault
 	signoff run signoff/kvc_quadrant.toml --only coverage,mutants --out $(CI_SIGNOFF)/kvc_quadrant.function -j 6
 
 # SIGN-OFF
-# Each level whole, one at a time, then the own checks and the netlist simulations. Every step
-# runs before the target fails.
-.PHONY: signoff
-signoff: all
+# Each level whole, then the own checks, the netlist simulations and the equivalence proofs.
+# The partition's sign-off runs beside the top's layout, which needs a few gigabytes, but never
+# beside the top's sign-off, since the two together would not fit in memory. Every step runs
+# before the target fails, and each level's verdict is kept in a status file until the end.
+SIGNOFF_STATUS := build/signoff/status
+SIGNOFF_JOBS_kvc_vault ?= 6
+SIGNOFF_JOBS_kvc_quadrant ?= 8
+
+.PHONY: signoff signoff-levels $(foreach level,$(LEVELS),signoff-whole-$(level))
+signoff-whole-kvc_vault: $(call stamp,kvc_vault,views)
+signoff-whole-kvc_quadrant: $(call stamp,kvc_quadrant,views) signoff-whole-kvc_vault
+$(foreach level,$(LEVELS),signoff-whole-$(level)):
+	mkdir -p $(SIGNOFF_STATUS)
 	status=0; \
-	signoff run signoff/kvc_vault.toml --record -j 4 || status=1; \
-	signoff run signoff/kvc_quadrant.toml --record -j 4 || status=1; \
+	signoff run signoff/$(@:signoff-whole-%=%).toml --record -j $(SIGNOFF_JOBS_$(@:signoff-whole-%=%)) || status=$$?; \
+	echo $$status > $(SIGNOFF_STATUS)/$(@:signoff-whole-%=%)
+
+signoff-levels: all signoff-whole-kvc_quadrant
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	status=0; \
+	$(MAKE) --no-print-directory -j 2 signoff-levels || status=1; \
+	for level in $(LEVELS); do \
+	  level_status=$$(cat $(SIGNOFF_STATUS)/$$level 2>/dev/null || echo missing); \
+	  echo "$$level sign-off exit status: $$level_status"; \
+	  [ "$$level_status" = 0 ] || status=1; \
+	done; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k simulations || status=1; \
 	$(MAKE) -k equivalence || status=1; \
