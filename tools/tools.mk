@@ -124,10 +124,12 @@ endef
 
 # Liberty views at SS, TT and FF and the abstract of a routed level, $(1) level, $(2) flow
 # folder, $(3) database, $(4) parasitics. Each corner is written in a session of its own, with
-# the flow's corners turned off.
+# the flow's corners turned off. The flow's single corner reads the partition's view from
+# VAULT_LIB, so the top's view of each corner names the partition's view of that corner.
 define write_view
 	$(call orfs_make,$(1),$(2),$(BUILD)/$(1)/synth/$(1).v) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) \
 	  CORNERS= CORNER=$(5) VIEW_CORNER=$(6) VIEW_DATABASE=$(3) VIEW_SPEF=$(4) \
+	  VAULT_LIB=$(abspath $(BUILD)/kvc_vault/kvc_vault_$(6).lib) \
 	  VIEW_SDC=$(abspath $(BUILD)/$(1)/views.sdc) VIEW_OUT=$(abspath $(BUILD)/$(1))/$(1)_$(6).lib \
 	  > $(BUILD)/$(1)/views_$(6).log 2>&1 || (tail -20 $(BUILD)/$(1)/views_$(6).log; false)
 endef
