@@ -215,6 +215,7 @@ ci-cases:
 	$(MAKE) --no-print-directory check-routed-cases
 	$(MAKE) --no-print-directory checks-cases
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-cases mutant-proofs-m10
+	$(MAKE) --no-print-directory simulations-models simulations-models-bad
 
 # Phony targets take no pattern rule, so each level's early run is written out.
 define ci_early
@@ -280,6 +281,7 @@ signoff:
 include tests/tests.mk
 include tools/equivalence.mk
 include flow/handoff.mk
+include blackbox/models.mk
 
 # PICTURES
 # The layout tool draws no pictures, so the open one draws each level placed and routed.

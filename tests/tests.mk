@@ -59,6 +59,7 @@ scan-shift-broken-link: $(kvc_vault_netlist)
 	  tests/scan_shift/run.sh kvc_vault $(kvc_vault_netlist)
 
 .PHONY: simulations
-simulations: divider-phase four-state-rtl four-state-netlist scan-shift
+simulations: divider-phase four-state-rtl four-state-netlist scan-shift simulations-models \
+  simulations-models-bad
 
 include tests/mutant_proofs/proofs.mk
