@@ -232,6 +232,7 @@ ci-routed: $(foreach level,$(LEVELS),$(call stamp,$(level),views))
 	$(MAKE) --no-print-directory check-routed
 	$(MAKE) --no-print-directory equivalence-kvc_quadrant
 	$(MAKE) --no-print-directory equivalence-bad-kvc_quadrant
+	$(MAKE) --no-print-directory checks-blackbox checks-blackbox-bad
 
 ci-equivalence-kvc_vault: $(call stamp,kvc_vault,views)
 	$(MAKE) --no-print-directory equivalence-kvc_vault
@@ -282,6 +283,7 @@ include tests/tests.mk
 include tools/equivalence.mk
 include flow/handoff.mk
 include blackbox/models.mk
+include blackbox/blackbox.mk
 
 # PICTURES
 # The layout tool draws no pictures, so the open one draws each level placed and routed.

@@ -56,7 +56,8 @@ checks_floorplan = log=$(CHECKS_OUT)/$(3).log; \
   grep -hE '^(pass|FAIL|note) |^Error' $$log || { echo "FAIL $(3): no verdict in $$log"; status=1; }
 
 .PHONY: checks checks-timing checks-clocks checks-slvt checks-floorplan checks-ir checks-placed checks-cases
-checks: checks-timing checks-clocks checks-slvt checks-floorplan checks-ir
+checks: checks-timing checks-clocks checks-slvt checks-floorplan checks-ir checks-blackbox \
+  checks-blackbox-bad
 
 checks-timing:
 	mkdir -p $(CHECKS_OUT)
