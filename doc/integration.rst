@@ -1,134 +1,757 @@
 Kirkenes-VC integration notes
 =============================
 
-Kirkenes-VC is one quadrant of the cube's logic die: a 426 x 284 um hard block, ``kvc_quadrant``,
-with the link PHY at its south edge, the four vault TSV arrays at its north edge and the
-configuration network at its west edge. These notes list what the block needs from the die and
-what it hands over. This is a first version. Nothing here has been checked in a die-level run,
-and the physical figures are those of the floorplan as corrected after synthesis and the first
-placement, which may still change until RTL freeze.
+Kirkenes-VC is one quadrant of the cube's logic die, delivered as the hard block ``kvc_quadrant``
+with four placed copies of the hard partition ``kvc_vault``. The link PHY is at its south edge,
+the four vault TSV arrays at its north edge and the configuration network at its west edge. Both
+levels gave SIGNOFF PASS on one build (run record Fifth whole sign-off: both levels on one
+commit), and every figure below comes from that build unless another run is named. The run table
+is in Runs.
 
 Port behaviour and registers are specified in the interface specification. Clocks, resets,
 budgets and the floorplan are derived in the design plan.
 
 
+Outline
+-------
+
+==================  ========================  =======================  ==================  ===========
+Level               Die (um)                  Core (um)                Area (um2)          Goal (um2)
+==================  ========================  =======================  ==================  ===========
+``kvc_quadrant``    428.84 x 285.89           426.65 x 283.77          122,602             122,610
+``kvc_vault``       100.71 x 181.17           98.55 x 179.01           18,246              18,250
+==================  ========================  =======================  ==================  ===========
+
+The core stands 1.08 um inside the die edge at both levels, on rows of 0.27 um and sites of
+0.054 um. The partition filled 62.9% of its core at floorplan and 70.6% when routed, and the
+quadrant is 78.7% full with its macros (sign-off report of the fifth whole sign-off and the own
+floorplan check of the same run).
+
+The four partitions stand in a row along the north edge, with a 5 um strip of the top's TSV port
+buffers above them (y 280.89 to 285.89 um):
+
+=============  ========================  ====================  ===========
+Instance       x (um)                    y (um)                Orientation
+=============  ========================  ====================  ===========
+``u_vault0``   1.78 to 102.49            99.72 to 280.89       R0
+``u_vault1``   109.97 to 210.68          99.72 to 280.89       R0
+``u_vault2``   218.18 to 318.89          99.72 to 280.89       MY
+``u_vault3``   326.42 to 427.13          99.72 to 280.89       MY
+=============  ========================  ====================  ===========
+
+* The channels between the partitions are 7.48 to 7.53 um wide, and those between the SRAMs are
+  8.00 um (own floorplan check, limit 12 um).
+* The eight ``fakeram_256x128`` (16.72 x 84.0 um) stand at y 4.08 um. The ingress buffer's four
+  take x 12.08 to 102.96 um (MY), and the egress buffer's x 336.85 to 427.73 um (R0).
+* The keep-out for the quadrant's power and thermal TSV field is 60 x 60 um at x 238.53 to
+  298.53 um, y 12 to 72 um. It holds no cell and no wire on M1 to M7 (own floorplan check). The
+  M8 and M9 power straps cross it.
+* Signals use M2 to M5 in the partition and M2 to M7 at the top. M8 and M9 carry power only.
+
+
+Pins
+----
+
+Quadrant
+~~~~~~~~
+
+From the abstract ``kvc_quadrant.lef``. Positions are pin centres along the edge.
+
+=====  ==================================================================  =====  =====  ==================
+Edge   Pins                                                                Count  Layer  Position (um)
+=====  ==================================================================  =====  =====  ==================
+south  ``link_rx_*``: data 256, valid 2, ready, credit 2                   261    M5     x 105.0 to 209.3
+south  ``link_tx_*``: data 256, valid 2, ready, credit 2                   261    M5     x 219.5 to 326.9
+south  clocks: ``ck_core``, ``ck_link``, ``ck_scan``                       3      M5     x 215.3, 225.5, 225.8
+south  resets: ``rst_link_n``, ``rst_core_n``                              2      M5     x 189.0, 194.9
+south  test and scan: ``test_mode``, ``scan_en``, ``scan_in[19:0]``,       42     M5     x 184.4 to 244.3
+       ``scan_out[19:0]``
+west   ``cfg_*``: ``cfg_ck``, valid, write, addr 11, wdata 32, ack,        79     M4     y 4.0 to 43.8
+       rdata 32
+north  ``tsvN_*`` for N = 0 to 3, 329 each                                 1,316  M5     above each vault
+east   none
+=====  ==================================================================  =====  =====  ==================
+
+``ck_core`` is at the centre of the south edge with ``scan_en`` beside it. The test, clock and
+reset pins lie among the inner ends of the two link groups.
+
+Each ``tsvN_*`` pin stands straight above the matching pin of its partition, so the groups of
+vaults 2 and 3 are mirrored:
+
+=======  ==================  ===============  ====================  ======================
+Group    Span (um)           ``tsvN_ck``      ``tsvN_wdata``        ``tsvN_rdata``
+=======  ==================  ===============  ====================  ======================
+tsv0     x 3.8 to 100.5      x 53.05          x 67.2 to 100.5       x 72.4 to 91.7
+tsv1     x 112.0 to 208.7    x 161.24         x 175.4 to 208.7      x 180.6 to 199.9
+tsv2     x 220.2 to 316.9    x 267.61         x 220.2 to 253.5      x 228.9 to 248.2
+tsv3     x 328.4 to 425.1    x 375.85         x 328.4 to 361.7      x 337.2 to 356.5
+=======  ==================  ===============  ====================  ======================
+
+The supply pins are the M9 straps of the grid, 43 per net, 1.6 um wide and full height, VSS at
+x 3.08 um and VDD at x 5.68 um and every 10 um after. The abstract also carries the grid below
+them.
+
+Partition
+~~~~~~~~~
+
+From the abstract ``kvc_vault.lef``, in the partition's own frame (R0). The last column gives the
+same pins as placed in the quadrant.
+
+=====  ============================================  =====  =====  ================  ==========================
+Edge   Pins                                          Count  Layer  x, own (um)       x in the quadrant (um)
+=====  ============================================  =====  =====  ================  ==========================
+south  ``req_*``, ``rsp_*``, ``reg_*``               337    M5     45.3 to 98.7      v0 47.1 to 100.5,
+                                                                                     v1 155.3 to 208.7,
+                                                                                     v2 220.2 to 273.6,
+                                                                                     v3 328.4 to 381.8
+south  clock and reset: ``ck_core``,                 2      M5     76.04, 75.76      ``ck_core`` at v0 77.82,
+       ``rst_core_n``                                                                v1 186.01, v2 242.85,
+                                                                                     v3 351.09
+south  test and scan: ``test_mode``, ``scan_en``,    10     M5     75.0 to 76.0      beside ``ck_core``
+       ``scan_in[3:0]``, ``scan_out[3:0]``
+north  ``tsv_*``                                     329    M5     2.0 to 98.7       straight below ``tsvN_*``
+=====  ============================================  =====  =====  ================  ==========================
+
+The south pins lie at y 0, which is y 99.72 um in the quadrant, and the north pins at y 280.89
+um. The supply pins are 117 M5 straps per net, 0.12 um wide, over the full height, which the top
+reaches with via stacks from its M8 straps.
+
+
 Clocks
 ------
 
-==============  ============  ==================================================================
-Clock           Frequency     Provided by the die
-==============  ============  ==================================================================
-``ck_core``     1.25 GHz      die PLL, at the south-centre pin, running during reset
-``ck_link``     937.5 MHz     link PHY deserializer, asynchronous, running during reset
-``ck_scan``     100 MHz       tester, used only with ``test_mode`` = 1
-==============  ============  ==================================================================
+===============  =========  ====  ===================================  ===========  =======================
+Pin              Level      Dir   Clock, functional                    Period       Clock, shift
+===============  =========  ====  ===================================  ===========  =======================
+``ck_core``      quadrant   in    ``ck_core``                          800 ps       not used
+``ck_link``      quadrant   in    ``ck_link``, asynchronous            1,066.67 ps  not used
+``ck_scan``      quadrant   in    not used                             10 ns        ``ck_scan``
+``cfg_ck``       quadrant   out   ``ck_cfg_fwd``, ck_core / 4          3.2 ns       ``ck_scan_cfg``
+``tsvN_ck``      quadrant   out   ``ck_dram_fwdN``, ck_core / 2        1.6 ns       ``ck_scan_fwdN``
+``ck_core``      partition  in    ``ck_core``                          800 ps       ``ck_scan``
+``tsv_ck``       partition  out   ``ck_dram_fwd``, ck_core / 2         1.6 ns       ``ck_scan_fwd``
+===============  =========  ====  ===================================  ===========  =======================
 
-The block makes ck_dram (625 MHz, in each vault) and ck_cfg (312.5 MHz) from ``ck_core`` and
-forwards them on ``tsvN_ck`` and ``cfg_ck``. The die must not time ``cfg_*`` or ``tsvN_*``
-against ``ck_core``. ``test_mode`` is static and is 0 in functional operation.
+ck_dram is generated in each partition on ``u_clock.u_gate.u_icg/GCLK``, and ck_cfg at the top on
+``u_clock_reset.u_cfg_gate.u_icg/GCLK``. Setup uncertainty is 3% of each period (24, 32, 48 and
+96 ps) and 300 ps on ck_scan. Hold uncertainty is 8 ps. ``ck_core`` and ``ck_link`` must run while
+either reset is asserted, because the resets are synchronized on them.
 
-Both ``ck_core`` and ``ck_link`` must run while a reset is asserted, because the resets are
-synchronized by their flops and the reset pipeline runs on ``ck_core``.
+Latency at the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every port budget but those of the TSV ports counts from the mean clock arrival at the registers
+of its clock, so the insertion behind a clock pin is what the level above must plan with. The mean arrivals from the
+clock pin are those of the sign-off report of the fifth whole sign-off:
+
+=============================  =========  ========  ========  ========
+Clock                          Pin        SS (ps)   TT (ps)   FF (ps)
+=============================  =========  ========  ========  ========
+quadrant ck_core               ck_core    533.0     392.1     311.1
+quadrant ck_link               ck_link    540.3     394.3     309.5
+quadrant ck_cfg                ck_core    534.4     384.0     298.4
+quadrant ck_scan, shift        ck_scan    563.9     412.2     324.4
+partition ck_core              ck_core    345.2     264.6     220.8
+partition ck_dram              ck_core    353.5     268.1     222.8
+partition ck_scan, shift       ck_core    342.9     263.8     221.2
+=============================  =========  ========  ========  ========
+
+The partition expects ck_core at its pin about 200 ps after the top's pin (design plan, Clock
+trees). The top reaches the four pins through a trunk from the clock mux at the south centre and
+an H of equal arms, all placed by hand. Flat timing gives 176 to 181 ps (early) and 202 to 208 ps
+(late) at the four pins at SS, and 117 to 121 ps (early) at FF (own flat timing check of the fifth
+whole sign-off).
+
+The top's own registers are balanced to the partition's registers after its tree is built. The
+clock tree step reads the partition's timing view, whose latest clock path is 371.0 ps behind
+the pin at SS, takes the partition's mean 30 ps below that and adds the 204.8 ps it estimates at
+the pins, which gives a target of 545.7 ps. The ck_core, ck_link and ck_cfg register trees then
+got 12, 19 and 8 delay buffers ahead of them (log of the clock tree step). The ck_cfg divider is
+clocked from the root of the tree, ahead of its registers, which the top's sign-off configuration
+lists as a clock offset with its reason.
+
+A top that places the partition anew must give it ck_core with the same lead. The partition's
+view gives its ck_core pin a latest clock tree path of 368 to 377 ps at SS, 281 to 289 ps at TT and
+235 to 242 ps at FF, for input slews of 0 to 40 ps. The earliest, 20 to 29 ps at SS, is the
+divider's register next to the pin.
+
+The forwarded clocks leave ahead of their registers. ``tsv_ck`` is taken from the ck_dram tree
+where it leads the TSV registers' mean clock by at least 25 ps at SS (36.4 ps reached, design
+review, row R32). In the quadrant's SS view ``tsvN_ck`` follows ``ck_core`` by 511 to 514 ps and
+``cfg_ck`` by 529 ps, at the smallest slew and load.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+Measured from the top's clock pin in functional mode by the own clock check, flat with the four
+partitions linked from their netlist and parasitics (run record Clock trees at both corners,
+repeated line for line in the fifth whole sign-off). The figure is the latest register.
+
+===========================  =======  ========  ========
+Clock                        Limit    SS (ps)   FF (ps)
+===========================  =======  ========  ========
+ck_core                      650 ps   553.3     346.5
+ck_dram, ``u_vault0``        765 ps   553.8     342.8
+ck_dram, ``u_vault1``        765 ps   551.7     340.9
+ck_dram, ``u_vault2``        765 ps   557.2     345.1
+ck_dram, ``u_vault3``        765 ps   557.1     344.9
+ck_cfg                       765 ps   534.7     296.6
+ck_link                      none     555.9     320.0
+===========================  =======  ========  ========
+
+=====================================  =======  ========  ========
+Skew                                   Limit    SS (ps)   FF (ps)
+=====================================  =======  ========  ========
+ck_core in the top                     60 ps    28.7      20.6
+ck_link in the top                     60 ps    26.5      18.9
+ck_cfg in the top                      60 ps    2.5       2.1
+ck_core in each partition              60 ps    32.8      22.2
+ck_dram in each partition              60 ps    29.5      24.5
+ck_core across the levels              120 ps   38.3      49.2
+ck_core to ck_dram at crossings        60 ps    34.0      32.8 to 37.0
+=====================================  =======  ========  ========
+
+Every pin of the clock trees is within its slew limit at SS and FF in both modes. Our constraints
+set no clock-path limit, so cells are held to 320 ps and macro clock pins to 227 ps. The tightest
+pin is a register file's write clock at 32.4 ps (SS).
 
 
-Resets
-------
+Resets and start-up
+-------------------
 
-``rst_core_n`` and ``rst_link_n`` are asynchronous and active low. Either may be asserted alone or
-both together, and each must stay low for at least 40 ck_core cycles (32 ns). The design plan,
-section Resets, gives the derivation and what each reset clears.
+==============  =============  ============================  ==========================================
+Reset           Pin            Minimum length                Timing at the pin
+==============  =============  ============================  ==========================================
+``rst_core_n``  quadrant       40 ck_core cycles (32 ns)     asynchronous, active low, 800 ps maximum
+                                                             delay to the synchronizers, no hold check
+``rst_link_n``  quadrant       40 ck_core cycles (32 ns,     as ``rst_core_n``
+                               30 ck_link cycles)
+``rst_core_n``  partition      set by the top's reset        synchronous on ck_core, 576 ps input delay
+                               pipeline (stage s4)           like the bus inputs
+==============  =============  ============================  ==========================================
 
-* ``rst_core_n`` resets the whole quadrant and restarts the link. Requests and responses in
-  flight are lost, and ``cfg_ck`` and every ``tsvN_ck`` stop while the dividers are held.
-* ``rst_link_n`` resets the link side and restarts the link. The vaults and the configuration
-  port go on working, and requests already in the vaults are finished with no response.
+The lengths are those of the interface specification, section Resets at the ports, and the design
+plan (Resets, Minimum length) derives them. The benches hold each reset for exactly 40 cycles.
+What each reset clears, and what the ports do during and after it, is in the interface
+specification.
 
-After a core reset each vault needs about 121 ck_dram cycles (at most 200) of start-up before it
-takes requests. Top STATUS (word 0x01) shows link up and each vault's start-up.
+After ``rst_core_n`` rises the reset passes its synchronizer and runs down the reset pipeline on
+ck_core, whose depths count ck_core cycles from the synchronizer's output. The dividers restart at
+depth 5, and the first ck_dram edge out of reset is at depth 14 (11.2 ns). Each partition then
+runs its start-up and raises ``req_ready`` about 121 ck_dram cycles later (about 194 ns), never
+later than 200 (320 ns), with the timing registers at their reset values (interface specification,
+Start-up). The configuration port serves from the first ck_cfg edge out of reset, at depth 27.
+STATUS (word 0x01) shows link up and each vault's start-up done. No run records the start-up time
+as a measured figure. The benches check the quiet wait of 96 ck_dram cycles and the 16 precharges
+that follow it in every vault.
+
+``cfg_ck`` and every ``tsvN_ck`` stay low while the dividers are held, in either mode.
 
 
 Link partner
 ------------
 
-The partner on ``link_rx_*`` and ``link_tx_*`` must follow the link rules of the interface
-specification, section Link. In short:
+The partner on ``link_rx_*`` and ``link_tx_*`` must follow the interface specification, section
+Link:
 
 * It sends a FLIT only while it holds a credit from the quadrant. The quadrant has 1,024 places
   and returns credits on ``link_rx_credit``, at most two a ck_link cycle.
-* It grants credits to the quadrant on ``link_tx_credit``, at most 1,024 at a time.
+* It grants credits on ``link_tx_credit``, at most 1,024 at a time.
 * It takes part in every restart, whether the quadrant's ready or its own fell. While either
   ready is low it sends nothing and drops every credit it holds. Once both are high it counts the
-  quadrant's credits from zero, taking only those returned after that, and grants its own actual
-  free space. It keeps its own ready low for at least 4 ck_link cycles when it restarts.
-* It drops a packet cut by a restart whole. A restart ends every request outstanding at the
-  partner: no response to any of them comes after it, every tag may be reused once both readies
-  are high, and the lines of ended writes and atomics must be taken as unknown.
-* After a restart the quadrant keeps ``link_rx_ready`` low until its vaults have finished the
-  ended requests, which with full vault windows takes hundreds of ck_link cycles. The partner
-  must not time out before that. At the default settings it takes under 30 us in the worst case,
-  a full window of 56 requests served one after another within the starvation bound
-  (AGE_LIMIT + 256 ck_dram cycles each).
+  quadrant's credits from zero and grants its own free space. It keeps its own ready low for at
+  least 4 ck_link cycles.
+* It drops a packet cut by a restart whole. No response to a request outstanding at the restart
+  comes after it, every tag may be reused once both readies are high, and the lines of ended
+  writes and atomics must be taken as unknown.
+* It must not time out while ``link_rx_ready`` stays low after a restart, as the vaults finish the
+  ended requests. With full windows of 56 requests served one after another within the
+  starvation bound (AGE_LIMIT + 256 ck_dram cycles each) that takes under 30 us at the default
+  settings.
 
-The link pins are timed at 430 ps input and output delay against the mean ``ck_link`` arrival.
+The link pins are timed with 430 ps of input and output delay against the mean ck_link arrival
+(540.3 ps behind ``ck_link`` at SS).
 
 
 Configuration network
 ---------------------
 
-The network uses ``cfg_ck`` as its clock for this port. It launches ``cfg_valid``, ``cfg_write``,
-``cfg_addr`` and ``cfg_wdata`` on ``cfg_ck`` and samples ``cfg_ack`` and ``cfg_rdata`` on it, with
-1.76 ns of input and output delay against the mean arrival of ck_cfg. Because ``cfg_ck`` stops
-during a core reset and for a few ck_core cycles after it, the network must tolerate a stopped
-clock and hold an open request until ``cfg_ack``. The request is served after the reset.
+The network clocks the port with ``cfg_ck``. It launches ``cfg_valid``, ``cfg_write``,
+``cfg_addr`` and ``cfg_wdata`` on it and samples ``cfg_ack`` and ``cfg_rdata`` on it, with 1.76 ns
+of input and output delay against the mean ck_cfg arrival. Because ``cfg_ck`` stops during a core
+reset and for a few ck_core cycles after it, the network must hold an open request until
+``cfg_ack``. The request is served after the reset.
 
 
 TSV arrays
 ----------
 
-Each vault drives one array on ``tsvN_*``. The array samples the vault's outputs and launches
+Each partition drives one array on ``tsvN_*``. The array samples the outputs and launches
 ``tsvN_rdata`` and ``tsvN_rdata_valid`` on ``tsvN_ck``.
 
-=========================  ==============================================
-Reference                  Budget at the top port
-=========================  ==============================================
-outputs to the array       560 ps output delay against ``tsvN_ck``
-inputs from the array      720 ps input delay against ``tsvN_ck``
-=========================  ==============================================
+=========================  ==============================================  ==================
+Direction                  Budget at the top port                          Flat slack
+=========================  ==============================================  ==================
+outputs to the array       560 ps output delay against ``tsvN_ck``         setup +407.6 ps SS
+inputs from the array      720 ps input delay against ``tsvN_ck``          hold +27.7 ps FF
+=========================  ==============================================  ==================
+
+The slack is the worst of the four ports in the own flat timing check of the fifth whole
+sign-off. At the partition the budgets are 600 and 760 ps against ``tsv_ck``, which leaves 40 ps
+for the top's port buffer and stub (design plan, TSV ports).
 
 The array counts its timing in ``tsvN_ck`` cycles and must keep its state, open banks included,
 while ``tsvN_ck`` is stopped during a core reset. A core reset postpones refresh by up to one
-T_REFI, which the array must accept as postponed refreshes. The array's read latency must equal
-the vault's T_RL register (default 6 cycles, at most 36).
+T_REFI, which the array must accept as postponed refreshes. Its read latency must equal the
+vault's T_RL register (default 6 cycles, at most 36).
 
 
-Physical interface
-------------------
+Power
+-----
 
-* The outline is 426 x 284 um (3:2) and is fixed at RTL freeze. The four vaults stand in a row
-  along the north edge, with a 5 um strip of the top's TSV port buffers above them.
-* The link, clock, reset and test pins are on the south edge, ``cfg_*`` on the west edge and
-  ``tsvN_*`` on the north edge above each vault.
-* A 60 x 60 um keep-out at x 236.75 to 296.75 um, y 12 to 72 um, centred under vault 2, is
-  left free of cells and of M1 to M7 for the quadrant's power and thermal TSV field.
-* Signals use M1 to M7. M8 and M9 carry power, with pad-sized feed points on the M9 straps on a
-  40 um grid per rail and denser over the SRAM groups. The block's static IR drop from its feed
-  points to every cell is budgeted at 2% at SS. The die's own drop up to the feed points is not
-  part of that budget.
-* The 20 scan chains on ``scan_in`` and ``scan_out`` shift at 100 MHz on ``ck_scan`` with
-  ``scan_en``.
+The package gives the quadrant one array of 16 um bumps at a 20 um pitch over the whole die,
+21 columns by 14 rows centred on it (first centre at x 14.42, y 12.95 um). VDD and VSS alternate
+along every row and column, so each rail has a bump every 40 um along a row, staggered by 20 um
+between rows, 147 bumps per rail. A pad joins every M9 strap of its rail under it, and the
+sign-off takes it as points every 2 um along those straps (2,352 per rail). The points stand in
+the power table of the top's locked limits, as ``flow/kvc_quadrant/bumps.tcl`` writes them from
+the grid.
+
+==========  ======  =============================================================================
+Level       Layer   Grid
+==========  ======  =============================================================================
+partition   M1, M2  rails of 0.018 um on every row
+partition   M5      straps of 0.12 um in VDD and VSS pairs at a 2.88 um pitch, full height (the
+                    supply pins), with pairs at half pitch over the header register file
+partition   M4      the register files' own supply bars, crossed by the M5 straps
+top         M1, M2  rails of 0.018 um on every row
+top         M5      straps of 0.12 um at a 2.88 um pitch in the band and the channels
+top         M6, M7  straps of 0.288 um at 5.76 um and 0.544 um at 8.0 um over the SRAM groups
+top         M8      horizontal pairs of 1.6 um straps 1.0 um apart, about 10 um apart below the
+                    partitions, 19 pairs over them spaced to their supply pins, and one pair over
+                    the TSV strip
+top         M9      vertical pairs of 1.6 um straps 1.0 um apart at a 10 um pitch, fed by the bumps
+==========  ======  =============================================================================
+
+Via stacks from M8 reach the partitions' M5 straps and the top's M5 straps. The 2% static drop at
+SS (12.6 mV at 0.63 V) is shared between the levels, because their drops add:
+
+===========  =================  ====================  ====================
+Level        Share              VDD                   VSS
+===========  =================  ====================  ====================
+top          1.5% (9.45 mV)     1.238% (7.80 mV)      1.135%
+partition    0.5% (3.15 mV)     0.338% (2.13 mV)      0.321%
+sum          2.0% (12.6 mV)     1.576%                1.456%
+===========  =================  ====================  ====================
+
+The levels' figures are the sign-off's IR drop at each level in the fifth whole sign-off, and the
+sum is the own IR sum check of the same run. The top's run counts each partition with the power
+of the partition's run. The macros are taken at the specification's powers for analysis (4 mW per
+256x128, 2.5 mW per 128x64, 1.5 mW per 64x64), and the cells at the activity of the workload run.
+The die's own drop up to the bumps is not part of this budget. The figures are estimates, since
+they rest on typical-only macro models.
+
+The sign-off's power at SS with the workload's activity is 53.03 mW for one partition (39.2 mW of
+it in the five register files) and 296.6 mW for the quadrant, the four partitions included. No
+power at TT has been recorded.
 
 
-Hand-off views
---------------
+Scan
+----
 
-The Makefile builds these views from the routed databases. None has been built yet.
+Both levels have full scan, with chains stitched by location after the first placement. A chain
+gets a lockup latch (``DLLx1``) where it passes from one clock tree to another, and at the top
+after the ck_cfg divider registers, which are clocked ahead of the rest.
 
-* ``kvc_quadrant``: GDS, LEF, Liberty at SS and FF, netlist, SPEF at each corner, and the
-  constraints for the ``func`` and ``shift`` modes.
-* ``kvc_vault``: the same set, used inside the quadrant.
-* Black-box views of the link PHY and of the TSV array (LEF, Liberty and a behavioural model),
-  written by the team from the budgets above for the block's own sign-off. They stand in for the
-  real macros and carry no timing of their own beyond those budgets.
-* The run records in ``runs/``.
+=========  ===========================  ==================================  =========  =======
+Level      Chains on                    Length (flops)                      Flops      Latches
+=========  ===========================  ==================================  =========  =======
+top        ``scan_in[3:0]``,            4,216, 4,216, 4,216, 4,215          16,863     3
+           ``scan_out[3:0]``
+vault k    ``scan_in[4k+7:4k+4]``,      2,946, 2,946, 2,946, 2,945          11,783     1
+           ``scan_out[4k+7:4k+4]``      (partition's ``scan_in[3:0]``)
+=========  ===========================  ==================================  =========  =======
 
-The SRAM timing in every Liberty view rests on typical-only macro models and is an estimate.
+The last chain of each group (``scan_out`` bits 3, 7, 11, 15 and 19) comes out inverted against
+its input. The longest chain takes 4,216 shifts, 42.2 us at 100 MHz. The lengths and polarities
+are those of the scan shift run on both final netlists (``make simulations`` in the fifth whole
+sign-off), which passes on every chain.
+
+* ``test_mode`` is static. At 1 the clock muxes on ck_core and ck_link pass ``ck_scan``, the
+  dividers are bypassed, every register at both levels runs on ck_scan, and ``cfg_ck`` and every
+  ``tsvN_ck`` carry it. At 0, in functional operation, ``scan_en`` must be held at 0 too.
+* ``scan_en`` selects shift and is the test enable of every clock gate. It reaches the four
+  partition pins through an H of its own from the port, since each partition expects it within
+  200 ps of the top's pin.
+* In shift mode every port has 4.0 ns of input and output delay against the mean ck_scan arrival.
+  The shift constraints leave ``scan_en`` free, so the functional paths are timed at the 10 ns of
+  ck_scan as well. Flat shift timing gives +728.1 ps of setup at SS and +7.0 ps of hold at FF.
+* In functional mode the test pins carry nothing. They get 200 ps of input and output delay at
+  the top and 400 ps at the partition.
+
+
+Timing views
+------------
+
+Each level's Liberty view is written from its routed layout and SPEF, one corner a session,
+because a session with several corners gave every view the slow clock-to-output. The partition's
+view cannot carry its divided clock:
+
+* Its ``tsv_*`` pins are timed against ``ck_core``, although inside they are ck_dram paths.
+* ``tsv_ck`` would get no arc, so the arcs from ``ck_core`` to ``tsv_ck`` are copied from a second
+  model written with the generated clocks removed. The top's ``ck_dram_fwdN`` gets its latency from
+  them.
+* The TSV registers load only on the ck_core edges that start a ck_dram cycle, so the top's
+  functional constraints give every TSV path one ck_dram period, with a multicycle of 2 for setup
+  and the same edge for hold, from ck_core to the TSV outputs and from the TSV inputs to ck_core.
+  These multicycle paths are the top's only ones, and their reason stands in the constraints.
+  Flat timing, where ck_dram is a clock, has none.
+* The view gives the top credit for the common clock path of the TSV paths, so flat timing is the
+  judge of TSV hold. The own flat timing check times both levels flat at SS and FF in both modes.
+
+The quadrant's views leave out the exceptions with ``-through`` or ``-to``, which include the TSV
+multicycle paths and the bounds on the link crossings, so they may be tighter than the quadrant's
+constraints. In shift mode the top's constraints make each ``tsvN_ck`` a clock generated from
+ck_scan, as they make ``cfg_ck``.
+
+The quadrant's TT and FF views of the fifth whole sign-off were written with the partition's SS
+view inside them, as the logs of the views showed, so every path and clock tree figure through a
+partition in them was at SS (the FF view gave ``ck_core`` a latest clock tree path of 484 to
+488 ps where flat timing measures 346.5 ps). The flow now gives each corner's session the
+partition's view of that corner, and the rewritten FF view gives 351 to 355 ps. The sign-off
+timed every corner with the partition's own view of that corner, and was not affected.
+
+
+Hand-off
+--------
+
+``make handoff`` copies the views of both levels from the current build into
+``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it) and writes ``build/handoff/manifest.txt``. On a
+current build it runs no stage of the flow, and a missing input stops it. Its first run went into
+a scratch folder on the signed-off build (run record First hand-off views).
+
+=========================  =====================================================
+File                       Content
+=========================  =====================================================
+``LEVEL.gds``              final GDS after the ECO
+``LEVEL.lef``              abstract
+``LEVEL_SS/TT/FF.lib``     timing views at the three corners
+``LEVEL.v``                final netlist
+``LEVEL.spef``             parasitics of the final layout
+``LEVEL.odb``, ``.def``    routed database of the layout tool, and the same in DEF
+``LEVEL_func/shift.sdc``   constraints of each mode, standing alone
+``manifest.txt``           every file with its size and sha256, and the commit it was built
+                           from, with a note when the checkout differs from it
+=========================  =====================================================
+
+ASAP7 has one set of RC rules, so one SPEF serves the slow and the fast corner.
+
+The project's constraints take each port budget's reference from the mean clock arrival through
+a Tcl procedure of the sign-off command, which an integrator does not have. The hand-off copy is
+written by reading each mode on the routed level with its SPEF at SS. Each budget then names the
+register that the procedure chose there (``-clock`` with ``-reference_pin``), and the line that
+loads the procedure becomes ``set_propagated_clock [all_clocks]``. The rest of the file is the
+project's own. Read back in the open timer at SS in functional mode, the copy gives the same worst
+slack as the project's file:
+
+==========  ==============================  ==============  ==============
+Level       Constraints                     Setup WNS (ps)  Hold WNS (ps)
+==========  ==============================  ==============  ==============
+partition   project and hand-off copy       +4.56           +13.64
+top         project                         +59.7           +29.3
+top         hand-off copy                   +59.66          +29.29
+==========  ==============================  ==============  ==============
+
+The sign-off extracts its own parasitics and chooses its reference registers again at each
+corner. At SS their arrivals differ from those of the copy by at most 1.4 ps, except on ck_cfg at
+the top, where the difference is 4.0 ps early and 5.7 ps late against the 1,760 ps budget. At FF
+the copy keeps the SS registers.
+
+
+SRAM models
+-----------
+
+Every macro is an ASAP7 platform macro: ``fakeram_256x128`` (eight at the top),
+``fakeregfile_128x64`` (four per partition) and ``fakeregfile_64x64`` (one per partition). Each has
+a single Liberty view at typical conditions (0.7 V, 25 C), which is read at SS, TT and FF alike.
+Our constraints give the macros twice the cells' derate, 0.90 early and 1.10 late against 0.95 and
+1.05.
+
+These figures therefore rest on the typical models and are estimates:
+
+* every macro timing arc in the sign-off's setup and hold and in the own flat timing, and in every
+  Liberty view of both levels;
+* the power of both levels (the register files are 39.2 mW of the partition's 53.03 mW);
+* the IR drop, whose macro currents are the specification's powers for analysis and not figures
+  of real macros;
+* the clock slew limit of 227 ps at the macro clock pins, which is the models' default.
+
+The link and TSV paths likewise rest on the specification's budgets and not on models of the PHY
+or the arrays.
+
+
+Black-box views of the link PHY and the TSV array
+-------------------------------------------------
+
+The link PHY (``link_phy``) and the TSV array (``tsv_array``) are handed over as LEF abstracts and
+Liberty views at SS and FF, written from the routed quadrant's pins and the port budgets by
+``make blackbox-views``. They stand in for the real macros in the block's own checks. These views
+carry the specification's budgets and no silicon timing. SS and FF carry the same budgets and
+differ only in their nominal conditions and in the output transition.
+
+Timing
+~~~~~~
+
+A partner's timing follows from the quadrant's budget at the same pins with zero wire between
+them. The quadrant's output delay is what the partner needs before its clock edge, so it becomes
+the partner's setup. The quadrant's input delay is the latest that the partner's data may change
+after its edge, so it becomes the partner's clock-to-output. The minimum delays of 0 give a hold
+of 0 and an earliest clock-to-output of 0.
+
+=============  ===========  ============================================  ===========  ===========
+View           Clock pin    Pins                                          Setup, hold  Clock to Q
+=============  ===========  ============================================  ===========  ===========
+``link_phy``   ``ck_link``  ``link_rx_ready``, ``link_rx_credit``,        430, 0 ps
+                            ``link_tx_data``, ``link_tx_valid``
+``link_phy``   ``ck_link``  ``link_rx_data``, ``link_rx_valid``,                       0 to 430 ps
+                            ``link_tx_ready``, ``link_tx_credit``
+``tsv_array``  ``tsv_ck``   ``tsv_row_*``, ``tsv_col_*``, ``tsv_wdata``   560, 0 ps
+``tsv_array``  ``tsv_ck``   ``tsv_rdata``, ``tsv_rdata_valid``                         0 to 720 ps
+=============  ===========  ============================================  ===========  ===========
+
+``ck_link`` is an output of the PHY and the clock starts there. Every input pin is 5 fF and every
+output switches with the transition of ``BUFx4_ASAP7_75t_R`` into 5 fF (28.3 ps rising and
+26.0 ps falling at SS, 13.0 and 12.0 ps at FF), the driver and load that the constraints give the
+quadrant's ports. The link budgets count from the mean arrival of ck_link at the quadrant's
+registers, so the die must clock the PHY's registers at that arrival. The TSV budgets count from
+``tsvN_ck`` at the pin, so the array's own clock pin is the reference.
+
+Footprints
+~~~~~~~~~~
+
+Both abstracts have their pins on M5, with the quadrant's pin shape (0.024 x 0.084 um), each
+straight across from the quadrant's pin of the same name. Both obstruct M1 to M7 over their
+whole area and keep M5 clear for 0.3 um at the pin edge. M8 and M9 stay free for the die's
+power, and the abstracts carry no power pins.
+
+=============  ==============  =====================  ===================  ===========
+View           Size (um)       Placed against         Lower left (um)      Orientation
+=============  ==============  =====================  ===================  ===========
+``link_phy``   224.00 x 40.00  south edge, 5 um off   (104.000, -45.000)   R0
+``tsv_array``  100.71 x 20.00  ``u_vault0``           (1.776, 285.893)     R0
+``tsv_array``  100.71 x 20.00  ``u_vault1``           (109.968, 285.893)   R0
+``tsv_array``  100.71 x 20.00  ``u_vault2``           (218.178, 285.893)   MY
+``tsv_array``  100.71 x 20.00  ``u_vault3``           (326.418, 285.893)   MY
+=============  ==============  =====================  ===================  ===========
+
+Positions are in the quadrant's coordinates. The depths of 40 and 20 um are our choice. The PHY
+spans the 523 link pins with about 1 um to spare at each end. The 46 clock, reset, test and scan
+pins of the south edge lie between the link pins, so the PHY stands 5 um below the quadrant, where
+their wires reach them on M4 (46 tracks at 0.048 um take 2.2 um). Each array is as wide as a vault,
+carries the vault's TSV pins at the vault's offsets and abuts the north edge above its vault.
+Vaults 2 and 3 are mirrored, and so are their arrays. The views are written only where every pin of
+a vault's group lines up with the array's pin in one orientation.
+
+Joined timing
+~~~~~~~~~~~~~
+
+``make checks-blackbox`` times the quadrant's timing view joined to one PHY and four arrays,
+port to port with no wire, in both modes at SS and FF, one corner a session. It reports the
+worst setup and hold slack of each pin group and fails on negative slack, on a group without a
+timed path, on an endpoint of a group that has none, and on a missing or unread view.
+
+* ck_core and the forwarded clocks are propagated through the view's arcs, so each array's
+  clock has the latency of its ``tsvN_ck``. The TSV paths keep the quadrant's multicycle paths
+  for the same reason as in its constraints.
+* ck_link stays ideal, so both ends of the link count from the mean arrival. The timer places
+  the view's registers at the edge, and the PHY's clock is moved by 10% of the view's mean
+  ck_link insertion (54 ps at SS, 31 ps at FF), later or earlier as is worse in each check,
+  which is the spread of the late and early derates on that tree.
+* The quadrant's view carries nominal delays, so its arcs get the 5% derates. The PHY and the
+  arrays carry budgets and get none.
+* The view is written in functional clocking. In shift the tester clock is applied at the
+  view's ck_core pin and at the PHY's ck_link pin, because the view has no arc from its ck_scan
+  pin. The shift results therefore repeat the functional arcs at the shift period.
+
+=====================  ========  ========  =========  ========  ========  ========
+Worst slack (ps)       SS func   SS shift  FF func    FF shift  Sign-off  Sign-off
+                                                                SS func   FF func
+=====================  ========  ========  =========  ========  ========  ========
+setup, into quadrant   290.3     8955.6    449.1      9114.4    282.5     446.7
+(link)
+setup, into PHY        315.1     8980.4    473.4      9138.7    386.7     511.7
+setup, into arrays     406.1     8554.1    681.1      8829.1    432.8     696.5
+setup, from arrays     394.0     8518.0    633.5      8757.5    424.2     650.0
+hold, into quadrant    64.9      64.9      20.1       20.1      52.3      13.1
+(link)
+hold, into PHY         42.5      42.5      9.6        9.6       113.0     48.5
+hold, into arrays      72.7      72.7      26.9       26.9      99.0      42.2
+hold, from arrays      114.3     114.3     31.4       31.4      135.3     44.7
+=====================  ========  ========  =========  ========  ========  ========
+
+The last two columns are the quadrant's own sign-off at the same pins, with the budgets as port
+delays. The joined figures are lower on every TSV group by about the clock reconvergence credit
+(13 to 30 ps), which the view cannot give because the common clock path lies inside it. They are
+lower on the PHY's side of the link by up to 72 ps because of the moved PHY clock. They are up
+to 13 ps higher on the quadrant's side of the link, where the sign-off stays the judge. In shift
+the joined hold is up to 29 ps higher than the sign-off's, since the functional view stands in
+for the shift clocking.
+
+Ahead of the join, the check compares every arc of the four views with the port budgets that it
+reads from the quadrant's functional constraints (setup and latest clock-to-output at most the
+budget, hold at most 0, earliest clock-to-output at least 0). A partner view over its budget
+fails there even where the quadrant's slack would still absorb it.
+
+``make checks-blackbox-bad`` passes only when the check fails on each of four bad inputs: an
+array whose clock-to-output is 800 ps (the budget comparison), an array at 1,200 ps (the join,
+with -85.6 ps into vault 0), an array with no clock-to-output arcs and a missing array view. At
+800 ps the join alone would still pass, because the quadrant's read paths leave about 394 ps
+beyond their 720 ps budget at SS.
+
+Behavioural models
+~~~~~~~~~~~~~~~~~~
+
+Two behavioural models stand in for the partners at the quadrant's edges in simulation: a link
+PHY model on the south edge and one TSV array model per vault on the north edge. Both are
+written from the interface specification, sections Link and TSV port, and carry no timing beyond
+it. The black-box LEF and Liberty views describe the same two macros for layout and timing.
+
+The TSV array model (``tsv_array_model``) is clocked by the forwarded ``tsvN_ck``. It decodes
+the row and column commands, keeps the state of its 16 banks and stores every written beat in a
+sparse memory, in which a beat never written reads 0. It returns each read beat T_RL cycles
+after the read with ``tsvN_rdata_valid``, and drives unknown data between beats, so that a vault
+that takes data without the valid fails. The model is not reset: it keeps banks, data and beats
+in flight across a core reset. It takes a rise of ``tsvN_ck`` after a gap of more than one and a
+half periods as the end of a reset, and then expects the vault's start-up.
+
+======================  ===============================================================
+Check                   Violation
+======================  ===============================================================
+timing rules            any rule of the table in section Timing rules, with the values
+                        in the model's variables ``t_rcd`` to ``t_rl``
+data bus                a burst that overlaps an earlier one or comes before it
+bank state              activate to a bank that is not idle, read or write to a bank
+                        that is not open, refresh to a bank that is not idle
+command buses           two row commands or two column commands in one cycle, a burst
+                        that leaves its line, a strobe unknown after the first reset
+write data              a beat that is not two codewords of the specified code (beats of
+                        a command cut by a reset are not checked)
+start-up                a command within W cycles of the clock restart, no precharge
+                        sweep of banks 0 to 15 within 204 cycles of it
+refresh                 a bank not refreshed within T_REFI, counted from T_RP after the
+                        start-up sweep
+======================  ===============================================================
+
+Each violation is reported with ``$error`` and counted in ``violations``. The parameters
+``T_RCD`` to ``T_RL`` default to the reset values of the vault's registers, and the model's read
+latency must equal the vault's T_RL register.
+
+The link PHY model (``link_phy_model``) makes ``ck_link`` (``PERIOD_PS``, 1066.67 ps by
+default) and acts as the link partner. It sends request packets at up to two FLITs a cycle
+against the quadrant's credits, grants its own receive buffer of ``PLACES`` FLITs as credits,
+and follows the restart rules: while either ready is low it sends nothing and drops every
+credit, it drops the request packet and the response packet that a restart cuts, and it ends
+every request outstanding at the restart. A test drives it through these tasks:
+
+=====================================  ===================================================
+Task                                   Use
+=====================================  ===================================================
+``send_request(packet)``               queue a request packet, framed by its ``lng``
+``wait_sent(limit, done)``             wait until every queued FLIT has gone
+``receive_response(packet, found,``    take the next response packet and free its places
+``limit)``
+``restart(low_cycles)``                hold ``link_tx_ready`` low, at least 4 cycles
+``wait_link_up(limit, up)``            wait for both readies and the first credit
+``is_queued(tag)``                     whether a request is still waiting to be sent
+=====================================  ===================================================
+
+It reports an error for a FLIT from the quadrant without a credit, lane 1 without lane 0, a FLIT
+more than 4 cycles into a restart, more credits than the quadrant's 1,024 places, a response for
+a tag with no request outstanding, a bad response ``lng``, and ``link_rx_ready`` low for fewer
+than 4 cycles. It counts ``restarts``, ``ended_requests``, ``cut_packets`` and
+``stall_cycles`` (cycles in which a full receive buffer held the quadrant at zero credits).
+
+``make simulations-models`` runs the quadrant's RTL with both models in four states. The test
+reads each vault's T_RL register against its array, writes four lines in every vault and reads
+them back, stalls the quadrant's transmit on credits with a 16-place receive buffer, restarts
+the link with requests on their way, resets the core with data in the arrays, and idles until
+every bank's refresh has been checked once. It ends with MODELS PASS.
+
+=====================================  ==========  ========================================
+Run                                    Result      Seen
+=====================================  ==========  ========================================
+``simulations-models``                 pass        10.7 us simulated in about 4 s, 22
+                                                   refreshes and no violation per array
+array read latency one cycle long      fail        T_RL register 6, array read latency 7
+vault lets activates 3 cycles apart    fail        T_RRD on bank 15: 3 cycles, 4 required
+transmitter sends on a single credit   fail        link_tx FLIT without a credit
+=====================================  ==========  ========================================
+
+``make simulations-models-bad`` runs the last three and passes only when each of them fails.
+The models leave out:
+
+* the register write rule of section Other order (a test that changes a timing register must
+  set the model's variable itself, and a pair of commands that straddles the write is held to
+  the new value);
+* SEC-DED errors on read data, which the model never injects, and the ECC counters;
+* the phase of ``tsvN_rdata`` against ``tsvN_ck``, and the 560 ps and 720 ps budgets;
+* the refresh wait near an address stream and the bound on the delay from due to refresh,
+  beyond the T_REFI deadline itself;
+* the 8-cycle delay of the quadrant's first credit after a restart, and the 12-cycle bound on
+  credit return;
+* the configuration port, which the test drives itself for its register reads.
+
+A T_RL mismatch of one cycle does not change data in this test, because the vault takes beats by
+``tsvN_rdata_valid``. It shows only where a forward meets a DRAM beat on the read-return port,
+so the test compares the register with the array instead.
+
+
+Open items
+----------
+
+In the pending list of the sign-off configuration (``signoff/pending``):
+
+* The partition's first changed-gate copy for the equivalence proof (one AND2 made an OR2 in a
+  bank's precharge wait) ends with no answer, so its target fails and stays out of CI. The final
+  netlist itself is proved equal to its RTL in CI.
+
+Open in the README, section Status:
+
+* CI takes about 49 minutes against its aim of 30. The top's ECO pass on shift hold inserts one
+  buffer at a time (17.6 minutes).
+* Mutant survivors without a test or a proof: the partition's 10 and the quadrant's 29. The proof
+  of the partition's 102 rests on one argued fact (A2), and the quadrant's 15 and 19 are argued,
+  not proved.
+* The black-box views of the link PHY and the TSV array, and the release from a clean rebuild, are
+  not done.
+* The stand-alone constraints' port references are within 5.7 ps of the sign-off's, not equal.
+* The TSV and link paths rest on the specification's budgets and the macros on typical-only
+  models, so their timing, power and IR figures are estimates.
+
+Not checked in the run records:
+
+* The TT corner of the clock trees (Clock trees at both corners). The clock slew runs with a
+  single pin over the limit used a copy of the constraints outside the project, and the comparison
+  of the tree's pin set with the clock fanout was a one-off session.
+* The shift copies of the hand-off constraints were not read back, hold at FF and setup at TT were
+  not compared for either mode, a missing input was not tried, and the views have not been
+  integrated in a chip-level run (First hand-off views).
+* The partition's first changed-gate case was not tried with a gate that the checker's search can
+  reach, nor with the timing registers held to values that reach it. ``u_cfg`` stays without
+  clock gates, because a cut at its ck_cfg gate was not tried, and no simulation shows the changed
+  gate at a port (Partition equivalence with ck_dram cut at its gate).
+* Mutant 29 needs a gate-level run with clock delays or a rule for the start-up in shift mode.
+  Mutants 15 and 19 have no formal proof, and which window entries the full-window rounds reach is
+  not checked (Quadrant mutants: the seven survivors of the last sign-off).
+* In shift mode the quadrant bench judges only the forwarded clocks, and its held-low check covers
+  the last 16 ck_scan cycles of each reset (Quadrant mutants: bench answers to the survivors).
+* Open-row streams of 16 and 32 bytes run at 9.4 to 9.98 GB/s, and only 64-byte streams are held
+  to 10.0 GB/s (Bench answers to the mutant survivors, on the frozen RTL).
+
+Also open:
+
+* The quadrant's TT and FF views hold the partition's SS view (section Timing views). They must be
+  rewritten with the partition's view of their own corner before a die-level run uses them.
+* No test patterns have been generated, so no fault coverage is known. Only scan shift is
+  specified and simulated.
+* The start-up time after a core reset is the specification's figure. No run measures it.
