@@ -175,10 +175,20 @@ cfg_rdata          out   32     cfg_ck          read data, valid with cfg_ack
 =================  ====  =====  ==============  ================================================
 
 In shift mode (``test_mode`` = 1) every register is clocked by ck_scan and the functional
-behaviour below does not apply. One rule of it still holds: while a core reset holds the clock
-dividers with ``scan_en`` low, ``cfg_ck`` and every ``tsvN_ck`` stay low, as in functional
-operation, so the configuration partner and the DRAM see no clock edge during a core reset in
-either mode.
+behaviour below does not apply, except for two rules that hold while ``scan_en`` is low:
+
+* While a core reset holds the clock dividers, ``cfg_ck`` and every ``tsvN_ck`` stay low, as in
+  functional operation, so the configuration partner and the DRAM see no clock edge during a
+  core reset in either mode.
+* After a core reset of at least 40 ck_scan cycles ends, each vault runs its start-up (section
+  Start-up) on ck_scan in place of ck_dram, so that a tester can bring the DRAM to a known state
+  at scan speed. Each ``tsvN_ck`` follows ck_scan. The vault precharges banks 0 to 15 in 16
+  consecutive ``tsvN_ck`` cycles, after the wait W and with no other command before them, and
+  the array samples the last precharge no later than the 129th rising ck_scan edge after
+  ``rst_core_n`` rises. The bound covers the synchronizer and the reset pipelines (15 edges), W,
+  the 16 precharges, the command register and one edge for the asynchronous pin. As in
+  functional operation, the first ``tsvN_ck`` edge after the reset may still carry a command
+  from before it.
 
 
 Link
@@ -339,6 +349,22 @@ data, until the FLIT is taken.
 The vault uses ``rsp_ready`` in the cycle in which it arrives, with no register at its pin, so
 the top must drive it from a register within the vault's input budget (design plan, section
 Vault buses).
+
+While ``rsp_ready`` is low, a vault takes a fixed number of requests and then keeps ``req_ready``
+low until ``rsp_ready`` rises. For requests of one FLIT each, offered to a vault that has ended
+its start-up and holds no request, the number is exactly 62 + floor(5 / L), where L is the length
+of each response in FLITs: 63 for 64-byte reads and 64 for 16-byte reads. Idle cycles between
+the requests do not change it, so a request offered after a pause is taken while the number has
+not been reached. The requests are held in these places:
+
+* the request window, one entry each (56 entries);
+* the intake, which holds one request waiting for a window entry and four request FLITs;
+* the response path, which frees a request's window entry when it starts the response and holds
+  five response FLITs, the one on ``rsp_data`` included, so it has started the floor(5 / L)
+  responses that fit whole and one more.
+
+The 32 read-return lines do not change the number, because a read that finds none free waits in
+its window entry.
 
 Register bus
 ~~~~~~~~~~~~

@@ -62,7 +62,8 @@ Vault partition
 Unit                    Clock     Function
 ======================  ========  ================================================================
 ``vault_intake``        ck_core   decodes headers, splits the address, allocates a window entry and
-                                  a write-buffer line, writes the header and data macros
+                                  a write-buffer line, writes the header and data macros; holds
+                                  four request FLITs and one request waiting for an entry
 ``vault_window``        ck_dram   ``WINDOW_DEPTH`` entries (bank, row, column, kind, length, links),
                                   age matrix, same-line dependency set on insert
 ``vault_bank_state``    ck_dram   open row, state and timing counters of 16 banks
@@ -72,7 +73,8 @@ Unit                    Clock     Function
 ``vault_read_path``     ck_dram   ``tsv_rdata``, SEC-DED decoding and correction, read-return
                                   macros
 ``vault_atomic``        ck_dram   the six atomic operations on 16 bytes
-``vault_response``      ck_core   reads the read-return and header macros, builds ``rsp_*`` packets
+``vault_response``      ck_core   reads the read-return and header macros, builds ``rsp_*`` packets,
+                                  holds five response FLITs at the pins
 ``vault_regs``          ck_core   timing registers, ECC counters and status on ``reg_*``
 ``vault_clock``         ck_core   divide-by-2, bypass, ICG, forwarded clock, ``dram_phase``
 ======================  ========  ================================================================

@@ -1799,6 +1799,109 @@ module kvc_quadrant_tb;
     end
   endtask
 
+  // START-UP ON CK_SCAN
+  // The last precharge is sampled at ck_scan edge 128 after the reset's end: 15 edges through the
+  // synchronizer and the reset pipelines, the wait of 96, 16 precharges and the command register.
+  // The limit adds one edge because the reset pin is asynchronous.
+  localparam int SHIFT_STARTUP_LIMIT = 129;
+  bit scan_startup_watch = 0;
+  realtime scan_startup_release;
+  int scan_startup_rises [4];
+  int scan_startup_edge [4];          // ck_scan edge of the last tsvN_ck rise
+  int scan_startup_precharges [4];
+  int scan_startup_first [4];         // tsvN_ck rise that samples bank 0's precharge
+  int scan_startup_last [4];          // ck_scan edge that samples bank 15's precharge
+  bit scan_startup_failed [4];
+
+  function automatic void watch_scan_startup(input int vault, input logic act, input logic pre, input logic refresh,
+                                             input logic [3:0] bank, input logic read, input logic write);
+    int scan_edge;
+    string seen;
+    if (!scan_startup_watch || scan_startup_failed[vault]) begin
+      return;
+    end
+    scan_edge = int'($ceil(($realtime - scan_startup_release) / (SCAN_PERIOD_NS * 1ns)));
+    scan_startup_rises[vault]++;
+    if (scan_startup_rises[vault] > 1 && scan_edge != scan_startup_edge[vault] + 1) begin
+      scan_startup_failed[vault] = 1;
+      fail($sformatf("shift mode start-up: tsv%0d_ck rose at ck_scan edge %0d after the reset, and before that at %0d",
+                     vault, scan_edge, scan_startup_edge[vault]));
+    end
+    scan_startup_edge[vault] = scan_edge;
+
+    // The first rise samples what the TSV registers held before the reset, which after a shift is
+    // whatever the chain left there, so it is not judged.
+    if (scan_startup_rises[vault] == 1 || scan_startup_precharges[vault] == BANKS) begin
+      return;
+    end
+
+    // start-up precharges
+    if (pre && bank == 4'(scan_startup_precharges[vault]) && !(act || refresh || read || write)) begin
+      if (scan_startup_precharges[vault] == 0) begin
+        scan_startup_first[vault] = scan_startup_rises[vault];
+      end
+      scan_startup_precharges[vault]++;
+      if (scan_startup_precharges[vault] == BANKS) begin
+        scan_startup_last[vault] = scan_edge;
+      end
+      return;
+    end
+    if ($isunknown({act, pre, refresh, read, write}) || (pre === 1'b1 && $isunknown(bank)) ||
+        act || pre || refresh || read || write) begin
+      seen = $sformatf("act %b pre %b ref %b bank %0d, rd %b wr %b", act, pre, refresh, bank, read, write);
+    end else if (scan_startup_precharges[vault] > 0) begin
+      seen = "no command";
+    end else begin
+      return;
+    end
+    scan_startup_failed[vault] = 1;
+    fail($sformatf("shift mode start-up: vault %0d shows %s at ck_scan edge %0d after the reset, where the precharge of bank %0d was due",
+                   vault, seen, scan_edge, scan_startup_precharges[vault]));
+  endfunction
+
+  always @(posedge tsv0_ck) watch_scan_startup(0, tsv0_row_act, tsv0_row_pre, tsv0_row_ref, tsv0_row_bank, tsv0_col_rd, tsv0_col_wr);
+  always @(posedge tsv1_ck) watch_scan_startup(1, tsv1_row_act, tsv1_row_pre, tsv1_row_ref, tsv1_row_bank, tsv1_col_rd, tsv1_col_wr);
+  always @(posedge tsv2_ck) watch_scan_startup(2, tsv2_row_act, tsv2_row_pre, tsv2_row_ref, tsv2_row_bank, tsv2_col_rd, tsv2_col_wr);
+  always @(posedge tsv3_ck) watch_scan_startup(3, tsv3_row_act, tsv3_row_pre, tsv3_row_ref, tsv3_row_bank, tsv3_col_rd, tsv3_col_wr);
+
+  function automatic void release_scan_startup();
+    scan_startup_release = $realtime;
+    scan_startup_rises = '{default: 0};
+    scan_startup_edge = '{default: 0};
+    scan_startup_precharges = '{default: 0};
+    scan_startup_first = '{default: 0};
+    scan_startup_last = '{default: 0};
+    scan_startup_failed = '{default: 0};
+    scan_startup_watch = 1;
+  endfunction
+
+  // Bank 0 comes after at least W silent cycles, and bank 15 by the limit.
+  task automatic check_scan_startup();
+    while ($realtime - scan_startup_release < SHIFT_STARTUP_LIMIT * SCAN_PERIOD_NS * 1ns) begin
+      @(posedge ck_scan);
+    end
+    @(negedge ck_scan);
+    scan_startup_watch = 0;
+    for (int vault = 0; vault < 4; vault++) begin
+      if (scan_startup_failed[vault]) begin
+        continue;
+      end
+      if (scan_startup_precharges[vault] != BANKS) begin
+        fail($sformatf("shift mode start-up: vault %0d precharged %0d of its 16 banks within %0d ck_scan cycles of the reset's end",
+                       vault, scan_startup_precharges[vault], SHIFT_STARTUP_LIMIT));
+      end else if (scan_startup_last[vault] > SHIFT_STARTUP_LIMIT) begin
+        fail($sformatf("shift mode start-up: vault %0d precharged bank 15 at ck_scan edge %0d, after the limit of %0d",
+                       vault, scan_startup_last[vault], SHIFT_STARTUP_LIMIT));
+      end else if (scan_startup_first[vault] < STARTUP_WAIT + 2) begin
+        fail($sformatf("shift mode start-up: vault %0d precharged bank 0 at tsv%0d_ck rise %0d, inside the wait of %0d cycles",
+                       vault, vault, scan_startup_first[vault], STARTUP_WAIT));
+      end else begin
+        $display("vault %0d start-up on ck_scan: bank 0 at tsv%0d_ck rise %0d, bank 15 at ck_scan edge %0d",
+                 vault, vault, scan_startup_first[vault], scan_startup_last[vault]);
+      end
+    end
+  endtask
+
   // A shift loads every scan flop of a netlist, the reset pipeline and the gate enables included,
   // so with scan_en low the clocks are judged only after a whole reset that follows the shift.
   // With scan_en high the gates' test enables hold them open, also in reset.
@@ -1822,8 +1925,10 @@ module kvc_quadrant_tb;
     check_held_low("scan_en 0 in reset");
     rst_core_n <= 1'b1;
     rst_link_n <= 1'b1;
+    release_scan_startup();
     repeat (40) @(posedge ck_scan);
     count_forwarded("scan_en 0 after a shift and a reset");
+    check_scan_startup();
   endtask
 
   // WATCHDOG

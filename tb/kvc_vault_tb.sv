@@ -1705,6 +1705,72 @@ module kvc_vault_tb;
     drain(6000, "read back");
   endtask
 
+  // INTAKE DEPTH
+  // With rsp_ready low the window fills, the response path takes the first responses and frees
+  // their entries, and the requests after them back up into the intake.
+  localparam int RESPONSE_FLITS = 5;   // output register and output queue
+  localparam int PENDING_SLOTS = 1;
+  localparam int INTAKE_FLITS = 4;
+  localparam int INTAKE_QUIET = 1000;  // ck_core cycles with nothing taken that end a wait
+
+  function automatic int intake_depth(input int response_flits);
+    return MAX_WINDOW + RESPONSE_FLITS / response_flits + 1 + PENDING_SLOTS + INTAKE_FLITS;
+  endfunction
+
+  task automatic wait_intake_quiet();
+    int quiet;
+    quiet = 0;
+    while (quiet < INTAKE_QUIET) begin
+      @(posedge ck_core);
+      quiet = (req_valid && req_ready) ? 0 : quiet + 1;
+    end
+  endtask
+
+  // One read more than the vault can hold is offered, so the last one waits on the bus until
+  // rsp_ready rises. With a pause, the last two are offered only once the vault has settled with
+  // room for one more, so req_ready must rise for it from an idle intake.
+  task automatic intake_round(input string what, input int row, input int beats, input int expected,
+                              input bit pause);
+    int serials [$];
+    int taken;
+
+    stall_percent = 100;
+    repeat (2) @(posedge ck_core);
+    for (int i = 0; i < (pause ? expected - 1 : expected + 1); i++) begin
+      serials.push_back(send(make_read(stream_address(i, row), beats, '0)));
+    end
+    wait_intake_quiet();
+    if (pause) begin
+      for (int i = expected - 1; i <= expected; i++) begin
+        serials.push_back(send(make_read(stream_address(i, row), beats, '0)));
+      end
+      wait_intake_quiet();
+    end
+
+    taken = 0;
+    foreach (serials[i]) begin
+      if (accept_at.exists(serials[i])) begin
+        taken++;
+      end
+    end
+    $display("%s: %0d requests taken with rsp_ready low, expected %0d", what, taken, expected);
+    if (taken != expected) begin
+      fail($sformatf("%s: the vault took %0d requests with rsp_ready low, expected %0d", what, taken, expected));
+    end
+
+    stall_percent = 0;
+    drain(6000, what);
+  endtask
+
+  // The pauses come after 126 and 191 request FLITs since the reset, so the intake queue's write
+  // pointer is even in one and odd in the other.
+  task automatic test_intake();
+    intake_round("64-byte reads", 23, 4, intake_depth(5), 1'b0);
+    intake_round("64-byte reads, last after a pause", 24, 4, intake_depth(5), 1'b1);
+    intake_round("16-byte reads, last after a pause", 25, 1, intake_depth(2), 1'b1);
+    intake_round("16-byte reads", 26, 1, intake_depth(2), 1'b0);
+  endtask
+
   // WATCHDOG
   initial begin
     #(500_000 * 1ns);
@@ -1743,8 +1809,13 @@ module kvc_vault_tb;
       "reset": test_reset();
       "refresh": test_refresh();
       "starve": test_starve();
-      "regs": test_regs();
+      // The intake rounds count request FLITs from the reset, so they come first.
+      "regs": begin
+        test_intake();
+        test_regs();
+      end
       "errors": test_errors();
+      "intake": test_intake();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
