@@ -719,11 +719,13 @@ Open in the README, section Status:
 
 * CI takes about 49 minutes against its aim of 30. The top's ECO pass on shift hold inserts one
   buffer at a time (17.6 minutes).
-* Mutant survivors without a test or a proof: the partition's 10 and the quadrant's 29. The proof
-  of the partition's 102 rests on one argued fact (A2), and the quadrant's 15 and 19 are argued,
-  not proved.
-* The black-box views of the link PHY and the TSV array, and the release from a clean rebuild, are
-  not done.
+* The proof of the partition's mutant 102 rests on one argued fact (A2), and the quadrant's 15
+  and 19 are argued, not proved. The last two survivors (the partition's 10 and the quadrant's
+  29) are answered by bench checks of two new rules in the interface specification (run record
+  The last two mutant survivors).
+* The black-box views carry the specification's budgets, and the join times ck_link ideal with
+  the PHY's clock moved by our own allowance (run record Black-box views of the link PHY and the
+  TSV array).
 * The stand-alone constraints' port references are within 5.7 ps of the sign-off's, not equal.
 * The TSV and link paths rest on the specification's budgets and the macros on typical-only
   models, so their timing, power and IR figures are estimates.
@@ -740,8 +742,7 @@ Not checked in the run records:
   reach, nor with the timing registers held to values that reach it. ``u_cfg`` stays without
   clock gates, because a cut at its ck_cfg gate was not tried, and no simulation shows the changed
   gate at a port (Partition equivalence with ck_dram cut at its gate).
-* Mutant 29 needs a gate-level run with clock delays or a rule for the start-up in shift mode.
-  Mutants 15 and 19 have no formal proof, and which window entries the full-window rounds reach is
+* Mutants 15 and 19 have no formal proof, and which window entries the full-window rounds reach is
   not checked (Quadrant mutants: the seven survivors of the last sign-off).
 * In shift mode the quadrant bench judges only the forwarded clocks, and its held-low check covers
   the last 16 ck_scan cycles of each reset (Quadrant mutants: bench answers to the survivors).
