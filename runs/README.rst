@@ -79,6 +79,9 @@ Records:
 * equivalence_kvc_vault.rst: the partition's proof, decided with ck_dram cut at its gate.
 * signoff_fifth.rst: SIGNOFF PASS of both levels on one commit, own checks, simulations.
 * handoff_first.rst: the hand-off views of both levels and their stand-alone SDC.
+* blackbox_first.rst: black-box views of the link PHY and the TSV array, their joined timing
+  with the quadrant, the behavioural models' run, the fix of the top's TT and FF views.
+* mutants_last_two.rst: the rules and bench checks that answer the last two mutant survivors.
 
 Pictures: kvc_quadrant_routed.png is the routed top of the build signed off in signoff_fifth.rst,
 drawn with M4 and the layers above it hidden (``make pictures``). kvc_vault_routed.png is the
