@@ -48,10 +48,18 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(1),$(mode))))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
+# BLACK BOXES
+# The views and models of the link PHY and the TSV array, which carry the port budgets only.
+handoff_blackbox := $(wildcard blackbox/*.lef blackbox/*.lib blackbox/*_model.sv)
+
+$(HANDOFF_DIR)/blackbox/%: blackbox/%
+	mkdir -p $(@D)
+	cp $< $@
+
 # MANIFEST
 # Written afresh on every call, so that it names the commit of the checkout that ran it.
 .PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(addprefix $(HANDOFF_DIR)/,$(handoff_blackbox))
 	( echo "# Kirkenes-VC hand-off views"; \
 	  echo "commit $$(git rev-parse HEAD)"; \
 	  changes=$$(git status --porcelain | wc -l); \
@@ -59,8 +67,9 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
 	  echo "readme ASAP7 has one set of RC rules, so each level has one SPEF, for the slow and the fast corner alike"; \
 	  echo "readme port budgets in LEVEL_func.sdc and LEVEL_shift.sdc count from the register nearest the mean clock arrival, chosen on this SPEF at SS"; \
 	  echo "readme LEVEL.odb is the layout tool's own database, and LEVEL.def the same layout for other tools"; \
+	  echo "readme blackbox/ holds views and models of the link PHY and the TSV array that carry the specification's port budgets and no silicon timing"; \
 	  echo "# sha256 bytes file"; \
-	  cd $(HANDOFF_DIR) && for file in $$(find $(LEVELS) -type f ! -name '*.part' | sort); do \
+	  cd $(HANDOFF_DIR) && for file in $$(find $(LEVELS) blackbox -type f ! -name '*.part' | sort); do \
 	    echo "$$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file"; done \
 	) > $(HANDOFF_DIR)/manifest.txt.part
 	mv $(HANDOFF_DIR)/manifest.txt.part $(HANDOFF_DIR)/manifest.txt
