@@ -5,8 +5,9 @@ Kirkenes-VC is one quadrant of the cube's logic die, delivered as the hard block
 with four placed copies of the hard partition ``kvc_vault``. The link PHY is at its south edge,
 the four vault TSV arrays at its north edge and the configuration network at its west edge. Both
 levels gave SIGNOFF PASS on one build (run record Fifth whole sign-off: both levels on one
-commit), and every figure below comes from that build unless another run is named. The run table
-is in Runs.
+commit), and every figure below comes from that build unless another run is named. Release 1.0
+rebuilt the same final files from a clean clone and signed them off again (run record Release
+1.0). The run table is in Runs.
 
 Port behaviour and registers are specified in the interface specification. Clocks, resets,
 budgets and the floorplan are derived in the design plan.
@@ -428,7 +429,9 @@ Hand-off
 ``make handoff`` copies the views of both levels from the current build into
 ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it) and writes ``build/handoff/manifest.txt``. On a
 current build it runs no stage of the flow, and a missing input stops it. Its first run went into
-a scratch folder on the signed-off build (run record First hand-off views).
+a scratch folder on the signed-off build (run record First hand-off views), and it ran again on
+the release build, with the black-box views and models of the link PHY and the TSV array copied
+into ``blackbox/`` beside the levels (run record Release 1.0).
 
 =========================  =====================================================
 File                       Content

@@ -5,32 +5,35 @@ Each row is a run that decided something. Timing is setup at SS with 5% derates 
 specification's uncertainty, ideal clocks before the clock tree; hold likewise. Overflow is the
 tracks over capacity at a trial global route. Area is the standard-cell area.
 
-=========================  =====  ===========  =========  ===========  =========  =======  =====  ========
-Run                        Level  Stage        WNS (ps)   TNS (ps)     Hold (ps)  Over     DRC    Area um2
-=========================  =====  ===========  =========  ===========  =========  =======  =====  ========
-first placement, depth 48  vault  placement    -26.4      -808.8       0          6,774    n/a    9,159
-first placement, depth 48  top    placement    -59.2 (1)  -11,095 (1)  0          n/a      n/a    9,166
-placement, depth 56        vault  placement    +6.5       0            +9.2       1,714    n/a    10,251
-placement, depth 56        top    placement    -32.6 (2)  -32.6 (2)    +25.0      746      n/a    10,600
-frozen RTL, 63% outline    vault  routed, ECO  +5.4       0            -2.9 (3)   625 (4)  0      10,874
-frozen RTL, 63% outline    top    routed, ECO  +39.3 (2)  0 (2)        +11.2 (5)  4 (4)    0      10,685
-whole sign-off             vault  sign-off     +3.0       0            -22.9 (6)  n/a      0 (7)  10,874
-flat timing, both levels   all    own check    +39.8      0            -18.9 (8)  n/a      n/a    n/a
-second whole sign-off      vault  sign-off     +5.0       0            -0.7 (9)   n/a      0      10,992
-second whole sign-off      top    sign-off     met (10)   0            -31.3 (11) n/a      0      10,555
-second flat timing         all    own check    +35.1      0            -27.2 (12) n/a      n/a    n/a
-third whole sign-off       vault  sign-off     +4.5       0            +0.3       n/a      0      11,017
-third whole sign-off (13)  vault  sign-off     +5.4       0            +0.3       n/a      0      11,017
-third whole sign-off       top    sign-off     +61.8      0            +5.4 (14)  n/a      0      10,788
-third flat timing          all    own check    +42.8      0            +9.3 (15)  n/a      n/a    n/a
-fourth whole sign-off      vault  sign-off     +5.4       0            +0.3       n/a      0      11,017
-fourth, before vault (16)  top    sign-off     +59.9      0            +4.6       n/a      0      10,741
-fourth, second (18)        top    sign-off     n/a        n/a          n/a        n/a      n/a    10,741
-fourth flat timing         all    own check    +42.1      0            +7.0 (17)  n/a      n/a    n/a
-fifth whole sign-off (19)  vault  sign-off     +5.4       0            +0.3       n/a      0      11,017
-fifth whole sign-off (19)  top    sign-off     +59.9      0            +4.6       n/a      0      10,741
-fifth flat timing          all    own check    +42.1      0            +7.0 (17)  n/a      n/a    n/a
-=========================  =====  ===========  =========  ===========  =========  =======  =====  ========
+=========================  =====  ===========  =========  ===========  ==========  =======  =====  ========
+Run                        Level  Stage        WNS (ps)   TNS (ps)     Hold (ps)   Over     DRC    Area um2
+=========================  =====  ===========  =========  ===========  ==========  =======  =====  ========
+first placement, depth 48  vault  placement    -26.4      -808.8       0           6,774    n/a    9,159
+first placement, depth 48  top    placement    -59.2 (1)  -11,095 (1)  0           n/a      n/a    9,166
+placement, depth 56        vault  placement    +6.5       0            +9.2        1,714    n/a    10,251
+placement, depth 56        top    placement    -32.6 (2)  -32.6 (2)    +25.0       746      n/a    10,600
+frozen RTL, 63% outline    vault  routed, ECO  +5.4       0            -2.9 (3)    625 (4)  0      10,874
+frozen RTL, 63% outline    top    routed, ECO  +39.3 (2)  0 (2)        +11.2 (5)   4 (4)    0      10,685
+whole sign-off             vault  sign-off     +3.0       0            -22.9 (6)   n/a      0 (7)  10,874
+flat timing, both levels   all    own check    +39.8      0            -18.9 (8)   n/a      n/a    n/a
+second whole sign-off      vault  sign-off     +5.0       0            -0.7 (9)    n/a      0      10,992
+second whole sign-off      top    sign-off     met (10)   0            -31.3 (11)  n/a      0      10,555
+second flat timing         all    own check    +35.1      0            -27.2 (12)  n/a      n/a    n/a
+third whole sign-off       vault  sign-off     +4.5       0            +0.3        n/a      0      11,017
+third whole sign-off (13)  vault  sign-off     +5.4       0            +0.3        n/a      0      11,017
+third whole sign-off       top    sign-off     +61.8      0            +5.4 (14)   n/a      0      10,788
+third flat timing          all    own check    +42.8      0            +9.3 (15)   n/a      n/a    n/a
+fourth whole sign-off      vault  sign-off     +5.4       0            +0.3        n/a      0      11,017
+fourth, before vault (16)  top    sign-off     +59.9      0            +4.6        n/a      0      10,741
+fourth, second (18)        top    sign-off     n/a        n/a          n/a         n/a      n/a    10,741
+fourth flat timing         all    own check    +42.1      0            +7.0 (17)   n/a      n/a    n/a
+fifth whole sign-off (19)  vault  sign-off     +5.4       0            +0.3        n/a      0      11,017
+fifth whole sign-off (19)  top    sign-off     +59.9      0            +4.6        n/a      0      10,741
+fifth flat timing          all    own check    +42.1      0            +7.0 (17)   n/a      n/a    n/a
+release 1.0 (20)           vault  sign-off     +5.4       0            +0.3        n/a      0      11,017
+release 1.0 (20)           top    sign-off     +59.9      0            +4.6        n/a      0      10,741
+release 1.0 flat timing    all    own check    +42.1      0            +7.0 (17)   n/a      n/a    n/a
+=========================  =====  ===========  =========  ===========  ==========  =======  =====  ========
 
 (1) all on paths through the partitions' ``tsv_*`` pins, which the partition's timing view times
 against ck_core. (2) leaving those paths out; with them -261.2 ps.
@@ -52,7 +55,8 @@ for the equivalence proof; run on a new machine before the partition's own run, 
 check passed. (17) shift mode at FF; the own checks pass. (18) after the partition's run; 26
 checks passed, and it was stopped with DRC and levels still running, so it has no
 verdict. (19) both levels on one commit and one build, with the benches that answer the mutant
-survivors; the build's files equal a clean CI build of ``a8b6c1a``.
+survivors; the build's files equal a clean CI build of ``a8b6c1a``. (20) commit ``b581cb6`` from a clean clone
+with an empty build folder, ``make signoff`` whole; the final files equal those of (19).
 
 Timing in the routed rows is the flow's own report on extracted parasitics with propagated
 clocks, and in the sign-off rows the sign-off command's.
@@ -82,6 +86,7 @@ Records:
 * blackbox_first.rst: black-box views of the link PHY and the TSV array, their joined timing
   with the quadrant, the behavioural models' run, the fix of the top's TT and FF views.
 * mutants_last_two.rst: the rules and bench checks that answer the last two mutant survivors.
+* release_1_0.rst: release 1.0, ``make signoff`` whole from a clean clone, and the hand-off.
 
 Pictures: kvc_quadrant_routed.png is the routed top of the build signed off in signoff_fifth.rst,
 drawn with M4 and the layers above it hidden (``make pictures``). kvc_vault_routed.png is the

@@ -17,26 +17,47 @@ south half, the empty keep-out below vault 2, and the top's cells with their M1 
 between them. It is drawn from the build signed off in runs/signoff_fifth.rst; the clock tree is
 not marked apart.
 
+## Release 1.0
+
+Release 1.0 is commit `b581cb6`. From a clean clone with an empty build folder, `make signoff`
+rebuilt both levels in 3 hours and gave SIGNOFF PASS to the partition and then to the top, and
+every own check, netlist simulation and equivalence proof passed (runs/release_1_0.rst).
+
+* Signed off by the sign-off command: both levels whole, each with its goals, at the commit's
+  own build (27 checks passed at the partition, 28 at the top; the lock check is not applicable
+  in a clone apart from the project and passes in the working checkout).
+* Passed beside it: the own checks (flat timing at SS and FF in both modes, clock trees, SLVT
+  share, floorplan, IR sum, black-box budgets and joined timing), the netlist simulations
+  (four-state, scan shift, divider phase, behavioural models) and both equivalence proofs.
+* Not signed off: the partition's first bad equivalence copy (signoff/pending); the TSV and link
+  timing beyond the specification's budgets, since the partners are black boxes that carry
+  those budgets; the macros' corners beyond their typical-only models; TT clock figures.
+
+Later commits change no input of the sign-off or of the layout: they add run records, documents
+and the black-box files to the hand-off.
+
 ## Status
 
-Both levels are **signed off** on one commit: the sign-off command gave SIGNOFF PASS to the
-partition and then to the top, each run whole on the final files of one build
-(runs/signoff_fifth.rst, commit `2decfae`; later commits change no input of the sign-off or of
-the layout).
-Both levels are routed to GDS at full size and at the real clocks. The RTL is frozen at commit `c6199bb` with one coding change for the sign-off's RTL
-reader (`e8bdc3c`, function unchanged), and the outline is given in doc/plan.rst (Floorplan,
-Outline at RTL freeze): vault 100.71 x 181.17 um, die 428.84 x 285.89 um, both within the
-die-area goals of the locked limits.
+Both levels are **signed off** (Release 1.0 above). The final files of the release build equal
+those of the fifth whole sign-off byte for byte (GDS header dates aside), so the layout, timing,
+clock and IR figures below hold for both.
+Both levels are routed to GDS at full size and at the real clocks. The RTL is frozen at commit
+`c6199bb` with one coding change for the sign-off's RTL reader (`e8bdc3c`, function unchanged),
+and the outline is given in doc/plan.rst (Floorplan, Outline at RTL freeze): vault
+100.71 x 181.17 um, die 428.84 x 285.89 um, both within the die-area goals of the locked limits.
 
 Closed:
 
 * specification, review table (R1 to R39), integration notes, ordering and link models;
 * RTL of both levels at full size, frozen;
 * benches: vault 12 runs, quadrant 12, stream figure 10.00 GB/s at both levels; coverage
-  99.8% of lines and 98.7% of branches (vault), 99.7% and 98.8% (quadrant); mutants 29 of 30
-  and 18 of 20 in control logic (vault), 26 of 30 and 20 of 20 (quadrant), all in CI; of the
-  survivors, five are proved or argued equivalent (runs/mutants_kvc_vault.rst,
-  runs/mutants_kvc_quadrant.rst), and the proofs run in CI (`make mutant-proofs`);
+  99.8% of lines and 98.7% of branches (vault), 99.7% and 98.8% (quadrant); mutants 30 of 30
+  and 18 of 20 in control logic (vault), 27 of 30 and 20 of 20 (quadrant), in the release run and
+  in CI. The last two
+  survivors without an answer are killed by bench checks of two new rules of the interface
+  specification (runs/mutants_last_two.rst); the other survivors are proved or argued
+  equivalent (runs/mutants_kvc_vault.rst, runs/mutants_kvc_quadrant.rst), and the proofs run in
+  CI (`make mutant-proofs`);
 * SIGNOFF PASS at both levels, goals included (Targets below);
 * equivalence at both levels in CI: each final netlist is proved equal to its RTL by the
   equivalence checker (partition 52 to 75 s, with ck_dram cut at the divider's gate; top 27 to
@@ -45,26 +66,25 @@ Closed:
   the crossings, and clock slew at every tree pin, within their limits at SS and FF in both
   modes (own script, flat; runs/clocks_both_corners.rst);
 * own checks on the final files: flat setup and hold in both modes at SS and FF, SLVT share,
-  starting utilization, channels, keep-out, IR sum; scan shift through every chain and the
-  four-state run on both final netlists; divider phase;
+  starting utilization, channels, keep-out, IR sum, black-box budgets and joined timing; scan
+  shift through every chain and the four-state run on both final netlists; divider phase; the
+  behavioural models' run;
+* hand-off (`make handoff`): each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
+  databases and stand-alone SDC of both modes, and the black-box LEF, Liberty and behavioural
+  models of the link PHY and the TSV array, with a manifest (runs/handoff_first.rst,
+  runs/blackbox_first.rst, runs/release_1_0.rst);
 * CI on a clean clone in 49 to 53 minutes with its steps side by side (runs/ci_time.rst).
 
 Open:
 
 * CI takes about 49 minutes against its aim of 30. The top's ECO pass on shift hold inserts one
   buffer at a time (17.6 minutes) and sets most of the path.
-* Mutant survivors without a test or a proof: the partition's 10 (the intake lowers `req_ready`
-  one FLIT sooner, which the specification allows) and the quadrant's 29 (a vault's ck_dram
-  reset register read inverted, which shows only with clock delays or in shift mode, whose
-  function the specification leaves undefined). The proof of the partition's 102 rests on one
-  fact (A2) that is argued, not proved; 15 and 19 of the quadrant are argued, not proved.
-* Hand-off: `make handoff` builds each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
-  databases and stand-alone SDC of both modes with a manifest (runs/handoff_first.rst); the
-  stand-alone SDC's port references are within 5.7 ps of the sign-off's, not equal. The
-  black-box views of the link PHY and the TSV array, up-to-date integration notes and the
-  release from a clean rebuild are not started.
+* The proof of the partition's mutant 102 rests on one fact (A2) that is argued, not proved; the
+  quadrant's 15 and 19 are argued, not proved.
+* The stand-alone SDC's port references are within 5.7 ps of the sign-off's, not equal.
 * The TSV and link paths rest on the specification's budgets, and the register files and SRAMs
-  on typical-only models, so their timing, power and IR figures are estimates.
+  on typical-only models, so their timing, power and IR figures are estimates. The black-box
+  views carry those budgets and no silicon timing.
 
 In signoff/pending, with its figure:
 
@@ -93,16 +113,16 @@ In signoff/pending, with its figure:
 | Clock slew at every tree pin | library and clock-path limits | all within, both modes, SS and FF (least margin at a register file's write clock) | clocks_both_corners |
 | SLVT share | at most 28% | 15.2% vault, 7.0% top, 13.9% quadrant | signoff_fifth |
 | Static IR drop | 2% (1.5% top, 0.5% vault) | VDD 1.58% (top 1.24% + vault 0.34%), VSS 1.46%; estimate (typical-only macro models) | signoff_fifth |
-| Mutants caught | at least 85% (70% control) | vault 29 of 30, 18 of 20; quadrant 26 of 30, 20 of 20 | signoff_fifth |
+| Mutants caught | at least 85% (70% control) | vault 30 of 30, 18 of 20; quadrant 27 of 30, 20 of 20 | release_1_0 |
 | Router DRC | 0 | 0 at both levels | signoff_fifth |
 | Equivalence | each level's netlist proved equal to its RTL, in CI | both proved (partition 52 s, top 27 s) | equivalence_kvc_vault |
 | CI time | about 30 minutes | 49.0 minutes on a clean clone of `1c59e77` | ci_time |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels, one build, `2decfae` | signoff_fifth |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels from a clean clone, `b581cb6` | release_1_0 |
 
 Figures come from the run records named, in runs/. The sign-off and own-check figures of
 signoff_fifth and clocks_both_corners are of one build whose final files equal a clean CI build
-of `a8b6c1a` and whose sign-off inputs are those of `2decfae`. runs/README.rst gives the table of
-runs.
+of `a8b6c1a` and the release build of `b581cb6`; release_1_0 gave the same sign-off figures and
+own-check results. runs/README.rst gives the table of runs.
 
 ## Building and testing
 
@@ -111,12 +131,15 @@ four at a time: the sign-off command's lock, design and bench checks at both lev
 full size through detailed routing, ECO and views at both levels, the early sign-off on both
 placed levels, the floorplan and scan check, the routed check (flow/common/check_routed.py, which
 fails on a router violation or negative slack that signoff/pending does not list), the own
-checks' bad cases, the mutant proofs and their controls, the equivalence proofs of both levels'
+checks' bad cases, the mutant proofs and their controls, the behavioural models' run and its
+bad copies, the black-box check and its bad cases, the equivalence proofs of both levels'
 final netlists against their RTL with copies that have one gate changed (which must fail), and
 both levels' coverage and mutants. `make` rebuilds every result from the committed files; each
 stage is keyed on its inputs' content. `make signoff` runs the sign-off command whole on both
-levels, the own checks (`make checks`, checks/checks.mk), the netlist simulations
-(tests/tests.mk) and the equivalence proofs of both levels (tools/equivalence.mk).
+levels (the partition's beside the top's layout, the top's alone), the own checks (`make checks`,
+checks/checks.mk), the netlist simulations (tests/tests.mk) and the equivalence proofs of both
+levels (tools/equivalence.mk). `make handoff` writes the hand-off views with a manifest
+(flow/handoff.mk).
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7 platform
 (`FLOW_HOME`), OpenROAD, rumur for the models, and the synthesis, layout, simulation and
@@ -137,4 +160,5 @@ tools lives in tools/.
 | designs/, signoff/ | sign-off configurations, locked limits and the pending list |
 | doc/ | specification, interface, review table, models, integration notes |
 | runs/ | run table, run records, sign-off figures and layout pictures |
+| blackbox/ | LEF, Liberty and behavioural models of the link PHY and the TSV array, their budget and joined-timing check |
 | tools/ | everything that names a specific tool |
