@@ -220,7 +220,9 @@ Not run or unchecked
 --------------------
 
 * Mutant 29 stays a survivor. It needs a gate-level run with clock delays, or a rule in the
-  specification for the start-up in shift mode, and neither is in the mutant check.
+  specification for the start-up in shift mode, and neither is in the mutant check. A later rule
+  of the interface specification gives the start-up in shift mode, and ``test=shift`` now checks
+  it and kills this mutant (run record The last two mutant survivors).
 * Mutants 15 and 19 rest on the arguments above, with the watching bench as support. Neither was
   proved by a formal run, and the sign-off keeps them as survivors, as it does mutant 7, whose
   proof covers the intake alone from a start of zeros.

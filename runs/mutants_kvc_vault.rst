@@ -130,6 +130,9 @@ any time and neither document states the intake's depth, so a test that counted 
 by a stalled vault would test this implementation rather than the specification. It stays a
 survivor within the bar.
 
+A later rule of the interface specification states how many requests a stalled vault takes, and
+``test=regs`` now checks it and kills this mutant (run record The last two mutant survivors).
+
 Results
 -------
 

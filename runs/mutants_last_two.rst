@@ -79,8 +79,20 @@ Mutant   Run             With the mutant                                        
   without the even-pointer round passes with mutant 10, which shows that only that round catches
   it.
 
-The sign-off's own mutant check on the new benches is in the release run (run record Release
-1.0).
+The sign-off's own mutant check ran on the new benches in the release run (run record Release
+1.0) and caught both, with the same draw::
+
+    10,all,caught,test=regs,"rtl/vault_fifo.sv:46: u_intake.u_flit_queue.write_ptr[0] stuck at 1 ..."
+    29,all,caught,test=shift,rtl/vault_clock.sv:26: u_vault3.u_clock.dram_rst_n inverted
+
+=========================  =====================  =====================
+Mutants caught             Fifth whole sign-off   Release 1.0
+=========================  =====================  =====================
+vault, all modules         29 of 30               30 of 30
+vault, control logic       18 of 20               18 of 20
+top, all modules           26 of 30               27 of 30
+top, control logic         20 of 20               20 of 20
+=========================  =====================  =====================
 
 Not run or unchecked
 --------------------
