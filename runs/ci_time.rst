@@ -57,3 +57,22 @@ A second clean clone, of commit ``1c59e77`` (09:10 to 09:59), ran the same steps
 partition's equivalence proof and its two bad cases (beside the top's layout) and the mutant
 proofs with their controls (beside the partition's layout) added. It passed (exit 0) in
 48 min 57 s, on a machine that nothing else loaded this time.
+
+Clean clone of 12557a9
+----------------------
+
+After the black-box check, the behavioural models' run and their bad cases joined CI, we cloned
+commit ``12557a9`` into a fresh folder with an empty build folder and ran ``make ci`` (as
+``.ci/run`` does after its package step) under ``/usr/bin/time`` with an empty ``HOME``, on 25
+December from 15:34 to 16:09, with no other run on the machine. It passed (exit 0) in 35 min 16 s,
+and its largest process held 8.6 GB. The new steps printed::
+
+    MODELS PASS
+    BUDGETS PASS
+    PASS join SS func
+    PASS join SS shift
+    PASS join FF func
+    PASS join FF shift
+
+The run was not timed step by step. A quiet machine accounts for most of the gain over the 49 to
+53 minutes above, and the aim of 30 minutes is still missed.

@@ -73,12 +73,14 @@ Closed:
   databases and stand-alone SDC of both modes, and the black-box LEF, Liberty and behavioural
   models of the link PHY and the TSV array, with a manifest (runs/handoff_first.rst,
   runs/blackbox_first.rst, runs/release_1_0.rst);
-* CI on a clean clone in 49 to 53 minutes with its steps side by side (runs/ci_time.rst).
+* CI on a clean clone in 35 minutes (49 to 53 beside other work) with its steps side by side
+  (runs/ci_time.rst).
 
 Open:
 
-* CI takes about 49 minutes against its aim of 30. The top's ECO pass on shift hold inserts one
-  buffer at a time (17.6 minutes) and sets most of the path.
+* CI takes 35 minutes on a quiet machine and 49 to 53 beside other work, against its aim of 30.
+  The top's ECO pass on shift hold inserts one buffer at a time (17.6 minutes) and sets most of
+  the path.
 * The proof of the partition's mutant 102 rests on one fact (A2) that is argued, not proved; the
   quadrant's 15 and 19 are argued, not proved.
 * The stand-alone SDC's port references are within 5.7 ps of the sign-off's, not equal.
@@ -116,7 +118,7 @@ In signoff/pending, with its figure:
 | Mutants caught | at least 85% (70% control) | vault 30 of 30, 18 of 20; quadrant 27 of 30, 20 of 20 | release_1_0 |
 | Router DRC | 0 | 0 at both levels | signoff_fifth |
 | Equivalence | each level's netlist proved equal to its RTL, in CI | both proved (partition 52 s, top 27 s) | equivalence_kvc_vault |
-| CI time | about 30 minutes | 49.0 minutes on a clean clone of `1c59e77` | ci_time |
+| CI time | about 30 minutes | 35.3 minutes on a clean clone of `12557a9` with the machine to itself; 49.0 for `1c59e77` beside other work | ci_time |
 | Sign-off | SIGNOFF PASS at both levels | PASS at both levels from a clean clone, `b581cb6` | release_1_0 |
 
 Figures come from the run records named, in runs/. The sign-off and own-check figures of
