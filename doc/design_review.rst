@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. Rows R1 to R11 come from that review, rows R12 to R17 from a second
 reading of the plan, rows R18 and R19 from writing the interface specification, rows R20 to R24
 from the vault pipeline model, rows R25 to R27 from the link message model, and rows R28 to R39
-from writing, laying out and signing off the vault and the top. Each row has a failing case worked through the
+from writing, laying out and signing off the vault and the top. Rows R40 to R42 come from the
+same kind of review of the release 1.1 change, the four-activate window, by a reviewer who had
+no part in it and read only the requirements, the plan and the interface specification. Each row has a failing case worked through the
 plan or the specification, and the plan or the specification was changed for it, except where
 the fix is still open. No requirement was eased.
 
@@ -368,6 +370,34 @@ Model results are in Ordering and replay models, and run results in the run reco
        overhangs their head, and VDD leads the lower pairs so that each net has a strap at one
        end. The real, distributed current of a vault meets a via stack within 5 um anyway.
      - top sign-off ir; own IR sum
+
+   * - R40
+     - The derivation of the starvation bound under the four-activate window assumed that the
+       target needs one activate. A starving atomic that waits for the atomic unit is served
+       after the unit's holder, and the holder's bank can be refreshed between its read and its
+       write while a younger write opens the atomic's bank on another row. With the terms of the
+       first derivation that case reaches 270 cycles against 256 (262 without the window).
+     - medium
+     - The plan derives the bound again step by step from the timing rules (design plan, section
+       Starvation bound): 223 cycles at the defaults, the window paying 7 cycles for each of two
+       activates. The bound of 256 stands.
+     - the vault bench's starvation monitor in every run; vault ``test=starve``; the two directed
+       cases of this row are not written (listed open)
+   * - R41
+     - The plan said only that the activate flag is a register. Loaded from the current pointer,
+       it lets a fifth activate through at T_RRD 1: activates in cycles 0, 1, 2, 3 and 4 at
+       T_FAW 20. T_RRD of 2 or more hides it, so no run at the defaults would show it.
+     - low
+     - The plan gives the flag's next state: in a cycle with an activate it tests the counter
+       after the pointer.
+     - vault ``test=faw`` (back-to-back activates at T_RRD 1); DRAM model T_FAW check in every run
+   * - R42
+     - The specification named the other banks' direction for a read or write target only, not
+       for an atomic target, whose read and write need different directions.
+     - low
+     - Interface specification, section Other order: an atomic target counts as a read until its
+       read has issued and as a write after it, as the scheduler already does.
+     - vault ``test=starve``; vault ``test=atomic``
 
 Two cases were suspected and not shown, and stay covered by runs: the ingress buffer may take two
 writes and two reads in one cycle only at some pointer offsets (top ``test=linkrate`` carries the

@@ -402,13 +402,14 @@ Word     Name              Access  Reset       Contents
 0x0f     AGE_LIMIT         RW      64          8 bits, starvation bound
 0x10     ECC_CORRECTED     RO/W    0           codewords corrected, a write clears
 0x11     ECC_UNCORRECTED   RO/W    0           codewords uncorrectable, a write clears
+0x12     T_FAW             RW      20          8 bits, four-activate window (release 1.1)
 =======  ================  ======  ==========  ==================================================
 
 The ECC counters are 32 bits and stop at 0xffffffff. They count codewords of DRAM reads, so a
 beat can add two, and forwarded data is never counted. Other words read 0, and writes to them
 and to read-only registers are ignored.
 
-Every timing register must be at least 1. T_RL is the read latency of the DRAM, which the
+The timing registers are 0x02 to 0x0e and 0x12. Every timing register must be at least 1. T_RL is the read latency of the DRAM, which the
 vault uses to book its read-return write port, and the testbench sets its DRAM model from it.
 T_REFI must be at least
 16 × (max(T_RAS, T_WR + 5, T_RTP) + T_RP + 18), which is 768 at the defaults (section Refresh).
@@ -478,6 +479,19 @@ Read and write bursts share one data bus. A write burst occupies cycles c + 1 to
 its command, a read burst cycles c + T_RL to c + T_RL + b, and no two bursts overlap, in whichever
 direction. Bursts come in the order of their commands. A refresh goes only to an idle bank, and
 each bank is refreshed at least once in every T_REFI cycles.
+
+Four-activate window
+~~~~~~~~~~~~~~~~~~~~
+
+At most four activates, to any banks, issue in any T_FAW consecutive cycles. An activate in cycle
+c therefore needs the fourth activate before it in cycle c − T_FAW or earlier. Refresh and
+precharge do not count. The rule holds together with T_RRD, so a T_FAW of at most 4 × T_RRD
+never delays an activate. At the reset values (T_FAW 20, T_RRD 4) activates to different banks
+can issue in cycles 0, 4, 8 and 12, and the next one in cycle 20.
+
+Release 1.0 has neither this rule nor register 0x12. It issues activates to different banks in
+cycles 0, 4, 8, 12 and 16 at the reset values, which breaks a window of 20 cycles (32 ns). The
+DRAM model checks the rule from release 1.1 on.
 
 Data beats and SEC-DED
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -629,17 +643,19 @@ Other order
   and the target's activate or precharge goes ahead of every other command but refresh. Other
   banks issue only commands of requests in the target's direction (DRAM reads and atomic reads
   for a read, DRAM writes and atomic writes for a write), so that T_WTR or T_RTW cannot start
-  again. Forwards and refresh go on. With ``rsp_ready`` high and the timing registers at their
-  defaults, the oldest request has gone within AGE_LIMIT + 256 cycles of becoming the oldest.
+  again. An atomic target counts as a read until its read has issued, and as a write after it.
+  Forwards and refresh go on. With ``rsp_ready`` high and the timing registers at their
+  defaults, the oldest request has gone within AGE_LIMIT + 256 cycles of becoming the oldest,
+  also with the four-activate window (the design plan derives the bound, section Starvation bound).
   AGE_LIMIT 0 keeps the vault close to arrival order.
 * Register writes: AGE_LIMIT and the ECC counters may be written at any time. A codeword counted
   in the cycle of a clearing write is kept, so the counter reads 1 or 2 after it. A timing
-  register (0x02 to 0x0e) may be written only while STATUS bit 1 is set and 300 ck_dram cycles
+  register (0x02 to 0x0e and 0x12) may be written only while STATUS bit 1 is set and 300 ck_dram cycles
   have passed with the window empty, otherwise the behaviour is undefined. A new value applies
   to commands issued after ``reg_ack``, and a new T_REFI from the next refresh step. The DRAM
   model holds a pair of commands that straddles the write to the smaller of the old and new
-  values (refresh goes on in the quiet time), and the refresh interval that straddles a T_REFI
-  write to the larger.
+  values (refresh goes on in the quiet time), a four-activate window that straddles a T_FAW
+  write to the smaller, and the refresh interval that straddles a T_REFI write to the larger.
 
 
 Resets at the ports

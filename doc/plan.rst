@@ -91,6 +91,75 @@ read to its write. With the pick in ck_dram cycle 0, the write-buffer read is in
 column command and the first write beat are at the TSV pins in cycles 1 and 2, and the last of
 four beats in cycle 5. That meets the requirement of five cycles from pick to last write beat.
 
+Four-activate window
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the four-activate window of the interface specification (TSV port,
+Four-activate window) with register 0x12 T_FAW. Bank state keeps one down-counter of 9 bits for
+each of the last four activates and a 2-bit pointer to the oldest of them. An activate loads
+T_FAW − 1 into the counter under the pointer and moves the pointer on, so the counter under the
+pointer always belongs to the fourth activate back. The shared activate flag, which already
+carries T_RRD, is then also cleared until that counter has run out. The flag is a register, as
+for T_RRD, so the scheduler's pick and the bank-state update still take one ck_dram cycle and
+the path from pick to ``tsv_*`` pins is unchanged. The flag is loaded from the counters' next
+state: in a cycle with an activate it tests the counter after the pointer (the one that the
+pointer will point to), and otherwise the counter under the pointer, each for a value of at most
+1. A flag taken from the current pointer alone would let a fifth activate through at T_RRD 1
+(activates in cycles 0 to 4 at T_FAW 20). Refresh and precharge do not touch the
+counters, and the refresh and start-up sequences never wait for them.
+
+The register lives in ``vault_regs`` on ck_core with the other timing registers, and bank state
+takes a ck_dram copy of it, as it does for every other timing register. The change adds 8
+ck_core flops, 46 ck_dram flops and about 120 gates to a vault, with no new port.
+
+With the timing registers at their defaults, the window costs nothing on the figures that the
+specification states:
+
+* The stream figure: an open-row stream activates once in 64 cycles (16 lines of four beats),
+  far below four in 20.
+* The starvation bound of AGE_LIMIT + 256 cycles, derived below.
+* The refresh bound of section Refresh of the interface specification: the delay from due to
+  refresh has a precharge and a refresh and no activate.
+* Start-up issues precharges only.
+
+A T_FAW of more than 4 × T_RRD does slow a random-row workload: at the reset values a vault
+issues at most one activate per five cycles on average instead of one per four, which limits
+64-byte requests to random rows to 8.0 GB/s instead of 10.0.
+
+Starvation bound
+~~~~~~~~~~~~~~~~
+
+The interface specification promises that, with ``rsp_ready`` high and the timing registers at
+their defaults, the oldest request has gone within AGE_LIMIT + 256 ck_dram cycles of becoming
+the oldest. It starves at most AGE_LIMIT cycles after it arrived, which is no later than AGE_LIMIT
+cycles after it became the oldest, so the rest must fit in 256 cycles from the start of
+starvation (cycle s). The window costs an activate at most T_FAW − 3 × T_RRD − 1 = 7 cycles after
+it is ready, because the target's row command goes ahead of every other activate, so only the
+three activates picked before it count. A column command of the target waits at most 9 cycles
+for T_WTR, T_RTW and the data bus of commands picked before starvation (a four-beat write just
+before a read: T_WTR from its last beat).
+
+The worst case at the defaults is a starving atomic that waits for the atomic unit, so that the
+unit's holder is served first, with both banks in the way:
+
+* The holder's bank falls due and its wait for the address stream ends in cycle s. It is
+  refreshed within R = 32 cycles and may be activated T_RFC = 96 later (s + 128).
+* The holder's activate takes at most 7 more cycles for the window (s + 135), its write T_RCD
+  and at most 9 more (s + 153). The holder has gone and the unit is free.
+* While the holder was the target, other banks served writes, so a younger write may have opened
+  the starving atomic's bank on another row, picked as late as s + 152. The bank is precharged
+  after T_WR from that write's last beat (s + 168), activated T_RP and at most 7 cycles later
+  (s + 184), and the atomic's read follows T_RCD later (s + 193).
+* The atomic's write follows its read after T_RL, the four read-path stages, the operation and
+  T_RTW, at most 22 cycles (s + 215).
+
+Each of these eight commands waits at most one more cycle for the registered ready bits of the
+scheduler, which gives at most 223 cycles. A second refresh cannot fall in the same span, since
+due times of different banks lie P = 285 cycles apart. A read or write target is bounded by the
+first two steps alone. The bound of 256 therefore holds at the defaults with 33 cycles to spare,
+and the window takes 14 of the 223. An atomic target counts as a read until its read has issued
+and as a write after it (interface specification, section Other order).
+
 The ordering rules (same line, forwarding, atomics, refresh, start-up and starvation) are given
 in the interface specification, section Ordering and conflicts.
 
