@@ -59,12 +59,14 @@ def write_netlist_copy(source, target, removed_ports, case, top, cuts):
     text = re.sub(r"\n\s*(TAPCELL|FILLER|DECAP)\w* \S+ \(\);", "", text)
 
     if case:
-        pattern = re.compile(rf"^(\s*){re.escape(case['from'])}(\s+\S+\s*\()", re.M)
+        # A case names the gate by its place among the cells of its kind, or by its instance.
+        instance = rf"\\?{re.escape(case['instance'])}" if "instance" in case else r"\S+"
+        pattern = re.compile(rf"^(\s*){re.escape(case['from'])}(\s+{instance}\s*\()", re.M)
         matches = list(pattern.finditer(text))
-        if len(matches) <= case["index"]:
+        if len(matches) <= case.get("index", 0):
             print(f"case: only {len(matches)} cells of {case['from']}")
             return False
-        match = matches[case["index"]]
+        match = matches[case.get("index", 0)]
         name = text[match.start(2):match.end(2)].strip(" (")
         text = text[:match.start()] + match.group(1) + case["to"] + match.group(2) + text[match.end():]
         print(f"case: {name} changed from {case['from']} to {case['to']}")

@@ -16,9 +16,10 @@ kvc_quadrant_eqcheck_hints ?= $(BUILD)/kvc_quadrant/synth/hints
 kvc_vault_eqcheck_cuts := ck_dram_cut=u_clock.u_gate.u_icg/GCLK
 kvc_quadrant_eqcheck_cuts :=
 
-# $(1) level, $(2) netlist, $(3) folder, $(4) a case that changes one gate, or empty
+# $(1) level, $(2) netlist, $(3) folder, $(4) a case that changes one gate, or empty. A level's
+# design file is its own unless LEVEL_eqcheck_design names a patched one.
 define eqcheck
-	python3 -B tools/eqcheck_run.py --top $(1) --design designs/$(1).json --netlist $(2) \
+	python3 -B tools/eqcheck_run.py --top $(1) --design $(or $($(1)_eqcheck_design),designs/$(1).json) --netlist $(2) \
 	  --libs $(SS_CELL_LIBS) $($(1)_macro_libs) --blackbox $($(1)_blackboxes) \
 	  --clocks $($(1)_eqcheck_clocks) $(if $($(1)_eqcheck_cuts),--cuts $($(1)_eqcheck_cuts)) \
 	  --hints $($(1)_eqcheck_hints) $(if $(4),--case $(4) --expect-difference) \
