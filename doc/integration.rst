@@ -442,7 +442,7 @@ File                       Content
 ``LEVEL.v``                final netlist
 ``LEVEL.spef``             parasitics of the final layout
 ``LEVEL.odb``, ``.def``    routed database of the layout tool, and the same in DEF
-``LEVEL_func/shift.sdc``   constraints of each mode, standing alone
+``LEVEL_MODE_CORNER.sdc``  constraints of each mode, standing alone, for SS, TT and FF
 ``manifest.txt``           every file with its size and sha256, and the commit it was built
                            from, with a note when the checkout differs from it
 =========================  =====================================================
@@ -450,25 +450,22 @@ File                       Content
 ASAP7 has one set of RC rules, so one SPEF serves the slow and the fast corner.
 
 The project's constraints take each port budget's reference from the mean clock arrival through
-a Tcl procedure of the sign-off command, which an integrator does not have. The hand-off copy is
-written by reading each mode on the routed level with its SPEF at SS. Each budget then names the
-register that the procedure chose there (``-clock`` with ``-reference_pin``), and the line that
-loads the procedure becomes ``set_propagated_clock [all_clocks]``. The rest of the file is the
-project's own. Read back in the open timer at SS in functional mode, the copy gives the same worst
-slack as the project's file:
+a Tcl procedure of the sign-off command, which an integrator does not have. The procedure chooses
+the register nearest the mean arrival afresh in each mode and corner, on the sign-off's own
+extraction. The hand-off therefore writes one copy per mode and corner
+(``LEVEL_MODE_SS/TT/FF.sdc``), and each budget in it names the register that the sign-off used in
+that mode and corner (``-clock`` with ``-reference_pin``), taken from the constraints that the
+sign-off held. The line that loads the procedure becomes ``set_propagated_clock [all_clocks]``,
+and the rest of the file is the project's own. The copies need a sign-off of the same build, and
+the hand-off stops when the sign-off's record names another DEF, constraints file or build file.
+Read back in the open timer with the sign-off's database and parasitics at SS in functional mode,
+the copies give the sign-off's worst slacks exactly (partition +5.385 ps setup and +13.845 ps
+hold, top +59.855 and +29.086 ps) and every output port's slack (run record Hand-off reference
+registers).
 
-==========  ==============================  ==============  ==============
-Level       Constraints                     Setup WNS (ps)  Hold WNS (ps)
-==========  ==============================  ==============  ==============
-partition   project and hand-off copy       +4.56           +13.64
-top         project                         +59.7           +29.3
-top         hand-off copy                   +59.66          +29.29
-==========  ==============================  ==============  ==============
-
-The sign-off extracts its own parasitics and chooses its reference registers again at each
-corner. At SS their arrivals differ from those of the copy by at most 1.4 ps, except on ck_cfg at
-the top, where the difference is 4.0 ps early and 5.7 ps late against the 1,760 ps budget. At FF
-the copy keeps the SS registers.
+``LEVEL.spef`` is the layout tool's extraction, not the sign-off's. Timed on it, the reference
+registers arrive up to 1.3 ps later (partition) and 5.4 ps earlier to 3.4 ps later (top) than in
+the sign-off, at SS in functional mode.
 
 
 SRAM models

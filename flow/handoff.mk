@@ -1,6 +1,8 @@
 # HAND-OFF VIEWS
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+SIGNOFF_DIR ?= build/signoff
 
 HANDOFF_CELL_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavour,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
@@ -15,7 +17,10 @@ handoff_copies = final.gds:$(1).gds $(1).lef:$(1).lef \
   final.v:$(1).v final.spef:$(1).spef final.def:$(1).def
 
 handoff_files = $(foreach pair,$(call handoff_copies,$(1)),$(HANDOFF_DIR)/$(1)/$(lastword $(subst :, ,$(pair)))) \
-  $(HANDOFF_DIR)/$(1)/$(1).odb $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc)
+  $(HANDOFF_DIR)/$(1)/$(1).odb $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdcs,$(1),$(mode)))
+
+# Stand-alone constraints of $(1) level in $(2) mode, one for each corner
+handoff_sdcs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(corner).sdc)
 
 # $(1) level, $(2) build file, $(3) hand-off name
 define handoff_copy
@@ -24,20 +29,22 @@ $(HANDOFF_DIR)/$(1)/$(3): $(2) $(call stamp,$(1),views)
 	cp $$< $$@
 endef
 
-# The port budgets of the project's constraints follow the routed tree through sign-off's helper.
-# Each mode is read once on the routed level and its SPEF at SS, and the copy names the
-# reference register that the helper chose there. Sign-off extracts its own parasitics and
-# chooses again at each corner, so its register can differ by a few picoseconds of arrival.
+# The port budgets of the project's constraints follow the routed tree through sign-off's helper,
+# which chooses the reference register again at each corner, on the sign-off's own parasitics.
+# Each copy names the register that the sign-off held in that mode and corner, so the copies
+# need a sign-off of this build. The single copy of a mode that earlier hand-offs wrote is removed.
 define handoff_sdc
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: constraints/$(1)_$(2).sdc flow/common/handoff_sdc.tcl $(call stamp,$(1),views)
-	mkdir -p $$(@D) $(HANDOFF_DIR)/logs
+$(call handoff_sdcs,$(1),$(2)) &: constraints/$(1)_$(2).sdc flow/common/handoff_sdc.tcl $(call stamp,$(1),views) \
+  $(SIGNOFF_DIR)/$(1)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_DIR)/$(1)/timing/$(2)/$(corner)/effective.sdc)
+	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/logs
 	HANDOFF_LEFS="$(HANDOFF_CELL_LEFS) $($(1)_handoff_lefs)" \
 	HANDOFF_LIBS="$(SS_CELL_LIBS) $($(1)_handoff_libs)" \
-	HANDOFF_DEF=$(BUILD)/$(1)/final.def HANDOFF_SPEF=$(BUILD)/$(1)/final.spef HANDOFF_CORNER=SS \
-	HANDOFF_SDC=constraints/$(1)_$(2).sdc HANDOFF_OUT=$$@.part \
+	HANDOFF_DEF=$(BUILD)/$(1)/final.def HANDOFF_SDC=constraints/$(1)_$(2).sdc \
+	HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/$(1) HANDOFF_MODE=$(2) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	HANDOFF_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$(2) \
 	  openroad -exit -no_init -threads 1 flow/common/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$(1)_$(2).log 2>&1 \
 	  || (tail -20 $(HANDOFF_DIR)/logs/$(1)_$(2).log; false)
-	mv $$@.part $$@
+	rm -f $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc
 endef
 
 define handoff_level
@@ -65,7 +72,8 @@ handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(addprefix $
 	  changes=$$(git status --porcelain | wc -l); \
 	  if [ $$changes -gt 0 ]; then echo "note the checkout differs from the commit in $$changes files"; fi; \
 	  echo "readme ASAP7 has one set of RC rules, so each level has one SPEF, for the slow and the fast corner alike"; \
-	  echo "readme port budgets in LEVEL_func.sdc and LEVEL_shift.sdc count from the register nearest the mean clock arrival, chosen on this SPEF at SS"; \
+	  echo "readme LEVEL.spef is the layout tool's extraction, and the sign-off timed its own extraction of the same layout, so clock arrivals differ between the two by a few picoseconds"; \
+	  echo "readme LEVEL_MODE_CORNER.sdc names for each port budget the reference register that the sign-off chose nearest the mean clock arrival in that mode and corner"; \
 	  echo "readme LEVEL.odb is the layout tool's own database, and LEVEL.def the same layout for other tools"; \
 	  echo "readme blackbox/ holds views and models of the link PHY and the TSV array that carry the specification's port budgets and no silicon timing"; \
 	  echo "# sha256 bytes file"; \
