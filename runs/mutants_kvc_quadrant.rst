@@ -8,7 +8,8 @@ reset) and three in the control draw (two in the refresh deferral and one in the
 hand-over of the request window). We went through each against the RTL, the interface
 specification and the design plan. Three now fail a new or extended bench run, three change
 nothing at the quadrant's ports and are argued equivalent below (one of them with a formal
-proof), and vault 3's ck_dram reset stays open. The RTL and the draw are unchanged.
+proof, and two proved on their units up to one fact each), and vault 3's ck_dram reset stays
+open. The RTL and the draw are unchanged.
 
 New checks
 ----------
@@ -40,8 +41,8 @@ Survivors
 No.    Draw     Change                                                         Answer
 =====  =======  =============================================================  ========================
 7      all      intake FLIT index of vault 0 saturates at 6 instead of 7       equivalent, formal proof
-15     all      egress bank 1 counts with an offset of four                    equivalent, argued
-19     all      write clock of vault 1's low write-data macro inverted         equivalent, argued
+15     all      egress bank 1 counts with an offset of four                    proved up to fact E1
+19     all      write clock of vault 1's low write-data macro inverted         proved up to fact W1
 29     all      vault 3's ck_dram reset register read inverted                 open
 96     control  vault 0's refresh wait toggles instead of holding              ``test=refresh``
 105    control  hand-over from window entry 54 of vault 2 loses its target     ``test=forward``
@@ -126,12 +127,40 @@ with the arbiter and the vaults, and every place that it reads after a reset was
 arbiter after that reset. The first response reaches the arbiter only after a vault has finished
 its start-up (more than 100 ck_dram cycles), long after the fourth write slot, so each stale write
 is overwritten before its place is read, and the read data, the only output of the SRAM, is the
-same. No formal run decided this, because the argument needs the arbiter, the reader and the
-vaults' start-up together.
+same.
 
 As a check of the argument (not a proof), a copy of the bench in the build folder watched bank 1's
 SRAM pins in all twelve runs on the RTL. Of 12,224 reads, none was of a place not written since
 the last reset, and no response FLIT reached the egress buffer within 12 cycles of a reset.
+
+We then proved all of this but one fact. The miter in ``tests/mutant_proofs/q15/`` holds one
+egress arbiter and two egress buffers, the design's and a copy whose bank 1 alone has the mutated
+compare. Every input is free, the reset included, both copies start from zeros, and the SRAM
+macros are cut out, so their read data is free too. SBY proves with ``smtbmc`` and z3, by
+induction over one step with lemmas on both bank-1 queues and on the arbiter's first cycles after
+a reset, that:
+
+* the release pointer, ``fifo_valid`` and the FLIT count of each FIFO word are equal;
+* banks 0, 2 and 3 drive the same macro pins in both buffers, and bank 1 reads in the same cycles
+  at the same addresses;
+* from the seventh cycle after a reset on, bank 1 drives the same pins in both buffers, write
+  data included, and before that the design's bank 1 writes nothing.
+
+The arbiter itself cannot bring a FLIT to bank 1 earlier than seven cycles after a reset,
+whatever the vaults offer, so the proof needs nothing of the vaults' start-up. What it leaves is
+fact E1: after a core reset the egress buffer reads no place of bank 1 that the design has not
+written since that reset. With E1 every place that the mutant filled with a stale entry is written
+again, by both buffers in the same cycle with the same data, before it is read, so the read data
+and ``fifo_data`` are the same. The same miter with count bit 0 inverted instead of bit 2 (the
+bank then stops popping only at a count of 1) fails ``bank1_settled`` at step 8.
+
+E1 is not proved, and the mutant stays a survivor of the sign-off. E1 is the design's own
+write-before-read rule of the egress path. It needs the arbiter's write limit, the eight-cycle
+delay of the readable limit and the longest wait in a bank queue together. ``abc pdr`` on the
+arbiter and the buffer with E1 as the only assertion had not decided after 45 minutes (frame 12),
+and an induction would need lemmas on the wait of every queued FLIT against the limit pipeline.
+No bench can catch the mutant either, because with E1 it changes nothing at the ports. The
+watching bench above supports E1.
 
 Write clock of a write-data macro (19)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,12 +174,47 @@ its write or atomic and of forwards from it, all after the window has taken the 
 at least two ck_core cycles after its last beat was written. A line is freed in the cycle after its
 last read and is only then given to a new packet, so no write reaches a word that a pending read
 still needs. The partition caught the stronger fault of the same macro family (a read clock stuck
-at 0 stops every read). Moving a write by half a cycle is not observable.
+at 0 stops every read). Moving a write by half a cycle is not observable. We call this fact W1:
+at no rising ck_dram edge does the intake write the word of the write buffer that the write path
+reads at that edge.
 
 The same watching copy of the bench counted, in all twelve runs, the ck_dram edges at which a
 write-data macro of any vault was written and read at one address: none in 101,324 edges
 per vault. In vault 1 the closest read after a write of its word came 7 ck_core cycles later, and
 the closest write after a read 4 cycles later.
+
+The miter in ``tests/mutant_proofs/q19/`` proves the rest. It holds the register file's wrapper
+and a copy with ``wclk`` inverted at the macro pin, both with the macro's model, on one free
+ck_core waveform, with ck_dram made by a divider register as in functional mode. The write port
+comes from ck_core registers and the read port from ck_dram registers. Every word and every bit
+of the register file behaves alike and apart from the others, so word 0 and bit 0 stand for all.
+Every register samples the values from before its edge, as in silicon and not as in the order of
+a zero-delay simulation.
+With W1 as the only assumption, ``abc pdr`` proves the read data equal. Without W1 the read data
+differ at step 5, where the design returns the old word and the mutant the new one.
+
+W1 is not proved, and the mutant stays a survivor. W1 needs the intake's line allocation, the
+window, the scheduler's rule that every forward from a write comes before that write and its line
+return, and the write path together. No bench can catch the mutant. In the zero-delay simulation
+of the mutant check, ck_dram comes from a ck_core register, so a read at a ck_dram edge already
+sees a word written at the same ck_core edge, in the design as in the mutant. A small simulation
+of the two copies, run once in the build folder and not kept, showed this: at a read of the word
+being written, both returned the new word with ck_dram from the divider. With ck_dram taken from ck_core, as through
+the bypass in test mode, the design returned the old word and the mutant the new one. The
+specification gives no function in shift mode beyond the start-up, which takes no request, so no
+test-mode run can judge it either.
+
+Both proofs and their controls run in CI with the partition's (``make mutant-proofs`` and ``make
+mutant-proofs-cases``). SBY's elapsed times in one run from a clean build folder:
+
+==============================  =======================  ===================================  ====
+Run                             Target                   Result                               Time
+==============================  =======================  ===================================  ====
+15, induction over one step     ``mutant-proofs``        PASS                                 4 s
+15, count bit 0 inverted        ``mutant-proofs-cases``  FAIL, ``bank1_settled``, step 8      3 s
+19, W1 assumed                  ``mutant-proofs``        PASS                                 1 s
+19, W1 dropped                  ``mutant-proofs-cases``  FAIL, ``rdata_equal``, step 5        1 s
+==============================  =======================  ===================================  ====
 
 Vault 3's ck_dram reset (29)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,8 +287,8 @@ Not run or unchecked
   specification for the start-up in shift mode, and neither is in the mutant check. A later rule
   of the interface specification gives the start-up in shift mode, and ``test=shift`` now checks
   it and kills this mutant (run record The last two mutant survivors).
-* Mutants 15 and 19 rest on the arguments above, with the watching bench as support. Neither was
-  proved by a formal run, and the sign-off keeps them as survivors, as it does mutant 7, whose
+* Mutants 15 and 19 are proved on their units up to facts E1 and W1, which rest on the arguments
+  above and the watching bench. The sign-off keeps both as survivors, as it does mutant 7, whose
   proof covers the intake alone from a start of zeros.
 * The full-window rounds reach entry 54 of vault 2 with the chain of 51 only. The chains of 49
   and 50 stay in the run, so that a filling that moves by an entry or two still reaches it. The

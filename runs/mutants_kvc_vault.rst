@@ -14,7 +14,7 @@ Mutant   Change                                            Seen at the ports    
 10       intake queue count, write pointer bit 0 at 1      ``req_ready`` falls one FLIT sooner     open
 17       ck_dram gate, test enable stuck at 1              ``tsv_ck`` runs in a shift-mode reset   ``test=reset``
 92       response ``issue_read`` stuck at 1                nothing                                 proof
-102      atomic unit, ``have_operand`` set when not        nothing                                 proof
+102      atomic unit, ``have_operand`` set when not        nothing                                 proof up to rules
          starting
 110      entry 9's age count cleared while pending         entry 9 never starves                   ``test=starve``
 =======  ================================================  ======================================  ==================
@@ -62,10 +62,10 @@ in every cycle, all but the read-return read port of mutant 92. SBY proved them 
 The miters, the SBY scripts and one patch per mutant stand in ``tests/mutant_proofs/``. Make
 applies the patches to copies of the RTL files in ``build/mutant_proofs/`` (or
 ``MUTANT_PROOFS_BUILD``) and renames the copied modules, so ``rtl/`` is only read. CI runs the three targets below (about
-70 s together for the partition's proofs):
+90 s together for the partition's proofs):
 
-* ``make mutant-proofs`` runs the proofs of A1, 102 and 92, and fails unless SBY reports PASS for
-  each. A time-out, a crash or an undecided proof fails.
+* ``make mutant-proofs`` runs the proofs of A1, A2, 102 and 92, and fails unless SBY reports PASS
+  for each. A time-out, a crash or an undecided proof fails.
 * ``make mutant-proofs-cases`` runs the controls named below and must see SBY report FAIL for each.
 * ``make mutant-proofs-m10`` runs the bounded check of mutant 10 (see Open) and passes only when it
   finds ``req_ready`` apart.
@@ -91,12 +91,49 @@ is only read together with ``have_old``, and two facts make the difference unrea
   operand beat. This is proved on ``vault_write_path`` alone by the same method.
 * A2. ``old_valid`` comes only while ``atomic_busy`` is set. The old value belongs to the atomic
   read that set the unit busy, and the unit is freed only by the abort on that old value or by
-  the atomic write, which waits for ``atomic_ready`` and so for the old value. This rests on the
-  scheduler and the read path and is not proved. A copy of the bench that watches both facts
-  inside the design saw no miss in all twelve runs (957 old values, 964 operand beats).
+  the atomic write, which waits for ``atomic_ready`` and so for the old value. This is proved on
+  ``vault_read_path`` and ``vault_atomic`` together, with four rules of the scheduler as
+  assumptions (see Fact A2 below). A copy of the bench that watches both facts inside the design
+  saw no miss in all twelve runs (957 old values, 964 operand beats).
 
 With A1 and A2 as assumptions the miter of ``vault_atomic`` proves every output equal.
 Without A1 it fails at step 5 and without A2 at step 4, so both are needed.
+
+Fact A2. The check drives the read path and the atomic unit from free picks, TSV data, forwards
+and operand beats, and holds the picks to four rules of the scheduler:
+
+* an atomic pick is a read pick;
+* an atomic read is one beat and is picked only while the unit is idle;
+* the atomic write is picked only while ``atomic_ready`` is set;
+* a read is picked only while fewer than 32 reads wait in the read path's outstanding queue,
+  because each holds one of the 32 read-return lines.
+
+``abc pdr`` alone had not decided A2 after 20 minutes. The check now counts the atomic reads in
+flight over the outstanding queue and both decode stages and asserts, besides A2, that at most one
+is in flight and only while the unit is busy and has no old value, that each queued atomic is one
+beat, that the unit's compute steps follow the old value one at a time, and that the beat count
+stays within its read. Together these are inductive, and ``smtbmc`` with z3 (the atomic unit holds
+64-bit sums) proves them by induction over two steps. As controls, A2 alone fails at step 42 when
+the atomic write may be picked before the unit is ready, and at step 44 without the line rule,
+where 33 reads wait and the atomic read's queue entry is read a second time. The read path
+drops every beat for 40 cycles after a reset, so neither can fail earlier.
+
+===================================  =======================  ==================================  ====
+Run                                  Target                   Result                              Time
+===================================  =======================  ==================================  ====
+A2 with its lemmas                   ``mutant-proofs``        PASS                                23 s
+A2, atomic write before ready        ``mutant-proofs-cases``  FAIL, ``old_while_busy``, step 42   2 s
+A2, no line rule, 45 steps           ``mutant-proofs-cases``  FAIL, ``old_while_busy``, step 44   3 s
+===================================  =======================  ==================================  ====
+
+
+The four rules are not proved, so mutant 102 is proved only up to them. The first three follow
+from the scheduler's ``allow_atomic_read`` and ``allow_atomic_write`` gates once the window's age
+order leaves one chosen entry, atomic entries carry no forward and the intake gives them one beat.
+The scheduler chooses every candidate that has no older candidate, so with the window's age
+order free it can choose two entries at once, and a proof needs the window's order as well. The line rule needs the scheduler's line allocation, the
+read path, the completions and the response unit, which returns a line only after its read has
+left the outstanding queue.
 
 We ran the three targets one after the other from a clean build folder, on a loaded machine.
 The times are SBY's elapsed time for each run:
@@ -161,11 +198,7 @@ Not checked
 
 * The sign-off command's own proof did not decide 92 or 102 (empty logs within its time limit),
   so it counts them as survivors. Their proofs are the ones above.
-* A2 is argued from the RTL and watched in simulation, not proved. A miter of the read path and
-  the atomic unit, with the scheduler's rules as assumptions (an atomic read is one beat and is
-  picked only while the unit is idle, its write only once the unit is ready), first failed on a
-  trace with more than 32 reads outstanding, which the 32 read-return lines rule out. With that
-  bound added, ``abc pdr`` had not decided after 20 minutes (frame 54) and was stopped. Its
-  miter and script stay in ``tests/mutant_proofs/a2/``. ``make mutant-proofs-a2`` repeats it with
-  a 30-minute limit, and fails at the limit unless it decides.
+* A2 is proved on the read path and the atomic unit, but under four scheduler rules that are
+  argued and not proved (section Proofs). The earlier ``abc pdr`` run without lemmas, which had
+  not decided after 20 minutes (frame 54), and its target ``make mutant-proofs-a2`` are gone.
 * The proofs cover the units as written. The bench has not been run in the four-state simulator.

@@ -34,7 +34,8 @@ module atomic_miter (
     .atomic_result(result_m), .atomic_rline(rline_m), .atomic_corrected(corrected_m));
 
   // FACTS A1 AND A2
-  // A1 is proved on the write path (a1.sby). A2 is not proved.
+  // A1 is proved on the write path (a1.sby), A2 on the read path under the scheduler rules that
+  // a2.sby states.
   logic start_q;
 
   always_ff @(posedge clk) begin
