@@ -629,6 +629,8 @@ Check                   Violation
 ======================  ===============================================================
 timing rules            any rule of the table in section Timing rules, with the values
                         in the model's variables ``t_rcd`` to ``t_rl``
+four-activate window    a fifth activate within ``t_faw`` cycles of the fourth before it
+                        (release 1.1; reset value 20)
 data bus                a burst that overlaps an earlier one or comes before it
 bank state              activate to a bank that is not idle, read or write to a bank
                         that is not open, refresh to a bank that is not idle
@@ -643,8 +645,9 @@ refresh                 a bank not refreshed within T_REFI, counted from T_RP af
 ======================  ===============================================================
 
 Each violation is reported with ``$error`` and counted in ``violations``. The parameters
-``T_RCD`` to ``T_RL`` default to the reset values of the vault's registers, and the model's read
-latency must equal the vault's T_RL register.
+``T_RCD`` to ``T_RL`` and ``T_FAW`` default to the reset values of the vault's registers, and the
+model's read latency must equal the vault's T_RL register. The model of release 1.0 has no
+four-activate check, and release 1.0's vaults break a 20-cycle window.
 
 The link PHY model (``link_phy_model``) makes ``ck_link`` (``PERIOD_PS``, 1066.67 ps by
 default) and acts as the link partner. It sends request packets at up to two FLITs a cycle
@@ -685,9 +688,14 @@ Run                                    Result      Seen
 array read latency one cycle long      fail        T_RL register 6, array read latency 7
 vault lets activates 3 cycles apart    fail        T_RRD on bank 15: 3 cycles, 4 required
 transmitter sends on a single credit   fail        link_tx FLIT without a credit
+array with a window of 40 cycles       fail        T_FAW from the fourth activate before on
+                                                   bank 8: 20 cycles, 40 required
 =====================================  ==========  ========================================
 
-``make simulations-models-bad`` runs the last three and passes only when each of them fails.
+``make simulations-models-bad`` runs the last four and passes only when each of them fails; the
+release 1.1 runs are ``make eco-simulations-models`` and ``make eco-simulations-models-bad`` on
+the patched copy, where the test also fills a window with reads to eight idle banks (shortest
+span of four activates 12 cycles, no violation).
 The models leave out:
 
 * the register write rule of section Other order (a test that changes a timing register must

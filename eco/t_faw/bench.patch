@@ -301,7 +301,7 @@
      end
      reg_sync();
      random_traffic(400, 6, 3, 4, 0);
-@@ -1705,6 +1747,199 @@
+@@ -1705,6 +1747,258 @@
      drain(6000, "read back");
    endtask
  
@@ -405,6 +405,15 @@
 +    return text;
 +  endfunction
 +
++  function automatic bit same_cycles(input longint first [$], input longint second [$]);
++    bit same;
++    same = first.size() == second.size();
++    foreach (first[i]) begin
++      same = same && i < second.size() && first[i] == second[i];
++    end
++    return same;
++  endfunction
++
 +  // Four activates inside one window, so that the fifth had to wait for it.
 +  function automatic void expect_full_window(input longint activates [$], input int window, input string what);
 +    if (shortest_four(activates) >= window) begin
@@ -425,6 +434,46 @@
 +                     cycles_text(activates), cycles_text(unbound)));
 +    end
 +  endfunction
++
++  // Four activates at T_RRD 1 load every window counter, and a core reset follows the fourth at
++  // once. Five reads to idle banks then go in as the reset ends, and their activate cycles are
++  // counted from the DRAM cycle before the reset.
++  task automatic faw_reset_reads(input int window, output longint activates [$]);
++    longint start;
++    int waited;
++
++    faw_round(1, window);
++    dram.activate_cycle.delete();
++    dram.activate_bank.delete();
++    dram.log_activates = 1;
++    for (int k = 0; k < 4; k++) begin
++      send_read(address(4 + k, 700, k, 0), 4);
++    end
++    waited = 0;
++    while (dram.activate_cycle.size() < 4 && waited < 1000) begin
++      @(posedge tsv_ck);
++      waited++;
++    end
++    if (dram.activate_cycle.size() < 4) begin
++      fail($sformatf("T_FAW %0d: %0d activates for four reads to idle banks before a core reset", window,
++                     dram.activate_cycle.size()));
++    end
++
++    dram.activate_cycle.delete();
++    dram.activate_bank.delete();
++    start = dram.cycle;
++    core_reset(RESET_CYCLES, make_read(address(8, 701, 0, 0), 4, '0));
++    for (int k = 1; k < 5; k++) begin
++      send_read(address(8 + k, 701, k, 0), 4);
++    end
++    drain(6000, "reads after a core reset");
++    dram.log_activates = 0;
++    activates.delete();
++    foreach (dram.activate_cycle[i]) begin
++      activates.push_back(dram.activate_cycle[i] - start);
++    end
++    $display("T_FAW %0d before a core reset: activates after it in cycles %s", window, cycles_text(activates));
++  endtask
 +
 +  task automatic test_faw();
 +    longint unbound [$];
@@ -496,12 +545,22 @@
 +      fail($sformatf("T_FAW after a core reset from 255: the fifth activate came %0d cycles after the first",
 +                     activates[4] - activates[0]));
 +    end
++
++    // A core reset clears the window. The start-up is shorter than the largest window, so four
++    // activates at T_FAW 255 just before the reset must leave the activates after it as they are
++    // after one at T_FAW 20.
++    faw_reset_reads(T_FAW_RESET, unbound);
++    faw_reset_reads(255, activates);
++    if (!same_cycles(activates, unbound)) begin
++      fail($sformatf("T_FAW 255 before a core reset delayed the activates after it: cycles %s, against %s from T_FAW %0d",
++                     cycles_text(activates), cycles_text(unbound), T_FAW_RESET));
++    end
 +  endtask
 +
    // INTAKE DEPTH
    // With rsp_ready low the window fills, the response path takes the first responses and frees
    // their entries, and the requests after them back up into the intake.
-@@ -1809,13 +2044,16 @@
+@@ -1809,13 +2103,16 @@
        "reset": test_reset();
        "refresh": test_refresh();
        "starve": test_starve();
