@@ -87,6 +87,11 @@ Records:
   with the quadrant, the behavioural models' run, the fix of the top's TT and FF views.
 * mutants_last_two.rst: the rules and bench checks that answer the last two mutant survivors.
 * release_1_0.rst: release 1.0, ``make signoff`` whole from a clean clone, and the hand-off.
+* handoff_references.rst: the hand-off constraints made to name the sign-off's own reference
+  registers, one copy per mode and corner.
+* eco_t_faw.rst: release 1.1, the four-activate window carried into the routed 1.0 partition by
+  the ECO stages; the incremental routing attempts, the whole route and its figures.
+* mutants_release_1_1.rst: coverage and mutants of release 1.1 on the patched sources.
 
 Pictures: kvc_quadrant_routed.png is the routed top of the build signed off in signoff_fifth.rst,
 drawn with M4 and the layers above it hidden (``make pictures``). kvc_vault_routed.png is the

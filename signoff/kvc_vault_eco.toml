@@ -87,3 +87,28 @@ reason = "the register bus is 32 bits wide; the widest vault register (T_REFI) h
 name = "frozen_rtl"
 build = "rm eco/t_faw/rtl.patch && make eco-sources"
 fails = "bench"
+
+# ECO TARGETS
+# Bounds from the size of the change (runs/eco_t_faw.rst): the patch adds 674 cells and frees 83.
+# At most one repair cell for each new cell, the dead cells and as many again, resizing within 5%
+# of the partition's 77,000 cells, no old cell moved beyond the new ones' count, and at most twice
+# the 1,549 nets whose pins the patch changes routed again.
+[[goal]]
+figure = "cells_added"
+max = 1348
+
+[[goal]]
+figure = "cells_removed"
+max = 166
+
+[[goal]]
+figure = "cells_resized"
+max = 3850
+
+[[goal]]
+figure = "cells_moved"
+max = 674
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3098

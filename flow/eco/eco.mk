@@ -78,7 +78,8 @@ $(call eco_stamp,kvc_vault,layout): | $(call eco_stamp,kvc_vault,patch)
 	  RUN_SCRIPT=$(abspath flow/eco/functional_eco.tcl) \
 	  ECO_DATABASE=$(abspath build/flow/kvc_vault/orfs)/results/asap7/kvc_vault/eco/6_final.odb \
 	  ECO_SDC=$(abspath constraints/kvc_vault_func.sdc) ECO_PATCH=$(abspath $(ECO_BUILD)/kvc_vault/patch.tcl) \
-	  ECO_BIN_DENSITY=$(ECO_BIN_DENSITY) ECO_BIN_ADDED=$(ECO_BIN_ADDED) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
+	  ECO_BIN_DENSITY=$(ECO_BIN_DENSITY) ECO_BIN_ADDED=$(ECO_BIN_ADDED) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 	$(call layout_stage,kvc_vault,$(ECO_BUILD)/kvc_vault/orfs,eco,run FLOW_VARIANT=$(ECO_VARIANT) \
 	  RUN_SCRIPT=$(abspath flow/common/eco.tcl) ECO_DATABASE=$(call eco_results,kvc_vault)/5_eco_functional.odb \
 	  ECO_DRC=$(call eco_reports,kvc_vault)/5_route_drc.rpt ECO_SDC=$(abspath constraints/kvc_vault_func.sdc))
@@ -139,8 +140,8 @@ eco: eco-views-kvc_vault eco-views-kvc_quadrant
 
 # Router violations and negative slack of the ECO'd levels, against the pending list.
 eco-check-routed: eco
-	python3 flow/common/check_routed.py kvc_vault $(ECO_BUILD)/kvc_vault/final.rpt signoff/pending
-	python3 flow/common/check_routed.py kvc_quadrant $(ECO_BUILD)/kvc_quadrant/final.rpt signoff/pending
+	python3 flow/common/check_routed.py kvc_vault-eco $(ECO_BUILD)/kvc_vault/final.rpt signoff/pending
+	python3 flow/common/check_routed.py kvc_quadrant-eco $(ECO_BUILD)/kvc_quadrant/final.rpt signoff/pending
 
 # BLACK-BOX MODELS
 # The quadrant's directed run with the link PHY and TSV array models, and its bad copies, on the

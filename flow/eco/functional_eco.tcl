@@ -379,9 +379,22 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "sizeup,swap,vt_swap,buffer"
+
+# Hold is mended here too, ahead of the whole detailed route. Hold buffers that the ECO stage adds
+# after it are routed incrementally, and on the ECO'd partition their few nets took the router
+# three rounds with violations left.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# The router goes on from its own wires in a further call where violations are left.
+for {set call 0} {$call < 3} {incr call} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  utl::info FLW 70 "detailed route call [expr {$call + 1}]: $violations violations"
+  if {$violations == 0} break
+}
 global_connect
 
 write_db $::env(RESULTS_DIR)/5_eco_functional.odb

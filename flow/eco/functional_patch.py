@@ -16,6 +16,7 @@ import argparse
 import gzip
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -309,13 +310,94 @@ def evaluate(netlist, net, assignment, mask, memo):
     return value
 
 
-def same_function(first, first_net, second, second_net, inverted):
-    """True, False, or None where the cones read too many variables to try them all."""
+# Larger matches go to an SMT solver, which decides within SMT_SECONDS or leaves them unproved.
+SMT_SECONDS = 30
+
+
+def smt_function(expression, pins):
+    """Liberty function to an SMT-LIB Boolean term over the given pin terms."""
+    python = compile_function(expression)
+    tokens = re.findall(r"\(|\)|MASK \^|v\['[^']*'\]|[&|^]|0|MASK", python)
+
+    def parse(position):
+        token = tokens[position]
+        if token == '(':
+            if tokens[position + 1] == 'MASK ^':
+                inner, position = parse(position + 2)
+                return '(not %s)' % inner, position + 1
+            left, position = parse(position + 1)
+            operator = {'&': 'and', '|': 'or', '^': 'xor'}[tokens[position]]
+            right, position = parse(position + 1)
+            return '(%s %s %s)' % (operator, left, right), position + 1
+        if token == '0':
+            return 'false', position + 1
+        if token == 'MASK':
+            return 'true', position + 1
+        return pins[token[3:-2]], position + 1
+
+    term, _ = parse(0)
+    return term
+
+
+def smt_cone(netlist, net, prefix, lines, names, variables):
+    """Defines the net's cone as SMT-LIB constants and returns its term."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in names:
+            stack.pop()
+            continue
+        key = variable_key(netlist, current)
+        if key is not None:
+            if key.startswith('const:'):
+                names[current] = 'true' if current.endswith('1') else 'false'
+            else:
+                symbol = '|%s|' % key.replace('|', '/')
+                variables.add(symbol)
+                names[current] = symbol
+            stack.pop()
+            continue
+        instance, output_pin = netlist.driver[current]
+        master, pins = netlist.instances[instance]
+        library_pins = netlist.cells[master][1]
+        inputs = {pin: input_net for pin, input_net in pins.items() if pin_direction(library_pins, pin) != 'output'}
+        waiting = [input_net for input_net in inputs.values() if input_net not in names]
+        if waiting:
+            stack.extend(waiting)
+            continue
+        stack.pop()
+        symbol = '|%s%d|' % (prefix, len(names))
+        term = smt_function(library_pins[output_pin][1], {pin: names[n] for pin, n in inputs.items()})
+        lines.append('(define-fun %s () Bool %s)' % (symbol, term))
+        names[current] = symbol
+    return names[net]
+
+
+def smt_same(first, first_net, second, second_net, inverted):
+    lines = []
     variables = set()
-    if not support(first, first_net, SMALL_SUPPORT, variables, set()):
-        return None
-    if not support(second, second_net, SMALL_SUPPORT, variables, set()):
-        return None
+    a = smt_cone(first, first_net, 'a', lines, {}, variables)
+    b = smt_cone(second, second_net, 'b', lines, {}, variables)
+    query = ['(set-option :timeout %d)' % (SMT_SECONDS * 1000)]
+    query += ['(declare-const %s Bool)' % symbol for symbol in sorted(variables)]
+    query += lines
+    query.append('(assert (not (= %s %s)))' % (a, '(not %s)' % b if inverted else b))
+    query.append('(check-sat)')
+    result = subprocess.run(['z3', '-in'], input='\n'.join(query), capture_output=True, text=True)
+    verdict = result.stdout.strip()
+    if verdict == 'unsat':
+        return True
+    if verdict == 'sat':
+        return False
+    return None
+
+
+def same_function(first, first_net, second, second_net, inverted):
+    """True or False, or None where neither every assignment nor the solver decides."""
+    variables = set()
+    if not support(first, first_net, SMALL_SUPPORT, variables, set()) or \
+       not support(second, second_net, SMALL_SUPPORT, variables, set()):
+        return smt_same(first, first_net, second, second_net, inverted)
     variables = sorted(variables)
     size = 1 << len(variables)
     mask = (1 << size) - 1
@@ -451,6 +533,11 @@ def main():
         counter[0] += 1
         return '%s_%s_%d' % (arguments.prefix, kind, counter[0])
 
+    # The other nets with the same patterns as a proved one are kept where they are proved equal
+    # to it, which for the copies of a buffer tree is quick.
+    def copies(nets):
+        return [nets[0]] + [other for other in nets[1:] if same_function(routed, other, routed, nets[0], False)]
+
     def realize(net):
         if net in realized:
             return realized[net]
@@ -464,8 +551,8 @@ def main():
             realized[net] = output
             return output
         value = patched_values[net]
-        if value in present and net not in depends and same_function(patched, net, routed, present[value][0], False) is not False:
-            realized[net] = ' '.join(present[value])
+        if value in present and net not in depends and same_function(patched, net, routed, present[value][0], False):
+            realized[net] = ' '.join(copies(present[value]))
             return realized[net]
         driver = patched.driver.get(net)
         if driver is None:
@@ -481,12 +568,12 @@ def main():
         if patched.kind(instance) != 'comb':
             raise SystemExit('%s reaches %s, which the routed netlist lacks' % (net, instance))
         complement = mask ^ value
-        if complement in present and net not in depends and same_function(patched, net, routed, present[complement][0], True) is not False:
+        if complement in present and net not in depends and same_function(patched, net, routed, present[complement][0], True):
             inverter = fresh('cell')
             output = fresh('net')
             new_cells.append((inverter, 'INVx1_ASAP7_75t_R'))
             new_nets.append(output)
-            connections.append((inverter, 'A', ' '.join(present[complement])))
+            connections.append((inverter, 'A', ' '.join(copies(present[complement]))))
             connections.append((inverter, 'Y', output))
             realized[net] = output
             return output

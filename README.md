@@ -36,6 +36,45 @@ every own check, netlist simulation and equivalence proof passed (runs/release_1
 Later commits change no input of the sign-off or of the layout: they add run records, documents
 and the black-box files to the hand-off.
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds the DRAM four-activate window (T_FAW, vault register 0x12, reset 20 cycles),
+which stacked DRAM dies enforce and release 1.0 lacks: at the reset values 1.0 issues activates
+in cycles 0, 4, 8, 12 and 16. The change is an ECO on the signed-off 1.0 layouts. The frozen RTL,
+benches and scripts stay as they are, so `make` still builds release 1.0 and `make signoff-1.0`
+signs it off; the RTL, bench and model changes are patches in eco/t_faw that make applies to a
+copy, and the ECO stages (flow/eco) carry the new logic into the routed 1.0 partition and give
+the top the new partition views. `make signoff` signs off the ECO'd levels (`kvc_vault-eco`,
+`kvc_quadrant-eco`, signoff/*_eco.toml, each with a [frozen] table against its 1.0 database).
+
+Done so far:
+
+* specification and plan (interface specification, Four-activate window; design plan,
+  Four-activate window and Starvation bound, where the bound is derived again), and the change's
+  review (rows R40 to R42);
+* the bench with the new T_FAW check fails on the frozen 1.0 RTL (9 of 12 partition runs and 3
+  of 12 quadrant runs, with the T_FAW message) and passes on the patched RTL; that failure is a
+  [[fault]] of the partition's ECO configuration; coverage and mutants on the patched sources
+  match 1.0 (partition 30 of 30 and 18 of 20, quadrant 27 of 30 and 20 of 20,
+  runs/mutants_release_1_1.rst);
+* the ECO stages: 674 cells carried into the routed partition, functional setup +2.0 ps at SS and
+  hold +1.9 ps at FF by the flow's own report; the top keeps its 1.0 layout and meets timing with
+  the new partition views; the ECO'd partition's final netlist is proved equal to the patched RTL,
+  and a copy with one gate of the new logic changed fails (runs/eco_t_faw.rst).
+
+Open:
+
+* the ECO'd partition keeps 4 router violations and misses shift hold at FF by 1.3 ps on 2 ends,
+  so neither ECO'd level has been through the sign-off command yet (signoff/pending);
+* incremental routing of the ECO did not converge in ten attempts, so the partition is routed
+  again whole and its [frozen] bounds on cells added, resized and moved and nets routed again are
+  missed (signoff/pending);
+* the ECO stages add about 40 minutes to CI;
+* the hand-off and a clean-clone `make signoff` of release 1.1.
+
+The figures of this section come from the ECO build of commit `054d378` plus the ECO stage
+changes committed with runs/eco_t_faw.rst.
+
 ## Status
 
 Both levels are **signed off** (Release 1.0 above). The final files of the release build equal
@@ -81,9 +120,9 @@ Open:
 * CI takes 35 minutes on a quiet machine and 49 to 53 beside other work, against its aim of 30.
   The top's ECO pass on shift hold inserts one buffer at a time (17.6 minutes) and sets most of
   the path.
-* The proof of the partition's mutant 102 rests on one fact (A2) that is argued, not proved; the
-  quadrant's 15 and 19 are argued, not proved.
-* The stand-alone SDC's port references are within 5.7 ps of the sign-off's, not equal.
+* The partition's mutant 102 is proved up to four scheduler rules (its fact A2 is now proved);
+  the quadrant's 15 and 19 are proved up to one stated fact each, which no bench can reach
+  (runs/mutants_kvc_vault.rst, runs/mutants_kvc_quadrant.rst).
 * The TSV and link paths rest on the specification's budgets, and the register files and SRAMs
   on typical-only models, so their timing, power and IR figures are estimates. The black-box
   views carry those budgets and no silicon timing.
@@ -138,10 +177,13 @@ bad copies, the black-box check and its bad cases, the equivalence proofs of bot
 final netlists against their RTL with copies that have one gate changed (which must fail), and
 both levels' coverage and mutants. `make` rebuilds every result from the committed files; each
 stage is keyed on its inputs' content. `make signoff` runs the sign-off command whole on both
-levels (the partition's beside the top's layout, the top's alone), the own checks (`make checks`,
-checks/checks.mk), the netlist simulations (tests/tests.mk) and the equivalence proofs of both
-levels (tools/equivalence.mk). `make handoff` writes the hand-off views with a manifest
-(flow/handoff.mk).
+ECO'd levels of release 1.1 (the partition's beside the top's ECO, the top's alone), then the own
+checks, netlist simulations and equivalence proofs on the ECO'd files (flow/eco/eco.mk);
+`make signoff-1.0` does the same for release 1.0 (checks/checks.mk, tests/tests.mk,
+tools/equivalence.mk). CI also runs the ECO stages, their routed check and equivalence proofs,
+and the patched benches and models. `make handoff` writes the hand-off views with a manifest
+(flow/handoff.mk); its constraints name the sign-off's own reference registers, one copy per mode
+and corner (runs/handoff_references.rst).
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7 platform
 (`FLOW_HOME`), OpenROAD, rumur for the models, and the synthesis, layout, simulation and
@@ -163,4 +205,5 @@ tools lives in tools/.
 | doc/ | specification, interface, review table, models, integration notes |
 | runs/ | run table, run records, sign-off figures and layout pictures |
 | blackbox/ | LEF, Liberty and behavioural models of the link PHY and the TSV array, their budget and joined-timing check |
+| eco/ | patches of release 1.1 to the frozen RTL, benches and models |
 | tools/ | everything that names a specific tool |
