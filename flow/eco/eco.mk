@@ -7,7 +7,7 @@
 ECO_BUILD := build/eco
 ECO_SOURCES := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/t_faw/*.patch))
-ECO_COPIED := rtl tb blackbox designs tests/blackbox_models tests/four_state tests/scan_shift
+ECO_COPIED := rtl tb blackbox designs tools tests/blackbox_models tests/four_state tests/scan_shift
 ECO_VARIANT := t_faw
 
 eco_design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1)_eco.json)
@@ -22,7 +22,7 @@ ECO_SOURCES_STAMP := $(ECO_BUILD)/stamps/sources-$(eco_sources_key)
 $(ECO_SOURCES_STAMP):
 	rm -rf $(ECO_SOURCES) $(ECO_BUILD)/stamps/sources-*
 	mkdir -p $(ECO_SOURCES)/tests $(ECO_BUILD)/stamps
-	cp -r rtl tb blackbox designs $(ECO_SOURCES)/
+	cp -r rtl tb blackbox designs tools $(ECO_SOURCES)/
 	cp -r tests/blackbox_models tests/four_state tests/scan_shift $(ECO_SOURCES)/tests/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch; done
 	touch $@
