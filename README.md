@@ -33,8 +33,9 @@ every own check, netlist simulation and equivalence proof passed (runs/release_1
   timing beyond the specification's budgets, since the partners are black boxes that carry
   those budgets; the macros' corners beyond their typical-only models; TT clock figures.
 
-Later commits change no input of the sign-off or of the layout: they add run records, documents
-and the black-box files to the hand-off.
+Later commits change no input of the 1.0 layout or of its sign-off, which `make signoff-1.0` now
+runs: they add run records, documents, the black-box files and per-corner constraints to the
+hand-off, and release 1.1 below.
 
 ## Release 1.1 (in progress)
 
@@ -72,8 +73,8 @@ Open:
 * the ECO stages add about 40 minutes to CI;
 * the hand-off and a clean-clone `make signoff` of release 1.1.
 
-The figures of this section come from the ECO build of commit `054d378` plus the ECO stage
-changes committed with runs/eco_t_faw.rst.
+The figures of this section come from the ECO build of the stages of commit `7e3e28c` (a later
+commit changes only what the patched copy carries).
 
 ## Status
 
