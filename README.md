@@ -187,7 +187,7 @@ and the patched benches and models. `make handoff` writes the hand-off views wit
 and corner (runs/handoff_references.rst).
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7 platform
-(`FLOW_HOME`), OpenROAD, rumur for the models, and the synthesis, layout, simulation and
+(`FLOW_HOME`), OpenROAD, rumur for the models, z3 for the ECO's functional patch, and the synthesis, layout, simulation and
 equivalence tools listed with their versions in tools/README.rst. Everything that names those
 tools lives in tools/.
 
