@@ -126,6 +126,17 @@ Stage times on 4 threads: synthesis 15 s, patch about 10 minutes, placement and 
 repair 24 minutes (three router calls), the 1.0 ECO stage 3.6 minutes, final report and GDS 34 s,
 views about 3 minutes; the top's final report and GDS 83 s.
 
+CI's release 1.1 steps
+----------------------
+
+On a clean clone of ``9518a74`` with a copy of the release 1.0 build (``make ci-eco
+ci-eco-bench``, 2 jobs), the ECO stages made the same patch, the same final partition netlist
+(byte for byte) and the same reports as the working build, both routed checks passed against the
+pending list, both ECO'd netlists were proved equal to the patched RTL, the one-gate copy failed,
+the patched benches passed at both levels, and the models' run passed with its four bad copies
+failing. The steps took 47 minutes after the 1.0 views, so CI's longest path grows to about
+65 to 70 minutes.
+
 Not done or unchecked
 ---------------------
 

@@ -70,7 +70,7 @@ Open:
 * incremental routing of the ECO did not converge in ten attempts, so the partition is routed
   again whole and its [frozen] bounds on cells added, resized and moved and nets routed again are
   missed (signoff/pending);
-* the ECO stages add about 40 minutes to CI;
+* the ECO stages add about 47 minutes to CI (about 65 to 70 in all);
 * the hand-off and a clean-clone `make signoff` of release 1.1.
 
 The figures of this section come from the ECO build of the stages of commit `7e3e28c` (a later
