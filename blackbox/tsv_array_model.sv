@@ -13,7 +13,8 @@ module tsv_array_model #(
   parameter int    T_RTW = 8,
   parameter int    T_RFC = 96,
   parameter int    T_REFI = 4875,
-  parameter int    T_RL = 6
+  parameter int    T_RL = 6,
+  parameter int    T_FAW = 20
 ) (
   input  logic         tsv_ck,
   input  logic         tsv_row_act,
@@ -53,6 +54,7 @@ module tsv_array_model #(
   int t_rfc = T_RFC;
   int t_refi = T_REFI;
   int t_rl = T_RL;
+  int t_faw = T_FAW;
 
   // BANK STATE
   typedef enum logic [1:0] {UNKNOWN, IDLE, OPEN} bank_state_t;
@@ -66,6 +68,8 @@ module tsv_array_model #(
   longint      last_write_beat [BANKS];
   longint      refresh_due [BANKS];
   longint      last_act_any = NEVER;
+  longint      recent_act [4];          // last four activates, oldest at recent_next
+  int          recent_next = 0;
   longint      last_col_any = NEVER;
   longint      last_rd_any = NEVER;
   longint      last_write_beat_any = NEVER;
@@ -81,6 +85,9 @@ module tsv_array_model #(
       last_rd[b] = NEVER;
       last_write_beat[b] = NEVER;
       refresh_due[b] = NEVER;
+    end
+    for (int k = 0; k < 4; k++) begin
+      recent_act[k] = NEVER;
     end
   end
 
@@ -106,6 +113,7 @@ module tsv_array_model #(
   int unsigned violations = 0;
   int unsigned startups = 0;
   longint      activates = 0;
+  longint      shortest_four = -NEVER;  // least span of four activates in a row
   longint      precharges = 0;
   longint      refreshes = 0;
   longint      reads = 0;
@@ -318,10 +326,16 @@ module tsv_array_model #(
       check_gap("T_RC", last_act[bank], t_rc, bank);
       check_gap("T_RRD", last_act_any, t_rrd, bank);
       check_gap("T_RFC", last_ref[bank], t_rfc, bank);
+      check_gap("T_FAW from the fourth activate before", recent_act[recent_next], t_faw, bank);
+      if (cycle - recent_act[(recent_next + 1) % 4] < shortest_four) begin
+        shortest_four = cycle - recent_act[(recent_next + 1) % 4];
+      end
       state[bank] = OPEN;
       open_row[bank] = tsv_row_addr;
       last_act[bank] = cycle;
       last_act_any = cycle;
+      recent_act[recent_next] = cycle;
+      recent_next = (recent_next + 1) % 4;
     end
 
     // A precharge to an idle bank does nothing.

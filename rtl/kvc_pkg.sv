@@ -119,6 +119,7 @@ package kvc_pkg;
   localparam logic [7:0] REG_AGE_LIMIT = 8'h0f;
   localparam logic [7:0] REG_ECC_CORRECTED = 8'h10;
   localparam logic [7:0] REG_ECC_UNCORRECTED = 8'h11;
+  localparam logic [7:0] REG_T_FAW = 8'h12;
 
   localparam logic [31:0] VAULT_ID = 32'h4b56_0001;
   localparam logic [31:0] QUADRANT_ID = 32'h4b51_0001;
@@ -144,6 +145,7 @@ package kvc_pkg;
   localparam int DEF_T_REFI = 4875;
   localparam int DEF_T_RL = 6;
   localparam int DEF_AGE_LIMIT = 64;
+  localparam int DEF_T_FAW = 20;
   localparam int RL_MAX = 36;
 
   // SEC-DED (72,64)

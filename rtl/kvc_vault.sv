@@ -128,6 +128,7 @@ module kvc_vault #(
   logic [T_W-1:0]     t_rfc;
   logic [REFI_W-1:0]  t_refi;
   logic [T_W-1:0]     t_rl;
+  logic [T_W-1:0]     t_faw;
   logic [T_W-1:0]     age_limit;
 
   // MEMORIES
@@ -418,6 +419,7 @@ module kvc_vault #(
     .t_rtw      (t_rtw),
     .t_rfc      (t_rfc),
     .t_rl       (t_rl),
+    .t_faw      (t_faw),
     .cmd_act    (cmd_act),
     .cmd_pre    (cmd_pre),
     .cmd_ref    (cmd_ref),
@@ -633,6 +635,7 @@ module kvc_vault #(
     .t_rfc              (t_rfc),
     .t_refi             (t_refi),
     .t_rl               (t_rl),
+    .t_faw              (t_faw),
     .age_limit          (age_limit)
   );
 

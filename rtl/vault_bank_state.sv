@@ -18,6 +18,7 @@ module vault_bank_state
   input  logic [T_W-1:0]        t_rtw,
   input  logic [T_W-1:0]        t_rfc,
   input  logic [T_W-1:0]        t_rl,
+  input  logic [T_W-1:0]        t_faw,
 
   // COMMAND OF THIS CYCLE
   input  logic                  cmd_act,
@@ -63,6 +64,7 @@ module vault_bank_state
   logic [T_W-1:0] rtw_q;
   logic [T_W-1:0] rfc_q;
   logic [T_W-1:0] rl_q;
+  logic [T_W-1:0] faw_q;
 
   always_ff @(posedge clk) begin
     rcd_q <= t_rcd;
@@ -77,6 +79,7 @@ module vault_bank_state
     rtw_q <= t_rtw;
     rfc_q <= t_rfc;
     rl_q <= t_rl;
+    faw_q <= t_faw;
   end
 
   // LOAD VALUES
@@ -94,6 +97,7 @@ module vault_bank_state
   logic [WAIT_W-1:0] load_wtr;
   logic [WAIT_W-1:0] load_rtw;
   logic [WAIT_W-1:0] load_rfc;
+  logic [WAIT_W-1:0] load_faw;
 
   assign load_rcd = count_down({1'b0, rcd_q});
   assign load_rp = count_down({1'b0, rp_q});
@@ -104,6 +108,7 @@ module vault_bank_state
   assign load_rtp = count_down({1'b0, rtp_q});
   assign load_rtw = count_down({1'b0, rtw_q});
   assign load_rfc = count_down({1'b0, rfc_q});
+  assign load_faw = count_down({1'b0, faw_q});
 
   // Sums with the burst length are formed for every length ahead of the pick, which then only
   // selects one of them.
@@ -285,10 +290,10 @@ module vault_bank_state
     end else begin
       if (cmd_act) begin
         rrd_wait <= load_rrd;
-        act_ok_q_any <= (rrd_q <= T_W'(1));
+        act_ok_q_any <= (rrd_q <= T_W'(1)) && faw_next_zero;
       end else begin
         rrd_wait <= count_down(rrd_wait);
-        act_ok_q_any <= rrd_zero;
+        act_ok_q_any <= rrd_zero && faw_zero;
       end
 
       if (cmd_rd) begin
@@ -312,6 +317,40 @@ module vault_bank_state
         bus_wait <= count_down(bus_wait);
         read_ok_q <= ccd_zero && wtr_zero && bus_read_zero;
         write_ok_q <= ccd_zero && rtw_zero && bus_write_zero;
+      end
+    end
+  end
+
+  // FOUR-ACTIVATE WINDOW
+  // One counter for each of the last four activates, and a pointer to the oldest. An activate
+  // reuses the oldest counter, so the counter under the pointer always belongs to the fourth
+  // activate back, and the next activate waits until it has run out.
+  logic [WAIT_W-1:0] faw_wait [4];
+  logic [1:0] faw_oldest;
+  logic [1:0] faw_after;
+  logic faw_zero;
+  logic faw_next_zero;
+
+  assign faw_after = faw_oldest + 2'd1;
+  assign faw_zero = (faw_wait[faw_oldest] <= WAIT_W'(1));
+  assign faw_next_zero = (faw_wait[faw_after] <= WAIT_W'(1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      faw_oldest <= '0;
+      for (int k = 0; k < 4; k++) begin
+        faw_wait[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (cmd_act && (faw_oldest == 2'(k))) begin
+          faw_wait[k] <= load_faw;
+        end else begin
+          faw_wait[k] <= count_down(faw_wait[k]);
+        end
+      end
+      if (cmd_act) begin
+        faw_oldest <= faw_after;
       end
     end
   end

@@ -33,6 +33,7 @@ module vault_regs (
   output logic [kvc_pkg::T_W-1:0]    t_rfc,
   output logic [kvc_pkg::REFI_W-1:0] t_refi,
   output logic [kvc_pkg::T_W-1:0]    t_rl,
+  output logic [kvc_pkg::T_W-1:0]    t_faw,
   output logic [kvc_pkg::T_W-1:0]    age_limit
 );
 
@@ -115,6 +116,7 @@ module vault_regs (
       t_rfc <= T_W'(DEF_T_RFC);
       t_refi <= REFI_W'(DEF_T_REFI);
       t_rl <= T_W'(DEF_T_RL);
+      t_faw <= T_W'(DEF_T_FAW);
       age_limit <= T_W'(DEF_AGE_LIMIT);
     end else if (write_access) begin
       case (addr_q)
@@ -131,6 +133,7 @@ module vault_regs (
         REG_T_RFC: t_rfc <= wdata_q[T_W-1:0];
         REG_T_REFI: t_refi <= wdata_q[REFI_W-1:0];
         REG_T_RL: t_rl <= wdata_q[T_W-1:0];
+        REG_T_FAW: t_faw <= wdata_q[T_W-1:0];
         REG_AGE_LIMIT: age_limit <= wdata_q[T_W-1:0];
         default: ;
       endcase
@@ -182,6 +185,7 @@ module vault_regs (
         REG_T_RFC: reg_rdata <= 32'(t_rfc);
         REG_T_REFI: reg_rdata <= 32'(t_refi);
         REG_T_RL: reg_rdata <= 32'(t_rl);
+        REG_T_FAW: reg_rdata <= 32'(t_faw);
         REG_AGE_LIMIT: reg_rdata <= 32'(age_limit);
         REG_ECC_CORRECTED: reg_rdata <= corrected_count;
         REG_ECC_UNCORRECTED: reg_rdata <= uncorrected_count;

@@ -19,6 +19,11 @@ module kvc_dram_model (
 
   typedef logic [27:0] dram_key_t;  // {row, bank, column}
 
+  // The four-activate window register is defined here, not taken from the package, so that the
+  // model still builds against release 1.0, which lacks it.
+  localparam logic [7:0] T_FAW_ADDR = 8'h12;
+  localparam int T_FAW_RESET = 20;
+
   localparam longint NEVER = -1000000;
 
   // TIMING, SET BY THE BENCH
@@ -35,6 +40,7 @@ module kvc_dram_model (
   int t_rfc = DEF_T_RFC;
   int t_refi = DEF_T_REFI;
   int t_rl = DEF_T_RL;
+  int t_faw = T_FAW_RESET;
   bit refresh_check = 0;
   bit active = 0;              // commands are ignored until the vault's first reset has ended
   string name = "dram";
@@ -52,6 +58,8 @@ module kvc_dram_model (
   longint refresh_deadline [BANKS];
   int unsigned refreshes [BANKS];
   longint last_act_any = NEVER;
+  longint recent_act [4];                   // last four activates, oldest at recent_next
+  int recent_next = 0;
   longint last_col_any = NEVER;
   longint last_rd_any = NEVER;
   longint last_wr_end_any = NEVER;
@@ -69,6 +77,9 @@ module kvc_dram_model (
   int closed_bank [$];
   logic [17:0] closed_row [$];
   int unsigned line_reads [logic [25:0]];
+  bit log_activates = 0;
+  longint activate_cycle [$];               // activates while log_activates is set
+  int activate_bank [$];
 
   typedef struct packed {
     longint       cycle;
@@ -116,6 +127,9 @@ module kvc_dram_model (
       refresh_deadline[b] = 0;
       refreshes[b] = 0;
     end
+    for (int k = 0; k < 4; k++) begin
+      recent_act[k] = NEVER;
+    end
   end
 
   function automatic void breach(input string text);
@@ -125,8 +139,8 @@ module kvc_dram_model (
 
   // A rule whose first command came before a register change is held to the smaller of the two
   // values, because the vault may time a command already under way with either.
-  int value_before [16];
-  longint changed_at [16];
+  int value_before [32];
+  longint changed_at [32];
 
   function automatic void check_gap(input string rule, input longint since, input int limit,
                                     input int bank, input int register = 0);
@@ -155,6 +169,7 @@ module kvc_dram_model (
       REG_T_RTW: return t_rtw;
       REG_T_RFC: return t_rfc;
       REG_T_REFI: return t_refi;
+      T_FAW_ADDR: return t_faw;
       default: return t_rl;
     endcase
   endfunction
@@ -175,6 +190,7 @@ module kvc_dram_model (
       REG_T_RTW: t_rtw = value;
       REG_T_RFC: t_rfc = value;
       REG_T_REFI: t_refi = value;
+      T_FAW_ADDR: t_faw = value;
       default: t_rl = value;
     endcase
   endfunction
@@ -338,10 +354,17 @@ module kvc_dram_model (
         check_gap("tRC", last_act[bank], t_rc, bank, REG_T_RC);
         check_gap("tRRD", last_act_any, t_rrd, bank, REG_T_RRD);
         check_gap("tRFC", last_ref[bank], t_rfc, bank, REG_T_RFC);
+        check_gap("T_FAW from the fourth activate before", recent_act[recent_next], t_faw, bank, T_FAW_ADDR);
         bank_state[bank] = BANK_OPEN;
         open_row[bank] = tsv_row_addr;
         last_act[bank] = cycle;
         last_act_any = cycle;
+        recent_act[recent_next] = cycle;
+        recent_next = (recent_next + 1) % 4;
+        if (log_activates) begin
+          activate_cycle.push_back(cycle);
+          activate_bank.push_back(bank);
+        end
       end
       if (tsv_row_pre) begin
         if (bank_state[bank] == BANK_OPEN && cycle > quiet_last + BANKS) begin

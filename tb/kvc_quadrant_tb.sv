@@ -2,6 +2,11 @@ package kvc_quadrant_bench;
 
   import kvc_pkg::*;
 
+  // T_FAW is defined here, not taken from the package, so that the bench still builds against
+  // release 1.0, which lacks the register.
+  localparam logic [7:0] T_FAW_ADDR = 8'h12;
+  localparam int T_FAW_RESET = 20;
+
   // ADDRESSES
   function automatic logic [ADDR_W-1:0] address(input int vault, input int bank, input int row, input int line,
                                                 input int beat);
@@ -1177,6 +1182,7 @@ module kvc_quadrant_tb;
       REG_T_RFC: return DEF_T_RFC;
       REG_T_REFI: return DEF_T_REFI;
       REG_T_RL: return DEF_T_RL;
+      T_FAW_ADDR: return T_FAW_RESET;
       REG_AGE_LIMIT: return DEF_AGE_LIMIT;
       REG_ID: return VAULT_ID;
       REG_STATUS: return 32'h0000_0003;
@@ -1205,6 +1211,12 @@ module kvc_quadrant_tb;
   task automatic test_cfg();
     logic [31:0] written [$];
     logic [31:0] read [$];
+    logic [7:0] fields [$];
+
+    for (int register = REG_T_RCD; register <= REG_AGE_LIMIT; register++) begin
+      fields.push_back(8'(register));
+    end
+    fields.push_back(T_FAW_ADDR);
 
     cfg_expect({3'd0, QREG_ID}, QUADRANT_ID, "quadrant ID");
     cfg_expect({3'd0, QREG_STATUS}, 32'h0000_001f, "quadrant STATUS");
@@ -1225,6 +1237,7 @@ module kvc_quadrant_tb;
       for (int register = REG_ID; register <= REG_ECC_UNCORRECTED; register++) begin
         cfg_expect({3'(4 + vault), 8'(register)}, 32'(reset_value(register)), "vault register reset value");
       end
+      cfg_expect({3'(4 + vault), T_FAW_ADDR}, T_FAW_RESET, "vault T_FAW reset value");
       cfg_write_word({3'(4 + vault), REG_AGE_LIMIT}, 32'(20 + vault));
     end
     for (int vault = 0; vault < 4; vault++) begin
@@ -1239,17 +1252,19 @@ module kvc_quadrant_tb;
     // it is. No request is sent meanwhile, so the patterns time nothing but refreshes.
     repeat (700) @(posedge ck_core);
     for (int vault = 0; vault < 4; vault++) begin
-      for (int register = REG_T_RCD; register <= REG_AGE_LIMIT; register++) begin
-        field_patterns(register, written, read);
+      foreach (fields[k]) begin
+        field_patterns(fields[k], written, read);
         foreach (written[i]) begin
-          cfg_write_word({3'(4 + vault), 8'(register)}, written[i]);
-          cfg_expect({3'(4 + vault), 8'(register)}, read[i], "vault register pattern");
+          cfg_write_word({3'(4 + vault), fields[k]}, written[i]);
+          cfg_expect({3'(4 + vault), fields[k]}, read[i], "vault register pattern");
         end
-        cfg_write_word({3'(4 + vault), 8'(register)}, 32'(reset_value(register)));
+        cfg_write_word({3'(4 + vault), fields[k]}, 32'(reset_value(fields[k])));
       end
       cfg_write_word({3'(4 + vault), REG_AGE_LIMIT}, 32'(20 + vault));
-      for (int register = REG_T_RCD; register <= REG_T_RL; register++) begin
-        cfg_expect({3'(4 + vault), 8'(register)}, 32'(reset_value(register)), "vault timing register");
+      foreach (fields[k]) begin
+        if (fields[k] != REG_AGE_LIMIT) begin
+          cfg_expect({3'(4 + vault), fields[k]}, 32'(reset_value(fields[k])), "vault timing register");
+        end
       end
       cfg_write_word({3'(4 + vault), 8'h30}, 32'hffff_ffff);
       cfg_expect({3'(4 + vault), 8'h30}, 32'h0, "unknown vault word");

@@ -450,6 +450,27 @@ module blackbox_models_tb;
     collect("writes");
   endtask
 
+  // Reads to eight idle banks of every vault at once, so that each vault fills its four-activate
+  // window and the arrays check the window at its edge.
+  task automatic activate_burst();
+    longint shortest [4];
+    int     window [4];
+    for (int v = 0; v < 4; v++) begin
+      for (int k = 0; k < 8; k++) begin
+        send_read(address(v, 2 * k, 40 + k, k, 0), 4);
+      end
+    end
+    collect("activate burst");
+    shortest = '{array0.shortest_four, array1.shortest_four, array2.shortest_four, array3.shortest_four};
+    window = '{array0.t_faw, array1.t_faw, array2.t_faw, array3.t_faw};
+    for (int v = 0; v < 4; v++) begin
+      if (shortest[v] >= window[v]) begin
+        fail($sformatf("activate burst: vault %0d never issued four activates inside one T_FAW of %0d cycles", v,
+                       window[v]));
+      end
+    end
+  endtask
+
   // Every request is sent before any response is taken. The responses then fill the partner's
   // receive buffer, and the quadrant must hold its transmit at zero credits. The buffer is then
   // drained one packet at a time, slowly, so that the quadrant often holds a single credit.
@@ -553,6 +574,7 @@ module blackbox_models_tb;
     check_read_latency();
 
     write_lines();
+    activate_burst();
     credit_stall();
     link_restart();
     read_back("read back after the restart");
@@ -577,14 +599,18 @@ module blackbox_models_tb;
     $display("ended at %0.1f us", $realtime / 1000.0);
     $display("phy: %0d FLITs sent, %0d received, %0d restarts, %0d errors", phy.flits_sent,
              phy.flits_received, phy.restarts, phy.errors);
-    $display("array0: %0d activates, %0d reads, %0d writes, %0d refreshes, %0d violations", array0.activates,
-             array0.reads, array0.writes, array0.refreshes, array0.violations);
-    $display("array1: %0d activates, %0d reads, %0d writes, %0d refreshes, %0d violations", array1.activates,
-             array1.reads, array1.writes, array1.refreshes, array1.violations);
-    $display("array2: %0d activates, %0d reads, %0d writes, %0d refreshes, %0d violations", array2.activates,
-             array2.reads, array2.writes, array2.refreshes, array2.violations);
-    $display("array3: %0d activates, %0d reads, %0d writes, %0d refreshes, %0d violations", array3.activates,
-             array3.reads, array3.writes, array3.refreshes, array3.violations);
+    $display("array0: %0d activates (shortest span of four %0d cycles), %0d reads, %0d writes, %0d refreshes, %0d violations",
+             array0.activates, array0.shortest_four, array0.reads, array0.writes, array0.refreshes,
+             array0.violations);
+    $display("array1: %0d activates (shortest span of four %0d cycles), %0d reads, %0d writes, %0d refreshes, %0d violations",
+             array1.activates, array1.shortest_four, array1.reads, array1.writes, array1.refreshes,
+             array1.violations);
+    $display("array2: %0d activates (shortest span of four %0d cycles), %0d reads, %0d writes, %0d refreshes, %0d violations",
+             array2.activates, array2.shortest_four, array2.reads, array2.writes, array2.refreshes,
+             array2.violations);
+    $display("array3: %0d activates (shortest span of four %0d cycles), %0d reads, %0d writes, %0d refreshes, %0d violations",
+             array3.activates, array3.shortest_four, array3.reads, array3.writes, array3.refreshes,
+             array3.violations);
     if (failures == 0 && phy.errors == 0 && array_violations() == 0) begin
       $display("MODELS PASS");
     end else begin
