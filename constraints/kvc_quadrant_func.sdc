@@ -91,7 +91,8 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # LINK CROSSINGS
 # ck_link and ck_core meet only at the two link FIFOs (Gray pointers, the run handshake and the
-# words that the pointers guard) and at the freed-FLIT Gray counters, each behind kvc_sync.
+# words that the pointers guard) and at the freed-FLIT Gray counters, each behind kvc_sync. ck_link
+# and ck_cfg meet only at the link-up flag, which kvc_cfg takes through kvc_sync for STATUS.
 
 # Link to core: bounded to one ck_core period, so that a pointer's bits land within one sampling cycle.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks ck_link] -to [get_clocks ck_core]
@@ -101,6 +102,11 @@ set_false_path -hold -from [get_clocks ck_link] -to [get_clocks ck_core]
 set_max_delay 800 -ignore_clock_latency -from [get_clocks ck_core] -to [get_clocks ck_link]
 # Core to link: no hold check, because the two clocks have no fixed phase.
 set_false_path -hold -from [get_clocks ck_core] -to [get_clocks ck_link]
+# Link to cfg: ck_cfg is generated from ck_core, so it has no fixed phase to ck_link either and
+# gets the same bound, which keeps the flag's wire within one ck_core period.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ck_link] -to [get_clocks ck_cfg]
+# Link to cfg: no hold check, because the two clocks have no fixed phase.
+set_false_path -hold -from [get_clocks ck_link] -to [get_clocks ck_cfg]
 # Test inputs to ck_link registers: their delay counts from the ck_core tree's mean arrival, which
 # -ignore_clock_latency does not take off a port's delay, so they get one ck_core period for that
 # latency and one for the path.

@@ -261,14 +261,16 @@ rises at depths 6, 8, 10 and so on in every vault (a toggle register), and ck_cf
 ck_core cycles that begin at those edges. The divider phase simulation checks this in all four
 vaults and at the top.
 
-ck_link crosses to ck_core only through the two asynchronous FIFOs and the credit return. The
+ck_link crosses to ck_core only through the two asynchronous FIFOs and the credit return, and to
+ck_cfg only through the link-up flag of STATUS, which ``kvc_cfg`` takes through ``kvc_sync``. The
 ingress buffer frees up to two FLITs a ck_core cycle, so it keeps two Gray-coded counts of freed
 FLITs, one per read lane, each stepping at most once a ck_core cycle. Both cross to ck_link
 through ``kvc_sync``, where their differences are added. A single Gray count could step by two in
 one cycle (2 to 4 is 011 to 110 in Gray code, two bits), and ck_link could then read 5. Every
-path between ck_link and ck_core, the Gray buses and the FIFO pointers among them, is bounded in
-the constraints to 800 ps by a maximum delay that ignores clock latency, with no hold check. That
-is one ck_core period, so the bits of a Gray count reach the synchronizers within one step.
+path between ck_link and ck_core, the Gray buses and the FIFO pointers among them, and the
+link-up flag from ck_link to ck_cfg are bounded in the constraints to 800 ps by a maximum delay
+that ignores clock latency, with no hold check. That is one ck_core period, so the bits of a Gray
+count reach the synchronizers within one step.
 
 Modes
 ~~~~~
