@@ -239,10 +239,12 @@ outstanding at the partner.
   packet cut by the restart.
 * When both readies are high again, each receiver advertises its free space anew, one credit for
   each free place (1,024 places at the quadrant), and the partner may reuse every tag.
-  The quadrant returns its first credit once both readies have been high for 8 ck_link cycles.
+  The quadrant returns its first credit in the ninth consecutive ck_link cycle in which both
+  readies are high.
 * Each end keeps its ready low for at least 4 ck_link cycles, so that FLITs and credits already
-  on their way when it fell have arrived before the restart ends. Both ends see a ready change in
-  the same ck_link cycle, so a credit is counted by both or by neither.
+  on their way when it fell have arrived before the restart ends. ``link_rx_ready`` falls within
+  4 ck_link cycles of ``link_tx_ready`` falling. Both ends see a ready change in the same ck_link
+  cycle, so a credit is counted by both or by neither.
 
 A request ended by a restart has been carried out whole or not at all, unless a core reset ended
 it (section Resets at the ports). The partner cannot tell which, so after a restart it must take
@@ -351,11 +353,12 @@ the top must drive it from a register within the vault's input budget (design pl
 Vault buses).
 
 While ``rsp_ready`` is low, a vault takes a fixed number of requests and then keeps ``req_ready``
-low until ``rsp_ready`` rises. For requests of one FLIT each, offered to a vault that has ended
+low until ``rsp_ready`` rises. For reads of one FLIT each, offered to a vault that has ended
 its start-up and holds no request, the number is exactly 62 + floor(5 / L), where L is the length
 of each response in FLITs: 63 for 64-byte reads and 64 for 16-byte reads. Idle cycles between
 the requests do not change it, so a request offered after a pause is taken while the number has
-not been reached. The requests are held in these places:
+not been reached. A malformed request takes no window entry. The requests are held in these
+places:
 
 * the request window, one entry each (56 entries);
 * the intake, which holds one request waiting for a window entry and four request FLITs;
@@ -444,11 +447,11 @@ b + 1 beats covers columns ``tsv_col_addr`` to ``tsv_col_addr`` + b and never le
   cycle 5.
 
 A bank is idle or open on one row. An activate opens an idle bank, a precharge closes an open
-bank (a precharge to an idle bank does nothing and is allowed at any time), and a refresh keeps
-an idle bank busy for T_RFC. A read or write must address an open bank with the row that was
-activated in it. A read returns, for each beat, the data of the latest write to that column in
-command order (a write counts from its command, not from its data). The DRAM model starts with
-every beat 0, which is a valid codeword.
+bank (a precharge to an idle bank does nothing, starts no timing and is allowed at any time),
+and a refresh keeps an idle bank busy for T_RFC. A read or write must address an open bank with
+the row that was activated in it. A read returns, for each beat, the data of the latest write to
+that column in command order (a write counts from its command, not from its data). The DRAM
+model starts with every beat 0, which is a valid codeword.
 
 Timing rules
 ~~~~~~~~~~~~
@@ -600,8 +603,11 @@ Same line
   write's DRAM write, a read's DRAM read or its forward, an atomic's write). The command is at
   the TSV pins one cycle later.
 * On arrival each request records as its dependency the youngest older request to its line that
-  has not gone, of any kind. A request picked in the cycle of the arrival counts as gone. It may
-  be scheduled only once its dependency has gone, or, for a read, when it may forward.
+  has not gone, of any kind. A request arrives in the ck_dram cycle that begins at the first
+  ck_dram edge at least four ck_core cycles after the ck_core edge that takes its last FLIT, or
+  later while an older request waits in the intake or no window entry is free. A request picked
+  in the cycle of the arrival counts as gone. It may be scheduled only once its dependency has
+  gone, or, for a read, when it may forward.
 * A read forwards only from its dependency, only when that is a write whose beats cover the
   read's beats completely, and only while that write has not gone. Otherwise it
   waits for its dependency to go. A forward issues no DRAM command. For example, after W1 (64
@@ -630,8 +636,8 @@ Other order
   at the top is full.
 * The egress buffer takes packets from two vaults at once into different banks and grants the
   vaults round robin, so a waiting vault is granted within three grants to others. It starts at
-  most one packet a ck_core cycle, so one-FLIT responses leave at one FLIT a cycle, and each
-  vault has at most one packet in flight. Response packets never interleave on the link.
+  most one packet a ck_core cycle, so one-FLIT responses leave at one FLIT a cycle at most, and
+  each vault has at most one packet in flight. Response packets never interleave on the link.
 * The ingress buffer writes two FLITs and reads two FLITs a cycle over four banks. When two
   accesses meet on one bank in a cycle, one waits. Which one is free, and no FLIT is lost or
   reordered.
@@ -655,7 +661,8 @@ Other order
   to commands issued after ``reg_ack``, and a new T_REFI from the next refresh step. The DRAM
   model holds a pair of commands that straddles the write to the smaller of the old and new
   values (refresh goes on in the quiet time), a four-activate window that straddles a T_FAW
-  write to the smaller, and the refresh interval that straddles a T_REFI write to the larger.
+  write to the smaller, and a refresh interval that straddles a T_REFI write, or begins before
+  the first refresh step after it, to the larger.
 
 
 Resets at the ports
