@@ -190,7 +190,6 @@ check-routed-cases:
 	    echo "$$case passed the routed check"; exit 1; fi; \
 	done
 
-# The release 1.1 steps (ci-eco, ci-eco-bench) stand in flow/eco/eco.mk.
 # Steps that don't wait for each other run side by side, at most CI_JOBS at a time: the benches
 # and the bad cases beside the partition's layout, each level's early run beside the stages
 # after its placement, and the partition's coverage and mutants beside the top's layout. The
@@ -206,7 +205,7 @@ ci:
 .PHONY: ci-steps ci-bench ci-cases ci-floorplan ci-routed ci-equivalence-kvc_vault \
   $(foreach level,$(LEVELS),ci-early-$(level) ci-function-$(level))
 ci-steps: ci-bench ci-cases views ci-floorplan ci-routed ci-equivalence-kvc_vault \
-  $(foreach level,$(LEVELS),ci-early-$(level) ci-function-$(level)) ci-eco ci-eco-bench
+  $(foreach level,$(LEVELS),ci-early-$(level) ci-function-$(level))
 
 ci-bench:
 	signoff run signoff/kvc_vault.toml --only lock,design,bench --out $(CI_SIGNOFF)/kvc_vault.bench
@@ -246,7 +245,7 @@ ci-function-kvc_vault: $(call stamp,kvc_vault,views)
 ci-function-kvc_quadrant: ci-function-kvc_vault
 	signoff run signoff/kvc_quadrant.toml --only coverage,mutants --out $(CI_SIGNOFF)/kvc_quadrant.function -j 6
 
-# SIGN-OFF OF RELEASE 1.0
+# SIGN-OFF
 # Each level whole, then the own checks, the netlist simulations and the equivalence proofs.
 # The partition's sign-off runs beside the top's layout, which needs a few gigabytes, but never
 # beside the top's sign-off, since the two together would not fit in memory. Every step runs
@@ -266,9 +265,7 @@ $(foreach level,$(LEVELS),signoff-whole-$(level)):
 
 signoff-levels: all signoff-whole-kvc_quadrant
 
-# Release 1.0, as it was signed off. The release 1.1 sign-off (make signoff) is in flow/eco/eco.mk.
-.PHONY: signoff-1.0
-signoff-1.0:
+signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	status=0; \
 	$(MAKE) --no-print-directory -j 2 signoff-levels || status=1; \
@@ -287,7 +284,6 @@ include tools/equivalence.mk
 include flow/handoff.mk
 include blackbox/models.mk
 include blackbox/blackbox.mk
-include flow/eco/eco.mk
 
 # PICTURES
 # The layout tool draws no pictures, so the open one draws each level placed and routed.
