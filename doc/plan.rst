@@ -459,8 +459,11 @@ right above the lower one's mask and control pins, and both pin groups and the l
 would crowd into one spot. The gap spreads them, and the blockage keeps the placer from filling
 it with logic. We chose 20 um from trial routes over a range of gaps.
 
-The header macro sits flush with the south core edge at 25% of the width, mirrored. At 45% it
-stood under the request and response pins, which start there, and their wires crowded round it.
+The header macro sits in the south-west corner, flush with the west and south core edges and
+mirrored, so that its pins face east, below the column of write-data macros. Placed further east
+it walls off a pocket of logic against the west edge, whose wires can leave only over its top,
+and under the request and response pins, which start at 45% of the width, their wires crowd
+round it.
 
 =====================================  ==================================================  =====
 Edge                                   Pins                                                Count

@@ -60,12 +60,11 @@ place_column $write_data $core_left MY
 set inst [lindex $read_return 0]
 place_column $read_return [expr {$core_right - [macro_width $inst]}] R0
 
-# HEADER, SOUTH
-# Flush with the core edge, so that no strip of rows is left under it, and west of the request
-# and response pins, whose wires would otherwise crowd round it.
+# HEADER, SOUTH-WEST CORNER
+# Flush with both core edges, so that no strip of rows is left beside it. Any further east it walls
+# off a pocket of logic against the west edge whose wires can leave only over its top.
 set inst [lindex $header 0]
-set x [expr {$core_left + 0.25 * ($core_right - $core_left)}]
-place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation MY
+place_macro -macro_name [$inst getName] -location [list $core_left $core_bottom] -orientation MY
 $inst setPlacementStatus FIRM
 
 # CHANNEL BLOCKAGES
