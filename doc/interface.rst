@@ -696,6 +696,17 @@ In mid-transfer:
   at the first ``tsv_ck`` edge after it restarts, and the write beats that follow it carry no
   defined data. The start-up covers both.
 
+``cfg_ck`` rises twice after ``rst_core_n`` falls and then stops low. The first of these edges
+comes within 4 ck_core cycles of the fall and still serves requests. The second comes 4 to 8
+ck_core cycles after the fall and is the last before the stop. At it the ck_cfg logic is in
+reset, so it takes no request and clears ``cfg_ack``, while the network still samples the
+``cfg_ack`` raised at the first edge. A request is open at the reset when the network has not
+seen its ``cfg_ack`` by the last edge before the stop, and this includes a request that the
+network starts at that edge. A request acknowledged by then was served before the reset, which
+undoes its effect as for every register (SCRATCH then reads 0). ``cfg_ack`` stays 0 while
+``cfg_ck`` is stopped. At power-up it is unknown until the first ``cfg_ck`` edge after the
+restart, at which the ck_cfg logic is in reset.
+
 Each port takes its first access after a reset in the first cycle that its handshake allows. The
 link takes FLITs once ``link_rx_ready`` is high and credits have been returned, a vault takes a
 request once ``req_ready`` is high, and the configuration port serves a request from the first

@@ -301,19 +301,37 @@ stage is low for as long as the synchronizer output was.
 =======  =====  ==================================================================
 Stage    Depth  Use
 =======  =====  ==================================================================
+sync     0      top: asserts the ck_cfg reset
 s1..s4   1..4   top, s4 with one register per vault driving its ``rst_core_n``
 v0       5      each vault: resets the ck_dram divider (held, output low)
-c0       5      top: resets the ck_cfg divider
+c0       5      top: releases the ck_cfg divider (``cfg_run``), which stops at depth 5
+                to 8 on assertion
          13     vault ck_core and ck_dram logic, top ck_core logic
-         21     top ck_cfg logic
+         21     top ck_cfg logic, release
 =======  =====  ==================================================================
 
-A held divider stops its clock, so ck_dram and ck_cfg logic can only take its reset once the
-clock runs again. The reset of each slow domain changes only at its fixed ck_core edge, as every
-value into that domain does, and is released well after its divider restarts. The ck_dram logic
-sees four edges in reset (depths 6 to 12), and its first edge out of reset is at depth 14. The
-ck_cfg logic sees five (depths 7 to 23), and its first edge out of reset is at depth 27, because
-its depth-21 release is taken at the next edge 1.6 ns into a ck_cfg cycle.
+A held divider stops its clock, so ck_dram and ck_cfg logic can only take a reset while the clock
+runs. The reset of each slow domain changes only at its fixed ck_core edge, as every value into
+that domain does. It is also set while the divider is held, so the first edge after the restart
+is in reset, and it is released well after the divider restarts. The ck_dram logic sees four
+edges in reset after the restart (depths 6 to 12), and its first edge out of reset is at depth
+14. The ck_cfg logic sees five (depths 7 to 23), and its first edge out of reset is at depth 27,
+because its depth-21 release is taken at the next edge 1.6 ns into a ck_cfg cycle.
+
+The ck_cfg logic drives ``cfg_ack``, which the network samples at every ``cfg_ck`` edge, so it
+also takes its reset before its divider stops. Otherwise an acknowledge raised at the last edge
+before the stop would stay on the pin through the reset, and the network would take it at the
+first edge after the restart for a request that the reset has undone. On assertion:
+
+* the synchronizer output sets ``cfg_reset`` at the next edge 1.6 ns into a ck_cfg cycle (depth
+  1 to 4);
+* the next ck_cfg edge (depth 3 to 6) is in reset and clears ``cfg_ack``;
+* ``cfg_run`` falls one ck_core cycle later, while ck_cfg is high, and the divider stops at the
+  following ck_core edge, where ck_cfg falls (depth 5 to 8).
+
+So ck_cfg rises twice after the pin falls, and the second edge is the one in reset. The interface
+specification, section Resets at the ports, states this at the pins. ``cfg_run`` also falls at
+depth 13 whatever the phase, which gives the divider a known state at power-up.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
@@ -365,11 +383,14 @@ aligned to the clock.
 What must be cleared                                Condition                                   L
 ==================================================  ==========================================  ======
 capture by the two-flop synchronizers               longer than one ck_link period (1.07 ns)    2
-divider held in its reset state                     at least one cycle at stage v0 or c0        2
+ck_dram divider held in its reset state             at least one cycle at stage v0              2
+ck_cfg divider stopped after one edge in reset      synchronizer output low through the stop    8
+                                                    decision, up to 7 cycles
 ck_dram logic: at least three edges after restart   stage 13 low through 8 cycles after v0      9
                                                     releases (four edges)
-ck_cfg logic: at least three edges after restart    stage 21 low through 16 cycles after c0     17
-                                                    releases (four edges)
+ck_cfg logic: at least three edges after restart    set while the divider is held, and stage    14
+                                                    21 low at depth 9 of the release, where
+                                                    ``cfg_reset`` is next loaded (five edges)
 link FIFO handshake and pointer synchronizers       both sides in reset together for one        18
                                                     synchronizer delay (4 ck_core cycles): the
                                                     core side asserts at depth 13, up to 16

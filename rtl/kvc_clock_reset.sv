@@ -15,7 +15,7 @@ module kvc_clock_reset (
   output logic [4:0] core_reset,        // depth 13, one copy per unit
   output logic [1:0] fifo_core_reset,   // core or link reset, ck_core side of each link FIFO
   output logic       link_reset,        // either reset seen in ck_link
-  output logic       cfg_reset          // depth 21, changes only mid ck_cfg cycle
+  output logic       cfg_reset          // set from depth 0, released at depth 21
 );
 
   // CLOCK SELECTION
@@ -86,13 +86,24 @@ module kvc_clock_reset (
   end
 
   // CK_CFG DIVIDER
+  // On assertion the divider runs on until the ck_cfg logic has taken its reset at one ck_cfg edge,
+  // so that no cfg_ack raised before the reset stays on the pin across the stop. It stops at the
+  // ck_core edge where ck_cfg falls. Depth 12 ends the run in any case, which gives the divider a
+  // known state at power-up. On release it restarts at depth 5.
   logic [1:0] divider;
-  logic       divider_run;
+  logic       cfg_run;
+  logic       cfg_stop;
   logic       cfg_divided;
   logic       cfg_source;
 
+  assign cfg_stop = !core_sync_n && cfg_reset && (cfg_phase == 2'd0);
+
   always_ff @(posedge core_clk) begin
-    if (!top_stage[5]) begin
+    cfg_run <= !cfg_stop && (top_stage[4] || (cfg_run && top_stage[12]));
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!cfg_run) begin
       divider <= 2'd0;
       cfg_phase <= 2'd2;
     end else begin
@@ -101,7 +112,6 @@ module kvc_clock_reset (
     end
   end
 
-  assign divider_run = top_stage[5];
   assign cfg_divided = divider[1];
 
   kvc_clock_mux u_cfg_bypass (
@@ -111,20 +121,24 @@ module kvc_clock_reset (
     .clk_out    (cfg_source)
   );
 
-  // The gate opens with the divider's own release, while the divided clock is still low.
+  // The gate opens with the divider's release while the divided clock is still low, and closes
+  // while it is high.
   kvc_clock_gate u_cfg_gate (
     .clk        (cfg_source),
-    .enable     (divider_run),
+    .enable     (cfg_run),
     .test_enable(scan_en),
     .gclk       (cfg_clk)
   );
 
   // CK_CFG RESET
-  // Loaded in phase 1 only, so it changes at the middle of a ck_cfg cycle and is held across the
-  // following ck_cfg edge.
+  // Loaded in phase 1, so it changes in the middle of a ck_cfg cycle and holds across the next
+  // ck_cfg edge. Assertion takes the synchronizer output and release takes depth 21. It is also set
+  // while the divider is held, so that the first edge after the restart is in reset.
   always_ff @(posedge core_clk) begin
-    if (cfg_phase == 2'd1) begin
-      cfg_reset <= !top_stage[21];
+    if (!cfg_run) begin
+      cfg_reset <= 1'b1;
+    end else if (cfg_phase == 2'd1) begin
+      cfg_reset <= !(top_stage[21] && core_sync_n);
     end
   end
 

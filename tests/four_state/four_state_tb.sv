@@ -437,6 +437,14 @@ module four_state_quadrant_tb;
   // pass through an unknown, so every unknown seen here is a real one.
   logic released = 1'b0;
   logic checking = 1'b0;
+  logic cfg_checking = 1'b0;
+
+  // The first cfg_ck edge after the release is in reset, so cfg_ack is known from there on.
+  always @(posedge cfg_ck) begin
+    if (released) begin
+      cfg_checking <= 1'b1;
+    end
+  end
 
   four_state_monitor #(.NAME("link_rx_ready"), .WIDTH(1)) u_rx_ready (
     ck_core, checking, 1'b1, link_rx_ready);
@@ -446,8 +454,8 @@ module four_state_quadrant_tb;
     ck_core, checking, 1'b1, link_tx_valid);
   four_state_monitor #(.NAME("cfg_ck"), .WIDTH(1), .CLOCK(1'b1)) u_cfg_ck (
     ck_core, checking, 1'b1, cfg_ck);
-  four_state_monitor #(.NAME("cfg_ack"), .WIDTH(1)) u_cfg_ack (
-    ck_core, checking, 1'b1, cfg_ack);
+  four_state_monitor #(.NAME("cfg_ack from the first cfg_ck edge"), .WIDTH(1)) u_cfg_ack (
+    ck_core, cfg_checking, 1'b1, cfg_ack);
   four_state_monitor #(.NAME("scan_out"), .WIDTH(20)) u_scan_out (
     ck_core, checking, `SCAN_OUT_QUALIFIER, scan_out);
   four_state_monitor #(.NAME("link_tx_data lane 0 with valid"), .WIDTH(128)) u_tx_lane0 (
