@@ -326,6 +326,7 @@ module kvc_quadrant_tb;
   random_source rng = new(1);
   random_source link_rng = new(2);
   string test = "workload";
+  string tests [$];
   int unsigned seed = 1;
   int unsigned bench_errors = 0;
 
@@ -681,8 +682,19 @@ module kvc_quadrant_tb;
   bit cfg_hold = 0;
   bit cfg_ack_seen = 0;
   logic [31:0] cfg_last_read = '0;
+  bit cfg_chain = 0;            // next request in the cycle after cfg_ack, with no idle cycle
+  bit cfg_log_on = 0;
+  realtime cfg_edge_at [$];     // cfg_ck rises while cfg_log_on is set
+  realtime cfg_done_at [$];     // cfg_ck rise that sampled each cfg_ack
+  logic [31:0] cfg_done_rdata [$];
 
   always @(posedge cfg_ck) begin : configuration_driver
+    bit ended;
+    ended = 0;
+    if (cfg_log_on) begin
+      cfg_edge_at.push_back($realtime);
+    end
+
     // The port is judged once the first reset has acted, and never in shift mode.
     if (cfg_ack && cfg_ack_seen && outputs_settled) begin
       fail("cfg_ack high for two cycles");
@@ -694,11 +706,16 @@ module kvc_quadrant_tb;
     if (cfg_busy) begin
       if (cfg_ack && cfg_valid) begin
         cfg_last_read = cfg_rdata;
+        if (cfg_log_on) begin
+          cfg_done_at.push_back($realtime);
+          cfg_done_rdata.push_back(cfg_rdata);
+        end
         if (cfg_op_check[0] && cfg_rdata !== cfg_op_data[0]) begin
           fail($sformatf("%s: cfg 0x%03h reads 0x%08h, expected 0x%08h", cfg_op_what[0], cfg_op_addr[0],
                          cfg_rdata, cfg_op_data[0]));
         end
         cfg_busy = 0;
+        ended = 1;
         void'(cfg_op_write.pop_front());
         void'(cfg_op_addr.pop_front());
         void'(cfg_op_data.pop_front());
@@ -712,7 +729,8 @@ module kvc_quadrant_tb;
           fail($sformatf("no cfg_ack within %0d ck_cfg cycles for 0x%03h", CFG_ACK_LIMIT, cfg_op_addr[0]));
         end
       end
-    end else if (cfg_op_addr.size() > 0) begin
+    end
+    if (!cfg_busy && cfg_op_addr.size() > 0 && (!ended || cfg_chain)) begin
       cfg_valid <= 1'b1;
       cfg_write <= cfg_op_write[0];
       cfg_addr <= cfg_op_addr[0];
@@ -720,6 +738,22 @@ module kvc_quadrant_tb;
       cfg_busy = 1;
       cfg_waited = 0;
     end
+  end
+
+  // From power-up on, cfg_ack must be known at every rise of cfg_ck from a low level.
+  bit cfg_ack_watch = 0;
+  logic cfg_ck_before = 1'bx;
+  int cfg_ck_rises = 0;
+
+  always @(cfg_ck) begin : cfg_ack_known
+    if (cfg_ck_before === 1'b0 && cfg_ck === 1'b1) begin
+      cfg_ck_rises++;
+      if (cfg_ack_watch && $isunknown(cfg_ack)) begin
+        fail($sformatf("cfg_ack unknown at cfg_ck rise %0d after power-up", cfg_ck_rises));
+        cfg_ack_watch = 0;
+      end
+    end
+    cfg_ck_before = cfg_ck;
   end
 
   function automatic void cfg_push(input bit write, input logic [10:0] addr, input logic [31:0] data,
@@ -743,6 +777,17 @@ module kvc_quadrant_tb;
     while (cfg_op_addr.size() > 0 || cfg_busy) begin
       @(posedge ck_core);
     end
+  endtask
+
+  task automatic cfg_wait_status(input logic [31:0] value, input string what);
+    for (int i = 0; i < 100; i++) begin
+      cfg_push(1'b0, {3'd0, QREG_STATUS}, '0, 1'b0, "");
+      cfg_sync();
+      if (cfg_last_read == value) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: quadrant STATUS reads 0x%08h, not 0x%08h", what, cfg_last_read, value));
   endtask
 
   // DRAM MODELS
@@ -942,7 +987,7 @@ module kvc_quadrant_tb;
     drain(6000, what);
   endtask
 
-  task automatic pulse_reset(input bit core, input bit link);
+  task automatic pulse_reset(input bit core, input bit link, input int cycles = RESET_CYCLES);
     if (core) begin
       rst_core_n <= 1'b0;
       core_reset_on = 1;
@@ -950,7 +995,7 @@ module kvc_quadrant_tb;
     if (link) begin
       rst_link_n <= 1'b0;
     end
-    repeat (RESET_CYCLES) @(posedge ck_core);
+    repeat (cycles) @(posedge ck_core);
     rst_core_n <= 1'b1;
     rst_link_n <= 1'b1;
     core_reset_on = 0;
@@ -1012,6 +1057,96 @@ module kvc_quadrant_tb;
       drain(6000, "read streams");
     end
     $display("FIGURE stream_gbps %0.2f", figure);
+  endtask
+
+  // STREAM SIZES
+  // One vault at a time takes a stream of one request size, offered as fast as the link allows,
+  // to consecutive lines: the 16 lines of a row in one bank, then the next bank, then the next
+  // row. Beats are counted at its TSV port over FIGURE_WINDOW ck_dram cycles that start WARM_UP
+  // cycles after the stream's first beat. Only the 64-byte streams are held to 10.0 GB/s, and the
+  // smaller sizes are printed.
+  localparam int WARM_UP = 400;              // ck_dram cycles
+  localparam int STREAM_OUTSTANDING = 256;   // requests, enough to keep a vault's window full
+
+  function automatic logic [ADDR_W-1:0] row_stream_address(input int vault, input int index, input int row);
+    return address(vault, (index / 16) % BANKS, row + index / (16 * BANKS), index % 16, 0);
+  endfunction
+
+  function automatic longint beats_at(input int vault, input bit writes);
+    return writes ? write_beats(vault) : read_beats(vault);
+  endfunction
+
+  task automatic stream_beats(input int vault, input int beats, input bit writes, input int row, output longint count);
+    int index;
+    int stage;
+    longint first;
+    longint start;
+    longint deadline;
+    index = 0;
+    stage = 0;
+    count = 0;
+    first = beats_at(vault, writes);
+    while (stage < 3) begin
+      while (send_queue.size() < 8) begin
+        if (writes) begin
+          send_write(row_stream_address(vault, index, row), beats, random_data());
+        end else begin
+          send_read(row_stream_address(vault, index, row), beats);
+        end
+        index++;
+      end
+      @(posedge ck_core);
+      case (stage)
+        0: begin
+          if (beats_at(vault, writes) > first) begin
+            deadline = dram_cycle(vault) + WARM_UP;
+            stage = 1;
+          end
+        end
+        1: begin
+          if (dram_cycle(vault) >= deadline) begin
+            start = beats_at(vault, writes);
+            deadline = dram_cycle(vault) + FIGURE_WINDOW;
+            stage = 2;
+          end
+        end
+        default: begin
+          if (dram_cycle(vault) >= deadline) begin
+            count = beats_at(vault, writes) - start;
+            stage = 3;
+          end
+        end
+      endcase
+    end
+    drain(6000, "stream");
+  endtask
+
+  task automatic test_stream_sizes();
+    string names [6];
+    real gbps [6][4];
+    longint count;
+    names = '{"16-byte reads", "16-byte writes", "32-byte reads", "32-byte writes", "64-byte reads",
+              "64-byte writes"};
+    outstanding_limit = STREAM_OUTSTANDING;
+    for (int vault = 0; vault < 4; vault++) begin
+      for (int shape = 0; shape < 6; shape++) begin
+        stream_beats(vault, 1 << (shape / 2), shape % 2 == 1, 300 + 8 * shape, count);
+        gbps[shape][vault] = real'(count) * 16.0 / (real'(FIGURE_WINDOW) * 2.0 * period_ns);
+        if (shape >= 4 && count < FIGURE_WINDOW) begin
+          fail($sformatf("vault %0d, %s: %0d beats in %0d ck_dram cycles, %0.2f GB/s, below the specified 10.0",
+                         vault, names[shape], count, FIGURE_WINDOW, gbps[shape][vault]));
+        end
+      end
+    end
+    outstanding_limit = 1500;
+
+    $display("stream rates in GB/s, seed %0d, %0d ck_dram cycles after %0d of warm-up", seed, FIGURE_WINDOW,
+             WARM_UP);
+    $display("stream            vault 0  vault 1  vault 2  vault 3");
+    for (int shape = 0; shape < 6; shape++) begin
+      $display("%-16s %8.2f %8.2f %8.2f %8.2f", names[shape], gbps[shape][0], gbps[shape][1], gbps[shape][2],
+               gbps[shape][3]);
+    end
   endtask
 
   task automatic test_linkrate();
@@ -1295,6 +1430,142 @@ module kvc_quadrant_tb;
     repeat (600) @(posedge ck_core);
     cfg_expect({3'd0, QREG_STATUS}, 32'h0000_001f, "quadrant STATUS after reset");
     cfg_sync();
+  endtask
+
+  // CONFIGURATION ACROSS A CORE RESET
+  // rst_core_n falls just after a ck_core edge. The first cfg_ck rise after it can still sample
+  // an acknowledge launched before the fall, which ends a request served before the reset, and the
+  // reset then clears its write. An acknowledge sampled at a later rise ends a request that was
+  // open at the reset: its write must hold, and a read must return data from after the reset.
+  localparam int CFG_RISES_BEFORE = 1;    // rises after the fall that may end a request served before it
+  localparam int CFG_RESET_LONG = 56;     // ck_core cycles
+  int cfg_writes_after = 0;
+  int cfg_writes_lost = 0;
+  int cfg_reads_after = 0;
+
+  function automatic int rises_after(input realtime fall, input realtime at);
+    int count;
+    count = 0;
+    foreach (cfg_edge_at[i]) begin
+      if (cfg_edge_at[i] > fall + period_ns * 0.25 * 1ns && cfg_edge_at[i] <= at) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // A SCRATCH write with random data, alone or right behind a STATUS read, and a core reset that
+  // falls offset ck_core cycles after the edge that raised cfg_valid. SCRATCH is read back once
+  // the held requests have been served.
+  task automatic cfg_reset_round(input bit status_first, input int offset, input int cycles);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] scratch;
+    realtime fall;
+    int requests;
+    int waited;
+    int write_rises;
+    int read_rises;
+    string when;
+
+    cfg_wait_status(32'h0000_001f, "before a core reset");
+    data = rng.next();
+    requests = status_first ? 2 : 1;
+    if (status_first) begin
+      when = $sformatf("core reset of %0d cycles at cycle %0d of a STATUS read ahead of a write", cycles, offset);
+    end else begin
+      when = $sformatf("core reset of %0d cycles at cycle %0d of a write", cycles, offset);
+    end
+    cfg_edge_at.delete();
+    cfg_done_at.delete();
+    cfg_done_rdata.delete();
+    cfg_log_on = 1;
+    cfg_chain = 1;
+    cfg_hold = 1;
+    if (status_first) begin
+      cfg_push(1'b0, {3'd0, QREG_STATUS}, '0, 1'b0, "");
+    end
+    cfg_push(1'b1, {3'd0, QREG_SCRATCH}, data, 1'b0, "");
+
+    wait (cfg_busy);
+    repeat (offset) @(posedge ck_core);
+    fall = $realtime;
+    pulse_reset(1'b1, 1'b0, cycles);
+
+    // Held requests, then the read-back. The reset pipeline ahead of the ck_cfg logic is shorter
+    // than a minimum reset, and each request then has CFG_ACK_LIMIT ck_cfg cycles.
+    waited = 0;
+    while ((cfg_op_addr.size() > 0 || cfg_busy) && waited < RESET_CYCLES + 4 * CFG_ACK_LIMIT * requests) begin
+      @(posedge ck_core);
+      waited++;
+    end
+    cfg_chain = 0;
+    if (cfg_op_addr.size() > 0 || cfg_busy) begin
+      fail($sformatf("%s: %0d requests held across the reset not served within %0d ck_core cycles of its end",
+                     when, cfg_op_addr.size(), waited));
+      cfg_sync();
+    end
+    cfg_push(1'b0, {3'd0, QREG_SCRATCH}, '0, 1'b0, "");
+    cfg_sync();
+    cfg_log_on = 0;
+    cfg_hold = 0;
+    if (cfg_done_at.size() != requests + 1) begin
+      fail($sformatf("%s: %0d acknowledges for %0d requests", when, cfg_done_at.size(), requests + 1));
+      return;
+    end
+
+    write_rises = rises_after(fall, cfg_done_at[requests - 1]);
+    scratch = cfg_done_rdata[requests];
+    if (write_rises > CFG_RISES_BEFORE) begin
+      cfg_writes_after++;
+      if (scratch !== data) begin
+        cfg_writes_lost++;
+        fail($sformatf("%s: SCRATCH write of 0x%08h acknowledged at cfg_ck rise %0d after rst_core_n fell, SCRATCH reads 0x%08h after the reset",
+                       when, data, write_rises, scratch));
+      end
+    end else if (scratch !== 32'h0) begin
+      fail($sformatf("%s: SCRATCH write of 0x%08h acknowledged at cfg_ck rise %0d after rst_core_n fell, before the reset, SCRATCH reads 0x%08h after the reset, not its reset value",
+                     when, data, write_rises, scratch));
+    end
+
+    // every start-up bit is clear until the vaults have run their start-up again
+    read_rises = 0;
+    if (status_first) begin
+      read_rises = rises_after(fall, cfg_done_at[0]);
+      status = cfg_done_rdata[0];
+      if (read_rises > CFG_RISES_BEFORE) begin
+        cfg_reads_after++;
+        if (status[4:1] !== 4'h0) begin
+          fail($sformatf("%s: STATUS read acknowledged at cfg_ck rise %0d after rst_core_n fell returns 0x%08h, vault start-up bits from before the reset",
+                         when, read_rises, status));
+        end
+      end else if (status !== 32'h0000_001f) begin
+        fail($sformatf("%s: STATUS read acknowledged at cfg_ck rise %0d after rst_core_n fell, before the reset, returns 0x%08h, not 0x0000001f",
+                       when, read_rises, status));
+      end
+    end
+    if (status_first) begin
+      $display("%s: STATUS 0x%08h acknowledged at rise %0d after the fall, write at rise %0d, SCRATCH 0x%08h after the reset",
+               when, status, read_rises, write_rises, scratch);
+    end else begin
+      $display("%s: write acknowledged at rise %0d after the fall, SCRATCH 0x%08h after the reset", when,
+               write_rises, scratch);
+    end
+  endtask
+
+  task automatic test_cfg_reset();
+    int lengths [2];
+    lengths = '{RESET_CYCLES, CFG_RESET_LONG};
+    foreach (lengths[k]) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int offset = 0; offset < 12; offset++) begin
+          cfg_reset_round(kind == 1, offset, lengths[k]);
+        end
+      end
+    end
+    cfg_wait_status(32'h0000_001f, "after the last core reset");
+    $display("%0d SCRATCH writes and %0d STATUS reads ended after the first cfg_ck rise that followed a reset's fall, %0d of the writes lost",
+             cfg_writes_after, cfg_reads_after, cfg_writes_lost);
   endtask
 
   // 64-byte reads keep one open row busy, so writes to that row wait for tRTW while reads and
@@ -1956,8 +2227,24 @@ module kvc_quadrant_tb;
 
   // MAIN
   initial begin
+    int first;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+
+    // A run may take several tests in turn (+test=cfg,cfg_reset), each one starting where the one
+    // before it ended.
+    first = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        tests.push_back(test.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    foreach (tests[k]) begin
+      if (tests[k] == "cfg_reset") begin
+        cfg_ack_watch = 1;
+      end
+    end
     rng = new(seed);
     link_rng = new(seed + 100);
 
@@ -2000,20 +2287,24 @@ module kvc_quadrant_tb;
     wait_link_up(5000);
     repeat (600) @(posedge ck_core);
 
-    case (test)
-      "workload": test_workload();
-      "linkrate": test_linkrate();
-      "random": test_random();
-      "reset_core": test_reset(1'b1, 1'b0);
-      "reset_link": test_reset(1'b0, 1'b1);
-      "reset_both": test_reset(1'b1, 1'b1);
-      "restart": test_restart();
-      "cfg": test_cfg();
-      "forward": test_forward();
-      "refresh": test_refresh();
-      "ecc": test_ecc();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    foreach (tests[k]) begin
+      case (tests[k])
+        "workload": test_workload();
+        "linkrate": test_linkrate();
+        "random": test_random();
+        "reset_core": test_reset(1'b1, 1'b0);
+        "reset_link": test_reset(1'b0, 1'b1);
+        "reset_both": test_reset(1'b1, 1'b1);
+        "restart": test_restart();
+        "cfg": test_cfg();
+        "cfg_reset": test_cfg_reset();
+        "stream_sizes": test_stream_sizes();
+        "forward": test_forward();
+        "refresh": test_refresh();
+        "ecc": test_ecc();
+        default: fail($sformatf("unknown test %s", tests[k]));
+      endcase
+    end
 
     drain(6000, "end of run");
     $display("%0d responses checked, %0d dropped, %0d requests cut, %0d restarts, %0d core cycles",
