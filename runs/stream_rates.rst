@@ -1,0 +1,89 @@
+Stream rates by request size
+============================
+
+A vault moves one data beat per ck_dram cycle (10.0 GB/s) on an open-row stream of 64-byte
+requests. The interface specification states that figure for 64-byte streams only (section
+Throughput), while the requirements ask it of open-row streams in general. We measured 16- and
+32-byte streams at the quadrant with the stream shape of the 64-byte figure, to give their true
+rates and the cause of each.
+
+Set-up
+------
+
+* Quadrant bench, run ``+test=stream_sizes``, seeds 1 to 4, on the release 1.1 RTL at commit
+  ``f5eb043``, built and run as the sign-off's bench check does (``signoff run
+  signoff/kvc_quadrant.toml --only design,bench`` with the four runs in the design's bench list).
+* One vault streams at a time, vaults 0 to 3 in turn, with every register at its reset value and
+  the link partner granting every credit. The link is far from its rate in both directions.
+* Requests go to consecutive lines: the 16 lines of a row in one bank, then the next bank, then
+  the next row. Each request reads or writes the first 16, 32 or 64 bytes of its line. The partner
+  sends them as fast as its credits allow, with at most 256 outstanding, which keeps the vault's
+  window full.
+* Beats are counted at the vault's TSV port over 1,000 ck_dram cycles that start 400 cycles after
+  the stream's first beat. The rate is 16 bytes times the beats, over 1.6 us.
+
+The run fails when a 64-byte stream carries fewer than 1,000 beats in its window and prints the
+other sizes. It takes 7 s.
+
+Results
+-------
+
+The four seeds give the same table, because the seed changes only the data.
+
+==============  ========  =======  =======  =======  =======  =====  ======================================
+Stream          Level     Vault 0  Vault 1  Vault 2  Vault 3  Bound  Set by
+==============  ========  =======  =======  =======  =======  =====  ======================================
+16-byte reads   quadrant  5.00     5.00     5.00     5.00     5.00   responses, 2 FLITs every 4 cycles
+16-byte writes  quadrant  6.31     6.17     6.31     6.22     6.67   responses, 1 FLIT every 3 cycles
+32-byte reads   quadrant  8.00     8.00     8.00     8.00     8.00   responses, 3 FLITs every 5 cycles
+32-byte writes  quadrant  10.00    10.00    10.00    10.00    10.0   DRAM data bus
+64-byte reads   quadrant  10.00    10.00    10.00    10.00    10.0   DRAM data bus
+64-byte writes  quadrant  10.00    10.00    10.00    10.00    10.0   DRAM data bus
+==============  ========  =======  =======  =======  =======  =====  ======================================
+
+Rates in GB/s, cycles in ck_core cycles. The run prints:
+
+.. code-block:: text
+
+   stream rates in GB/s, seed 1, 1000 ck_dram cycles after 400 of warm-up
+   stream            vault 0  vault 1  vault 2  vault 3
+   16-byte reads        5.00     5.00     5.00     5.00
+   16-byte writes       6.31     6.17     6.31     6.22
+   32-byte reads        8.00     8.00     8.00     8.00
+   32-byte writes      10.00    10.00    10.00    10.00
+   64-byte reads       10.00    10.00    10.00    10.00
+   64-byte writes      10.00    10.00    10.00    10.00
+
+Cause
+-----
+
+A vault has at most one response packet in flight and rests two ck_core cycles between its own
+packets (interface specification, Other order; design plan, Throughput). A response of L FLITs
+therefore takes L + 2 ck_core cycles, and a stream whose responses are short against their data
+is held by the response path, not by the DRAM:
+
+* A 16-byte read is answered with two FLITs, one every four cycles: 16 bytes x 1.25 GHz / 4 =
+  5.00 GB/s. Reaching 10 GB/s would take a two-FLIT response every two cycles.
+* A 32-byte read is answered with three FLITs, one every five cycles: 8.00 GB/s.
+* A write is answered with one FLIT, one every three cycles: 6.67 GB/s at 16 bytes. At 32 bytes
+  that is 13.3 GB/s, so the data bus sets the rate, as for both 64-byte streams (a 64-byte read
+  response allows 11.4 GB/s).
+
+The 16-byte writes stay 0.36 to 0.50 GB/s below their bound. The vault's responses come one every
+three cycles, except for a pause of about 13 cycles every 52 ck_dram cycles (about 32 requests,
+two banks of the stream) and a few others of 9 to 17 cycles, which we have not traced to their
+cause. The vaults differ because their windows fall at different points of that pattern.
+
+Not checked
+-----------
+
+* The partition alone was not measured here.
+* The four-state simulator gives the same table except for 16-byte writes (6.31, 6.17, 6.32 and
+  6.21 GB/s in vaults 0 to 3).
+* The 64-byte figure holds at the refresh phase at which this run meets the streams, and not at
+  every phase. When the same streams follow the link-rate, forward, ECC or refresh test in one
+  simulation, one vault's 64-byte reads carry 999 beats (9.99 GB/s), and with at most 128
+  requests outstanding vault 2's 64-byte writes do. After the link-rate test, bank 8 of vault 1 was
+  precharged in ck_dram cycle 25730 and refreshed in 25739 while the stream's lines to it still
+  waited, and it was activated again in 25836, T_RFC later. The data bus carried no beat in cycle
+  25842.
