@@ -75,16 +75,16 @@
     "plusargs": [
       "+test=workload",
       "+test=linkrate",
+      "+test=stream_sizes",
       "+test=random +seed=1",
       "+test=reset_core",
-      "+test=reset_link",
-      "+test=reset_both",
+      "+test=reset_link,reset_both",
       "+test=restart",
       "+test=cfg",
+      "+test=cfg_reset",
       "+test=forward",
-      "+test=ecc",
       "+test=shift",
-      "+test=refresh"
+      "+test=refresh,ecc"
     ]
   },
   "spec": "doc/interface.rst",

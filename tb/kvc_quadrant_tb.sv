@@ -1433,11 +1433,12 @@ module kvc_quadrant_tb;
   endtask
 
   // CONFIGURATION ACROSS A CORE RESET
-  // rst_core_n falls just after a ck_core edge. The first cfg_ck rise after it can still sample
-  // an acknowledge launched before the fall, which ends a request served before the reset, and the
-  // reset then clears its write. An acknowledge sampled at a later rise ends a request that was
-  // open at the reset: its write must hold, and a read must return data from after the reset.
-  localparam int CFG_RISES_BEFORE = 1;    // rises after the fall that may end a request served before it
+  // rst_core_n falls just after a ck_core edge. cfg_ck rises twice more before it stops, and the
+  // first of these rises still serves requests, so an acknowledge sampled at either rise ends a
+  // request served before the reset, and the reset then clears its write. An acknowledge sampled
+  // at a later rise ends a request that was open at the reset: its write must hold, and a read
+  // must return data from after the reset.
+  localparam int CFG_RISES_BEFORE = 2;    // rises after the fall that may end a request served before it
   localparam int CFG_RESET_LONG = 56;     // ck_core cycles
   int cfg_writes_after = 0;
   int cfg_writes_lost = 0;
