@@ -76,6 +76,7 @@ module kvc_dram_model (
   longint closed_cycle [$];                 // precharges that closed an open row
   int closed_bank [$];
   logic [17:0] closed_row [$];
+  longint closed_opened [$];                // activate of each closed row
   int unsigned line_reads [logic [25:0]];
   bit log_activates = 0;
   longint activate_cycle [$];               // activates while log_activates is set
@@ -174,7 +175,14 @@ module kvc_dram_model (
     endcase
   endfunction
 
+  // The refresh interval that straddles a T_REFI write is held to the larger value, counted from
+  // the bank's last refresh.
   function automatic void set_timing(input int register, input int value);
+    if (register == REG_T_REFI && value > t_refi) begin
+      for (int b = 0; b < BANKS; b++) begin
+        refresh_deadline[b] += value - t_refi;
+      end
+    end
     value_before[register] = timing_value(register);
     changed_at[register] = cycle + 1;
     case (register)
@@ -371,6 +379,7 @@ module kvc_dram_model (
           closed_cycle.push_back(cycle);
           closed_bank.push_back(bank);
           closed_row.push_back(open_row[bank]);
+          closed_opened.push_back(last_act[bank]);
         end
         if (bank_state[bank] == BANK_OPEN) begin
           check_gap("tRAS", last_act[bank], t_ras, bank, REG_T_RAS);
@@ -387,6 +396,7 @@ module kvc_dram_model (
           breach($sformatf("refresh to bank %0d, which is not idle (%s)", bank, bank_state[bank].name()));
         end
         check_gap("tRP before refresh", last_pre[bank], t_rp, bank, REG_T_RP);
+        check_gap("tRC before refresh", last_act[bank], t_rc, bank, REG_T_RC);
         check_gap("tRFC between refreshes", last_ref[bank], t_rfc, bank, REG_T_RFC);
         last_ref[bank] = cycle;
         refreshes[bank]++;
@@ -457,7 +467,8 @@ module kvc_dram_model (
       if (refresh_check) begin
         for (int b = 0; b < BANKS; b++) begin
           if (cycle > refresh_deadline[b]) begin
-            breach($sformatf("bank %0d not refreshed within T_REFI %0d", b, t_refi));
+            breach($sformatf("bank %0d not refreshed within T_REFI %0d, last refreshed in cycle %0d", b, t_refi,
+                             last_ref[b]));
             refresh_deadline[b] = cycle + t_refi;
           end
         end

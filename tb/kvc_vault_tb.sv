@@ -32,6 +32,15 @@ package kvc_vault_bench;
     return address((index / 16) % BANKS, row, index % 16, 0);
   endfunction
 
+  // Open-row stream from a given bank: sixteen lines of a row, then the next bank, and after
+  // bank 15 the next row.
+  function automatic logic [ADDR_W-1:0] stream_line(input int first_bank, input int row, input int index);
+    /* verilator no_inline_task */
+    int bank_steps;
+    bank_steps = first_bank + index / 16;
+    return address(bank_steps % BANKS, row + bank_steps / BANKS, index % 16, 0);
+  endfunction
+
   // TIMING REGISTERS
   // T_FAW is defined here, not taken from the package, so that the bench still builds against
   // release 1.0, which lacks the register.
@@ -249,6 +258,7 @@ module kvc_vault_tb;
   bit oldest_reported = 0;
   longint suspect_cycle [$];                       // precharges still to be explained
   int suspect_bank [$];
+  longint suspect_until [$];                       // DRAM cycle by which the refresh must have come
 
 
   function automatic void fail(input string text);
@@ -582,9 +592,6 @@ module kvc_vault_tb;
   // TIMING REGISTERS
   function automatic void model_timing(input logic [7:0] addr, input int value);
     non_default[addr] = value != default_of(addr);
-    if (addr == REG_T_REFI && dram.refresh_check) begin
-      dram.restart_refresh(dram.t_refi > value ? dram.t_refi : value);
-    end
     if (is_timing(addr)) begin
       dram.set_timing(addr, value);
     end
@@ -723,7 +730,8 @@ module kvc_vault_tb;
 
   // PRECHARGES
   // An open row is closed only for a request to another row of its bank, or for a refresh of
-  // that bank, which follows T_RP after the precharge.
+  // that bank, which follows as soon as T_RP after the precharge and T_RC after the activate
+  // allow.
   function automatic bit other_row_wanted(input int bank, input logic [17:0] row);
     foreach (model.expected[tag]) begin
       if (model.expected[tag].kind != EXP_MALFORMED && model.expected[tag].addr[15:12] == 4'(bank) &&
@@ -736,26 +744,37 @@ module kvc_vault_tb;
 
   // A refresh that a reset cuts off never comes, so a reset clears the suspects.
   always @(posedge tsv_ck) begin
+    longint refresh_by;
     if (in_reset) begin
       suspect_cycle.delete();
       suspect_bank.delete();
+      suspect_until.delete();
     end
     while (dram.closed_cycle.size() > 0) begin
       if (!in_reset && !other_row_wanted(dram.closed_bank[0], dram.closed_row[0])) begin
+        refresh_by = dram.closed_cycle[0] + dram.t_rp;
+        if (dram.closed_opened[0] + dram.t_rc > refresh_by) begin
+          refresh_by = dram.closed_opened[0] + dram.t_rc;
+        end
         suspect_cycle.push_back(dram.closed_cycle[0]);
         suspect_bank.push_back(dram.closed_bank[0]);
+        suspect_until.push_back(refresh_by + 8);
       end
       void'(dram.closed_cycle.pop_front());
       void'(dram.closed_bank.pop_front());
       void'(dram.closed_row.pop_front());
+      void'(dram.closed_opened.pop_front());
     end
-    while (suspect_cycle.size() > 0 && dram.cycle > suspect_cycle[0] + dram.t_rp + 8) begin
-      if (dram.last_ref[suspect_bank[0]] < suspect_cycle[0]) begin
-        fail($sformatf("DRAM cycle %0d: bank %0d precharged with no request for another row and no refresh after it",
-                       suspect_cycle[0], suspect_bank[0]));
+    for (int i = suspect_cycle.size() - 1; i >= 0; i--) begin
+      if (dram.cycle > suspect_until[i]) begin
+        if (dram.last_ref[suspect_bank[i]] < suspect_cycle[i]) begin
+          fail($sformatf("DRAM cycle %0d: bank %0d precharged with no request for another row and no refresh after it",
+                         suspect_cycle[i], suspect_bank[i]));
+        end
+        suspect_cycle.delete(i);
+        suspect_bank.delete(i);
+        suspect_until.delete(i);
       end
-      void'(suspect_cycle.pop_front());
-      void'(suspect_bank.pop_front());
     end
   end
 
@@ -1541,6 +1560,278 @@ module kvc_vault_tb;
     drain(6000, "read back");
   endtask
 
+  // REFRESH UNDER AN OPEN-ROW STREAM
+  // Each round waits for a refresh in the idle vault, which marks the refresh schedule, and then
+  // queues a stream of 64-byte requests whose column commands enter the bank three below a later
+  // due bank about offset cycles after that bank falls due. The window then already holds
+  // requests to the banks just below the due bank, at every accepted depth. The stream crosses
+  // STREAM_FILL_BANKS banks first, which fills the window, and passes several more dues at other
+  // phases on its way. From the first cycle in which the vault holds the stream back until it
+  // takes the last request, every 1,000-cycle window must carry a data beat in each DRAM cycle.
+  localparam int STREAM_FILL_BANKS = 7;
+  localparam int STREAM_BANKS = 26;
+  localparam int STREAM_LATENCY = 20;    // ck_dram cycles from queueing to the first column command
+  localparam int STREAM_OFFSET_FIRST = -12;
+  localparam int STREAM_OFFSET_LAST = 60;
+
+  bit beat_log_on = 0;
+  bit beat_log [$];
+  longint beat_log_first = 0;
+  longint beats_before = 0;
+
+  always @(negedge tsv_ck) begin
+    longint beats;
+    beats = dram.read_beats + dram.write_beats;
+    if (beat_log_on) begin
+      if (beat_log.size() == 0) begin
+        beat_log_first = dram.cycle;
+      end
+      beat_log.push_back(beats != beats_before);
+    end
+    beats_before = beats;
+  end
+
+  function automatic real window_gbps(input int beats);
+    return real'(beats) * 16.0 / (real'(FIGURE_WINDOW) * 2.0 * period_ns);
+  endfunction
+
+  // Lowest beat count over the windows inside the log, and the first DRAM cycle of that window.
+  function automatic int lowest_window(output longint first);
+    int beats;
+    int lowest;
+    beats = 0;
+    for (int i = 0; i < FIGURE_WINDOW; i++) begin
+      beats += int'(beat_log[i]);
+    end
+    lowest = beats;
+    first = beat_log_first;
+    for (int i = FIGURE_WINDOW; i < beat_log.size(); i++) begin
+      beats += int'(beat_log[i]) - int'(beat_log[i - FIGURE_WINDOW]);
+      if (beats < lowest) begin
+        lowest = beats;
+        first = beat_log_first + i - FIGURE_WINDOW + 1;
+      end
+    end
+    return lowest;
+  endfunction
+
+  task automatic stream_round(input bit writes, input int offset, input int row, output int lowest);
+    int step;
+    int refreshes;
+    int ahead;
+    int target;
+    int first_bank;
+    int below;
+    longint due;
+    longint start;
+    longint entered;
+    longint first;
+    longint idle_first;
+    int idle;
+    string direction;
+    string what;
+
+    // The refreshed bank fell due at most R before its refresh. The target falls due whole steps later.
+    step = dram.t_refi / 16 - dram.t_refi / 256;
+    refreshes = dram.refresh_cycle.size();
+    while (dram.refresh_cycle.size() == refreshes) begin
+      @(negedge tsv_ck);
+    end
+    due = dram.refresh_cycle[refreshes];
+    ahead = 1;
+    while (due + ahead * step + offset - 64 * STREAM_FILL_BANKS - STREAM_LATENCY <= dram.cycle) begin
+      ahead++;
+    end
+    target = (dram.refresh_bank[refreshes] + ahead) % BANKS;
+    below = (target + BANKS - 3) % BANKS;
+    first_bank = (below + BANKS - STREAM_FILL_BANKS) % BANKS;
+    start = due + ahead * step + offset - 64 * STREAM_FILL_BANKS - STREAM_LATENCY;
+    while (dram.cycle < start) begin
+      @(negedge tsv_ck);
+    end
+
+    dram.column_cycle.delete();
+    dram.column_bank.delete();
+    dram.log_columns = 1;
+    for (int i = 0; i < 16 * STREAM_BANKS; i++) begin
+      if (writes) begin
+        send_write(stream_line(first_bank, row, i), 4, random_data());
+      end else begin
+        send_read(stream_line(first_bank, row, i), 4);
+      end
+    end
+
+    // Measured from the first hold-back, or the first beat if later, to the last request taken.
+    while (!(req_valid && !req_ready) && (send_queue.size() > 0 || sending)) begin
+      @(posedge ck_core);
+    end
+    beat_log.delete();
+    beat_log_on = 1;
+    while (send_queue.size() > 0 || sending) begin
+      @(posedge ck_core);
+    end
+    beat_log_on = 0;
+    while (beat_log.size() > 0 && !beat_log[0]) begin
+      void'(beat_log.pop_front());
+      beat_log_first++;
+    end
+    direction = writes ? "write" : "read";
+    what = $sformatf("T_REFI %0d, %s stream, offset %0d", dram.t_refi, direction, offset);
+    drain(6000, what);
+    dram.log_columns = 0;
+
+    entered = -1;
+    foreach (dram.column_cycle[i]) begin
+      if (dram.column_bank[i] == below) begin
+        entered = dram.column_cycle[i];
+        break;
+      end
+    end
+    if (beat_log.size() < FIGURE_WINDOW) begin
+      fail($sformatf("%s: measured over %0d DRAM cycles, less than one window", what, beat_log.size()));
+      lowest = 0;
+      return;
+    end
+    lowest = lowest_window(first);
+    idle = 0;
+    idle_first = -1;
+    foreach (beat_log[i]) begin
+      if (!beat_log[i]) begin
+        idle++;
+        if (idle_first < 0) begin
+          idle_first = beat_log_first + i;
+        end
+      end
+    end
+    $display("%s: bank %0d refreshed at DRAM cycle %0d, bank %0d entered at %0d, %0d steps later; lowest window %0.2f GB/s over %0d cycles",
+             what, dram.refresh_bank[refreshes], due, below, entered, ahead, window_gbps(lowest), beat_log.size());
+    if (lowest < FIGURE_WINDOW) begin
+      fail($sformatf("%s: %0.2f GB/s in the 1,000-cycle window from DRAM cycle %0d, with %0d cycles of the stream carrying no beat, the first in cycle %0d",
+                     what, window_gbps(lowest), first, idle, idle_first));
+    end
+  endtask
+
+  // Offsets from STREAM_OFFSET_FIRST on, for both directions, at one T_REFI written in the quiet
+  // time.
+  task automatic stream_sweep(input int interval, input int offset_step, inout int round, inout int worst);
+    int lowest;
+    if (interval != dram.t_refi) begin
+      quiesce();
+      set_timing(REG_T_REFI, interval);
+      reg_sync();
+    end
+    for (int writes = 1; writes >= 0; writes--) begin
+      for (int offset = STREAM_OFFSET_FIRST; offset <= STREAM_OFFSET_LAST; offset += offset_step) begin
+        stream_round(writes[0], offset, 1000 + 4 * round, lowest);
+        worst = lowest < worst ? lowest : worst;
+        round++;
+      end
+    end
+  endtask
+
+  // At T_REFI 2437, a hot DRAM's interval, the stream meets a due bank at almost every step, so
+  // fewer offsets serve.
+  task automatic test_stream_refresh();
+    int worst;
+    int round;
+    worst = FIGURE_WINDOW;
+    round = 0;
+    stream_sweep(DEF_T_REFI, 3, round, worst);
+    stream_sweep(2437, 9, round, worst);
+    $display("streams under refresh: %0d rounds, lowest window %0.2f GB/s", round, window_gbps(worst));
+    quiesce();
+    restore_timing();
+  endtask
+
+  // REFRESH DEADLINE WITH A LONG T_RC
+  // A refresh must wait T_RC after the bank's last activate. Random 16- to 64-byte reads and
+  // writes go to random rows of all sixteen banks for a given number of DRAM cycles, a few
+  // requests ahead of the vault, while the DRAM model holds every bank to T_REFI.
+  task automatic row_miss_traffic(input int cycles, input string what);
+    longint stop;
+    int beat;
+    logic [ADDR_W-1:0] addr;
+
+    stop = dram.cycle + cycles;
+    while (dram.cycle < stop) begin
+      while (send_queue.size() < 4) begin
+        beat = rng.below(4);
+        addr = address(rng.below(BANKS), rng.below(4096), rng.below(16), beat);
+        if (rng.below(2) == 0) begin
+          send_read(addr, 1 + rng.below(4 - beat));
+        end else begin
+          send_write(addr, 1 + rng.below(4 - beat), random_data());
+        end
+      end
+      @(posedge ck_core);
+    end
+    drain(6000, what);
+  endtask
+
+  function automatic int least_refresh_interval(input int ras, input int rp, input int wr, input int rtp);
+    int longest;
+    longest = ras > wr + 5 ? ras : wr + 5;
+    longest = longest > rtp ? longest : rtp;
+    return 16 * (longest + rp + 18);
+  endfunction
+
+  // T_REFI goes last, so that every value in force is legal.
+  task automatic deadline_round(input int ras, input int rp, input int wr, input int rtp, input int rc,
+                                input int refi);
+    string what;
+    quiesce();
+    set_timing(REG_T_RAS, ras);
+    set_timing(REG_T_RP, rp);
+    set_timing(REG_T_WR, wr);
+    set_timing(REG_T_RTP, rtp);
+    set_timing(REG_T_RC, rc);
+    set_timing(REG_T_REFI, refi);
+    reg_sync();
+    what = $sformatf("T_RAS %0d, T_RP %0d, T_WR %0d, T_RTP %0d, T_RC %0d, T_REFI %0d", ras, rp, wr, rtp, rc, refi);
+    $display("row misses at %s", what);
+    row_miss_traffic(3000, what);
+    $display("row misses at %s: fewest refreshes of a bank %0d", what, dram.fewest_refreshes());
+    quiesce();
+    restore_timing();
+  endtask
+
+  // The random set keeps the other registers in the ranges of the random runs.
+  task automatic random_deadline_round();
+    int ras;
+    int rp;
+    int wr;
+    int rtp;
+    int rrd;
+    int rc;
+    quiesce();
+    ras = rng.range(1, 32);
+    rp = rng.range(1, 16);
+    wr = rng.range(1, 16);
+    rtp = rng.range(1, 10);
+    rc = rng.range(ras + rp + 1, 255);
+    set_timing(REG_T_RCD, rng.range(3, 16));
+    set_timing(REG_T_CCD, rng.range(1, 6));
+    rrd = rng.range(1, 8);
+    set_timing(REG_T_RRD, rrd);
+    set_timing(REG_T_WTR, rng.range(2, 10));
+    set_timing(REG_T_RTW, rng.range(6, 14));
+    set_timing(REG_T_RFC, rng.range(20, 96));
+    set_timing(REG_T_RL, rng.range(2, RL_MAX));
+    set_timing(T_FAW_ADDR, random_window(rrd));
+    reg_sync();
+    $display("timing: tRCD %0d tCCD %0d tRRD %0d tWTR %0d tRTW %0d tRFC %0d RL %0d tFAW %0d", dram.t_rcd,
+             dram.t_ccd, dram.t_rrd, dram.t_wtr, dram.t_rtw, dram.t_rfc, dram.t_rl, dram.t_faw);
+    deadline_round(ras, rp, wr, rtp, rc, least_refresh_interval(ras, rp, wr, rtp));
+  endtask
+
+  task automatic test_refresh_deadline();
+    deadline_round(6, 1, 1, 1, 60, least_refresh_interval(6, 1, 1, 1));
+    deadline_round(6, 1, 1, 1, 255, least_refresh_interval(6, 1, 1, 1));
+    random_deadline_round();
+    read_back_touched();
+    drain(6000, "read back");
+  endtask
+
   // The victim goes to bank 7 behind a stream of 64-byte requests of the other direction, either
   // to another row of its own bank or to open rows of the fifteen other banks. In the second case
   // only the starvation rule keeps tWTR or tRTW, which apply across banks, from holding it off
@@ -2073,8 +2364,35 @@ module kvc_vault_tb;
     $finish;
   end
 
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "forward": test_forward();
+      "atomic": test_atomic();
+      "ecc": test_ecc();
+      "reset": test_reset();
+      "refresh": test_refresh();
+      "starve": test_starve();
+      // The intake rounds count request FLITs from the reset, so they come first. The bench may
+      // have no more than twelve runs, so the four-activate rounds go into this one as well.
+      "regs": begin
+        test_intake();
+        test_regs();
+        test_faw();
+      end
+      "errors": test_errors();
+      "intake": test_intake();
+      "faw": test_faw();
+      "stream_refresh": test_stream_refresh();
+      "refresh_deadline": test_refresh_deadline();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // MAIN
   initial begin
+    int first;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     rng = new(seed);
@@ -2094,27 +2412,14 @@ module kvc_vault_tb;
     dram.quiet_last = STARTUP_WAIT;
     wait_ready();
 
-    case (test)
-      "workload": test_workload();
-      "random": test_random();
-      "forward": test_forward();
-      "atomic": test_atomic();
-      "ecc": test_ecc();
-      "reset": test_reset();
-      "refresh": test_refresh();
-      "starve": test_starve();
-      // The intake rounds count request FLITs from the reset, so they come first. The bench may
-      // have no more than twelve runs, so the four-activate rounds go into this one as well.
-      "regs": begin
-        test_intake();
-        test_regs();
-        test_faw();
+    // A run may name several tests, separated by commas, which go in that order.
+    first = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test.getc(i) == ",") begin
+        run_test(test.substr(first, i - 1));
+        first = i + 1;
       end
-      "errors": test_errors();
-      "intake": test_intake();
-      "faw": test_faw();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    end
 
     drain(6000, "end of run");
     $display("%0d responses checked, %0d dropped by resets, %0d forwarded, %0d DRAM reads, %0d DRAM writes, %0d cycles",
