@@ -49,15 +49,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=forward",
-      "+test=atomic",
-      "+test=ecc",
+      "+test=forward,atomic",
+      "+test=ecc,errors",
       "+test=reset",
       "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=refresh",
       "+test=starve",
       "+test=regs",
-      "+test=errors"
+      "+test=stream_refresh",
+      "+test=refresh_deadline +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
