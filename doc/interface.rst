@@ -522,32 +522,71 @@ any other value                        uncorrectable, data passed on as read
 Refresh
 ~~~~~~~
 
-The vault refreshes one bank at a time with ``tsv_row_ref``. Every P = floor(T_REFI / 16) −
-floor(T_REFI / 256) cycles (285 at the default) the next bank, in the order 0 to 15, falls due.
-A due bank may first wait while an address stream is close below it, as described below. Once
-it no longer waits, it gets no new activate or column command. If it is open, it is precharged
-as soon as its timing rules allow. It is refreshed once T_RP has passed since its last
-precharge. Both commands go ahead of every other row command at once, and ahead of column
-commands once they have waited one cycle. The bank may be activated again T_RFC after the
-refresh.
+The vault refreshes one bank at a time with ``tsv_row_ref``. The banks take turns in the order
+0 to 15, one every P cycles, where
 
-Each bank is therefore refreshed every 16 × P cycles (4,560 at the default), and the rest of
-T_REFI covers the delay from due to refresh. Without a wait that delay is at most R =
-max(T_RAS, T_WR + 5, T_RTP) + T_RP + 2 cycles (32 at the defaults). The lower limit on T_REFI in
-the section Vault registers keeps it below both P and the remaining margin. The DRAM model's
-T_REFI check starts again when a vault's start-up ends, because a core reset postpones refresh
-(section Start-up).
+  P = min(floor(T_REFI / 16) − floor(T_REFI / 256), max(floor(T_REFI / 16) − 24, 24)).
 
-Consecutive addresses fill the lines of one row and then go on to the next bank, so a stream
-reaches the banks in rising order. A refresh that starts just before a stream reaches its bank
-stops the stream for about T_RFC. To avoid this, a bank that falls due waits while the stream
-is close below it, which is while the window holds a request to the bank or to one of the three
-banks below it (bank numbers taken modulo 16), or while the last column command or forward of
-the past 63 cycles went to one of them. The wait ends when the stream has passed the bank, and after at most
-B = min(16 × floor(T_REFI / 256), P) − R − 16 cycles (237 at the defaults). The delay from due
-to refresh is then at most B + R + 1 cycles, which stays 15 cycles inside the margin. Where B is
-0 or less (T_REFI below 1,024 at the defaults) no bank waits. A bank of an idle vault never
-waits, so every wait has ended before a timing register may be written (section Other order).
+A bank's refresh falls due M cycles after its turn, so due times also lie P apart in the order 0
+to 15. With R = max(T_RAS, T_WR + 5, T_RTP) + T_RP + 2, the spans are:
+
+* the early span W = 16 × (floor(T_REFI / 16) − P) − R − 16, or 0 where that is negative;
+* the block span X = T_RC + 3 − R, or 0 where that is negative;
+* M = max(W, X).
+
+=======  ====  ===  ===  ===
+T_REFI   P     W    X    M
+=======  ====  ===  ===  ===
+4,875    280   336  0    336
+2,437    128   336  0    336
+1,024    40    336  0    336
+768      24    336  0    336
+=======  ====  ===  ===  ===
+
+The table holds with the other timing registers at their reset values (R = 32, T_RC = 30).
+
+From X cycles before its due time until its refresh, a bank takes no new activate. From W cycles
+before its due time, a bank that has not been refreshed since its turn may be refreshed early.
+The vault chooses such a bank when all of these hold:
+
+* no other bank is due or chosen and still waits for its refresh;
+* no request in the window is to the bank;
+* the last column command or forward of the past 63 cycles went neither to the bank nor to one of
+  the three banks below it (bank numbers taken modulo 16).
+
+Of several such banks, the one whose turn came first is chosen. A bank that is due or chosen
+gets no new activate or column command. If it is open, it is precharged as soon as its timing
+rules allow, and it is refreshed as soon as T_RP, T_RC and T_RFC allow. Both commands go ahead
+of every other row command at once, and ahead of column commands once they have waited one
+cycle. Among several banks that are due or chosen, the one whose turn came first goes first
+whenever its command is allowed, and otherwise a refresh goes ahead of a precharge. The bank may
+be activated again T_RFC after the refresh.
+
+These bounds follow:
+
+* A choice needs no other bank waiting, and due times lie P apart, so at most three banks wait
+  for their refresh at once: one chosen and two due.
+* The delay from due or chosen to refresh is at most R for the bank whose turn came first, and at
+  most R + 8 for any other, because each of the other two banks issues two commands, which can
+  hold it for two cycles each. The block span keeps T_RC out of the delay.
+* Each bank is refreshed between W cycles before its due time and R + 8 cycles after it, and its
+  due times lie 16 × P apart. Where W is above 0, each bank is therefore refreshed at least once in
+  every 16 × P + W + R + 8 = 16 × floor(T_REFI / 16) − 8 cycles. Where W is 0, no bank is chosen
+  early and the bank that falls due is refreshed within R, so the interval is at most 16 × P + R,
+  which the lower limit on T_REFI in the section Vault registers keeps below T_REFI.
+
+The DRAM model's T_REFI check starts again when a vault's start-up ends, because a core reset
+postpones refresh (section Start-up).
+
+In an idle vault each bank is chosen as soon as its early span begins, so banks are refreshed P
+apart in the order 0 to 15, M − W cycles after their turns (at the turn itself at the defaults).
+A new T_REFI applies from the next turn.
+
+Consecutive addresses fill the lines of one row and then go on to the next bank, so an address
+stream reaches the banks in rising order. A bank that is refreshed just before a stream reaches
+it stops the stream for about T_RFC. The early span lets the vault refresh each bank while the
+stream is far below it or after the stream has passed it. The design plan derives the stream rate
+under refresh (section Throughput).
 
 Start-up
 ~~~~~~~~
@@ -652,7 +691,7 @@ Other order
   in the cycle of a clearing write is kept, so the counter reads 1 or 2 after it. A timing
   register (0x02 to 0x0e and 0x12) may be written only while STATUS bit 1 is set and 300 ck_dram cycles
   have passed with the window empty, otherwise the behaviour is undefined. A new value applies
-  to commands issued after ``reg_ack``, and a new T_REFI from the next refresh step. The DRAM
+  to commands issued after ``reg_ack``, and a new T_REFI from the next refresh turn. The DRAM
   model holds a pair of commands that straddles the write to the smaller of the old and new
   values (refresh goes on in the quiet time), a four-activate window that straddles a T_FAW
   write to the smaller, and the refresh interval that straddles a T_REFI write to the larger.

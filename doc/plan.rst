@@ -139,26 +139,46 @@ three activates picked before it count. A column command of the target waits at 
 for T_WTR, T_RTW and the data bus of commands picked before starvation (a four-beat write just
 before a read: T_WTR from its last beat).
 
-The worst case at the defaults is a starving atomic that waits for the atomic unit, so that the
-unit's holder is served first, with both banks in the way:
+Refresh enters the span through the rule of the interface specification (TSV port, Refresh).
+At the defaults P is 280, W is 336, X is 0 and R is 32. Three facts bound its share:
 
-* The holder's bank falls due and its wait for the address stream ends in cycle s. It is
-  refreshed within R = 32 cycles and may be activated T_RFC = 96 later (s + 128).
-* The holder's activate takes at most 7 more cycles for the window (s + 135), its write T_RCD
-  and at most 9 more (s + 153). The holder has gone and the unit is free.
+* A bank is chosen for an early refresh only while no request in the window is to it. The target
+  arrived at least 48 cycles before s (three quarters of AGE_LIMIT), and the unit's holder, which
+  is younger, has been in the window since before its read, which came before s. An early
+  refresh of either bank was therefore chosen before that request arrived, and with R + 8 and
+  T_RFC the bank is open again by s + 89 for the target, and before its read for the holder.
+* Due times lie P = 280 cycles apart, so at most one refresh falls due in the span, and it hits
+  at most one of the two banks. No bank whose turn came first is owed then, so that bank is
+  refreshed within R.
+* Refresh commands of other banks go ahead of the chain's row commands. Early spans are 336
+  cycles long and start 280 cycles apart, so at most three other banks are refreshed early in the
+  span, six commands, each of which holds one chain command for a cycle.
+
+The worst case at the defaults is a starving atomic that waits for the atomic unit, so that the
+unit's holder is served first, with both banks in the way and the due refresh on the holder's
+bank as late as it can still stop the holder:
+
+* The holder's write would issue by s + 22 (T_RL, the four read-path stages, the operation and
+  T_RTW after a read before s). Its bank falls due just before, in s + 21, so it is refreshed
+  within R = 32 cycles (s + 53) and may be activated T_RFC = 96 later (s + 149).
+* The holder's activate takes at most 7 more cycles for the window (s + 156), its write T_RCD
+  and at most 9 more (s + 174). The holder has gone and the unit is free.
 * While the holder was the target, other banks served writes, so a younger write may have opened
-  the starving atomic's bank on another row, picked as late as s + 152. The bank is precharged
-  after T_WR from that write's last beat (s + 168), activated T_RP and at most 7 cycles later
-  (s + 184), and the atomic's read follows T_RCD later (s + 193).
-* The atomic's write follows its read after T_RL, the four read-path stages, the operation and
-  T_RTW, at most 22 cycles (s + 215).
+  the starving atomic's bank on another row, picked as late as s + 173. The bank is precharged
+  after T_WR from that write's last beat (s + 189), activated T_RP and at most 7 cycles later
+  (s + 205), and the atomic's read follows T_RCD later (s + 214).
+* The atomic's write follows its read after at most 22 cycles (s + 236).
 
 Each of these eight commands waits at most one more cycle for the registered ready bits of the
-scheduler, which gives at most 223 cycles. A second refresh cannot fall in the same span, since
-due times of different banks lie P = 285 cycles apart. A read or write target is bounded by the
-first two steps alone. The bound of 256 therefore holds at the defaults with 33 cycles to spare,
-and the window takes 14 of the 223. An atomic target counts as a read until its read has issued
-and as a write after it (interface specification, section Other order).
+scheduler, and the six refresh commands of other banks add at most six, which gives at most 250
+cycles. The due refresh on the atomic's own bank instead, between its read and its write, gives
+the same: with the holder gone by s + 22 and the younger write picked by s + 21, the atomic's
+read is at s + 62, its bank falls due just before its write (s + 83) and is refreshed by s + 115,
+and the write follows after T_RFC, the window, T_RCD and 9 cycles (s + 236). A read or write
+target is bounded by the first two steps alone. The bound of 256 therefore holds at the defaults
+with 6 cycles to spare, and the window takes 14 of the 250. An atomic target counts as a read
+until its read has issued and as a write after it (interface specification, section Other
+order).
 
 The ordering rules (same line, forwarding, atomics, refresh, start-up and starvation) are given
 in the interface specification, section Ordering and conflicts.
@@ -205,8 +225,10 @@ so ``WINDOW_DEPTH`` is 56. Only the window and the scheduler grow with the depth
 The window depth does not limit the stream rate. An entry of a 64-byte read lives about 60
 ck_dram cycles from insert to release (lookahead for the next activate, read latency, four beats,
 the crossing to ck_core and the five response FLITs), and a stream needs one entry every four
-cycles, so about 15 entries keep a stream going. The rest rides out refresh of the streamed bank
-and mixed traffic. This is an estimate to be checked by the workload run.
+cycles, so about 15 entries keep a stream going, and the rest serves mixed traffic. The deeper
+window cannot ride out a refresh of the streamed bank, because the write-data and read-return
+lines hold only 32 lines, so refresh keeps off the streamed bank instead (section Throughput).
+The refresh derivation there holds up to a depth of 58, which covers the accepted range.
 
 
 Clocks
@@ -744,10 +766,29 @@ keeps a burst to one vault from blocking the others.
 
 The four vaults leave start-up together and refresh their banks in step. A refresh that started
 just before a stream reached its bank stopped every vault for about T_RFC at once, and at the
-full link rate the egress buffer ran empty. A stream reaches the banks in rising order, so a bank
-that falls due now waits while a stream is close below it, for at most 237 cycles at the default
-T_REFI, and is refreshed once the stream has passed. The rule and its bound are in the interface
-specification, section Refresh.
+full link rate the egress buffer ran empty. Waiting for the stream to pass is not enough: from
+three banks below, a stream needs up to 319 cycles to pass a bank, and at low T_REFI a due bank
+has almost no room to wait. The vault therefore refreshes each bank early, in an early span of W
+cycles before its due time, at a moment when the stream is far from it (interface specification,
+section Refresh). At the reset values of the other registers W is 336 at every legal T_REFI
+(P is 280 at the default and 24 at the least legal T_REFI, 768).
+
+A 64-byte stream spends 64 cycles in each bank and reaches the banks in rising order.
+
+* A bank chosen while the stream's last column pick went to a bank four or more below it is
+  refreshed within R + 8 = 40 cycles, and its next activate and column command follow T_RFC and
+  T_RCD later, at most 145 cycles after the choice. The stream needs at least 192 cycles to reach
+  it.
+* A bank chosen after the stream has passed it is not needed again until the stream comes round.
+* A bank cannot be chosen while the stream's last column pick went to it or to one of the three
+  banks below it, or while the window holds a request to it. The window holds at most
+  WINDOW_DEPTH lines ahead of the column picks, so in each round of the stream a bank is closed to
+  a choice for (max(WINDOW_DEPTH, 48) + 16) × 4 cycles, 288 at a depth of 56. Another bank's early
+  refresh can hold a choice back by at most R + 8 = 40 cycles, which leaves 328 in all.
+
+Each early span of 336 cycles therefore contains a cycle in which the bank can be chosen, so no
+bank falls due under the stream and refresh costs the stream no beat. The argument holds up to a
+depth of 58.
 
 Requests to one line follow each other at one every three ck_dram cycles at best, because the
 ready bits are registered and a dependency is released a cycle after its pick. A stream of

@@ -332,6 +332,7 @@ module kvc_vault #(
     .rst_n              (dram_rst_n),
     .t_rp               (t_rp),
     .t_ras              (t_ras),
+    .t_rc               (t_rc),
     .t_wr               (t_wr),
     .t_rtp              (t_rtp),
     .t_rl               (t_rl),

@@ -12,6 +12,7 @@ module vault_scheduler
   // TIMING REGISTERS
   input  logic [T_W-1:0]                   t_rp,
   input  logic [T_W-1:0]                   t_ras,
+  input  logic [T_W-1:0]                   t_rc,
   input  logic [T_W-1:0]                   t_wr,
   input  logic [T_W-1:0]                   t_rtp,
   input  logic [T_W-1:0]                   t_rl,
@@ -137,6 +138,7 @@ module vault_scheduler
   logic [5:0] age_quarter_q;                    // AGE_LIMIT/4, rounded down
   logic [T_W-1:0] rp_q;
   logic [T_W-1:0] ras_q;
+  logic [T_W-1:0] rc_q;
   logic [T_W-1:0] wr_q;
   logic [T_W-1:0] rtp_q;
 
@@ -144,6 +146,7 @@ module vault_scheduler
     rl_q <= t_rl;
     rp_q <= t_rp;
     ras_q <= t_ras;
+    rc_q <= t_rc;
     wr_q <= t_wr;
     rtp_q <= t_rtp;
     refi_q <= t_refi[REFI_W-1:4];
@@ -260,58 +263,79 @@ module vault_scheduler
   end
 
   // REFRESH
-  // Every tREFI/16 less tREFI/256 cycles the next bank falls due. Once it no longer waits (see
-  // the deferral below), a due bank takes no new activate or column command, is precharged as
-  // soon as its rules allow and then refreshed.
+  // Every P cycles the next bank in order 0 to 15 takes its turn, and its refresh falls due M
+  // cycles later. From X cycles before that the bank takes no new activate, which keeps tRC out
+  // of the delay to its refresh, and from W cycles before it the bank may be chosen for an early
+  // refresh. A bank that is due or chosen takes no new activate or column command, is precharged
+  // as soon as its rules allow and then refreshed.
   // Refresh commands go ahead of row commands at once and ahead of column commands after one
   // cycle of waiting, which bounds their delay without breaking an open-row stream.
-  logic [REFI_W-5:0] ref_interval;
-  logic [REFI_W-5:0] ref_timer;
-  logic [1:0] ref_owed;
+  localparam int TURN_W = REFI_W - 4;
+  localparam int LEAD_W = 9;
+  localparam int RECOVERY_W = T_W + 2;
+
+  logic [RECOVERY_W-1:0] recovery_q;            // longest delay to the refresh, plus 16
+  logic [TURN_W-1:0] ref_interval;              // P
+  logic [LEAD_W-1:0] early_span;                // W
+  logic [LEAD_W-1:0] block_span;                // X
+  logic [LEAD_W-1:0] turn_lead;                 // M
+  logic [TURN_W-1:0] ref_timer;
+  logic ref_tick;
+  logic [BANK_W-1:0] turn_bank;                 // next bank to take its turn
+  logic [LEAD_W-1:0] ref_left [BANKS];          // cycles until the refresh falls due
+  logic [BANKS-1:0] ref_owed;                   // turn taken, refresh still to come
+  logic [BANKS-1:0] ref_forced;                 // due or chosen early
+  logic [BANKS-1:0] ref_blocked;                // no new activate
+  logic [BANKS-1:0] ref_early;                  // may be refreshed early
+  logic [BANKS-1:0] ref_promote;                // chosen early in this cycle
+  logic [BANKS-1:0] ref_pre_vector;
+  logic [BANKS-1:0] ref_ref_vector;
+  logic [BANKS-1:0] ref_choice;
+  logic [BANKS-1:0] ref_first;
   logic [BANK_W-1:0] ref_bank;
-  logic ref_active;                             // a refresh is owed and no longer waits
   logic ref_pre_ready;
-  logic ref_ref_ready;
   logic ref_ready;
   logic ref_waited;
-  logic [BANKS-1:0] has_hits;
-  logic [BANKS-1:0] ref_block;
-  logic ref_tick;
   logic ref_pick;
-  logic ref_defer;
-  logic ref_defer_next;
-  logic [1:0] ref_owed_next;
 
-  assign ref_interval = refi_q - (REFI_W-4)'(refi_q[REFI_W-1:8]);
+  // spans from the timing registers
+  always_ff @(posedge clk) begin
+    logic [T_W:0] row_recovery;
+    logic [TURN_W-1:0] interval_fixed;
+    logic [TURN_W-1:0] interval_short;
+    logic [REFI_W:0] early;
+    logic [RECOVERY_W:0] block;
+    row_recovery = (ras_q > rtp_q) ? {1'b0, ras_q} : {1'b0, rtp_q};
+    if (({1'b0, wr_q} + (T_W+1)'(5)) > row_recovery) begin
+      row_recovery = {1'b0, wr_q} + (T_W+1)'(5);
+    end
+    recovery_q <= RECOVERY_W'(row_recovery) + RECOVERY_W'(rp_q) + RECOVERY_W'(18);
+
+    interval_fixed = refi_q - TURN_W'(refi_q[REFI_W-1:8]);
+    interval_short = (refi_q > TURN_W'(48)) ? refi_q - TURN_W'(24) : TURN_W'(24);
+    ref_interval <= (interval_short < interval_fixed) ? interval_short : interval_fixed;
+
+    early = {1'b0, refi_q - ref_interval, 4'b0000} - (REFI_W+1)'(recovery_q);
+    if (early[REFI_W]) begin
+      early_span <= '0;
+    end else if (early[REFI_W-1:LEAD_W] != '0) begin
+      early_span <= '1;
+    end else begin
+      early_span <= early[LEAD_W-1:0];
+    end
+    block = {1'b0, 2'b00, rc_q} + (RECOVERY_W+1)'(19) - {1'b0, recovery_q};
+    block_span <= block[RECOVERY_W] ? '0 : LEAD_W'(block);
+    turn_lead <= (block_span > early_span) ? block_span : early_span;
+  end
+
+  // turns
   assign ref_tick = init_done_q && (ref_timer == '0);
-  assign ref_pre_ready = ref_active && bank_open[ref_bank] && bank_pre_ok[ref_bank];
-  assign ref_ref_ready = ref_active && !bank_open[ref_bank] && bank_act_ok[ref_bank];
-  assign ref_ready = ref_pre_ready || ref_ref_ready;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      ref_block[b] = ref_active && (ref_bank == BANK_W'(b));
-    end
-  end
-
-  always_comb begin
-    ref_owed_next = ref_owed;
-    if (ref_pick && cmd_ref) begin
-      if (!ref_tick) begin
-        ref_owed_next = ref_owed - 1'b1;
-      end
-    end else if (ref_tick && (ref_owed != 2'd3)) begin
-      ref_owed_next = ref_owed + 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ref_timer <= '0;
-      ref_owed <= '0;
-      ref_bank <= '0;
+      turn_bank <= '0;
       ref_waited <= 1'b0;
-      ref_active <= 1'b0;
     end else begin
       ref_waited <= ref_ready && !ref_pick;
       if (!init_done_q || ref_tick) begin
@@ -319,13 +343,73 @@ module vault_scheduler
       end else begin
         ref_timer <= ref_timer - 1'b1;
       end
-      if (ref_pick && cmd_ref) begin
-        ref_bank <= ref_bank + 1'b1;
+      if (ref_tick) begin
+        turn_bank <= turn_bank + 1'b1;
       end
-      ref_owed <= ref_owed_next;
-      ref_active <= (ref_owed_next != '0) && !ref_defer_next;
     end
   end
+
+  // state of each bank's refresh
+  for (genvar b = 0; b < BANKS; b++) begin : g_refresh
+    logic turn;
+    logic refreshed;
+    logic owed_next;
+    logic [LEAD_W-1:0] left_next;
+
+    assign turn = ref_tick && (turn_bank == BANK_W'(b));
+    assign refreshed = cmd_ref && (cmd_bank == BANK_W'(b));
+    assign left_next = turn ? turn_lead : ((ref_left[b] == '0) ? '0 : ref_left[b] - 1'b1);
+    assign owed_next = turn || (ref_owed[b] && !refreshed);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ref_left[b] <= '0;
+        ref_owed[b] <= 1'b0;
+        ref_forced[b] <= 1'b0;
+        ref_blocked[b] <= 1'b0;
+        ref_early[b] <= 1'b0;
+      end else begin
+        ref_left[b] <= left_next;
+        ref_owed[b] <= owed_next;
+        ref_forced[b] <= owed_next && (ref_forced[b] || ref_promote[b] || (left_next == '0));
+        ref_blocked[b] <= owed_next && (left_next <= block_span);
+        ref_early[b] <= owed_next && (left_next <= early_span);
+      end
+    end
+  end
+
+  // The owed bank whose turn came first is found a cycle ahead. It goes ahead of the others
+  // whenever it is ready, and otherwise a refresh goes ahead of a precharge.
+  logic [BANKS-1:0] ref_oldest;
+
+  always_ff @(posedge clk) begin
+    logic [2*BANKS-1:0] forced_order;
+    logic [2*BANKS-1:0] forced_first;
+    forced_order = {ref_forced, ref_forced} & ~(((2*BANKS)'(1) << turn_bank) - 1'b1);
+    forced_first = forced_order & ~(forced_order - 1'b1);
+    ref_oldest <= forced_first[BANKS-1:0] | forced_first[2*BANKS-1:BANKS];
+  end
+
+  always_comb begin
+    ref_pre_vector = ref_forced & bank_open & bank_pre_ok;
+    ref_ref_vector = ref_forced & ~bank_open & bank_act_ok;
+    if (((ref_pre_vector | ref_ref_vector) & ref_oldest) != '0) begin
+      ref_choice = ref_oldest;
+      ref_pre_ready = (ref_pre_vector & ref_oldest) != '0;
+    end else begin
+      ref_pre_ready = (ref_ref_vector == '0);
+      ref_choice = ref_pre_ready ? ref_pre_vector : ref_ref_vector;
+    end
+    ref_first = ref_choice & ~(ref_choice - 1'b1);
+    ref_bank = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (ref_first[b]) begin
+        ref_bank = ref_bank | BANK_W'(b);
+      end
+    end
+  end
+
+  assign ref_ready = (ref_pre_vector != '0) || (ref_ref_vector != '0);
 
   // READY BITS, ONE CYCLE AHEAD
   // These use the window and bank state of this cycle, so they miss what this cycle's pick
@@ -342,6 +426,7 @@ module vault_scheduler
   logic any_cmd;
   logic [D-1:0] served;
   logic [BANKS-1:0] hits_next;
+  logic [BANKS-1:0] has_hits;
 
   assign row_cmd = cmd_act || cmd_pre || cmd_ref;
   assign any_cmd = row_cmd || cmd_rd || cmd_wr;
@@ -372,12 +457,13 @@ module vault_scheduler
         logic free_bank;
         logic same_bank;
         asks_row = served[e] && scheduled[e] && !unit_wait[e];
-        free_bank = !ref_block[bank[e]];
+        free_bank = !ref_forced[bank[e]];
         same_bank = (bank[e] == cmd_bank);
         ready_dram[e] <= served[e] && scheduled[e] && entry_row_hit[e] && bank_col_ok[bank[e]] && free_bank &&
                          !(same_bank && row_cmd);
         ready_forward[e] <= entry_pending[e] && entry_dep_valid[e] && entry_forward[e];
-        ready_act[e] <= asks_row && bank_act_ok[bank[e]] && free_bank && !(same_bank && any_cmd);
+        ready_act[e] <= asks_row && bank_act_ok[bank[e]] && free_bank && !ref_blocked[bank[e]] &&
+                        !(same_bank && any_cmd);
         ready_pre[e] <= asks_row && !entry_row_hit[e] && bank_pre_ok[bank[e]] && free_bank &&
                         (!has_hits[bank[e]] || entry_read_done[e] || (starve_mode && target[e])) &&
                         !(same_bank && any_cmd);
@@ -610,65 +696,29 @@ module vault_scheduler
   assign event_bank = last_bank;
   assign event_row = last_row;
 
-  // REFRESH DEFERRAL
-  // A bank that falls due just ahead of an address stream waits, because its refresh would stop
-  // the stream for tRFC once the stream got there. The stream counts as close while the window
-  // holds a request to the bank or to one of the three banks below it, or while the last column
-  // pick of the past 63 cycles went to one of them. The wait lasts at most
-  // min(16 * floor(tREFI/256), P) - recovery_q cycles, so that the precharge and the refresh
-  // still fit into tREFI. Without room for a wait, or far from a stream, the bank does not wait.
+  // EARLY REFRESH
+  // A bank in its early span is chosen when no other refresh is owed, no request in the window
+  // is to the bank and no address stream is close below it. A stream reaches the banks in rising
+  // order and counts as close while the last column pick of the past 63 cycles went to the bank
+  // or to one of the three banks below it. A bank chosen then is open again before the stream
+  // gets there. The bank whose turn came first goes first.
   localparam int NEAR_BANKS = 4;
-  localparam int RECOVERY_W = T_W + 2;
 
-  logic [RECOVERY_W-1:0] recovery_q;            // longest wait to the refresh, plus 16
-  logic [REFI_W-5:0] span_q;
-  logic [REFI_W-5:0] defer_end_q;               // ref_timer value that ends the wait
-  logic defer_room_q;
   logic [BANK_W-1:0] stream_bank;               // bank of the last column pick
   logic [5:0] stream_hold;                      // cycles for which stream_bank still counts
   logic [BANKS-1:0] bank_wanted;
   logic [BANKS-1:0] bank_wanted_q;
-  logic [BANKS-1:0] wanted_below;
-  logic ref_near_q;
+  logic [BANKS-1:0] stream_near_q;
+  logic [BANKS-1:0] early_ready;
+  logic [2*BANKS-1:0] early_order;
+  logic [2*BANKS-1:0] early_first;
 
-  // wait limit from the timing registers
-  always_ff @(posedge clk) begin
-    logic [T_W:0] row_recovery;
-    logic [REFI_W-4:0] defer_span;
-    row_recovery = (ras_q > rtp_q) ? {1'b0, ras_q} : {1'b0, rtp_q};
-    if (({1'b0, wr_q} + (T_W+1)'(5)) > row_recovery) begin
-      row_recovery = {1'b0, wr_q} + (T_W+1)'(5);
-    end
-    recovery_q <= RECOVERY_W'(row_recovery) + RECOVERY_W'(rp_q) + RECOVERY_W'(18);
-    span_q <= ({refi_q[REFI_W-1:8], 4'b0000} < ref_interval) ? {refi_q[REFI_W-1:8], 4'b0000} : ref_interval;
-    defer_span = {1'b0, span_q} - (REFI_W-3)'(recovery_q);
-    defer_room_q <= !defer_span[REFI_W-4] && (defer_span != '0);
-    defer_end_q <= ref_interval - 1'b1 - defer_span[REFI_W-5:0];
-  end
-
-  // banks close below the due bank
   always_comb begin
     bank_wanted = '0;
-    bank_wanted[stream_bank] = (stream_hold != '0);
     for (int e = 0; e < D; e++) begin
       if (entry_pending[e]) begin
         bank_wanted[bank[e]] = 1'b1;
       end
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      wanted_below[b] = 1'b0;
-      for (int n = 0; n < NEAR_BANKS; n++) begin
-        wanted_below[b] = wanted_below[b] | bank_wanted_q[(b - n) & (BANKS - 1)];
-      end
-    end
-  end
-
-  always_comb begin
-    ref_defer_next = ref_defer;
-    if (ref_tick && (ref_owed == '0)) begin
-      ref_defer_next = ref_near_q && defer_room_q;
-    end else if (!ref_near_q || (ref_timer <= defer_end_q) || (ref_owed != 2'd1)) begin
-      ref_defer_next = 1'b0;
     end
   end
 
@@ -677,8 +727,7 @@ module vault_scheduler
       stream_bank <= '0;
       stream_hold <= '0;
       bank_wanted_q <= '0;
-      ref_near_q <= 1'b0;
-      ref_defer <= 1'b0;
+      stream_near_q <= '0;
     end else begin
       if (last_column) begin
         stream_bank <= last_bank;
@@ -687,8 +736,21 @@ module vault_scheduler
         stream_hold <= stream_hold - 1'b1;
       end
       bank_wanted_q <= bank_wanted;
-      ref_near_q <= wanted_below[ref_bank];
-      ref_defer <= ref_defer_next;
+      for (int b = 0; b < BANKS; b++) begin
+        stream_near_q[b] <= (stream_hold != '0) && ((BANK_W'(b) - stream_bank) < BANK_W'(NEAR_BANKS));
+      end
+    end
+  end
+
+  // The vector is doubled so that the search starts at the next bank to take its turn, whose
+  // turn is the oldest.
+  always_comb begin
+    early_ready = ref_early & ~ref_forced & ~bank_wanted_q & ~stream_near_q;
+    early_order = {early_ready, early_ready} & ~(((2*BANKS)'(1) << turn_bank) - 1'b1);
+    early_first = early_order & ~(early_order - 1'b1);
+    ref_promote = '0;
+    if (ref_forced == '0) begin
+      ref_promote = early_first[BANKS-1:0] | early_first[2*BANKS-1:BANKS];
     end
   end
 
