@@ -701,7 +701,7 @@ Other order
   model holds a pair of commands that straddles the write to the smaller of the old and new
   values (refresh goes on in the quiet time), a four-activate window that straddles a T_FAW
   write to the smaller, and a refresh interval that straddles a T_REFI write, or begins before
-  the first refresh step after it, to the larger.
+  the first refresh turn after it, to the larger.
 
 
 Resets at the ports
