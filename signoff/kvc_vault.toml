@@ -72,3 +72,11 @@ reason = "lockup latches where a scan chain passes from the ck_core tree to the 
 what = "unread_input"
 names = ["reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register bus is 32 bits wide; the widest vault register (T_REFI) holds 13 of them"
+
+# FAULTS
+# The bench's stream_refresh and refresh_deadline runs must fail on the refresh of release 1.0,
+# which refreshed a bank under an open-row stream and let a bank with T_RC above T_RAS + T_RP
+# go past T_REFI.
+[[fault]]
+patch = "tests/faults/refresh_fixed_turns.patch"
+fails = "bench"
