@@ -134,6 +134,11 @@ checks-cases:
 	$(call checks_case,timing_no_spef,$(call case_timing,timing_no_spef) SPEF=tests/cases/checks_timing/missing.spef \
 	  VAULT_SPEF=tests/cases/checks_timing/kvc_vault.spef $(LAYOUT_TOOL) -exit checks/flat_timing.tcl)
 	@$(call checks_expect,timing_no_spef,SPEF tests/cases/checks_timing/missing.spef cannot be read)
+	$(call checks_case,link_crossing,PLATFORM_DIR=$(CHECKS_KIT) CORNER=SS MODE=func DESIGN=kvc_quadrant \
+	  CLOCK_TREE_BUILT=0 NETLIST=tests/cases/checks_timing/link_crossing.v \
+	  SDC=tests/cases/checks_timing/link_crossing_func.sdc SPEF=tests/cases/checks_timing/link_crossing.spef \
+	  REPORT=$(CHECKS_CASES)/link_crossing.rpt $(LAYOUT_TOOL) -exit checks/flat_timing.tcl)
+	@$(call checks_expect,link_crossing,crossing ck_link to ck_cfg at link_up_sync/D: timed as a synchronous path)
 	$(call checks_case,clocks,$(call case_timing,clocks) SPEF=tests/cases/checks_timing/kvc_quadrant_slow_clock.spef \
 	  VAULT_SPEF=tests/cases/checks_timing/kvc_vault_slow_clock.spef $(LAYOUT_TOOL) -exit checks/clock_tree.tcl)
 	@$(call checks_expect,clocks,FAIL kvc_quadrant func SS slew)

@@ -51,6 +51,39 @@ if {[regexp {Found (\d+) partially} $annotation -> partial] && $partial > 0} {
   incr failures
 }
 
+# CK_LINK CROSSINGS
+# ck_link has no fixed phase to any other clock. Every path between it and another clock must be
+# bounded by a maximum delay, not timed against an edge pair of the two periods, and must have no
+# hold check.
+if {[llength [get_clocks -quiet ck_link]]} {
+  set crossings 0
+  set unbounded 0
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {$name eq "ck_link"} continue
+    foreach {from to} [list ck_link $name $name ck_link] {
+      foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+        incr crossings
+        if {![$path is_path_delay]} {
+          note "FAIL $label crossing $from to $to at [get_full_name [get_property $path endpoint]]: timed as a synchronous path"
+          incr unbounded
+        }
+      }
+      foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay min \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+        note "FAIL $label crossing $from to $to at [get_full_name [get_property $path endpoint]]: has a hold check"
+        incr unbounded
+      }
+    }
+  }
+  if {$unbounded} {
+    incr failures
+  } else {
+    note "pass $label crossings: $crossings ends between ck_link and the other clocks, each bounded and free of hold"
+  }
+}
+
 # WORST PATHS
 foreach delay {max min} {
   with_output_to_variable paths { report_checks -path_delay $delay -group_path_count 3 -format full_clock_expanded -digits 1 }
