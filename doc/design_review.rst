@@ -7,7 +7,9 @@ reading of the plan, rows R18 and R19 from writing the interface specification, 
 from the vault pipeline model, rows R25 to R27 from the link message model, and rows R28 to R39
 from writing, laying out and signing off the vault and the top. Rows R40 to R42 come from the
 same kind of review of the release 1.1 change, the four-activate window, by a reviewer who had
-no part in it and read only the requirements, the plan and the interface specification. Each row has a failing case worked through the
+no part in it and read only the requirements, the plan and the interface specification. Rows R43
+to R47 come from the same kind of review of the refresh with early spans and block spans, worked
+through a cycle model of the Refresh section's rules. Each row has a failing case worked through the
 plan or the specification, and the plan or the specification was changed for it, except where
 the fix is still open. No requirement was eased.
 
@@ -273,11 +275,11 @@ Model results are in Ordering and replay models, and run results in the run reco
        In a write stream the refresh held the 16 writes of the bank for about T_RFC, and the
        starvation rule then put their activate ahead of a column command (9.99 GB/s).
      - medium
-     - A bank that falls due waits while a stream is close below it (the window holds a request
-       to it or to one of the three banks below, or the last column command went there). The
-       wait lasts at most min(16 × floor(T_REFI / 256), P) − R − 16 cycles, R being the delay
-       from the end of the wait to the refresh, 237 at the defaults, so every bank is still
-       refreshed within T_REFI (interface specification, section Refresh).
+     - Each bank may be refreshed early, in an early span of W cycles (336 at the defaults)
+       before its due time, at a cycle when no request in the window is to it and the stream is
+       not close below it. The design plan shows that every early span holds such a cycle up to
+       a depth of 57 (section Throughput), and every bank stays within T_REFI (interface
+       specification, section Refresh).
      - top ``test=linkrate`` (full link rate both ways) and ``test=workload`` (write streams);
        vault ``test=refresh`` (T_REFI deadline at 800 and 1,200)
    * - R31
@@ -398,6 +400,50 @@ Model results are in Ordering and replay models, and run results in the run reco
      - Interface specification, section Other order: an atomic target counts as a read until its
        read has issued and as a write after it, as the scheduler already does.
      - vault ``test=starve``; vault ``test=atomic``
+   * - R43
+     - Nothing tied T_RFC, T_RC or T_RCD to the refresh round. With T_RC 255, T_RFC 158 and
+       T_REFI 768, a bank that keeps a request across its turn is refreshed, may be activated
+       again only after T_RFC, and by then its next block span has begun, in every round, so the
+       request never gets a response. T_RCD 255 with T_RFC 255 gives activates without a column.
+     - high
+     - P is at least L = ceil((R + 16 + T_RFC + max(X, T_RCD)) / 16) where the first term of P
+       allows it (27 in the case above, unchanged at the reset values). Where it does not (T_RC
+       255, T_RFC 135, T_REFI 400), the register set stays legal, and the interface
+       specification states that requests to a bank may then wait without bound while refresh
+       stays within T_REFI. That limit is open.
+     - vault ``test=refresh_deadline`` (T_REFI limit); the two cases have no bench run yet
+   * - R44
+     - A T_RC write in the quiet time at T_REFI 400 raised M from 54 to 249 and stretched the next
+       refresh interval to 579 cycles. Lower T_RAS, T_RP, T_WR or T_RTP do the same.
+     - high
+     - The interface specification gives an order for timing register writes (section Other
+       order): T_REFI first to 4,875 or more, where M equals W for every T_RC, and its final value
+       last, with the T_REFI limit after every write.
+     - vault ``test=refresh_deadline``; DRAM model T_REFI check in every run
+   * - R45
+     - A bank chosen early could still be inside T_RFC of its last refresh or T_RC of its last
+       activate, so its refresh came 88 cycles (T_RFC case, T_REFI 768) or 245 cycles (T_RC 255)
+       after the choice, against R and R + 8. Five banks could then wait at once.
+     - medium
+     - A bank is chosen only when its precharge, with T_RC over, or its refresh can issue at
+       once. The delay bounds, at most three banks waiting, and the stream and starvation
+       derivations stand.
+     - vault ``test=refresh``; vault ``test=stream_refresh``
+   * - R46
+     - X is 1 at the defaults, not 0, W is 336 only up to T_REFI 6,399, and the closed time of a
+       bank under a stream left out the cycles until its request leaves the window.
+     - low
+     - Corrected in the interface specification (section Refresh) and the design plan (sections
+       Starvation bound and Throughput), with the closed time of the new choice condition.
+     - none (documents)
+   * - R47
+     - The starvation bound does not hold at T_REFI 768 (a bank can be refreshed twice in the
+       span), and the stream runs use it. Several timing rules of refresh were left to guess.
+     - low
+     - The interface specification promises the bound only with every timing register at its
+       reset value, and states the pick and pin cycles of refresh, its precedence over the
+       target's row commands, when new register values apply, and the T_REFI check.
+     - the vault bench's starvation monitor
 
 Two cases were suspected and not shown, and stay covered by runs: the ingress buffer may take two
 writes and two reads in one cycle only at some pointer offsets (top ``test=linkrate`` carries the

@@ -183,9 +183,10 @@ behaviour below does not apply, except for two rules that hold while ``scan_en``
 * After a core reset of at least 40 ck_scan cycles ends, each vault runs its start-up (section
   Start-up) on ck_scan in place of ck_dram, so that a tester can bring the DRAM to a known state
   at scan speed. Each ``tsvN_ck`` follows ck_scan. The vault precharges banks 0 to 15 in 16
-  consecutive ``tsvN_ck`` cycles, after the wait W and with no other command before them, and
-  the array samples the last precharge no later than the 129th rising ck_scan edge after
-  ``rst_core_n`` rises. The bound covers the synchronizer and the reset pipelines (15 edges), W,
+  consecutive ``tsvN_ck`` cycles, after the wait S of section Start-up and with no other
+  command before them, and the array samples the last precharge no later than the 129th rising
+  ck_scan edge after ``rst_core_n`` rises. The bound covers the synchronizer and the reset
+  pipelines (15 edges), S,
   the 16 precharges, the command register and one edge for the asynchronous pin. As in
   functional operation, the first ``tsvN_ck`` edge after the reset may still carry a command
   from before it.
@@ -415,7 +416,8 @@ and to read-only registers are ignored.
 The timing registers are 0x02 to 0x0e and 0x12. Every timing register must be at least 1. T_RL is the read latency of the DRAM, which the
 vault uses to book its read-return write port, and the testbench sets its DRAM model from it.
 T_REFI must be at least
-16 × (max(T_RAS, T_WR + 5, T_RTP) + T_RP + 18), which is 768 at the defaults (section Refresh).
+16 × (max(T_RAS, T_WR + 5, T_RTP) + T_RP + 18), which is 768 at the defaults (section Refresh),
+after every single register write (section Other order).
 
 
 TSV port
@@ -526,44 +528,63 @@ Refresh
 ~~~~~~~
 
 The vault refreshes one bank at a time with ``tsv_row_ref``. The banks take turns in the order
-0 to 15, one every P cycles, where
+0 to 15, and a bank's refresh falls due M cycles after its turn. With
 
-  P = min(floor(T_REFI / 16) − floor(T_REFI / 256), max(floor(T_REFI / 16) − 24, 24)).
+  R = max(T_RAS, T_WR + 5, T_RTP) + T_RP + 2,
 
-A bank's refresh falls due M cycles after its turn, so due times also lie P apart in the order 0
-to 15. With R = max(T_RAS, T_WR + 5, T_RTP) + T_RP + 2, the spans are:
+  X = T_RC + 3 − R, or 0 where that is negative,
 
+  L = ceil((R + 16 + T_RFC + max(X, T_RCD)) / 16),
+
+the turns come every P cycles, where
+
+  P = min(floor(T_REFI / 16) − floor(T_REFI / 256), max(floor(T_REFI / 16) − 24, 24, L)),
+
+so due times also lie P apart in the order 0 to 15. The spans are:
+
+* the block span X;
 * the early span W = 16 × (floor(T_REFI / 16) − P) − R − 16, or 0 where that is negative;
-* the block span X = T_RC + 3 − R, or 0 where that is negative;
 * M = max(W, X).
+
+With the other timing registers at their reset values (R = 32, X = 1, L = 10) these are:
 
 =======  ====  ===  ===  ===
 T_REFI   P     W    X    M
 =======  ====  ===  ===  ===
-4,875    280   336  0    336
-2,437    128   336  0    336
-1,024    40    336  0    336
-768      24    336  0    336
+8,191    480   448  1    448
+4,875    280   336  1    336
+2,437    128   336  1    336
+1,024    40    336  1    336
+768      24    336  1    336
 =======  ====  ===  ===  ===
 
-The table holds with the other timing registers at their reset values (R = 32, T_RC = 30).
+W is 336 for every T_REFI from 768 to 6,399 at these values, and grows above 6,399.
 
-From X cycles before its due time until its refresh, a bank takes no new activate. From W cycles
-before its due time, a bank that has not been refreshed since its turn may be refreshed early.
-The vault chooses such a bank when all of these hold:
+A bank takes no activate picked after cycle d − X, where d is its due time, until its refresh.
+From W cycles before its due time, a bank that has not been refreshed since its turn may be
+refreshed early. The vault chooses such a bank when all of these hold:
 
 * no other bank is due or chosen and still waits for its refresh;
-* no request in the window is to the bank;
+* no request in the window is to the bank (a request counts until the cycle after its last
+  column command is picked);
 * the last column command or forward of the past 63 cycles went neither to the bank nor to one of
-  the three banks below it (bank numbers taken modulo 16).
+  the three banks below it (bank numbers taken modulo 16);
+* the bank can take its next refresh command at once: an open bank its precharge, with T_RC since
+  its activate over, and an idle bank its refresh.
 
 Of several such banks, the one whose turn came first is chosen. A bank that is due or chosen
 gets no new activate or column command. If it is open, it is precharged as soon as its timing
 rules allow, and it is refreshed as soon as T_RP, T_RC and T_RFC allow. Both commands go ahead
-of every other row command at once, and ahead of column commands once they have waited one
-cycle. Among several banks that are due or chosen, the one whose turn came first goes first
-whenever its command is allowed, and otherwise a refresh goes ahead of a precharge. The bank may
-be activated again T_RFC after the refresh.
+of every other row command at once, the starvation target's included, and ahead of column
+commands in any cycle after one in which a refresh command was allowed and not picked. Among
+several banks that are due or chosen, the one whose turn came first goes first whenever its
+command is allowed, and otherwise a refresh goes ahead of a precharge. The bank may be activated
+again T_RFC after the refresh.
+
+Turns, due times and choices are cycles of the scheduler, and a command picked in cycle c is at
+the TSV pins in cycle c + 1. A bank that falls due or is chosen in cycle d can have its precharge
+or refresh picked in d, and an activate or column command to it may still be picked in d but not
+later.
 
 These bounds follow:
 
@@ -571,25 +592,38 @@ These bounds follow:
   for their refresh at once: one chosen and two due.
 * The delay from due or chosen to refresh is at most R for the bank whose turn came first, and at
   most R + 8 for any other, because each of the other two banks issues two commands, which can
-  hold it for two cycles each. The block span keeps T_RC out of the delay.
+  hold it for two cycles each. The block span keeps T_RC out of the delay for a due bank, and the
+  last choice condition keeps T_RC and T_RFC out of it for a chosen bank.
 * Each bank is refreshed between W cycles before its due time and R + 8 cycles after it, and its
   due times lie 16 × P apart. Where W is above 0, each bank is therefore refreshed at least once in
   every 16 × P + W + R + 8 = 16 × floor(T_REFI / 16) − 8 cycles. Where W is 0, no bank is chosen
   early and the bank that falls due is refreshed within R, so the interval is at most 16 × P + R,
   which the lower limit on T_REFI in the section Vault registers keeps below T_REFI.
+* The term L makes a round long enough for a bank that keeps a request across its turn to be
+  activated between two refreshes, and for that activate's column command to come before the
+  next due time: 16 × P ≥ R + 16 + T_RFC + max(X, T_RCD). L binds only far from the reset
+  values. With T_RC 255, T_RFC 158 and T_REFI 768, for example, P is 27 instead of 24.
 
-The DRAM model's T_REFI check starts again when a vault's start-up ends, because a core reset
-postpones refresh (section Start-up).
+The DRAM model allows at most T_REFI cycles between two refreshes of one bank at the TSV pins,
+and the bounds above keep the interval below that. The DRAM model's T_REFI check starts again when a vault's start-up ends,
+because a core reset postpones refresh (section Start-up).
 
 In an idle vault each bank is chosen as soon as its early span begins, so banks are refreshed P
 apart in the order 0 to 15, M − W cycles after their turns (at the turn itself at the defaults).
-A new T_REFI applies from the next turn.
 
 Consecutive addresses fill the lines of one row and then go on to the next bank, so an address
 stream reaches the banks in rising order. A bank that is refreshed just before a stream reaches
 it stops the stream for about T_RFC. The early span lets the vault refresh each bank while the
 stream is far below it or after the stream has passed it. The design plan derives the stream rate
 under refresh (section Throughput).
+
+Where floor(T_REFI / 16) − floor(T_REFI / 256) is below L, P cannot reach L, and a bank that
+keeps a request across its turn may never be activated again. This happens only when T_RC and
+T_RFC together come close to T_REFI, for example with T_RAS 6, T_RP 1, T_WR 1, T_RTP 1, T_RC 255,
+T_RFC 135 and T_REFI 400 (L is 26, P is 24). Such a register set is legal. Every bank is still
+refreshed within T_REFI, but a request to such a bank can wait without bound, and so can every
+request of the other direction while it starves. The promise of one response to every request
+and the starvation bound therefore hold only where 16 × P ≥ R + 16 + T_RFC + max(X, T_RCD).
 
 Start-up
 ~~~~~~~~
@@ -602,9 +636,9 @@ counts from that edge:
 
 1. It ignores ``tsv_rdata_valid`` for at least the first 40 cycles, the longest read latency
    (36) and a burst of four beats, and it may ignore it until the start-up ends.
-2. It issues no command for W = max(40, T_RAS, T_WR + 4, T_RTP, T_RFC) cycles, taken with the
+2. It issues no command for S = max(40, T_RAS, T_WR + 4, T_RTP, T_RFC) cycles, taken with the
    reset values of the registers (96). Commands launched just before the reset reach the array
-   at the first edge after the restart, so W covers their timing rules.
+   at the first edge after the restart, so S covers their timing rules.
 3. It precharges banks 0 to 15 in 16 consecutive cycles.
 4. It waits T_RP, then sets STATUS bit 0 and raises ``req_ready``.
 
@@ -689,20 +723,38 @@ Other order
   banks issue only commands of requests in the target's direction (DRAM reads and atomic reads
   for a read, DRAM writes and atomic writes for a write), so that T_WTR or T_RTW cannot start
   again. An atomic target counts as a read until its read has issued, and as a write after it.
-  Forwards and refresh go on. With ``rsp_ready`` high and the timing registers at their
-  defaults, the oldest request has gone within AGE_LIMIT + 256 cycles of becoming the oldest,
-  also with the four-activate window (the design plan derives the bound, section Starvation bound).
-  AGE_LIMIT 0 keeps the vault close to arrival order.
+  Forwards and refresh go on. With ``rsp_ready`` high and every timing register at its reset
+  value (T_REFI included), the oldest request has gone within AGE_LIMIT + 256 cycles of becoming
+  the oldest, also with the four-activate window (the design plan derives the bound, section
+  Starvation bound). The bound is not promised at other register values. At T_REFI 768, for
+  example, a bank can be refreshed twice in the span. AGE_LIMIT 0 keeps the vault close to
+  arrival order.
 * Register writes: AGE_LIMIT and the ECC counters may be written at any time. A codeword counted
   in the cycle of a clearing write is kept, so the counter reads 1 or 2 after it. A timing
   register (0x02 to 0x0e and 0x12) may be written only while STATUS bit 1 is set and 300 ck_dram cycles
   have passed with the window empty, otherwise the behaviour is undefined. A new value applies
-  to commands issued after ``reg_ack``, and a new T_REFI from the next refresh turn. The DRAM
-  model holds a pair of commands that straddles the write to the smaller of the old and new
+  to commands issued after ``reg_ack``. The vault derives P, W, X, L and M again within a few
+  cycles. A bank takes M at its turn, so a bank whose turn has passed keeps its due time, while
+  the new W and X apply at once to every bank that is owed a refresh. The next turn still comes
+  the old P after the one before it, and the turns after it the new P. The DRAM model holds a pair of commands that straddles the write to the smaller of the old and new
   values (refresh goes on in the quiet time), a four-activate window that straddles a T_FAW
   write to the smaller, and a refresh interval that straddles a T_REFI write, or begins before
   the first refresh turn after it, to the larger.
+* Order of timing register writes: a write of T_RCD, T_RP, T_RAS, T_RC, T_WR, T_RTP or T_RFC can
+  move P or M, and at a low T_REFI one refresh interval can then exceed T_REFI. The limit on
+  T_REFI in the section Vault registers must hold after every single write, and a write of those
+  seven registers that changes P, W, X or M is made in this order:
 
+  1. T_REFI is raised to at least 4,875 and at least to its final value. A higher value is left
+     as it is.
+  2. The seven registers are written in any order that keeps the limit, for example with the
+     values that fall among T_RAS, T_WR, T_RTP and T_RP written before the values that rise.
+  3. T_REFI is written with its final value where that differs from the value of step 1.
+
+  At T_REFI 4,875 or more, L is below P and W is at least 368 − R, above X for every T_RC, so
+  M equals W and a refresh stays within 16 × floor(T_REFI / 16) − 8 cycles of the one before
+  through each write of step 2. Step 3 is covered by the rule on T_REFI writes. The other timing
+  registers can be written at any point of the quiet time.
 
 Resets at the ports
 -------------------

@@ -140,7 +140,7 @@ for T_WTR, T_RTW and the data bus of commands picked before starvation (a four-b
 before a read: T_WTR from its last beat).
 
 Refresh enters the span through the rule of the interface specification (TSV port, Refresh).
-At the defaults P is 280, W is 336, X is 0 and R is 32. Three facts bound its share:
+At the defaults P is 280, W is 336, X is 1 and R is 32. Three facts bound its share:
 
 * A bank is chosen for an early refresh only while no request in the window is to it. The target
   arrived at least 48 cycles before s (three quarters of AGE_LIMIT), and the unit's holder, which
@@ -228,7 +228,7 @@ the crossing to ck_core and the five response FLITs), and a stream needs one ent
 cycles, so about 15 entries keep a stream going, and the rest serves mixed traffic. The deeper
 window cannot ride out a refresh of the streamed bank, because the write-data and read-return
 lines hold only 32 lines, so refresh keeps off the streamed bank instead (section Throughput).
-The refresh derivation there holds up to a depth of 58, which covers the accepted range.
+The refresh derivation there holds up to a depth of 57, which covers the accepted range.
 
 
 Clocks
@@ -796,8 +796,8 @@ full link rate the egress buffer ran empty. Waiting for the stream to pass is no
 three banks below, a stream needs up to 319 cycles to pass a bank, and at low T_REFI a due bank
 has almost no room to wait. The vault therefore refreshes each bank early, in an early span of W
 cycles before its due time, at a moment when the stream is far from it (interface specification,
-section Refresh). At the reset values of the other registers W is 336 at every legal T_REFI
-(P is 280 at the default and 24 at the least legal T_REFI, 768).
+section Refresh). At the reset values of the other registers W is 336 at every legal T_REFI up to
+6,399 (P is 280 at the default and 24 at the least legal T_REFI, 768), and larger above it.
 
 A 64-byte stream spends 64 cycles in each bank and reaches the banks in rising order.
 
@@ -807,14 +807,18 @@ A 64-byte stream spends 64 cycles in each bank and reaches the banks in rising o
   it.
 * A bank chosen after the stream has passed it is not needed again until the stream comes round.
 * A bank cannot be chosen while the stream's last column pick went to it or to one of the three
-  banks below it, or while the window holds a request to it. The window holds at most
-  WINDOW_DEPTH lines ahead of the column picks, so in each round of the stream a bank is closed to
-  a choice for (max(WINDOW_DEPTH, 48) + 16) × 4 cycles, 288 at a depth of 56. Another bank's early
-  refresh can hold a choice back by at most R + 8 = 40 cycles, which leaves 328 in all.
+  banks below it, while the window holds a request to it, or before its precharge is allowed.
+  The window holds at most WINDOW_DEPTH lines ahead of the column picks. For reads a bank is
+  therefore closed to a choice in each round of the stream for (max(WINDOW_DEPTH, 48) + 16) × 4
+  cycles, and two more until the request has left the window and T_RTP has passed, 290 at a
+  depth of 56. Writes hold at most 32 lines, and T_WR keeps the bank closed about 15 cycles after
+  its last write, about 270 cycles in all. Another bank's early refresh can hold a choice back by
+  at most R + 8 = 40 cycles, which leaves at most 330 in all.
 
 Each early span of 336 cycles therefore contains a cycle in which the bank can be chosen, so no
 bank falls due under the stream and refresh costs the stream no beat. The argument holds up to a
-depth of 58.
+depth of 57. The bounds on the delay to refresh hold for a chosen bank only because a bank is
+chosen when its precharge or refresh can issue at once, with T_RC over.
 
 Requests to one line follow each other at one every three ck_dram cycles at best, because the
 ready bits are registered and a dependency is released a cycle after its pick. A stream of

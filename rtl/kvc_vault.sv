@@ -240,6 +240,7 @@ module kvc_vault #(
   logic [BANKS*ROW_W-1:0]           bank_row;
   logic [BANKS-1:0]                 bank_act_ok;
   logic [BANKS-1:0]                 bank_pre_ok;
+  logic [BANKS-1:0]                 bank_rc_ok;
   logic [BANKS-1:0]                 bank_col_ok;
   logic                             act_ok;
   logic                             read_ok;
@@ -336,6 +337,8 @@ module kvc_vault #(
     .t_wr               (t_wr),
     .t_rtp              (t_rtp),
     .t_rl               (t_rl),
+    .t_rcd              (t_rcd),
+    .t_rfc              (t_rfc),
     .t_refi             (t_refi),
     .age_limit          (age_limit),
     .entry_pending      (entry_pending),
@@ -371,6 +374,7 @@ module kvc_vault #(
     .bank_open          (bank_open),
     .bank_act_ok        (bank_act_ok),
     .bank_pre_ok        (bank_pre_ok),
+    .bank_rc_ok         (bank_rc_ok),
     .bank_col_ok        (bank_col_ok),
     .act_ok             (act_ok),
     .read_ok            (read_ok),
@@ -433,6 +437,7 @@ module kvc_vault #(
     .bank_row   (bank_row),
     .bank_act_ok(bank_act_ok),
     .bank_pre_ok(bank_pre_ok),
+    .bank_rc_ok (bank_rc_ok),
     .bank_col_ok(bank_col_ok),
     .act_ok     (act_ok),
     .read_ok    (read_ok),

@@ -35,6 +35,7 @@ module vault_bank_state
   output logic [BANKS*ROW_W-1:0] bank_row,
   output logic [BANKS-1:0]      bank_act_ok,
   output logic [BANKS-1:0]      bank_pre_ok,
+  output logic [BANKS-1:0]      bank_rc_ok,       // activate wait over by the next cycle
   output logic [BANKS-1:0]      bank_col_ok,
   output logic                  act_ok,
   output logic                  read_ok,
@@ -238,6 +239,7 @@ module vault_bank_state
     end
 
     assign bank_row[b*ROW_W +: ROW_W] = row_q[b];
+    assign bank_rc_ok[b] = act_idle_zero;
   end
 
   assign bank_open = open_q;

@@ -16,6 +16,8 @@ module vault_scheduler
   input  logic [T_W-1:0]                   t_wr,
   input  logic [T_W-1:0]                   t_rtp,
   input  logic [T_W-1:0]                   t_rl,
+  input  logic [T_W-1:0]                   t_rcd,
+  input  logic [T_W-1:0]                   t_rfc,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [REFI_W-1:0]                t_refi,
   input  logic [7:0]                       age_limit,
@@ -61,6 +63,7 @@ module vault_scheduler
   input  logic [BANKS-1:0]                 bank_open,
   input  logic [BANKS-1:0]                 bank_act_ok,
   input  logic [BANKS-1:0]                 bank_pre_ok,
+  input  logic [BANKS-1:0]                 bank_rc_ok,
   input  logic [BANKS-1:0]                 bank_col_ok,
   input  logic                             act_ok,
   input  logic                             read_ok,
@@ -141,9 +144,13 @@ module vault_scheduler
   logic [T_W-1:0] rc_q;
   logic [T_W-1:0] wr_q;
   logic [T_W-1:0] rtp_q;
+  logic [T_W-1:0] rcd_q;
+  logic [T_W-1:0] rfc_q;
 
   always_ff @(posedge clk) begin
     rl_q <= t_rl;
+    rcd_q <= t_rcd;
+    rfc_q <= t_rfc;
     rp_q <= t_rp;
     ras_q <= t_ras;
     rc_q <= t_rc;
@@ -279,6 +286,7 @@ module vault_scheduler
   logic [LEAD_W-1:0] early_span;                // W
   logic [LEAD_W-1:0] block_span;                // X
   logic [LEAD_W-1:0] turn_lead;                 // M
+  logic [TURN_W-1:0] live_interval;             // shortest P that lets a bank be activated
   logic [TURN_W-1:0] ref_timer;
   logic ref_tick;
   logic [BANK_W-1:0] turn_bank;                 // next bank to take its turn
@@ -305,6 +313,7 @@ module vault_scheduler
     logic [TURN_W-1:0] interval_short;
     logic [REFI_W:0] early;
     logic [RECOVERY_W:0] block;
+    logic [RECOVERY_W:0] live;
     row_recovery = (ras_q > rtp_q) ? {1'b0, ras_q} : {1'b0, rtp_q};
     if (({1'b0, wr_q} + (T_W+1)'(5)) > row_recovery) begin
       row_recovery = {1'b0, wr_q} + (T_W+1)'(5);
@@ -313,6 +322,9 @@ module vault_scheduler
 
     interval_fixed = refi_q - TURN_W'(refi_q[REFI_W-1:8]);
     interval_short = (refi_q > TURN_W'(48)) ? refi_q - TURN_W'(24) : TURN_W'(24);
+    if (live_interval > interval_short) begin
+      interval_short = live_interval;
+    end
     ref_interval <= (interval_short < interval_fixed) ? interval_short : interval_fixed;
 
     early = {1'b0, refi_q - ref_interval, 4'b0000} - (REFI_W+1)'(recovery_q);
@@ -326,6 +338,12 @@ module vault_scheduler
     block = {1'b0, 2'b00, rc_q} + (RECOVERY_W+1)'(19) - {1'b0, recovery_q};
     block_span <= block[RECOVERY_W] ? '0 : LEAD_W'(block);
     turn_lead <= (block_span > early_span) ? block_span : early_span;
+
+    // A round must leave room for the refresh, tRFC and the block span or tRCD, or a bank that
+    // keeps a request across its turn is never activated again.
+    live = (RECOVERY_W+1)'(recovery_q) + (RECOVERY_W+1)'(rfc_q) + (RECOVERY_W+1)'(15);
+    live = live + ((block_span > LEAD_W'(rcd_q)) ? (RECOVERY_W+1)'(block_span) : (RECOVERY_W+1)'(rcd_q));
+    live_interval <= TURN_W'(live[RECOVERY_W:4]);
   end
 
   // turns
@@ -701,7 +719,9 @@ module vault_scheduler
   // is to the bank and no address stream is close below it. A stream reaches the banks in rising
   // order and counts as close while the last column pick of the past 63 cycles went to the bank
   // or to one of the three banks below it. A bank chosen then is open again before the stream
-  // gets there. The bank whose turn came first goes first.
+  // gets there. The bank must also take its precharge or refresh at once, with tRC of its last
+  // activate over, because the delay bounds from a choice to the refresh assume it. The bank
+  // whose turn came first goes first.
   localparam int NEAR_BANKS = 4;
 
   logic [BANK_W-1:0] stream_bank;               // bank of the last column pick
@@ -709,6 +729,7 @@ module vault_scheduler
   logic [BANKS-1:0] bank_wanted;
   logic [BANKS-1:0] bank_wanted_q;
   logic [BANKS-1:0] stream_near_q;
+  logic [BANKS-1:0] chain_now_q;                // precharge or refresh allowed, tRC passed
   logic [BANKS-1:0] early_ready;
   logic [2*BANKS-1:0] early_order;
   logic [2*BANKS-1:0] early_first;
@@ -728,6 +749,7 @@ module vault_scheduler
       stream_hold <= '0;
       bank_wanted_q <= '0;
       stream_near_q <= '0;
+      chain_now_q <= '0;
     end else begin
       if (last_column) begin
         stream_bank <= last_bank;
@@ -736,6 +758,7 @@ module vault_scheduler
         stream_hold <= stream_hold - 1'b1;
       end
       bank_wanted_q <= bank_wanted;
+      chain_now_q <= (bank_open & bank_pre_ok & bank_rc_ok) | (~bank_open & bank_act_ok);
       for (int b = 0; b < BANKS; b++) begin
         stream_near_q[b] <= (stream_hold != '0) && ((BANK_W'(b) - stream_bank) < BANK_W'(NEAR_BANKS));
       end
@@ -745,7 +768,7 @@ module vault_scheduler
   // The vector is doubled so that the search starts at the next bank to take its turn, whose
   // turn is the oldest.
   always_comb begin
-    early_ready = ref_early & ~ref_forced & ~bank_wanted_q & ~stream_near_q;
+    early_ready = ref_early & ~ref_forced & ~bank_wanted_q & ~stream_near_q & chain_now_q;
     early_order = {early_ready, early_ready} & ~(((2*BANKS)'(1) << turn_bank) - 1'b1);
     early_first = early_order & ~(early_order - 1'b1);
     ref_promote = '0;
