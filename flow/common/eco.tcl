@@ -48,6 +48,12 @@ if {[llength [misses min]]} {
 if {$input_hold} {
   set input_hold_margin 0
   source $::env(ECO_INPUT_HOLD)
+
+  # An input whose repair with the margin would have cost setup gets none, so the ends still
+  # short are repaired once more without it.
+  if {[llength [misses min]]} {
+    repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose
+  }
 }
 
 # PORT BUFFERS
@@ -96,6 +102,7 @@ if {[info exists ::env(ECO_PORT_BUFFERS_AT_PINS)] && $::env(ECO_PORT_BUFFERS_AT_
   # before the new cells are routed.
   estimate_parasitics -placement
   repair_design
+
   foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $::env(RESULTS_DIR)/eco.spef
   }
@@ -105,6 +112,16 @@ if {[info exists ::env(ECO_PORT_BUFFERS_AT_PINS)] && $::env(ECO_PORT_BUFFERS_AT_
 # Extracted wires can put a long net over the slew limit that the placement estimate kept.
 repair_design
 detailed_placement
+
+# SETUP
+# Extracted wires leave a few ends short of setup that the repairs on estimated wires had met,
+# mostly at the far leaves of the scan enable tree. Cells on those paths are sized and swapped to
+# a faster threshold, with no new buffers, so that the routed wires mostly stay, up to the setup
+# slack that the hold trade below keeps, which runs after it.
+if {[llength [misses max]]} {
+  repair_timing -setup -setup_margin $setup_aim -sequence "size,vt_swap" -verbose
+  detailed_placement
+}
 
 # HOLD BUFFERS ON LATE PATHS
 # Hold is repaired at FF with a margin. On the short paths from the bus ports that margin can
@@ -194,19 +211,29 @@ utl::info FLW 51 "late paths: $faster hold buffers made faster, [llength $given_
 
 # LAST HOLD MISSES
 # Hold repair pads with RVT buffers, and an end whose SS setup slack is less than one such
-# buffer's delay keeps missing. It gets one SLVT buffer before its pin, kept where setup at SS
-# still meets ECO_SETUP_AIM and hold at FF is then met.
+# buffer's delay keeps missing. It gets buffers before its pin one at a time, SLVT first, for as
+# long as setup at SS still meets ECO_SETUP_AIM, and keeps them only where hold at FF is then met.
+# A bus input on a register whose clock comes late in the tree needs up to four.
 set last_buffers 0
 foreach path [misses min] {
   set endpoint [get_full_name [get_property $path endpoint]]
-  set buffer [get_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $endpoint -buffer_name hold_last]]
-  if {[met $endpoint] && [get_property [get_pins $endpoint] slack_min] >= 0} {
-    incr last_buffers
-  } else {
-    remove_buffers [get_cells $buffer]
+  set added {}
+  foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R} {
+    set buffer [get_name [insert_buffer -buffer_cell $cell -load_pins $endpoint -buffer_name hold_last]]
+    if {![met $endpoint]} {
+      remove_buffers [get_cells $buffer]
+      break
+    }
+    lappend added $buffer
+    if {[get_property [get_pins $endpoint] slack_min] >= 0} break
+  }
+  if {[llength $added] && [get_property [get_pins $endpoint] slack_min] >= 0} {
+    incr last_buffers [llength $added]
+  } elseif {[llength $added]} {
+    remove_buffers [get_cells $added]
   }
 }
-utl::info FLW 57 "last hold misses: [llength [misses min]] left, $last_buffers mended by one SLVT buffer"
+utl::info FLW 57 "last hold misses: [llength [misses min]] left, $last_buffers buffers kept before their pins"
 
 detailed_placement
 

@@ -94,10 +94,29 @@ foreach bterm [$block getBTerms] {
       lappend buffers $buffer
       set driver [[$input getNet] getFirstOutput]
     }
-    if {$driver eq "NULL" || ![is_register [$driver getInst]]} continue
-    set register [$driver getInst]
+    # A register with only an inverted output drives the port through one inverter, which moves
+    # with it, where the inverter is the register's only load apart from the next flop of its scan
+    # chain.
+    set inverter ""
+    if {$driver ne "NULL" && [string match INVx* [[[$driver getInst] getMaster] getName]]} {
+      set inverter [$driver getInst]
+      set inverter_input [lindex [lmap term [$inverter getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+      set inverter_net [$inverter_input getNet]
+      if {$inverter_net eq "NULL" || [llength [$inverter_net getBTerms]]} continue
+      set functional [lmap term [$inverter_net getITerms] {expr {[[$term getMTerm] getName] eq "SI" ? [continue] : $term}}]
+      if {[llength $functional] != 2} continue
+      set register_output [$inverter_net getFirstOutput]
+      if {$register_output eq "NULL" || ![is_register [$register_output getInst]]} continue
+    } elseif {$driver eq "NULL" || ![is_register [$driver getInst]]} {
+      continue
+    }
     set register_net [$driver getNet]
     if {$register_net ne $net && [llength [$register_net getITerms]] != 2} continue
+    if {$inverter eq ""} {
+      set register [$driver getInst]
+    } else {
+      set register [$register_output getInst]
+    }
     if {[llength $buffers]} {
       $driver disconnect
       foreach buffer $buffers {
@@ -108,6 +127,9 @@ foreach bterm [$block getBTerms] {
         incr removed
       }
       $driver connect $net
+    }
+    if {$inverter ne ""} {
+      $inverter setLocation {*}[pin_place $bterm $inverter]
     }
   } else {
     continue
