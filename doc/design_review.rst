@@ -9,9 +9,10 @@ from writing, laying out and signing off the vault and the top. Rows R40 to R42 
 same kind of review of the release 1.1 change, the four-activate window, by a reviewer who had
 no part in it and read only the requirements, the plan and the interface specification. Rows R43
 to R47 come from the same kind of review of the refresh with early spans and block spans, worked
-through a cycle model of the Refresh section's rules. Each row has a failing case worked through the
-plan or the specification, and the plan or the specification was changed for it, except where
-the fix is still open. No requirement was eased.
+through a cycle model of the Refresh section's rules. Rows R48 to R51 come from simulating the
+release 1.1 RTL against the interface specification and reading its constraints. Each row has a
+failing case worked through the plan or the specification, and the plan or the specification was
+changed for it, except where the fix is still open. No requirement was eased.
 
 The last column names the run or check that must cover the case. Vault and top testbench runs
 are named by their plusargs (``test=forward``), the Murphi models run under ``make model``, and
@@ -444,6 +445,46 @@ Model results are in Ordering and replay models, and run results in the run reco
        reset value, and states the pick and pin cycles of refresh, its precedence over the
        target's row commands, when new register values apply, and the T_REFI check.
      - the vault bench's starvation monitor
+   * - R48
+     - A configuration request open at a core reset was acknowledged after the reset and then
+       undone. cfg_reset was loaded only mid ck_cfg cycle and not while the divider was held, so
+       no ck_cfg edge was in reset before cfg_ck stopped (an acknowledge raised at the last edge
+       stayed on the pin through the reset) and the first edge after the restart took the
+       request out of reset (cleared at depth 11). 10 of 24 SCRATCH writes swept over a request
+       were lost, on every seed.
+     - high
+     - The ck_cfg logic takes its reset at the next mid-cycle edge after the synchronizer, and
+       the divider stops only after one ck_cfg edge in reset. cfg_reset is also loaded while the
+       divider is held. The interface specification (Resets at the ports) states which cfg_ck
+       edges after rst_core_n falls still serve a request.
+     - top ``test=cfg_reset``; sign-off fault ``cfg_reset_late``; four-state run (cfg_ack known
+       from the first cfg_ck edge)
+   * - R49
+     - A 64-byte stream that met a due bank three banks below it outran the wait bound (237
+       cycles against up to 4 × 64 + 63 to pass the bank) and lost beats to its refresh: 8.86
+       GB/s at depth 16, 4.4 GB/s at T_REFI 2,437, one beat at depth 56 in the quadrant.
+     - high
+     - Replaced by the early span of R30, with P chosen so that W is at least 336 at every legal T_REFI
+       at the reset values.
+     - vault ``test=stream_refresh``; sign-off fault ``refresh_fixed_turns``
+   * - R50
+     - With T_RC above T_RAS + T_RP the refresh waited for T_RC after the bank's last activate,
+       which neither R, the wait bound nor the lower limit on T_REFI counted: bank 10 went 401
+       cycles without a refresh at T_REFI 400 and T_RC 60.
+     - high
+     - A bank takes no new activate from X = T_RC + 3 − R cycles before its due time (the block
+       span), so the delay from due to refresh stays within R. The legal ranges are unchanged.
+     - vault ``test=refresh_deadline``; DRAM model T_REFI check; sign-off fault
+       ``refresh_fixed_turns``
+   * - R51
+     - The link-up flag crosses from ck_link into ck_cfg for STATUS, and the constraints bounded
+       only ck_link to ck_core. The timer timed the flag as a synchronous path against an edge
+       pair of the two periods, with clock latency, and checked hold against unrelated edges.
+     - medium
+     - The same 800 ps maximum delay that ignores clock latency, and no hold check, from ck_link
+       to ck_cfg, in the constraints and so in the hand-off constraints.
+     - flat timing script (every path between ck_link and another clock bounded and free of
+       hold), with its bad case
 
 Two cases were suspected and not shown, and stay covered by runs: the ingress buffer may take two
 writes and two reads in one cycle only at some pointer offsets (top ``test=linkrate`` carries the
