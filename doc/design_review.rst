@@ -464,8 +464,8 @@ Model results are in Ordering and replay models, and run results in the run reco
        cycles against up to 4 × 64 + 63 to pass the bank) and lost beats to its refresh: 8.86
        GB/s at depth 16, 4.4 GB/s at T_REFI 2,437, one beat at depth 56 in the quadrant.
      - high
-     - Replaced by the early span of R30, with P chosen so that W is at least 336 at every legal T_REFI
-       at the reset values.
+     - Replaced by the early span of R30, with P chosen so that W is at least 336 at every
+       legal T_REFI at the reset values.
      - vault ``test=stream_refresh``; sign-off fault ``refresh_fixed_turns``
    * - R50
      - With T_RC above T_RAS + T_RP the refresh waited for T_RC after the bank's last activate,
