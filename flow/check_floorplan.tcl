@@ -310,10 +310,11 @@ set scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
 }
-# The next scan input on a net, looked for through the buffers that repair puts in.
+# The next scan input on a net, looked for through the buffers that repair puts in. Timing-driven
+# placement can hang a register's scan load eight cells deep in the buffer tree of its output.
 proc next_scan_load {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
