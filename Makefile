@@ -42,7 +42,8 @@ kvc_vault_cts_inputs := flow/kvc_vault/cts.mk flow/kvc_vault/clock_tree.tcl \
   flow/kvc_vault/clock_finish.tcl $(CTS_COMMON)
 kvc_vault_route_inputs :=
 kvc_vault_final_inputs := $(FINAL_COMMON)
-kvc_vault_eco_inputs := flow/kvc_vault/eco.mk flow/kvc_vault/eco_input_hold.tcl $(ECO_COMMON) $(FINAL_COMMON)
+kvc_vault_eco_inputs := flow/kvc_vault/eco.mk flow/kvc_vault/eco_input_hold.tcl constraints/kvc_vault_shift.sdc \
+  $(ECO_COMMON) $(FINAL_COMMON)
 kvc_vault_views_inputs := $(VIEWS_COMMON)
 
 # TOP

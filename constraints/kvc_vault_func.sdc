@@ -42,7 +42,11 @@ set core_inputs [get_ports {req_valid req_data* req_last rsp_ready reg_valid reg
 set core_outputs [get_ports {req_ready rsp_valid rsp_data* rsp_last reg_ack reg_rdata*}]
 set core_clock [at_mean_arrival ck_core]
 set_input_delay {*}$core_clock -max 576 $core_inputs
-set_input_delay {*}$core_clock -min 0 $core_inputs
+# The top's register and port buffer keep an input for at least 20 ps after the mean arrival at
+# FF, and the top pads its own paths where the partition's timing view asks for more. The
+# partition's own bus registers would otherwise need hold padding at FF that their setup at SS
+# cannot give, because their clock leads the mean at SS and trails it at FF.
+set_input_delay {*}$core_clock -min 20 $core_inputs
 set_output_delay {*}$core_clock -max 576 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 

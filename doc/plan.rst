@@ -622,8 +622,14 @@ to the vault (its pin buffer and the register placed next to the pin).
 
 At the vault every ``req_*``, ``rsp_*`` and ``reg_*`` input and output therefore gets 456 +
 120 = 576 ps of input or output delay against the mean ck_core arrival, which leaves 800 − 576 −
-24 = 200 ps inside. The minimum delays are 0 ps, and hold across the boundary is checked by flat
-timing at FF.
+24 = 200 ps inside. The minimum output delay is 0 ps. The minimum input delay is 20 ps: the top's
+register and port buffer hold an input that long after the mean arrival at FF, and the top pads
+its own paths where the partition's timing view asks for more. At 0 ps the vault's bus registers,
+whose clock leads the mean at SS and trails it at FF, needed more hold padding at FF than their
+setup at SS could give. In shift the minimum delays of the bus inputs and outputs are 20 ps, so
+the top takes the first 20 ps of hold there too, where its paths have most of the 10 ns period to
+spare: the vault's bus registers stand next to their pins and their functional setup leaves no
+room for padding. Hold across the boundary is checked by flat timing at FF.
 
 Every vault input and output is registered next to its pin, except ``rsp_ready``. It drives the
 enable of the response output registers, the output queue and ``rsp_valid`` in its own cycle,

@@ -16,11 +16,12 @@ sdc = ["constraints/kvc_vault_shift.sdc"]
 
 # PORT BUDGETS
 # Of the 800 ps between a top register and a vault register, 24 ps are uncertainty, 120 ps skew
-# across the hierarchy and 456 ps the top's, which leaves 200 ps to the vault.
+# across the hierarchy and 456 ps the top's, which leaves 200 ps to the vault. The top holds an
+# input for 20 ps after the mean arrival (design plan, Vault buses).
 [[timing.port]]
 name = ["req_*", "rsp_*", "reg_*", "rst_core_n"]
 modes = ["func"]
-input_ns = [0.0, 0.576]
+input_ns = [0.02, 0.576]
 output_ns = [0.0, 0.576]
 
 # The top's TSV budgets less 40 ps for its port wires, against the forwarded clock at tsv_ck.
@@ -38,11 +39,12 @@ modes = ["func"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 
+# In shift the top takes the first 20 ps of hold at the bus ports (design plan, Vault buses).
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.02, 4.0]
+output_ns = [0.02, 4.0]
 
 [[timing.port]]
 name = ["*"]

@@ -43,7 +43,7 @@ if {$input_hold} {
   source $::env(ECO_INPUT_HOLD)
 }
 if {[llength [misses min]]} {
-  repair_timing -hold -hold_margin $hold_kept -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin $hold_kept -setup_margin $setup_aim -verbose
 }
 if {$input_hold} {
   set input_hold_margin 0
@@ -52,7 +52,7 @@ if {$input_hold} {
   # An input whose repair with the margin would have cost setup gets none, so the ends still
   # short are repaired once more without it.
   if {[llength [misses min]]} {
-    repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose
+    repair_timing -hold -hold_margin 0 -setup_margin $setup_aim -verbose
   }
 }
 
@@ -90,6 +90,23 @@ if {[info exists ::env(ECO_PORT_BUFFERS_AT_PINS)] && $::env(ECO_PORT_BUFFERS_AT_
       set buffer_net [$term getNet]
       if {$buffer_net ne "NULL" && [$buffer_net getSigType] eq "SIGNAL" && [$buffer_net getWire] ne "NULL"} {
         odb::dbWire_destroy [$buffer_net getWire]
+      }
+    }
+
+    # The moved buffer now ends the long wire, which no repair below can see, so it and the cell
+    # that drives the wire get at least the drive of an x4 cell of their own threshold.
+    set buffer_input [lindex [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    set wire_driver [[$buffer_input getNet] getFirstOutput]
+    foreach cell [list $buffer [expr {$wire_driver eq "NULL" ? "" : [$wire_driver getInst]}]] {
+      if {$cell eq ""} continue
+      if {[regexp {^(BUF|INV)x([23])(f?)_ASAP7_75t_(R|L|SL)$} [[$cell getMaster] getName] -> kind size f flavour]} {
+        set stronger [[ord::get_db] findMaster [expr {$kind eq "BUF" ? "BUFx4f" : "INVx4"}]_ASAP7_75t_$flavour]
+        if {$stronger ne "NULL"} {
+          set kept [$cell isDoNotTouch]
+          $cell setDoNotTouch 0
+          $cell swapMaster $stronger
+          $cell setDoNotTouch $kept
+        }
       }
     }
     incr buffers_moved
@@ -153,9 +170,16 @@ proc fast_delay {name} {
   return [expr {[get_property [get_pins $name/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
 }
 
+# An end is a pin, or an output port.
+proc end_object {endpoint} {
+  set pins [get_pins -quiet $endpoint]
+  if {[llength $pins]} { return $pins }
+  return [get_ports $endpoint]
+}
+
 proc met {endpoint} {
   global setup_aim
-  return [expr {[get_property [get_pins $endpoint] slack_max] >= $setup_aim}]
+  return [expr {[get_property [end_object $endpoint] slack_max] >= $setup_aim}]
 }
 
 set late {}
@@ -275,7 +299,7 @@ if {[info exists ::env(ECO_SHIFT_SDC)] && $::env(ECO_SHIFT_SDC) ne ""} {
   proc shift_hold {endpoint} {
     global shift_scenes
     set worst ""
-    foreach path [find_timing_paths -to [get_pins $endpoint] -scenes $shift_scenes -path_delay min] {
+    foreach path [find_timing_paths -to [end_object $endpoint] -scenes $shift_scenes -path_delay min] {
       if {$worst eq "" || [get_property $path slack] < $worst} {
         set worst [get_property $path slack]
       }
@@ -283,15 +307,28 @@ if {[info exists ::env(ECO_SHIFT_SDC)] && $::env(ECO_SHIFT_SDC) ne ""} {
     return $worst
   }
   set shift_hold_margin $::env(ECO_SHIFT_HOLD_MARGIN)
+
+  # A shift buffer may take functional setup down to ECO_SHIFT_SETUP_AIM where it is set.
+  if {[info exists ::env(ECO_SHIFT_SETUP_AIM)] && $::env(ECO_SHIFT_SETUP_AIM) ne ""} {
+    set setup_aim $::env(ECO_SHIFT_SETUP_AIM)
+  }
   set shift_ends [find_timing_paths -scenes $shift_scenes -path_delay min -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $shift_hold_margin]
   set shift_buffers 0
   set shift_left 0
+  # An output port whose register stands next to its pin is padded ahead of its port buffer.
   foreach path $shift_ends {
-    if {[get_property [get_property $path endpoint] is_port]} continue
     set endpoint [get_full_name [get_property $path endpoint]]
+    set load $endpoint
+    if {[get_property [get_property $path endpoint] is_port]} {
+      set bterm [$block findBTerm $endpoint]
+      if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} continue
+      set driver [[$bterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      set load [[$driver getInst] getName]/A
+    }
     for {set count 0} {$count < 6 && [shift_hold $endpoint] < $shift_hold_margin} {incr count} {
-      set buffer [get_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $endpoint \
+      set buffer [get_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load \
         -buffer_name hold_shift -net_name hold_shift_out]]
       if {![met $endpoint]} {
         remove_buffers [get_cells $buffer]

@@ -1,14 +1,21 @@
 # ECO
 # Hold slack kept at FF where a hold buffer is given back to a late path, and the setup slack at
-# SS that the path is brought to, in ps.
+# SS that the path is brought to, in ps. The routing of the ECO's own cells took up to 9 ps of
+# setup from the bus inputs, so the partition aims 8 ps ahead.
 export ECO_HOLD_KEPT = 3
-export ECO_SETUP_AIM = 2
+export ECO_SETUP_AIM = 8
 
 # Output port buffers farther than 20 um from their pins are moved to them.
 export ECO_PORT_BUFFERS_AT_PINS = 1
 
-# Hold at the bus and TSV inputs is mended 15 ps ahead of their budgets. Flat timing read the
-# TSV data inputs 13 ps worse than the partition alone, because the top's wires and the array's
-# early data are not in the budget.
+# Hold at the TSV inputs is mended 15 ps ahead of their budgets. Flat timing read the TSV data
+# inputs 13 ps worse than the partition alone, because the top's wires and the array's early data
+# are not in the budget.
 export ECO_INPUT_HOLD = $(LEVEL_DIR)/eco_input_hold.tcl
 export ECO_INPUT_HOLD_MARGIN = 15
+
+# Shift hold is mended too, 5 ps ahead of the constraints. The new refresh logic left the
+# partition with hold misses in shift between the ck_core and ck_dram trees (-19.7 ps at FF).
+export ECO_SHIFT_SDC         = $(PROJECT_ROOT)/constraints/kvc_vault_shift.sdc
+export ECO_SHIFT_HOLD_MARGIN = 5
+export ECO_SHIFT_SETUP_AIM   = 2

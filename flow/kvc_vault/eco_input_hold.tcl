@@ -1,4 +1,3 @@
-# Minimum delays of the bus and TSV inputs, $input_hold_margin ps ahead of the constraints' 0 ps
-set_input_delay {*}[at_mean_arrival ck_core] -min [expr {-$input_hold_margin}] \
-  [get_ports {req_valid req_data* req_last rsp_ready reg_valid reg_write reg_addr* reg_wdata* rst_core_n}]
+# Minimum delays of the TSV inputs, $input_hold_margin ps ahead of the constraints' 0 ps. The bus
+# inputs keep their 20 ps, beyond which the top pads its own paths.
 set_input_delay -clock ck_dram_fwd -min [expr {-$input_hold_margin}] [get_ports {tsv_rdata*}]
