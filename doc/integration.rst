@@ -12,6 +12,18 @@ rebuilt the same final files from a clean clone and signed them off again (run r
 Port behaviour and registers are specified in the interface specification. Clocks, resets,
 budgets and the floorplan are derived in the design plan.
 
+These notes describe the hand-off of release 1.0, which is signed off. Release 1.1 is laid out
+again from its RTL and is not signed off yet, so it has no hand-off. For integration it changes:
+
+* vault register 0x12, T_FAW (four-activate window, reset 20 cycles), and the write order of the
+  timing registers in the quiet time (interface specification, Other order);
+* the refresh schedule of each vault (interface specification, Refresh), which the black-box
+  TSV array model's refresh check follows unchanged;
+* which cfg_ck edges after ``rst_core_n`` falls still serve a configuration request (interface
+  specification, Resets at the ports);
+* the functional constraints, which bound the link-up flag from ck_link into ck_cfg by 800 ps
+  with no hold check, as every ck_link to ck_core path already was.
+
 
 Outline
 -------
@@ -692,10 +704,9 @@ array with a window of 40 cycles       fail        T_FAW from the fourth activat
                                                    bank 8: 20 cycles, 40 required
 =====================================  ==========  ========================================
 
-``make simulations-models-bad`` runs the last four and passes only when each of them fails; the
-release 1.1 runs are ``make eco-simulations-models`` and ``make eco-simulations-models-bad`` on
-the patched copy, where the test also fills a window with reads to eight idle banks (shortest
-span of four activates 12 cycles, no violation).
+``make simulations-models-bad`` runs the last four and passes only when each of them fails. The
+test also fills a window with reads to eight idle banks (shortest span of four activates 12
+cycles, no violation, on the release 1.1 RTL as an ECO patch at commit ``505795a``).
 The models leave out:
 
 * the register write rule of section Other order (a test that changes a timing register must
@@ -738,6 +749,28 @@ Open in the README, section Status:
 * The TSV and link paths rest on the specification's budgets and the macros on typical-only
   models, so their timing, power and IR figures are estimates.
 
+Open-row streams of 16 and 32 bytes run below the requirement's 10 GB/s per vault. The interface
+specification's stream figure covers 64-byte streams only. Measured at the quadrant on the
+release 1.1 RTL, one vault streaming at a time, default registers, the partner granting every
+credit, consecutive lines of open rows (16 lines of a row in one bank, then the next bank, then the
+next row), beats at the vault's TSV port over 1,000 ck_dram cycles (run record Stream rates by
+request size):
+
+==============  ============  =====  ==============================================
+Stream          GB/s          Bound  Set by
+==============  ============  =====  ==============================================
+16-byte reads   5.00          5.00   one response of 2 FLITs every 4 ck_core cycles
+16-byte writes  6.15 to 6.40  6.67   one response of 1 FLIT every 3 ck_core cycles
+32-byte reads   8.00          8.00   one response of 3 FLITs every 5 ck_core cycles
+32-byte writes  10.00         10.0   DRAM data bus
+64-byte reads   10.00         10.0   DRAM data bus
+64-byte writes  10.00         10.0   DRAM data bus
+==============  ============  =====  ==============================================
+
+A vault has one response packet in flight and rests two ck_core cycles between its packets
+(interface specification, Other order), so a response of L FLITs takes L + 2 cycles. Why 16-byte
+writes stay below their bound has not been traced.
+
 Not checked in the run records:
 
 * The TT corner of the clock trees (Clock trees at both corners). The clock slew runs with a
@@ -754,8 +787,6 @@ Not checked in the run records:
   not checked (Quadrant mutants: the seven survivors of the last sign-off).
 * In shift mode the quadrant bench judges only the forwarded clocks, and its held-low check covers
   the last 16 ck_scan cycles of each reset (Quadrant mutants: bench answers to the survivors).
-* Open-row streams of 16 and 32 bytes run at 9.4 to 9.98 GB/s, and only 64-byte streams are held
-  to 10.0 GB/s (Bench answers to the mutant survivors, on the frozen RTL).
 
 Also open:
 

@@ -10,9 +10,10 @@ rates and the cause of each.
 Set-up
 ------
 
-* Quadrant bench, run ``+test=stream_sizes``, seeds 1 to 4, on the release 1.1 RTL at commit
-  ``f5eb043``, built and run as the sign-off's bench check does (``signoff run
-  signoff/kvc_quadrant.toml --only design,bench`` with the four runs in the design's bench list).
+* Quadrant bench, run ``+test=stream_sizes``, built and run as the sign-off's bench check does
+  (``signoff run signoff/kvc_quadrant.toml --only design,bench``). The table is the run of the
+  bench list at commit ``22ebbd3`` (release 1.1 RTL with the mended refresh and ck_cfg reset).
+  Seeds 1 to 4 were run on the RTL before those mends (commit ``f5eb043``) and gave one table.
 * One vault streams at a time, vaults 0 to 3 in turn, with every register at its reset value and
   the link partner granting every credit. The link is far from its rate in both directions.
 * Requests go to consecutive lines: the 16 lines of a row in one bank, then the next bank, then
@@ -28,13 +29,13 @@ other sizes. It takes 7 s.
 Results
 -------
 
-The four seeds give the same table, because the seed changes only the data.
+The seed changes only the data, and seeds 1 to 4 gave one table before the mends.
 
 ==============  ========  =======  =======  =======  =======  =====  ======================================
 Stream          Level     Vault 0  Vault 1  Vault 2  Vault 3  Bound  Set by
 ==============  ========  =======  =======  =======  =======  =====  ======================================
 16-byte reads   quadrant  5.00     5.00     5.00     5.00     5.00   responses, 2 FLITs every 4 cycles
-16-byte writes  quadrant  6.31     6.17     6.31     6.22     6.67   responses, 1 FLIT every 3 cycles
+16-byte writes  quadrant  6.24     6.24     6.40     6.15     6.67   responses, 1 FLIT every 3 cycles
 32-byte reads   quadrant  8.00     8.00     8.00     8.00     8.00   responses, 3 FLITs every 5 cycles
 32-byte writes  quadrant  10.00    10.00    10.00    10.00    10.0   DRAM data bus
 64-byte reads   quadrant  10.00    10.00    10.00    10.00    10.0   DRAM data bus
@@ -48,7 +49,7 @@ Rates in GB/s, cycles in ck_core cycles. The run prints:
    stream rates in GB/s, seed 1, 1000 ck_dram cycles after 400 of warm-up
    stream            vault 0  vault 1  vault 2  vault 3
    16-byte reads        5.00     5.00     5.00     5.00
-   16-byte writes       6.31     6.17     6.31     6.22
+   16-byte writes       6.24     6.24     6.40     6.15
    32-byte reads        8.00     8.00     8.00     8.00
    32-byte writes      10.00    10.00    10.00    10.00
    64-byte reads       10.00    10.00    10.00    10.00
@@ -69,21 +70,21 @@ is held by the response path, not by the DRAM:
   that is 13.3 GB/s, so the data bus sets the rate, as for both 64-byte streams (a 64-byte read
   response allows 11.4 GB/s).
 
-The 16-byte writes stay 0.36 to 0.50 GB/s below their bound. The vault's responses come one every
-three cycles, except for a pause of about 13 cycles every 52 ck_dram cycles (about 32 requests,
-two banks of the stream) and a few others of 9 to 17 cycles, which we have not traced to their
-cause. The vaults differ because their windows fall at different points of that pattern.
+The 16-byte writes stay 0.27 to 0.52 GB/s below their bound (0.36 to 0.50 before the refresh
+mend). Before the mend the vault's responses came one every three cycles, except for a pause of
+about 13 cycles every 52 ck_dram cycles (about 32 requests, two banks of the stream) and a few
+others of 9 to 17 cycles, which we have not traced to their cause. The vaults differ because
+their windows fall at different points of that pattern.
 
 Not checked
 -----------
 
 * The partition alone was not measured here.
-* The four-state simulator gives the same table except for 16-byte writes (6.31, 6.17, 6.32 and
-  6.21 GB/s in vaults 0 to 3).
-* The 64-byte figure holds at the refresh phase at which this run meets the streams, and not at
-  every phase. When the same streams follow the link-rate, forward, ECC or refresh test in one
-  simulation, one vault's 64-byte reads carry 999 beats (9.99 GB/s), and with at most 128
-  requests outstanding vault 2's 64-byte writes do. After the link-rate test, bank 8 of vault 1 was
-  precharged in ck_dram cycle 25730 and refreshed in 25739 while the stream's lines to it still
-  waited, and it was activated again in 25836, T_RFC later. The data bus carried no beat in cycle
-  25842.
+* Before the mends the four-state simulator gave the same table except for 16-byte writes (6.31,
+  6.17, 6.32 and 6.21 GB/s in vaults 0 to 3). It was not run on the mended RTL.
+* Before the refresh mend the 64-byte figure held only at the refresh phase at which this run
+  met the streams: after the link-rate, forward, ECC or refresh test in one simulation, one
+  vault's 64-byte reads carried 999 beats (9.99 GB/s), and bank 8 of vault 1 was refreshed in
+  ck_dram cycle 25739 while the stream's lines to it still waited. That is the fault of design
+  review row R49. Those sequences were not run again on the mended RTL; the partition's
+  ``stream_refresh`` run sweeps the phases there.
