@@ -73,6 +73,8 @@ module kvc_dram_model (
   bit log_columns = 0;
   longint column_cycle [$];                 // column commands while log_columns is set
   int column_bank [$];
+  logic [17:0] column_row [$];
+  int column_line [$];
   longint closed_cycle [$];                 // precharges that closed an open row
   int closed_bank [$];
   logic [17:0] closed_row [$];
@@ -175,13 +177,29 @@ module kvc_dram_model (
     endcase
   endfunction
 
-  // The refresh interval that straddles a T_REFI write is held to the larger value, counted from
-  // the bank's last refresh.
+  // The refresh interval that straddles a T_REFI write, or begins before the first turn after it,
+  // is held to the larger value. That turn comes within the old P.
+  longint refi_larger_until = 0;
+  int refi_larger = 0;
+
   function automatic void set_timing(input int register, input int value);
+    int period_before;
+    int offset_before;
+    int recovery_before;
+    if (value == timing_value(register)) begin
+      return;
+    end
+    period_before = refresh_period(t_refi);
+    offset_before = due_offset();
+    recovery_before = refresh_recovery();
     if (register == REG_T_REFI && value > t_refi) begin
       for (int b = 0; b < BANKS; b++) begin
         refresh_deadline[b] += value - t_refi;
       end
+    end
+    if (register == REG_T_REFI) begin
+      refi_larger = value > t_refi ? value : t_refi;
+      refi_larger_until = cycle + period_before + 1;
     end
     value_before[register] = timing_value(register);
     changed_at[register] = cycle + 1;
@@ -201,6 +219,11 @@ module kvc_dram_model (
       T_FAW_ADDR: t_faw = value;
       default: t_rl = value;
     endcase
+
+    // The new schedule starts at the first turn after the write. No refresh of an older turn may
+    // anchor it.
+    schedule_pause(period_before + (offset_before > due_offset() ? offset_before : due_offset()) +
+                   (recovery_before > refresh_recovery() ? recovery_before : refresh_recovery()) + 24);
   endfunction
 
   // SEC-DED CHECK
@@ -270,6 +293,7 @@ module kvc_dram_model (
   function automatic void expect_startup(input int wait_cycles);
     quiet_first = cycle + 2;
     quiet_last = cycle + wait_cycles;
+    schedule_resume(wait_cycles);
     foreach (write_queue[i]) begin
       write_queue[i].check_code = 1'b0;
     end
@@ -311,10 +335,341 @@ module kvc_dram_model (
     return 0;
   endfunction
 
+  function automatic void clear_column_log();
+    column_cycle.delete();
+    column_bank.delete();
+    column_row.delete();
+    column_line.delete();
+  endfunction
+
   function automatic void clear_refresh_counts();
     for (int b = 0; b < BANKS; b++) begin
       refreshes[b] = 0;
     end
+  endfunction
+
+  // REFRESH SCHEDULE
+  // Banks take turns P apart in the order 0 to 15 and fall due M after their turn. Turns are not
+  // seen at the pins. The schedule is anchored on a refresh in a vault that has been idle for
+  // longer than any refresh can wait, which came as its early span began, and the time of that
+  // turn is then kept as the range base_lo to base_hi that every later refresh narrows. A check
+  // fails only where no turn time in that range explains what was seen.
+  bit schedule_check = 1;
+  bit choice_columns = 0;      // set by the bench while no read can forward
+  bit vault_idle = 0;          // set by the bench while the vault holds no request
+  bit schedule_armed = 0;
+  longint arm_after = 0;       // an idle refresh from here anchors the schedule
+  longint idle_since = 0;      // last cycle with a request in the vault
+  int sched_p;
+  int sched_w;
+  int sched_x;
+  int sched_m;
+  int sched_r;
+  int anchor_bank;
+  longint base_lo;
+  longint base_hi;
+  int bank_turn [BANKS];       // turn of each bank's last refresh
+  longint turn_refresh [int];  // refresh cycle of each turn since the anchor
+  int oldest_open = 1;         // lowest turn not yet refreshed
+  longint column_history_cycle [$];
+  int column_history_bank [$];
+  int unsigned schedule_refreshes = 0;
+  int unsigned schedule_early = 0;
+  int unsigned schedule_blocked = 0;   // refreshed more than R into the early span
+  int unsigned schedule_anchors = 0;
+
+  // early refreshes for the bench's window check: cycle, bank, earliest choice
+  bit log_early = 0;
+  longint early_cycle [$];
+  int early_bank [$];
+  longint early_chosen_from [$];
+
+  function automatic int refresh_period(input int refi);
+    int first;
+    int second;
+    first = refi / 16 - refi / 256;
+    second = refi / 16 - 24 > 24 ? refi / 16 - 24 : 24;
+    return first < second ? first : second;
+  endfunction
+
+  function automatic int refresh_recovery();
+    int longest;
+    longest = t_ras > t_wr + 5 ? t_ras : t_wr + 5;
+    longest = longest > t_rtp ? longest : t_rtp;
+    return longest + t_rp + 2;
+  endfunction
+
+  function automatic int early_span();
+    int span;
+    span = 16 * (t_refi / 16 - refresh_period(t_refi)) - refresh_recovery() - 16;
+    return span > 0 ? span : 0;
+  endfunction
+
+  function automatic int block_span();
+    int span;
+    span = t_rc + 3 - refresh_recovery();
+    return span > 0 ? span : 0;
+  endfunction
+
+  function automatic int due_offset();
+    return early_span() > block_span() ? early_span() : block_span();
+  endfunction
+
+  function automatic bit refresh_legal();
+    return t_refi >= 16 * (refresh_recovery() + 16);
+  endfunction
+
+  // Checks stop until the first idle refresh settle cycles from now.
+  function automatic void schedule_pause(input longint settle);
+    schedule_armed = 0;
+    if (cycle + settle > arm_after) begin
+      arm_after = cycle + settle;
+    end
+  endfunction
+
+  // For a core reset, or for register writes that the model is not told of
+  function automatic void schedule_stop();
+    schedule_armed = 0;
+    arm_after = 64'sh7fff_ffff_ffff_ffff;
+  endfunction
+
+  function automatic void schedule_resume(input longint settle);
+    schedule_armed = 0;
+    arm_after = cycle + settle;
+  endfunction
+
+  function automatic longint earliest_due(input int turn);
+    return base_lo + longint'(turn) * sched_p + sched_m;
+  endfunction
+
+  function automatic longint latest_due(input int turn);
+    return base_hi + longint'(turn) * sched_p + sched_m;
+  endfunction
+
+  function automatic int bank_of_turn(input int turn);
+    return ((anchor_bank + turn) % BANKS + BANKS) % BANKS;
+  endfunction
+
+  function automatic bit earlier_turns_refreshed(input int turn, input longint by);
+    for (int back = 1; back <= 3; back++) begin
+      if (turn - back < 0 || !turn_refresh.exists(turn - back) || turn_refresh[turn - back] >= by) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void schedule_break(input string text);
+    breach(text);
+    schedule_armed = 0;
+    arm_after = cycle + 1;
+  endfunction
+
+  function automatic bit narrow(input longint low, input longint high, input string text);
+    if (low > base_lo) begin
+      base_lo = low;
+    end
+    if (high < base_hi) begin
+      base_hi = high;
+    end
+    if (base_lo > base_hi) begin
+      schedule_break(text);
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // Every turn before the anchor's has been refreshed, and no later one yet.
+  function automatic void schedule_anchor(input int bank);
+    anchor_bank = bank;
+    base_hi = cycle - (sched_m - sched_w);
+    base_lo = base_hi - sched_r;
+    turn_refresh.delete();
+    turn_refresh[0] = cycle;
+    for (int turn = 1; turn < BANKS; turn++) begin
+      bank_turn[bank_of_turn(turn)] = turn - BANKS;
+    end
+    bank_turn[bank] = 0;
+    oldest_open = 1;
+    schedule_armed = 1;
+    schedule_anchors++;
+  endfunction
+
+  // Whether, at every cycle from first to last, the last column command of the 58 cycles before
+  // went to the bank or to one of the three below it.
+  function automatic bit columns_near(input int bank, input longint first, input longint last);
+    int index;
+    index = -1;
+    for (longint t = first; t <= last; t++) begin
+      while (index + 1 < column_history_cycle.size() && column_history_cycle[index + 1] <= t) begin
+        index++;
+      end
+      if (index < 0 || t - column_history_cycle[index] > 58 ||
+          (bank - column_history_bank[index] + BANKS) % BANKS > 3) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void schedule_refresh(input int bank);
+    int turn;
+    longint span_start;
+    longint chosen_from;
+
+    if (!schedule_check) begin
+      return;
+    end
+    if (!schedule_armed) begin
+      sched_p = refresh_period(t_refi);
+      sched_r = refresh_recovery();
+      sched_w = early_span();
+      sched_x = block_span();
+      sched_m = sched_w > sched_x ? sched_w : sched_x;
+      if (cycle >= arm_after && refresh_legal() && vault_idle && cycle - idle_since > sched_m + sched_r + 72) begin
+        schedule_anchor(bank);
+      end
+      return;
+    end
+    schedule_refreshes++;
+
+    // one refresh in each turn of the bank, between W before and R + 8 after its due time
+    turn = bank_turn[bank] + BANKS;
+    if (cycle < earliest_due(turn) - sched_w) begin
+      schedule_break($sformatf("bank %0d refreshed again before its next early span, which begins in cycle %0d at the earliest (last refresh in cycle %0d, P %0d, W %0d, M %0d)",
+                               bank, earliest_due(turn) - sched_w, turn_refresh[bank_turn[bank]], sched_p, sched_w,
+                               sched_m));
+      return;
+    end
+    bank_turn[bank] = turn;
+    turn_refresh[turn] = cycle;
+    if (!narrow(cycle - longint'(turn) * sched_p - sched_m - sched_r - 8, cycle - longint'(turn) * sched_p - (sched_m - sched_w),
+                $sformatf("bank %0d refreshed outside its refresh window: with turns P = %0d apart, W = %0d before to R + 8 = %0d after its due time, no turn time fits this refresh and the ones before it",
+                          bank, sched_p, sched_w, sched_r + 8))) begin
+      return;
+    end
+
+    // the oldest owed bank within R of its due time
+    if (earlier_turns_refreshed(turn, earliest_due(turn))) begin
+      if (!narrow(cycle - longint'(turn) * sched_p - sched_m - sched_r, base_hi,
+                  $sformatf("bank %0d refreshed at least %0d cycles after its due time with no earlier turn owed, more than R = %0d",
+                            bank, cycle - latest_due(turn), sched_r))) begin
+        return;
+      end
+    end
+
+    // In an idle vault a bank is chosen as its early span begins.
+    span_start = earliest_due(turn) - sched_w;
+    if (idle_since + 64 <= span_start && earlier_turns_refreshed(turn, span_start)) begin
+      if (!narrow(cycle - longint'(turn) * sched_p - (sched_m - sched_w) - sched_r, base_hi,
+                  $sformatf("bank %0d of an idle vault refreshed at least %0d cycles after its early span began, more than R = %0d",
+                            bank, cycle - (latest_due(turn) - sched_w), sched_r))) begin
+        return;
+      end
+    end
+    if (sched_w > 0 && cycle > latest_due(turn) - sched_w + sched_r) begin
+      schedule_blocked++;
+    end
+
+    // An early refresh was chosen inside the early span, at most R + 8 before the refresh and a
+    // cycle more for the pins.
+    if (cycle < earliest_due(turn)) begin
+      schedule_early++;
+      chosen_from = earliest_due(turn) - sched_w;
+      if (cycle - sched_r - 9 > chosen_from) begin
+        chosen_from = cycle - sched_r - 9;
+      end
+      for (int back = 1; back <= 3; back++) begin
+        if (turn - back >= 0 && latest_due(turn - back) <= chosen_from &&
+            (!turn_refresh.exists(turn - back) || turn_refresh[turn - back] > cycle)) begin
+          breach($sformatf("bank %0d chosen for an early refresh between cycles %0d and %0d while bank %0d, due since cycle %0d at the latest, still waited for its refresh",
+                           bank, chosen_from, cycle, bank_of_turn(turn - back), latest_due(turn - back)));
+        end
+      end
+      if (choice_columns && sched_r < 800 && columns_near(bank, chosen_from - 4, cycle)) begin
+        breach($sformatf("bank %0d chosen for an early refresh between cycles %0d and %0d while the last column command of the 63 cycles before went to it or to one of the three banks below it throughout",
+                         bank, chosen_from, cycle));
+      end
+      if (log_early) begin
+        early_cycle.push_back(cycle);
+        early_bank.push_back(bank);
+        early_chosen_from.push_back(chosen_from);
+      end
+    end
+  endfunction
+
+  // No activate from X before the due time, and no column command from the due time, until the
+  // refresh. The pins show a command one cycle after its pick.
+  function automatic void schedule_activate(input int bank);
+    int turn;
+    if (!schedule_armed) begin
+      return;
+    end
+    turn = bank_turn[bank] + BANKS;
+    if (cycle - 1 >= latest_due(turn) - sched_x) begin
+      breach($sformatf("activate to bank %0d inside its block span: due by cycle %0d, X = %0d, and not refreshed since its turn",
+                       bank, latest_due(turn), sched_x));
+    end
+  endfunction
+
+  function automatic void schedule_column(input int bank);
+    int turn;
+    column_history_cycle.push_back(cycle);
+    column_history_bank.push_back(bank);
+    while (column_history_cycle.size() > 0 && column_history_cycle[0] < cycle - 1000) begin
+      void'(column_history_cycle.pop_front());
+      void'(column_history_bank.pop_front());
+    end
+    if (!schedule_armed) begin
+      return;
+    end
+    turn = bank_turn[bank] + BANKS;
+    if (cycle - 1 >= latest_due(turn)) begin
+      breach($sformatf("column command to bank %0d, due since cycle %0d at the latest and not refreshed",
+                       bank, latest_due(turn)));
+    end
+  endfunction
+
+  // Each turn is refreshed within R + 8 of its due time, or within R where no earlier turn is
+  // owed, and at most three banks wait at once.
+  function automatic void schedule_tick();
+    int owed;
+    longint limit;
+    if (!vault_idle) begin
+      idle_since = cycle;
+    end
+    if (!schedule_armed) begin
+      return;
+    end
+    while (turn_refresh.exists(oldest_open)) begin
+      if (turn_refresh.exists(oldest_open - 4 * BANKS)) begin
+        turn_refresh.delete(oldest_open - 4 * BANKS);
+      end
+      oldest_open++;
+    end
+    limit = latest_due(oldest_open) + sched_r;
+    if (!earlier_turns_refreshed(oldest_open, earliest_due(oldest_open))) begin
+      limit += 8;
+    end
+    if (cycle > limit) begin
+      schedule_break($sformatf("bank %0d not refreshed by cycle %0d, %0d cycles after its latest due time",
+                               bank_of_turn(oldest_open), limit, limit - latest_due(oldest_open)));
+      return;
+    end
+    owed = 0;
+    for (int turn = oldest_open; turn < oldest_open + 8; turn++) begin
+      if (!turn_refresh.exists(turn) && latest_due(turn) < cycle) begin
+        owed++;
+      end
+    end
+    if (owed > 3) begin
+      schedule_break($sformatf("%0d banks due and waiting for their refresh at once", owed));
+    end
+  endfunction
+
+  function automatic void schedule_report();
+    $display("%s: refresh schedule: %0d refreshes checked against their turns, %0d early, %0d held into the early span, %0d anchors",
+             name, schedule_refreshes, schedule_early, schedule_blocked, schedule_anchors);
   endfunction
 
   // COMMANDS
@@ -369,6 +724,7 @@ module kvc_dram_model (
         last_act_any = cycle;
         recent_act[recent_next] = cycle;
         recent_next = (recent_next + 1) % 4;
+        schedule_activate(bank);
         if (log_activates) begin
           activate_cycle.push_back(cycle);
           activate_bank.push_back(bank);
@@ -402,7 +758,8 @@ module kvc_dram_model (
         refreshes[bank]++;
         refresh_cycle.push_back(cycle);
         refresh_bank.push_back(bank);
-        refresh_deadline[bank] = cycle + t_refi;
+        refresh_deadline[bank] = cycle + (cycle <= refi_larger_until ? refi_larger : t_refi);
+        schedule_refresh(bank);
       end
 
       // column bus
@@ -414,8 +771,11 @@ module kvc_dram_model (
       if ((tsv_col_rd || tsv_col_wr) && log_columns) begin
         column_cycle.push_back(cycle);
         column_bank.push_back(bank);
+        column_row.push_back(open_row[bank]);
+        column_line.push_back(int'(tsv_col_addr[5:2]));
       end
       if (tsv_col_rd || tsv_col_wr) begin
+        schedule_column(bank);
         if (bank_state[bank] != BANK_OPEN) begin
           breach($sformatf("column command to bank %0d, which is not open (%s)", bank,
                            bank_state[bank].name()));
@@ -473,6 +833,8 @@ module kvc_dram_model (
           end
         end
       end
+
+      schedule_tick();
 
       // read data for the next cycle
       noise = noise ^ (noise << 13);

@@ -43,7 +43,7 @@ module kvc_quadrant_tb;
   localparam int STARTUP_WAIT = 96;       // vault start-up wait, ck_dram cycles
   localparam real SCAN_PERIOD_NS = 10.0;
   localparam int STREAM_LINES = 80;       // refresh stream, five banks
-  localparam int STREAM_LEAD = 180;       // ck_dram cycles from the stream's start to the due
+  localparam int STREAM_LEAD = 180;       // ck_dram cycles from the stream's start to the early span
 
   // CLOCKS
   real period_ns;
@@ -338,6 +338,16 @@ module kvc_quadrant_tb;
   function automatic int dram_errors();
     return dram0.errors + dram1.errors + dram2.errors + dram3.errors;
   endfunction
+
+  // REFRESH SCHEDULE
+  // The DRAM models anchor the refresh turns on a refresh in an idle quadrant.
+  always @(negedge ck_core) begin
+    automatic bit idle = !core_reset_on && send_queue.size() == 0 && flit_queue.size() == 0 && model.outstanding() == 0;
+    dram0.vault_idle = idle;
+    dram1.vault_idle = idle;
+    dram2.vault_idle = idle;
+    dram3.vault_idle = idle;
+  end
 
   function automatic logic [511:0] random_data();
     return {rng.wide(), rng.wide(), rng.wide(), rng.wide()};
@@ -886,32 +896,60 @@ module kvc_quadrant_tb;
     endcase
   endfunction
 
-  function automatic void column_log(input int vault, ref longint cycles [$], ref int banks [$]);
+  function automatic longint last_refresh(input int vault, input int bank);
     case (vault)
-      0: begin
-        cycles = dram0.column_cycle;
-        banks = dram0.column_bank;
-      end
-      1: begin
-        cycles = dram1.column_cycle;
-        banks = dram1.column_bank;
-      end
-      2: begin
-        cycles = dram2.column_cycle;
-        banks = dram2.column_bank;
-      end
-      default: begin
-        cycles = dram3.column_cycle;
-        banks = dram3.column_bank;
-      end
+      0: return dram0.last_ref[bank];
+      1: return dram1.last_ref[bank];
+      2: return dram2.last_ref[bank];
+      default: return dram3.last_ref[bank];
     endcase
   endfunction
 
-  function automatic void log_columns(input bit on);
-    dram0.log_columns = on;
-    dram1.log_columns = on;
-    dram2.log_columns = on;
-    dram3.log_columns = on;
+  function automatic void schedule_stop();
+    dram0.schedule_stop();
+    dram1.schedule_stop();
+    dram2.schedule_stop();
+    dram3.schedule_stop();
+  endfunction
+
+  function automatic void schedule_resume(input int settle);
+    dram0.schedule_resume(settle);
+    dram1.schedule_resume(settle);
+    dram2.schedule_resume(settle);
+    dram3.schedule_resume(settle);
+  endfunction
+
+  function automatic bit schedules_armed();
+    return dram0.schedule_armed && dram1.schedule_armed && dram2.schedule_armed && dram3.schedule_armed;
+  endfunction
+
+  task automatic wait_schedules(input string what);
+    int waited;
+    waited = 0;
+    while (!schedules_armed() && waited < 4 * (3 * DEF_T_REFI + 2000)) begin
+      @(posedge ck_core);
+      waited++;
+    end
+    if (!schedules_armed()) begin
+      fail($sformatf("%s: no refresh schedule found in an idle quadrant (vaults %b%b%b%b)", what,
+                     dram3.schedule_armed, dram2.schedule_armed, dram1.schedule_armed, dram0.schedule_armed));
+    end
+  endtask
+
+  function automatic void choice_columns(input bit on);
+    dram0.choice_columns = on;
+    dram1.choice_columns = on;
+    dram2.choice_columns = on;
+    dram3.choice_columns = on;
+  endfunction
+
+  function automatic int unsigned blocked_refreshes(input int vault);
+    case (vault)
+      0: return dram0.schedule_blocked;
+      1: return dram1.schedule_blocked;
+      2: return dram2.schedule_blocked;
+      default: return dram3.schedule_blocked;
+    endcase
   endfunction
 
   // RESETS AND DRAINS
@@ -990,6 +1028,7 @@ module kvc_quadrant_tb;
   task automatic pulse_reset(input bit core, input bit link, input int cycles = RESET_CYCLES);
     if (core) begin
       rst_core_n <= 1'b0;
+      schedule_stop();
       core_reset_on = 1;
     end
     if (link) begin
@@ -1177,8 +1216,9 @@ module kvc_quadrant_tb;
 
   // Every vault gets one 64-byte read in each of its sixteen banks, all closed and long unused, so
   // after tRRD each bank is as ready as the others and the oldest ready activate is the oldest
-  // request's. The activates must then come in arrival order. A bank refreshed meanwhile is left
-  // out, because a due bank takes no activate until its refresh and tRFC are over.
+  // request's. The activates must then come in arrival order. A bank refreshed meanwhile, or less
+  // than tRFC before, is left out, because a bank owed a refresh takes no activate until its
+  // refresh and tRFC are over.
   task automatic bank_sweep(input int row_base);
     int order [BANKS];
     bit refreshed [4][BANKS] = '{default: '{default: 0}};
@@ -1194,6 +1234,11 @@ module kvc_quadrant_tb;
     act_row.delete();
     ref_vault.delete();
     ref_bank.delete();
+    for (int vault = 0; vault < 4; vault++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        refreshed[vault][bank] = last_refresh(vault, bank) + DEF_T_RFC >= dram_cycle(vault);
+      end
+    end
     row_log_on = 1;
     for (int k = 0; k < BANKS; k++) begin
       for (int vault = 0; vault < 4; vault++) begin
@@ -1385,7 +1430,9 @@ module kvc_quadrant_tb;
     // The vaults have been idle since start-up, so their timing registers may be written. Each
     // takes its patterns and then its reset value again, which leaves the DRAM models' timing as
     // it is. No request is sent meanwhile, so the patterns time nothing but refreshes.
+    // The models are not told of the patterns, so their refresh schedule checks stop meanwhile.
     repeat (700) @(posedge ck_core);
+    schedule_stop();
     for (int vault = 0; vault < 4; vault++) begin
       foreach (fields[k]) begin
         field_patterns(fields[k], written, read);
@@ -1405,6 +1452,7 @@ module kvc_quadrant_tb;
       cfg_expect({3'(4 + vault), 8'h30}, 32'h0, "unknown vault word");
     end
     cfg_sync();
+    schedule_resume(2000);
 
     // register traffic beside request traffic
     random_traffic(400, 4, 2, 4, 0);
@@ -1720,133 +1768,52 @@ module kvc_quadrant_tb;
     drain(6000, "read back");
   endtask
 
-  // REFRESH WAITS
-  // Whether the last column command at or before cycle t - 4, and at most 56 cycles before it,
-  // went to the bank or to one of the three below it. The 4 cycles cover the way from the pick to
-  // the pins.
-  function automatic bit stream_near(ref longint column_cycle [$], ref int column_bank [$], input longint t,
-                                     input int bank);
-    int last;
-    last = -1;
-    foreach (column_cycle[i]) begin
-      if (column_cycle[i] <= t - 4) begin
-        last = i;
-      end
-    end
-    return last >= 0 && t - column_cycle[last] <= 56 && (bank - column_bank[last] + BANKS) % BANKS <= 3;
-  endfunction
-
-  // The dues follow the idle refreshes before the stream at P cycles each, and each due is taken at
-  // its earliest, R before the smallest offset of an idle refresh, or at its latest, that offset. A
-  // refresh well before the end of the longest wait, with the stream close below its bank through
-  // the whole time in which its wait could have ended, came too early. One more than B + R + 1
-  // after its latest due came too late.
-  task automatic check_refresh_waits(input int vault, input int step, input int recovery);
-    longint refresh_cycle [$];
-    int refresh_bank [$];
-    longint column_cycle [$];
-    int column_bank [$];
-    longint first;
-    longint due;
-    int bound;
-    int idle;
-    int met;
-    bit near;
-    refresh_log(vault, refresh_cycle, refresh_bank);
-    column_log(vault, column_cycle, column_bank);
-    if (column_cycle.size() == 0) begin
-      fail($sformatf("vault %0d: no column command in the refresh stream", vault));
-      return;
-    end
-    idle = 0;
-    first = 0;
-    while (idle < refresh_cycle.size() && refresh_cycle[idle] < column_cycle[0]) begin
-      if (idle == 0 || refresh_cycle[idle] - longint'(idle * step) < first) begin
-        first = refresh_cycle[idle] - longint'(idle * step);
-      end
-      idle++;
-    end
-    bound = (16 * (DEF_T_REFI / 256) < step ? 16 * (DEF_T_REFI / 256) : step) - recovery - 16;
-    met = 0;
-    for (int j = idle; j < refresh_cycle.size(); j++) begin
-      due = first + longint'(j * step) - recovery;
-      if (stream_near(column_cycle, column_bank, due + recovery, refresh_bank[j])) begin
-        met++;
-      end
-      if (refresh_cycle[j] - due - recovery > bound + recovery + 1) begin
-        fail($sformatf("vault %0d: bank %0d refreshed at DRAM cycle %0d, more than B + R + 1 = %0d cycles after falling due",
-                       vault, refresh_bank[j], refresh_cycle[j], bound + recovery + 1));
-      end
-      if (refresh_cycle[j] - due >= bound - 4) begin
-        continue;
-      end
-      near = 1;
-      for (longint t = refresh_cycle[j] - recovery - 3; t < refresh_cycle[j]; t++) begin
-        if (!stream_near(column_cycle, column_bank, t, refresh_bank[j])) begin
-          near = 0;
-          break;
-        end
-      end
-      if (near) begin
-        fail($sformatf("vault %0d: bank %0d refreshed at DRAM cycle %0d, at most %0d cycles after falling due, while the stream was just below it",
-                       vault, refresh_bank[j], refresh_cycle[j], refresh_cycle[j] - due));
-      end
-    end
-    $display("vault %0d: %0d refreshes after the idle ones, %0d met by the stream", vault,
-             refresh_cycle.size() - idle, met);
-    if (met == 0) begin
-      fail($sformatf("vault %0d: the refresh stream met no due bank", vault));
-    end
-  endtask
-
-  // The vaults have been idle since their start-up, so every refresh so far came close to its due,
-  // P apart. Each vault then gets a stream of 64-byte requests at three quarters of the bus
-  // (reads in vaults 0 and 2, writes in 1 and 3), timed to run in the second bank below a due bank
-  // when that bank falls due, and on into the bank after it, which falls due P later. The due
-  // bank is taken 3 modulo 4, so that the two lie in different quarters of the bank range.
+  // REFRESH UNDER STREAMS
+  // The vaults have been idle since the schedule was found, so the last refresh of each came as
+  // the early span of its bank began. Each vault then gets a stream of 64-byte requests at three
+  // quarters of the bus (reads in vaults 0 and 2, writes in 1 and 3), timed to enter the bank three
+  // below a later bank as that bank's early span begins, and on through five banks. The bank taken
+  // is 3 modulo 4, so that the vaults meet it in different quarters of the bank range. No read
+  // can forward, so the DRAM models check each early choice against the column bus, and every
+  // refresh against its turn. The stream must hold back at least one refresh in each vault.
   task automatic test_refresh();
     int step;
-    int recovery;
     longint cycles [$];
     int banks [$];
-    longint due;
+    longint span;
     int bank;
     int first_bank [4];
     longint start [4];
-    longint last_due [4];
     longint next_send [4];
     int sent [4];
+    int unsigned blocked [4];
     longint now;
     bit sending;
 
-    step = DEF_T_REFI / 16 - DEF_T_REFI / 256;
-    recovery = (DEF_T_RAS > DEF_T_WR + 5 ? DEF_T_RAS : DEF_T_WR + 5) + DEF_T_RP + 2;
-
-    // idle refreshes give the phase of the dues
-    repeat (2 * step) @(posedge tsv0_ck);
+    step = dram0.refresh_period(DEF_T_REFI);
     for (int vault = 0; vault < 4; vault++) begin
       refresh_log(vault, cycles, banks);
       if (cycles.size() == 0) begin
         fail($sformatf("vault %0d: no refresh before the stream", vault));
         return;
       end
-      due = cycles[cycles.size() - 1];
+      span = cycles[cycles.size() - 1];
       bank = banks[banks.size() - 1];
       do begin
-        due += step;
+        span += step;
         bank = (bank + 1) % BANKS;
-      end while (due - dram_cycle(vault) < STREAM_LEAD || bank % 4 != 3);
+      end while (span - dram_cycle(vault) < STREAM_LEAD || bank % 4 != 3);
       first_bank[vault] = (bank + BANKS - 3) % BANKS;
-      last_due[vault] = due + step;
-      start[vault] = 2 * (due - dram_cycle(vault) - STREAM_LEAD);
+      start[vault] = 2 * (span - dram_cycle(vault) - STREAM_LEAD);
       next_send[vault] = start[vault];
       sent[vault] = 0;
-      $display("vault %0d: stream from bank %0d, bank %0d due at DRAM cycle %0d", vault, first_bank[vault], bank,
-               due);
+      blocked[vault] = blocked_refreshes(vault);
+      $display("vault %0d: stream from bank %0d, early span of bank %0d from about DRAM cycle %0d", vault,
+               first_bank[vault], bank, span);
     end
 
     // streams
-    log_columns(1'b1);
+    choice_columns(1'b1);
     now = 0;
     sending = 1;
     while (sending) begin
@@ -1867,16 +1834,13 @@ module kvc_quadrant_tb;
       now++;
     end
     drain(6000, "refresh streams");
-    log_columns(1'b0);
-
-    // every wait of the second due has ended
+    choice_columns(1'b0);
     for (int vault = 0; vault < 4; vault++) begin
-      while (dram_cycle(vault) < last_due[vault] + 2 * recovery + 300) begin
-        @(posedge ck_core);
+      $display("vault %0d: %0d refreshes held into their early span by the stream", vault,
+               blocked_refreshes(vault) - blocked[vault]);
+      if (blocked_refreshes(vault) == blocked[vault]) begin
+        fail($sformatf("vault %0d: the refresh stream held back no refresh", vault));
       end
-    end
-    for (int vault = 0; vault < 4; vault++) begin
-      check_refresh_waits(vault, step, recovery);
     end
   endtask
 
@@ -2287,6 +2251,7 @@ module kvc_quadrant_tb;
     dram3.name = "dram3";
     wait_link_up(5000);
     repeat (600) @(posedge ck_core);
+    wait_schedules("after start-up");
 
     foreach (tests[k]) begin
       case (tests[k])
@@ -2308,6 +2273,10 @@ module kvc_quadrant_tb;
     end
 
     drain(6000, "end of run");
+    dram0.schedule_report();
+    dram1.schedule_report();
+    dram2.schedule_report();
+    dram3.schedule_report();
     $display("%0d responses checked, %0d dropped, %0d requests cut, %0d restarts, %0d core cycles",
              model.responses, model.dropped, cut_requests, restarts, core_cycle);
     if (bench_errors == 0 && model.errors == 0 && dram_errors() == 0) begin

@@ -232,6 +232,8 @@ module kvc_vault_tb;
   longint accept_at [int];
   longint response_at [int];
   longint accept_log [$];
+  longint accept_dram [int];                       // DRAM cycle of each request's last FLIT
+  int accept_crowd [int];                          // requests in the vault once it was taken
 
   logic [FLIT_W*MAX_FLITS-1:0] rsp_packet = '0;
   int rsp_count = 0;
@@ -398,6 +400,8 @@ module kvc_vault_tb;
         send_index = 0;
         accept_at[current_serial] = core_cycle;
         model.submit(current, core_cycle);
+        accept_dram[current_serial] = dram.cycle;
+        accept_crowd[current_serial] = model.outstanding();
         note_accept(current, current_serial);
       end else begin
         send_index++;
@@ -778,6 +782,26 @@ module kvc_vault_tb;
     end
   end
 
+  // IDLE VAULT
+  // The DRAM model narrows the refresh schedule with refreshes that an idle vault chose as their
+  // early spans began.
+  always @(negedge tsv_ck) begin
+    dram.vault_idle = !in_reset && send_queue.size() == 0 && !sending && model.outstanding() == 0;
+  end
+
+  // The DRAM model finds the refresh turns again in an idle vault after each reset or timing write.
+  task automatic wait_schedule(input string what);
+    int waited;
+    waited = 0;
+    while (!dram.schedule_armed && waited < 3 * dram.t_refi + 2000) begin
+      @(posedge tsv_ck);
+      waited++;
+    end
+    if (!dram.schedule_armed) begin
+      fail($sformatf("%s: no refresh schedule found in %0d cycles of an idle vault", what, waited));
+    end
+  endtask
+
   // RESET
   task automatic wait_ready();
     int waited;
@@ -806,6 +830,7 @@ module kvc_vault_tb;
   task automatic core_reset(input int length, input request_t first_after, input bit shift_mode = 1'b0);
     @(posedge ck_core);
     rst_core_n <= 1'b0;
+    dram.schedule_stop();
     in_reset = 1;
     reg_hold = 1;
     send_flush = 1;
@@ -1002,6 +1027,7 @@ module kvc_vault_tb;
       quiesce();
       random_timing();
       reg_sync();
+      wait_schedule("random timing");
     end
     random_traffic(1500, 3, 2, 4, 4);
     drain(6000, "random traffic");
@@ -1059,6 +1085,7 @@ module kvc_vault_tb;
     set_timing(REG_T_RCD, 120);
     set_timing(REG_T_RTW, 60);
     reg_sync();
+    wait_schedule("slow rows");
 
     // a covering write ahead of a read
     line = address(2, 100, 1, 0);
@@ -1408,6 +1435,7 @@ module kvc_vault_tb;
     // a second reset during start-up
     repeat (30) @(posedge ck_core);
     rst_core_n <= 1'b0;
+    dram.schedule_stop();
     in_reset = 1;
     repeat (RESET_CYCLES) @(posedge ck_core);
     rst_core_n <= 1'b1;
@@ -1428,93 +1456,37 @@ module kvc_vault_tb;
     drain(5000, "after reset in shift mode");
   endtask
 
-  // The latest due of refresh j in the log is first + j * step, first being taken from the idle
-  // refreshes at its start. A refresh well before the bound, with the last column command in
-  // the banks just below it through the whole time in which its wait could have ended, came
-  // too early.
-  task automatic check_refresh_waits(input int step, input int recovery);
-    longint first;
-    longint due;
-    longint bound;
-    longint last;
-    int last_bank;
-    int idle;
-    int checked;
-    int early;
-    int column;
-    bit near;
-    idle = 0;
-    first = 0;
-    while (idle < dram.refresh_cycle.size() && dram.refresh_cycle[idle] < dram.column_cycle[0]) begin
-      if (idle == 0 || dram.refresh_cycle[idle] - longint'(idle * step) < first) begin
-        first = dram.refresh_cycle[idle] - longint'(idle * step);
-      end
-      idle++;
-    end
-    bound = (16 * (DEF_T_REFI / 256) < step ? 16 * (DEF_T_REFI / 256) : step) - recovery - 16;
-    checked = 0;
-    early = 0;
-    column = 0;
-    for (int j = idle; j < dram.refresh_cycle.size(); j++) begin
-      due = first + longint'(j * step) - recovery;
-      if (dram.refresh_cycle[j] - due >= bound - 4) begin
-        continue;
-      end
-      checked++;
-      near = 1;
-      for (longint t = dram.refresh_cycle[j] - recovery - 3; t < dram.refresh_cycle[j]; t++) begin
-        while (column < dram.column_cycle.size() && dram.column_cycle[column] <= t - 4) begin
-          column++;
-        end
-        last = column > 0 ? dram.column_cycle[column - 1] : -1;
-        last_bank = column > 0 ? dram.column_bank[column - 1] : 0;
-        if (last < 0 || t - last > 56 || (dram.refresh_bank[j] - last_bank + BANKS) % BANKS > 3) begin
-          near = 0;
-          break;
-        end
-      end
-      if (near) begin
-        early++;
-        fail($sformatf("bank %0d refreshed at DRAM cycle %0d, at most %0d cycles after falling due, while the stream was just below it",
-                       dram.refresh_bank[j], dram.refresh_cycle[j], dram.refresh_cycle[j] - due));
-      end
-    end
-    $display("refresh waits: %0d refreshes under the streams, %0d before the bound checked, %0d too early",
-             dram.refresh_cycle.size() - idle, checked, early);
-  endtask
-
   task automatic test_refresh();
     int refi;
-    int step;
-    int recovery;
+    int period;
     int gap;
+    int unsigned early_before;
+    int unsigned blocked_before;
 
-    // An idle vault at the default T_REFI: no bank waits, so each is refreshed within R of
-    // falling due, and refreshes come P apart, give or take R.
-    step = DEF_T_REFI / 16 - DEF_T_REFI / 256;
-    recovery = (dram.t_ras > dram.t_wr + 5 ? dram.t_ras : dram.t_wr + 5) + dram.t_rp + 2;
+    // An idle vault chooses each bank as its early span begins, so the refreshes come exactly P
+    // apart in bank order.
+    period = dram.refresh_period(dram.t_refi);
     dram.refresh_cycle.delete();
     dram.refresh_bank.delete();
-    repeat (17 * step + 100) @(posedge tsv_ck);
+    repeat (17 * period + 100) @(posedge tsv_ck);
     for (int i = 1; i < dram.refresh_cycle.size(); i++) begin
       gap = int'(dram.refresh_cycle[i] - dram.refresh_cycle[i - 1]);
-      if (dram.refresh_bank[i] != (dram.refresh_bank[i - 1] + 1) % BANKS || gap < step - recovery ||
-          gap > step + recovery) begin
-        fail($sformatf("idle: bank %0d refreshed %0d cycles after bank %0d, %0d +- %0d expected",
-                       dram.refresh_bank[i], gap, dram.refresh_bank[i - 1], step, recovery));
+      if (dram.refresh_bank[i] != (dram.refresh_bank[i - 1] + 1) % BANKS || gap != period) begin
+        fail($sformatf("idle: bank %0d refreshed %0d cycles after bank %0d, P = %0d expected",
+                       dram.refresh_bank[i], gap, dram.refresh_bank[i - 1], period));
       end
     end
     if (dram.refresh_cycle.size() < BANKS) begin
-      fail($sformatf("idle: %0d refreshes in %0d cycles", dram.refresh_cycle.size(), 17 * step + 100));
+      fail($sformatf("idle: %0d refreshes in %0d cycles", dram.refresh_cycle.size(), 17 * period + 100));
     end
 
-    // Streams of 64-byte reads and writes at three quarters of the bus cross several refreshes.
-    // A bank that falls due while the stream is in it or in one of the three banks below must
-    // wait until the stream has passed or until the wait has lasted B cycles. The dues follow
-    // the idle refreshes at P cycles each.
-    dram.column_cycle.delete();
-    dram.column_bank.delete();
-    dram.log_columns = 1;
+    // Streams of 64-byte reads and writes at three quarters of the bus pass every bank several
+    // times. No read can forward, so the column bus shows every pick that the early choice
+    // looks at, and the DRAM model checks each choice against it. Some banks must have been held
+    // past the start of their early span.
+    early_before = dram.schedule_early;
+    blocked_before = dram.schedule_blocked;
+    dram.choice_columns = 1;
     for (int i = 0; i < 1800; i++) begin
       if (i < 900) begin
         send_read(stream_address(i, 3), 4);
@@ -1524,8 +1496,12 @@ module kvc_vault_tb;
       repeat (i % 3 == 2 ? 11 : 10) @(posedge ck_core);
     end
     drain(6000, "streams at three quarters");
-    dram.log_columns = 0;
-    check_refresh_waits(step, recovery);
+    dram.choice_columns = 0;
+    $display("streams at three quarters: %0d early refreshes, %0d held past the start of their early span",
+             dram.schedule_early - early_before, dram.schedule_blocked - blocked_before);
+    if (dram.schedule_blocked == blocked_before) begin
+      fail("streams at three quarters: no refresh was held back by the streams");
+    end
 
     refi = 800;
     quiesce();
@@ -1551,6 +1527,7 @@ module kvc_vault_tb;
     set_timing(REG_T_RFC, 40);
     set_timing(REG_T_REFI, 1200);
     reg_sync();
+    wait_schedule("T_RFC 40, T_REFI 1200");
     for (int i = 0; i < 300; i++) begin
       send_read(stream_address(i, 3), 4);
     end
@@ -1561,10 +1538,11 @@ module kvc_vault_tb;
   endtask
 
   // REFRESH UNDER AN OPEN-ROW STREAM
-  // Each round waits for a refresh in the idle vault, which marks the refresh schedule, and then
-  // queues a stream of 64-byte requests whose column commands enter the bank three below a later
-  // due bank about offset cycles after that bank falls due. The window then already holds
-  // requests to the banks just below the due bank, at every accepted depth. The stream crosses
+  // Each round waits for a refresh in the idle vault, which comes as the early span of its bank
+  // begins and so marks the refresh schedule. It then queues a stream of 64-byte requests whose
+  // column commands enter the bank three below a later bank about offset cycles after the early
+  // span of that bank begins. The window then already holds requests to the banks just below it,
+  // at every accepted depth. The stream crosses
   // STREAM_FILL_BANKS banks first, which fills the window, and passes several more dues at other
   // phases on its way. From the first cycle in which the vault holds the stream back until it
   // takes the last request, every 1,000-cycle window must carry a data beat in each DRAM cycle.
@@ -1615,8 +1593,37 @@ module kvc_vault_tb;
     return lowest;
   endfunction
 
+  // A bank is chosen for an early refresh only while no request in the window is to it. A request
+  // taken while the vault held no more than a window of requests has an entry a few cycles later,
+  // and keeps it at least until its column command.
+  function automatic void check_early_choices(input int serials [$], input logic [ADDR_W-1:0] addresses [$],
+                                              input string what);
+    longint column_at [logic [25:0]];
+    logic [25:0] key;
+    int serial;
+    foreach (dram.column_cycle[i]) begin
+      column_at[{dram.column_row[i], 4'(dram.column_bank[i]), 4'(dram.column_line[i])}] = dram.column_cycle[i];
+    end
+    foreach (dram.early_cycle[e]) begin
+      foreach (serials[i]) begin
+        serial = serials[i];
+        key = {addresses[i][33:16], addresses[i][15:12], addresses[i][11:8]};
+        if (addresses[i][15:12] == 4'(dram.early_bank[e]) && accept_dram.exists(serial) &&
+            accept_crowd[serial] <= MAX_WINDOW && accept_dram[serial] + 8 <= dram.early_chosen_from[e] &&
+            column_at.exists(key) && column_at[key] > dram.early_cycle[e]) begin
+          fail($sformatf("%s: bank %0d chosen for an early refresh between DRAM cycles %0d and %0d, with the request to row %0d line %0d in the window since cycle %0d until its column command in cycle %0d",
+                         what, dram.early_bank[e], dram.early_chosen_from[e], dram.early_cycle[e], addresses[i][33:16],
+                         addresses[i][11:8], accept_dram[serial] + 8, column_at[key]));
+          break;
+        end
+      end
+    end
+  endfunction
+
   task automatic stream_round(input bit writes, input int offset, input int row, output int lowest);
     int step;
+    int serials [$];
+    logic [ADDR_W-1:0] addresses [$];
     int refreshes;
     int ahead;
     int target;
@@ -1631,8 +1638,8 @@ module kvc_vault_tb;
     string direction;
     string what;
 
-    // The refreshed bank fell due at most R before its refresh. The target falls due whole steps later.
-    step = dram.t_refi / 16 - dram.t_refi / 256;
+    // The target's early span begins whole turns later.
+    step = dram.refresh_period(dram.t_refi);
     refreshes = dram.refresh_cycle.size();
     while (dram.refresh_cycle.size() == refreshes) begin
       @(negedge tsv_ck);
@@ -1650,14 +1657,18 @@ module kvc_vault_tb;
       @(negedge tsv_ck);
     end
 
-    dram.column_cycle.delete();
-    dram.column_bank.delete();
+    dram.clear_column_log();
     dram.log_columns = 1;
+    dram.early_cycle.delete();
+    dram.early_bank.delete();
+    dram.early_chosen_from.delete();
+    dram.log_early = 1;
     for (int i = 0; i < 16 * STREAM_BANKS; i++) begin
+      addresses.push_back(stream_line(first_bank, row, i));
       if (writes) begin
-        send_write(stream_line(first_bank, row, i), 4, random_data());
+        serials.push_back(send(make_write(addresses[i], 4, random_data(), '0)));
       end else begin
-        send_read(stream_line(first_bank, row, i), 4);
+        serials.push_back(send(make_read(addresses[i], 4, '0)));
       end
     end
 
@@ -1679,6 +1690,8 @@ module kvc_vault_tb;
     what = $sformatf("T_REFI %0d, %s stream, offset %0d", dram.t_refi, direction, offset);
     drain(6000, what);
     dram.log_columns = 0;
+    dram.log_early = 0;
+    check_early_choices(serials, addresses, what);
 
     entered = -1;
     foreach (dram.column_cycle[i]) begin
@@ -1703,8 +1716,9 @@ module kvc_vault_tb;
         end
       end
     end
-    $display("%s: bank %0d refreshed at DRAM cycle %0d, bank %0d entered at %0d, %0d steps later; lowest window %0.2f GB/s over %0d cycles",
-             what, dram.refresh_bank[refreshes], due, below, entered, ahead, window_gbps(lowest), beat_log.size());
+    $display("%s: bank %0d refreshed at DRAM cycle %0d, bank %0d entered at %0d, %0d turns later; %0d early refreshes; lowest window %0.2f GB/s over %0d cycles",
+             what, dram.refresh_bank[refreshes], due, below, entered, ahead, dram.early_cycle.size(), window_gbps(lowest),
+             beat_log.size());
     if (lowest < FIGURE_WINDOW) begin
       fail($sformatf("%s: %0.2f GB/s in the 1,000-cycle window from DRAM cycle %0d, with %0d cycles of the stream carrying no beat, the first in cycle %0d",
                      what, window_gbps(lowest), first, idle, idle_first));
@@ -1719,6 +1733,7 @@ module kvc_vault_tb;
       quiesce();
       set_timing(REG_T_REFI, interval);
       reg_sync();
+      wait_schedule($sformatf("T_REFI %0d", interval));
     end
     for (int writes = 1; writes >= 0; writes--) begin
       for (int offset = STREAM_OFFSET_FIRST; offset <= STREAM_OFFSET_LAST; offset += offset_step) begin
@@ -1729,15 +1744,18 @@ module kvc_vault_tb;
     end
   endtask
 
-  // At T_REFI 2437, a hot DRAM's interval, the stream meets a due bank at almost every step, so
-  // fewer offsets serve.
+  // At T_REFI 2437, a hot DRAM's interval, and at 768, the least that the reset values allow, the
+  // stream meets an early span at almost every turn, so fewer offsets serve.
   task automatic test_stream_refresh();
     int worst;
     int round;
     worst = FIGURE_WINDOW;
     round = 0;
+    dram.choice_columns = 1;
     stream_sweep(DEF_T_REFI, 3, round, worst);
     stream_sweep(2437, 9, round, worst);
+    stream_sweep(768, 9, round, worst);
+    dram.choice_columns = 0;
     $display("streams under refresh: %0d rounds, lowest window %0.2f GB/s", round, window_gbps(worst));
     quiesce();
     restore_timing();
@@ -1788,6 +1806,7 @@ module kvc_vault_tb;
     set_timing(REG_T_REFI, refi);
     reg_sync();
     what = $sformatf("T_RAS %0d, T_RP %0d, T_WR %0d, T_RTP %0d, T_RC %0d, T_REFI %0d", ras, rp, wr, rtp, rc, refi);
+    wait_schedule(what);
     $display("row misses at %s", what);
     row_miss_traffic(3000, what);
     $display("row misses at %s: fewest refreshes of a bank %0d", what, dram.fewest_refreshes());
@@ -2002,6 +2021,7 @@ module kvc_vault_tb;
       reg_expect(timing_register(index), programmed[index], "programmed timing");
     end
     reg_sync();
+    wait_schedule("programmed timing");
     random_traffic(400, 6, 3, 4, 0);
     repeat (200) @(posedge ck_core);
     reg_read_word(REG_STATUS, value);
@@ -2058,6 +2078,7 @@ module kvc_vault_tb;
       set_timing(T_FAW_ADDR, window);
     end
     reg_sync();
+    wait_schedule("four-activate round");
     faw_used = '{default: 0};
     faw_used[15] = 1;
   endtask
@@ -2412,6 +2433,12 @@ module kvc_vault_tb;
     dram.quiet_last = STARTUP_WAIT;
     wait_ready();
 
+    // The workload's streams keep the phase to the refresh turns that the stream figure was first
+    // measured at, so its refreshes are checked only once the vault has been idle.
+    if (test != "workload") begin
+      wait_schedule("after start-up");
+    end
+
     // A run may name several tests, separated by commas, which go in that order.
     first = 0;
     for (int i = 0; i <= test.len(); i++) begin
@@ -2422,6 +2449,7 @@ module kvc_vault_tb;
     end
 
     drain(6000, "end of run");
+    dram.schedule_report();
     $display("%0d responses checked, %0d dropped by resets, %0d forwarded, %0d DRAM reads, %0d DRAM writes, %0d cycles",
              model.responses, model.dropped, forwards, dram.reads, dram.writes, core_cycle);
     if (bench_errors == 0 && model.errors == 0 && dram.errors == 0) begin
