@@ -313,22 +313,34 @@ if {[info exists ::env(ECO_SHIFT_SDC)] && $::env(ECO_SHIFT_SDC) ne ""} {
     set setup_aim $::env(ECO_SHIFT_SETUP_AIM)
   }
   set shift_ends [find_timing_paths -scenes $shift_scenes -path_delay min -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max $shift_hold_margin]
+    -endpoint_path_count 1 -slack_max [expr {max($shift_hold_margin, [info exists ::env(ECO_SHIFT_PORT_HOLD_MARGIN)] ? $::env(ECO_SHIFT_PORT_HOLD_MARGIN) : 0)}]]
   set shift_buffers 0
   set shift_left 0
   # An output port whose register stands next to its pin is padded ahead of its port buffer.
   foreach path $shift_ends {
     set endpoint [get_full_name [get_property $path endpoint]]
+    set where [list -load_pins $endpoint]
     set load $endpoint
     if {[get_property [get_property $path endpoint] is_port]} {
       set bterm [$block findBTerm $endpoint]
       if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} continue
       set driver [[$bterm getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-      set load [[$driver getInst] getName]/A
+      if {$driver eq "NULL"} continue
+      if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set load [[$driver getInst] getName]/A
+        set where [list -load_pins $load]
+      } else {
+        # A port register's own driver takes the buffers after it, on the port's net.
+        set load ""
+        set where [list -net [[$bterm getNet] getName]]
+      }
     }
-    for {set count 0} {$count < 6 && [shift_hold $endpoint] < $shift_hold_margin} {incr count} {
-      set buffer [get_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load \
+    set margin $shift_hold_margin
+    if {$load ne $endpoint && [info exists ::env(ECO_SHIFT_PORT_HOLD_MARGIN)]} {
+      set margin $::env(ECO_SHIFT_PORT_HOLD_MARGIN)
+    }
+    for {set count 0} {$count < 6 && [shift_hold $endpoint] < $margin} {incr count} {
+      set buffer [get_name [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R {*}$where \
         -buffer_name hold_shift -net_name hold_shift_out]]
       if {![met $endpoint]} {
         remove_buffers [get_cells $buffer]

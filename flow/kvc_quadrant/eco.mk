@@ -10,4 +10,8 @@ export ECO_SETUP_AIM = 2
 # vaults' TSV registers follow by about 30 ps at FF.
 export ECO_SHIFT_SDC         = $(PROJECT_ROOT)/constraints/kvc_quadrant_shift.sdc
 export ECO_SHIFT_HOLD_MARGIN = 10
+
+# An output port is padded ahead of its port buffer at the pin, and the wire from its register to
+# the new buffers is longer than the repair sees: with 10 ps the link outputs missed by 5.5 ps.
+export ECO_SHIFT_PORT_HOLD_MARGIN = 18
 export ECO_SHIFT_OPEN        = u_vault*/tsv_rdata*
