@@ -295,3 +295,28 @@ Not run or unchecked
   bench cannot see entry numbers, so which entries the other rounds reach is not checked.
 * The refresh run places its streams from the phase of the idle refreshes. It fails if a stream
   meets no due, so a change of the start-up timing shows as a failure and not as a silent pass.
+
+Release 1.1 survivors
+---------------------
+
+The sign-off run on the release 1.1 sources left one new survivor at the top, 93 in the control
+draw (7, 15 and 19 are answered above). It is not equivalent, and it stays open for now.
+
+Mutant 93 sets the enable of the hand-over write of ``dep_q`` for entry 41 of vault 0 in the cycle
+of an insert as well, so a request that is inserted into entry 41 records ``pass_to`` as its
+dependency in place of the youngest older request to its line. ``pass_to`` is the dependency of
+the entry picked two cycles before, whatever that was, and ``dep_valid_q`` is still set from the
+line match. The request then waits for the wrong entry to go. Where that entry has already gone
+and is not taken again, the request never completes. Where it goes before the real dependency,
+a read can reach the DRAM ahead of the write it must follow and return the old data, which breaks
+the same-line rule of the interface specification (section Same line). A request behind it to the
+same line is handed over to the wrong entry too, when the request in entry 41 is a read that
+forwards.
+
+No run of the top puts a request with a same-line dependency into entry 41 of vault 0 at a time
+when that shows. The full-window rounds fill vault 2 and reach entry 41 of every vault only while
+earlier entries are freed and taken again, so the wrong entry often goes after the real one. The
+partition's bench now has a round that places a write and two reads behind 53 down to 0 reads
+that wait for their activate, so that the reads take every entry (section Release 1.1 survivors
+of the partition's record). The same round on vault 0 of the top, with T_RCD 120 written over the
+configuration port, is the test that this mutant needs. It was not added or run in this pass.

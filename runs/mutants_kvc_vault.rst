@@ -202,3 +202,86 @@ Not checked
   argued and not proved (section Proofs). The earlier ``abc pdr`` run without lemmas, which had
   not decided after 20 minutes (frame 54), and its target ``make mutant-proofs-a2`` are gone.
 * The proofs cover the units as written. The bench has not been run in the four-state simulator.
+
+Release 1.1 survivors
+---------------------
+
+The sign-off run on the release 1.1 sources drew three new survivors in the partition (2, 19 and
+26, all in the first draw). None of them is equivalent. Two now fail a bench run. The third needs
+two banks that become free for an early refresh in the same cycle, which no run sets up yet.
+
+=======  ==================================================  ==================================  ====================
+Mutant   Change                                              Seen at the ports                   Answer
+=======  ==================================================  ==================================  ====================
+2        bank 10's write recovery, ``wr_margin[WAIT_W-1:2]   precharge before T_WR or T_RAS      ``test=random``
+         != '0`` inverted
+19       entry 41 compares the dependency of entry 43 with   the request behind a forwarded      ``test=forward``
+         the forwarded read                                  read in entry 41 never completes
+26       early refresh choice, bit 26 of ``early_order -     bank 10 refreshed out of turn       open
+         1`` stuck at 0
+=======  ==================================================  ==================================  ====================
+
+Mutant 2. ``keep_wait`` keeps the running precharge wait of a bank where it is longer than the
+write recovery of a write of b + 1 beats, and loads the write recovery otherwise. The mutant
+keeps the running wait whenever it exceeds the recovery of a one-beat write by 0 to 3 cycles, and
+loads the write recovery whenever it exceeds it by 4 or more with the two low bits at most b.
+The first shortens T_WR and the second T_RAS. At the reset values a write picked exactly T_RCD
+after its activate finds the running wait equal to the recovery of a one-beat write, so a write
+of b + 1 = 2 to 4 beats leaves the bank free to precharge b cycles before T_WR ends.
+``write_then_miss`` sent its 64 pairs of a write and a row miss into a busy window, where the
+writes seldom came right after their activates. It now sends them a second time one pair at
+a time into an idle vault, so that each write comes exactly T_RCD after its activate and the
+precharge as soon as the vault allows it. The DRAM model's T_WR check (interface specification,
+section Timing rules) then sees the early precharge in bank 10.
+
+Mutant 19. The window checks, for each entry, whether its dependency is the read that has just
+left by forwarding, and if so moves the entry's dependency to that read's own dependency. The
+mutant makes entry 41 compare the dependency of entry 43 instead. A request in entry 41 behind a
+forwarded read then keeps the read as its dependency, and since a forward never clears a
+dependency, it waits until the read's entry is taken by a new request and that one goes. With no
+further request it never goes. ``test=forward`` now sends W (64 bytes), R1 (64 bytes) and R2
+(bytes 16 to 47) to one closed row behind 53, 52 and so on down to 0 reads that wait for their
+own activate at T_RCD 120, so R2 takes every entry from 55 down to 2. R1 forwards from W, and
+R2 must take W as its dependency and forward as well (interface specification, section Same
+line). The bench waits for every response after each round.
+
+Mutant 26. ``early_first`` keeps the lowest set bit of the doubled vector of banks that may be
+chosen early. With bit 26 of ``early_order − 1`` at 0, bank 10 (bit 26, the upper copy) is chosen
+together with the bank whose turn came first whenever both are free in the same cycle and that
+bank is not bank 10 itself. The specification chooses only the bank whose turn came first and
+chooses the next only once no chosen bank waits (section Refresh). At the pins the mutant shows
+when the first bank is open: it is precharged, and bank 10, already idle, is refreshed during its
+T_RP, ahead of it. In an idle vault the banks become free one at a time as their early spans
+begin, and in the stream runs the column commands release them one at a time in rising order, so
+no run frees two at once. A round that keeps a bank below 10 open and both banks blocked by a
+column command to the bank three below the first, and then lets both early spans overlap, would
+show it. It needs the turn phase, which the bench finds only from idle refreshes, and it was not
+written in this pass.
+
+The sign-off's mutant check can no longer run on the partition as configured, because the
+``stream_refresh`` run fails without a mutant (its listed miss at T_REFI 768) and the check
+needs every run to pass first. We ran it from a copy of the configuration in the build folder
+that leaves that run out, with the same draw::
+
+    PASS  mutants      2 of 2 items passed, 314 s
+    all      96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+    2,all,caught,"test=random,seed=2"   dram: cycle 23685: tWR breached on bank 10: 12 cycles, 13 required
+    19,all,caught,"test=forward,atomic" hand-over in every window entry: 1 responses missing
+
+The missing response of mutant 19 is R2 of the round behind 39 reads (bank 2, row 259, beat 1),
+so R2 sat in entry 41.
+
+==================================  =====================  =====================
+                                    Release 1.1 sign-off   New bench
+==================================  =====================  =====================
+mutants, all modules                27 of 30               29 of 30
+mutants, control logic              18 of 20               18 of 20
+survivors, all modules              2, 19, 26              26
+``test=forward,atomic`` wall time   0.7 s                  1.7 s
+eleven runs without stream_refresh  8.0 s                  8.6 s
+==================================  =====================  =====================
+
+Not run: the bench check, coverage and the gate-level runs with the new bench, and the mutant
+check with ``stream_refresh`` in it. The control survivors 92 and 102 are the ones answered above.

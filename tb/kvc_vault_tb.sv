@@ -1042,7 +1042,9 @@ module kvc_vault_tb;
 
   // A write right after its activate, then a request to another row of the same bank. The
   // precharge between them waits for T_WR after the last write beat, and for T_RAS, whichever
-  // ends later, in every bank and for every burst length.
+  // ends later, in every bank and for every burst length. The pairs of the first pass meet in the
+  // window. Those of the second come one at a time into an idle vault, so that each write is
+  // picked as soon as T_RCD allows and its precharge as soon as the vault allows it.
   task automatic write_then_miss();
     for (int beats = 1; beats <= 4; beats++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -1050,6 +1052,13 @@ module kvc_vault_tb;
         send_read(address(bank, 501 + 2 * beats, 1, 0), 4);
       end
       drain(6000, "write then row miss");
+    end
+    for (int beats = 1; beats <= 4; beats++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        send_write(address(bank, 510 + 2 * beats, 2, 0), beats, random_data());
+        send_read(address(bank, 511 + 2 * beats, 2, 0), 1);
+        drain(6000, "write then row miss, one pair at a time");
+      end
     end
   endtask
 
@@ -1162,6 +1171,20 @@ module kvc_vault_tb;
         endcase
       end
       drain(6000, "forward hand-over");
+    end
+
+    // W, R1 and R2 behind a given number of reads that wait for their activate, so that R2 takes
+    // each entry of the window from the third to the last. R1 forwards from W, and R2 takes W as
+    // its dependency and forwards from it as well.
+    for (int fillers = MAX_WINDOW - 3; fillers >= 0; fillers--) begin
+      for (int k = 0; k < fillers; k++) begin
+        send_read(address(8 + k / 16, 300 + fillers, k % 16, 0), 1);
+      end
+      line = address(2, 220 + fillers, fillers % 16, 0);
+      send_write(line, 4, random_data());
+      expect_forward(line, 4, 1);
+      expect_forward(line | 34'h10, 2, 1);
+      drain(3000, "hand-over in every window entry");
     end
 
     // W then R1, R2 with the row open and tRTW running
