@@ -284,4 +284,5 @@ eleven runs without stream_refresh  8.0 s                  8.6 s
 ==================================  =====================  =====================
 
 Not run: the bench check, coverage and the gate-level runs with the new bench, and the mutant
-check with ``stream_refresh`` in it. The control survivors 92 and 102 are the ones answered above.
+check with ``stream_refresh`` in it. The control survivors are 93 (the response unit's ``issue_read``,
+numbered 92 above) and 102, both answered above.
