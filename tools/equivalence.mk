@@ -27,7 +27,8 @@ define eqcheck
 endef
 
 .PHONY: equivalence equivalence-kvc_vault equivalence-kvc_quadrant equivalence-bad-kvc_vault \
-  equivalence-bad-kvc_quadrant equivalence-bad-cut-kvc_vault equivalence-bad-row-act-kvc_vault
+  equivalence-bad-kvc_quadrant equivalence-bad-first-kvc_quadrant equivalence-bad-cut-kvc_vault \
+  equivalence-bad-row-act-kvc_vault
 equivalence: equivalence-kvc_vault equivalence-kvc_quadrant
 
 equivalence-kvc_vault: $(kvc_vault_netlist)
@@ -54,3 +55,8 @@ equivalence-bad-row-act-kvc_vault: $(kvc_vault_netlist)
 
 equivalence-bad-kvc_quadrant: $(kvc_quadrant_netlist)
 	$(call eqcheck,kvc_quadrant,$(kvc_quadrant_netlist),$(EQCHECK_BUILD)/changed_gate_kvc_quadrant,tests/cases/eq_changed_gate.json)
+
+# The top's first case ends with no answer on the release 1.1 netlist and stays out of CI
+# (signoff/pending). This one changes the first AND2 of the netlist instead.
+equivalence-bad-first-kvc_quadrant: $(kvc_quadrant_netlist)
+	$(call eqcheck,kvc_quadrant,$(kvc_quadrant_netlist),$(EQCHECK_BUILD)/changed_gate_first_kvc_quadrant,tests/cases/eq_changed_gate_top.json)
