@@ -211,8 +211,8 @@ bench-listed-misses:
 # after its placement, and the partition's coverage and mutants beside the top's layout. The
 # top's coverage and mutants follow the partition's, because the two side by side with a layout
 # ran the machine out of memory. Each sign-off run has a folder of its own. Each level's final
-# netlist is proved equal to its RTL, and copies with one gate changed must fail. The partition's
-# first such copy ends with no answer and stays out (signoff/pending, equivalence_bad_case).
+# netlist is proved equal to its RTL, and copies with one gate changed must fail. The first such
+# copy of each level ends with no answer and stays out (signoff/pending).
 CI_JOBS ?= 4
 CI_SIGNOFF := build/signoff/ci
 ci:
@@ -248,7 +248,7 @@ ci-floorplan: $(foreach level,$(LEVELS),$(call stamp,$(level),place))
 ci-routed: $(foreach level,$(LEVELS),$(call stamp,$(level),views))
 	$(MAKE) --no-print-directory check-routed
 	$(MAKE) --no-print-directory equivalence-kvc_quadrant
-	$(MAKE) --no-print-directory equivalence-bad-kvc_quadrant
+	$(MAKE) --no-print-directory equivalence-bad-first-kvc_quadrant
 	$(MAKE) --no-print-directory checks-blackbox checks-blackbox-bad
 
 ci-equivalence-kvc_vault: $(call stamp,kvc_vault,views)
