@@ -22,7 +22,11 @@ again from its RTL and is not signed off yet, so it has no hand-off. For integra
 * which cfg_ck edges after ``rst_core_n`` falls still serve a configuration request (interface
   specification, Resets at the ports);
 * the functional constraints, which bound the link-up flag from ck_link into ck_cfg by 800 ps
-  with no hold check, as every ck_link to ck_core path already was.
+  with no hold check, as every ck_link to ck_core path already was;
+* the budgets between the top and the partition: the top holds a bus input of a partition for
+  20 ps after the mean arrival, and in shift the first 20 ps of hold at the partition's bus
+  inputs and outputs are the top's (design plan, Vault buses). The quadrant's own ports keep
+  their budgets.
 
 
 Outline
