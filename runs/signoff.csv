@@ -15,15 +15,15 @@ kvc_quadrant,synth_cells,43866
 kvc_quadrant,timed_endpoints,116022
 kvc_quadrant,wire_length_um,730610
 kvc_vault,bench_stream_gbps,10
-kvc_vault,cell_area_um2,11016.9
+kvc_vault,cell_area_um2,11390.8
 kvc_vault,core_area_um2,17641.4
 kvc_vault,die_area_um2,18245.6
 kvc_vault,excepted_endpoints,0
 kvc_vault,exceptions,2
-kvc_vault,hold_slack_ns,0.000349
+kvc_vault,hold_slack_ns,0.00878
 kvc_vault,period_ns,0.8
-kvc_vault,power_mw,53.0306
-kvc_vault,setup_slack_ns,0.005385
-kvc_vault,synth_cells,60218
-kvc_vault,timed_endpoints,78026
-kvc_vault,wire_length_um,663243
+kvc_vault,power_mw,53.935
+kvc_vault,setup_slack_ns,0.009689
+kvc_vault,synth_cells,62347
+kvc_vault,timed_endpoints,80324
+kvc_vault,wire_length_um,657307
