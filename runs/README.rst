@@ -33,6 +33,14 @@ fifth flat timing          all    own check    +42.1      0            +7.0 (17)
 release 1.0 (20)           vault  sign-off     +5.4       0            +0.3        n/a      0      11,017
 release 1.0 (20)           top    sign-off     +59.9      0            +4.6        n/a      0      10,741
 release 1.0 flat timing    all    own check    +42.1      0            +7.0 (17)   n/a      n/a    n/a
+1.1 window, header at 25%  vault  global rt.   -0.4 (21)  -0.8         n/a         7,094    n/a    10,508
+1.1 window, header corner  vault  routed, ECO  -30.0      -74.3        -4.1        305      0      10,927
+1.1, 0 ps input minimum    vault  routed, ECO  -8.3       -60.7        -19.7 (22)  n/a      0      11,108
+1.1, bus hold split        vault  routed, ECO  +6.0       0            +6.0 (22)   n/a      0      11,391
+1.1, bus hold split        top    routed, ECO  +27.8      0            +9.1 (22)   n/a      0      10,708
+release 1.1 sign-off       vault  sign-off     +9.7       0            +8.8        n/a      0      11,391
+release 1.1 sign-off (23)  top    sign-off     +36.7      0            +3.2        n/a      0      10,708
+release 1.1 flat timing    all    own check    +27.8      0            +6.8 (22)   n/a      n/a    n/a
 =========================  =====  ===========  =========  ===========  ==========  =======  =====  ========
 
 (1) all on paths through the partitions' ``tsv_*`` pins, which the partition's timing view times
@@ -56,7 +64,9 @@ check passed. (17) shift mode at FF; the own checks pass. (18) after the partiti
 checks passed, and it was stopped with DRC and levels still running, so it has no
 verdict. (19) both levels on one commit and one build, with the benches that answer the mutant
 survivors; the build's files equal a clean CI build of ``a8b6c1a``. (20) commit ``b581cb6`` from a clean clone
-with an empty build folder, ``make signoff`` whole; the final files equal those of (19).
+with an empty build folder, ``make signoff`` whole; the final files equal those of (19). (21)
+ideal clocks at placement; the global route failed. (22) shift mode at FF. (23) SIGNOFF FAIL on
+the levels check and the stream goal (9.90 GB/s), 28 checks passed.
 
 Timing in the routed rows is the flow's own report on extracted parasitics with propagated
 clocks, and in the sign-off rows the sign-off command's.
@@ -92,8 +102,15 @@ Records:
 * eco_t_faw.rst: release 1.1, the four-activate window carried into the routed 1.0 partition by
   the ECO stages; the incremental routing attempts, the whole route and its figures.
 * mutants_release_1_1.rst: coverage and mutants of release 1.1 on the patched sources.
+* stream_rates.rst: 16-, 32- and 64-byte open-row streams at the quadrant, one vault at a time,
+  and what bounds each.
+* layout_release_1_1.rst: release 1.1 laid out again from its RTL; the header macro's move, the
+  output registers at their pins, the split of hold at the bus ports, the partition's shift repair.
+* signoff_release_1_1.rst: the sign-off of both release 1.1 levels, own checks and simulations.
 
-Pictures: kvc_quadrant_routed.png is the routed top of the build signed off in signoff_fifth.rst,
+Pictures: kvc_quadrant_routed_release_1_1.png and kvc_vault_routed_release_1_1.png are the routed
+levels of the build judged in signoff_release_1_1.rst (``make pictures`` with 0.9 and 0.45 um a
+pixel). kvc_quadrant_routed.png is the routed top of the build signed off in signoff_fifth.rst,
 drawn with M4 and the layers above it hidden (``make pictures``). kvc_vault_routed.png is the
 routed partition of the build judged in signoff_third.rst (commit ``852456e``), whose final files
 are those of the signed-off build. kvc_vault_placed.png and

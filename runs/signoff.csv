@@ -1,19 +1,19 @@
 name,figure,value
-kvc_quadrant,bench_stream_gbps,10
-kvc_quadrant,cell_area_um2,10741.3
+kvc_quadrant,bench_stream_gbps,9.9
+kvc_quadrant,cell_area_um2,10707.6
 kvc_quadrant,core_area_um2,121072
 kvc_quadrant,die_area_um2,122602
-kvc_quadrant,excepted_endpoints,13761
-kvc_quadrant,exceptions,15
-kvc_quadrant,hold_slack_ns,0.004644
+kvc_quadrant,excepted_endpoints,13778
+kvc_quadrant,exceptions,17
+kvc_quadrant,hold_slack_ns,0.003231
 kvc_quadrant,max_delays_ns,2.4
 kvc_quadrant,multicycles,3
 kvc_quadrant,period_ns,0.8
-kvc_quadrant,power_mw,296.602
-kvc_quadrant,setup_slack_ns,0.059855
-kvc_quadrant,synth_cells,43866
-kvc_quadrant,timed_endpoints,116022
-kvc_quadrant,wire_length_um,730610
+kvc_quadrant,power_mw,84.4627
+kvc_quadrant,setup_slack_ns,0.036717
+kvc_quadrant,synth_cells,43881
+kvc_quadrant,timed_endpoints,116068
+kvc_quadrant,wire_length_um,732570
 kvc_vault,bench_stream_gbps,10
 kvc_vault,cell_area_um2,11390.8
 kvc_vault,core_area_um2,17641.4
