@@ -107,3 +107,14 @@ Simulations (``make simulations``): the divider phase run passes in all four vau
 the four-state runs pass on both RTLs and both final netlists, scan shift passes through every
 chain of both final netlists, the behavioural models' run passes and each of its four bad copies
 fails.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``522b393`` with an empty build folder and an empty HOME passed in
+2,204 s (36.7 minutes), three steps at a time (``CI_JOBS=3``), beside the partition's sign-off run:
+both levels' benches, coverage and mutants, the flow through detailed routing, the early
+sign-off, the floorplan and scan check, the routed checks, the equivalence proofs with their
+one-gate copies, the own checks' bad cases, the mutant proofs, the models' runs and the listed
+bench miss (``stream_refresh_least`` failing as listed). Its final netlists and DEFs equal those
+of the working build byte for byte.

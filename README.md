@@ -9,162 +9,137 @@ divided DRAM clock. It is built in ASAP7 at a 1.25 GHz core clock as one top lev
 (`kvc_quadrant`, 8 SRAM macros) with four copies of one hardened partition (`kvc_vault`, 5
 register-file macros each).
 
-![Routed quadrant](runs/kvc_quadrant_routed.png)
+![Routed quadrant](runs/kvc_quadrant_routed_release_1_1.png)
 
-The picture is the routed top with M4 and the layers above it hidden: the four routed vaults
-along the north edge, the eight SRAMs of the ingress and egress buffers, four at each end of the
-south half, the empty keep-out below vault 2, and the top's cells with their M1 to M3 wiring
-between them. It is drawn from the build signed off in runs/signoff_fifth.rst; the clock tree is
-not marked apart.
+The picture is the routed top of release 1.1 with M4 and the layers above it hidden: the four
+vaults along the north edge, the eight SRAMs of the ingress and egress buffers, four at each end
+of the south half, the empty keep-out below vault 2, and the top's cells with their M1 to M3
+wiring between them. It is drawn from the build judged in runs/signoff_release_1_1.rst; the clock
+tree is not marked apart.
 
 ## Release 1.0
 
 Release 1.0 is commit `b581cb6`. From a clean clone with an empty build folder, `make signoff`
 rebuilt both levels in 3 hours and gave SIGNOFF PASS to the partition and then to the top, and
-every own check, netlist simulation and equivalence proof passed (runs/release_1_0.rst).
+every own check, netlist simulation and equivalence proof passed (runs/release_1_0.rst). Its
+hand-off views are described in doc/integration.rst. For release 1.0 these were closed: SIGNOFF PASS at both levels
+with their goals; coverage 99.8% of lines and 98.7% of branches (vault) and 99.7% and 98.8%
+(quadrant), mutants 30 of 30 and 18 of 20 in control logic (vault) and 27 of 30 and 20 of 20
+(quadrant); both final netlists proved equal to their RTL in CI, with one-gate copies failing;
+clock trees, flat timing, SLVT share, floorplan and IR sum by the own checks; scan shift and the
+four-state run on both final netlists; the hand-off views with the black-box views of the link
+PHY and the TSV array (`make handoff`).
 
-* Signed off by the sign-off command: both levels whole, each with its goals, at the commit's
-  own build (27 checks passed at the partition, 28 at the top; the lock check is not applicable
-  in a clone apart from the project and passes in the working checkout).
-* Passed beside it: the own checks (flat timing at SS and FF in both modes, clock trees, SLVT
-  share, floorplan, IR sum, black-box budgets and joined timing), the netlist simulations
-  (four-state, scan shift, divider phase, behavioural models) and both equivalence proofs.
-* Not signed off: the partition's first bad equivalence copy (signoff/pending); the TSV and link
-  timing beyond the specification's budgets, since the partners are black boxes that carry
-  those budgets; the macros' corners beyond their typical-only models; TT clock figures.
+## Release 1.1 (in progress, not signed off)
 
-Later commits change no input of the 1.0 layout or of its sign-off, which `make signoff-1.0` now
-runs: they add run records, documents, the black-box files and per-corner constraints to the
-hand-off, and release 1.1 below.
+Release 1.1 changes the RTL and lays both levels out again from it:
 
-## Release 1.1 (in progress)
+* the DRAM four-activate window (T_FAW, vault register 0x12, reset 20 cycles), which stacked
+  DRAM dies enforce and release 1.0 lacks;
+* a configuration request held through a core reset is no longer acknowledged and then undone:
+  the ck_cfg logic takes its reset before cfg_ck stops and at the first edge after the restart;
+* refresh no longer costs an open-row stream a beat, at every legal T_REFI and window depth 16
+  to 56: each bank may be refreshed early, in an early span before its due time, while no request
+  in the window wants it and the stream is not close below it;
+* every bank is refreshed within T_REFI also with T_RC above T_RAS + T_RP: a bank takes no new
+  activate in a block span before its due time;
+* the link-up flag from ck_link into ck_cfg is bounded like the ck_link to ck_core crossings, in
+  the constraints and the hand-off constraints.
 
-Release 1.1 adds the DRAM four-activate window (T_FAW, vault register 0x12, reset 20 cycles),
-which stacked DRAM dies enforce and release 1.0 lacks: at the reset values 1.0 issues activates
-in cycles 0, 4, 8, 12 and 16. The change is an ECO on the signed-off 1.0 layouts. The frozen RTL,
-benches and scripts stay as they are, so `make` still builds release 1.0 and `make signoff-1.0`
-signs it off; the RTL, bench and model changes are patches in eco/t_faw that make applies to a
-copy, and the ECO stages (flow/eco) carry the new logic into the routed 1.0 partition and give
-the top the new partition views. `make signoff` signs off the ECO'd levels (`kvc_vault-eco`,
-`kvc_quadrant-eco`, signoff/*_eco.toml, each with a [frozen] table against its 1.0 database).
+The first attempt at the four-activate window was an ECO on the routed 1.0 partition (commit
+`505795a`). Its incremental routing did not converge, and the partition routed again whole
+missed the ECO's frozen bounds. Its stages, patches and sign-off configurations (flow/eco,
+eco/t_faw, signoff/*_eco.toml, designs/*_eco.json) stay in the tree outside the build and CI, and
+run at that commit.
 
-Done so far:
+Closed for release 1.1:
 
-* specification and plan (interface specification, Four-activate window; design plan,
-  Four-activate window and Starvation bound, where the bound is derived again), and the change's
-  review (rows R40 to R42);
-* the bench with the new T_FAW check fails on the frozen 1.0 RTL (9 of 12 partition runs and 3
-  of 12 quadrant runs, with the T_FAW message) and passes on the patched RTL; that failure is a
-  [[fault]] of the partition's ECO configuration; coverage and mutants on the patched sources
-  match 1.0 (partition 30 of 30 and 18 of 20, quadrant 27 of 30 and 20 of 20,
-  runs/mutants_release_1_1.rst);
-* the ECO stages: 674 cells carried into the routed partition, functional setup +2.0 ps at SS and
-  hold +1.9 ps at FF by the flow's own report; the top keeps its 1.0 layout and meets timing with
-  the new partition views; the ECO'd partition's final netlist is proved equal to the patched RTL,
-  and a copy with one gate of the new logic changed fails (runs/eco_t_faw.rst).
+* interface specification and design plan: Four-activate window, Refresh (turns, early and
+  block spans, their bounds, the write order of timing registers), Resets at the ports (which
+  cfg_ck edges after a core reset still serve a request), the starvation bound derived again (250
+  of 256 cycles at the reset values), the split of hold at the vault's bus ports; seven sentences
+  of the specification corrected;
+* design review rows R40 to R51; R43 to R47 come from a review of the refresh rules by a reviewer
+  with no part in them, worked through a cycle model of the written rules;
+* benches: vault 12 runs (new: `stream_refresh`, `refresh_deadline`; the DRAM model checks the
+  refresh turns, spans and bounds in every run), quadrant 12 runs (new: `cfg_reset`,
+  `stream_sizes`); each new run fails on the release 1.0 logic that it tests, which the sign-off
+  command checks as a [[fault]] of each level;
+* the flat timing script fails on any path between ck_link and another clock that is not bounded
+  or keeps a hold check, and its bad case fails;
+* both levels laid out again at full size (runs/layout_release_1_1.rst); the partition gave
+  SIGNOFF PASS, 29 checks, setup +9.7 ps and hold +8.8 ps at the sign-off's corners, and its
+  bench, coverage, mutant, gate-level and fault checks passed again on the final benches; at the
+  top 28 checks passed, setup +36.7 ps and hold +3.2 ps among them (runs/signoff_release_1_1.rst);
+* own checks on both levels: flat timing at SS and FF in both modes, every ck_link crossing
+  bounded, clock trees, SLVT share and IR sum pass; the divider phase, four-state, scan shift and
+  models' runs pass; both final netlists are proved equal to their RTL;
+* coverage and mutants: vault 29 of 30 and 18 of 20 in control logic, quadrant 27 of 30 and 19 of
+  20, above the bars; the new survivors are killed or argued in the mutant records, and two
+  (the partition's 26 and the quadrant's 93) still want a test.
 
-Open:
+Open for release 1.1 (signoff/pending, with figures):
 
-* the ECO'd partition keeps 4 router violations and misses shift hold at FF by 1.3 ps on 2 ends,
-  so neither ECO'd level has been through the sign-off command yet (signoff/pending);
-* incremental routing of the ECO did not converge in ten attempts, so the partition is routed
-  again whole and its [frozen] bounds on cells added, resized and moved and nets routed again are
-  missed (signoff/pending);
-* the ECO stages add about 47 minutes to CI (about 65 to 70 in all);
-* the hand-off and a clean-clone `make signoff` of release 1.1.
+* a 64-byte stream that starts just below banks being chosen for early refresh loses beats: read
+  streams at T_REFI 768 in the partition (9.59 GB/s at 3 of 12 start phases, run
+  `stream_refresh_least`, outside the sign-off's bench list and run by `make
+  bench-listed-misses`), and write streams at the default T_REFI in the quadrant's workload run
+  (9.90 GB/s in vaults 0 and 2, so the top's stream goal fails); the early choice does not see a
+  stream that starts beside it (signoff/pending);
+* the top's whole run failed its levels check: the partition's build was made again in a second
+  working copy for the top's ECO change, with the judged netlist and DEF but a GDS of new dates,
+  which no whole run of the partition has judged;
+* the partition's starting utilization is 64.7% against 63%: the outline is fixed, and the new
+  refresh logic adds about 2,000 cells (own floorplan check, signoff/pending);
+* where 16 × P < R + 16 + T_RFC + max(X, T_RCD), which the legal register ranges allow only
+  with T_RC and T_RFC together close to T_REFI, requests to a bank may wait without bound while
+  refresh stays within T_REFI (interface specification, Refresh; review row R43);
+* open-row streams of 16 and 32 bytes run below 10 GB/s (table below, runs/stream_rates.rst);
+* the hand-off of release 1.1 is not written;
+* CI took 36.7 minutes on a clean clone of `522b393` (three steps at a time, beside a sign-off
+  run), against its aim of 30;
+* the partition's mutant 102 is proved up to four scheduler rules, and the quadrant's 15 and 19
+  up to one stated fact each, which no bench can reach (runs/mutants_kvc_vault.rst,
+  runs/mutants_kvc_quadrant.rst);
+* the TSV and link paths rest on the specification's budgets, and the register files and SRAMs on
+  typical-only models, so their timing, power and IR figures are estimates;
+* the partition's first bad copy for the equivalence proof ends with no answer and stays out of
+  CI (signoff/pending); two other one-gate copies fail as they must.
 
-The figures of this section come from the ECO build of the stages of commit `7e3e28c` (a later
-commit changes only what the patched copy carries).
-
-## Status
-
-Both levels are **signed off** (Release 1.0 above). The final files of the release build equal
-those of the fifth whole sign-off byte for byte (GDS header dates aside), so the layout, timing,
-clock and IR figures below hold for both.
-Both levels are routed to GDS at full size and at the real clocks. The RTL is frozen at commit
-`c6199bb` with one coding change for the sign-off's RTL reader (`e8bdc3c`, function unchanged),
-and the outline is given in doc/plan.rst (Floorplan, Outline at RTL freeze): vault
-100.71 x 181.17 um, die 428.84 x 285.89 um, both within the die-area goals of the locked limits.
-
-Closed:
-
-* specification, review table (R1 to R39), integration notes, ordering and link models;
-* RTL of both levels at full size, frozen;
-* benches: vault 12 runs, quadrant 12, stream figure 10.00 GB/s at both levels; coverage
-  99.8% of lines and 98.7% of branches (vault), 99.7% and 98.8% (quadrant); mutants 30 of 30
-  and 18 of 20 in control logic (vault), 27 of 30 and 20 of 20 (quadrant), in the release run and
-  in CI. The last two
-  survivors without an answer are killed by bench checks of two new rules of the interface
-  specification (runs/mutants_last_two.rst); the other survivors are proved or argued
-  equivalent (runs/mutants_kvc_vault.rst, runs/mutants_kvc_quadrant.rst), and the proofs run in
-  CI (`make mutant-proofs`);
-* SIGNOFF PASS at both levels, goals included (Targets below);
-* equivalence at both levels in CI: each final netlist is proved equal to its RTL by the
-  equivalence checker (partition 52 to 75 s, with ck_dram cut at the divider's gate; top 27 to
-  31 s), and one-gate copies fail (runs/equivalence_kvc_vault.rst);
-* clock trees: insertion per clock and per vault, skew in each domain, across the levels and at
-  the crossings, and clock slew at every tree pin, within their limits at SS and FF in both
-  modes (own script, flat; runs/clocks_both_corners.rst);
-* own checks on the final files: flat setup and hold in both modes at SS and FF, SLVT share,
-  starting utilization, channels, keep-out, IR sum, black-box budgets and joined timing; scan
-  shift through every chain and the four-state run on both final netlists; divider phase; the
-  behavioural models' run;
-* hand-off (`make handoff`): each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF,
-  databases and stand-alone SDC of both modes, and the black-box LEF, Liberty and behavioural
-  models of the link PHY and the TSV array, with a manifest (runs/handoff_first.rst,
-  runs/blackbox_first.rst, runs/release_1_0.rst);
-* CI on a clean clone in 35 minutes (49 to 53 beside other work) with its steps side by side
-  (runs/ci_time.rst).
-
-Open:
-
-* CI takes 35 minutes on a quiet machine and 49 to 53 beside other work, against its aim of 30.
-  The top's ECO pass on shift hold inserts one buffer at a time (17.6 minutes) and sets most of
-  the path.
-* The partition's mutant 102 is proved up to four scheduler rules (its fact A2 is now proved);
-  the quadrant's 15 and 19 are proved up to one stated fact each, which no bench can reach
-  (runs/mutants_kvc_vault.rst, runs/mutants_kvc_quadrant.rst).
-* The TSV and link paths rest on the specification's budgets, and the register files and SRAMs
-  on typical-only models, so their timing, power and IR figures are estimates. The black-box
-  views carry those budgets and no silicon timing.
-
-In signoff/pending, with its figure:
-
-* the partition's first bad copy for the equivalence proof (one AND2 made an OR2 in a bank's
-  precharge wait) ends with no answer, so its target fails and stays out of CI; two other
-  one-gate copies fail as they must.
+The release 1.1 figures come from the build of commit `01977ef`, whose final files later commits
+do not change.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| ck_core, ck_dram setup | 0.8 ns, 1.6 ns at SS, 5% OCV | vault +5.4 ps, top +59.9 ps (sign-off); flat +42.1 ps at SS, +247.9 ps at FF | signoff_fifth |
-| Hold | met at FF and SS, both modes | vault +0.3 ps, top +4.6 ps (sign-off); flat +7.0 ps (shift, FF) | signoff_fifth |
-| Stream throughput per vault | 10.0 GB/s | 10.00 at both levels | signoff_fifth |
-| Full link rate both ways | 2 FLITs per ck_link cycle | rx 2.000, tx 1.994 | verification_mutants |
-| Partition size | about 70,000 cells | 60,218 synthesized, 76,607 routed | signoff_fifth |
-| Starting utilization | 63% | 62.9% (vault at floorplan) | signoff_fifth |
-| Outline | 3:2, die area at most 122,610 um2 (vault 18,250 um2) | 428.84 x 285.89 um, 122,600 um2 (vault 18,246 um2) | signoff_fifth |
-| Channels | at most 12 um | 7.53 um (vaults), 8.00 um (SRAMs) | signoff_fifth |
-| Insertion, ck_core | 650 ps | 553.3 ps at SS, 346.5 ps at FF | clocks_both_corners |
-| Insertion, ck_dram per vault | 765 ps | 553.8, 551.7, 557.2, 557.1 ps at SS; 342.8, 340.9, 345.1, 344.9 ps at FF | clocks_both_corners |
-| Insertion, ck_cfg | 765 ps | 534.7 ps at SS, 296.6 ps at FF | clocks_both_corners |
-| Skew in a domain | 60 ps | 32.8 ps at SS, 24.5 ps at FF (worst, vault) | clocks_both_corners |
-| Skew across levels | 120 ps | 38.3 ps at SS, 49.2 ps at FF | clocks_both_corners |
-| Skew at ck_core-ck_dram crossings | 60 ps | 34.0 ps at SS, 37.0 ps at FF | clocks_both_corners |
-| Clock slew at every tree pin | library and clock-path limits | all within, both modes, SS and FF (least margin at a register file's write clock) | clocks_both_corners |
-| SLVT share | at most 28% | 15.2% vault, 7.0% top, 13.9% quadrant | signoff_fifth |
-| Static IR drop | 2% (1.5% top, 0.5% vault) | VDD 1.58% (top 1.24% + vault 0.34%), VSS 1.46%; estimate (typical-only macro models) | signoff_fifth |
-| Mutants caught | at least 85% (70% control) | vault 30 of 30, 18 of 20; quadrant 27 of 30, 20 of 20 | release_1_0 |
-| Router DRC | 0 | 0 at both levels | signoff_fifth |
-| Equivalence | each level's netlist proved equal to its RTL, in CI | both proved (partition 52 s, top 27 s) | equivalence_kvc_vault |
-| CI time | about 30 minutes | 35.3 minutes on a clean clone of `12557a9` with the machine to itself; 49.0 for `1c59e77` beside other work | ci_time |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels from a clean clone, `b581cb6` | release_1_0 |
+The release 1.0 column is the signed-off build of `b581cb6`. The release 1.1 column is the
+build of commit `01977ef`, with the sign-off command's figures where it has run and the flow's
+own report (extracted parasitics, propagated clocks) otherwise.
 
-Figures come from the run records named, in runs/. The sign-off and own-check figures of
-signoff_fifth and clocks_both_corners are of one build whose final files equal a clean CI build
-of `a8b6c1a` and the release build of `b581cb6`; release_1_0 gave the same sign-off figures and
-own-check results. runs/README.rst gives the table of runs.
+| Target | Specification | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| ck_core, ck_dram setup | 0.8 ns, 1.6 ns at SS, 5% OCV | vault +5.4 ps, top +59.9 ps (sign-off); flat +42.1 ps at SS | vault +9.7 ps, top +36.7 ps (sign-off); flat +27.8 ps at SS | signoff_fifth, signoff_release_1_1 |
+| Hold | met at FF and SS, both modes | vault +0.3 ps, top +4.6 ps (sign-off); flat +7.0 ps (shift, FF) | vault +8.8 ps, top +3.2 ps (sign-off); flat +6.8 ps (shift, FF) | signoff_fifth, signoff_release_1_1 |
+| Stream throughput per vault, 64-byte open-row streams | 10.0 GB/s | 10.00 at both levels | vault 10.00; quadrant 9.90 (workload run); 9.59 for read streams that start beside early refreshes at T_REFI 768 | signoff_fifth, signoff_release_1_1 |
+| Open-row streams of 16 and 32 bytes (quadrant, one vault at a time) | 10.0 GB/s (requirements) | not measured | 16-byte reads 5.00, writes 6.15 to 6.40; 32-byte reads 8.00, writes 10.00 (bounded by the response path: one packet in flight per vault, two rest cycles) | stream_rates |
+| Full link rate both ways | 2 FLITs per ck_link cycle | rx 2.000, tx 1.994 | quadrant `test=linkrate` passes | verification_mutants |
+| Partition size | about 70,000 cells | 60,218 synthesized, 76,607 routed | 62,352 synthesized, 79,572 routed | signoff_fifth, layout_release_1_1 |
+| Starting utilization | 63% | 62.9% (vault at floorplan) | 64.7% (the outline is fixed; the new refresh logic adds about 2,000 cells) | layout_release_1_1 |
+| Outline | 3:2, die area at most 122,610 um2 (vault 18,250 um2) | 428.84 x 285.89 um, 122,600 um2 (vault 18,246 um2) | unchanged | plan |
+| Channels | at most 12 um | 7.53 um (vaults), 8.00 um (SRAMs) | unchanged | signoff_fifth |
+| Insertion, ck_core | 650 ps | 553.3 ps at SS, 346.5 ps at FF | 572.5 ps at SS, 364.7 ps at FF | clocks_both_corners, signoff_release_1_1 |
+| Insertion, ck_dram per vault | 765 ps | 553.8 to 557.2 ps at SS; 340.9 to 345.1 ps at FF | 580.9 to 582.4 ps at SS; 357.7 to 359.5 ps at FF | clocks_both_corners, signoff_release_1_1 |
+| Insertion, ck_cfg | 765 ps | 534.7 ps at SS, 296.6 ps at FF | 552.9 ps at SS, 308.0 ps at FF | clocks_both_corners, signoff_release_1_1 |
+| Skew in a domain | 60 ps | 32.8 ps at SS, 24.5 ps at FF (worst, vault) | 36.7 ps at SS, 31.8 ps at FF (worst, vault) | clocks_both_corners, signoff_release_1_1 |
+| Skew across levels | 120 ps | 38.3 ps at SS, 49.2 ps at FF | 38.1 ps at SS, 55.4 ps at FF | clocks_both_corners, signoff_release_1_1 |
+| Skew at ck_core-ck_dram crossings | 60 ps | 34.0 ps at SS, 37.0 ps at FF | 42.0 ps at SS, 43.2 ps at FF | clocks_both_corners, signoff_release_1_1 |
+| Clock slew at every tree pin | library and clock-path limits | all within, both modes, SS and FF | all within (worst 33.2 ps at SS) | clocks_both_corners, signoff_release_1_1 |
+| SLVT share | at most 28% | 15.2% vault, 7.0% top, 13.9% quadrant | 16.9% vault, 8.5% top, 15.6% quadrant | signoff_fifth, signoff_release_1_1 |
+| Static IR drop | 2% (1.5% top, 0.5% vault) | VDD 1.58% (top 1.24% + vault 0.34%), VSS 1.46%; estimate | VDD 1.02% (top 0.61% + vault 0.41%), VSS 0.87%; estimate | signoff_fifth, signoff_release_1_1 |
+| Mutants caught | at least 85% (70% control) | vault 30 of 30, 18 of 20; quadrant 27 of 30, 20 of 20 | vault 29 of 30, 18 of 20; quadrant 27 of 30, 19 of 20 | release_1_0, signoff_release_1_1 |
+| Router DRC | 0 | 0 at both levels | 0 at both levels | signoff_fifth, layout_release_1_1 |
+| Equivalence | each level's netlist proved equal to its RTL, in CI | both proved | both proved; one-gate copies fail, but the top's first copy ends with no answer (pending) | equivalence_kvc_vault, signoff_release_1_1 |
+| CI time | about 30 minutes | 35.3 minutes on a clean clone of `12557a9` | 36.7 minutes on a clean clone of `522b393`, three steps at a time beside a sign-off run | ci_time, signoff_release_1_1 |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels from a clean clone, `b581cb6` | partition PASS; top FAIL on levels and its stream goal (9.90 GB/s), 28 checks passed | release_1_0, signoff_release_1_1 |
 
 ## Building and testing
 
@@ -178,17 +153,15 @@ bad copies, the black-box check and its bad cases, the equivalence proofs of bot
 final netlists against their RTL with copies that have one gate changed (which must fail), and
 both levels' coverage and mutants. `make` rebuilds every result from the committed files; each
 stage is keyed on its inputs' content. `make signoff` runs the sign-off command whole on both
-ECO'd levels of release 1.1 (the partition's beside the top's ECO, the top's alone), then the own
-checks, netlist simulations and equivalence proofs on the ECO'd files (flow/eco/eco.mk);
-`make signoff-1.0` does the same for release 1.0 (checks/checks.mk, tests/tests.mk,
-tools/equivalence.mk). CI also runs the ECO stages, their routed check and equivalence proofs,
-and the patched benches and models. `make handoff` writes the hand-off views with a manifest
-(flow/handoff.mk); its constraints name the sign-off's own reference registers, one copy per mode
-and corner (runs/handoff_references.rst).
+levels (the partition's beside the top's layout, the top's alone), then the own checks, netlist
+simulations and equivalence proofs (checks/checks.mk, tests/tests.mk, tools/equivalence.mk).
+`make handoff` writes the hand-off views with a manifest (flow/handoff.mk); its constraints name
+the sign-off's own reference registers, one copy per mode and corner
+(runs/handoff_references.rst).
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7 platform
-(`FLOW_HOME`), OpenROAD, rumur for the models, z3 for the ECO's functional patch, and the synthesis, layout, simulation and
-equivalence tools listed with their versions in tools/README.rst. Everything that names those
+(`FLOW_HOME`), OpenROAD, rumur for the models, z3 for the mutant proofs, and the synthesis,
+layout, simulation and equivalence tools listed with their versions in tools/README.rst. Everything that names those
 tools lives in tools/.
 
 ## Layout of the repository
@@ -206,5 +179,5 @@ tools lives in tools/.
 | doc/ | specification, interface, review table, models, integration notes |
 | runs/ | run table, run records, sign-off figures and layout pictures |
 | blackbox/ | LEF, Liberty and behavioural models of the link PHY and the TSV array, their budget and joined-timing check |
-| eco/ | patches of release 1.1 to the frozen RTL, benches and models |
+| eco/ | patches of the four-activate window as an ECO on release 1.0, run at commit `505795a` |
 | tools/ | everything that names a specific tool |
