@@ -22,8 +22,8 @@ tree is not marked apart.
 Release 1.0 is commit `b581cb6`. From a clean clone with an empty build folder, `make signoff`
 rebuilt both levels in 3 hours and gave SIGNOFF PASS to the partition and then to the top, and
 every own check, netlist simulation and equivalence proof passed (runs/release_1_0.rst). Its
-hand-off views are described in doc/integration.rst. For release 1.0 these were closed: SIGNOFF PASS at both levels
-with their goals; coverage 99.8% of lines and 98.7% of branches (vault) and 99.7% and 98.8%
+hand-off views are described in doc/integration.rst. For release 1.0 these were closed: SIGNOFF
+PASS at both levels with their goals; coverage 99.8% of lines and 98.7% of branches (vault) and 99.7% and 98.8%
 (quadrant), mutants 30 of 30 and 18 of 20 in control logic (vault) and 27 of 30 and 20 of 20
 (quadrant); both final netlists proved equal to their RTL in CI, with one-gate copies failing;
 clock trees, flat timing, SLVT share, floorplan and IR sum by the own checks; scan shift and the
@@ -38,9 +38,10 @@ Release 1.1 changes the RTL and lays both levels out again from it:
   DRAM dies enforce and release 1.0 lacks;
 * a configuration request held through a core reset is no longer acknowledged and then undone:
   the ck_cfg logic takes its reset before cfg_ck stops and at the first edge after the restart;
-* refresh no longer costs an open-row stream a beat, at every legal T_REFI and window depth 16
-  to 56: each bank may be refreshed early, in an early span before its due time, while no request
-  in the window wants it and the stream is not close below it;
+* refresh is kept off a running open-row stream at every legal T_REFI and window depth 16 to 56:
+  each bank may be refreshed early, in an early span before its due time, while no request in the
+  window wants it and the stream is not close below it (a stream that starts beside such
+  refreshes still loses beats, below);
 * every bank is refreshed within T_REFI also with T_RC above T_RAS + T_RP: a bank takes no new
   activate in a block span before its due time;
 * the link-up flag from ck_link into ck_cfg is bounded like the ck_link to ck_core crossings, in
@@ -103,8 +104,11 @@ Open for release 1.1 (signoff/pending, with figures):
   runs/mutants_kvc_quadrant.rst);
 * the TSV and link paths rest on the specification's budgets, and the register files and SRAMs on
   typical-only models, so their timing, power and IR figures are estimates;
-* the partition's first bad copy for the equivalence proof ends with no answer and stays out of
-  CI (signoff/pending); two other one-gate copies fail as they must.
+* the first one-gate copy of each level for the equivalence proof ends with no answer and stays
+  out of CI (signoff/pending); the other copies in CI fail as they must;
+* with the kit's cell models for the clock wrappers (tools/bench_run.sh) the vault's
+  `refresh_deadline` run fails a refresh-delay check in an idle vault by 3 cycles (46 against R
+  43), while it passes with the sign-off's own models; not traced.
 
 The release 1.1 figures come from the build of commit `01977ef`, whose final files later commits
 do not change.
@@ -148,7 +152,8 @@ four at a time: the sign-off command's lock, design and bench checks at both lev
 full size through detailed routing, ECO and views at both levels, the early sign-off on both
 placed levels, the floorplan and scan check, the routed check (flow/common/check_routed.py, which
 fails on a router violation or negative slack that signoff/pending does not list), the own
-checks' bad cases, the mutant proofs and their controls, the behavioural models' run and its
+checks' bad cases, the bench runs that fail on a listed miss (`make bench-listed-misses`, which
+passes only while they fail as listed), the mutant proofs and their controls, the behavioural models' run and its
 bad copies, the black-box check and its bad cases, the equivalence proofs of both levels'
 final netlists against their RTL with copies that have one gate changed (which must fail), and
 both levels' coverage and mutants. `make` rebuilds every result from the committed files; each
@@ -161,8 +166,8 @@ the sign-off's own reference registers, one copy per mode and corner
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts with its ASAP7 platform
 (`FLOW_HOME`), OpenROAD, rumur for the models, z3 for the mutant proofs, and the synthesis,
-layout, simulation and equivalence tools listed with their versions in tools/README.rst. Everything that names those
-tools lives in tools/.
+layout, simulation and equivalence tools listed with their versions in tools/README.rst.
+Everything that names those tools lives in tools/.
 
 ## Layout of the repository
 
