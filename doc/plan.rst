@@ -823,7 +823,10 @@ A 64-byte stream spends 64 cycles in each bank and reaches the banks in rising o
 
 Each early span of 336 cycles therefore contains a cycle in which the bank can be chosen, so no
 bank falls due under the stream and refresh costs the stream no beat. The argument holds up to a
-depth of 57. The bounds on the delay to refresh hold for a chosen bank only because a bank is
+depth of 57, and it takes a stream that is already running. A stream that starts just below
+banks whose choice an earlier stream held back meets them as they are chosen one after another,
+and loses beats: 9.59 GB/s for reads at T_REFI 768 in the partition, 9.90 GB/s for writes at the
+default T_REFI in the quadrant's workload run. That case is open. The bounds on the delay to refresh hold for a chosen bank only because a bank is
 chosen when its precharge or refresh can issue at once, with T_RC over.
 
 Requests to one line follow each other at one every three ck_dram cycles at best, because the
