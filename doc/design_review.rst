@@ -10,7 +10,8 @@ same kind of review of the release 1.1 change, the four-activate window, by a re
 no part in it and read only the requirements, the plan and the interface specification. Rows R43
 to R47 come from the same kind of review of the refresh with early spans and block spans, worked
 through a cycle model of the Refresh section's rules. Rows R48 to R51 come from simulating the
-release 1.1 RTL against the interface specification and reading its constraints. Each row has a
+release 1.1 RTL against the interface specification and reading its constraints, and row R52
+from the benches' checks of the new refresh rule. Each row has a
 failing case worked through the plan or the specification, and the plan or the specification was
 changed for it, except where the fix is still open. No requirement was eased.
 
@@ -485,6 +486,16 @@ Model results are in Ordering and replay models, and run results in the run reco
        to ck_cfg, in the constraints and so in the hand-off constraints.
      - flat timing script (every path between ck_link and another clock bounded and free of
        hold), with its bad case
+   * - R52
+     - A stream that starts just below banks whose early choice an earlier stream held back meets
+       them as they are chosen one after another: a read stream at T_REFI 768 lost 41 cycles of
+       beats (9.59 GB/s), and in the quadrant's workload run the write streams of two vaults
+       carry 9.90 GB/s at the default T_REFI. The early choice sees the window and the last
+       column picks, not a stream that is about to start beside the bank.
+     - medium
+     - Open: the plan's stream argument covers a running stream only, and the miss is listed.
+     - vault ``test=stream_refresh_least`` (outside the bench list); top ``test=workload``
+       (stream goal)
 
 Two cases were suspected and not shown, and stay covered by runs: the ingress buffer may take two
 writes and two reads in one cycle only at some pointer offsets (top ``test=linkrate`` carries the
