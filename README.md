@@ -60,7 +60,7 @@ Closed for release 1.1:
   cfg_ck edges after a core reset still serve a request), the starvation bound derived again (250
   of 256 cycles at the reset values), the split of hold at the vault's bus ports; seven sentences
   of the specification corrected;
-* design review rows R40 to R51; R43 to R47 come from a review of the refresh rules by a reviewer
+* design review rows R40 to R52; R43 to R47 come from a review of the refresh rules by a reviewer
   with no part in them, worked through a cycle model of the written rules;
 * benches: vault 12 runs (new: `stream_refresh`, `refresh_deadline`; the DRAM model checks the
   refresh turns, spans and bounds in every run), quadrant 12 runs (new: `cfg_reset`,
