@@ -66,7 +66,8 @@ verdict. (19) both levels on one commit and one build, with the benches that ans
 survivors; the build's files equal a clean CI build of ``a8b6c1a``. (20) commit ``b581cb6`` from a clean clone
 with an empty build folder, ``make signoff`` whole; the final files equal those of (19). (21)
 ideal clocks at placement; the global route failed. (22) shift mode at FF. (23) SIGNOFF FAIL on
-the levels check and the stream goal (9.90 GB/s), 28 checks passed.
+the levels check and the stream goal (9.90 GB/s), 28 checks passed; levels passed after a second
+whole run of the partition, and the stream goal is listed.
 
 Timing in the routed rows is the flow's own report on extracted parasitics with propagated
 clocks, and in the sign-off rows the sign-off command's.

@@ -34,7 +34,15 @@ as ``+test=stream_refresh_least`` (``make bench-listed-misses``), because the mu
 every run of the bench list to pass. On the benches of commit ``105a91d`` the checks that read
 them passed again (``--only bench,coverage,mutants,gatesim,faults``): 15 of 15 bench items, 29 of
 30 and 18 of 20 mutants caught (survivor 26, and the known 93 and 102), 24 of 24 gate-level
-items, and the fault.
+items, and the fault. A second whole run on the GDS that the top merges, with those benches:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 954 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 158 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS kvc_vault: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Top
 ---
@@ -57,7 +65,10 @@ Top
 
 * levels: the partition's build was made again in a second working copy for the top's ECO
   change. Its netlist and DEF are byte for byte the judged ones, but its GDS carries new dates,
-  so no whole run of the partition has judged this GDS.
+  so no whole run of the partition had judged this GDS. A second whole run of the partition on
+  that GDS with the final benches (commit ``d5607e2``) gave SIGNOFF PASS, 30 checks (the record
+  check passing against runs/signoff.csv), and the top's ``--only placement,bench,levels,goals``
+  then passed levels and left goals open on the listed row: SIGNOFF PARTIAL, open: goals.
 * goals: in the quadrant's workload run the write streams of vaults 0 and 2 carry 9.90 GB/s at
   the default T_REFI. The run's start moved with the new refresh checks of the bench, and the
   streams now start beside early choices of the banks ahead of them, the fault of
