@@ -192,19 +192,13 @@ check-routed-cases:
 	done
 
 # LISTED BENCH MISSES
-# A bench run that fails on a known miss of the design (signoff/pending) stays out of the
-# sign-off's bench list, where every run must pass for the mutant check, and runs here. The target
-# passes while the run fails with its listed fault, and fails when the run passes, so that the
-# pending row is taken out, or when the run cannot be built.
-BENCH_MISSES := build/bench_misses
-.PHONY: bench-listed-misses
-bench-listed-misses:
-	status=0; bash tools/bench_run.sh kvc_vault "+test=stream_refresh_least" \
-	  $(BENCH_MISSES)/stream_refresh_least || status=$$?; \
-	if [ $$status = 0 ]; then echo "stream_refresh_least passes: take its row out of signoff/pending"; exit 1; fi; \
-	grep -q "T_REFI 768, read stream" $(BENCH_MISSES)/stream_refresh_least/run.log || \
-	  { echo "stream_refresh_least fails otherwise than listed"; exit 1; }; \
-	echo "stream_refresh_least fails as listed in signoff/pending"
+# One bench run by hand, outside the sign-off, with the kit's cell models for the clock wrappers:
+# make bench-one LEVEL=kvc_vault TEST="+test=stream_refresh".
+LEVEL ?= kvc_vault
+TEST ?= +test=workload
+.PHONY: bench-one
+bench-one:
+	bash tools/bench_run.sh $(LEVEL) "$(TEST)" build/bench_one/$(LEVEL)
 
 # Steps that don't wait for each other run side by side, at most CI_JOBS at a time: the benches
 # and the bad cases beside the partition's layout, each level's early run beside the stages
@@ -228,7 +222,6 @@ ci-bench:
 	signoff run signoff/kvc_quadrant.toml --only lock,design,bench --out $(CI_SIGNOFF)/kvc_quadrant.bench
 
 ci-cases:
-	$(MAKE) --no-print-directory bench-listed-misses
 	$(MAKE) --no-print-directory check-routed-cases
 	$(MAKE) --no-print-directory checks-cases
 	$(MAKE) --no-print-directory mutant-proofs mutant-proofs-cases mutant-proofs-m10

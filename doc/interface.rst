@@ -568,7 +568,8 @@ refreshed early. The vault chooses such a bank when all of these hold:
 * no request in the window is to the bank (a request counts until the cycle after its last
   column command is picked);
 * the last column command or forward of the past 63 cycles went neither to the bank nor to one of
-  the three banks below it (bank numbers taken modulo 16);
+  the three banks below it (bank numbers taken modulo 16), and the oldest request in the window
+  is to none of them;
 * the bank can take its next refresh command at once: an open bank its precharge, with T_RC since
   its activate over, and an idle bank its refresh.
 
@@ -614,8 +615,9 @@ apart in the order 0 to 15, M − W cycles after their turns (at the turn itself
 Consecutive addresses fill the lines of one row and then go on to the next bank, so an address
 stream reaches the banks in rising order. A bank that is refreshed just before a stream reaches
 it stops the stream for about T_RFC. The early span lets the vault refresh each bank while the
-stream is far below it or after the stream has passed it. The design plan derives the stream rate
-under refresh (section Throughput).
+stream is far below it or after the stream has passed it. The oldest request in the window marks
+a stream that has not yet picked a column command, such as one that starts as an earlier one
+ends. The design plan derives the stream rate under refresh (section Throughput).
 
 Where floor(T_REFI / 16) − floor(T_REFI / 256) is below L, P cannot reach L, and a bank that
 keeps a request across its turn may never be activated again. This happens only when T_RC and
@@ -655,8 +657,12 @@ Each vault carries one data beat per ck_dram cycle (10.0 GB/s) on an open-row st
 reads or of 64-byte writes. The testbenches print ``FIGURE stream_gbps X``, where X is the
 lowest, over the vaults tested and over the read and the write stream, of 16 bytes times the data
 beats at a vault's TSV port in a window of 1,000 ck_dram cycles, divided by the window's time
-(1.6 us). The window starts once the stream has filled the vault's window. At the quadrant the
-streams run on vaults 0 and 2 at once and then on vaults 1 and 3. The ingress and egress buffers
+(1.6 us). The window starts once the stream has filled the vault's window. At the quadrant,
+where the vault's window is out of sight, the bench counts it as filled once the requests sent
+to the vault and not yet seen at its TSV port reach WINDOW_DEPTH for reads, or the vault's 32
+write-data lines for writes. At the quadrant the streams run on vaults 0 and 2 at once and then
+on vaults 1 and 3. Before the window has filled, a stream can lose beats once to a bank refreshed
+just before the stream's first request arrived (section Refresh). The ingress and egress buffers
 carry the full link rate in both directions, which a top testbench run shows.
 
 

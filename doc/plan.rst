@@ -813,9 +813,11 @@ A 64-byte stream spends 64 cycles in each bank and reaches the banks in rising o
   it.
 * A bank chosen after the stream has passed it is not needed again until the stream comes round.
 * A bank cannot be chosen while the stream's last column pick went to it or to one of the three
-  banks below it, while the window holds a request to it, or before its precharge is allowed.
-  The window holds at most WINDOW_DEPTH lines ahead of the column picks. For reads a bank is
-  therefore closed to a choice in each round of the stream for (max(WINDOW_DEPTH, 48) + 16) × 4
+  banks below it, while the oldest request in the window is to one of them, while the window
+  holds a request to it, or before its precharge is allowed. The oldest request of a running
+  stream is its next one, which reaches a bank one line (four cycles) before the column picks
+  do. The window holds at most WINDOW_DEPTH lines ahead of the column picks. For reads a bank is
+  therefore closed to a choice in each round of the stream for (max(WINDOW_DEPTH, 49) + 16) × 4
   cycles, and two more until the request has left the window and T_RTP has passed, 290 at a
   depth of 56. Writes hold at most 32 lines, and T_WR keeps the bank closed about 15 cycles after
   its last write, about 270 cycles in all. Another bank's early refresh can hold a choice back by
@@ -823,11 +825,22 @@ A 64-byte stream spends 64 cycles in each bank and reaches the banks in rising o
 
 Each early span of 336 cycles therefore contains a cycle in which the bank can be chosen, so no
 bank falls due under the stream and refresh costs the stream no beat. The argument holds up to a
-depth of 57, and it takes a stream that is already running. A stream that starts just below
-banks whose choice an earlier stream held back meets them as they are chosen one after another,
-and loses beats: 9.59 GB/s for reads at T_REFI 768 in the partition, 9.90 GB/s for writes at the
-default T_REFI in the quadrant's workload run. That case is open. The bounds on the delay to refresh hold for a chosen bank only because a bank is
+depth of 57. The bounds on the delay to refresh hold for a chosen bank only because a bank is
 chosen when its precharge or refresh can issue at once, with T_RC over.
+
+A stream that starts has no column pick yet, and its first request is the oldest in the window,
+so from the cycle after that request arrives the banks up to three above it are closed to a
+choice. Without that term, banks that an earlier stream had held back were chosen one after
+another just above a stream that started as the earlier one ended, and the stream lost 41
+cycles of beats at T_REFI 768. A choice made before the stream's first request arrives cannot
+see it. A bank just above the stream's first bank that is refreshed then is open again about
+T_RFC + T_RCD later, while the stream reaches it 64 cycles after its start, so the stream can
+lose up to about 40 cycles of beats once, unless the window already holds the lines of the next
+bank to go on with. That happens before the stream has filled the window, where the stream
+figure starts (interface specification, section Throughput). In the quadrant's workload run
+the write streams, which fill a vault's window only after about 600 cycles at the link's rate,
+lose 10 beats so in the 1,000 cycles from their 64th beat (9.90 GB/s), where bank 1 was
+refreshed at its turn 22 cycles before the stream started in bank 0.
 
 Requests to one line follow each other at one every three ck_dram cycles at best, because the
 ready bits are registered and a dependency is released a cycle after its pick. A stream of

@@ -718,10 +718,11 @@ module vault_scheduler
   // A bank in its early span is chosen when no other refresh is owed, no request in the window
   // is to the bank and no address stream is close below it. A stream reaches the banks in rising
   // order and counts as close while the last column pick of the past 63 cycles went to the bank
-  // or to one of the three banks below it. A bank chosen then is open again before the stream
-  // gets there. The bank must also take its precharge or refresh at once, with tRC of its last
-  // activate over, because the delay bounds from a choice to the refresh assume it. The bank
-  // whose turn came first goes first.
+  // or to one of the three banks below it, or while the oldest request in the window is to one
+  // of them, which marks a stream that has not picked a column yet. A bank chosen then is open
+  // again before the stream gets there. The bank must also take its precharge or refresh at
+  // once, with tRC of its last activate over, because the delay bounds from a choice to the
+  // refresh assume it. The bank whose turn came first goes first.
   localparam int NEAR_BANKS = 4;
 
   logic [BANK_W-1:0] stream_bank;               // bank of the last column pick
@@ -729,6 +730,8 @@ module vault_scheduler
   logic [BANKS-1:0] bank_wanted;
   logic [BANKS-1:0] bank_wanted_q;
   logic [BANKS-1:0] stream_near_q;
+  logic oldest_valid;                           // the window holds a request
+  logic [BANK_W-1:0] oldest_bank;               // bank of its oldest request
   logic [BANKS-1:0] chain_now_q;                // precharge or refresh allowed, tRC passed
   logic [BANKS-1:0] early_ready;
   logic [2*BANKS-1:0] early_order;
@@ -736,11 +739,14 @@ module vault_scheduler
 
   always_comb begin
     bank_wanted = '0;
+    oldest_bank = '0;
     for (int e = 0; e < D; e++) begin
       if (entry_pending[e]) begin
         bank_wanted[bank[e]] = 1'b1;
       end
+      oldest_bank = oldest_bank | ({BANK_W{oldest_next[e]}} & bank[e]);
     end
+    oldest_valid = entry_pending != '0;
   end
 
   always_ff @(posedge clk) begin
@@ -760,7 +766,8 @@ module vault_scheduler
       bank_wanted_q <= bank_wanted;
       chain_now_q <= (bank_open & bank_pre_ok & bank_rc_ok) | (~bank_open & bank_act_ok);
       for (int b = 0; b < BANKS; b++) begin
-        stream_near_q[b] <= (stream_hold != '0) && ((BANK_W'(b) - stream_bank) < BANK_W'(NEAR_BANKS));
+        stream_near_q[b] <= ((stream_hold != '0) && ((BANK_W'(b) - stream_bank) < BANK_W'(NEAR_BANKS))) ||
+                            (oldest_valid && ((BANK_W'(b) - oldest_bank) < BANK_W'(NEAR_BANKS)));
       end
     end
   end

@@ -435,6 +435,7 @@ module kvc_quadrant_tb;
   bit restart = 1;
   int ready_low_run = 0;
   longint flits_sent = 0;
+  longint requests_sent [4] = '{default: 0};  // requests whose last FLIT went out, per vault
   longint flits_received = 0;
   int gap_percent = 0;
   bit send_enable = 1;
@@ -511,6 +512,7 @@ module kvc_quadrant_tb;
       flits_of_head_sent++;
       if (flit_last[0]) begin
         model.submit(started[flit_serial[0]], link_cycle);
+        requests_sent[started[flit_serial[0]].addr[7:6]]++;
         submit_at[flit_serial[0]] = link_cycle;
         started.delete(flit_serial[0]);
         flits_of_head_sent = 0;
@@ -1050,27 +1052,67 @@ module kvc_quadrant_tb;
   endtask
 
   // TESTS
+  // The window starts once the stream has filled each vault's window (interface specification,
+  // section Throughput): the bench counts a vault's window as filled once the requests sent to it
+  // and not yet seen at its TSV port reach the window's depth for reads, or the vault's write-data
+  // lines for writes. Requests still in the quadrant's buffers count too, so the window may start
+  // a little before the vault's is full, never after. The lowest figure from the stream's 64th
+  // beat on, which takes in the stream's start, is printed as well.
+  localparam int VAULT_WINDOW = 56;       // WINDOW_DEPTH of the partition
+  localparam int VAULT_WRITE_LINES = 32;  // write-data lines of the partition
+
   task automatic measure_streams(input int vault_a, input int vault_b, input bit writes, output real gbps);
-    longint start_a;
-    longint start_b;
-    real rate_a;
-    real rate_b;
-    start_a = writes ? write_beats(vault_a) : read_beats(vault_a);
-    start_b = writes ? write_beats(vault_b) : read_beats(vault_b);
-    while ((writes ? write_beats(vault_a) : read_beats(vault_a)) < start_a + 64 ||
-           (writes ? write_beats(vault_b) : read_beats(vault_b)) < start_b + 64) begin
-      @(posedge tsv0_ck);
+    int vaults [2];
+    longint base_sent [2];
+    longint base_beats [2];
+    longint beats [2];
+    longint early_start [2];
+    longint early_count [2];
+    longint start [2];
+    longint count [2];
+    longint early_cycles;
+    longint cycles;
+    real rate [2];
+    real early [2];
+    vaults = '{vault_a, vault_b};
+    for (int k = 0; k < 2; k++) begin
+      base_sent[k] = requests_sent[vaults[k]];
+      base_beats[k] = writes ? write_beats(vaults[k]) : read_beats(vaults[k]);
     end
-    start_a = writes ? write_beats(vault_a) : read_beats(vault_a);
-    start_b = writes ? write_beats(vault_b) : read_beats(vault_b);
-    repeat (FIGURE_WINDOW) @(posedge tsv0_ck);
-    rate_a = real'((writes ? write_beats(vault_a) : read_beats(vault_a)) - start_a) * 16.0 /
-             (real'(FIGURE_WINDOW) * 2.0 * period_ns);
-    rate_b = real'((writes ? write_beats(vault_b) : read_beats(vault_b)) - start_b) * 16.0 /
-             (real'(FIGURE_WINDOW) * 2.0 * period_ns);
-    $display("vault %0d %0.2f GB/s, vault %0d %0.2f GB/s, %s", vault_a, rate_a, vault_b, rate_b,
-             writes ? "writes" : "reads");
-    gbps = rate_a < rate_b ? rate_a : rate_b;
+    early_cycles = -1;
+    cycles = -1;
+    while (early_cycles < FIGURE_WINDOW || cycles < FIGURE_WINDOW) begin
+      @(posedge tsv0_ck);
+      for (int k = 0; k < 2; k++) begin
+        beats[k] = (writes ? write_beats(vaults[k]) : read_beats(vaults[k])) - base_beats[k];
+      end
+      if (early_cycles >= 0) begin
+        early_cycles++;
+        if (early_cycles == FIGURE_WINDOW) begin
+          early_count = '{beats[0] - early_start[0], beats[1] - early_start[1]};
+        end
+      end else if (beats[0] >= 64 && beats[1] >= 64) begin
+        early_start = beats;
+        early_cycles = 0;
+      end
+      if (cycles >= 0) begin
+        cycles++;
+        if (cycles == FIGURE_WINDOW) begin
+          count = '{beats[0] - start[0], beats[1] - start[1]};
+        end
+      end else if (requests_sent[vaults[0]] - base_sent[0] - beats[0] / 4 >= (writes ? VAULT_WRITE_LINES : VAULT_WINDOW) &&
+                   requests_sent[vaults[1]] - base_sent[1] - beats[1] / 4 >= (writes ? VAULT_WRITE_LINES : VAULT_WINDOW)) begin
+        start = beats;
+        cycles = 0;
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      rate[k] = real'(count[k]) * 16.0 / (real'(FIGURE_WINDOW) * 2.0 * period_ns);
+      early[k] = real'(early_count[k]) * 16.0 / (real'(FIGURE_WINDOW) * 2.0 * period_ns);
+    end
+    $display("vault %0d %0.2f GB/s, vault %0d %0.2f GB/s, %s; from the 64th beat on %0.2f and %0.2f", vault_a, rate[0],
+             vault_b, rate[1], writes ? "writes" : "reads", early[0], early[1]);
+    gbps = rate[0] < rate[1] ? rate[0] : rate[1];
   endtask
 
   // Each pair of vaults reads back the lines that its write streams have just written, so the

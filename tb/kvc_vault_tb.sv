@@ -1616,16 +1616,40 @@ module kvc_vault_tb;
     return lowest;
   endfunction
 
-  // A bank is chosen for an early refresh only while no request in the window is to it. A request
-  // taken while the vault held no more than a window of requests has an entry a few cycles later,
-  // and keeps it at least until its column command.
+  // A bank is chosen for an early refresh only while no request in the window is to it, and while
+  // the oldest request in the window is neither to it nor to one of the three banks below it. A
+  // request taken while the vault held no more than a window of requests has an entry a few cycles
+  // later, and keeps it at least until its column command. The stream's requests go in order, so
+  // the oldest in the window is the first whose column command has not come, once it has an entry.
   function automatic void check_early_choices(input int serials [$], input logic [ADDR_W-1:0] addresses [$],
                                               input string what);
     longint column_at [logic [25:0]];
     logic [25:0] key;
     int serial;
+    int oldest;
     foreach (dram.column_cycle[i]) begin
       column_at[{dram.column_row[i], 4'(dram.column_bank[i]), 4'(dram.column_line[i])}] = dram.column_cycle[i];
+    end
+    foreach (dram.early_cycle[e]) begin
+      oldest = -1;
+      foreach (serials[i]) begin
+        key = {addresses[i][33:16], addresses[i][15:12], addresses[i][11:8]};
+        if (!column_at.exists(key) || column_at[key] + 2 > dram.early_chosen_from[e]) begin
+          oldest = i;
+          break;
+        end
+      end
+      if (oldest >= 0) begin
+        serial = serials[oldest];
+        key = {addresses[oldest][33:16], addresses[oldest][15:12], addresses[oldest][11:8]};
+        if (4'(dram.early_bank[e] - addresses[oldest][15:12]) < 4'd4 && accept_dram.exists(serial) &&
+            accept_crowd[serial] <= MAX_WINDOW && accept_dram[serial] + 8 <= dram.early_chosen_from[e] &&
+            column_at.exists(key) && column_at[key] > dram.early_cycle[e] + 1) begin
+          fail($sformatf("%s: bank %0d chosen for an early refresh between DRAM cycles %0d and %0d, while the oldest request in the window, to bank %0d row %0d line %0d, was there from cycle %0d until its column command in cycle %0d",
+                         what, dram.early_bank[e], dram.early_chosen_from[e], dram.early_cycle[e], addresses[oldest][15:12],
+                         addresses[oldest][33:16], addresses[oldest][11:8], accept_dram[serial] + 8, column_at[key]));
+        end
+      end
     end
     foreach (dram.early_cycle[e]) begin
       foreach (serials[i]) begin
@@ -1768,8 +1792,10 @@ module kvc_vault_tb;
   endtask
 
   // At T_REFI 2437, a hot DRAM's interval, and at 768, the least that the reset values allow, the
-  // stream meets an early span at almost every turn, so fewer offsets serve.
-  task automatic stream_refresh_sweeps(input bit least);
+  // stream meets an early span at almost every turn, so fewer offsets serve. Each round's stream
+  // starts soon after the one before it has ended, just below banks that the earlier stream held
+  // back from their early choice at some offsets.
+  task automatic test_stream_refresh();
     int worst;
     int round;
     worst = FIGURE_WINDOW;
@@ -1777,24 +1803,11 @@ module kvc_vault_tb;
     dram.choice_columns = 1;
     stream_sweep(DEF_T_REFI, 3, round, worst);
     stream_sweep(2437, 9, round, worst);
-    if (least) begin
-      stream_sweep(768, 9, round, worst);
-    end
+    stream_sweep(768, 9, round, worst);
     dram.choice_columns = 0;
     $display("streams under refresh: %0d rounds, lowest window %0.2f GB/s", round, window_gbps(worst));
     quiesce();
     restore_timing();
-  endtask
-
-  task automatic test_stream_refresh();
-    stream_refresh_sweeps(0);
-  endtask
-
-  // The same rounds and T_REFI 768 after them. Read streams that start just below banks being
-  // chosen lose beats there, a known miss of the design. The run stays out of the sign-off's bench
-  // list, where every run must pass for the mutant check, and runs on its own.
-  task automatic test_stream_refresh_least();
-    stream_refresh_sweeps(1);
   endtask
 
   // REFRESH DEADLINE WITH A LONG T_RC
@@ -2442,7 +2455,6 @@ module kvc_vault_tb;
       "intake": test_intake();
       "faw": test_faw();
       "stream_refresh": test_stream_refresh();
-      "stream_refresh_least": test_stream_refresh_least();
       "refresh_deadline": test_refresh_deadline();
       default: fail($sformatf("unknown test %s", name));
     endcase
