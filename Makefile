@@ -35,12 +35,12 @@ kvc_vault_synth_inputs := $(call design_files,kvc_vault) tools/synth.tcl tools/t
   constraints/kvc_vault_func.sdc
 kvc_vault_floorplan_inputs := flow/kvc_vault/config.mk flow/kvc_vault/macros.tcl \
   flow/kvc_vault/pdn.tcl flow/common/scan_swap.tcl flow/common/tapcell.tcl flow/common/export.tcl
-kvc_vault_place_inputs := flow/kvc_vault/pins.tcl flow/common/scan_stitch.tcl \
+kvc_vault_place_inputs := flow/kvc_vault/pins.tcl flow/common/scan_stitch.tcl flow/common/stitch_at_pins.tcl \
   flow/common/post_place.tcl flow/common/port_registers.tcl flow/common/report_place.tcl \
   tools/layout_settings.tcl
 kvc_vault_cts_inputs := flow/kvc_vault/cts.mk flow/kvc_vault/clock_tree.tcl \
   flow/kvc_vault/clock_finish.tcl $(CTS_COMMON)
-kvc_vault_route_inputs :=
+kvc_vault_route_inputs := flow/common/route_repair.tcl
 kvc_vault_final_inputs := $(FINAL_COMMON)
 kvc_vault_eco_inputs := flow/kvc_vault/eco.mk flow/kvc_vault/eco_input_hold.tcl constraints/kvc_vault_shift.sdc \
   $(ECO_COMMON) $(FINAL_COMMON)

@@ -35,10 +35,10 @@ source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival ck_scan]
 set_input_delay {*}$scan_clock -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$scan_clock -min 0 [all_inputs -no_clocks]
-# The bus input registers stand next to their pins and their functional setup leaves no room for
-# the padding that shift hold would put before them. The top takes the first 20 ps of hold there
-# in shift, as it does in functional operation.
-set_input_delay {*}$scan_clock -min 20 [get_ports {req_valid req_data* req_last rsp_ready reg_valid reg_write reg_addr* reg_wdata*}]
+# The bus input registers and the reset's first register stand next to their pins, and their
+# functional setup leaves no room for the padding that shift hold would put before them. The top
+# takes the first 20 ps of hold there in shift, as it does in functional operation.
+set_input_delay {*}$scan_clock -min 20 [get_ports {req_valid req_data* req_last rsp_ready reg_valid reg_write reg_addr* reg_wdata* rst_core_n}]
 set data_outputs [get_ports {req_ready rsp_valid rsp_data* rsp_last reg_ack reg_rdata* tsv_row_* tsv_col_* tsv_wdata* scan_out*}]
 set_output_delay {*}$scan_clock -max 4000 $data_outputs
 set_output_delay {*}$scan_clock -min 0 $data_outputs

@@ -73,6 +73,7 @@ if {[info exists ::env(ECO_PORT_BUFFERS_AT_PINS)] && $::env(ECO_PORT_BUFFERS_AT_
     }
   }
   set buffers_moved 0
+  set moved_buffers {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
@@ -110,6 +111,7 @@ if {[info exists ::env(ECO_PORT_BUFFERS_AT_PINS)] && $::env(ECO_PORT_BUFFERS_AT_
       }
     }
     incr buffers_moved
+    lappend moved_buffers $buffer
   }
   utl::info FLW 56 "$buffers_moved port buffers moved to their pins"
 
@@ -119,6 +121,26 @@ if {[info exists ::env(ECO_PORT_BUFFERS_AT_PINS)] && $::env(ECO_PORT_BUFFERS_AT_
   # before the new cells are routed.
   estimate_parasitics -placement
   repair_design
+
+  # Where ECO_PORT_WIRE_DRIVER names a buffer, the buffer that drives a moved buffer's wire after
+  # this repair takes that cell. The repairs below read the net's old parasitics, which leave out
+  # the wire to the pin.
+  if {[info exists ::env(ECO_PORT_WIRE_DRIVER)] && $::env(ECO_PORT_WIRE_DRIVER) ne ""} {
+    set wire_master [[ord::get_db] findMaster $::env(ECO_PORT_WIRE_DRIVER)]
+    if {$wire_master eq "NULL"} { error "ECO_PORT_WIRE_DRIVER $::env(ECO_PORT_WIRE_DRIVER) is no cell" }
+    set wire_drivers 0
+    foreach buffer $moved_buffers {
+      set buffer_input [lindex [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+      set wire_driver [[$buffer_input getNet] getFirstOutput]
+      if {$wire_driver eq "NULL"} continue
+      set cell [$wire_driver getInst]
+      if {[string match BUF* [[$cell getMaster] getName]] && ![$cell isDoNotTouch]} {
+        $cell swapMaster $wire_master
+        incr wire_drivers
+      }
+    }
+    utl::info FLW 59 "$wire_drivers wire drivers of moved port buffers made $::env(ECO_PORT_WIRE_DRIVER)"
+  }
 
   foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $::env(RESULTS_DIR)/eco.spef

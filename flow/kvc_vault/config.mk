@@ -51,13 +51,16 @@ export IO_PLACER_V           = M5
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL          = $(LEVEL_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/common/stitch_at_pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/common/post_place.tcl
 export PLACE_DENSITY                 = 0.70
 export SCAN_CHAINS                   = 4
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+
+# LAST ROUTING VIOLATIONS
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/route_repair.tcl
 
 # LATER STAGES
 # The clock tree's and the ECO's settings stand in files of their own, keyed with their stages.

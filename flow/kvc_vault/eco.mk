@@ -5,6 +5,12 @@
 export ECO_HOLD_KEPT = 3
 export ECO_SETUP_AIM = 8
 
+# The buffer that drives a moved port buffer's wire is made a BUFx6f of the fastest threshold.
+# The ECO's session keeps that net's old parasitics once the port buffer has moved to its pin, so
+# the scan-out path that it had repaired to 8 ps came out at -4.1 ps at SS once routed, with a
+# BUFx2 driving 17.8 fF; a BUFx6f_SL there gave +19.5 ps.
+export ECO_PORT_WIRE_DRIVER = BUFx6f_ASAP7_75t_SL
+
 # Output port buffers farther than 20 um from their pins are moved to them.
 export ECO_PORT_BUFFERS_AT_PINS = 1
 
