@@ -46,7 +46,8 @@ equivalence-bad-kvc_vault: $(kvc_vault_netlist)
 # The partition's first case changes a bit of a precharge wait that only a programmed tRAS, tRTP
 # or tWR far above reset reaches, and the checker ends with no answer on it, so that target fails
 # and stays out of CI. These two cases change the bypass mux ahead of the cut (eq_changed_gate_cut)
-# and a gate ahead of tsv_row_act (eq_changed_gate_row_act).
+# and the gate ahead of tsv_row_act's register (eq_changed_gate_row_act). They name the gate by
+# its instance, so that a netlist without it fails the target rather than change another gate.
 equivalence-bad-cut-kvc_vault: $(kvc_vault_netlist)
 	$(call eqcheck,kvc_vault,$(kvc_vault_netlist),$(EQCHECK_BUILD)/changed_gate_cut,tests/cases/eq_changed_gate_cut.json)
 
