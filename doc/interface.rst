@@ -611,6 +611,8 @@ because a core reset postpones refresh (section Start-up).
 
 In an idle vault each bank is chosen as soon as its early span begins, so banks are refreshed P
 apart in the order 0 to 15, M − W cycles after their turns (at the turn itself at the defaults).
+A bank activated less than T_RC before its early span begins is chosen once T_RC has passed
+since that activate.
 
 Consecutive addresses fill the lines of one row and then go on to the next bank, so an address
 stream reaches the banks in rising order. A bank that is refreshed just before a stream reaches

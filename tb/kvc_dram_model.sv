@@ -558,9 +558,11 @@ module kvc_dram_model (
       end
     end
 
-    // In an idle vault a bank is chosen as its early span begins.
+    // In an idle vault a bank is chosen as its early span begins, where its last activate lies at
+    // least T_RC before that: the choice waits for T_RC since the activate.
     span_start = earliest_due(turn) - sched_w;
-    if (idle_since + 64 <= span_start && earlier_turns_refreshed(turn, span_start)) begin
+    if (idle_since + 64 <= span_start && earlier_turns_refreshed(turn, span_start) &&
+        (last_act[bank] == NEVER || last_act[bank] + t_rc <= span_start)) begin
       if (!narrow(cycle - longint'(turn) * sched_p - (sched_m - sched_w) - sched_r, base_hi,
                   $sformatf("bank %0d of an idle vault refreshed at least %0d cycles after its early span began, more than R = %0d",
                             bank, cycle - (latest_due(turn) - sched_w), sched_r))) begin
