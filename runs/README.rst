@@ -41,6 +41,12 @@ release 1.0 flat timing    all    own check    +42.1      0            +7.0 (17)
 release 1.1 sign-off       vault  sign-off     +9.7       0            +8.8        n/a      0      11,391
 release 1.1 sign-off (23)  top    sign-off     +36.7      0            +3.2        n/a      0      10,708
 release 1.1 flat timing    all    own check    +27.8      0            +6.8 (22)   n/a      n/a    n/a
+1.1, oldest-request RTL    vault  routed       n/a (24)   n/a          n/a         2,973    3      n/a
+1.1, stitched at the pins  vault  routed, ECO  -4.1       -4.1         -8.6 (22)   868      0      11,375
+1.1, wire driver, reset    vault  routed, ECO  +7.5       0            +6.4 (22)   868      0      11,376
+release 1.1 second (25)    vault  sign-off     +7.7       0            +6.7        n/a      0      11,376
+release 1.1 second (25)    top    sign-off     +57.5      0            +4.4 (22)   n/a      0      10,747
+release 1.1 second flat    all    own check    +43.0      0            +9.2        n/a      n/a    n/a
 =========================  =====  ===========  =========  ===========  ==========  =======  =====  ========
 
 (1) all on paths through the partitions' ``tsv_*`` pins, which the partition's timing view times
@@ -67,7 +73,9 @@ survivors; the build's files equal a clean CI build of ``a8b6c1a``. (20) commit 
 with an empty build folder, ``make signoff`` whole; the final files equal those of (19). (21)
 ideal clocks at placement; the global route failed. (22) shift mode at FF. (23) SIGNOFF FAIL on
 the levels check and the stream goal (9.90 GB/s), 28 checks passed; levels passed after a second
-whole run of the partition, and the stream goal is listed.
+whole run of the partition, and the stream goal is listed. (24) the final report stopped on the
+router's shorts (no parasitics kept); 22.6% of the die above 100% at global route. (25) both
+levels in one ``make signoff`` on the build of ``4ff030b``; SIGNOFF PASS at both.
 
 Timing in the routed rows is the flow's own report on extracted parasitics with propagated
 clocks, and in the sign-off rows the sign-off command's.
@@ -106,12 +114,15 @@ Records:
 * stream_rates.rst: 16-, 32- and 64-byte open-row streams at the quadrant, one vault at a time,
   and what bounds each.
 * layout_release_1_1.rst: release 1.1 laid out again from its RTL; the header macro's move, the
-  output registers at their pins, the split of hold at the bus ports, the partition's shift repair.
+  output registers at their pins, the split of hold at the bus ports, the partition's shift repair;
+  the second run from the oldest-request RTL (stitching at the pins, routing repair).
 * signoff_release_1_1.rst: the sign-off of both release 1.1 levels, own checks and simulations.
+* signoff_release_1_1_second.rst: the sign-off of the second release 1.1 layouts (SIGNOFF PASS at
+  both levels), own checks, simulations and equivalence.
 
 Pictures: kvc_quadrant_routed_release_1_1.png and kvc_vault_routed_release_1_1.png are the routed
-levels of the build judged in signoff_release_1_1.rst (``make pictures`` with 0.9 and 0.45 um a
-pixel). kvc_quadrant_routed.png is the routed top of the build signed off in signoff_fifth.rst,
+levels of the build judged in signoff_release_1_1_second.rst (``make pictures`` with 0.9 and
+0.45 um a pixel, scaled to 507 and 244 pixels wide with 64 colours by ImageMagick's convert). kvc_quadrant_routed.png is the routed top of the build signed off in signoff_fifth.rst,
 drawn with M4 and the layers above it hidden (``make pictures``). kvc_vault_routed.png is the
 routed partition of the build judged in signoff_third.rst (commit ``852456e``), whose final files
 are those of the signed-off build. kvc_vault_placed.png and

@@ -102,6 +102,68 @@ also 20 ps in shift, ECO as committed   +6.0          +9.2          +10.7       
 The last row is the build of commit ``b21d127`` (flow's report after the ECO): 79,572 cells, 72.3%
 of the core, 0 router violations, 0 antenna nets.
 
+Second run: the refresh that sees a starting stream
+---------------------------------------------------
+
+The early choice of refresh now also reads the bank of the oldest request in the window
+(commit ``91ab5a5``). The partition was laid out again from that RTL; the top follows because the
+partition's views changed. Runs of the partition with the flow's own reports:
+
+=================================================  ================  =====================  ==========
+Run (oldest-request RTL)                           Overflow (GRT)    Die above 100%         Router
+=================================================  ================  =====================  ==========
+release 1.1 RTL, for comparison                    805               18.4%                  0
+new RTL, as committed before                       2,973             22.6%, 120% at the     3 shorts
+                                                                     south bus pins
+new RTL, chains stitched at the pins               868               16.0%                  3, then 0
+=================================================  ================  =====================  ==========
+
+The three shorts sat at x 45.7 um, under the M5 strap pair among the ``reg_*`` pins, on nets of
+``reg_rdata``, ``req_data`` and the scan chain:
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:_008915_ net:req_data[103]
+       bbox = (45.6430, 2.3760) - (46.0670, 2.3940) on Layer M2
+   Violations left: 2 Short on M4, 1 Short on M2.
+     2 at ( 45.74 3.07 ) - ( 45.89 3.96 ): more nets than tracks
+
+A second and a third call of the router left one short each (five minutes a call), and taking
+out the six nets and routing them again did not converge either. The cause was the stitching:
+chains were stitched after the first global placement and before the port registers move to
+their pins, so a chain ran from pin to pin along the south edge (``u_intake.req_data_q[0]`` at
+40.7 um to ``req_data_q[7]`` at 66.3 um, with more of its loads at 25 um), beside the bus wiring.
+The chains are now stitched before the second global placement, once the pins are placed and the
+port registers have moved to them (``flow/common/stitch_at_pins.tcl``). Detailed routing then took
+20 s and left three violations at a register-file pin (``wdata_in[59]`` of ``g_wbuf[1]``, hemmed
+by the macro's supply on M4); ``flow/common/route_repair.tcl`` takes out the wires of the nets in
+the router's report and calls it again, and one round left none.
+
+The ECO then left two misses:
+
+* ``scan_out[1]`` in functional mode, -4.1 ps at SS: the ECO moves the scan-out buffer to its pin,
+  its session keeps that net's old parasitics, and the slew repair left a BUFx2 driving the
+  17.8 fF wire. A BUFx6f_SL there gave +19.5 ps; the partition's ECO now gives that cell to the
+  buffer that drives a moved port buffer's wire (``ECO_PORT_WIRE_DRIVER``). A larger margin for
+  the ECO's setup repair (16 and 24 ps) was tried and did nothing, since the repair stops at the
+  bus inputs' 7.3 ps.
+* Shift hold -8.6 ps at FF from ``rst_core_n`` to ``u_clock.reset_pipe[0]``: padding would have
+  taken the path's functional setup (35 ps, two hold buffers already) below zero. ``rst_core_n``
+  now has the 20 ps minimum in shift that it has in functional operation, as the bus inputs do;
+  the top's register drives it.
+
+=========================================  ============  ============  ============  ==============
+Run (oldest-request RTL)                   Setup SS      ck_dram SS    Hold FF       Shift hold FF
+=========================================  ============  ============  ============  ==============
+stitched at the pins, ECO as before        -4.1 (1)      +15.5         +9.8          -8.6 (1)
+wire driver and reset in shift             +7.5          +15.5         +9.8          +6.4
+=========================================  ============  ============  ============  ==============
+
+The last row is the build of commit ``94b1772`` (flow's report after the ECO): 77,500 cells, 72.2%
+of the core, 0 router violations, 0 antenna nets. At floorplan the synthesized netlist (63,566
+cells) fills 64.9% of the core.
+
 Not done
 --------
 

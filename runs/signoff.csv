@@ -1,29 +1,29 @@
 name,figure,value
-kvc_quadrant,bench_stream_gbps,9.9
-kvc_quadrant,cell_area_um2,10707.6
+kvc_quadrant,bench_stream_gbps,10
+kvc_quadrant,cell_area_um2,10747.1
 kvc_quadrant,core_area_um2,121072
 kvc_quadrant,die_area_um2,122602
-kvc_quadrant,excepted_endpoints,13778
+kvc_quadrant,excepted_endpoints,13796
 kvc_quadrant,exceptions,17
-kvc_quadrant,hold_slack_ns,0.003231
+kvc_quadrant,hold_slack_ns,0.004369
 kvc_quadrant,max_delays_ns,2.4
 kvc_quadrant,multicycles,3
 kvc_quadrant,period_ns,0.8
-kvc_quadrant,power_mw,84.4627
-kvc_quadrant,setup_slack_ns,0.036717
-kvc_quadrant,synth_cells,43881
-kvc_quadrant,timed_endpoints,116068
-kvc_quadrant,wire_length_um,732570
+kvc_quadrant,power_mw,302.267
+kvc_quadrant,setup_slack_ns,0.057506
+kvc_quadrant,synth_cells,43851
+kvc_quadrant,timed_endpoints,115984
+kvc_quadrant,wire_length_um,726168
 kvc_vault,bench_stream_gbps,10
-kvc_vault,cell_area_um2,11390.8
+kvc_vault,cell_area_um2,11375.6
 kvc_vault,core_area_um2,17641.4
 kvc_vault,die_area_um2,18245.6
 kvc_vault,excepted_endpoints,0
 kvc_vault,exceptions,2
-kvc_vault,hold_slack_ns,0.00878
+kvc_vault,hold_slack_ns,0.006735
 kvc_vault,period_ns,0.8
-kvc_vault,power_mw,53.935
-kvc_vault,setup_slack_ns,0.009689
-kvc_vault,synth_cells,62347
-kvc_vault,timed_endpoints,80324
-kvc_vault,wire_length_um,657307
+kvc_vault,power_mw,54.5059
+kvc_vault,setup_slack_ns,0.00773
+kvc_vault,synth_cells,63561
+kvc_vault,timed_endpoints,80804
+kvc_vault,wire_length_um,653107
