@@ -12,8 +12,11 @@ rebuilt the same final files from a clean clone and signed them off again (run r
 Port behaviour and registers are specified in the interface specification. Clocks, resets,
 budgets and the floorplan are derived in the design plan.
 
-These notes describe the hand-off of release 1.0, which is signed off. Release 1.1 is laid out
-again from its RTL and is not signed off yet, so it has no hand-off. For integration it changes:
+These notes describe the hand-off of release 1.0, and their figures are release 1.0's. Release
+1.1 is laid out again from its RTL and signed off at both levels (run record Release 1.1, second
+layout: sign-off), and ``make handoff`` writes its views in the same form (run record Release
+1.1: hand-off views); its figures are in the README's targets table, not yet here. For
+integration it changes:
 
 * vault register 0x12, T_FAW (four-activate window, reset 20 cycles), and the write order of the
   timing registers in the quiet time (interface specification, Other order);
@@ -25,8 +28,11 @@ again from its RTL and is not signed off yet, so it has no hand-off. For integra
   with no hold check, as every ck_link to ck_core path already was;
 * the budgets between the top and the partition: the top holds a bus input of a partition for
   20 ps after the mean arrival, and in shift the first 20 ps of hold at the partition's bus
-  inputs and outputs are the top's (design plan, Vault buses). The quadrant's own ports keep
-  their budgets.
+  inputs and outputs are the top's (design plan, Vault buses), and so are the first 20 ps of
+  hold at a partition's ``rst_core_n`` in shift, as in functional operation. The quadrant's own
+  ports keep their budgets;
+* the scan chains of the partition, which are stitched once its port registers stand at their
+  pins, so the flops and their order in each chain differ from release 1.0's.
 
 
 Outline

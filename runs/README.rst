@@ -119,6 +119,7 @@ Records:
 * signoff_release_1_1.rst: the sign-off of both release 1.1 levels, own checks and simulations.
 * signoff_release_1_1_second.rst: the sign-off of the second release 1.1 layouts (SIGNOFF PASS at
   both levels), own checks, simulations and equivalence.
+* handoff_release_1_1.rst: the hand-off views of the signed-off release 1.1 build.
 
 Pictures: kvc_quadrant_routed_release_1_1.png and kvc_vault_routed_release_1_1.png are the routed
 levels of the build judged in signoff_release_1_1_second.rst (``make pictures`` with 0.9 and

@@ -30,7 +30,7 @@ clock trees, flat timing, SLVT share, floorplan and IR sum by the own checks; sc
 four-state run on both final netlists; the hand-off views with the black-box views of the link
 PHY and the TSV array (`make handoff`).
 
-## Release 1.1 (signed off at both levels, hand-off not written)
+## Release 1.1 (signed off at both levels; integration notes not updated)
 
 Release 1.1 changes the RTL and lays both levels out again from it:
 
@@ -99,7 +99,8 @@ Open for release 1.1 (signoff/pending, with figures):
   with T_RC and T_RFC together close to T_REFI, requests to a bank may wait without bound while
   refresh stays within T_REFI (interface specification, Refresh; review row R43);
 * open-row streams of 16 and 32 bytes run below 10 GB/s (table below, runs/stream_rates.rst);
-* the hand-off of release 1.1 (`make handoff`, integration notes) is not written;
+* the integration notes still give release 1.0's figures; `make handoff` writes release 1.1's
+  views from the signed-off build (runs/handoff_release_1_1.rst);
 * CI took 36.7 minutes on a clean clone of `522b393` (three steps at a time, beside a sign-off
   run), against its aim of 30; not timed again for these layouts;
 * mutant survivors without a test: the partition's 26 (an order bit of the early choice) and the
