@@ -106,5 +106,10 @@ in CI (the bypass mux, the gate ahead of ``tsv_row_act``, now named by instance)
 copy of its first AND2 end NOT-EQUIVALENT, as they must. ``make check-routed`` passes at both
 levels.
 
-Not run: CI on a clean clone of these commits (it runs when this lands); the hand-off
-(``make handoff``).
+CI
+--
+
+``.ci/run`` on a clean clone of ``d181655`` with an empty build folder and an empty HOME passed
+in 1,510 s (25.2 minutes), three steps at a time (``CI_JOBS=3``) on an otherwise idle machine.
+Its final netlists and DEFs of both levels equal those of the judged build byte for byte.
+The hand-off views are in runs/handoff_release_1_1.rst.

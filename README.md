@@ -101,8 +101,6 @@ Open for release 1.1 (signoff/pending, with figures):
 * open-row streams of 16 and 32 bytes run below 10 GB/s (table below, runs/stream_rates.rst);
 * the integration notes still give release 1.0's figures; `make handoff` writes release 1.1's
   views from the signed-off build (runs/handoff_release_1_1.rst);
-* CI took 36.7 minutes on a clean clone of `522b393` (three steps at a time, beside a sign-off
-  run), against its aim of 30; not timed again for these layouts;
 * mutant survivors without a test: the partition's 26 (an order bit of the early choice) and the
   quadrant's 93 (a window entry's dependency); the partition's 102 is proved up to four scheduler
   rules, and the quadrant's 15 and 19 up to one stated fact each, which no bench can reach
@@ -144,7 +142,7 @@ signoff`).
 | Mutants caught | at least 85% (70% control) | vault 30 of 30, 18 of 20; quadrant 27 of 30, 20 of 20 | vault 29 of 30, 18 of 20; quadrant 27 of 30, 19 of 20 | release_1_0, signoff_release_1_1_second |
 | Router DRC | 0 | 0 at both levels | 0 at both levels | signoff_fifth, signoff_release_1_1_second |
 | Equivalence | each level's netlist proved equal to its RTL, in CI | both proved | both proved; one-gate copies fail, but each level's first copy ends with no answer (pending) | equivalence_kvc_vault, signoff_release_1_1_second |
-| CI time | about 30 minutes | 35.3 minutes on a clean clone of `12557a9` | 36.7 minutes on a clean clone of `522b393`, three steps at a time beside a sign-off run | ci_time, signoff_release_1_1 |
+| CI time | about 30 minutes | 35.3 minutes on a clean clone of `12557a9` | 25.2 minutes on a clean clone of `d181655`, three steps at a time on an idle machine; final files equal the judged build's | ci_time, signoff_release_1_1_second |
 | Sign-off | SIGNOFF PASS at both levels | PASS at both levels from a clean clone, `b581cb6` | PASS at both levels in one `make signoff` on the build of `4ff030b` | release_1_0, signoff_release_1_1_second |
 
 ## Building and testing
