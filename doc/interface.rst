@@ -241,7 +241,8 @@ outstanding at the partner.
 * When both readies are high again, each receiver advertises its free space anew, one credit for
   each free place (1,024 places at the quadrant), and the partner may reuse every tag.
   The quadrant returns its first credit in the ninth consecutive ck_link cycle in which both
-  readies are high.
+  readies are high, or in the tenth where ``link_tx_ready`` rises after ``link_rx_ready`` or in
+  the same cycle.
 * Each end keeps its ready low for at least 4 ck_link cycles, so that FLITs and credits already
   on their way when it fell have arrived before the restart ends. ``link_rx_ready`` falls within
   4 ck_link cycles of ``link_tx_ready`` falling. Both ends see a ready change in the same ck_link
@@ -406,7 +407,7 @@ Word     Name              Access  Reset       Contents
 0x0f     AGE_LIMIT         RW      64          8 bits, starvation bound
 0x10     ECC_CORRECTED     RO/W    0           codewords corrected, a write clears
 0x11     ECC_UNCORRECTED   RO/W    0           codewords uncorrectable, a write clears
-0x12     T_FAW             RW      20          8 bits, four-activate window (release 1.1)
+0x12     T_FAW             RW      20          8 bits, four-activate window
 =======  ================  ======  ==========  ==================================================
 
 The ECC counters are 32 bits and stop at 0xffffffff. They count codewords of DRAM reads, so a
@@ -493,10 +494,6 @@ c therefore needs the fourth activate before it in cycle c − T_FAW or earlier.
 precharge do not count. The rule holds together with T_RRD, so a T_FAW of at most 4 × T_RRD
 never delays an activate. At the reset values (T_FAW 20, T_RRD 4) activates to different banks
 can issue in cycles 0, 4, 8 and 12, and the next one in cycle 20.
-
-Release 1.0 has neither this rule nor register 0x12. It issues activates to different banks in
-cycles 0, 4, 8, 12 and 16 at the reset values, which breaks a window of 20 cycles (32 ns). The
-DRAM model checks the rule from release 1.1 on.
 
 Data beats and SEC-DED
 ~~~~~~~~~~~~~~~~~~~~~~
