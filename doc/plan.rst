@@ -218,9 +218,12 @@ Sizing parameter
 ~~~~~~~~~~~~~~~~
 
 ``WINDOW_DEPTH`` of ``kvc_vault`` moves the partition's size the most. It was planned at 48
-entries, 16 to 56 are accepted, and we set it to the value in that range that brings the
-partition nearest 70,000 cells. At 48 the synthesis gave 51,852 cells and at 56 it gives 59,415,
-so ``WINDOW_DEPTH`` is 56. Only the window and the scheduler grow with the depth.
+entries, and 16 to 56 are accepted. After the first synthesis we set it to 56, the value that
+brought the partition nearest 70,000 cells (51,852 cells at 48 and 59,415 at 56), and froze the
+outline for it (section Floorplan). The refresh logic added since grew the partition by about
+3,800 cells at that depth, which would start it at 66.1% of the fixed core. The depth is
+therefore 52, the largest that starts the partition at 63% (63.4%; 53 gives 64.2% and 51 62.6%).
+Only the window and the scheduler grow with the depth.
 
 The window depth does not limit the stream rate. An entry of a 64-byte read lives about 60
 ck_dram cycles from insert to release (lookahead for the next activate, read latency, four beats,
@@ -487,8 +490,10 @@ At ``WINDOW_DEPTH`` 56 the synthesized vault took 10,916 um2 at floorplan, with 
 taps and the five macros (1,358 um2), and we made it 100 x 180 um. The frozen RTL fills 63.9% of
 that core (97.84 x 177.84 um). To start at 63% the core is scaled at the same shape by the root
 of 63.9 / 63, to 98.55 x 179.01 um, rounded to the placement grid (1,825 sites of 0.054 um by 663
-rows of 0.27 um). With the 1.08 um margin the vault is 100.71 x 181.17 um, and the frozen RTL
-fills 62.9% of its core at floorplan.
+rows of 0.27 um). With the 1.08 um margin the vault is 100.71 x 181.17 um (18,246 um2, within
+the die-area goal of 18,250 um2), and the RTL at that freeze filled 62.9% of its core at
+floorplan. The outline stays fixed since, and the present RTL at ``WINDOW_DEPTH`` 52 fills 63.4%
+of it (section Sizing parameter).
 
 Inside the vault, intake and response are placed at the south, window, scheduler and bank state
 in the centre, and the ECC and TSV registers along the north edge. The two write-data macros

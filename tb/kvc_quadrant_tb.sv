@@ -1058,7 +1058,7 @@ module kvc_quadrant_tb;
   // lines for writes. Requests still in the quadrant's buffers count too, so the window may start
   // a little before the vault's is full, never after. The lowest figure from the stream's 64th
   // beat on, which takes in the stream's start, is printed as well.
-  localparam int VAULT_WINDOW = 56;       // WINDOW_DEPTH of the partition
+  localparam int VAULT_WINDOW = 52;       // request window entries of a vault
   localparam int VAULT_WRITE_LINES = 32;  // write-data lines of the partition
 
   task automatic measure_streams(input int vault_a, input int vault_b, input bit writes, output real gbps);
@@ -1786,7 +1786,7 @@ module kvc_quadrant_tb;
       cfg_write_word({3'(4 + vault), REG_T_RTW}, 32'd255);
     end
     cfg_sync();
-    for (int chain = 49; chain < 52; chain++) begin
+    for (int chain = VAULT_WINDOW - 7; chain <= VAULT_WINDOW - 5; chain++) begin
       full_window_round(chain, 80 + chain);
       drain(6000, "forwards from a full window");
     end

@@ -95,7 +95,7 @@ module kvc_vault_tb;
   localparam int REG_ACK_LIMIT = 8;
   localparam int TIMING_QUIET = 300;     // ck_dram cycles with the window empty before a timing write
   localparam int STARTUP_WAIT = 96;      // max(40, T_RAS, T_WR + 4, T_RTP, T_RFC) at reset values
-  localparam int MAX_WINDOW = 56;
+  localparam int MAX_WINDOW = 52;        // request window entries
   localparam int FIGURE_WINDOW = 1000;   // ck_dram cycles
 
   // CLOCK
@@ -2417,7 +2417,7 @@ module kvc_vault_tb;
     drain(6000, what);
   endtask
 
-  // The pauses come after 126 and 191 request FLITs since the reset, so the intake queue's write
+  // The pauses come after 118 and 179 request FLITs since the reset, so the intake queue's write
   // pointer is even in one and odd in the other.
   task automatic test_intake();
     intake_round("64-byte reads", 23, 4, intake_depth(5), 1'b0);
