@@ -11,7 +11,10 @@ no part in it and read only the requirements, the plan and the interface specifi
 to R47 come from the same kind of review of the refresh with early spans and block spans, worked
 through a cycle model of the Refresh section's rules. Rows R48 to R51 come from simulating the
 release 1.1 RTL against the interface specification and reading its constraints, and row R52
-from the benches' checks of the new refresh rule. Each row has a
+from the benches' checks of the new refresh rule. Rows R53 to R55 come from reworking the refresh
+turns for rows R43 and R44, rows R56 to R60 from the same kind of review of the reworked rules,
+worked through a small cycle model of them, and row R61 from the benches' starvation monitor on
+the reworked RTL. Each row has a
 failing case worked through the plan or the specification, and the plan or the specification was
 changed for it, except where the fix is still open. No requirement was eased.
 
@@ -408,20 +411,24 @@ Model results are in Ordering and replay models, and run results in the run reco
        again only after T_RFC, and by then its next block span has begun, in every round, so the
        request never gets a response. T_RCD 255 with T_RFC 255 gives activates without a column.
      - high
-     - P is at least L = ceil((R + 16 + T_RFC + max(X, T_RCD)) / 16) where the first term of P
-       allows it (27 in the case above, unchanged at the reset values). Where it does not (T_RC
-       255, T_RFC 135, T_REFI 400), the register set stays legal, and the interface
-       specification states that requests to a bank may then wait without bound while refresh
-       stays within T_REFI. That limit is open.
-     - vault ``test=refresh_deadline`` (T_REFI limit); the two cases have no bench run yet
+     - P is at least L = ceil(max(T_RFC + T_RC + 19, R + 16 + T_RFC + T_RCD) / 16) where the
+       cap of P allows it (27 in the case above, unchanged at the reset values). Where it does
+       not (T_RC 255, T_RFC 135, T_REFI 400, L 26 against a cap of 24), the block span is
+       shortened to T_RC + 3 − max(R, 2 × P − 16), and a bank takes no activate whose T_RC would
+       hold its next refresh past T_REFI after its last one (interface specification, section
+       Refresh, which states the conditions under which every request is answered).
+     - vault ``test=refresh_deadline`` (the T_REFI 400 set with 200 random requests, every one
+       answered); sign-off fault ``refresh_moving_lead``
    * - R44
      - A T_RC write in the quiet time at T_REFI 400 raised M from 54 to 249 and stretched the next
        refresh interval to 579 cycles. Lower T_RAS, T_RP, T_WR or T_RTP do the same.
      - high
-     - The interface specification gives an order for timing register writes (section Other
-       order): T_REFI first to 4,875 or more, where M equals W for every T_RC, and its final value
-       last, with the T_REFI limit after every write.
-     - vault ``test=refresh_deadline``; DRAM model T_REFI check in every run
+     - The lead from turn to due time is G, which depends on T_REFI alone, so no other write
+       moves a due time; W and X change within it. No order of writes is asked for beyond the
+       T_REFI limit after each.
+     - vault ``test=refresh_deadline`` (the T_RC writes of this case and a random sequence of
+       single writes); DRAM model T_REFI check in every run; sign-off fault
+       ``refresh_moving_lead``
    * - R45
      - A bank chosen early could still be inside T_RFC of its last refresh or T_RC of its last
        activate, so its refresh came 88 cycles (T_RFC case, T_REFI 768) or 245 cycles (T_RC 255)
@@ -501,6 +508,91 @@ Model results are in Ordering and replay models, and run results in the run reco
        give 9.90 GB/s.
      - vault ``test=stream_refresh`` (T_REFI 768 sweep, and the bench checks the oldest request
        at every early choice of its rounds); top ``test=workload``
+   * - R53
+     - W was taken from the R in force, so raising T_RAS, T_WR, T_RTP or T_RP in the quiet time
+       after a bank's early refresh raised the delay of its next due refresh by the rise while the
+       early refresh had used the old, larger W: the interval could exceed
+       16 × floor(T_REFI / 16) − 8 by the rise of R, less 8.
+     - high
+     - W is F − 16 × P with F = 15 × floor(T_REFI / 16), which allows for the largest R that the
+       T_REFI limit admits, so no write of those registers changes W. P0 is chosen so that W
+       stays at 336 at the default T_REFI (P 264 where it was 280).
+     - vault ``test=refresh_deadline`` (T_RAS raised after early refreshes; random writes)
+   * - R54
+     - With the lead fixed by T_REFI (R44), a write of T_RC, T_RFC, T_RCD or an R term that
+       raises L raises P while no lead falls to make up for it. The next due time of a bank
+       refreshed early under the W of the old P then comes up to 16 times the rise later: T_RC
+       30 to 255 with T_RFC 158 at T_REFI 768 takes P from 24 to 27 and the interval to 808
+       cycles.
+     - high
+     - A lower P applies from the next turn. A higher P waits until 16 turns have passed since it
+       was asked for, while W follows it at once, so every early refresh under the old W is
+       followed by a due time at the old P.
+     - vault ``test=refresh_deadline`` (random writes)
+   * - R55
+     - The refresh logic of release 1.1 and of this change grew the partition to 64,730 cells,
+       66.1% of its fixed core at floorplan, against the starting utilization of 63%; the die
+       area is at its goal.
+     - medium
+     - ``WINDOW_DEPTH`` is 52 (design plan, section Sizing parameter), which starts the
+       partition at 63.4%. The stream argument of the design plan holds up to a depth of 53.
+     - own floorplan check (starting utilization); vault and top ``test=workload``
+   * - R56
+     - A write that lowers P left the banks that were owed a refresh with due times on the old
+       turns, so each one's next due time came up to k × (old P − new P) more than 16 × P later,
+       k being the turns since its own. T_REFI 576 to 400 with T_RFC and T_RCD 255 gave 454
+       cycles in an idle vault; T_RFC 255 to 135 at T_REFI 576 (L from 34 to 26) raised W from 0
+       to 124 at once and gave 582 cycles.
+     - high
+     - The early span takes a higher W only from the 16th turn after it was first asked for, when
+       every owed bank took its turn after the change. Refresh intervals that begin before the
+       16th turn after a T_REFI write are held to the larger of the two values (interface
+       specification, Other order).
+     - vault ``test=refresh`` (random single writes, T_REFI among them); DRAM model T_REFI check
+       and turn rules in every run
+   * - R57
+     - A T_REFI write changes G, so a due time after it can move. T_REFI 640 to 768 (P 35, G 249
+       to 336, W 40 to 160) let a bank due under the old G be chosen early under the new W, and
+       its next due time under the new G came 807 cycles later.
+     - high
+     - The specification says that only a T_REFI write moves a due time. The W rule of R56 keeps
+       the bank at W 40 until its next turn: 719 cycles.
+     - vault ``test=refresh`` (random single writes)
+   * - R58
+     - The conditions under which every request is answered left out T_RRD, the four-activate
+       window and other banks' refresh commands. At T_REFI 400 with T_RC 255 and T_RFC 135 an
+       activate to a bank fits in only five cycles after each refresh, and activates to other
+       banks picked just before them can use them up.
+     - high
+     - The conditions take D = max(T_RRD, T_FAW − 3 × T_RRD) − 1 and the refresh commands into
+       account (interface specification, Refresh). They hold at the reset values and in the
+       case of R43; the T_REFI 400 set is outside them, and the specification says so.
+     - vault ``test=refresh`` (the T_REFI 400 set with 200 random requests, all answered, with no
+       bound promised)
+   * - R59
+     - With a higher P waiting 16 turns also after a T_REFI write, T_REFI 400 to 8,191 and then
+       T_RAS 255 (legal under the new limit) left the turns at P 24 with R at 258: about 11 banks
+       waited at once, against the bound of three, and banks were owed at their next turn.
+     - medium
+     - After a T_REFI write the turns take the new P from the first turn, once the vault has
+       derived it; only a rise of L waits 16 turns.
+     - vault ``test=refresh`` (random single writes)
+   * - R60
+     - The bound on a refresh held by an activate was given as 2 × P − 11 cycles past the due
+       time; the rules give 2 × P − 10.
+     - low
+     - Corrected in the interface specification.
+     - none (documents)
+   * - R61
+     - Within 1,600 cycles of the timing registers' return to their reset values the oldest
+       request waited 391 cycles against the bench's 390 (AGE_LIMIT + 256 with the read path):
+       the early span was still held at the W of T_REFI 400 (0), so banks were refreshed at
+       their due times, which the starvation derivation does not assume.
+     - medium
+     - The starvation bound is promised from the 16th refresh turn after the last timing write
+       (interface specification, Other order).
+     - vault ``test=refresh``, ``test=refresh_deadline`` (the bench's starvation monitor, which
+       prints how long it was active)
 
 Two cases were suspected and not shown, and stay covered by runs: the ingress buffer may take two
 writes and two reads in one cycle only at some pointer offsets (top ``test=linkrate`` carries the

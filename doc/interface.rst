@@ -525,41 +525,43 @@ Refresh
 ~~~~~~~
 
 The vault refreshes one bank at a time with ``tsv_row_ref``. The banks take turns in the order
-0 to 15, and a bank's refresh falls due M cycles after its turn. With
+0 to 15, P cycles apart, and a bank's refresh falls due G cycles after its turn. With
+
+  F = 15 × floor(T_REFI / 16),
 
   R = max(T_RAS, T_WR + 5, T_RTP) + T_RP + 2,
 
-  X = T_RC + 3 − R, or 0 where that is negative,
+  L = ceil(max(T_RFC + T_RC + 19, R + 16 + T_RFC + T_RCD) / 16),
 
-  L = ceil((R + 16 + T_RFC + max(X, T_RCD)) / 16),
+the refresh round is set by:
 
-the turns come every P cycles, where
+* the base interval P0 = max(24, ceil((F − 336) / 16));
+* the lead G = max(249, F − 16 × P0);
+* the turn interval P = min(floor((F + 12) / 16), max(P0, L));
+* the early span W = F − 16 × P, or 0 where that is negative;
+* the block span X = T_RC + 3 − max(R, 2 × P − 16), or 0 where that is negative.
 
-  P = min(floor(T_REFI / 16) − floor(T_REFI / 256), max(floor(T_REFI / 16) − 24, 24, L)),
-
-so due times also lie P apart in the order 0 to 15. The spans are:
-
-* the block span X;
-* the early span W = 16 × (floor(T_REFI / 16) − P) − R − 16, or 0 where that is negative;
-* M = max(W, X).
-
-With the other timing registers at their reset values (R = 32, X = 1, L = 10) these are:
+P and W are the values that the registers ask for, W with the higher of that P and the P of the
+turns. The turns and the early span take them as the last bound below says, and X takes the P of
+the turns. P0 and G depend on T_REFI alone. With the other timing registers at their reset values
+(R = 32, L = 10) these are:
 
 =======  ====  ===  ===  ===
-T_REFI   P     W    X    M
+T_REFI   P     G    W    X
 =======  ====  ===  ===  ===
-8,191    480   448  1    448
-4,875    280   336  1    336
-2,437    128   336  1    336
-1,024    40    336  1    336
-768      24    336  1    336
+8,191    459   321  321  0
+4,875    264   336  336  0
+2,437    122   328  328  0
+1,024    39    336  336  0
+768      24    336  336  1
 =======  ====  ===  ===  ===
-
-W is 336 for every T_REFI from 768 to 6,399 at these values, and grows above 6,399.
 
 A bank takes no activate picked after cycle d − X, where d is its due time, until its refresh.
-From W cycles before its due time, a bank that has not been refreshed since its turn may be
-refreshed early. The vault chooses such a bank when all of these hold:
+It also takes no activate picked in a cycle c with c − q + T_RC + K > T_REFI, where q is the
+cycle in which its last refresh was picked (the last cycle of start-up before the first), T_REFI
+is the value in force in cycle q, and K is 9, or 5 where W is 0. From W cycles
+before its due time, a bank that has not been refreshed since its turn may be refreshed early.
+The vault chooses such a bank when all of these hold:
 
 * no other bank is due or chosen and still waits for its refresh;
 * no request in the window is to the bank (a request counts until the cycle after its last
@@ -586,30 +588,64 @@ later.
 
 These bounds follow:
 
-* A choice needs no other bank waiting, and due times lie P apart, so at most three banks wait
-  for their refresh at once: one chosen and two due.
-* The delay from due or chosen to refresh is at most R for the bank whose turn came first, and at
-  most R + 8 for any other, because each of the other two banks issues two commands, which can
-  hold it for two cycles each. The block span keeps T_RC out of the delay for a due bank, and the
-  last choice condition keeps T_RC and T_RFC out of it for a chosen bank.
-* Each bank is refreshed between W cycles before its due time and R + 8 cycles after it, and its
-  due times lie 16 × P apart. Where W is above 0, each bank is therefore refreshed at least once in
-  every 16 × P + W + R + 8 = 16 × floor(T_REFI / 16) − 8 cycles. Where W is 0, no bank is chosen
-  early and the bank that falls due is refreshed within R, so the interval is at most 16 × P + R,
-  which the lower limit on T_REFI in the section Vault registers keeps below T_REFI.
-* The term L makes a round long enough for a bank that keeps a request across its turn to be
-  activated between two refreshes, and for that activate's column command to come before the
-  next due time: 16 × P ≥ R + 16 + T_RFC + max(X, T_RCD). L binds only far from the reset
-  values. With T_RC 255, T_RFC 158 and T_REFI 768, for example, P is 27 instead of 24.
+* The delay from due or chosen to refresh is at most R for the bank whose turn came first, and
+  at most R + 8 for any other, because each of the other two banks issues two commands, which can
+  hold it for two cycles each. An activate picked in cycle a can hold the refresh until a + T_RC,
+  and the refresh then follows within K cycles: one for column commands and four for each other
+  bank that waits. The block span keeps that within 2 × P − 10 cycles of the due time, and the
+  last choice condition keeps T_RC and T_RFC out of the delay for a chosen bank.
+* A due bank therefore waits less than 2 × P, because R + 8 is below 2 × P wherever the limit on
+  T_REFI holds, and a choice needs no other bank waiting. At most three banks wait at once: one
+  chosen and two due. Where W is 0 no bank is chosen, and at most two wait.
+* A bank is refreshed before its next turn, 16 × P − G cycles after its due time, since that is
+  more than its longest wait.
+* Each bank is refreshed between W cycles before its due time and R + 8 cycles after it, unless
+  an activate held it as above, and its due times lie 16 × P apart. Where W is above 0 the
+  interval between two refreshes is therefore at most 16 × P + W + R + 8 = F + R + 8, and where W
+  is 0 at most 16 × P + R + 4 ≤ F + R + 16. The lower limit on T_REFI in the section Vault
+  registers gives R ≤ floor(T_REFI / 16) − 16, so both stay within T_REFI. After an activate
+  the second rule above keeps the interval within T_REFI. After start-up the registers hold their
+  reset values, and bank 15's first refresh comes at most 16 × P + G + R + 8 = 4,600 cycles after
+  start-up ends.
+* A write of any register but T_REFI moves no due time, because G depends on T_REFI alone. The
+  turns take a lower P from the next turn on, and a higher P from the 16th turn after it was
+  first asked for, or from the first turn after a T_REFI write. The early span takes a lower W at
+  once, and a higher W from the 16th turn after it was first asked for, when every bank that is
+  owed a refresh took its turn after the change. Each early refresh is therefore followed by a
+  due time at most 16 × P later, with the P that its W was computed from. Refresh intervals that
+  begin before the 16th turn after a T_REFI write are held to the larger of the old and new
+  values (section Other order). X and the second rule apply to every bank at once, and the
+  bounds above hold from the first turn after a T_REFI write.
+
+A bank that keeps a request across its turn is refreshed near its due time, and an activate to
+it can be picked from T_RFC + 1 cycles after the refresh was picked. That activate can hold the
+next refresh up to 2 × P − 10 cycles past its due time, which can leave no room in the round
+after, but then not in the next. Once the request starves, its activate goes ahead of other
+activates, but T_RRD and the four-activate window can still hold it for up to
+D = max(T_RRD, T_FAW − 3 × T_RRD) − 1 cycles after it is allowed, and refresh commands of other
+banks for 4 more, and its column command can wait up to 9 cycles for T_WTR, T_RTW and the data
+bus (design plan, section Starvation bound). Every request is therefore answered wherever
+
+* T_RFC + T_RC + K + D + 5 ≤ T_REFI (the second rule above leaves room for the activate),
+* R + T_RFC + T_RC + D + 32 ≤ 18 × P (the block span leaves room), and
+* R + T_RFC + T_RCD + D + 22 ≤ 16 × P (the column command comes before the next due time).
+
+All three hold at the reset values of the other registers at every legal T_REFI, and with T_RC
+255, T_RFC 158 and T_REFI 768, where P is L = 27. With T_RAS 6, T_RP 1, T_WR 1, T_RTP 1, T_RC 255,
+T_RFC 135 and T_REFI 400 (P is 24 against an L of 26, W is 0, K is 5 and D is 7) the first does
+not hold: an activate can be picked from 136 to 140 cycles after the bank's refresh was picked,
+five cycles, and activates to other banks picked just before them could use them up. The
+testbench's random traffic at these values gets every response, but no bound on the wait is
+promised there.
 
 The DRAM model allows at most T_REFI cycles between two refreshes of one bank at the TSV pins,
-and the bounds above keep the interval below that. The DRAM model's T_REFI check starts again when a vault's start-up ends,
-because a core reset postpones refresh (section Start-up).
+and the bounds above keep the interval below that. The DRAM model's T_REFI check starts again
+when a vault's start-up ends, because a core reset postpones refresh (section Start-up).
 
 In an idle vault each bank is chosen as soon as its early span begins, so banks are refreshed P
-apart in the order 0 to 15, M − W cycles after their turns (at the turn itself at the defaults).
-A bank activated less than T_RC before its early span begins is chosen once T_RC has passed
-since that activate.
+apart in the order 0 to 15, G − W cycles after their turns (at the turn itself at the defaults).
+A bank activated less than T_RC before its early span begins is chosen once T_RC has passed since
+that activate.
 
 Consecutive addresses fill the lines of one row and then go on to the next bank, so an address
 stream reaches the banks in rising order. A bank that is refreshed just before a stream reaches
@@ -617,14 +653,6 @@ it stops the stream for about T_RFC. The early span lets the vault refresh each 
 stream is far below it or after the stream has passed it. The oldest request in the window marks
 a stream that has not yet picked a column command, such as one that starts as an earlier one
 ends. The design plan derives the stream rate under refresh (section Throughput).
-
-Where floor(T_REFI / 16) − floor(T_REFI / 256) is below L, P cannot reach L, and a bank that
-keeps a request across its turn may never be activated again. This happens only when T_RC and
-T_RFC together come close to T_REFI, for example with T_RAS 6, T_RP 1, T_WR 1, T_RTP 1, T_RC 255,
-T_RFC 135 and T_REFI 400 (L is 26, P is 24). Such a register set is legal. Every bank is still
-refreshed within T_REFI, but a request to such a bank can wait without bound, and so can every
-request of the other direction while it starves. The promise of one response to every request
-and the starvation bound therefore hold only where 16 × P ≥ R + 16 + T_RFC + max(X, T_RCD).
 
 Start-up
 ~~~~~~~~
@@ -729,7 +757,8 @@ Other order
   for a read, DRAM writes and atomic writes for a write), so that T_WTR or T_RTW cannot start
   again. An atomic target counts as a read until its read has issued, and as a write after it.
   Forwards and refresh go on. With ``rsp_ready`` high and every timing register at its reset
-  value (T_REFI included), the oldest request has gone within AGE_LIMIT + 256 cycles of becoming
+  value (T_REFI included), from the 16th refresh turn after the last timing register write on
+  (section Refresh), the oldest request has gone within AGE_LIMIT + 256 cycles of becoming
   the oldest, also with the four-activate window (the design plan derives the bound, section
   Starvation bound). The bound is not promised at other register values. At T_REFI 768, for
   example, a bank can be refreshed twice in the span. AGE_LIMIT 0 keeps the vault close to
@@ -738,28 +767,12 @@ Other order
   in the cycle of a clearing write is kept, so the counter reads 1 or 2 after it. A timing
   register (0x02 to 0x0e and 0x12) may be written only while STATUS bit 1 is set and 300 ck_dram cycles
   have passed with the window empty, otherwise the behaviour is undefined. A new value applies
-  to commands issued after ``reg_ack``. The vault derives P, W, X, L and M again within a few
-  cycles. A bank takes M at its turn, so a bank whose turn has passed keeps its due time, while
-  the new W and X apply at once to every bank that is owed a refresh. The next turn still comes
-  the old P after the one before it, and the turns after it the new P. The DRAM model holds a pair of commands that straddles the write to the smaller of the old and new
+  to commands issued after ``reg_ack``. The vault derives P, G, W, X and L again within a few
+  cycles, and section Refresh says when a new P takes effect. The next turn still comes the old
+  P after the one before it. The DRAM model holds a pair of commands that straddles the write to the smaller of the old and new
   values (refresh goes on in the quiet time), a four-activate window that straddles a T_FAW
   write to the smaller, and a refresh interval that straddles a T_REFI write, or begins before
-  the first refresh turn after it, to the larger.
-* Order of timing register writes: a write of T_RCD, T_RP, T_RAS, T_RC, T_WR, T_RTP or T_RFC can
-  move P or M, and at a low T_REFI one refresh interval can then exceed T_REFI. The limit on
-  T_REFI in the section Vault registers must hold after every single write, and a write of those
-  seven registers that changes P, W, X or M is made in this order:
-
-  1. T_REFI is raised to at least 4,875 and at least to its final value. A higher value is left
-     as it is.
-  2. The seven registers are written in any order that keeps the limit, for example with the
-     values that fall among T_RAS, T_WR, T_RTP and T_RP written before the values that rise.
-  3. T_REFI is written with its final value where that differs from the value of step 1.
-
-  At T_REFI 4,875 or more, L is below P and W is at least 368 − R, above X for every T_RC, so
-  M equals W and a refresh stays within 16 × floor(T_REFI / 16) − 8 cycles of the one before
-  through each write of step 2. Step 3 is covered by the rule on T_REFI writes. The other timing
-  registers can be written at any point of the quiet time.
+  the 16th refresh turn after it, to the larger.
 
 Resets at the ports
 -------------------

@@ -140,18 +140,18 @@ for T_WTR, T_RTW and the data bus of commands picked before starvation (a four-b
 before a read: T_WTR from its last beat).
 
 Refresh enters the span through the rule of the interface specification (TSV port, Refresh).
-At the defaults P is 280, W is 336, X is 1 and R is 32. Three facts bound its share:
+At the defaults P is 264, W is 336, X is 0 and R is 32. Three facts bound its share:
 
 * A bank is chosen for an early refresh only while no request in the window is to it. The target
   arrived at least 48 cycles before s (three quarters of AGE_LIMIT), and the unit's holder, which
   is younger, has been in the window since before its read, which came before s. An early
   refresh of either bank was therefore chosen before that request arrived, and with R + 8 and
   T_RFC the bank is open again by s + 89 for the target, and before its read for the holder.
-* Due times lie P = 280 cycles apart, so at most one refresh falls due in the span, and it hits
+* Due times lie P = 264 cycles apart, so at most one refresh falls due in the span, and it hits
   at most one of the two banks. No bank whose turn came first is owed then, so that bank is
   refreshed within R.
 * Refresh commands of other banks go ahead of the chain's row commands. Early spans are 336
-  cycles long and start 280 cycles apart, so at most three other banks are refreshed early in the
+  cycles long and start 264 cycles apart, so at most three other banks are refreshed early in the
   span, six commands, each of which holds one chain command for a cycle.
 
 The worst case at the defaults is a starving atomic that waits for the atomic unit, so that the
@@ -231,7 +231,8 @@ the crossing to ck_core and the five response FLITs), and a stream needs one ent
 cycles, so about 15 entries keep a stream going, and the rest serves mixed traffic. The deeper
 window cannot ride out a refresh of the streamed bank, because the write-data and read-return
 lines hold only 32 lines, so refresh keeps off the streamed bank instead (section Throughput).
-The refresh derivation there holds up to a depth of 57, which covers the accepted range.
+The refresh derivation there holds up to a depth of 53 at every legal T_REFI, and up to 57 where W
+is 336, as at the default.
 
 
 Clocks
@@ -807,8 +808,8 @@ full link rate the egress buffer ran empty. Waiting for the stream to pass is no
 three banks below, a stream needs up to 319 cycles to pass a bank, and at low T_REFI a due bank
 has almost no room to wait. The vault therefore refreshes each bank early, in an early span of W
 cycles before its due time, at a moment when the stream is far from it (interface specification,
-section Refresh). At the reset values of the other registers W is 336 at every legal T_REFI up to
-6,399 (P is 280 at the default and 24 at the least legal T_REFI, 768), and larger above it.
+section Refresh). At the reset values of the other registers W is between 321 and 336 at every
+legal T_REFI, and 336 at the default (P is 264 there, and 24 at the least legal T_REFI, 768).
 
 A 64-byte stream spends 64 cycles in each bank and reaches the banks in rising order.
 
@@ -823,14 +824,14 @@ A 64-byte stream spends 64 cycles in each bank and reaches the banks in rising o
   stream is its next one, which reaches a bank one line (four cycles) before the column picks
   do. The window holds at most WINDOW_DEPTH lines ahead of the column picks. For reads a bank is
   therefore closed to a choice in each round of the stream for (max(WINDOW_DEPTH, 49) + 16) × 4
-  cycles, and two more until the request has left the window and T_RTP has passed, 290 at a
-  depth of 56. Writes hold at most 32 lines, and T_WR keeps the bank closed about 15 cycles after
+  cycles, and two more until the request has left the window and T_RTP has passed, 274 at a
+  depth of 52. Writes hold at most 32 lines, and T_WR keeps the bank closed about 15 cycles after
   its last write, about 270 cycles in all. Another bank's early refresh can hold a choice back by
-  at most R + 8 = 40 cycles, which leaves at most 330 in all.
+  at most R + 8 = 40 cycles, which leaves at most 314 in all.
 
-Each early span of 336 cycles therefore contains a cycle in which the bank can be chosen, so no
-bank falls due under the stream and refresh costs the stream no beat. The argument holds up to a
-depth of 57. The bounds on the delay to refresh hold for a chosen bank only because a bank is
+Each early span of 321 cycles or more therefore contains a cycle in which the bank can be chosen,
+so no bank falls due under the stream and refresh costs the stream no beat. The argument holds up
+to a depth of 53, and of 57 where W is 336. The bounds on the delay to refresh hold for a chosen bank only because a bank is
 chosen when its precharge or refresh can issue at once, with T_RC over.
 
 A stream that starts has no column pick yet, and its first request is the oldest in the window,

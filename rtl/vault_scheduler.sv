@@ -270,11 +270,11 @@ module vault_scheduler
   end
 
   // REFRESH
-  // Every P cycles the next bank in order 0 to 15 takes its turn, and its refresh falls due M
-  // cycles later. From X cycles before that the bank takes no new activate, which keeps tRC out
-  // of the delay to its refresh, and from W cycles before it the bank may be chosen for an early
-  // refresh. A bank that is due or chosen takes no new activate or column command, is precharged
-  // as soon as its rules allow and then refreshed.
+  // Every P cycles the next bank in order 0 to 15 takes its turn, and its refresh falls due G
+  // cycles later. G depends on tREFI alone, so that no other register write moves a due time.
+  // From X cycles before that the bank takes no new activate, and from W cycles before it the bank
+  // may be chosen for an early refresh. A bank that is due or chosen takes no new activate or
+  // column command, is precharged as soon as its rules allow and then refreshed.
   // Refresh commands go ahead of row commands at once and ahead of column commands after one
   // cycle of waiting, which bounds their delay without breaking an open-row stream.
   localparam int TURN_W = REFI_W - 4;
@@ -282,15 +282,31 @@ module vault_scheduler
   localparam int RECOVERY_W = T_W + 2;
 
   logic [RECOVERY_W-1:0] recovery_q;            // longest delay to the refresh, plus 16
-  logic [TURN_W-1:0] ref_interval;              // P
+  logic [REFI_W-1:0] round_span;                // F, 15 x tREFI/16
+  logic [TURN_W-1:0] base_interval;             // P0
+  logic [TURN_W-1:0] widest_interval;           // largest P that keeps tREFI with W at 0
+  logic [TURN_W-1:0] live_interval;             // L, shortest P that lets a bank be activated
+  logic [TURN_W-1:0] asked_interval;            // P that the registers ask for
+  logic [TURN_W-1:0] ref_interval;              // P of the turns
+  logic [TURN_W-1:0] rise_interval;             // higher P whose wait is being counted
+  logic [3:0] rise_turns;
+  logic rise_now;
+  logic [REFI_W-1:4] refi_seen;
+  logic [2:0] refi_settle;                      // cycles until the spans of a new tREFI hold
+  logic refi_written;                           // tREFI written since the last turn
+  logic [LEAD_W-1:0] early_asked;               // W of the registers and the higher P
+  logic [LEAD_W-1:0] early_rise;                // higher W whose wait is being counted
+  logic [3:0] early_turns;
+  logic early_now;
   logic [LEAD_W-1:0] early_span;                // W
   logic [LEAD_W-1:0] block_span;                // X
-  logic [LEAD_W-1:0] turn_lead;                 // M
-  logic [TURN_W-1:0] live_interval;             // shortest P that lets a bank be activated
+  logic [LEAD_W-1:0] turn_lead;                 // G
+  logic [T_W:0] credit_margin;                  // tRC + K - 5
   logic [TURN_W-1:0] ref_timer;
   logic ref_tick;
   logic [BANK_W-1:0] turn_bank;                 // next bank to take its turn
   logic [LEAD_W-1:0] ref_left [BANKS];          // cycles until the refresh falls due
+  logic [REFI_W-1:0] ref_credit [BANKS];        // tREFI - 5, less the cycles since the refresh
   logic [BANKS-1:0] ref_owed;                   // turn taken, refresh still to come
   logic [BANKS-1:0] ref_forced;                 // due or chosen early
   logic [BANKS-1:0] ref_blocked;                // no new activate
@@ -309,75 +325,145 @@ module vault_scheduler
   // spans from the timing registers
   always_ff @(posedge clk) begin
     logic [T_W:0] row_recovery;
-    logic [TURN_W-1:0] interval_fixed;
-    logic [TURN_W-1:0] interval_short;
+    logic [TURN_W-1:0] base;
+    logic [REFI_W:0] lead;
     logic [REFI_W:0] early;
-    logic [RECOVERY_W:0] block;
-    logic [RECOVERY_W:0] live;
+    logic [TURN_W-1:0] early_interval;
+    logic [TURN_W:0] double;
+    logic [RECOVERY_W+1:0] block;
+    logic [RECOVERY_W+1:0] live_act;
+    logic [RECOVERY_W+1:0] live_column;
+    logic [TURN_W-1:0] interval;
     row_recovery = (ras_q > rtp_q) ? {1'b0, ras_q} : {1'b0, rtp_q};
     if (({1'b0, wr_q} + (T_W+1)'(5)) > row_recovery) begin
       row_recovery = {1'b0, wr_q} + (T_W+1)'(5);
     end
     recovery_q <= RECOVERY_W'(row_recovery) + RECOVERY_W'(rp_q) + RECOVERY_W'(18);
+    round_span <= {refi_q, 4'b0000} - REFI_W'(refi_q);
 
-    interval_fixed = refi_q - TURN_W'(refi_q[REFI_W-1:8]);
-    interval_short = (refi_q > TURN_W'(48)) ? refi_q - TURN_W'(24) : TURN_W'(24);
-    if (live_interval > interval_short) begin
-      interval_short = live_interval;
-    end
-    ref_interval <= (interval_short < interval_fixed) ? interval_short : interval_fixed;
+    // P0 rounds up, so that W stays at 336 or below and the bank is refreshed before its next turn.
+    base = (round_span >= REFI_W'(321)) ? TURN_W'((round_span - REFI_W'(321)) >> 4) : '0;
+    base_interval <= (base > TURN_W'(24)) ? base : TURN_W'(24);
+    lead = {1'b0, round_span} - {1'b0, base_interval, 4'b0000};
+    turn_lead <= (!lead[REFI_W] && (lead[REFI_W-1:0] > REFI_W'(249))) ? LEAD_W'(lead) : LEAD_W'(249);
+    widest_interval <= TURN_W'((round_span + REFI_W'(12)) >> 4);
 
-    early = {1'b0, refi_q - ref_interval, 4'b0000} - (REFI_W+1)'(recovery_q);
+    // A round must leave room for tRFC and tRC, or for tRFC, tRCD and the refresh before them.
+    live_act = (RECOVERY_W+2)'(rfc_q) + (RECOVERY_W+2)'(rc_q) + (RECOVERY_W+2)'(19 + 15);
+    live_column = (RECOVERY_W+2)'(recovery_q) + (RECOVERY_W+2)'(rfc_q) + (RECOVERY_W+2)'(rcd_q) + (RECOVERY_W+2)'(15);
+    live_interval <= TURN_W'(((live_act > live_column) ? live_act : live_column) >> 4);
+    interval = (live_interval > base_interval) ? live_interval : base_interval;
+    asked_interval <= (interval < widest_interval) ? interval : widest_interval;
+
+    // W follows a higher P at once, while the turns take it only later.
+    early_interval = (asked_interval > ref_interval) ? asked_interval : ref_interval;
+    early = {1'b0, round_span} - {1'b0, early_interval, 4'b0000};
     if (early[REFI_W]) begin
-      early_span <= '0;
+      early_asked <= '0;
     end else if (early[REFI_W-1:LEAD_W] != '0) begin
-      early_span <= '1;
+      early_asked <= '1;
     end else begin
-      early_span <= early[LEAD_W-1:0];
+      early_asked <= early[LEAD_W-1:0];
     end
-    block = {1'b0, 2'b00, rc_q} + (RECOVERY_W+1)'(19) - {1'b0, recovery_q};
-    block_span <= block[RECOVERY_W] ? '0 : LEAD_W'(block);
-    turn_lead <= (block_span > early_span) ? block_span : early_span;
 
-    // A round must leave room for the refresh, tRFC and the block span or tRCD, or a bank that
-    // keeps a request across its turn is never activated again.
-    live = (RECOVERY_W+1)'(recovery_q) + (RECOVERY_W+1)'(rfc_q) + (RECOVERY_W+1)'(15);
-    live = live + ((block_span > LEAD_W'(rcd_q)) ? (RECOVERY_W+1)'(block_span) : (RECOVERY_W+1)'(rcd_q));
-    live_interval <= TURN_W'(live[RECOVERY_W:4]);
+    double = {ref_interval, 1'b0};
+    block = {1'b0, 2'b00, rc_q} + (RECOVERY_W+2)'(19) -
+            ((double > (TURN_W+1)'(recovery_q)) ? (RECOVERY_W+2)'(double) : (RECOVERY_W+2)'(recovery_q));
+    block_span <= block[RECOVERY_W+1] ? '0 : LEAD_W'(block);
+    credit_margin <= {1'b0, rc_q} + ((early_span == '0) ? (T_W+1)'(0) : (T_W+1)'(4));
   end
 
   // turns
+  // A lower P applies from the next turn. A higher P waits for 16 turns, so that every bank
+  // refreshed early under the W of the lower P has its next due time at the lower P. After a
+  // tREFI write it applies from the next turn, once the spans have settled, because the refresh
+  // intervals of the 16 turns after such a write are held to the larger tREFI.
   assign ref_tick = init_done_q && (ref_timer == '0);
+  assign rise_now = ref_tick && (asked_interval > ref_interval) &&
+                    (((asked_interval == rise_interval) && (rise_turns == 4'd15)) ||
+                     (refi_written && (refi_settle == '0)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ref_timer <= '0;
       turn_bank <= '0;
       ref_waited <= 1'b0;
+      rise_turns <= '0;
     end else begin
       ref_waited <= ref_ready && !ref_pick;
       if (!init_done_q || ref_tick) begin
-        ref_timer <= ref_interval - 1'b1;
+        ref_timer <= (rise_now ? asked_interval : ref_interval) - 1'b1;
       end else begin
         ref_timer <= ref_timer - 1'b1;
       end
       if (ref_tick) begin
         turn_bank <= turn_bank + 1'b1;
       end
+      if (!init_done_q || (asked_interval <= ref_interval) || (asked_interval != rise_interval) || rise_now) begin
+        rise_turns <= '0;
+      end else if (ref_tick) begin
+        rise_turns <= rise_turns + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rise_interval <= asked_interval;
+    if (!init_done_q || (asked_interval <= ref_interval) || rise_now) begin
+      ref_interval <= asked_interval;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refi_seen <= refi_q;
+    if (!init_done_q) begin
+      refi_settle <= '0;
+      refi_written <= 1'b0;
+    end else if (refi_seen != refi_q) begin
+      refi_settle <= '1;
+      refi_written <= 1'b1;
+    end else begin
+      if (refi_settle != '0) begin
+        refi_settle <= refi_settle - 1'b1;
+      end
+      if (ref_tick && (refi_settle == '0)) begin
+        refi_written <= 1'b0;
+      end
+    end
+  end
+
+  // A lower W applies at once. A higher W waits for 16 turns, so that every bank that is owed a
+  // refresh took its turn after the change and has its next due time at the new P.
+  assign early_now = ref_tick && (early_asked > early_span) && (early_asked == early_rise) &&
+                     (early_turns == 4'd15);
+
+  always_ff @(posedge clk) begin
+    early_rise <= early_asked;
+    if (!init_done_q || (early_asked <= early_span) || early_now) begin
+      early_span <= early_asked;
+    end
+    if (!init_done_q || (early_asked <= early_span) || (early_asked != early_rise) || early_now) begin
+      early_turns <= '0;
+    end else if (ref_tick) begin
+      early_turns <= early_turns + 1'b1;
     end
   end
 
   // state of each bank's refresh
+  // The credit bars an activate whose tRC would hold the next refresh past tREFI.
   for (genvar b = 0; b < BANKS; b++) begin : g_refresh
     logic turn;
     logic refreshed;
     logic owed_next;
     logic [LEAD_W-1:0] left_next;
+    logic [REFI_W-1:0] credit_next;
 
     assign turn = ref_tick && (turn_bank == BANK_W'(b));
     assign refreshed = cmd_ref && (cmd_bank == BANK_W'(b));
     assign left_next = turn ? turn_lead : ((ref_left[b] == '0) ? '0 : ref_left[b] - 1'b1);
     assign owed_next = turn || (ref_owed[b] && !refreshed);
+    assign credit_next = (!init_done_q || refreshed) ? ((t_refi > REFI_W'(6)) ? t_refi - REFI_W'(6) : '0) :
+                         ((ref_credit[b] == '0) ? '0 : ref_credit[b] - 1'b1);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -390,9 +476,14 @@ module vault_scheduler
         ref_left[b] <= left_next;
         ref_owed[b] <= owed_next;
         ref_forced[b] <= owed_next && (ref_forced[b] || ref_promote[b] || (left_next == '0));
-        ref_blocked[b] <= owed_next && (left_next <= block_span);
+        ref_blocked[b] <= (owed_next && (left_next <= block_span)) ||
+                          ((credit_next[REFI_W-1:T_W+1] == '0) && (credit_next[T_W:0] <= credit_margin));
         ref_early[b] <= owed_next && (left_next <= early_span);
       end
+    end
+
+    always_ff @(posedge clk) begin
+      ref_credit[b] <= credit_next;
     end
   end
 

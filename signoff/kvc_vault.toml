@@ -82,3 +82,11 @@ reason = "the register bus is 32 bits wide; the widest vault register (T_REFI) h
 [[fault]]
 patch = "tests/faults/refresh_fixed_turns.patch"
 fails = "bench"
+
+# The refresh_deadline run must fail on the refresh of release 1.1, whose lead from a bank's turn
+# to its due time moved with the timing registers, so that one legal write left a bank past
+# T_REFI, and whose block span left a bank with a waiting request no room for an activate at
+# T_REFI 400 with T_RC 255 and T_RFC 135.
+[[fault]]
+patch = "tests/faults/refresh_moving_lead.patch"
+fails = "bench"

@@ -141,9 +141,16 @@ module kvc_dram_model (
   endfunction
 
   // A rule whose first command came before a register change is held to the smaller of the two
-  // values, because the vault may time a command already under way with either.
+  // values, because the vault may time a command already under way with either. A command at the
+  // pins in the cycle after reg_ack was seen was picked in the cycle of reg_ack, so it counts as
+  // before the change.
   int value_before [32];
   longint changed_at [32];
+
+  // R before the last writes, for refreshes that the vault timed with the old values
+  localparam int SETTLE = 16;          // cycles in which the vault may still use old values
+  longint settle_until = -1000;
+  int recovery_before = 0;
 
   function automatic void check_gap(input string rule, input longint since, input int limit,
                                     input int bank, input int register = 0);
@@ -177,21 +184,22 @@ module kvc_dram_model (
     endcase
   endfunction
 
-  // The refresh interval that straddles a T_REFI write, or begins before the first turn after it,
-  // is held to the larger value. That turn comes within the old P.
+  // The refresh interval that straddles a T_REFI write, or begins before the 16th turn after it,
+  // is held to the larger value. The turns take the new P from the first turn after the write, or
+  // from the second where the first comes before the vault has derived it.
   longint refi_larger_until = 0;
   int refi_larger = 0;
 
   function automatic void set_timing(input int register, input int value);
-    int period_before;
-    int offset_before;
-    int recovery_before;
+    int asked_before;
+    int lead_before;
+    int recovery_old;
     if (value == timing_value(register)) begin
       return;
     end
-    period_before = refresh_period(t_refi);
-    offset_before = due_offset();
-    recovery_before = refresh_recovery();
+    asked_before = refresh_period(t_refi);
+    lead_before = refresh_lead(t_refi);
+    recovery_old = refresh_recovery();
     if (register == REG_T_REFI && value > t_refi) begin
       for (int b = 0; b < BANKS; b++) begin
         refresh_deadline[b] += value - t_refi;
@@ -199,10 +207,11 @@ module kvc_dram_model (
     end
     if (register == REG_T_REFI) begin
       refi_larger = value > t_refi ? value : t_refi;
-      refi_larger_until = cycle + period_before + 1;
+      refi_larger_until = cycle + SETTLE + 2 * turns_period_bound() +
+                          15 * asked_period(value, recovery_old, t_rcd, t_rc, t_rfc) + 1;
     end
     value_before[register] = timing_value(register);
-    changed_at[register] = cycle + 1;
+    changed_at[register] = cycle + 2;
     case (register)
       REG_T_RCD: t_rcd = value;
       REG_T_RP: t_rp = value;
@@ -220,10 +229,13 @@ module kvc_dram_model (
       default: t_rl = value;
     endcase
 
-    // The new schedule starts at the first turn after the write. No refresh of an older turn may
-    // anchor it.
-    schedule_pause(period_before + (offset_before > due_offset() ? offset_before : due_offset()) +
-                   (recovery_before > refresh_recovery() ? recovery_before : refresh_recovery()) + 24);
+    if (cycle <= settle_until + recovery_before + 16) begin
+      recovery_before = recovery_old > recovery_before ? recovery_old : recovery_before;
+    end else begin
+      recovery_before = recovery_old;
+    end
+    settle_until = cycle + SETTLE;
+    schedule_write(register, asked_before, lead_before, recovery_old);
   endfunction
 
   // SEC-DED CHECK
@@ -303,8 +315,11 @@ module kvc_dram_model (
   function automatic void restart_refresh(input int first_window);
     for (int b = 0; b < BANKS; b++) begin
       refresh_deadline[b] = cycle + first_window;
+      room_from[b] = cycle;
+      room_refi[b] = t_refi;
     end
     refresh_check = 1;
+    force_fresh = 0;
   endfunction
 
   function automatic int unsigned fewest_refreshes();
@@ -349,25 +364,34 @@ module kvc_dram_model (
   endfunction
 
   // REFRESH SCHEDULE
-  // Banks take turns P apart in the order 0 to 15 and fall due M after their turn. Turns are not
-  // seen at the pins. The schedule is anchored on a refresh in a vault that has been idle for
-  // longer than any refresh can wait, which came as its early span began, and the time of that
-  // turn is then kept as the range base_lo to base_hi that every later refresh narrows. A check
-  // fails only where no turn time in that range explains what was seen.
+  // Banks take turns in the order 0 to 15 and fall due G after their turn. Turns are not seen at
+  // the pins. The schedule is anchored on a refresh in a vault that has been idle for longer than
+  // any refresh can wait, which came as its early span began. The turn times are then kept as a
+  // few candidates, each a range lo to hi of the anchor's turn time and the turn intervals after
+  // it, which every later refresh narrows. A write that changes the P asked for splits a candidate
+  // where the first turn after the write is not known. A check fails only where no candidate
+  // explains what was seen.
+  localparam int CANDIDATES = 8;
+  localparam int SLOTS = 2 * CANDIDATES;
+  localparam int SEGMENTS = 48;
+
   bit schedule_check = 1;
   bit choice_columns = 0;      // set by the bench while no read can forward
   bit vault_idle = 0;          // set by the bench while the vault holds no request
   bit schedule_armed = 0;
   longint arm_after = 0;       // an idle refresh from here anchors the schedule
   longint idle_since = 0;      // last cycle with a request in the vault
-  int sched_p;
-  int sched_w;
-  int sched_x;
-  int sched_m;
-  int sched_r;
+  int sched_g;
   int anchor_bank;
-  longint base_lo;
-  longint base_hi;
+  int candidates = 0;
+  longint cand_lo [SLOTS];
+  longint cand_hi [SLOTS];
+  int cand_rise [SLOTS];                   // first turn of a pending higher P, or -1
+  int cand_rise_period [SLOTS];
+  int cand_segments [SLOTS];
+  int segment_turn [SLOTS][SEGMENTS];      // first turn of each run of equal intervals
+  int segment_period [SLOTS][SEGMENTS];
+  bit segments_full = 0;
   int bank_turn [BANKS];       // turn of each bank's last refresh
   longint turn_refresh [int];  // refresh cycle of each turn since the anchor
   int oldest_open = 1;         // lowest turn not yet refreshed
@@ -377,20 +401,35 @@ module kvc_dram_model (
   int unsigned schedule_early = 0;
   int unsigned schedule_blocked = 0;   // refreshed more than R into the early span
   int unsigned schedule_anchors = 0;
+  int unsigned schedule_splits = 0;
+
+  // P asked for, from each change on
+  longint asked_cycle [$];
+  int asked_value [$];
+
+  // P of the turns while no schedule is armed: force_low to force_high until stable_after, then
+  // force_next. After a core reset the turns start at the P asked for.
+  int force_low;
+  int force_high;
+  int force_next;
+  longint stable_after = 0;
+  bit force_fresh = 1;
+
+  initial begin
+    force_low = refresh_period(t_refi);
+    force_high = force_low;
+    force_next = force_low;
+  end
+
+  // last refresh of each bank and T_REFI then, for the room an activate must leave (0: unchecked)
+  longint room_from [BANKS];
+  int room_refi [BANKS];
 
   // early refreshes for the bench's window check: cycle, bank, earliest choice
   bit log_early = 0;
   longint early_cycle [$];
   int early_bank [$];
   longint early_chosen_from [$];
-
-  function automatic int refresh_period(input int refi);
-    int first;
-    int second;
-    first = refi / 16 - refi / 256;
-    second = refi / 16 - 24 > 24 ? refi / 16 - 24 : 24;
-    return first < second ? first : second;
-  endfunction
 
   function automatic int refresh_recovery();
     int longest;
@@ -399,51 +438,477 @@ module kvc_dram_model (
     return longest + t_rp + 2;
   endfunction
 
-  function automatic int early_span();
+  // F
+  function automatic int refresh_span(input int refi);
+    return 15 * (refi / 16);
+  endfunction
+
+  // P0
+  function automatic int base_interval(input int refi);
+    int excess;
+    excess = refresh_span(refi) - 336;
+    excess = excess > 0 ? (excess + 15) / 16 : 0;
+    return excess > 24 ? excess : 24;
+  endfunction
+
+  // G
+  function automatic int refresh_lead(input int refi);
+    int lead;
+    lead = refresh_span(refi) - 16 * base_interval(refi);
+    return lead > 249 ? lead : 249;
+  endfunction
+
+  // P asked for by the registers
+  function automatic int refresh_period(input int refi);
+    return asked_period(refi, refresh_recovery(), t_rcd, t_rc, t_rfc);
+  endfunction
+
+  // P asked for by a register set, with L from T_RFC, T_RC, R and T_RCD
+  function automatic int asked_period(input int refi, input int recovery, input int rcd, input int rc, input int rfc);
+    int round;
+    int period;
+    int cap;
+    round = rfc + rc + 19 > recovery + 16 + rfc + rcd ? rfc + rc + 19 : recovery + 16 + rfc + rcd;
+    round = (round + 15) / 16;
+    period = base_interval(refi) > round ? base_interval(refi) : round;
+    cap = (refresh_span(refi) + 12) / 16;
+    return period < cap ? period : cap;
+  endfunction
+
+  // W at a turn interval
+  function automatic int early_span(input int period);
     int span;
-    span = 16 * (t_refi / 16 - refresh_period(t_refi)) - refresh_recovery() - 16;
+    span = refresh_span(t_refi) - 16 * period;
     return span > 0 ? span : 0;
   endfunction
 
-  function automatic int block_span();
+  // X at a turn interval
+  function automatic int block_span(input int period, input int rc, input int recovery);
     int span;
-    span = t_rc + 3 - refresh_recovery();
+    span = rc + 3 - (recovery > 2 * period - 16 ? recovery : 2 * period - 16);
     return span > 0 ? span : 0;
-  endfunction
-
-  function automatic int due_offset();
-    return early_span() > block_span() ? early_span() : block_span();
   endfunction
 
   function automatic bit refresh_legal();
     return t_refi >= 16 * (refresh_recovery() + 16);
   endfunction
 
-  // Checks stop until the first idle refresh settle cycles from now.
-  function automatic void schedule_pause(input longint settle);
-    schedule_armed = 0;
-    if (cycle + settle > arm_after) begin
-      arm_after = cycle + settle;
+  // Bounds over the old and new values of a write, which the vault may still be deriving
+  function automatic int recovery_bound(input longint at);
+    int recovery;
+    recovery = refresh_recovery();
+    if (at <= settle_until + recovery_before + 16 && recovery_before > recovery) begin
+      recovery = recovery_before;
     end
+    return recovery;
+  endfunction
+
+  function automatic int rc_low(input longint at);
+    if (changed_at[REG_T_RC] > 0 && at < changed_at[REG_T_RC] + SETTLE && value_before[REG_T_RC] < t_rc) begin
+      return value_before[REG_T_RC];
+    end
+    return t_rc;
+  endfunction
+
+  function automatic int rfc_high(input longint at);
+    if (changed_at[REG_T_RFC] > 0 && at < changed_at[REG_T_RFC] + SETTLE && value_before[REG_T_RFC] > t_rfc) begin
+      return value_before[REG_T_RFC];
+    end
+    return t_rfc;
+  endfunction
+
+  function automatic int rc_high(input longint at);
+    if (changed_at[REG_T_RC] > 0 && at < changed_at[REG_T_RC] + SETTLE && value_before[REG_T_RC] > t_rc) begin
+      return value_before[REG_T_RC];
+    end
+    return t_rc;
+  endfunction
+
+  // P asked for in the cycles first to last
+  function automatic void asked_bounds(input longint first, input longint last, output int least, output int most);
+    least = -1;
+    most = -1;
+    for (int i = asked_cycle.size() - 1; i >= 0; i--) begin
+      if (asked_cycle[i] <= last) begin
+        if (least < 0 || asked_value[i] < least) begin
+          least = asked_value[i];
+        end
+        if (asked_value[i] > most) begin
+          most = asked_value[i];
+        end
+        if (asked_cycle[i] <= first) begin
+          break;
+        end
+      end
+    end
+    if (least < 0) begin
+      least = asked_value.size() > 0 ? asked_value[0] : refresh_period(t_refi);
+      most = least;
+    end
+  endfunction
+
+  // CANDIDATE TURNS
+  // Turn k of candidate c comes at its base plus turn_offset(c, k).
+  function automatic longint turn_offset(input int c, input int turn);
+    longint offset;
+    int stop;
+    offset = 0;
+    for (int s = 0; s < cand_segments[c]; s++) begin
+      if (segment_turn[c][s] >= turn) begin
+        break;
+      end
+      stop = (s + 1 < cand_segments[c] && segment_turn[c][s + 1] < turn) ? segment_turn[c][s + 1] : turn;
+      offset += longint'(stop - segment_turn[c][s]) * segment_period[c][s];
+    end
+    return offset;
+  endfunction
+
+  // interval from turn to turn + 1
+  function automatic int interval_of(input int c, input int turn);
+    int period;
+    period = segment_period[c][0];
+    for (int s = 1; s < cand_segments[c]; s++) begin
+      if (segment_turn[c][s] <= turn) begin
+        period = segment_period[c][s];
+      end
+    end
+    return period;
+  endfunction
+
+  // last turn at or before a cycle, with the anchor's turn at base, or -1
+  function automatic int turn_at(input int c, input longint base, input longint at);
+    longint offset;
+    longint span;
+    if (at < base) begin
+      return -1;
+    end
+    offset = 0;
+    for (int s = 0; s < cand_segments[c]; s++) begin
+      if (s + 1 < cand_segments[c]) begin
+        span = longint'(segment_turn[c][s + 1] - segment_turn[c][s]) * segment_period[c][s];
+        if (base + offset + span <= at) begin
+          offset += span;
+          continue;
+        end
+      end
+      return segment_turn[c][s] + int'((at - base - offset) / segment_period[c][s]);
+    end
+    return 0;
+  endfunction
+
+  function automatic longint earliest_due(input int turn);
+    longint due;
+    longint least;
+    least = 64'sh7fff_ffff_ffff_ffff;
+    for (int c = 0; c < candidates; c++) begin
+      due = cand_lo[c] + turn_offset(c, turn) + sched_g;
+      if (due < least) begin
+        least = due;
+      end
+    end
+    return least;
+  endfunction
+
+  function automatic longint latest_due(input int turn);
+    longint due;
+    longint most;
+    most = -64'sh7fff_ffff_ffff_ffff;
+    for (int c = 0; c < candidates; c++) begin
+      due = cand_hi[c] + turn_offset(c, turn) + sched_g;
+      if (due > most) begin
+        most = due;
+      end
+    end
+    return most;
+  endfunction
+
+  // P of the turns of candidate c in the cycles first to last
+  function automatic void force_bounds(input int c, input longint first, input longint last, output int least,
+                                       output int most);
+    int from_turn;
+    int to_turn;
+    int period;
+    from_turn = turn_at(c, cand_hi[c], first);
+    to_turn = turn_at(c, cand_lo[c], last);
+    if (from_turn < 0) begin
+      from_turn = 0;
+    end
+    least = interval_of(c, from_turn);
+    most = least;
+    for (int turn = from_turn + 1; turn <= to_turn && turn <= from_turn + 64; turn++) begin
+      period = interval_of(c, turn);
+      least = period < least ? period : least;
+      most = period > most ? period : most;
+    end
+  endfunction
+
+  // W of candidate c in the cycles first to last. W is asked for with the higher of the P of the
+  // turns and the P asked for. A lower W takes effect at once and a higher one only from the 16th
+  // turn after it was first asked for, so W in force is never above the W asked for, and it is one
+  // of the values asked for in the 32 turns before.
+  function automatic void early_bounds(input int c, input longint first, input longint last, output int least,
+                                       output int most);
+    int force_least;
+    int force_most;
+    int asked_least;
+    int asked_most;
+    int longest;
+    force_bounds(c, first, last, force_least, force_most);
+    asked_bounds(first - SETTLE, last, asked_least, asked_most);
+    most = early_span(force_least > asked_least ? force_least : asked_least);
+    longest = 0;
+    for (int s = 0; s < cand_segments[c]; s++) begin
+      longest = segment_period[c][s] > longest ? segment_period[c][s] : longest;
+    end
+    force_bounds(c, first - 2 * (17 * longest + SETTLE), last, force_least, force_most);
+    asked_bounds(first - 2 * (17 * longest + SETTLE) - SETTLE, last, asked_least, asked_most);
+    least = early_span(force_most > asked_most ? force_most : asked_most);
+  endfunction
+
+  function automatic void early_bounds_all(input longint first, input longint last, output int least,
+                                           output int most);
+    int low;
+    int high;
+    least = 1 << 30;
+    most = 0;
+    for (int c = 0; c < candidates; c++) begin
+      early_bounds(c, first, last, low, high);
+      least = low < least ? low : least;
+      most = high > most ? high : most;
+    end
+  endfunction
+
+  // Lowest X for an activate now to a bank of a given turn, over the P of the turns from now to
+  // its due time
+  function automatic int least_block_span(input int turn);
+    int low;
+    int high;
+    int most;
+    most = 0;
+    for (int c = 0; c < candidates; c++) begin
+      force_bounds(c, cycle - SETTLE, cand_hi[c] + turn_offset(c, turn), low, high);
+      most = high > most ? high : most;
+    end
+    return block_span(most, rc_low(cycle), recovery_bound(cycle));
+  endfunction
+
+  // highest P that the turns may follow now
+  function automatic int turns_period_bound();
+    int low;
+    int high;
+    int most;
+    if (!schedule_armed) begin
+      return cycle >= stable_after ? force_next : force_high;
+    end
+    most = 0;
+    for (int c = 0; c < candidates; c++) begin
+      force_bounds(c, cycle - 1, cycle, low, high);
+      most = high > most ? high : most;
+    end
+    return most;
+  endfunction
+
+  function automatic void copy_candidate(input int from, input int to);
+    cand_lo[to] = cand_lo[from];
+    cand_hi[to] = cand_hi[from];
+    cand_rise[to] = cand_rise[from];
+    cand_rise_period[to] = cand_rise_period[from];
+    cand_segments[to] = cand_segments[from];
+    for (int s = 0; s < cand_segments[from]; s++) begin
+      segment_turn[to][s] = segment_turn[from][s];
+      segment_period[to][s] = segment_period[from][s];
+    end
+  endfunction
+
+  function automatic void add_segment(input int c, input int turn, input int period);
+    if (cand_segments[c] == SEGMENTS) begin
+      segments_full = 1;
+      return;
+    end
+    segment_turn[c][cand_segments[c]] = turn;
+    segment_period[c][cand_segments[c]] = period;
+    cand_segments[c]++;
+  endfunction
+
+  // A lower P applies from the first turn after the write on, a higher one from the 16th turn
+  // after it was first asked for.
+  function automatic void take_period(input int c, input int turn, input int asked);
+    int in_force;
+    in_force = interval_of(c, turn - 1);
+    while (cand_segments[c] > 1 && segment_turn[c][cand_segments[c] - 1] >= turn) begin
+      cand_segments[c]--;
+    end
+    if (asked <= in_force) begin
+      cand_rise[c] = -1;
+      if (asked != in_force) begin
+        add_segment(c, turn, asked);
+      end
+    end else begin
+      if (cand_rise[c] < turn || cand_rise_period[c] != asked) begin
+        cand_rise[c] = turn + 15;
+        cand_rise_period[c] = asked;
+      end
+      add_segment(c, cand_rise[c], asked);
+    end
+  endfunction
+
+  // Each candidate splits by the first turn after the write, which can come up to SETTLE cycles
+  // late. Returns 0 where there are too many.
+  function automatic bit split_candidates(input int asked);
+    int next;
+    int first_turn;
+    int last_turn;
+    longint low;
+    longint high;
+    next = candidates;
+    segments_full = 0;
+    for (int c = 0; c < candidates; c++) begin
+      first_turn = turn_at(c, cand_hi[c], cycle - 1) + 1;
+      last_turn = turn_at(c, cand_lo[c], cycle + SETTLE) + 1;
+      for (int turn = first_turn; turn <= last_turn; turn++) begin
+        low = cycle - turn_offset(c, turn);
+        high = cycle + SETTLE - turn_offset(c, turn - 1);
+        low = low > cand_lo[c] ? low : cand_lo[c];
+        high = high < cand_hi[c] ? high : cand_hi[c];
+        if (low <= high) begin
+          if (next == SLOTS) begin
+            return 0;
+          end
+          copy_candidate(c, next);
+          cand_lo[next] = low;
+          cand_hi[next] = high;
+          take_period(next, turn, asked);
+          next++;
+        end
+      end
+    end
+    if (segments_full || next - candidates > CANDIDATES || next == candidates) begin
+      return 0;
+    end
+    for (int c = candidates; c < next; c++) begin
+      copy_candidate(c, c - candidates);
+    end
+    if (next - candidates > candidates) begin
+      schedule_splits++;
+    end
+    candidates = next - candidates;
+    return 1;
+  endfunction
+
+  // Leaves the armed schedule, keeping the bounds of the P that its turns may follow.
+  function automatic void schedule_disarm(input int asked_before);
+    int from_turn;
+    if (!schedule_armed) begin
+      return;
+    end
+    force_low = 1 << 30;
+    force_high = 0;
+    for (int c = 0; c < candidates; c++) begin
+      from_turn = turn_at(c, cand_hi[c], cycle);
+      for (int s = 0; s < cand_segments[c]; s++) begin
+        if (s + 1 == cand_segments[c] || segment_turn[c][s + 1] > from_turn) begin
+          force_low = segment_period[c][s] < force_low ? segment_period[c][s] : force_low;
+          force_high = segment_period[c][s] > force_high ? segment_period[c][s] : force_high;
+          if (cand_hi[c] + turn_offset(c, segment_turn[c][s]) + SETTLE > stable_after) begin
+            stable_after = cand_hi[c] + turn_offset(c, segment_turn[c][s]) + SETTLE;
+          end
+        end
+      end
+    end
+    force_next = asked_before;
+    schedule_armed = 0;
+  endfunction
+
+  // P of the turns after a write while no schedule is armed. A lower P applies from the next
+  // turn, and a higher one after 16 turns at the P in force, or from the next turn after a T_REFI
+  // write. W asked for changes with P and F, and a higher W applies after 16 turns more. While the
+  // registers break the limit on T_REFI the turns may take any P asked for.
+  function automatic void unarmed_period(input int register, input int asked_before, input int asked);
+    longint settle;
+    if (force_fresh) begin
+      force_low = asked;
+      force_high = asked;
+      force_next = asked;
+      stable_after = 0;
+      return;
+    end
+    if (cycle >= stable_after) begin
+      force_low = force_next;
+      force_high = force_next;
+    end
+    if (!refresh_legal()) begin
+      settle = cycle + 18 * 512 + SETTLE;
+    end else if (register == REG_T_REFI || asked < force_low) begin
+      settle = cycle + force_high + 17 * asked + SETTLE;
+    end else if (asked != asked_before) begin
+      settle = cycle + 17 * force_high + asked + SETTLE;
+    end else begin
+      return;
+    end
+    force_low = asked < force_low ? asked : force_low;
+    force_high = asked > force_high ? asked : force_high;
+    force_next = asked;
+
+    // After a T_REFI write the turns take the new P within a turn, and W follows it alone.
+    if (register == REG_T_REFI && refresh_legal()) begin
+      stable_after = settle;
+    end else begin
+      stable_after = settle > stable_after ? settle : stable_after;
+    end
+  endfunction
+
+  // After a timing write. T_REFI moves the due times, so the schedule is found again. Other
+  // writes keep it, and a new P asked for takes effect by the turn rule.
+  function automatic void schedule_write(input int register, input int asked_before, input int lead_before,
+                                         input int recovery_old);
+    int asked;
+    int lead;
+    int recovery;
+    longint settle;
+    asked = refresh_period(t_refi);
+    lead = refresh_lead(t_refi);
+    if (asked != asked_before) begin
+      asked_cycle.push_back(cycle);
+      asked_value.push_back(asked);
+      if (asked_cycle.size() > 32) begin
+        void'(asked_cycle.pop_front());
+        void'(asked_value.pop_front());
+      end
+    end
+    if (schedule_armed && (register == REG_T_REFI || !refresh_legal())) begin
+      schedule_disarm(asked_before);
+    end
+    if (schedule_armed && asked != asked_before && !split_candidates(asked)) begin
+      schedule_disarm(asked_before);
+    end
+    if (schedule_armed) begin
+      return;
+    end
+    unarmed_period(register, asked_before, asked);
+    recovery = recovery_old > refresh_recovery() ? recovery_old : refresh_recovery();
+    settle = stable_after + lead + recovery + SETTLE;
+    if (register == REG_T_REFI) begin
+      lead = lead > lead_before ? lead : lead_before;
+      if (cycle + 3 * force_high + lead + recovery + 24 > settle) begin
+        settle = cycle + 3 * force_high + lead + recovery + 24;
+      end
+    end
+    arm_after = (settle > arm_after || register == REG_T_REFI) ? settle : arm_after;
   endfunction
 
   // For a core reset, or for register writes that the model is not told of
   function automatic void schedule_stop();
     schedule_armed = 0;
     arm_after = 64'sh7fff_ffff_ffff_ffff;
+    stable_after = 0;
+    force_fresh = 1;
   endfunction
 
   function automatic void schedule_resume(input longint settle);
     schedule_armed = 0;
     arm_after = cycle + settle;
-  endfunction
-
-  function automatic longint earliest_due(input int turn);
-    return base_lo + longint'(turn) * sched_p + sched_m;
-  endfunction
-
-  function automatic longint latest_due(input int turn);
-    return base_hi + longint'(turn) * sched_p + sched_m;
+    stable_after = 0;
+    force_fresh = 1;
   endfunction
 
   function automatic int bank_of_turn(input int turn);
@@ -463,27 +928,58 @@ module kvc_dram_model (
     breach(text);
     schedule_armed = 0;
     arm_after = cycle + 1;
+    stable_after = 0;
+    force_low = refresh_period(t_refi);
+    force_high = force_low;
+    force_next = force_low;
   endfunction
 
-  function automatic bit narrow(input longint low, input longint high, input string text);
-    if (low > base_lo) begin
-      base_lo = low;
+  function automatic bit narrow(input int c, input longint low, input longint high);
+    if (low > cand_lo[c]) begin
+      cand_lo[c] = low;
     end
-    if (high < base_hi) begin
-      base_hi = high;
+    if (high < cand_hi[c]) begin
+      cand_hi[c] = high;
     end
-    if (base_lo > base_hi) begin
-      schedule_break(text);
-      return 0;
+    return cand_lo[c] <= cand_hi[c];
+  endfunction
+
+  function automatic void drop_empty_candidates();
+    int kept;
+    kept = 0;
+    for (int c = 0; c < candidates; c++) begin
+      if (cand_lo[c] <= cand_hi[c]) begin
+        if (kept != c) begin
+          copy_candidate(c, kept);
+        end
+        kept++;
+      end
     end
-    return 1;
+    candidates = kept;
   endfunction
 
   // Every turn before the anchor's has been refreshed, and no later one yet.
   function automatic void schedule_anchor(input int bank);
+    int period;
+    period = refresh_period(t_refi);
     anchor_bank = bank;
-    base_hi = cycle - (sched_m - sched_w);
-    base_lo = base_hi - sched_r;
+    sched_g = refresh_lead(t_refi);
+    candidates = 1;
+    cand_hi[0] = cycle - (sched_g - early_span(period));
+    cand_lo[0] = cand_hi[0] - refresh_recovery();
+    cand_rise[0] = -1;
+    cand_rise_period[0] = 0;
+    cand_segments[0] = 1;
+    segment_turn[0][0] = 0;
+    segment_period[0][0] = period;
+    asked_cycle.delete();
+    asked_value.delete();
+    asked_cycle.push_back(0);
+    asked_value.push_back(period);
+    force_low = period;
+    force_high = period;
+    force_next = period;
+    stable_after = 0;
     turn_refresh.delete();
     turn_refresh[0] = cycle;
     for (int turn = 1; turn < BANKS; turn++) begin
@@ -514,19 +1010,26 @@ module kvc_dram_model (
 
   function automatic void schedule_refresh(input int bank);
     int turn;
+    int recovery;
+    int early_least;
+    int early_most;
+    int lowest;
+    int highest;
+    int settled_lowest;
+    int settled_highest;
+    longint offset;
     longint span_start;
     longint chosen_from;
+    longint previous;
+    bit held;
+    string failure;
 
     if (!schedule_check) begin
       return;
     end
     if (!schedule_armed) begin
-      sched_p = refresh_period(t_refi);
-      sched_r = refresh_recovery();
-      sched_w = early_span();
-      sched_x = block_span();
-      sched_m = sched_w > sched_x ? sched_w : sched_x;
-      if (cycle >= arm_after && refresh_legal() && vault_idle && cycle - idle_since > sched_m + sched_r + 72) begin
+      if (cycle >= arm_after && refresh_legal() && vault_idle &&
+          cycle - idle_since > refresh_lead(t_refi) + refresh_recovery() + 72) begin
         schedule_anchor(bank);
       end
       return;
@@ -534,42 +1037,63 @@ module kvc_dram_model (
     schedule_refreshes++;
 
     // one refresh in each turn of the bank, between W before and R + 8 after its due time
+    recovery = recovery_bound(cycle);
     turn = bank_turn[bank] + BANKS;
-    if (cycle < earliest_due(turn) - sched_w) begin
-      schedule_break($sformatf("bank %0d refreshed again before its next early span, which begins in cycle %0d at the earliest (last refresh in cycle %0d, P %0d, W %0d, M %0d)",
-                               bank, earliest_due(turn) - sched_w, turn_refresh[bank_turn[bank]], sched_p, sched_w,
-                               sched_m));
+    early_bounds_all(cycle - recovery - 10, cycle, early_least, early_most);
+    if (cycle < earliest_due(turn) - early_most) begin
+      schedule_break($sformatf("bank %0d refreshed again before its next early span, which begins in cycle %0d at the earliest (last refresh in cycle %0d, P %0d, G %0d, W %0d)",
+                               bank, earliest_due(turn) - early_most, turn_refresh[bank_turn[bank]],
+                               interval_of(0, turn), sched_g, early_most));
       return;
     end
+    previous = turn_refresh.exists(bank_turn[bank]) ? turn_refresh[bank_turn[bank]] : NEVER;
     bank_turn[bank] = turn;
     turn_refresh[turn] = cycle;
-    if (!narrow(cycle - longint'(turn) * sched_p - sched_m - sched_r - 8, cycle - longint'(turn) * sched_p - (sched_m - sched_w),
-                $sformatf("bank %0d refreshed outside its refresh window: with turns P = %0d apart, W = %0d before to R + 8 = %0d after its due time, no turn time fits this refresh and the ones before it",
-                          bank, sched_p, sched_w, sched_r + 8))) begin
+
+    // An activate can hold the refresh until T_RC and K cycles after it.
+    held = last_act[bank] != NEVER && last_act[bank] + rc_high(cycle) + 9 >= cycle;
+
+    failure = "";
+    for (int c = 0; c < candidates; c++) begin
+      offset = turn_offset(c, turn);
+      early_bounds(c, cycle - recovery - 10, cycle, lowest, highest);
+      if (!narrow(c, held ? cand_lo[c] : cycle - offset - sched_g - recovery - 8, cycle - offset - (sched_g - highest))) begin
+        failure = $sformatf("bank %0d refreshed outside its refresh window: with turns P = %0d apart, G = %0d, from W = %0d before to R + 8 = %0d after its due time, no turn time fits this refresh and the ones before it",
+                            bank, interval_of(c, turn), sched_g, highest, recovery + 8);
+        continue;
+      end
+
+      // the oldest owed bank within R of its due time
+      if (!held && earlier_turns_refreshed(turn, cand_lo[c] + offset + sched_g) &&
+          !narrow(c, cycle - offset - sched_g - recovery, cand_hi[c])) begin
+        failure = $sformatf("bank %0d refreshed at least %0d cycles after its due time with no earlier turn owed, more than R = %0d",
+                            bank, cycle - (cand_hi[c] + offset + sched_g), recovery);
+        continue;
+      end
+
+      // In an idle vault a bank is chosen as its early span begins, where its last activate lies
+      // at least T_RC and its last refresh T_RFC before that, and no write has changed W: the
+      // choice waits until the bank can take its next refresh command.
+      span_start = cand_lo[c] + offset + sched_g - highest;
+      early_bounds(c, span_start - SETTLE, cycle, settled_lowest, settled_highest);
+      if (settled_lowest == settled_highest && settle_until + 64 < span_start && idle_since + 64 <= span_start &&
+          earlier_turns_refreshed(turn, span_start) &&
+          (last_act[bank] == NEVER || last_act[bank] + rc_high(cycle) <= span_start) &&
+          (previous == NEVER || previous + rfc_high(cycle) <= span_start) &&
+          !narrow(c, cycle - offset - (sched_g - settled_lowest) - recovery, cand_hi[c])) begin
+        failure = $sformatf("bank %0d of an idle vault refreshed at least %0d cycles after its early span began, more than R = %0d",
+                            bank, cycle - (cand_hi[c] + offset + sched_g - settled_lowest), recovery);
+        continue;
+      end
+    end
+    drop_empty_candidates();
+    if (candidates == 0) begin
+      schedule_break(failure);
       return;
     end
 
-    // the oldest owed bank within R of its due time
-    if (earlier_turns_refreshed(turn, earliest_due(turn))) begin
-      if (!narrow(cycle - longint'(turn) * sched_p - sched_m - sched_r, base_hi,
-                  $sformatf("bank %0d refreshed at least %0d cycles after its due time with no earlier turn owed, more than R = %0d",
-                            bank, cycle - latest_due(turn), sched_r))) begin
-        return;
-      end
-    end
-
-    // In an idle vault a bank is chosen as its early span begins, where its last activate lies at
-    // least T_RC before that: the choice waits for T_RC since the activate.
-    span_start = earliest_due(turn) - sched_w;
-    if (idle_since + 64 <= span_start && earlier_turns_refreshed(turn, span_start) &&
-        (last_act[bank] == NEVER || last_act[bank] + t_rc <= span_start)) begin
-      if (!narrow(cycle - longint'(turn) * sched_p - (sched_m - sched_w) - sched_r, base_hi,
-                  $sformatf("bank %0d of an idle vault refreshed at least %0d cycles after its early span began, more than R = %0d",
-                            bank, cycle - (latest_due(turn) - sched_w), sched_r))) begin
-        return;
-      end
-    end
-    if (sched_w > 0 && cycle > latest_due(turn) - sched_w + sched_r) begin
+    early_bounds_all(cycle - recovery - 10, cycle, early_least, early_most);
+    if (early_least > 0 && cycle > latest_due(turn) - early_least + recovery) begin
       schedule_blocked++;
     end
 
@@ -577,9 +1101,9 @@ module kvc_dram_model (
     // cycle more for the pins.
     if (cycle < earliest_due(turn)) begin
       schedule_early++;
-      chosen_from = earliest_due(turn) - sched_w;
-      if (cycle - sched_r - 9 > chosen_from) begin
-        chosen_from = cycle - sched_r - 9;
+      chosen_from = earliest_due(turn) - early_most;
+      if (cycle - recovery - 9 > chosen_from) begin
+        chosen_from = cycle - recovery - 9;
       end
       for (int back = 1; back <= 3; back++) begin
         if (turn - back >= 0 && latest_due(turn - back) <= chosen_from &&
@@ -588,7 +1112,7 @@ module kvc_dram_model (
                            bank, chosen_from, cycle, bank_of_turn(turn - back), latest_due(turn - back)));
         end
       end
-      if (choice_columns && sched_r < 800 && columns_near(bank, chosen_from - 4, cycle)) begin
+      if (choice_columns && recovery < 800 && columns_near(bank, chosen_from - 4, cycle)) begin
         breach($sformatf("bank %0d chosen for an early refresh between cycles %0d and %0d while the last column command of the 63 cycles before went to it or to one of the three banks below it throughout",
                          bank, chosen_from, cycle));
       end
@@ -604,13 +1128,50 @@ module kvc_dram_model (
   // refresh. The pins show a command one cycle after its pick.
   function automatic void schedule_activate(input int bank);
     int turn;
+    int span;
     if (!schedule_armed) begin
       return;
     end
     turn = bank_turn[bank] + BANKS;
-    if (cycle - 1 >= latest_due(turn) - sched_x) begin
+    span = least_block_span(turn);
+    if (cycle - 1 >= latest_due(turn) - span) begin
       breach($sformatf("activate to bank %0d inside its block span: due by cycle %0d, X = %0d, and not refreshed since its turn",
-                       bank, latest_due(turn), sched_x));
+                       bank, latest_due(turn), span));
+    end
+  endfunction
+
+  // W is above 0 for certain, so K is 9 rather than 5.
+  function automatic bit surely_early();
+    int least;
+    int most;
+    if (schedule_armed) begin
+      early_bounds_all(cycle - 2, cycle, least, most);
+      return least > 0;
+    end
+    asked_bounds(cycle - SETTLE, cycle, least, most);
+    if (cycle < stable_after && force_high > most) begin
+      most = force_high;
+    end
+    if (cycle >= stable_after && force_next > most) begin
+      most = force_next;
+    end
+    return early_span(most) > 0;
+  endfunction
+
+  // An activate picked in cycle c must leave the bank's next refresh within T_REFI of its last,
+  // picked in q: c - q + T_RC + K <= T_REFI, with T_REFI in force in q. Pins lag picks equally. A
+  // T_REFI raised since q holds the interval to the larger value, which the vault may use.
+  function automatic void refresh_room(input int bank);
+    int room;
+    int refi;
+    if (!schedule_check || !refresh_check || !refresh_legal() || room_refi[bank] == 0) begin
+      return;
+    end
+    room = surely_early() ? 9 : 5;
+    refi = room_refi[bank] > t_refi ? room_refi[bank] : t_refi;
+    if (cycle - room_from[bank] + rc_low(cycle) + room > refi) begin
+      breach($sformatf("activate to bank %0d %0d cycles after its last refresh leaves no room for the next within T_REFI %0d (T_RC %0d, K %0d)",
+                       bank, cycle - room_from[bank], refi, rc_low(cycle), room));
     end
   endfunction
 
@@ -633,9 +1194,10 @@ module kvc_dram_model (
   endfunction
 
   // Each turn is refreshed within R + 8 of its due time, or within R where no earlier turn is
-  // owed, and at most three banks wait at once.
+  // owed, or within T_RC and K of an activate that held it, and at most three banks wait at once.
   function automatic void schedule_tick();
     int owed;
+    int bank;
     longint limit;
     if (!vault_idle) begin
       idle_since = cycle;
@@ -649,13 +1211,17 @@ module kvc_dram_model (
       end
       oldest_open++;
     end
-    limit = latest_due(oldest_open) + sched_r;
+    limit = latest_due(oldest_open) + recovery_bound(cycle);
     if (!earlier_turns_refreshed(oldest_open, earliest_due(oldest_open))) begin
       limit += 8;
     end
+    bank = bank_of_turn(oldest_open);
+    if (last_act[bank] != NEVER && last_act[bank] + rc_high(cycle) + 9 > limit) begin
+      limit = last_act[bank] + rc_high(cycle) + 9;
+    end
     if (cycle > limit) begin
       schedule_break($sformatf("bank %0d not refreshed by cycle %0d, %0d cycles after its latest due time",
-                               bank_of_turn(oldest_open), limit, limit - latest_due(oldest_open)));
+                               bank, limit, limit - latest_due(oldest_open)));
       return;
     end
     owed = 0;
@@ -670,8 +1236,8 @@ module kvc_dram_model (
   endfunction
 
   function automatic void schedule_report();
-    $display("%s: refresh schedule: %0d refreshes checked against their turns, %0d early, %0d held into the early span, %0d anchors",
-             name, schedule_refreshes, schedule_early, schedule_blocked, schedule_anchors);
+    $display("%s: refresh schedule: %0d refreshes checked against their turns, %0d early, %0d held into the early span, %0d anchors, %0d splits",
+             name, schedule_refreshes, schedule_early, schedule_blocked, schedule_anchors, schedule_splits);
   endfunction
 
   // COMMANDS
@@ -727,6 +1293,7 @@ module kvc_dram_model (
         recent_act[recent_next] = cycle;
         recent_next = (recent_next + 1) % 4;
         schedule_activate(bank);
+        refresh_room(bank);
         if (log_activates) begin
           activate_cycle.push_back(cycle);
           activate_bank.push_back(bank);
@@ -762,6 +1329,11 @@ module kvc_dram_model (
         refresh_bank.push_back(bank);
         refresh_deadline[bank] = cycle + (cycle <= refi_larger_until ? refi_larger : t_refi);
         schedule_refresh(bank);
+        room_from[bank] = cycle;
+        room_refi[bank] = refresh_check && refresh_legal() ? t_refi : 0;
+        if (room_refi[bank] > 0 && cycle < changed_at[REG_T_REFI] + SETTLE && value_before[REG_T_REFI] > t_refi) begin
+          room_refi[bank] = value_before[REG_T_REFI];
+        end
       end
 
       // column bus

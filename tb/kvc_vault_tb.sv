@@ -255,6 +255,10 @@ module kvc_vault_tb;
 
   int age_limit_set = DEF_AGE_LIMIT;
   bit non_default [logic [7:0]];                   // timing registers away from reset values
+  int bound_period = 0;                            // highest P asked for since the bound last held
+  longint bound_from = 0;                          // ck_core cycle from which the bound holds
+  longint oldest_checked = 0;                      // ck_core cycles under the bound with a request held
+  longint oldest_longest = 0;                      // longest wait as the oldest, ck_dram cycles
   int oldest_tag = -1;
   longint oldest_since = 0;
   bit oldest_reported = 0;
@@ -526,6 +530,7 @@ module kvc_vault_tb;
         reg_last_read = reg_rdata;
         if (reg_op_write[0] && is_timing(reg_op_addr[0])) begin
           model_timing(reg_op_addr[0], int'(reg_op_data[0]));
+          note_timing_write();
         end
         if (reg_op_write[0] && reg_op_addr[0] == REG_AGE_LIMIT) begin
           age_limit_set = int'(reg_op_data[0][7:0]);
@@ -605,6 +610,9 @@ module kvc_vault_tb;
     for (int index = 0; index < TIMING_REGISTERS; index++) begin
       model_timing(timing_register(index), default_of(timing_register(index)));
     end
+    if (dram.refresh_period(dram.t_refi) > bound_period) begin
+      bound_period = dram.refresh_period(dram.t_refi);
+    end
   endfunction
 
   // The DRAM model takes a timing value at its reg_ack, from when the vault applies it. The caller
@@ -618,7 +626,11 @@ module kvc_vault_tb;
     repeat (TIMING_QUIET + 10) @(posedge tsv_ck);
   endtask
 
+  // T_REFI goes up first, so that the limit on it holds after every write.
   task automatic restore_timing();
+    if (dram.t_refi < DEF_T_REFI) begin
+      set_timing(REG_T_REFI, DEF_T_REFI);
+    end
     for (int index = 0; index < TIMING_REGISTERS; index++) begin
       set_timing(timing_register(index), default_of(timing_register(index)));
     end
@@ -692,10 +704,11 @@ module kvc_vault_tb;
   end
 
   // OLDEST REQUEST
-  // With rsp_ready high and the timing registers at their reset values, the oldest request has
-  // gone within AGE_LIMIT + 256 ck_dram cycles of becoming the oldest, and is answered within the
-  // read latency and the response path after that. The bench sees the oldest unanswered request,
-  // which became the oldest in the vault no later than here.
+  // With rsp_ready high and the timing registers at their reset values, from the 16th refresh
+  // turn after the last timing register write on, the oldest request has gone within
+  // AGE_LIMIT + 256 ck_dram cycles of becoming the oldest, and is answered within the read latency
+  // and the response path after that. The bench sees the oldest unanswered request, which became
+  // the oldest in the vault no later than here.
   function automatic bit timing_at_defaults();
     foreach (non_default[addr]) begin
       if (non_default[addr]) begin
@@ -705,10 +718,28 @@ module kvc_vault_tb;
     return 1;
   endfunction
 
+  // Turns are not seen at the pins, so the bench waits a safe cycle count instead. The turns only
+  // ever follow a P that the registers asked for, and the bound held last with the turns at the P
+  // of the reset values, so 16 turns take at most 16 times the highest P asked for since then. The
+  // 16 cycles on top cover the clock phase of the write. A core reset does not end the wait.
+  function automatic void note_timing_write();
+    int period;
+    period = dram.refresh_period(dram.t_refi);
+    bound_period = period > bound_period ? period : bound_period;
+    bound_from = core_cycle + 2 * (16 * bound_period + 16);
+  endfunction
+
+  function automatic bit starvation_bound_holds();
+    return timing_at_defaults() && core_cycle >= bound_from;
+  endfunction
+
   always @(posedge ck_core) begin
     int tag;
     longint first;
-    if (in_reset || stall_percent != 0 || !timing_at_defaults()) begin
+    if (starvation_bound_holds()) begin
+      bound_period = dram.refresh_period(dram.t_refi);
+    end
+    if (in_reset || stall_percent != 0 || !starvation_bound_holds()) begin
       oldest_tag = -1;
     end else begin
       tag = -1;
@@ -718,6 +749,12 @@ module kvc_vault_tb;
           tag = t;
           first = model.expected[t].sent_cycle;
         end
+      end
+      if (tag >= 0) begin
+        oldest_checked++;
+      end
+      if (tag >= 0 && tag == oldest_tag && (core_cycle - oldest_since) / 2 > oldest_longest) begin
+        oldest_longest = (core_cycle - oldest_since) / 2;
       end
       if (tag != oldest_tag) begin
         oldest_tag = tag;
@@ -734,8 +771,8 @@ module kvc_vault_tb;
 
   // PRECHARGES
   // An open row is closed only for a request to another row of its bank, or for a refresh of
-  // that bank, which follows as soon as T_RP after the precharge and T_RC after the activate
-  // allow.
+  // that bank, which follows within K (9) cycles once T_RP after the precharge and T_RC after the
+  // activate allow.
   function automatic bit other_row_wanted(input int bank, input logic [17:0] row);
     foreach (model.expected[tag]) begin
       if (model.expected[tag].kind != EXP_MALFORMED && model.expected[tag].addr[15:12] == 4'(bank) &&
@@ -762,7 +799,7 @@ module kvc_vault_tb;
         end
         suspect_cycle.push_back(dram.closed_cycle[0]);
         suspect_bank.push_back(dram.closed_bank[0]);
-        suspect_until.push_back(refresh_by + 8);
+        suspect_until.push_back(refresh_by + 9);
       end
       void'(dram.closed_cycle.pop_front());
       void'(dram.closed_bank.pop_front());
@@ -1558,6 +1595,13 @@ module kvc_vault_tb;
     repeat (3 * 1200) @(posedge tsv_ck);
     read_back_touched();
     drain(6000, "read back");
+
+    quiesce();
+    restore_timing();
+    random_single_writes(16);
+    room_round();
+    read_back_touched();
+    drain(6000, "read back");
   endtask
 
   // REFRESH UNDER AN OPEN-ROW STREAM
@@ -1835,11 +1879,16 @@ module kvc_vault_tb;
     drain(6000, what);
   endtask
 
-  function automatic int least_refresh_interval(input int ras, input int rp, input int wr, input int rtp);
+  // R
+  function automatic int recovery_of(input int ras, input int rp, input int wr, input int rtp);
     int longest;
     longest = ras > wr + 5 ? ras : wr + 5;
     longest = longest > rtp ? longest : rtp;
-    return 16 * (longest + rp + 18);
+    return longest + rp + 2;
+  endfunction
+
+  function automatic int least_refresh_interval(input int ras, input int rp, input int wr, input int rtp);
+    return 16 * (recovery_of(ras, rp, wr, rtp) + 16);
   endfunction
 
   // T_REFI goes last, so that every value in force is legal.
@@ -1892,10 +1941,327 @@ module kvc_vault_tb;
     deadline_round(ras, rp, wr, rtp, rc, least_refresh_interval(ras, rp, wr, rtp));
   endtask
 
+  // SINGLE TIMING WRITES
+  // Every write goes into the quiet time and keeps the limit on T_REFI, in no set order. The DRAM
+  // model holds each bank to T_REFI and to the refresh schedule across each write.
+  function automatic int refresh_limit();
+    return least_refresh_interval(dram.t_ras, dram.t_rp, dram.t_wr, dram.t_rtp);
+  endfunction
+
+  task automatic single_write(input logic [7:0] addr, input int value);
+    set_timing(addr, value);
+    reg_sync();
+    if (dram.t_refi < refresh_limit()) begin
+      fail($sformatf("register 0x%02h written with %0d breaks the limit on T_REFI", addr, value));
+    end
+  endtask
+
+  // At T_REFI 400 with R at its least (9), P is 24, W is 0 and the lead is 249. A T_RC from 151 to
+  // 255 written alone once moved the due times of the banks whose turn had not come, so that one
+  // bank went 401 cycles without a refresh.
+  task automatic lead_round(input int rc);
+    string what;
+    what = $sformatf("T_RC %0d written alone at T_REFI 400", rc);
+    quiesce();
+    single_write(REG_T_RAS, 6);
+    single_write(REG_T_RP, 1);
+    single_write(REG_T_WR, 1);
+    single_write(REG_T_RTP, 1);
+    single_write(REG_T_REFI, 400);
+    repeat (2000) @(posedge ck_core);
+    single_write(REG_T_RC, rc);
+    dram.clear_refresh_counts();
+    repeat (3 * 400) @(posedge tsv_ck);
+    $display("%s: fewest refreshes of a bank in 1,200 idle cycles %0d", what, dram.fewest_refreshes());
+    if (dram.fewest_refreshes() < 2) begin
+      fail($sformatf("%s: a bank was refreshed %0d times in 1,200 idle cycles", what, dram.fewest_refreshes()));
+    end
+    row_miss_traffic(1000, what);
+    quiesce();
+    restore_timing();
+  endtask
+
+  // With T_RFC 200 and T_RCD 217 at T_REFI 768, L sets P to 30. Lower values of T_RAS, T_WR, T_RTP
+  // and T_RP take R from 32 to 9 and P to 29 and 28, so the W asked for rises from 240 to 256 and
+  // 272, and T_RCD 9 then takes P to 24 and W to 336. Before each write the idle vault has
+  // refreshed banks early, and a burst of row misses follows it.
+  task automatic lowering_step(input logic [7:0] addr, input int value);
+    int period;
+    string what;
+    period = dram.refresh_period(dram.t_refi);
+    single_write(addr, value);
+    what = $sformatf("register 0x%02h lowered to %0d at T_REFI 768", addr, value);
+    $display("%s: R %0d, P %0d to %0d, W %0d", what, dram.refresh_recovery(), period, dram.refresh_period(dram.t_refi),
+             dram.early_span(dram.refresh_period(dram.t_refi)));
+    repeat (2 * 16 * period) @(posedge tsv_ck);
+    row_miss_traffic(16 * period, what);
+    quiesce();
+  endtask
+
+  task automatic lowering_round();
+    quiesce();
+    single_write(REG_T_RFC, 200);
+    single_write(REG_T_RCD, 217);
+    single_write(REG_T_REFI, 768);
+    wait_schedule("T_RFC 200, T_RCD 217, T_REFI 768");
+    repeat (16 * dram.refresh_period(dram.t_refi)) @(posedge tsv_ck);
+    lowering_step(REG_T_RAS, 6);
+    lowering_step(REG_T_WR, 1);
+    lowering_step(REG_T_RTP, 1);
+    lowering_step(REG_T_RP, 1);
+    lowering_step(REG_T_RCD, 9);
+    restore_timing();
+  endtask
+
+  // At T_REFI 928 with T_RFC and T_RCD 255 and T_RP 1, T_RAS raised from 8 to 39 raises L and so P
+  // from 34 to 36, and W falls from 326 to 294. A bank refreshed early with the old W must see the
+  // old P for 16 turns: with the new P at once, a bank refreshed as its early span began and then
+  // late would go 24 cycles past T_REFI. The vault idles for six turns after the write, so that the
+  // DRAM model sees the turns in force, and row misses then make refreshes late.
+  task automatic raise_round();
+    int unsigned early_before;
+    string what;
+    what = "T_RAS raised from 8 to 39 at T_REFI 928";
+    quiesce();
+    single_write(REG_T_RP, 1);
+    single_write(REG_T_RAS, 8);
+    single_write(REG_T_RFC, 255);
+    single_write(REG_T_RCD, 255);
+    single_write(REG_T_REFI, 928);
+    wait_schedule("T_RAS 8, T_RP 1, T_RFC 255, T_RCD 255, T_REFI 928");
+    early_before = dram.schedule_early;
+    repeat (16 * dram.refresh_period(dram.t_refi) + 100) @(posedge tsv_ck);
+    if (dram.schedule_early - early_before < BANKS) begin
+      fail($sformatf("%s: %0d banks refreshed early before the write, %0d expected", what,
+                     dram.schedule_early - early_before, BANKS));
+    end
+    single_write(REG_T_RAS, 39);
+    $display("%s: R %0d, P %0d asked for, W %0d", what, dram.refresh_recovery(), dram.refresh_period(dram.t_refi),
+             dram.early_span(dram.refresh_period(dram.t_refi)));
+    repeat (6 * 34) @(posedge tsv_ck);
+    row_miss_traffic(12 * 36, what);
+    repeat (2 * 16 * 36) @(posedge tsv_ck);
+    quiesce();
+    restore_timing();
+  endtask
+
+  // Random single writes of any timing register, most of them to the registers that set the
+  // refresh round, with T_REFI in every fourth write and often close to its limit. Half of the
+  // writes look for a value that changes the P asked for, of T_REFI or of another register.
+  // Between writes the vault idles for a random time and takes a short burst of requests, where
+  // the register set promises an answer to every request, and then the quiet time comes again.
+  // D covers T_RRD and the four-activate window ahead of a starving request's activate.
+  function automatic bit answers_promised(input int period);
+    int recovery;
+    int room;
+    int delay;
+    recovery = dram.refresh_recovery();
+    room = dram.early_span(period) > 0 ? 9 : 5;
+    delay = (dram.t_rrd > dram.t_faw - 3 * dram.t_rrd ? dram.t_rrd : dram.t_faw - 3 * dram.t_rrd) - 1;
+    return dram.t_rfc + dram.t_rc + room + delay + 5 <= dram.t_refi &&
+           recovery + dram.t_rfc + dram.t_rc + delay + 32 <= 18 * period &&
+           recovery + dram.t_rfc + dram.t_rcd + delay + 22 <= 16 * period;
+  endfunction
+
+  function automatic logic [7:0] random_register();
+    logic [7:0] refresh_registers [8];
+    refresh_registers = '{REG_T_RCD, REG_T_RP, REG_T_RAS, REG_T_RC, REG_T_WR, REG_T_RTP, REG_T_RFC, REG_T_REFI};
+    if (rng.below(3) > 0) begin
+      return refresh_registers[rng.below(8)];
+    end
+    return timing_register(rng.below(TIMING_REGISTERS));
+  endfunction
+
+  function automatic int random_value(input logic [7:0] addr);
+    case (addr)
+      REG_T_RCD: return rng.below(2) == 0 ? rng.range(1, 64) : rng.range(100, 255);
+      REG_T_RP: return rng.range(1, 24);
+      REG_T_RAS: return rng.range(1, 48);
+      REG_T_RC: return rng.below(2) == 0 ? rng.range(1, 100) : rng.range(150, 255);
+      REG_T_CCD: return rng.range(1, 6);
+      REG_T_RRD: return rng.range(1, 8);
+      REG_T_WR: return rng.range(1, 24);
+      REG_T_RTP: return rng.range(1, 12);
+      REG_T_WTR: return rng.range(2, 10);
+      REG_T_RTW: return rng.range(6, 14);
+      REG_T_RFC: return rng.below(2) == 0 ? rng.range(1, 100) : rng.range(150, 255);
+      REG_T_REFI: return rng.below(3) > 0 ? refresh_limit() + rng.below(160) : rng.range(refresh_limit(), 8191);
+      REG_T_RL: return rng.range(2, RL_MAX);
+      default: return random_window(dram.t_rrd);
+    endcase
+  endfunction
+
+  function automatic bit keeps_limit(input logic [7:0] addr, input int value);
+    case (addr)
+      REG_T_RAS: return dram.t_refi >= least_refresh_interval(value, dram.t_rp, dram.t_wr, dram.t_rtp);
+      REG_T_RP: return dram.t_refi >= least_refresh_interval(dram.t_ras, value, dram.t_wr, dram.t_rtp);
+      REG_T_WR: return dram.t_refi >= least_refresh_interval(dram.t_ras, dram.t_rp, value, dram.t_rtp);
+      REG_T_RTP: return dram.t_refi >= least_refresh_interval(dram.t_ras, dram.t_rp, dram.t_wr, value);
+      REG_T_REFI: return value >= refresh_limit() && value <= 8191;
+      default: return 1;
+    endcase
+  endfunction
+
+  // P asked for after a write
+  function automatic int period_after(input logic [7:0] addr, input int value);
+    return dram.asked_period(addr == REG_T_REFI ? value : dram.t_refi,
+                             recovery_of(addr == REG_T_RAS ? value : dram.t_ras, addr == REG_T_RP ? value : dram.t_rp,
+                                         addr == REG_T_WR ? value : dram.t_wr, addr == REG_T_RTP ? value : dram.t_rtp),
+                             addr == REG_T_RCD ? value : dram.t_rcd, addr == REG_T_RC ? value : dram.t_rc,
+                             addr == REG_T_RFC ? value : dram.t_rfc);
+  endfunction
+
+  task automatic random_single_writes(input int writes);
+    logic [7:0] addr;
+    int value;
+    int period;
+    int period_before;
+    int burst;
+    int beat;
+    int tries;
+    bit prefer_change;
+    logic [ADDR_W-1:0] target;
+    string what;
+
+    period_before = dram.refresh_period(dram.t_refi);
+    for (int i = 0; i <= writes; i++) begin
+      what = $sformatf("single write %0d", i);
+      repeat (rng.below(1500)) @(posedge tsv_ck);
+      period = dram.refresh_period(dram.t_refi);
+      if (answers_promised(period) && answers_promised(period_before)) begin
+        burst = rng.range(8, 40);
+        for (int k = 0; k < burst; k++) begin
+          beat = rng.below(4);
+          target = address(rng.below(BANKS), rng.below(4096), rng.below(16), beat);
+          if (rng.below(2) == 0) begin
+            send_read(target, 1 + rng.below(4 - beat));
+          end else begin
+            send_write(target, 1 + rng.below(4 - beat), random_data());
+          end
+        end
+        drain(20000, what);
+      end
+      if (i == writes) begin
+        break;
+      end
+      quiesce();
+      prefer_change = rng.below(2) == 0;
+      tries = 0;
+      do begin
+        addr = i % 4 == 0 ? REG_T_REFI : random_register();
+        value = random_value(addr);
+        tries++;
+      end while (value == dram.timing_value(addr) || !keeps_limit(addr, value) ||
+                 (prefer_change && tries < 200 && (addr == REG_T_REFI) != (i % 4 == 0)) ||
+                 (prefer_change && tries < 200 && period_after(addr, value) == dram.refresh_period(dram.t_refi)));
+      period_before = dram.refresh_period(dram.t_refi);
+      single_write(addr, value);
+      $display("%s: register 0x%02h = %0d, R %0d, T_REFI %0d, P %0d to %0d, W %0d", what, addr, value,
+               dram.refresh_recovery(), dram.t_refi, period_before, dram.refresh_period(dram.t_refi),
+               dram.early_span(dram.refresh_period(dram.t_refi)));
+    end
+    quiesce();
+    restore_timing();
+  endtask
+
+  // At T_RAS 6, T_RP 1, T_WR 1, T_RTP 1, T_RC 255, T_RFC 135 and T_REFI 400, a bank whose refresh
+  // was picked in cycle q can take an activate only from q + 136 to q + 140. Release 1.1 stopped
+  // for good here. 200 one-beat requests to random rows go in as fast as the vault takes them.
+  //
+  // Bound: while the oldest request starves, its bank serves only it and its activate goes ahead of
+  // every other activate. It starves at most AGE_LIMIT cycles after it arrived, and its bank has
+  // room for the activate within four refresh rounds of 16 x P cycles, which cover the round under
+  // way, a round that an earlier activate may have left without room, the next one, and T_RFC
+  // after each refresh. T_RRD and the four-activate window (D, 7 here), refresh commands of other
+  // banks (4), the column command's wait (9), the read latency and the response path take less
+  // than 64 more. While requests are held, one is therefore answered at least every
+  // AGE_LIMIT + 64 x P + T_RCD + T_RL + 64 ck_dram cycles (1,679 here). The section Refresh does
+  // not promise this bound at these values, where activates to other banks could use up the five
+  // cycles of room, so a miss must be weighed against that section.
+  task automatic room_batch(input string what);
+    int serials [$];
+    int beat;
+    int answered;
+    int responses;
+    int bound;
+    longint first;
+    longint last_answer;
+    longint longest;
+    logic [ADDR_W-1:0] target;
+
+    bound = age_limit_set + 64 * dram.refresh_period(dram.t_refi) + dram.t_rcd + dram.t_rl + 64;
+    gap_percent = 10;
+    for (int i = 0; i < 200; i++) begin
+      beat = rng.below(4);
+      target = address(rng.below(BANKS), rng.below(1 << 18), rng.below(16), beat);
+      if (rng.below(2) == 0) begin
+        serials.push_back(send(make_read(target, 1, '0)));
+      end else begin
+        serials.push_back(send(make_write(target, 1, random_data(), '0)));
+      end
+    end
+    first = dram.cycle;
+    last_answer = dram.cycle;
+    longest = 0;
+    responses = model.responses;
+    answered = 0;
+    while (answered < serials.size()) begin
+      @(posedge tsv_ck);
+      if (model.responses != responses) begin
+        responses = model.responses;
+        last_answer = dram.cycle;
+      end
+      answered = 0;
+      foreach (serials[i]) begin
+        if (response_at.exists(serials[i])) begin
+          answered++;
+        end
+      end
+      longest = dram.cycle - last_answer > longest ? dram.cycle - last_answer : longest;
+      if (dram.cycle - last_answer > bound) begin
+        fail($sformatf("%s: %0d of the 200 requests not answered, none answered for %0d ck_dram cycles, DRAM cycle %0d: %0d activates, %0d reads, %0d writes, req_ready %b",
+                       what, serials.size() - answered, bound, dram.cycle, dram.activates, dram.reads, dram.writes,
+                       req_ready));
+        break;
+      end
+    end
+    gap_percent = 0;
+    $display("%s: %0d of 200 requests answered in %0d ck_dram cycles, longest wait for a response %0d, bound %0d",
+             what, answered, dram.cycle - first, longest, bound);
+    drain(6000, what);
+  endtask
+
+  task automatic room_round();
+    string what;
+    what = "T_RC 255, T_RFC 135, T_REFI 400";
+    quiesce();
+    single_write(REG_T_REFI, 4875);
+    single_write(REG_T_RAS, 6);
+    single_write(REG_T_RP, 1);
+    single_write(REG_T_WR, 1);
+    single_write(REG_T_RTP, 1);
+    single_write(REG_T_RC, 255);
+    single_write(REG_T_RFC, 135);
+    single_write(REG_T_REFI, 400);
+    room_batch(what);
+
+    // again once the DRAM model holds the refresh schedule
+    wait_schedule(what);
+    room_batch({what, ", schedule found"});
+    quiesce();
+    restore_timing();
+  endtask
+
   task automatic test_refresh_deadline();
     deadline_round(6, 1, 1, 1, 60, least_refresh_interval(6, 1, 1, 1));
     deadline_round(6, 1, 1, 1, 255, least_refresh_interval(6, 1, 1, 1));
     random_deadline_round();
+    lead_round(198);
+    lead_round(151);
+    lead_round(255);
+    lead_round(rng.range(152, 254));
+    lowering_round();
+    raise_round();
     read_back_touched();
     drain(6000, "read back");
   endtask
@@ -1916,6 +2282,9 @@ module kvc_vault_tb;
     what = {what, other_banks ? " behind other banks" : " behind its own bank"};
     reg_write_word(REG_AGE_LIMIT, 32'(age_limit));
     reg_sync();
+    while (!starvation_bound_holds()) begin
+      @(posedge ck_core);
+    end
 
     // From its arrival the victim waits for the older row hits, at most a window of them at one
     // burst of four cycles each, then at most AGE_LIMIT + 256 cycles as the oldest, then for
@@ -2499,6 +2868,8 @@ module kvc_vault_tb;
 
     drain(6000, "end of run");
     dram.schedule_report();
+    $display("oldest request: bound checked in %0d ck_core cycles with a request held, longest wait as the oldest %0d ck_dram cycles",
+             oldest_checked, oldest_longest);
     $display("%0d responses checked, %0d dropped by resets, %0d forwarded, %0d DRAM reads, %0d DRAM writes, %0d cycles",
              model.responses, model.dropped, forwards, dram.reads, dram.writes, core_cycle);
     if (bench_errors == 0 && model.errors == 0 && dram.errors == 0) begin
