@@ -1119,6 +1119,102 @@ module kvc_vault_tb;
     end
   endfunction
 
+  // ODD-BEAT WRITES
+  // Writes that start at beat 1 or 3 of a line, each followed by a read of its line. The read
+  // either covers the write's beats shifted one beat down, so the write covers it only in part
+  // and it must read the DRAM, or lies inside the write and must forward. The window's entries
+  // cannot be seen at the ports, so the rounds place the first write behind every number of
+  // fillers from 0 to 51, and quick reads drained ahead of each round bring its requests to a
+  // multiple of the window depth. Over the rounds the writes then take every entry, whether the
+  // window allocates the lowest free entry or the next entry in turn.
+  int odd_rounds = 0;
+  int odd_live = 0;
+  int odd_partial = 0;
+  int odd_covered = 0;
+
+  task automatic odd_write_round(input int fillers, input bit covered_first, input int round);
+    logic [ADDR_W-1:0] lines [2];
+    int write_beat [2];
+    int write_beats [2];
+    int padding;
+    int responses;
+    int entries_short;
+    bit live;
+
+    // padding
+    padding = (MAX_WINDOW - (fillers + 4) % MAX_WINDOW) % MAX_WINDOW;
+    for (int k = 0; k < padding; k++) begin
+      send_read(address(12, 5, k % 16, k / 16), 1);
+    end
+    drain(3000, "odd-beat write padding");
+
+    // Fillers wait for an activate in banks 8 to 11. The writes go to another row of bank 8, so
+    // their DRAM writes come well after the first fillers have left and freed entries for the
+    // reads behind a full window.
+    for (int k = 0; k < fillers; k++) begin
+      send_read(address(8 + k / 16, 1200 + round, k % 16, 0), 1);
+    end
+    for (int i = 0; i < 2; i++) begin
+      case ((fillers + i + 2 * round) % 4)
+        0: begin write_beat[i] = 1; write_beats[i] = 1; end
+        1: begin write_beat[i] = 1; write_beats[i] = 2; end
+        2: begin write_beat[i] = 1; write_beats[i] = 3; end
+        default: begin write_beat[i] = 3; write_beats[i] = 1; end
+      endcase
+      lines[i] = address(8, 1400 + round, 2 * i + 1, 0);
+      send_write(lines[i] | (ADDR_W'(write_beat[i]) << 4), write_beats[i], random_data());
+    end
+    responses = model.responses;
+
+    // reads, in the order of the writes
+    for (int i = 0; i < 2; i++) begin
+      if ((i == 0) == covered_first) begin
+        if (round % 2 == 0) begin
+          expect_forward(lines[i] | (ADDR_W'(write_beat[i]) << 4), write_beats[i], 1);
+        end else begin
+          expect_forward(lines[i] | (ADDR_W'(write_beat[i] + write_beats[i] - 1) << 4), 1, 1);
+        end
+        odd_covered++;
+      end else begin
+        expect_forward(lines[i] | (ADDR_W'(write_beat[i] - 1) << 4), write_beats[i], 0);
+        odd_partial++;
+      end
+    end
+
+    // A case counts as live when both writes are still held once the reads have been taken and
+    // enough responses have freed entries for them.
+    entries_short = fillers + 4 > MAX_WINDOW ? fillers + 4 - MAX_WINDOW : 0;
+    while (send_queue.size() > 0 || sending || model.responses - responses < entries_short) begin
+      @(posedge ck_core);
+    end
+    repeat (16) @(posedge ck_core);
+    live = 1;
+    for (int i = 0; i < 2; i++) begin
+      if (dram_writes_of(lines[i][ADDR_W-1:6]) >= updates_of(lines[i][ADDR_W-1:6])) begin
+        live = 0;
+      end
+    end
+    odd_live += live;
+    odd_rounds++;
+    drain(3000, "odd-beat write and read");
+  endtask
+
+  task automatic odd_write_rounds();
+    int first_forwards;
+    first_forwards = forwards;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int fillers = 0; fillers < MAX_WINDOW; fillers++) begin
+        odd_write_round(fillers, pass == 1, pass * MAX_WINDOW + fillers);
+      end
+    end
+    $display("odd-beat writes: %0d rounds behind 0 to %0d fillers, %0d with both writes held behind their reads, %0d covered reads and %0d forwards, %0d partly covered reads",
+             odd_rounds, MAX_WINDOW - 1, odd_live, odd_covered, forwards - first_forwards, odd_partial);
+    if (odd_live != odd_rounds) begin
+      fail($sformatf("odd-beat writes: %0d of %0d rounds had a write reach the DRAM before its read was in the window",
+                     odd_rounds - odd_live, odd_rounds));
+    end
+  endtask
+
   task automatic test_forward();
     logic [ADDR_W-1:0] line;
     int pair;
@@ -1223,6 +1319,8 @@ module kvc_vault_tb;
       expect_forward(line | 34'h10, 2, 1);
       drain(3000, "hand-over in every window entry");
     end
+
+    odd_write_rounds();
 
     // W then R1, R2 with the row open and tRTW running
     line = address(6, 7, 1, 0);
