@@ -417,8 +417,8 @@ Model results are in Ordering and replay models, and run results in the run reco
        shortened to T_RC + 3 − max(R, 2 × P − 16), and a bank takes no activate whose T_RC would
        hold its next refresh past T_REFI after its last one (interface specification, section
        Refresh, which states the conditions under which every request is answered).
-     - vault ``test=refresh_deadline`` (the T_REFI 400 set with 200 random requests, every one
-       answered); sign-off fault ``refresh_moving_lead``
+     - vault ``test=refresh`` (the T_REFI 400 set with 200 random requests, every one answered);
+       sign-off fault ``refresh_moving_lead``
    * - R44
      - A T_RC write in the quiet time at T_REFI 400 raised M from 54 to 249 and stretched the next
        refresh interval to 579 cycles. Lower T_RAS, T_RP, T_WR or T_RTP do the same.
@@ -426,8 +426,8 @@ Model results are in Ordering and replay models, and run results in the run reco
      - The lead from turn to due time is G, which depends on T_REFI alone, so no other write
        moves a due time; W and X change within it. No order of writes is asked for beyond the
        T_REFI limit after each.
-     - vault ``test=refresh_deadline`` (the T_RC writes of this case and a random sequence of
-       single writes); DRAM model T_REFI check in every run; sign-off fault
+     - vault ``test=refresh_deadline`` (the T_RC writes of this case), ``test=refresh`` (a random
+       sequence of single writes); DRAM model T_REFI check in every run; sign-off fault
        ``refresh_moving_lead``
    * - R45
      - A bank chosen early could still be inside T_RFC of its last refresh or T_RC of its last
@@ -517,7 +517,8 @@ Model results are in Ordering and replay models, and run results in the run reco
      - W is F − 16 × P with F = 15 × floor(T_REFI / 16), which allows for the largest R that the
        T_REFI limit admits, so no write of those registers changes W. P0 is chosen so that W
        stays at 336 at the default T_REFI (P 264 where it was 280).
-     - vault ``test=refresh_deadline`` (T_RAS raised after early refreshes; random writes)
+     - vault ``test=refresh_deadline`` (T_RAS raised after early refreshes), ``test=refresh``
+       (random writes)
    * - R54
      - With the lead fixed by T_REFI (R44), a write of T_RC, T_RFC, T_RCD or an R term that
        raises L raises P while no lead falls to make up for it. The next due time of a bank
@@ -528,14 +529,14 @@ Model results are in Ordering and replay models, and run results in the run reco
      - A lower P applies from the next turn. A higher P waits until 16 turns have passed since it
        was asked for, while W follows it at once, so every early refresh under the old W is
        followed by a due time at the old P.
-     - vault ``test=refresh_deadline`` (random writes)
+     - vault ``test=refresh`` (random writes)
    * - R55
      - The refresh logic of release 1.1 and of this change grew the partition to 64,730 cells,
        66.1% of its fixed core at floorplan, against the starting utilization of 63%; the die
        area is at its goal.
      - medium
      - ``WINDOW_DEPTH`` is 52 (design plan, section Sizing parameter), which starts the
-       partition at 63.4%. The stream argument of the design plan holds up to a depth of 53.
+       partition at 63.3%. The stream argument of the design plan holds up to a depth of 53.
      - own floorplan check (starting utilization); vault and top ``test=workload``
    * - R56
      - A write that lowers P left the banks that were owed a refresh with due times on the old

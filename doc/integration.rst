@@ -12,16 +12,19 @@ rebuilt the same final files from a clean clone and signed them off again (run r
 Port behaviour and registers are specified in the interface specification. Clocks, resets,
 budgets and the floorplan are derived in the design plan.
 
-These notes describe the hand-off of release 1.0, and their figures are release 1.0's. Release
-1.1 is laid out again from its RTL and signed off at both levels (run record Release 1.1, second
-layout: sign-off), and ``make handoff`` writes its views in the same form (run record Release
-1.1: hand-off views); its figures are in the README's targets table, not yet here. For
-integration it changes:
+These notes describe the hand-off of release 1.0, and their figures are release 1.0's. Releases
+1.1 and 1.2 are laid out again from their RTL, and ``make handoff`` writes their views in the
+same form; their figures are in the README's targets table, not here. For integration they
+change:
 
-* vault register 0x12, T_FAW (four-activate window, reset 20 cycles), and the write order of the
-  timing registers in the quiet time (interface specification, Other order);
+* vault register 0x12, T_FAW (four-activate window, reset 20 cycles);
 * the refresh schedule of each vault (interface specification, Refresh), which the black-box
-  TSV array model's refresh check follows unchanged;
+  TSV array model's refresh check follows unchanged. Any single timing register write in the
+  quiet time that keeps the T_REFI limit is allowed, in any order, and refresh intervals that
+  begin before the 16th refresh turn after a T_REFI write are held to the larger of the old and
+  new values (interface specification, Other order);
+* the request window of each vault, 52 entries (56 before release 1.2), so that a vault takes
+  58 + floor(5 / L) one-FLIT reads while ``rsp_ready`` is low;
 * which cfg_ck edges after ``rst_core_n`` falls still serve a configuration request (interface
   specification, Resets at the ports);
 * the functional constraints, which bound the link-up flag from ck_link into ck_cfg by 800 ps
@@ -288,7 +291,7 @@ Link:
   comes after it, every tag may be reused once both readies are high, and the lines of ended
   writes and atomics must be taken as unknown.
 * It must not time out while ``link_rx_ready`` stays low after a restart, as the vaults finish the
-  ended requests. With full windows of 56 requests served one after another within the
+  ended requests. With full windows of 52 requests served one after another within the
   starvation bound (AGE_LIMIT + 256 ck_dram cycles each) that takes under 30 us at the default
   settings.
 

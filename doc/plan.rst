@@ -200,15 +200,15 @@ Levels and units
 ==========  ================  ==============================  =====================  =================
 Level       Module            Instances                       Cells, first estimate  Cells, synthesis
 ==========  ================  ==============================  =====================  =================
-partition   ``kvc_vault``     ``u_vault0`` to ``u_vault3``    70,000 each            59,415 each
-top         ``kvc_quadrant``  one                             28,000 of its own      43,605 of its own
+partition   ``kvc_vault``     ``u_vault0`` to ``u_vault3``    70,000 each            61,777 each
+top         ``kvc_quadrant``  one                             28,000 of its own      43,900 of its own
 ==========  ================  ==============================  =====================  =================
 
-The synthesis counts are flat, at ``WINDOW_DEPTH`` 56. The quadrant comes to 4 x 59,415 + 43,605
-= 281,265 cells with 28 SRAM macros, before scan insertion and the buffers of placement. The top
+The synthesis counts are flat, at ``WINDOW_DEPTH`` 52. The quadrant comes to 4 x 61,777 + 43,900
+= 291,008 cells with 28 SRAM macros, before scan insertion and the buffers of placement. The top
 instantiates the partition without a parameter override.
 
-The top is 15,605 cells over its estimate. Most of them are in the two link FIFOs (8 entries of
+The top is 15,900 cells over its estimate. Most of them are in the two link FIFOs (8 entries of
 257 bits each, in flops, with their read multiplexers) and in the switch, whose 16-FLIT input
 queue and four-FLIT vault queues carry the full link rate. Its band of 426 x 99 um, less the
 eight SRAMs (11,232 um2) and the keep-out (3,600 um2), leaves about 27,000 um2 for those cells,
@@ -220,9 +220,10 @@ Sizing parameter
 ``WINDOW_DEPTH`` of ``kvc_vault`` moves the partition's size the most. It was planned at 48
 entries, and 16 to 56 are accepted. After the first synthesis we set it to 56, the value that
 brought the partition nearest 70,000 cells (51,852 cells at 48 and 59,415 at 56), and froze the
-outline for it (section Floorplan). The refresh logic added since grew the partition by about
-3,800 cells at that depth, which would start it at 66.1% of the fixed core. The depth is
-therefore 52, the largest that starts the partition at 63% (63.4%; 53 gives 64.2% and 51 62.6%).
+outline for it (section Floorplan). The refresh logic added since grew the partition from 60,218
+cells to 64,730 at that depth, which would start it at 66.1% of the fixed core. The depth is
+therefore 52, the largest that starts the partition at 63% (63.3%; in trials of the same RTL 53
+gave 64.2% and 51 62.6%).
 Only the window and the scheduler grow with the depth.
 
 The window depth does not limit the stream rate. An entry of a 64-byte read lives about 60
@@ -493,7 +494,7 @@ that core (97.84 x 177.84 um). To start at 63% the core is scaled at the same sh
 of 63.9 / 63, to 98.55 x 179.01 um, rounded to the placement grid (1,825 sites of 0.054 um by 663
 rows of 0.27 um). With the 1.08 um margin the vault is 100.71 x 181.17 um (18,246 um2, within
 the die-area goal of 18,250 um2), and the RTL at that freeze filled 62.9% of its core at
-floorplan. The outline stays fixed since, and the present RTL at ``WINDOW_DEPTH`` 52 fills 63.4%
+floorplan. The outline stays fixed since, and the present RTL at ``WINDOW_DEPTH`` 52 fills 63.3%
 of it (section Sizing parameter).
 
 Inside the vault, intake and response are placed at the south, window, scheduler and bank state

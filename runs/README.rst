@@ -47,6 +47,13 @@ release 1.1 flat timing    all    own check    +27.8      0            +6.8 (22)
 release 1.1 second (25)    vault  sign-off     +7.7       0            +6.7        n/a      0      11,376
 release 1.1 second (25)    top    sign-off     +57.5      0            +4.4 (22)   n/a      0      10,747
 release 1.1 second flat    all    own check    +43.0      0            +9.2        n/a      n/a    n/a
+1.2 trial, depth 52 (26)   vault  routed, ECO  +11.5      0            +9.6        n/a      0      10,886
+1.2 trial, review's RTL    vault  routed, ECO  +4.3       0            +9.3 (22)   n/a      0      10,899
+release 1.2 layout         top    routed, ECO  +25.4      0            +10.0       n/a      0      10,825
+release 1.2 (27)           vault  sign-off     +6.9       0            +6.1 (28)   n/a      0      10,899
+release 1.2 (27)           top    sign-off     +34.9      0            +5.5 (22)   n/a      0      10,825
+release 1.2 flat timing    all    own check    +25.4      0            +8.4 (22)   n/a      n/a    n/a
+release 1.2, vault (29)    vault  sign-off     +6.9       0            +6.1 (28)   n/a      0      10,899
 =========================  =====  ===========  =========  ===========  ==========  =======  =====  ========
 
 (1) all on paths through the partitions' ``tsv_*`` pins, which the partition's timing view times
@@ -75,7 +82,12 @@ ideal clocks at placement; the global route failed. (22) shift mode at FF. (23) 
 the levels check and the stream goal (9.90 GB/s), 28 checks passed; levels passed after a second
 whole run of the partition, and the stream goal is listed. (24) the final report stopped on the
 router's shorts (no parasitics kept); 22.6% of the die above 100% at global route. (25) both
-levels in one ``make signoff`` on the build of ``4ff030b``; SIGNOFF PASS at both.
+levels in one ``make signoff`` on the build of ``4ff030b``; SIGNOFF PASS at both. (26) the
+refresh rework before its review, in a scratch build; trial floorplans at depths 50 to 56 set
+the depth (runs/refresh_release_1_2.rst). (27) both levels in one ``make signoff`` on the build
+of ``f536d3a``; SIGNOFF PASS at both, and ``make signoff`` ended with status 0. (28) shift mode
+at SS. (29) the partition alone again on the same build, with the forward test that kills the
+first run's new mutant survivor (commit ``c6aef2a``).
 
 Timing in the routed rows is the flow's own report on extracted parasitics with propagated
 clocks, and in the sign-off rows the sign-off command's.
@@ -120,8 +132,14 @@ Records:
 * signoff_release_1_1_second.rst: the sign-off of the second release 1.1 layouts (SIGNOFF PASS at
   both levels), own checks, simulations and equivalence.
 * handoff_release_1_1.rst: the hand-off views of the signed-off release 1.1 build.
+* refresh_release_1_2.rst: release 1.2, the two refresh faults on the release 1.1 RTL, the
+  rework and its review, the trial floorplans that set the window depth at 52, trial layouts.
+* signoff_release_1_2.rst: release 1.2 laid out at both levels and signed off (SIGNOFF PASS at
+  both), the partition judged again on the final benches, own checks, simulations, equivalence.
 
-Pictures: kvc_quadrant_routed_release_1_1.png and kvc_vault_routed_release_1_1.png are the routed
+Pictures: kvc_quadrant_routed_release_1_2.png and kvc_vault_routed_release_1_2.png are the routed
+levels of the build judged in signoff_release_1_2.rst, drawn and scaled the same way as release
+1.1's. kvc_quadrant_routed_release_1_1.png and kvc_vault_routed_release_1_1.png are the routed
 levels of the build judged in signoff_release_1_1_second.rst (``make pictures`` with 0.9 and
 0.45 um a pixel, scaled to 507 and 244 pixels wide with 64 colours by ImageMagick's convert). kvc_quadrant_routed.png is the routed top of the build signed off in signoff_fifth.rst,
 drawn with M4 and the layers above it hidden (``make pictures``). kvc_vault_routed.png is the
