@@ -76,3 +76,12 @@ and its largest process held 8.6 GB. The new steps printed::
 
 The run was not timed step by step. A quiet machine accounts for most of the gain over the 49 to
 53 minutes above, and the aim of 30 minutes is still missed.
+
+Clean clone of ba1db2d (release 1.2)
+------------------------------------
+
+``.ci/run`` on a clean clone of ``ba1db2d`` (the signed-off release 1.2 with its records) with an
+empty build folder and an empty HOME, under ``/usr/bin/time``, on 26 December from 23:56 to 00:23
+with no other run on the machine and ``CI_JOBS`` at its default of 4: it passed (exit 0) in
+26 min 34 s, and its largest process held 8.4 GB. The final netlists and DEFs of both levels
+equal those of the judged build (runs/signoff_release_1_2.rst) byte for byte.

@@ -44,10 +44,10 @@ Closed for release 1.2:
   Throughput;
 * design review rows R53 to R61; R43 and R44 are answered by the mends; R56 to R60 come from a
   review of the reworked rules by a reviewer with no part in them, worked through a cycle model;
-* benches: the partition's ``refresh_deadline`` and ``refresh`` runs carry the two faults' cases,
+* benches: the partition's `refresh_deadline` and `refresh` runs carry the two faults' cases,
   lower and higher R terms, T_RC from 151 to 255 at T_REFI 400 and 16 random single writes with
   traffic between them; on the release 1.1 RTL they fail with "bank 8 not refreshed within T_REFI
-  400" and "169 of the 200 requests not answered", and the sign-off fault ``refresh_moving_lead``
+  400" and "169 of the 200 requests not answered", and the sign-off fault `refresh_moving_lead`
   (the release 1.1 scheduler) fails nine of the twelve runs; the DRAM model checks the reworked
   turns, spans and the activate credit in every run (runs/refresh_release_1_2.rst);
 * both levels laid out again at full size from the final RTL with the release 1.1 flow: SIGNOFF
@@ -62,7 +62,8 @@ Closed for release 1.2:
   proved equal to their RTL, and their one-gate copies in CI fail;
 * coverage and mutants above the bars: vault 29 of 30 and 18 of 20, quadrant 26 of 30 and 20 of 20.
 
-Open for release 1.2 (signoff/pending, with figures):
+Open for release 1.2 (the two first one-gate copies stand in signoff/pending; the rest are listed
+weaknesses):
 
 * at T_REFI 400 with T_RC 255 and T_RFC 135 (the set of the second fault) an activate to a bank
   fits in five cycles after each of its refreshes, and activates to other banks just before them
@@ -77,8 +78,9 @@ Open for release 1.2 (signoff/pending, with figures):
   figures; the README's table gives release 1.2's;
 * mutant survivors without a test: the partition's 26 (an order bit of the early choice) and the
   quadrant's 4 (the settling wait after a T_REFI write, which the specification leaves free by a
-  turn); the partition's 94 and 103 are proved up to stated facts, and the quadrant's 15 and 19
-  too, which no bench can reach (runs/mutants_kvc_vault.rst, runs/mutants_kvc_quadrant.rst);
+  turn); the partition's 94 and 103 and the quadrant's 7 are proved equivalent or proved up to
+  stated facts, and the quadrant's 15 and 19 up to one stated fact each, which no bench can reach
+  (runs/mutants_kvc_vault.rst, runs/mutants_kvc_quadrant.rst, runs/mutants_release_1_1.rst);
 * the DRAM model's refresh check misses a lower P taken one turn late (its turn candidates are
   wider than that shift), and cannot see G alone at the pins; the review did not check the bound
   that each command holds a refresh for at most two cycles against a cycle model of the scheduler;
@@ -132,7 +134,7 @@ signoff`, runs/signoff_release_1_2.rst).
 | Mutants caught | at least 85% (70% control) | vault 29 of 30, 18 of 20; quadrant 27 of 30, 19 of 20 | vault 29 of 30 and 18 of 20; quadrant 26 of 30, 20 of 20 | signoff_release_1_2 |
 | Router DRC | 0 | 0 at both levels | 0 at both levels | signoff_release_1_2 |
 | Equivalence | each level's netlist proved equal to its RTL, in CI | both proved | both proved; one-gate copies fail, but each level's first copy ends with no answer (pending) | signoff_release_1_2 |
-| CI time | about 30 minutes | 25.2 minutes on a clean clone of `d181655` | not timed on a clean clone of this release yet | ci_time |
+| CI time | about 30 minutes | 25.2 minutes on a clean clone of `d181655` | 26.6 minutes on a clean clone of `ba1db2d` (four steps at a time, idle machine); final files equal the judged build's | ci_time |
 | Sign-off | SIGNOFF PASS at both levels | PASS at both levels on the build of `4ff030b` | PASS at both levels on the build of `f536d3a` | signoff_release_1_2 |
 
 ## Building and testing
