@@ -3,19 +3,16 @@ Kirkenes-VC integration notes
 
 Kirkenes-VC is one quadrant of the cube's logic die, delivered as the hard block ``kvc_quadrant``
 with four placed copies of the hard partition ``kvc_vault``. The link PHY is at its south edge,
-the four vault TSV arrays at its north edge and the configuration network at its west edge. Both
-levels gave SIGNOFF PASS on one build (run record Fifth whole sign-off: both levels on one
-commit), and every figure below comes from that build unless another run is named. Release 1.0
-rebuilt the same final files from a clean clone and signed them off again (run record Release
-1.0). The run table is in Runs.
+the four vault TSV arrays at its north edge and the configuration network at its west edge.
+These notes describe the hand-off of release 1.2. Its build is of commit ``f536d3a``, and both
+levels gave SIGNOFF PASS on it (run record Release 1.2: layout and sign-off). Every figure below
+comes from that build unless another run or release is named. The run table is in Runs.
 
 Port behaviour and registers are specified in the interface specification. Clocks, resets,
 budgets and the floorplan are derived in the design plan.
 
-These notes describe the hand-off of release 1.0, and their figures are release 1.0's. Releases
-1.1 and 1.2 are laid out again from their RTL, and ``make handoff`` writes their views in the
-same form; their figures are in the README's targets table, not here. For integration they
-change:
+Releases 1.1 and 1.2 were laid out again from their RTL, and ``make handoff`` writes their views
+in the same form as release 1.0's. Against release 1.0 they change, for integration:
 
 * vault register 0x12, T_FAW (four-activate window, reset 20 cycles);
 * the refresh schedule of each vault (interface specification, Refresh), which the black-box
@@ -35,7 +32,10 @@ change:
   hold at a partition's ``rst_core_n`` in shift, as in functional operation. The quadrant's own
   ports keep their budgets;
 * the scan chains of the partition, which are stitched once its port registers stand at their
-  pins, so the flops and their order in each chain differ from release 1.0's.
+  pins, so the flops and their order in each chain differ from release 1.0's;
+* the positions of most signal pins at both levels (section Pins), which the black-box
+  abstracts of the link PHY and the TSV array follow, written again from the release 1.2
+  abstracts (the PHY is now 225 um wide).
 
 
 Outline
@@ -49,9 +49,10 @@ Level               Die (um)                  Core (um)                Area (um2
 ==================  ========================  =======================  ==================  ===========
 
 The core stands 1.08 um inside the die edge at both levels, on rows of 0.27 um and sites of
-0.054 um. The partition filled 62.9% of its core at floorplan and 70.6% when routed, and the
-quadrant is 78.7% full with its macros (sign-off report of the fifth whole sign-off and the own
-floorplan check of the same run).
+0.054 um. The partition fills 63.3% of its core at floorplan and 69.9% when routed, and the
+quadrant is 78.8% full with its macros (own floorplan check and sign-off report of release 1.2).
+The outline, the placement of the partitions and SRAMs, the channels and the keep-out are those
+of release 1.0.
 
 The four partitions stand in a row along the north edge, with a 5 um strip of the top's TSV port
 buffers above them (y 280.89 to 285.89 um):
@@ -86,20 +87,20 @@ From the abstract ``kvc_quadrant.lef``. Positions are pin centres along the edge
 =====  ==================================================================  =====  =====  ==================
 Edge   Pins                                                                Count  Layer  Position (um)
 =====  ==================================================================  =====  =====  ==================
-south  ``link_rx_*``: data 256, valid 2, ready, credit 2                   261    M5     x 105.0 to 209.3
-south  ``link_tx_*``: data 256, valid 2, ready, credit 2                   261    M5     x 219.5 to 326.9
-south  clocks: ``ck_core``, ``ck_link``, ``ck_scan``                       3      M5     x 215.3, 225.5, 225.8
-south  resets: ``rst_link_n``, ``rst_core_n``                              2      M5     x 189.0, 194.9
-south  test and scan: ``test_mode``, ``scan_en``, ``scan_in[19:0]``,       42     M5     x 184.4 to 244.3
+south  ``link_rx_*``: data 256, valid 2, ready, credit 2                   261    M5     x 105.0 to 209.4
+south  ``link_tx_*``: data 256, valid 2, ready, credit 2                   261    M5     x 219.5 to 327.1
+south  clocks: ``ck_core``, ``ck_link``, ``ck_scan``                       3      M5     x 213.4, 209.1, 209.3
+south  resets: ``rst_link_n``, ``rst_core_n``                              2      M5     x 184.4, 198.8
+south  test and scan: ``test_mode``, ``scan_en``, ``scan_in[19:0]``,       42     M5     x 184.5 to 244.3
        ``scan_out[19:0]``
-west   ``cfg_*``: ``cfg_ck``, valid, write, addr 11, wdata 32, ack,        79     M4     y 4.0 to 43.8
+west   ``cfg_*``: ``cfg_ck``, valid, write, addr 11, wdata 32, ack,        79     M4     y 4.0 to 51.8
        rdata 32
 north  ``tsvN_*`` for N = 0 to 3, 329 each                                 1,316  M5     above each vault
 east   none
 =====  ==================================================================  =====  =====  ==================
 
-``ck_core`` is at the centre of the south edge with ``scan_en`` beside it. The test, clock and
-reset pins lie among the inner ends of the two link groups.
+``ck_core`` is 1 um west of the centre of the south edge with ``scan_en`` beside it. The test,
+clock and reset pins lie among the inner ends of the two link groups.
 
 Each ``tsvN_*`` pin stands straight above the matching pin of its partition, so the groups of
 vaults 2 and 3 are mirrored:
@@ -107,10 +108,10 @@ vaults 2 and 3 are mirrored:
 =======  ==================  ===============  ====================  ======================
 Group    Span (um)           ``tsvN_ck``      ``tsvN_wdata``        ``tsvN_rdata``
 =======  ==================  ===============  ====================  ======================
-tsv0     x 3.8 to 100.5      x 53.05          x 67.2 to 100.5       x 72.4 to 91.7
-tsv1     x 112.0 to 208.7    x 161.24         x 175.4 to 208.7      x 180.6 to 199.9
-tsv2     x 220.2 to 316.9    x 267.61         x 220.2 to 253.5      x 228.9 to 248.2
-tsv3     x 328.4 to 425.1    x 375.85         x 328.4 to 361.7      x 337.2 to 356.5
+tsv0     x 4.7 to 100.5      x 54.40          x 75.7 to 100.2       x 66.7 to 84.0
+tsv1     x 112.9 to 208.7    x 162.59         x 183.9 to 208.4      x 174.9 to 192.2
+tsv2     x 220.2 to 316.0    x 266.27         x 220.5 to 245.0      x 236.7 to 254.0
+tsv3     x 328.4 to 424.2    x 374.51         x 328.7 to 353.2      x 344.9 to 362.2
 =======  ==================  ===============  ====================  ======================
 
 The supply pins are the M9 straps of the grid, 43 per net, 1.6 um wide and full height, VSS at
@@ -130,12 +131,14 @@ south  ``req_*``, ``rsp_*``, ``reg_*``               337    M5     45.3 to 98.7 
                                                                                      v1 155.3 to 208.7,
                                                                                      v2 220.2 to 273.6,
                                                                                      v3 328.4 to 381.8
-south  clock and reset: ``ck_core``,                 2      M5     76.04, 75.76      ``ck_core`` at v0 77.82,
-       ``rst_core_n``                                                                v1 186.01, v2 242.85,
-                                                                                     v3 351.09
-south  test and scan: ``test_mode``, ``scan_en``,    10     M5     75.0 to 76.0      beside ``ck_core``
-       ``scan_in[3:0]``, ``scan_out[3:0]``
-north  ``tsv_*``                                     329    M5     2.0 to 98.7       straight below ``tsvN_*``
+south  clock and reset: ``ck_core``,                 2      M5     70.76, 70.57      ``ck_core`` at v0 72.54,
+       ``rst_core_n``                                                                v1 180.73, v2 248.12,
+                                                                                     v3 356.36
+south  test and scan: ``test_mode``, ``scan_en``,    10     M5     70.7 to 85.5      v0 72.4 to 87.2,
+       ``scan_in[3:0]``, ``scan_out[3:0]``                                           v1 180.6 to 195.4,
+                                                                                     v2 233.4 to 248.2,
+                                                                                     v3 341.7 to 356.5
+north  ``tsv_*``                                     329    M5     2.9 to 98.7       straight below ``tsvN_*``
 =====  ============================================  =====  =====  ================  ==========================
 
 The south pins lie at y 0, which is y 99.72 um in the quadrant, and the north pins at y 280.89
@@ -167,79 +170,80 @@ Latency at the clock pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every port budget but those of the TSV ports counts from the mean clock arrival at the registers
-of its clock, so the insertion behind a clock pin is what the level above must plan with. The mean arrivals from the
-clock pin are those of the sign-off report of the fifth whole sign-off:
+of its clock, so the insertion behind a clock pin is what the level above must plan with. The
+mean arrivals from the clock pin are those of the sign-off reports of release 1.2:
 
 =============================  =========  ========  ========  ========
 Clock                          Pin        SS (ps)   TT (ps)   FF (ps)
 =============================  =========  ========  ========  ========
-quadrant ck_core               ck_core    533.0     392.1     311.1
-quadrant ck_link               ck_link    540.3     394.3     309.5
-quadrant ck_cfg                ck_core    534.4     384.0     298.4
-quadrant ck_scan, shift        ck_scan    563.9     412.2     324.4
-partition ck_core              ck_core    345.2     264.6     220.8
-partition ck_dram              ck_core    353.5     268.1     222.8
-partition ck_scan, shift       ck_core    342.9     263.8     221.2
+quadrant ck_core               ck_core    569.8     415.0     326.2
+quadrant ck_link               ck_link    576.7     419.8     328.8
+quadrant ck_cfg                ck_core    558.5     400.8     311.3
+quadrant ck_scan, shift        ck_scan    598.8     434.4     339.5
+partition ck_core              ck_core    354.8     272.8     227.8
+partition ck_dram              ck_core    358.6     271.6     225.2
+partition ck_scan, shift       ck_core    345.9     266.1     222.9
 =============================  =========  ========  ========  ========
 
 The partition expects ck_core at its pin about 200 ps after the top's pin (design plan, Clock
 trees). The top reaches the four pins through a trunk from the clock mux at the south centre and
-an H of equal arms, all placed by hand. Flat timing gives 176 to 181 ps (early) and 202 to 208 ps
-(late) at the four pins at SS, and 117 to 121 ps (early) at FF (own flat timing check of the fifth
-whole sign-off).
+an H of equal arms, all placed by hand. In release 1.0, flat timing gave 176 to 181 ps (early)
+and 202 to 208 ps (late) at the four pins at SS, and 117 to 121 ps (early) at FF (own flat timing
+check of the fifth whole sign-off). The release 1.2 reports do not give the arrival at the pins,
+and the clock tree step estimates 227.4 ps for it at SS.
 
 The top's own registers are balanced to the partition's registers after its tree is built. The
-clock tree step reads the partition's timing view, whose latest clock path is 371.0 ps behind
-the pin at SS, takes the partition's mean 30 ps below that and adds the 204.8 ps it estimates at
-the pins, which gives a target of 545.7 ps. The ck_core, ck_link and ck_cfg register trees then
-got 12, 19 and 8 delay buffers ahead of them (log of the clock tree step). The ck_cfg divider is
+clock tree step reads the partition's timing view, whose latest clock path is 384.8 ps behind
+the pin at SS, takes the partition's mean 30 ps below that and adds the 227.4 ps it estimates at
+the pins, which gives a target of 582.3 ps. The ck_core, ck_link and ck_cfg register trees then
+got 14, 18 and 7 delay buffers ahead of them (log of the clock tree step). The ck_cfg divider is
 clocked from the root of the tree, ahead of its registers, which the top's sign-off configuration
 lists as a clock offset with its reason.
 
 A top that places the partition anew must give it ck_core with the same lead. The partition's
-view gives its ck_core pin a latest clock tree path of 368 to 377 ps at SS, 281 to 289 ps at TT and
-235 to 242 ps at FF, for input slews of 0 to 40 ps. The earliest, 20 to 29 ps at SS, is the
+view gives its ck_core pin a latest clock tree path of 382 to 392 ps at SS, 290 to 298 ps at TT and
+240 to 247 ps at FF, for input slews of 0 to 40 ps. The earliest, 20 to 29 ps at SS, is the
 divider's register next to the pin.
 
 The forwarded clocks leave ahead of their registers. ``tsv_ck`` is taken from the ck_dram tree
-where it leads the TSV registers' mean clock by at least 25 ps at SS (36.4 ps reached, design
-review, row R32). In the quadrant's SS view ``tsvN_ck`` follows ``ck_core`` by 511 to 514 ps and
-``cfg_ck`` by 529 ps, at the smallest slew and load.
+where it leads the TSV registers' mean clock by at least 25 ps at SS (design review, row R32).
+The partition's clock tree step reached 32.1 ps. In the quadrant's SS view ``tsvN_ck`` follows
+``ck_core`` by 538 to 542 ps and ``cfg_ck`` by 556 ps, at the smallest slew and load.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
 Measured from the top's clock pin in functional mode by the own clock check, flat with the four
-partitions linked from their netlist and parasitics (run record Clock trees at both corners,
-repeated line for line in the fifth whole sign-off). The figure is the latest register.
+partitions linked from their netlist and parasitics (run record Release 1.2: layout and sign-off,
+section Own checks, simulations and equivalence). The figure is the latest register.
 
 ===========================  =======  ========  ========
 Clock                        Limit    SS (ps)   FF (ps)
 ===========================  =======  ========  ========
-ck_core                      650 ps   553.3     346.5
-ck_dram, ``u_vault0``        765 ps   553.8     342.8
-ck_dram, ``u_vault1``        765 ps   551.7     340.9
-ck_dram, ``u_vault2``        765 ps   557.2     345.1
-ck_dram, ``u_vault3``        765 ps   557.1     344.9
-ck_cfg                       765 ps   534.7     296.6
-ck_link                      none     555.9     320.0
+ck_core                      650 ps   600.3     358.4
+ck_dram, ``u_vault0``        765 ps   585.6     356.0
+ck_dram, ``u_vault1``        765 ps   584.0     354.3
+ck_dram, ``u_vault2``        765 ps   587.0     357.0
+ck_dram, ``u_vault3``        765 ps   587.9     357.9
+ck_cfg                       765 ps   564.5     313.5
+ck_link                      none     592.2     337.4
 ===========================  =======  ========  ========
 
 =====================================  =======  ========  ========
 Skew                                   Limit    SS (ps)   FF (ps)
 =====================================  =======  ========  ========
-ck_core in the top                     60 ps    28.7      20.6
-ck_link in the top                     60 ps    26.5      18.9
-ck_cfg in the top                      60 ps    2.5       2.1
-ck_core in each partition              60 ps    32.8      22.2
-ck_dram in each partition              60 ps    29.5      24.5
-ck_core across the levels              120 ps   38.3      49.2
-ck_core to ck_dram at crossings        60 ps    34.0      32.8 to 37.0
+ck_core in the top                     60 ps    46.9      33.3
+ck_link in the top                     60 ps    34.8      21.3
+ck_cfg in the top                      60 ps    4.6       4.9
+ck_core in each partition              60 ps    27.1      20.8
+ck_dram in each partition              60 ps    36.8      22.8
+ck_core across the levels              120 ps   53.1      44.8
+ck_core to ck_dram at crossings        60 ps    36.8      30.1 to 33.7
 =====================================  =======  ========  ========
 
 Every pin of the clock trees is within its slew limit at SS and FF in both modes. Our constraints
 set no clock-path limit, so cells are held to 320 ps and macro clock pins to 227 ps. The tightest
-pin is a register file's write clock at 32.4 ps (SS).
+pin is a register file's write clock at 32.8 ps (SS).
 
 
 Resets and start-up
@@ -296,7 +300,7 @@ Link:
   settings.
 
 The link pins are timed with 430 ps of input and output delay against the mean ck_link arrival
-(540.3 ps behind ``ck_link`` at SS).
+(576.7 ps behind ``ck_link`` at SS).
 
 
 Configuration network
@@ -318,12 +322,14 @@ Each partition drives one array on ``tsvN_*``. The array samples the outputs and
 =========================  ==============================================  ==================
 Direction                  Budget at the top port                          Flat slack
 =========================  ==============================================  ==================
-outputs to the array       560 ps output delay against ``tsvN_ck``         setup +407.6 ps SS
+outputs to the array       560 ps output delay against ``tsvN_ck``         setup +643.5 ps SS
 inputs from the array      720 ps input delay against ``tsvN_ck``          hold +27.7 ps FF
 =========================  ==============================================  ==================
 
-The slack is the worst of the four ports in the own flat timing check of the fifth whole
-sign-off. At the partition the budgets are 600 and 760 ps against ``tsv_ck``, which leaves 40 ps
+The setup slack is the worst of the four ports in the own flat timing check of release 1.2. The
+hold slack is release 1.0's (own flat timing check of the fifth whole sign-off), because the
+release 1.2 check reports only the worst paths of each clock, and none of them starts at an
+array. At the partition the budgets are 600 and 760 ps against ``tsv_ck``, which leaves 40 ps
 for the top's port buffer and stub (design plan, TSV ports).
 
 The array counts its timing in ``tsvN_ck`` cycles and must keep its state, open banks included,
@@ -365,43 +371,45 @@ SS (12.6 mV at 0.63 V) is shared between the levels, because their drops add:
 ===========  =================  ====================  ====================
 Level        Share              VDD                   VSS
 ===========  =================  ====================  ====================
-top          1.5% (9.45 mV)     1.238% (7.80 mV)      1.135%
-partition    0.5% (3.15 mV)     0.338% (2.13 mV)      0.321%
-sum          2.0% (12.6 mV)     1.576%                1.456%
+top          1.5% (9.45 mV)     1.269% (7.99 mV)      1.154%
+partition    0.5% (3.15 mV)     0.411% (2.59 mV)      0.321%
+sum          2.0% (12.6 mV)     1.680%                1.475%
 ===========  =================  ====================  ====================
 
-The levels' figures are the sign-off's IR drop at each level in the fifth whole sign-off, and the
-sum is the own IR sum check of the same run. The top's run counts each partition with the power
-of the partition's run. The macros are taken at the specification's powers for analysis (4 mW per
+The levels' figures are the sign-off's IR drop at each level in release 1.2, and the sum is the
+own IR sum check of the same build. The top's run counts each partition with the power of the
+partition's run. The macros are taken at the specification's powers for analysis (4 mW per
 256x128, 2.5 mW per 128x64, 1.5 mW per 64x64), and the cells at the activity of the workload run.
 The die's own drop up to the bumps is not part of this budget. The figures are estimates, since
 they rest on typical-only macro models.
 
-The sign-off's power at SS with the workload's activity is 53.03 mW for one partition (39.2 mW of
-it in the five register files) and 296.6 mW for the quadrant, the four partitions included. No
+The sign-off's power at SS with the workload's activity is 53.27 mW for one partition (39.2 mW of
+it in the five register files) and 297.4 mW for the quadrant, the four partitions included. No
 power at TT has been recorded.
 
 
 Scan
 ----
 
-Both levels have full scan, with chains stitched by location after the first placement. A chain
-gets a lockup latch (``DLLx1``) where it passes from one clock tree to another, and at the top
-after the ck_cfg divider registers, which are clocked ahead of the rest.
+Both levels have full scan. The top's chains are stitched by location after the first placement,
+and the partition's once its port registers stand at their pins. A chain gets a lockup latch
+(``DLLx1``) where it passes from one clock tree to another, and at the top after the ck_cfg
+divider registers, which are clocked ahead of the rest.
 
 =========  ===========================  ==================================  =========  =======
 Level      Chains on                    Length (flops)                      Flops      Latches
 =========  ===========================  ==================================  =========  =======
-top        ``scan_in[3:0]``,            4,216, 4,216, 4,216, 4,215          16,863     3
+top        ``scan_in[3:0]``,            4,216, 4,216, 4,216, 4,216          16,864     4
            ``scan_out[3:0]``
-vault k    ``scan_in[4k+7:4k+4]``,      2,946, 2,946, 2,946, 2,945          11,783     1
+vault k    ``scan_in[4k+7:4k+4]``,      2,984, 2,984, 2,984, 2,981          11,933     1
            ``scan_out[4k+7:4k+4]``      (partition's ``scan_in[3:0]``)
 =========  ===========================  ==================================  =========  =======
 
-The last chain of each group (``scan_out`` bits 3, 7, 11, 15 and 19) comes out inverted against
-its input. The longest chain takes 4,216 shifts, 42.2 us at 100 MHz. The lengths and polarities
-are those of the scan shift run on both final netlists (``make simulations`` in the fifth whole
-sign-off), which passes on every chain.
+The last chain of each partition (``scan_out`` bits 7, 11, 15 and 19) comes out inverted against
+its input, and the top's four chains keep their polarity. The longest chain takes 4,216 shifts,
+42.2 us at 100 MHz. The lengths and polarities are those of the scan shift run on both final
+netlists of release 1.2 (``make simulations``), which passes on every chain. The latches are
+counted in the final netlists.
 
 * ``test_mode`` is static. At 1 the clock muxes on ck_core and ck_link pass ``ck_scan``, the
   dividers are bypassed, every register at both levels runs on ck_scan, and ``cfg_ck`` and every
@@ -411,7 +419,7 @@ sign-off), which passes on every chain.
   200 ps of the top's pin.
 * In shift mode every port has 4.0 ns of input and output delay against the mean ck_scan arrival.
   The shift constraints leave ``scan_en`` free, so the functional paths are timed at the 10 ns of
-  ck_scan as well. Flat shift timing gives +728.1 ps of setup at SS and +7.0 ps of hold at FF.
+  ck_scan as well. Flat shift timing gives +730.8 ps of setup at SS and +8.4 ps of hold at FF.
 * In functional mode the test pins carry nothing. They get 200 ps of input and output delay at
   the top and 400 ps at the partition.
 
@@ -440,12 +448,12 @@ multicycle paths and the bounds on the link crossings, so they may be tighter th
 constraints. In shift mode the top's constraints make each ``tsvN_ck`` a clock generated from
 ck_scan, as they make ``cfg_ck``.
 
-The quadrant's TT and FF views of the fifth whole sign-off were written with the partition's SS
-view inside them, as the logs of the views showed, so every path and clock tree figure through a
-partition in them was at SS (the FF view gave ``ck_core`` a latest clock tree path of 484 to
-488 ps where flat timing measures 346.5 ps). The flow now gives each corner's session the
-partition's view of that corner, and the rewritten FF view gives 351 to 355 ps. The sign-off
-timed every corner with the partition's own view of that corner, and was not affected.
+Each corner's session of the quadrant reads the partition's view of that corner, as the logs of
+the release 1.2 views show. The FF view gives ``ck_core`` a latest clock tree path of 364 to
+368 ps for input slews of 0 to 40 ps, where flat timing measures 358.4 ps. The quadrant's TT and
+FF views of the fifth whole sign-off, before release 1.0, still held the partition's SS view
+(484 to 488 ps in the FF view against 346.5 ps flat). The sign-off times every corner with the
+partition's own view of that corner, and was not affected.
 
 
 Hand-off
@@ -453,10 +461,12 @@ Hand-off
 
 ``make handoff`` copies the views of both levels from the current build into
 ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it) and writes ``build/handoff/manifest.txt``. On a
-current build it runs no stage of the flow, and a missing input stops it. Its first run went into
-a scratch folder on the signed-off build (run record First hand-off views), and it ran again on
-the release build, with the black-box views and models of the link PHY and the TSV array copied
-into ``blackbox/`` beside the levels (run record Release 1.0).
+current build it runs no stage of the flow, and a missing input stops it. The black-box views and
+models of the link PHY and the TSV array are copied into ``blackbox/`` beside the levels. For
+release 1.2 it wrote 37 files from the signed-off build (run record Release 1.2: layout and
+sign-off, section Hand-off). Its manifest names commit ``c6aef2a``, the checkout at the time, and
+notes that the checkout differed from it in 10 files. The layouts are those of ``f536d3a``, and
+the later commits change no input of the flow or of the sign-off (the same run record).
 
 =========================  =====================================================
 File                       Content
@@ -484,13 +494,13 @@ sign-off held. The line that loads the procedure becomes ``set_propagated_clock 
 and the rest of the file is the project's own. The copies need a sign-off of the same build, and
 the hand-off stops when the sign-off's record names another DEF, constraints file or build file.
 Read back in the open timer with the sign-off's database and parasitics at SS in functional mode,
-the copies give the sign-off's worst slacks exactly (partition +5.385 ps setup and +13.845 ps
-hold, top +59.855 and +29.086 ps) and every output port's slack (run record Hand-off reference
-registers).
+release 1.0's copies gave the sign-off's worst slacks exactly (partition +5.385 ps setup and a
+hold of +13.845 ps, top +59.855 and +29.086 ps) and every output port's slack (run record
+Hand-off reference registers). No read-back of the release 1.2 copies is recorded.
 
-``LEVEL.spef`` is the layout tool's extraction, not the sign-off's. Timed on it, the reference
-registers arrive up to 1.3 ps later (partition) and 5.4 ps earlier to 3.4 ps later (top) than in
-the sign-off, at SS in functional mode.
+``LEVEL.spef`` is the layout tool's extraction, not the sign-off's. Timed on it in release 1.0,
+the reference registers arrived up to 1.3 ps later (partition) and 5.4 ps earlier to 3.4 ps later
+(top) than in the sign-off, at SS in functional mode. This has not been measured on release 1.2.
 
 
 SRAM models
@@ -506,7 +516,7 @@ These figures therefore rest on the typical models and are estimates:
 
 * every macro timing arc in the sign-off's setup and hold and in the own flat timing, and in every
   Liberty view of both levels;
-* the power of both levels (the register files are 39.2 mW of the partition's 53.03 mW);
+* the power of both levels (the register files are 39.2 mW of the partition's 53.27 mW);
 * the IR drop, whose macro currents are the specification's powers for analysis and not figures
   of real macros;
 * the clock slew limit of 227 ps at the macro clock pins, which is the models' default.
@@ -562,7 +572,7 @@ power, and the abstracts carry no power pins.
 =============  ==============  =====================  ===================  ===========
 View           Size (um)       Placed against         Lower left (um)      Orientation
 =============  ==============  =====================  ===================  ===========
-``link_phy``   224.00 x 40.00  south edge, 5 um off   (104.000, -45.000)   R0
+``link_phy``   225.00 x 40.00  south edge, 5 um off   (104.000, -45.000)   R0
 ``tsv_array``  100.71 x 20.00  ``u_vault0``           (1.776, 285.893)     R0
 ``tsv_array``  100.71 x 20.00  ``u_vault1``           (109.968, 285.893)   R0
 ``tsv_array``  100.71 x 20.00  ``u_vault2``           (218.178, 285.893)   MY
@@ -577,6 +587,11 @@ carries the vault's TSV pins at the vault's offsets and abuts the north edge abo
 Vaults 2 and 3 are mirrored, and so are their arrays. The views are written only where every pin of
 a vault's group lines up with the array's pin in one orientation.
 
+The abstracts of release 1.2 are written from its own abstracts of the quadrant and the
+partition (``make blackbox-views``). Those of releases 1.0 and 1.1 carried release 1.0's pin
+positions, which the pins of both levels had left. The Liberty views and the joined timing below
+match pins by name and did not depend on the positions.
+
 Joined timing
 ~~~~~~~~~~~~~
 
@@ -590,7 +605,7 @@ timed path, on an endpoint of a group that has none, and on a missing or unread 
   for the same reason as in its constraints.
 * ck_link stays ideal, so both ends of the link count from the mean arrival. The timer places
   the view's registers at the edge, and the PHY's clock is moved by 10% of the view's mean
-  ck_link insertion (54 ps at SS, 31 ps at FF), later or earlier as is worse in each check,
+  ck_link insertion (57 ps at SS, 33 ps at FF), later or earlier as is worse in each check,
   which is the spread of the late and early derates on that tree.
 * The quadrant's view carries nominal delays, so its arcs get the 5% derates. The PHY and the
   arrays carry budgets and get none.
@@ -602,25 +617,26 @@ timed path, on an endpoint of a group that has none, and on a missing or unread 
 Worst slack (ps)       SS func   SS shift  FF func    FF shift  Sign-off  Sign-off
                                                                 SS func   FF func
 =====================  ========  ========  =========  ========  ========  ========
-setup, into quadrant   290.3     8955.6    449.1      9114.4    282.5     446.7
+setup, into quadrant   278.8     8944.1    443.0      9108.3    262.0     436.6
 (link)
-setup, into PHY        315.1     8980.4    473.4      9138.7    386.7     511.7
-setup, into arrays     406.1     8554.1    681.1      8829.1    432.8     696.5
-setup, from arrays     394.0     8518.0    633.5      8757.5    424.2     650.0
-hold, into quadrant    64.9      64.9      20.1       20.1      52.3      13.1
+setup, into PHY        301.8     8967.2    460.8      9126.1    378.9     502.9
+setup, into arrays     642.5     8790.5    802.7      8950.7    670.6     818.9
+setup, from arrays     398.8     8522.8    623.7      8747.6    430.4     640.6
+hold, into quadrant    65.8      65.8      17.5       17.5      52.9      14.4
 (link)
-hold, into PHY         42.5      42.5      9.6        9.6       113.0     48.5
-hold, into arrays      72.7      72.7      26.9       26.9      99.0      42.2
-hold, from arrays      114.3     114.3     31.4       31.4      135.3     44.7
+hold, into PHY         65.7      65.7      21.9       21.9      129.9     55.5
+hold, into arrays      38.6      38.6      9.6        9.6       66.7      25.5
+hold, from arrays      102.3     102.3     27.7       27.7      126.6     41.8
 =====================  ========  ========  =========  ========  ========  ========
 
-The last two columns are the quadrant's own sign-off at the same pins, with the budgets as port
-delays. The joined figures are lower on every TSV group by about the clock reconvergence credit
-(13 to 30 ps), which the view cannot give because the common clock path lies inside it. They are
-lower on the PHY's side of the link by up to 72 ps because of the moved PHY clock. They are up
-to 13 ps higher on the quadrant's side of the link, where the sign-off stays the judge. In shift
-the joined hold is up to 29 ps higher than the sign-off's, since the functional view stands in
-for the shift clocking.
+The figures are those of the check's reports on the release 1.2 build. The last two columns are
+the quadrant's own sign-off at the same pins, with the budgets as port delays, taken as the worst
+slack of the pin group in the sign-off's timing tables. The joined figures are lower on every TSV
+group by about the clock reconvergence credit (14 to 32 ps), which the view cannot give because
+the common clock path lies inside it. They are lower on the PHY's side of the link by up to 77 ps
+because of the moved PHY clock. They are up to 17 ps higher on the quadrant's side of the link,
+where the sign-off stays the judge. In shift the joined hold is up to 24 ps higher than the
+sign-off's shift hold, since the functional view stands in for the shift clocking.
 
 Ahead of the join, the check compares every arc of the four views with the port budgets that it
 reads from the quadrant's functional constraints (setup and latest clock-to-output at most the
@@ -629,8 +645,8 @@ fails there even where the quadrant's slack would still absorb it.
 
 ``make checks-blackbox-bad`` passes only when the check fails on each of four bad inputs: an
 array whose clock-to-output is 800 ps (the budget comparison), an array at 1,200 ps (the join,
-with -85.6 ps into vault 0), an array with no clock-to-output arcs and a missing array view. At
-800 ps the join alone would still pass, because the quadrant's read paths leave about 394 ps
+with -81.2 ps into vault 0), an array with no clock-to-output arcs and a missing array view. At
+800 ps the join alone would still pass, because the quadrant's read paths leave about 399 ps
 beyond their 720 ps budget at SS.
 
 Behavioural models
@@ -708,8 +724,8 @@ every bank's refresh has been checked once. It ends with MODELS PASS.
 =====================================  ==========  ========================================
 Run                                    Result      Seen
 =====================================  ==========  ========================================
-``simulations-models``                 pass        10.7 us simulated in about 4 s, 22
-                                                   refreshes and no violation per array
+``simulations-models``                 pass        10.9 us simulated, 23 refreshes and no
+                                                   violation per array
 array read latency one cycle long      fail        T_RL register 6, array read latency 7
 vault lets activates 3 cycles apart    fail        T_RRD on bank 15: 3 cycles, 4 required
 transmitter sends on a single credit   fail        link_tx FLIT without a credit
@@ -719,7 +735,7 @@ array with a window of 40 cycles       fail        T_FAW from the fourth activat
 
 ``make simulations-models-bad`` runs the last four and passes only when each of them fails. The
 test also fills a window with reads to eight idle banks (shortest span of four activates 12
-cycles, no violation, on the release 1.1 RTL as an ECO patch at commit ``505795a``).
+cycles, no violation). The results are those of the release 1.2 build.
 The models leave out:
 
 * the register write rule of section Other order (a test that changes a timing register must
@@ -743,37 +759,41 @@ Open items
 
 In the pending list of the sign-off configuration (``signoff/pending``):
 
-* The partition's first changed-gate copy for the equivalence proof (one AND2 made an OR2 in a
-  bank's precharge wait) ends with no answer, so its target fails and stays out of CI. The final
-  netlist itself is proved equal to its RTL in CI.
+* The first changed-gate copy of each level for the equivalence proof (an AND2 made an OR2) ends
+  with no answer, so its target fails and stays out of CI. On the release 1.2 partition it is
+  the 101st AND2 (``_065167_``), which ends with no answer after about 13 minutes. Both final
+  netlists are proved equal to their RTL, and the other changed-gate copies in CI fail as they
+  must.
 
-Open in the README, section Status:
+Open in the README, section Release 1.2:
 
-* CI takes about 49 minutes against its aim of 30. The top's ECO pass on shift hold inserts one
-  buffer at a time (17.6 minutes).
-* The proof of the partition's mutant 102 rests on one argued fact (A2), and the quadrant's 15
-  and 19 are argued, not proved. The last two survivors (the partition's 10 and the quadrant's
-  29) are answered by bench checks of two new rules in the interface specification (run record
-  The last two mutant survivors).
+* At T_REFI 400 with T_RC 255 and T_RFC 135 the specification promises no bound on a request's
+  wait (design review, row R58). The bench's 200 random requests at that setting are all
+  answered.
+* A stream can lose up to about 40 beats once, before it has filled the window (design plan,
+  Throughput). From their 64th beat the quadrant's workload write streams carry 9.90 GB/s in
+  vaults 0 and 2, and 10.00 GB/s once the window has filled.
+* The partition's mutant 26 and the quadrant's mutant 4 survive without a test. The partition's
+  94 and 103 and the quadrant's 7 are proved equivalent or proved up to stated facts, and the
+  quadrant's 15 and 19 up to one stated fact each.
 * The black-box views carry the specification's budgets, and the join times ck_link ideal with
   the PHY's clock moved by our own allowance (run record Black-box views of the link PHY and the
   TSV array).
-* The stand-alone constraints' port references are within 5.7 ps of the sign-off's, not equal.
 * The TSV and link paths rest on the specification's budgets and the macros on typical-only
   models, so their timing, power and IR figures are estimates.
 
 Open-row streams of 16 and 32 bytes run below the requirement's 10 GB/s per vault. The interface
-specification's stream figure covers 64-byte streams only. Measured at the quadrant on the
-release 1.1 RTL, one vault streaming at a time, default registers, the partner granting every
-credit, consecutive lines of open rows (16 lines of a row in one bank, then the next bank, then the
-next row), beats at the vault's TSV port over 1,000 ck_dram cycles (run record Stream rates by
-request size):
+specification's stream figure covers 64-byte streams only. Measured by the quadrant's
+stream-size bench run of the release 1.2 sign-off, one vault streaming at a time, default
+registers, the partner granting every credit, consecutive lines of open rows (16 lines of a row in
+one bank, then the next bank, then the next row), beats at the vault's TSV port over 1,000
+ck_dram cycles after 400 of warm-up (run record Stream rates by request size gives the method):
 
 ==============  ============  =====  ==============================================
 Stream          GB/s          Bound  Set by
 ==============  ============  =====  ==============================================
 16-byte reads   5.00          5.00   one response of 2 FLITs every 4 ck_core cycles
-16-byte writes  6.15 to 6.40  6.67   one response of 1 FLIT every 3 ck_core cycles
+16-byte writes  6.21 to 6.29  6.67   one response of 1 FLIT every 3 ck_core cycles
 32-byte reads   8.00          8.00   one response of 3 FLITs every 5 ck_core cycles
 32-byte writes  10.00         10.0   DRAM data bus
 64-byte reads   10.00         10.0   DRAM data bus
@@ -796,15 +816,16 @@ Not checked in the run records:
   reach, nor with the timing registers held to values that reach it. ``u_cfg`` stays without
   clock gates, because a cut at its ck_cfg gate was not tried, and no simulation shows the changed
   gate at a port (Partition equivalence with ck_dram cut at its gate).
-* Mutants 15 and 19 have no formal proof, and which window entries the full-window rounds reach is
-  not checked (Quadrant mutants: the seven survivors of the last sign-off).
+* The quadrant's mutants 15 and 19 are proved only up to one stated fact each, and which window
+  entries the full-window rounds reach is not checked (Quadrant mutants: the seven survivors of
+  the last sign-off).
+* The quadrant's mutant 4 has no proof, and no bench can tell it from the design (Release 1.2:
+  layout and sign-off).
 * In shift mode the quadrant bench judges only the forwarded clocks, and its held-low check covers
   the last 16 ck_scan cycles of each reset (Quadrant mutants: bench answers to the survivors).
 
 Also open:
 
-* The quadrant's TT and FF views hold the partition's SS view (section Timing views). They must be
-  rewritten with the partition's view of their own corner before a die-level run uses them.
 * No test patterns have been generated, so no fault coverage is known. Only scan shift is
   specified and simulated.
 * The start-up time after a core reset is the specification's figure. No run measures it.

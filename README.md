@@ -74,8 +74,9 @@ weaknesses):
   Throughput); from their 64th beat the quadrant's workload write streams carry 9.90 GB/s in
   vaults 0 and 2, and 10.00 once the window has filled, as the specification measures;
 * open-row streams of 16 and 32 bytes run below 10 GB/s (table below, runs/stream_rates.rst);
-* the integration notes list what releases 1.1 and 1.2 change but still give release 1.0's
-  figures; the README's table gives release 1.2's;
+* the integration notes give release 1.2's figures, except four that no release 1.2 run
+  measured and that stand there as release 1.0's (the flat clock arrival at the partition pins,
+  hold from the arrays, the read-back of the hand-off constraints and the SPEF arrival check);
 * mutant survivors without a test: the partition's 26 (an order bit of the early choice) and the
   quadrant's 4 (the settling wait after a T_REFI write, which the specification leaves free by a
   turn); the partition's 94 and 103 and the quadrant's 7 are proved equivalent or proved up to
