@@ -580,9 +580,9 @@ View           Size (um)       Placed against         Lower left (um)      Orien
 =============  ==============  =====================  ===================  ===========
 
 Positions are in the quadrant's coordinates. The depths of 40 and 20 um are our choice. The PHY
-spans the 523 link pins with about 1 um to spare at each end. The 46 clock, reset, test and scan
+spans the 523 link pins with about 1 um to spare at each end. The 47 clock, reset, test and scan
 pins of the south edge lie between the link pins, so the PHY stands 5 um below the quadrant, where
-their wires reach them on M4 (46 tracks at 0.048 um take 2.2 um). Each array is as wide as a vault,
+their wires reach them on M4 (47 tracks at 0.048 um take 2.3 um). Each array is as wide as a vault,
 carries the vault's TSV pins at the vault's offsets and abuts the north edge above its vault.
 Vaults 2 and 3 are mirrored, and so are their arrays. The views are written only where every pin of
 a vault's group lines up with the array's pin in one orientation.
