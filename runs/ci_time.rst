@@ -85,3 +85,7 @@ empty build folder and an empty HOME, under ``/usr/bin/time``, on 26 December fr
 with no other run on the machine and ``CI_JOBS`` at its default of 4: it passed (exit 0) in
 26 min 34 s, and its largest process held 8.4 GB. The final netlists and DEFs of both levels
 equal those of the judged build (runs/signoff_release_1_2.rst) byte for byte.
+
+A second clean clone, of ``a7831db`` (the black-box views written again from the release 1.2
+abstracts, and the integration notes brought to release 1.2), ran the same way from 00:30 to
+00:56 and passed in 25 min 32 s.
