@@ -559,7 +559,7 @@ T_REFI   P     G    W    X
 A bank takes no activate picked after cycle d − X, where d is its due time, until its refresh.
 It also takes no activate picked in a cycle c with c − q + T_RC + K > T_REFI, where q is the
 cycle in which its last refresh was picked (the last cycle of start-up before the first), T_REFI
-is the value in force in cycle q, and K is 9, or 5 where W is 0. From W cycles
+is the largest value in force from cycle q to cycle c, and K is 9, or 5 where W is 0. From W cycles
 before its due time, a bank that has not been refreshed since its turn may be refreshed early.
 The vault chooses such a bank when all of these hold:
 
@@ -611,7 +611,8 @@ These bounds follow:
   turns take a lower P from the next turn on, and a higher P from the 16th turn after it was
   first asked for, or from the first turn after a T_REFI write. The early span takes a lower W at
   once, and a higher W from the 16th turn after it was first asked for, when every bank that is
-  owed a refresh took its turn after the change. Each early refresh is therefore followed by a
+  owed a refresh took its turn after the change; after a T_REFI write it keeps its value until the
+  vault has derived the new P and W. Each early refresh is therefore followed by a
   due time at most 16 × P later, with the P that its W was computed from. Refresh intervals that
   begin before the 16th turn after a T_REFI write are held to the larger of the old and new
   values (section Other order). X and the second rule apply to every bank at once, and the

@@ -1,6 +1,6 @@
 // One vault controller partition of the Kirkenes-VC quadrant.
 module kvc_vault #(
-  parameter int WINDOW_DEPTH = 52
+  parameter int WINDOW_DEPTH = 50
 ) (
   input  logic                       ck_core,
   input  logic                       rst_core_n,

@@ -301,12 +301,13 @@ module vault_scheduler
   logic [LEAD_W-1:0] early_span;                // W
   logic [LEAD_W-1:0] block_span;                // X
   logic [LEAD_W-1:0] turn_lead;                 // G
-  logic [T_W:0] credit_margin;                  // tRC + K - 5
+  logic [T_W+1:0] room_margin;                // tRC + K + 1
   logic [TURN_W-1:0] ref_timer;
   logic ref_tick;
   logic [BANK_W-1:0] turn_bank;                 // next bank to take its turn
   logic [LEAD_W-1:0] ref_left [BANKS];          // cycles until the refresh falls due
-  logic [REFI_W-1:0] ref_credit [BANKS];        // tREFI - 5, less the cycles since the refresh
+  logic [REFI_W-1:0] ref_since [BANKS];         // cycles since the refresh, up to the top
+  logic [REFI_W-1:0] ref_peak [BANKS];          // largest tREFI in force since the refresh
   logic [BANKS-1:0] ref_owed;                   // turn taken, refresh still to come
   logic [BANKS-1:0] ref_forced;                 // due or chosen early
   logic [BANKS-1:0] ref_blocked;                // no new activate
@@ -370,7 +371,7 @@ module vault_scheduler
     block = {1'b0, 2'b00, rc_q} + (RECOVERY_W+2)'(19) -
             ((double > (TURN_W+1)'(recovery_q)) ? (RECOVERY_W+2)'(double) : (RECOVERY_W+2)'(recovery_q));
     block_span <= block[RECOVERY_W+1] ? '0 : LEAD_W'(block);
-    credit_margin <= {1'b0, rc_q} + ((early_span == '0) ? (T_W+1)'(0) : (T_W+1)'(4));
+    room_margin <= {2'b00, rc_q} + ((early_span == '0) ? (T_W+2)'(6) : (T_W+2)'(10));
   end
 
   // turns
@@ -434,12 +435,17 @@ module vault_scheduler
 
   // A lower W applies at once. A higher W waits for 16 turns, so that every bank that is owed a
   // refresh took its turn after the change and has its next due time at the new P.
+  // After a tREFI write W keeps its value until the spans of the new tREFI have settled, since
+  // until then the asked W mixes the new F with the old P.
+  logic refi_steady;
+
+  assign refi_steady = (refi_seen == refi_q) && (refi_settle == '0);
   assign early_now = ref_tick && (early_asked > early_span) && (early_asked == early_rise) &&
-                     (early_turns == 4'd15);
+                     (early_turns == 4'd15) && refi_steady;
 
   always_ff @(posedge clk) begin
     early_rise <= early_asked;
-    if (!init_done_q || (early_asked <= early_span) || early_now) begin
+    if (!init_done_q || ((early_asked <= early_span) && refi_steady) || early_now) begin
       early_span <= early_asked;
     end
     if (!init_done_q || (early_asked <= early_span) || (early_asked != early_rise) || early_now) begin
@@ -450,20 +456,23 @@ module vault_scheduler
   end
 
   // state of each bank's refresh
-  // The credit bars an activate whose tRC would hold the next refresh past tREFI.
+  // The room test bars an activate whose tRC would hold the next refresh past the largest tREFI in
+  // force since the bank's last refresh.
   for (genvar b = 0; b < BANKS; b++) begin : g_refresh
     logic turn;
     logic refreshed;
     logic owed_next;
     logic [LEAD_W-1:0] left_next;
-    logic [REFI_W-1:0] credit_next;
+    logic [REFI_W-1:0] since_next;
+    logic [REFI_W-1:0] peak_next;
 
     assign turn = ref_tick && (turn_bank == BANK_W'(b));
     assign refreshed = cmd_ref && (cmd_bank == BANK_W'(b));
     assign left_next = turn ? turn_lead : ((ref_left[b] == '0) ? '0 : ref_left[b] - 1'b1);
     assign owed_next = turn || (ref_owed[b] && !refreshed);
-    assign credit_next = (!init_done_q || refreshed) ? ((t_refi > REFI_W'(6)) ? t_refi - REFI_W'(6) : '0) :
-                         ((ref_credit[b] == '0) ? '0 : ref_credit[b] - 1'b1);
+    assign since_next = (!init_done_q || refreshed) ? '0 :
+                        ((ref_since[b] == '1) ? '1 : ref_since[b] + 1'b1);
+    assign peak_next = (!init_done_q || refreshed || (t_refi > ref_peak[b])) ? t_refi : ref_peak[b];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -477,13 +486,14 @@ module vault_scheduler
         ref_owed[b] <= owed_next;
         ref_forced[b] <= owed_next && (ref_forced[b] || ref_promote[b] || (left_next == '0));
         ref_blocked[b] <= (owed_next && (left_next <= block_span)) ||
-                          ((credit_next[REFI_W-1:T_W+1] == '0) && (credit_next[T_W:0] <= credit_margin));
+                          (({1'b0, since_next} + (REFI_W+1)'(room_margin)) >= {1'b0, peak_next});
         ref_early[b] <= owed_next && (left_next <= early_span);
       end
     end
 
     always_ff @(posedge clk) begin
-      ref_credit[b] <= credit_next;
+      ref_since[b] <= since_next;
+      ref_peak[b] <= peak_next;
     end
   end
 

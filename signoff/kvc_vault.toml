@@ -90,3 +90,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/refresh_moving_lead.patch"
 fails = "bench"
+
+# The stream runs must fail on the refresh of release 1.2, whose room test kept the T_REFI in
+# force at a bank's last refresh, so that after a raise a bank took no activate until its next
+# refresh, and whose early span fell to 0 for a few cycles after a T_REFI write and then waited
+# 16 turns to rise again.
+[[fault]]
+patch = "tests/faults/refresh_room_at_refresh.patch"
+fails = "bench"

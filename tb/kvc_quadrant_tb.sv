@@ -1058,7 +1058,7 @@ module kvc_quadrant_tb;
   // lines for writes. Requests still in the quadrant's buffers count too, so the window may start
   // a little before the vault's is full, never after. The lowest figure from the stream's 64th
   // beat on, which takes in the stream's start, is printed as well.
-  localparam int VAULT_WINDOW = 52;       // request window entries of a vault
+  localparam int VAULT_WINDOW = 50;       // request window entries of a vault
   localparam int VAULT_WRITE_LINES = 32;  // write-data lines of the partition
 
   task automatic measure_streams(input int vault_a, input int vault_b, input bit writes, output real gbps);

@@ -95,7 +95,7 @@ module kvc_vault_tb;
   localparam int REG_ACK_LIMIT = 8;
   localparam int TIMING_QUIET = 300;     // ck_dram cycles with the window empty before a timing write
   localparam int STARTUP_WAIT = 96;      // max(40, T_RAS, T_WR + 4, T_RTP, T_RFC) at reset values
-  localparam int MAX_WINDOW = 52;        // request window entries
+  localparam int MAX_WINDOW = 50;        // request window entries
   localparam int FIGURE_WINDOW = 1000;   // ck_dram cycles
 
   // CLOCK
