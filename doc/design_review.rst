@@ -566,10 +566,11 @@ Model results are in Ordering and replay models, and run results in the run reco
        banks picked just before them can use them up.
      - high
      - The conditions take D = max(T_RRD, T_FAW − 3 × T_RRD) − 1 and the refresh commands into
-       account (interface specification, Refresh). They hold at the reset values and in the
-       case of R43; the T_REFI 400 set is outside them, and the specification says so.
-     - vault ``test=refresh`` (the T_REFI 400 set with 200 random requests, all answered, with no
-       bound promised)
+       account (interface specification, Refresh), and the limit on T_REFI requires them after
+       every register write (Vault registers), so every legal set answers every request. They
+       hold at the reset values and in the case of R43; the T_REFI 400 set is not legal.
+     - vault ``test=refresh`` (the T_REFI 400 set, outside the limit, with 200 random requests,
+       all answered)
    * - R59
      - With a higher P waiting 16 turns also after a T_REFI write, T_REFI 400 to 8,191 and then
        T_RAS 255 (legal under the new limit) left the turns at P 24 with R at 258: about 11 banks

@@ -767,9 +767,6 @@ In the pending list of the sign-off configuration (``signoff/pending``):
 
 Open in the README, section Release 1.2:
 
-* At T_REFI 400 with T_RC 255 and T_RFC 135 the specification promises no bound on a request's
-  wait (design review, row R58). The bench's 200 random requests at that setting are all
-  answered.
 * A stream can lose up to about 40 beats once, before it has filled the window (design plan,
   Throughput). From their 64th beat the quadrant's workload write streams carry 9.90 GB/s in
   vaults 0 and 2, and 10.00 GB/s once the window has filled.

@@ -417,8 +417,10 @@ and to read-only registers are ignored.
 The timing registers are 0x02 to 0x0e and 0x12. Every timing register must be at least 1. T_RL is the read latency of the DRAM, which the
 vault uses to book its read-return write port, and the testbench sets its DRAM model from it.
 T_REFI must be at least
-16 × (max(T_RAS, T_WR + 5, T_RTP) + T_RP + 18), which is 768 at the defaults (section Refresh),
-after every single register write (section Other order).
+16 × (max(T_RAS, T_WR + 5, T_RTP) + T_RP + 18), which is 768 at the defaults, and large enough
+for the three conditions of section Refresh under which every request is answered, both after
+every single register write (section Other order). At the reset values of the other registers
+every T_REFI from 768 meets them.
 
 
 TSV port
@@ -625,19 +627,19 @@ after, but then not in the next. Once the request starves, its activate goes ahe
 activates, but T_RRD and the four-activate window can still hold it for up to
 D = max(T_RRD, T_FAW − 3 × T_RRD) − 1 cycles after it is allowed, and refresh commands of other
 banks for 4 more, and its column command can wait up to 9 cycles for T_WTR, T_RTW and the data
-bus (design plan, section Starvation bound). Every request is therefore answered wherever
+bus (design plan, section Starvation bound). Every request is therefore answered where
 
 * T_RFC + T_RC + K + D + 5 ≤ T_REFI (the second rule above leaves room for the activate),
 * R + T_RFC + T_RC + D + 32 ≤ 18 × P (the block span leaves room), and
-* R + T_RFC + T_RCD + D + 22 ≤ 16 × P (the column command comes before the next due time).
+* R + T_RFC + T_RCD + D + 22 ≤ 16 × P (the column command comes before the next due time),
 
-All three hold at the reset values of the other registers at every legal T_REFI, and with T_RC
-255, T_RFC 158 and T_REFI 768, where P is L = 27. With T_RAS 6, T_RP 1, T_WR 1, T_RTP 1, T_RC 255,
-T_RFC 135 and T_REFI 400 (P is 24 against an L of 26, W is 0, K is 5 and D is 7) the first does
-not hold: an activate can be picked from 136 to 140 cycles after the bank's refresh was picked,
-five cycles, and activates to other banks picked just before them could use them up. The
-testbench's random traffic at these values gets every response, but no bound on the wait is
-promised there.
+with P the value that the registers ask for. The limit on T_REFI in section Vault registers
+requires all three after every register write, so every request is answered at every legal set
+of registers. They hold at the reset values of the other registers at every T_REFI from 768, and
+with T_RC 255, T_RFC 158 and T_REFI 768, where P is L = 27. With T_RAS 6, T_RP 1, T_WR 1, T_RTP 1,
+T_RC 255, T_RFC 135 and T_REFI 400 (P is 24 against an L of 26, W is 0, K is 5 and D is 7) the
+first does not hold, and the set is not legal: an activate fits only from 136 to 140 cycles after
+the bank's refresh was picked.
 
 The DRAM model allows at most T_REFI cycles between two refreshes of one bank at the TSV pins,
 and the bounds above keep the interval below that. The DRAM model's T_REFI check starts again
