@@ -56,7 +56,7 @@
       "+test=refresh",
       "+test=starve",
       "+test=regs",
-      "+test=stream_refresh",
+      "+test=stream_refresh,stream_refi",
       "+test=refresh_deadline +seed=1"
     ]
   },

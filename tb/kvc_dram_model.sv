@@ -206,6 +206,11 @@ module kvc_dram_model (
       end
     end
     if (register == REG_T_REFI) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (room_refi[b] > 0 && value > room_refi[b]) begin
+          room_refi[b] = value;
+        end
+      end
       refi_larger = value > t_refi ? value : t_refi;
       refi_larger_until = cycle + SETTLE + 2 * turns_period_bound() +
                           15 * asked_period(value, recovery_old, t_rcd, t_rc, t_rfc) + 1;
@@ -421,7 +426,8 @@ module kvc_dram_model (
     force_next = force_low;
   end
 
-  // last refresh of each bank and T_REFI then, for the room an activate must leave (0: unchecked)
+  // last refresh of each bank and the largest T_REFI in force since, for the room an activate must
+  // leave (0: unchecked)
   longint room_from [BANKS];
   int room_refi [BANKS];
 
@@ -1159,19 +1165,17 @@ module kvc_dram_model (
   endfunction
 
   // An activate picked in cycle c must leave the bank's next refresh within T_REFI of its last,
-  // picked in q: c - q + T_RC + K <= T_REFI, with T_REFI in force in q. Pins lag picks equally. A
-  // T_REFI raised since q holds the interval to the larger value, which the vault may use.
+  // picked in q: c - q + T_RC + K <= T_REFI, with the largest T_REFI in force from q to c. Pins lag
+  // picks equally.
   function automatic void refresh_room(input int bank);
     int room;
-    int refi;
     if (!schedule_check || !refresh_check || !refresh_legal() || room_refi[bank] == 0) begin
       return;
     end
     room = surely_early() ? 9 : 5;
-    refi = room_refi[bank] > t_refi ? room_refi[bank] : t_refi;
-    if (cycle - room_from[bank] + rc_low(cycle) + room > refi) begin
+    if (cycle - room_from[bank] + rc_low(cycle) + room > room_refi[bank]) begin
       breach($sformatf("activate to bank %0d %0d cycles after its last refresh leaves no room for the next within T_REFI %0d (T_RC %0d, K %0d)",
-                       bank, cycle - room_from[bank], refi, rc_low(cycle), room));
+                       bank, cycle - room_from[bank], room_refi[bank], rc_low(cycle), room));
     end
   endfunction
 

@@ -1952,6 +1952,162 @@ module kvc_vault_tb;
     restore_timing();
   endtask
 
+  // STREAMS AFTER A T_REFI WRITE
+  // A stream of 64-byte requests starts at once after a T_REFI write in the quiet time. It runs
+  // through the first turn after the write, which comes at the old P, a round of 16 turns at the
+  // new P and the lead to the last due time of that round, and then one window more. Once the
+  // stream has filled the window, every 1,000-cycle window must carry a data beat in each DRAM
+  // cycle, while the DRAM model holds every bank to T_REFI.
+  task automatic refi_stream(input bit writes, input int first_bank, input int row, input int period_before,
+                             input string what);
+    longint written;
+    longint round_end;
+    longint first;
+    longint idle_first;
+    int span;
+    int lowest;
+    int idle;
+
+    written = dram.cycle;
+    round_end = written + period_before + 16 * dram.refresh_period(dram.t_refi) + dram.refresh_lead(dram.t_refi);
+    span = int'(round_end - written) + FIGURE_WINDOW;
+    for (int i = 0; i < span / 4 + MAX_WINDOW; i++) begin
+      if (writes) begin
+        send_write(stream_line(first_bank, row, i), 4, random_data());
+      end else begin
+        send_read(stream_line(first_bank, row, i), 4);
+      end
+    end
+
+    // measured from the first hold-back to the last request taken
+    while (!(req_valid && !req_ready) && (send_queue.size() > 0 || sending)) begin
+      @(posedge ck_core);
+    end
+    beat_log.delete();
+    beat_log_on = 1;
+    while (send_queue.size() > 0 || sending) begin
+      @(posedge ck_core);
+    end
+    beat_log_on = 0;
+    while (beat_log.size() > 0 && !beat_log[0]) begin
+      void'(beat_log.pop_front());
+      beat_log_first++;
+    end
+    drain(6000, what);
+
+    if (beat_log.size() < FIGURE_WINDOW || beat_log_first + beat_log.size() <= round_end) begin
+      fail($sformatf("%s: measured over DRAM cycles %0d to %0d, which ends before the round after the write (cycle %0d)",
+                     what, beat_log_first, beat_log_first + beat_log.size() - 1, round_end));
+      return;
+    end
+    lowest = lowest_window(first);
+    idle = 0;
+    idle_first = -1;
+    foreach (beat_log[i]) begin
+      if (!beat_log[i]) begin
+        idle++;
+        if (idle_first < 0) begin
+          idle_first = beat_log_first + i;
+        end
+      end
+    end
+    $display("%s: written at DRAM cycle %0d, measured from %0d to %0d, lowest window %0.2f GB/s",
+             what, written, beat_log_first, beat_log_first + beat_log.size() - 1, window_gbps(lowest));
+    if (lowest < FIGURE_WINDOW) begin
+      fail($sformatf("%s: %0.2f GB/s in the 1,000-cycle window from DRAM cycle %0d, with %0d cycles of the stream carrying no beat, the first in cycle %0d",
+                     what, window_gbps(lowest), first, idle, idle_first));
+    end
+  endtask
+
+  task automatic refi_round(input int refi, input bit writes, input int first_bank, input int row);
+    int period_before;
+    string direction;
+    string what;
+    direction = writes ? "write" : "read";
+    what = $sformatf("T_REFI %0d to %0d, %s stream from bank %0d", dram.t_refi, refi, direction, first_bank);
+    period_before = dram.refresh_period(dram.t_refi);
+    quiesce();
+    set_timing(REG_T_REFI, refi);
+    reg_sync();
+    refi_stream(writes, first_bank, row, period_before, what);
+  endtask
+
+  // The banks refresh 264 cycles apart from start-up on. T_REFI is raised just before bank 7's
+  // turn in the second round. Banks 8 to 15 were then last refreshed in the first round, and their
+  // next turns at the new P come after the old T_REFI has run out since that refresh.
+  task automatic refi_raise_after_startup();
+    int refreshes;
+    int seen;
+    int period_before;
+    core_reset(RESET_CYCLES, make_read(address(0, 2990, 0, 0), 4, '0));
+    drain(6000, "read after reset");
+    refreshes = dram.refresh_cycle.size();
+    seen = 0;
+    while (seen < 2) begin
+      @(negedge tsv_ck);
+      if (dram.refresh_cycle.size() > refreshes) begin
+        seen += int'(dram.refresh_bank[refreshes] == 6);
+        refreshes++;
+      end
+    end
+    period_before = dram.refresh_period(dram.t_refi);
+    repeat (period_before - 24) @(posedge tsv_ck);
+    set_timing(REG_T_REFI, 8191);
+    reg_sync();
+    refi_stream(1'b0, 0, 3000, period_before, "T_REFI 4875 to 8191 after start-up, read stream from bank 0");
+  endtask
+
+  // Half a round after a raise, half of the banks were last refreshed before it. Their room for an
+  // activate runs to the raised value, not to the value that the lowering leaves, and the stream
+  // passes them before their turns.
+  task automatic refi_raise_then_lower(input int high, input int low, input bit writes, input int first_bank,
+                                       input int row);
+    int period_before;
+    string direction;
+    string what;
+    direction = writes ? "write" : "read";
+    what = $sformatf("T_REFI %0d to %0d and half a round later to %0d, %s stream from bank %0d", dram.t_refi,
+                     high, low, direction, first_bank);
+    quiesce();
+    set_timing(REG_T_REFI, high);
+    reg_sync();
+    period_before = dram.refresh_period(high);
+    repeat (8 * period_before) @(posedge tsv_ck);
+    set_timing(REG_T_REFI, low);
+    reg_sync();
+    refi_stream(writes, first_bank, row, period_before, what);
+  endtask
+
+  // Right after start-up the first turn after the write still comes at the old P, and the turns
+  // then come 24 apart. Four streams start four banks apart from a random bank, so that one of
+  // them passes the banks whose due times come first in the new round.
+  task automatic refi_lower_after_startup();
+    int first_bank;
+    first_bank = rng.below(BANKS);
+    for (int i = 0; i < 4; i++) begin
+      core_reset(RESET_CYCLES, make_read(address(0, 2991, 0, 0), 4, '0));
+      refi_round(768, i % 2 == 1, (first_bank + 4 * i) % BANKS, 3100 + 10 * i);
+    end
+  endtask
+
+  task automatic test_stream_refi();
+    int refi;
+    refi_raise_after_startup();
+    refi_round(1024, 1'b0, rng.below(BANKS), 3200);
+    refi_round(2437, 1'b1, rng.below(BANKS), 3300);
+    refi_raise_then_lower(8191, DEF_T_REFI, 1'b0, rng.below(BANKS), 3400);
+    refi_lower_after_startup();
+    refi_round(DEF_T_REFI, 1'b1, rng.below(BANKS), 3500);
+
+    // one more value at random
+    do begin
+      refi = rng.range(768, 8191);
+    end while (refi == dram.t_refi);
+    refi_round(refi, rng.below(2) == 1, rng.below(BANKS), 3600);
+    quiesce();
+    restore_timing();
+  endtask
+
   // REFRESH DEADLINE WITH A LONG T_RC
   // A refresh must wait T_RC after the bank's last activate. Random 16- to 64-byte reads and
   // writes go to random rows of all sixteen banks for a given number of DRAM cycles, a few
@@ -2922,6 +3078,7 @@ module kvc_vault_tb;
       "intake": test_intake();
       "faw": test_faw();
       "stream_refresh": test_stream_refresh();
+      "stream_refi": test_stream_refi();
       "refresh_deadline": test_refresh_deadline();
       default: fail($sformatf("unknown test %s", name));
     endcase
