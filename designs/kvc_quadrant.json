@@ -84,7 +84,7 @@
       "+test=cfg_reset",
       "+test=forward",
       "+test=shift",
-      "+test=refresh,ecc"
+      "+test=refresh,ecc,refresh_write"
     ]
   },
   "spec": "doc/interface.rst",

@@ -954,6 +954,55 @@ module kvc_quadrant_tb;
     endcase
   endfunction
 
+  // COMMAND TRACE
+  // +trace_vault, +trace_from and +trace_to print the TSV commands of one vault over a span of its
+  // DRAM cycles, to find what cost a stream its beats.
+  int trace_vault = -1;
+  longint trace_from = 0;
+  longint trace_to = 0;
+
+  initial begin
+    void'($value$plusargs("trace_vault=%d", trace_vault));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+  end
+
+  function automatic void trace_commands(input int vault, input logic act, input logic pre, input logic refresh,
+                                         input logic [3:0] bank, input logic [17:0] row, input logic read,
+                                         input logic write, input logic [3:0] column_bank,
+                                         input logic [5:0] column, input logic [1:0] beats);
+    longint now;
+    if (vault != trace_vault) begin
+      return;
+    end
+    now = dram_cycle(vault);
+    if (now < trace_from || now > trace_to) begin
+      return;
+    end
+    if (act === 1'b1) begin
+      $display("trace vault %0d cycle %0d: activate bank %0d row %0d", vault, now, bank, row);
+    end
+    if (pre === 1'b1) begin
+      $display("trace vault %0d cycle %0d: precharge bank %0d", vault, now, bank);
+    end
+    if (refresh === 1'b1) begin
+      $display("trace vault %0d cycle %0d: refresh bank %0d", vault, now, bank);
+    end
+    if (read === 1'b1 || write === 1'b1) begin
+      $display("trace vault %0d cycle %0d: %s bank %0d column %0d, %0d beats", vault, now, read ? "read" : "write",
+               column_bank, column, int'(beats) + 1);
+    end
+  endfunction
+
+  always @(posedge tsv0_ck) trace_commands(0, tsv0_row_act, tsv0_row_pre, tsv0_row_ref, tsv0_row_bank, tsv0_row_addr,
+                                           tsv0_col_rd, tsv0_col_wr, tsv0_col_bank, tsv0_col_addr, tsv0_col_beats);
+  always @(posedge tsv1_ck) trace_commands(1, tsv1_row_act, tsv1_row_pre, tsv1_row_ref, tsv1_row_bank, tsv1_row_addr,
+                                           tsv1_col_rd, tsv1_col_wr, tsv1_col_bank, tsv1_col_addr, tsv1_col_beats);
+  always @(posedge tsv2_ck) trace_commands(2, tsv2_row_act, tsv2_row_pre, tsv2_row_ref, tsv2_row_bank, tsv2_row_addr,
+                                           tsv2_col_rd, tsv2_col_wr, tsv2_col_bank, tsv2_col_addr, tsv2_col_beats);
+  always @(posedge tsv3_ck) trace_commands(3, tsv3_row_act, tsv3_row_pre, tsv3_row_ref, tsv3_row_bank, tsv3_row_addr,
+                                           tsv3_col_rd, tsv3_col_wr, tsv3_col_bank, tsv3_col_addr, tsv3_col_beats);
+
   // RESETS AND DRAINS
   task automatic wait_link_up(input int limit);
     int waited;
@@ -1057,11 +1106,15 @@ module kvc_quadrant_tb;
   // and not yet seen at its TSV port reach the window's depth for reads, or the vault's write-data
   // lines for writes. Requests still in the quadrant's buffers count too, so the window may start
   // a little before the vault's is full, never after. The lowest figure from the stream's 64th
-  // beat on, which takes in the stream's start, is printed as well.
+  // beat on, which takes in the stream's start, is printed as well. Given a cover_until cycle,
+  // windows follow one another until one ends there, the lowest is taken, and a named caller has
+  // every window held to a beat per cycle. Such windows start at the first beat if that comes
+  // after the fill, because a stream that opens its first row has none for T_RP, T_RCD and T_RL.
   localparam int VAULT_WINDOW = 50;       // request window entries of a vault
   localparam int VAULT_WRITE_LINES = 32;  // write-data lines of the partition
 
-  task automatic measure_streams(input int vault_a, input int vault_b, input bit writes, output real gbps);
+  task automatic measure_streams(input int vault_a, input int vault_b, input bit writes, output real gbps,
+                                 input longint cover_until = 0, input string what = "");
     int vaults [2];
     longint base_sent [2];
     longint base_beats [2];
@@ -1072,9 +1125,11 @@ module kvc_quadrant_tb;
     longint count [2];
     longint early_cycles;
     longint cycles;
+    int windows;
     real rate [2];
     real early [2];
     vaults = '{vault_a, vault_b};
+    windows = 0;
     for (int k = 0; k < 2; k++) begin
       base_sent[k] = requests_sent[vaults[k]];
       base_beats[k] = writes ? write_beats(vaults[k]) : read_beats(vaults[k]);
@@ -1098,10 +1153,24 @@ module kvc_quadrant_tb;
       if (cycles >= 0) begin
         cycles++;
         if (cycles == FIGURE_WINDOW) begin
-          count = '{beats[0] - start[0], beats[1] - start[1]};
+          windows++;
+          for (int k = 0; k < 2; k++) begin
+            if (windows == 1 || beats[k] - start[k] < count[k]) begin
+              count[k] = beats[k] - start[k];
+            end
+            if (what != "" && beats[k] - start[k] < FIGURE_WINDOW) begin
+              fail($sformatf("%s: vault %0d carries %0d beats in the %0d ck_dram cycles from %0d, one a cycle specified",
+                             what, vaults[k], beats[k] - start[k], FIGURE_WINDOW, dram_cycle(vaults[k]) - FIGURE_WINDOW));
+            end
+          end
+          if (dram_cycle(vaults[0]) < cover_until) begin
+            start = beats;
+            cycles = 0;
+          end
         end
       end else if (requests_sent[vaults[0]] - base_sent[0] - beats[0] / 4 >= (writes ? VAULT_WRITE_LINES : VAULT_WINDOW) &&
-                   requests_sent[vaults[1]] - base_sent[1] - beats[1] / 4 >= (writes ? VAULT_WRITE_LINES : VAULT_WINDOW)) begin
+                   requests_sent[vaults[1]] - base_sent[1] - beats[1] / 4 >= (writes ? VAULT_WRITE_LINES : VAULT_WINDOW) &&
+                   (what == "" || (beats[0] > 0 && beats[1] > 0))) begin
         start = beats;
         cycles = 0;
       end
@@ -1112,6 +1181,9 @@ module kvc_quadrant_tb;
     end
     $display("vault %0d %0.2f GB/s, vault %0d %0.2f GB/s, %s; from the 64th beat on %0.2f and %0.2f", vault_a, rate[0],
              vault_b, rate[1], writes ? "writes" : "reads", early[0], early[1]);
+    if (windows > 1) begin
+      $display("lowest of %0d windows, the last ending in DRAM cycle %0d", windows, dram_cycle(vault_a));
+    end
     gbps = rate[0] < rate[1] ? rate[0] : rate[1];
   endtask
 
@@ -1146,6 +1218,9 @@ module kvc_quadrant_tb;
   // row. Beats are counted at its TSV port over FIGURE_WINDOW ck_dram cycles that start WARM_UP
   // cycles after the stream's first beat. Only the 64-byte streams are held to 10.0 GB/s, and the
   // smaller sizes are printed.
+  // Plusargs pick one stream for measurements at other phases of the refresh turns:
+  // +stream_vault, +stream_bytes (16, 32 or 64), +stream_writes (0 or 1), +stream_row, and
+  // +stream_delay, the ck_dram cycles that the idle quadrant waits before the first stream.
   localparam int WARM_UP = 400;              // ck_dram cycles
   localparam int STREAM_OUTSTANDING = 256;   // requests, enough to keep a vault's window full
 
@@ -1157,7 +1232,8 @@ module kvc_quadrant_tb;
     return writes ? write_beats(vault) : read_beats(vault);
   endfunction
 
-  task automatic stream_beats(input int vault, input int beats, input bit writes, input int row, output longint count);
+  task automatic stream_beats(input int vault, input int beats, input bit writes, input int row, output longint count,
+                              output longint from);
     int index;
     int stage;
     longint first;
@@ -1187,6 +1263,7 @@ module kvc_quadrant_tb;
         1: begin
           if (dram_cycle(vault) >= deadline) begin
             start = beats_at(vault, writes);
+            from = dram_cycle(vault);
             deadline = dram_cycle(vault) + FIGURE_WINDOW;
             stage = 2;
           end
@@ -1206,13 +1283,42 @@ module kvc_quadrant_tb;
     string names [6];
     real gbps [6][4];
     longint count;
+    longint from;
+    int only_vault;
+    int only_bytes;
+    int only_writes;
+    int only_row;
+    int delay;
+    bit picked;
     names = '{"16-byte reads", "16-byte writes", "32-byte reads", "32-byte writes", "64-byte reads",
               "64-byte writes"};
+    only_vault = -1;
+    only_bytes = 0;
+    only_writes = -1;
+    only_row = -1;
+    delay = 0;
+    void'($value$plusargs("stream_vault=%d", only_vault));
+    void'($value$plusargs("stream_bytes=%d", only_bytes));
+    void'($value$plusargs("stream_writes=%d", only_writes));
+    void'($value$plusargs("stream_row=%d", only_row));
+    void'($value$plusargs("stream_delay=%d", delay));
+    picked = only_vault >= 0 || only_bytes > 0 || only_writes >= 0 || only_row >= 0 || delay > 0;
+    repeat (delay) @(posedge tsv0_ck);
+
     outstanding_limit = STREAM_OUTSTANDING;
     for (int vault = 0; vault < 4; vault++) begin
       for (int shape = 0; shape < 6; shape++) begin
-        stream_beats(vault, 1 << (shape / 2), shape % 2 == 1, 300 + 8 * shape, count);
+        if ((only_vault >= 0 && vault != only_vault) || (only_bytes > 0 && only_bytes != 16 << (shape / 2)) ||
+            (only_writes >= 0 && only_writes != shape % 2)) begin
+          continue;
+        end
+        stream_beats(vault, 1 << (shape / 2), shape % 2 == 1, only_row >= 0 ? only_row : 300 + 8 * shape, count, from);
         gbps[shape][vault] = real'(count) * 16.0 / (real'(FIGURE_WINDOW) * 2.0 * period_ns);
+        if (picked) begin
+          $display("vault %0d, %s from row %0d after %0d idle cycles: %0d beats in DRAM cycles %0d to %0d, %0.2f GB/s",
+                   vault, names[shape], only_row >= 0 ? only_row : 300 + 8 * shape, delay, count, from + 1,
+                   from + FIGURE_WINDOW, gbps[shape][vault]);
+        end
         if (shape >= 4 && count < FIGURE_WINDOW) begin
           fail($sformatf("vault %0d, %s: %0d beats in %0d ck_dram cycles, %0.2f GB/s, below the specified 10.0",
                          vault, names[shape], count, FIGURE_WINDOW, gbps[shape][vault]));
@@ -1220,6 +1326,9 @@ module kvc_quadrant_tb;
       end
     end
     outstanding_limit = 1500;
+    if (picked) begin
+      return;
+    end
 
     $display("stream rates in GB/s, seed %0d, %0d ck_dram cycles after %0d of warm-up", seed, FIGURE_WINDOW,
              WARM_UP);
@@ -1886,6 +1995,69 @@ module kvc_quadrant_tb;
     end
   endtask
 
+  // STREAMS AFTER A T_REFI WRITE
+  // T_REFI is written in vaults 0 and 2 in the quiet time, lowered and raised in turn, and a
+  // stream of 64-byte reads to consecutive addresses from bank 0 starts on both at once. A bank
+  // refreshed before a raise may be activated up to the larger T_REFI, so the streams must carry a
+  // beat per cycle in every window until each bank has had its refresh on the new turns: the old
+  // P to the first turn, 16 new turns, G and the longest wait. The DRAM models take the new value
+  // at cfg_ack, a few cycles after the vault's reg_ack. Only refreshes fall between the two, and
+  // the models then hold them to the larger value.
+  localparam int QUIET_CYCLES = 700;      // ck_core cycles, above 300 ck_dram cycles with the window empty
+  bit feed_on = 0;
+  int feed_index = 0;
+  int feed_row = 0;
+
+  always @(posedge ck_core) begin : read_stream_feed
+    while (feed_on && send_queue.size() < 8) begin
+      send_read(row_stream_address(0, feed_index, feed_row), 4);
+      send_read(row_stream_address(2, feed_index, feed_row), 4);
+      feed_index++;
+    end
+  end
+
+  task automatic refresh_write_round(input int value, input int row);
+    longint written [2];
+    longint cover_until;
+    int period_before;
+    string what;
+    real gbps;
+
+    drain(6000, "before a T_REFI write");
+    repeat (QUIET_CYCLES) @(posedge ck_core);
+    period_before = dram0.refresh_period(dram0.t_refi);
+    what = $sformatf("T_REFI %0d after %0d", value, dram0.t_refi);
+    cfg_write_word({3'd4, REG_T_REFI}, 32'(value));
+    cfg_sync();
+    dram0.set_timing(REG_T_REFI, value);
+    written[0] = dram_cycle(0);
+    cfg_write_word({3'd6, REG_T_REFI}, 32'(value));
+    cfg_sync();
+    dram2.set_timing(REG_T_REFI, value);
+    written[1] = dram_cycle(2);
+
+    cover_until = written[1] + period_before + 16 * dram0.refresh_period(value) + dram0.refresh_lead(value) +
+                  dram0.refresh_recovery() + 8;
+    what = $sformatf("%s, written in DRAM cycles %0d and %0d", what, written[0], written[1]);
+    $display("%s, streams to cover DRAM cycle %0d", what, cover_until);
+    feed_row = row;
+    feed_index = 0;
+    feed_on = 1;
+    measure_streams(0, 2, 1'b0, gbps, cover_until, what);
+    feed_on = 0;
+  endtask
+
+  task automatic test_refresh_write();
+    int values [8];
+    values = '{1024, 2437, 3500, DEF_T_REFI, 8191, DEF_T_REFI, 768, 1024};
+    outstanding_limit = STREAM_OUTSTANDING;
+    foreach (values[k]) begin
+      refresh_write_round(values[k], 600 + 16 * k);
+    end
+    drain(6000, "streams after T_REFI writes");
+    outstanding_limit = 1500;
+  endtask
+
   // ERROR INJECTION
   // Flips bits of one beat in the DRAM model of the beat's vault, either stored or on the next read
   // only, and tells the reference model.
@@ -2310,6 +2482,7 @@ module kvc_quadrant_tb;
         "forward": test_forward();
         "refresh": test_refresh();
         "ecc": test_ecc();
+        "refresh_write": test_refresh_write();
         default: fail($sformatf("unknown test %s", tests[k]));
       endcase
     end
