@@ -36,7 +36,7 @@ kvc_vault_synth_inputs := $(call design_files,kvc_vault) tools/synth.tcl tools/t
 kvc_vault_floorplan_inputs := flow/kvc_vault/config.mk flow/kvc_vault/macros.tcl \
   flow/kvc_vault/pdn.tcl flow/common/scan_swap.tcl flow/common/tapcell.tcl flow/common/export.tcl
 kvc_vault_place_inputs := flow/kvc_vault/pins.tcl flow/common/scan_stitch.tcl flow/common/stitch_at_pins.tcl \
-  flow/common/post_place.tcl flow/common/port_registers.tcl flow/common/report_place.tcl \
+  flow/common/post_place.tcl flow/common/scan_enable_tree.tcl flow/common/port_registers.tcl flow/common/report_place.tcl \
   tools/layout_settings.tcl
 kvc_vault_cts_inputs := flow/kvc_vault/cts.mk flow/kvc_vault/clock_tree.tcl \
   flow/kvc_vault/clock_finish.tcl $(CTS_COMMON)

@@ -56,6 +56,12 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/common/post_place.tcl
 export PLACE_DENSITY                 = 0.70
 export SCAN_CHAINS                   = 4
 
+# The scan enable net is built as a balanced tree after placement (common/scan_enable_tree.tcl).
+export SCAN_ENABLE_LEAF_LOADS  = 16
+export SCAN_ENABLE_BRANCHES    = 8
+export SCAN_ENABLE_LEAF_CELL   = BUFx4f_ASAP7_75t_SL
+export SCAN_ENABLE_BRANCH_CELL = BUFx12f_ASAP7_75t_SL
+
 # REPORTS
 export SKIP_REPORT_METRICS = 1
 

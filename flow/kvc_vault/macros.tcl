@@ -80,3 +80,28 @@ foreach pair [list $write_data $read_return] {
   set lower [[lindex $pair 1] getBBox]
   soft_blockage [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]
 }
+
+# PIN EDGES
+# Each file's signal pins lie on M4 at one edge. M5 is kept off a strip over that pin column, so
+# that the router reaches every pin on M4 from outside the file: a via dropped from an M5 wire
+# just inside the edge put its M4 landing beside a pin, on the file's obstruction.
+set m5 [[ord::get_db_tech] findLayer M5]
+set inside [ord::microns_to_dbu 0.1]
+foreach inst [concat $write_data $read_return $header] {
+  set pins {}
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+    lappend pins [$term getBBox]
+  }
+  set x1 [tcl::mathfunc::min {*}[lmap box $pins { $box xMin }]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $pins { $box xMax }]]
+  set y1 [tcl::mathfunc::min {*}[lmap box $pins { $box yMin }]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $pins { $box yMax }]]
+  set box [$inst getBBox]
+  if {$x1 - [$box xMin] < [$box xMax] - $x2} {
+    set x2 [expr {$x2 + $inside}]
+  } else {
+    set x1 [expr {$x1 - $inside}]
+  }
+  odb::dbObstruction_create $block $m5 $x1 $y1 $x2 $y2
+}
