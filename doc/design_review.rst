@@ -14,7 +14,8 @@ release 1.1 RTL against the interface specification and reading its constraints,
 from the benches' checks of the new refresh rule. Rows R53 to R55 come from reworking the refresh
 turns for rows R43 and R44, rows R56 to R60 from the same kind of review of the reworked rules,
 worked through a small cycle model of them, and row R61 from the benches' starvation monitor on
-the reworked RTL. Each row has a
+the reworked RTL. Rows R62 and R63 come from streams run right after T_REFI writes on the
+release 1.2 RTL. Each row has a
 failing case worked through the plan or the specification, and the plan or the specification was
 changed for it, except where the fix is still open. No requirement was eased.
 
@@ -595,6 +596,28 @@ Model results are in Ordering and replay models, and run results in the run reco
        (interface specification, Other order).
      - vault ``test=refresh``, ``test=refresh_deadline`` (the bench's starvation monitor, which
        prints how long it was active)
+   * - R62
+     - A bank's room test took the T_REFI in force at its last refresh. After a raise from 4,875 to
+       8,191 the banks refreshed on the old turns reached the end of that room before the longer
+       new turns brought their next refresh, and took no activate meanwhile: a read stream waited
+       at each of them (4.42 GB/s over 4,000 cycles at a depth of 16; 8.83 GB/s in the quadrant
+       after 1,024 to 2,437).
+     - high
+     - The room test takes the largest T_REFI in force since the bank's last refresh, which the
+       rule on refresh intervals across a T_REFI write already allows (interface specification,
+       Refresh).
+     - vault ``test=stream_refresh,stream_refi`` and top ``test=refresh,ecc,refresh_write``
+       (streams started at once after raises, lowerings and a raise followed by a lowering); DRAM
+       model room and T_REFI checks in every run
+   * - R63
+     - For a few cycles after a T_REFI write the asked W combined the new F with the old P. After
+       4,875 to 768 it fell to 0 at once, and its rise back to 336 waited 16 turns, so for about
+       570 cycles no bank was chosen early and banks fell due under a stream (9.74 to 9.92 GB/s).
+     - high
+     - The early span keeps its value until the vault has derived the spans of the new T_REFI
+       (interface specification, Refresh).
+     - vault ``test=stream_refresh,stream_refi`` (four streams after 4,875 to 768 right after
+       start-up, and a random lowering)
 
 Two cases were suspected and not shown, and stay covered by runs: the ingress buffer may take two
 writes and two reads in one cycle only at some pointer offsets (top ``test=linkrate`` carries the

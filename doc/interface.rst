@@ -543,9 +543,10 @@ the refresh round is set by:
 * the early span W = F − 16 × P, or 0 where that is negative;
 * the block span X = T_RC + 3 − max(R, 2 × P − 16), or 0 where that is negative.
 
-P and W are the values that the registers ask for, W with the higher of that P and the P of the
-turns. The turns and the early span take them as the last bound below says, and X takes the P of
-the turns. P0 and G depend on T_REFI alone. With the other timing registers at their reset values
+P and W are the values that the registers ask for. W is derived with the higher of that P and
+the P in force for the turns, which follows a lower P at once (the turn under way still comes the
+old P after the one before it) and a higher P as the last bound below says. The turns and the
+early span take P and W as that bound says, and X takes the P in force for the turns. P0 and G depend on T_REFI alone. With the other timing registers at their reset values
 (R = 32, L = 10) these are:
 
 =======  ====  ===  ===  ===

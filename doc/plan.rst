@@ -221,9 +221,10 @@ Sizing parameter
 entries, and 16 to 56 are accepted. After the first synthesis we set it to 56, the value that
 brought the partition nearest 70,000 cells (51,852 cells at 48 and 59,415 at 56), and froze the
 outline for it (section Floorplan). The refresh logic added since grew the partition from 60,218
-cells to 64,730 at that depth, which would start it at 66.1% of the fixed core. The depth is
-therefore 52, the largest that starts the partition at 63% (63.3%; in trials of the same RTL 53
-gave 64.2% and 51 62.6%).
+cells to 64,730 at that depth, which would start it at 66.1% of the fixed core, so the depth went
+to 52 (63.3%). The room test of each bank then took a count of the cycles since its refresh and
+the largest T_REFI since then (16 x 26 bits, about 1,500 cells), which started the partition at
+64.8%. The depth is therefore 50, which starts it at 63.0% (51 gave 64.2%).
 Only the window and the scheduler grow with the depth.
 
 The window depth does not limit the stream rate. An entry of a 64-byte read lives about 60
@@ -494,7 +495,7 @@ that core (97.84 x 177.84 um). To start at 63% the core is scaled at the same sh
 of 63.9 / 63, to 98.55 x 179.01 um, rounded to the placement grid (1,825 sites of 0.054 um by 663
 rows of 0.27 um). With the 1.08 um margin the vault is 100.71 x 181.17 um (18,246 um2, within
 the die-area goal of 18,250 um2), and the RTL at that freeze filled 62.9% of its core at
-floorplan. The outline stays fixed since, and the present RTL at ``WINDOW_DEPTH`` 52 fills 63.3%
+floorplan. The outline stays fixed since, and the present RTL at ``WINDOW_DEPTH`` 50 fills 63.0%
 of it (section Sizing parameter).
 
 Inside the vault, intake and response are placed at the south, window, scheduler and bank state
@@ -825,15 +826,24 @@ A 64-byte stream spends 64 cycles in each bank and reaches the banks in rising o
   stream is its next one, which reaches a bank one line (four cycles) before the column picks
   do. The window holds at most WINDOW_DEPTH lines ahead of the column picks. For reads a bank is
   therefore closed to a choice in each round of the stream for (max(WINDOW_DEPTH, 49) + 16) × 4
-  cycles, and two more until the request has left the window and T_RTP has passed, 274 at a
-  depth of 52. Writes hold at most 32 lines, and T_WR keeps the bank closed about 15 cycles after
+  cycles, and two more until the request has left the window and T_RTP has passed, 266 at a
+  depth of 50. Writes hold at most 32 lines, and T_WR keeps the bank closed about 15 cycles after
   its last write, about 270 cycles in all. Another bank's early refresh can hold a choice back by
-  at most R + 8 = 40 cycles, which leaves at most 314 in all.
+  at most R + 8 = 40 cycles, which leaves at most 310 in all.
 
 Each early span of 321 cycles or more therefore contains a cycle in which the bank can be chosen,
 so no bank falls due under the stream and refresh costs the stream no beat. The argument holds up
 to a depth of 53, and of 57 where W is 336. The bounds on the delay to refresh hold for a chosen bank only because a bank is
 chosen when its precharge or refresh can issue at once, with T_RC over.
+
+After a T_REFI write the banks keep the due times of their old turns until their next turn, so a
+bank's next refresh can come up to a round of the new turns after its last. Its room test
+therefore counts against the largest T_REFI in force since its refresh. With the value at its
+refresh, a raise from 4,875 to 8,191 barred activates to each bank long before its next refresh,
+and a stream waited at each such bank (4.42 GB/s over 4,000 cycles at a depth of 16). The early
+span keeps its value until the vault has derived the spans of the new T_REFI. In the cycles
+between, the asked W combined the new F with the old P, so after 4,875 to 768 it fell to 0 at
+once, and its rise back waited 16 turns, about 570 cycles in which no bank was chosen early.
 
 A stream that starts has no column pick yet, and its first request is the oldest in the window,
 so from the cycle after that request arrives the banks up to three above it are closed to a
