@@ -780,26 +780,33 @@ Open in the README, section Release 1.2:
   models, so their timing, power and IR figures are estimates.
 
 Open-row streams of 16 and 32 bytes run below the requirement's 10 GB/s per vault. The interface
-specification's stream figure covers 64-byte streams only. Measured by the quadrant's
-stream-size bench run of the release 1.2 sign-off, one vault streaming at a time, default
-registers, the partner granting every credit, consecutive lines of open rows (16 lines of a row in
-one bank, then the next bank, then the next row), beats at the vault's TSV port over 1,000
-ck_dram cycles after 400 of warm-up (run record Stream rates by request size gives the method):
+specification's stream figure covers 64-byte streams only. Each figure below is the lowest seen
+over 168 starts at random phases of the refresh turns, one vault streaming at a time, with a
+random vault and row, default registers, the partner granting every credit, consecutive lines of
+open rows (16 lines of a row in one bank, then the next bank, then the next row), and beats at
+the vault's TSV port over 1,000 ck_dram cycles after 400 of warm-up (run record Stream rates by
+request size, section Start phases, on the release 1.3 RTL). The lows are what the starts met,
+not a bound.
 
-==============  ============  =====  ==============================================
-Stream          GB/s          Bound  Set by
-==============  ============  =====  ==============================================
-16-byte reads   5.00          5.00   one response of 2 FLITs every 4 ck_core cycles
-16-byte writes  6.21 to 6.29  6.67   one response of 1 FLIT every 3 ck_core cycles
-32-byte reads   8.00          8.00   one response of 3 FLITs every 5 ck_core cycles
-32-byte writes  10.00         10.0   DRAM data bus
-64-byte reads   10.00         10.0   DRAM data bus
-64-byte writes  10.00         10.0   DRAM data bus
-==============  ============  =====  ==============================================
+==============  =============  =====  ==============================================================
+Stream          GB/s           Bound  Set by
+==============  =============  =====  ==============================================================
+16-byte reads   4.94 to 5.02   5.00   one response of 2 FLITs every 4 ck_core cycles, less the beats
+                                      lost to an early refresh of a bank four ahead of the stream
+16-byte writes  6.14 to 6.39   6.67   one response of 1 FLIT every 3 ck_core cycles
+32-byte reads   8.00           8.00   one response of 3 FLITs every 5 ck_core cycles
+32-byte writes  9.93 to 10.00  10.0   the DRAM data bus, less the beats lost to an early refresh of a
+                                      bank four ahead of the stream
+64-byte reads   10.00          10.0   DRAM data bus
+64-byte writes  10.00          10.0   DRAM data bus
+==============  =============  =====  ==============================================================
 
 A vault has one response packet in flight and rests two ck_core cycles between its packets
-(interface specification, Other order), so a response of L FLITs takes L + 2 cycles. Why 16-byte
-writes stay below their bound has not been traced.
+(interface specification, Other order), so a response of L FLITs takes L + 2 cycles. A 16-byte
+read or 32-byte write stream spends 32 ck_dram cycles in each bank. A bank chosen for an early
+refresh once the stream has left the four banks below it is reached 96 to 128 cycles later, but
+takes its first column command only T_RFC + T_RCD after its refresh. The streams that we ran lost
+up to seven beats there. Why 16-byte writes stay below their bound has not been traced.
 
 Not checked in the run records:
 

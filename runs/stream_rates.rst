@@ -76,6 +76,51 @@ about 13 cycles every 52 ck_dram cycles (about 32 requests, two banks of the str
 others of 9 to 17 cycles, which we have not traced to their cause. The vaults differ because
 their windows fall at different points of that pattern.
 
+Start phases
+------------
+
+The table above comes from one start phase of each vault against its refresh turns. A stream
+that starts at another phase meets the early refreshes elsewhere, so each figure below is the
+lowest that we saw over many starts. ``runs/stream_phases.py`` generates them: one vault streams
+at a time, with a random vault, row and start delay (0 to 4,223 idle ck_dram cycles, one round
+of turns at the reset values), every register at its reset value, and beats counted over 1,000
+ck_dram cycles after 400 of warm-up as above. It was run at commit ``b27c24a`` (the release 1.3
+RTL) three times, 168 starts in all, and every run passed:
+
+.. code-block:: text
+
+   runs/stream_phases.py --starts 24 --seed 1     (144 of 144 runs passed)
+   runs/stream_phases.py --starts 48 --seed 2     (288 of 288 runs passed)
+   runs/stream_phases.py --starts 96 --seed 3     (576 of 576 runs passed)
+
+==============  ======  ======  =======  ======================================================
+Stream          Lowest  Median  Highest  Lowest at
+==============  ======  ======  =======  ======================================================
+16-byte reads   4.94    5.00    5.02     vault 2, row 155110, 1,856 idle cycles (seed 2)
+16-byte writes  6.14    6.25    6.39     vault 2, row 62664, 162 idle cycles (seed 3)
+32-byte reads   8.00    8.00    8.00     every start
+32-byte writes  9.93    10.00   10.00    vault 2, row 32874, 2,068 idle cycles (seed 3)
+64-byte reads   10.00   10.00   10.00    every start
+64-byte writes  10.00   10.00   10.00    every start
+==============  ======  ======  =======  ======================================================
+
+The lowest figures fall with more starts (32-byte writes: 9.95 over 24 starts, 9.94 over 48,
+9.93 over 96), so they are what we saw, not a bound.
+
+A 16-byte read stream and a 32-byte write stream spend 32 ck_dram cycles in each bank, and the
+early refresh sets their lows. A bank may be chosen once the stream's last column command went to
+a bank four or more below it (interface specification, Refresh). The stream then reaches it
+after 96 to 128 cycles, but the bank takes its next activate only T_RFC after its refresh and its
+first column command T_RCD later, up to 145 cycles after the choice. A 64-byte stream needs at
+least 192 cycles, which the guard of three banks is sized for (design plan, Throughput). In the
+lowest 16-byte read start, bank 13 was chosen while the stream read bank 9 (precharge in ck_dram
+cycle 3825, refresh in 3835), was activated in 3932, and the stream, done with bank 12 in 3928, read bank 13 first in
+3942: six beats lost. In the lowest 32-byte write starts the same happened to bank 11 (refreshed
+in 3308, activated in 3406, five beats lost) and bank 12 (refreshed in 3571, activated in 3668,
+seven beats lost). The 16-byte writes stay below their bound of 6.67 GB/s at every start, from
+pauses in the responses that we have not traced (section Cause). 32-byte reads are held by the
+response path at every start.
+
 Not checked
 -----------
 
