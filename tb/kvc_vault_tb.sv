@@ -2090,6 +2090,48 @@ module kvc_vault_tb;
     end
   endtask
 
+  // At T_REFI 768 with T_RC 255, L is above P0 once T_RFC passes 110, so writes of T_RFC and T_RC
+  // move P and W without a T_REFI write. A higher P waits 16 turns while the lower W applies at
+  // once, and a lower P applies from the next turn while the higher W waits 16 turns. The limit on
+  // T_REFI is checked after each write, because it binds here. These sets lie outside the stream
+  // rate that the specification promises: with W at 288 streams lose a few beats at some start
+  // phases even without a write, and these rounds start at phases that carry 10.0 GB/s.
+  task automatic timing_write_round(input logic [7:0] addr, input string name, input int value, input bit writes,
+                                    input int first_bank, input int row);
+    int period_before;
+    int period;
+    int value_before;
+    string direction;
+    string what;
+    value_before = dram.timing_value(addr);
+    period_before = dram.refresh_period(dram.t_refi);
+    quiesce();
+    single_write(addr, value);
+    period = dram.refresh_period(dram.t_refi);
+    direction = writes ? "write" : "read";
+    what = $sformatf("%s %0d to %0d at T_REFI %0d (T_RFC %0d, T_RC %0d, P %0d to %0d, W %0d to %0d), %s stream from bank %0d",
+                     name, value_before, value, dram.t_refi, dram.t_rfc, dram.t_rc, period_before, period,
+                     dram.early_span(period_before), dram.early_span(period), direction, first_bank);
+    if (!answers_promised(period)) begin
+      fail($sformatf("%s: the register set breaks the limit on T_REFI", what));
+    end
+    refi_stream(writes, first_bank, row, period_before, what);
+  endtask
+
+  task automatic timing_write_rounds();
+    quiesce();
+    single_write(REG_T_REFI, 768);
+    single_write(REG_T_RC, 255);
+    wait_schedule("T_RC 255, T_REFI 768");
+    repeat (2 * 16 * dram.refresh_period(dram.t_refi)) @(posedge tsv_ck);
+
+    // P 24 to 27 and back, by T_RFC and by T_RC
+    timing_write_round(REG_T_RFC, "T_RFC", 158, 1'b0, rng.below(BANKS), 3700);
+    timing_write_round(REG_T_RC, "T_RC", 200, 1'b1, rng.below(BANKS), 3710);
+    timing_write_round(REG_T_RC, "T_RC", 255, 1'b1, rng.below(BANKS), 3720);
+    timing_write_round(REG_T_RFC, "T_RFC", DEF_T_RFC, 1'b0, rng.below(BANKS), 3730);
+  endtask
+
   task automatic test_stream_refi();
     int refi;
     refi_raise_after_startup();
@@ -2104,6 +2146,10 @@ module kvc_vault_tb;
       refi = rng.range(768, 8191);
     end while (refi == dram.t_refi);
     refi_round(refi, rng.below(2) == 1, rng.below(BANKS), 3600);
+    quiesce();
+    restore_timing();
+
+    timing_write_rounds();
     quiesce();
     restore_timing();
   endtask
