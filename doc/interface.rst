@@ -685,7 +685,8 @@ Throughput
 ----------
 
 Each vault carries one data beat per ck_dram cycle (10.0 GB/s) on an open-row stream of 64-byte
-reads or of 64-byte writes. The testbenches print ``FIGURE stream_gbps X``, where X is the
+reads or of 64-byte writes, at every legal T_REFI with the other timing registers at their reset
+values, also right after a T_REFI write. The testbenches print ``FIGURE stream_gbps X``, where X is the
 lowest, over the vaults tested and over the read and the write stream, of 16 bytes times the data
 beats at a vault's TSV port in a window of 1,000 ck_dram cycles, divided by the window's time
 (1.6 us). The window starts once the stream has filled the vault's window. At the quadrant,
