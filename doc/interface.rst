@@ -356,13 +356,13 @@ Vault buses).
 
 While ``rsp_ready`` is low, a vault takes a fixed number of requests and then keeps ``req_ready``
 low until ``rsp_ready`` rises. For reads of one FLIT each, offered to a vault that has ended
-its start-up and holds no request, the number is exactly 58 + floor(5 / L), where L is the length
-of each response in FLITs: 59 for 64-byte reads and 60 for 16-byte reads. Idle cycles between
+its start-up and holds no request, the number is exactly 56 + floor(5 / L), where L is the length
+of each response in FLITs: 57 for 64-byte reads and 58 for 16-byte reads. Idle cycles between
 the requests do not change it, so a request offered after a pause is taken while the number has
 not been reached. A malformed request takes no window entry. The requests are held in these
 places:
 
-* the request window, one entry each (52 entries);
+* the request window, one entry each (50 entries);
 * the intake, which holds one request waiting for a window entry and four request FLITs;
 * the response path, which frees a request's window entry when it starts the response and holds
   five response FLITs, the one on ``rsp_data`` included, so it has started the floor(5 / L)
