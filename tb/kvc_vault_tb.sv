@@ -2655,6 +2655,63 @@ module kvc_vault_tb;
     end
   endtask
 
+  // A victim at each position of a burst into an empty window, so that it lands in many different
+  // window entries. It goes to a closed row of a bank whose open row gets a stream of hits that
+  // lasts well past the bound, so only its own starvation lets it go ahead of them.
+  task automatic starve_each_position(input int positions);
+    int victim;
+    int bank;
+    int took;
+    int bound;
+    int longest;
+    string what;
+
+    reg_write_word(REG_AGE_LIMIT, DEF_AGE_LIMIT);
+    reg_sync();
+    while (!starvation_bound_holds()) begin
+      @(posedge ck_core);
+    end
+
+    longest = 0;
+    for (int position = 0; position < positions; position++) begin
+      what = $sformatf("victim at position %0d of the burst", position);
+
+      // The bank refreshed last is far from its next refresh, which would close the row.
+      bank = 0;
+      for (int b = 1; b < 16; b++) begin
+        if (dram.last_ref[b] > dram.last_ref[bank]) begin
+          bank = b;
+        end
+      end
+
+      // open row, older hits, victim, younger hits
+      send_read(address(bank, 230, 0, 0), 4);
+      drain(6000, {what, ", row opened"});
+      for (int i = 0; i < position; i++) begin
+        send_read(address(bank, 230, i % 16, 0), 4);
+      end
+      victim = send(make_read(address(bank, 970 + position, position % 16, 0), 4, '0));
+      for (int i = 0; i < 128; i++) begin
+        send_read(address(bank, 230, (position + i) % 16, 0), 4);
+      end
+      drain(6000, what);
+
+      // Each older hit takes one burst of four cycles, then the victim has at most
+      // AGE_LIMIT + 256 cycles as the oldest, then its response.
+      bound = position * 4 + age_limit_set + 256 + dram.t_rl + 64;
+      if (!accept_at.exists(victim) || !response_at.exists(victim)) begin
+        fail($sformatf("%s, bank %0d: never completed", what, bank));
+      end else begin
+        took = int'((response_at[victim] - accept_at[victim]) / 2);
+        longest = took > longest ? took : longest;
+        if (took > bound) begin
+          fail($sformatf("%s, bank %0d: done in %0d ck_dram cycles, bound %0d", what, bank, took, bound));
+        end
+      end
+    end
+    $display("victims at %0d burst positions: longest %0d ck_dram cycles", positions, longest);
+  endtask
+
   task automatic test_starve();
     starve_round(16, 1'b0, 1'b0, 0);
     starve_round(DEF_AGE_LIMIT, 1'b0, 1'b0, 1);
@@ -2663,6 +2720,7 @@ module kvc_vault_tb;
     starve_round(DEF_AGE_LIMIT, 1'b1, 1'b1, 4);
     starve_round(16, 1'b1, 1'b1, 5);
     starve_in_turn(8);
+    starve_each_position(MAX_WINDOW);
     reg_write_word(REG_AGE_LIMIT, DEF_AGE_LIMIT);
     read_back_touched();
     drain(6000, "read back");
