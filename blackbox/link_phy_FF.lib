@@ -68,7 +68,7 @@ library (link_phy_FF) {
     downto : true;
   }
   cell (link_phy) {
-    area : 9000.0;
+    area : 9040.0;
     dont_use : true;
     dont_touch : true;
     interface_timing : true;
