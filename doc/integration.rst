@@ -4,24 +4,33 @@ Kirkenes-VC integration notes
 Kirkenes-VC is one quadrant of the cube's logic die, delivered as the hard block ``kvc_quadrant``
 with four placed copies of the hard partition ``kvc_vault``. The link PHY is at its south edge,
 the four vault TSV arrays at its north edge and the configuration network at its west edge.
-These notes describe the hand-off of release 1.2. Its build is of commit ``f536d3a``, and both
-levels gave SIGNOFF PASS on it (run record Release 1.2: layout and sign-off). Every figure below
+These notes describe the hand-off of release 1.3. Its build is of commit ``aa77e02``, and both
+levels gave SIGNOFF PASS on it (run record Release 1.3: layout and sign-off). Every figure below
 comes from that build unless another run or release is named. The run table is in Runs.
 
 Port behaviour and registers are specified in the interface specification. Clocks, resets,
 budgets and the floorplan are derived in the design plan.
 
-Releases 1.1 and 1.2 were laid out again from their RTL, and ``make handoff`` writes their views
-in the same form as release 1.0's. Against release 1.0 they change, for integration:
+Releases 1.1, 1.2 and 1.3 were laid out again from their RTL, and ``make handoff`` writes their
+views in the same form as release 1.0's. Against release 1.0 they change, for integration:
 
 * vault register 0x12, T_FAW (four-activate window, reset 20 cycles);
 * the refresh schedule of each vault (interface specification, Refresh), which the black-box
   TSV array model's refresh check follows unchanged. Any single timing register write in the
   quiet time that keeps the T_REFI limit is allowed, in any order, and refresh intervals that
   begin before the 16th refresh turn after a T_REFI write are held to the larger of the old and
-  new values (interface specification, Other order);
-* the request window of each vault, 52 entries (56 before release 1.2), so that a vault takes
-  58 + floor(5 / L) one-FLIT reads while ``rsp_ready`` is low;
+  new values (interface specification, Other order). Since release 1.3 a bank's room for an
+  early refresh is tested against the largest T_REFI in force since its last refresh, and the
+  early span keeps its value until the spans of a new T_REFI have settled;
+* the lower limit on T_REFI, which since release 1.3 also requires the three conditions under
+  which every request is answered (interface specification, Vault registers). At the reset values
+  of the other registers every T_REFI from 768 meets them;
+* the stream rate, which the specification promises at every legal T_REFI with the other timing
+  registers at their reset values, also right after a T_REFI write (interface specification,
+  Throughput);
+* the request window of each vault, 50 entries (52 in release 1.2 and 56 before), so that a vault
+  takes 56 + floor(5 / L) one-FLIT reads while ``rsp_ready`` is low (interface specification,
+  Request and response buses);
 * which cfg_ck edges after ``rst_core_n`` falls still serve a configuration request (interface
   specification, Resets at the ports);
 * the functional constraints, which bound the link-up flag from ck_link into ck_cfg by 800 ps
@@ -32,10 +41,11 @@ in the same form as release 1.0's. Against release 1.0 they change, for integrat
   hold at a partition's ``rst_core_n`` in shift, as in functional operation. The quadrant's own
   ports keep their budgets;
 * the scan chains of the partition, which are stitched once its port registers stand at their
-  pins, so the flops and their order in each chain differ from release 1.0's;
-* the positions of most signal pins at both levels (section Pins), which the black-box
-  abstracts of the link PHY and the TSV array follow, written again from the release 1.2
-  abstracts (the PHY is now 225 um wide).
+  pins, so the flops and their order in each chain differ from release 1.0's. Since release 1.3
+  the partition's ``scan_en`` drives a balanced buffer tree that is built after placement;
+* the positions of most signal pins at both levels (section Pins), which moved again in release
+  1.3. The black-box abstracts of the link PHY and the TSV array follow them, written again from
+  the release 1.3 abstracts (the PHY is 225 um wide).
 
 
 Outline
@@ -49,8 +59,8 @@ Level               Die (um)                  Core (um)                Area (um2
 ==================  ========================  =======================  ==================  ===========
 
 The core stands 1.08 um inside the die edge at both levels, on rows of 0.27 um and sites of
-0.054 um. The partition fills 63.3% of its core at floorplan and 69.9% when routed, and the
-quadrant is 78.8% full with its macros (own floorplan check and sign-off report of release 1.2).
+0.054 um. The partition fills 63.0% of its core at floorplan and 71.2% when routed, and the
+quadrant is 78.7% full with its macros (own floorplan check and sign-off report of release 1.3).
 The outline, the placement of the partitions and SRAMs, the channels and the keep-out are those
 of release 1.0.
 
@@ -82,25 +92,28 @@ Pins
 Quadrant
 ~~~~~~~~
 
-From the abstract ``kvc_quadrant.lef``. Positions are pin centres along the edge.
+From the abstract ``kvc_quadrant.lef``. Positions are pin centres along the edge. Against release
+1.2, 515 of the 523 link pins, 326 of the 329 pins of each TSV group, ``ck_link``, ``ck_scan``,
+both resets and the configuration pins have moved. The link and TSV pins were compared with the
+black-box abstracts, which carry release 1.2's positions.
 
 =====  ==================================================================  =====  =====  ==================
 Edge   Pins                                                                Count  Layer  Position (um)
 =====  ==================================================================  =====  =====  ==================
 south  ``link_rx_*``: data 256, valid 2, ready, credit 2                   261    M5     x 105.0 to 209.4
-south  ``link_tx_*``: data 256, valid 2, ready, credit 2                   261    M5     x 219.5 to 327.1
-south  clocks: ``ck_core``, ``ck_link``, ``ck_scan``                       3      M5     x 213.4, 209.1, 209.3
-south  resets: ``rst_link_n``, ``rst_core_n``                              2      M5     x 184.4, 198.8
-south  test and scan: ``test_mode``, ``scan_en``, ``scan_in[19:0]``,       42     M5     x 184.5 to 244.3
+south  ``link_tx_*``: data 256, valid 2, ready, credit 2                   261    M5     x 219.5 to 328.3
+south  clocks: ``ck_core``, ``ck_link``, ``ck_scan``                       3      M5     x 213.4, 212.0, 212.2
+south  resets: ``rst_link_n``, ``rst_core_n``                              2      M5     x 185.4, 203.3
+south  test and scan: ``test_mode``, ``scan_en``, ``scan_in[19:0]``,       42     M5     x 184.4 to 244.3
        ``scan_out[19:0]``
-west   ``cfg_*``: ``cfg_ck``, valid, write, addr 11, wdata 32, ack,        79     M4     y 4.0 to 51.8
+west   ``cfg_*``: ``cfg_ck``, valid, write, addr 11, wdata 32, ack,        79     M4     y 4.0 to 30.6
        rdata 32
 north  ``tsvN_*`` for N = 0 to 3, 329 each                                 1,316  M5     above each vault
 east   none
 =====  ==================================================================  =====  =====  ==================
 
-``ck_core`` is 1 um west of the centre of the south edge with ``scan_en`` beside it. The test,
-clock and reset pins lie among the inner ends of the two link groups.
+``ck_core`` is 1 um west of the centre of the south edge, and ``scan_en`` is 2.6 um east of it.
+The test, clock and reset pins lie among the inner ends of the two link groups.
 
 Each ``tsvN_*`` pin stands straight above the matching pin of its partition, so the groups of
 vaults 2 and 3 are mirrored:
@@ -108,10 +121,10 @@ vaults 2 and 3 are mirrored:
 =======  ==================  ===============  ====================  ======================
 Group    Span (um)           ``tsvN_ck``      ``tsvN_wdata``        ``tsvN_rdata``
 =======  ==================  ===============  ====================  ======================
-tsv0     x 4.7 to 100.5      x 54.40          x 75.7 to 100.2       x 66.7 to 84.0
-tsv1     x 112.9 to 208.7    x 162.59         x 183.9 to 208.4      x 174.9 to 192.2
-tsv2     x 220.2 to 316.0    x 266.27         x 220.5 to 245.0      x 236.7 to 254.0
-tsv3     x 328.4 to 424.2    x 374.51         x 328.7 to 353.2      x 344.9 to 362.2
+tsv0     x 3.8 to 100.5      x 50.75          x 65.2 to 100.0       x 68.1 to 86.9
+tsv1     x 112.0 to 208.7    x 158.94         x 173.3 to 208.2      x 176.3 to 195.1
+tsv2     x 220.2 to 316.9    x 269.92         x 220.7 to 255.5      x 233.7 to 252.5
+tsv3     x 328.4 to 425.1    x 378.16         x 328.9 to 363.8      x 342.0 to 360.8
 =======  ==================  ===============  ====================  ======================
 
 The supply pins are the M9 straps of the grid, 43 per net, 1.6 um wide and full height, VSS at
@@ -122,7 +135,8 @@ Partition
 ~~~~~~~~~
 
 From the abstract ``kvc_vault.lef``, in the partition's own frame (R0). The last column gives the
-same pins as placed in the quadrant.
+same pins as placed in the quadrant. Against release 1.2 the bus pins keep their span, while the
+clock, reset, test and TSV pins have moved.
 
 =====  ============================================  =====  =====  ================  ==========================
 Edge   Pins                                          Count  Layer  x, own (um)       x in the quadrant (um)
@@ -131,14 +145,14 @@ south  ``req_*``, ``rsp_*``, ``reg_*``               337    M5     45.3 to 98.7 
                                                                                      v1 155.3 to 208.7,
                                                                                      v2 220.2 to 273.6,
                                                                                      v3 328.4 to 381.8
-south  clock and reset: ``ck_core``,                 2      M5     70.76, 70.57      ``ck_core`` at v0 72.54,
-       ``rst_core_n``                                                                v1 180.73, v2 248.12,
-                                                                                     v3 356.36
-south  test and scan: ``test_mode``, ``scan_en``,    10     M5     70.7 to 85.5      v0 72.4 to 87.2,
-       ``scan_in[3:0]``, ``scan_out[3:0]``                                           v1 180.6 to 195.4,
-                                                                                     v2 233.4 to 248.2,
-                                                                                     v3 341.7 to 356.5
-north  ``tsv_*``                                     329    M5     2.9 to 98.7       straight below ``tsvN_*``
+south  clock and reset: ``ck_core``,                 2      M5     75.37, 75.08      ``ck_core`` at v0 77.15,
+       ``rst_core_n``                                                                v1 185.34, v2 243.52,
+                                                                                     v3 351.76
+south  test and scan: ``test_mode``, ``scan_en``,    10     M5     75.0 to 97.1      v0 76.8 to 98.8,
+       ``scan_in[3:0]``, ``scan_out[3:0]``                                           v1 185.0 to 207.0,
+                                                                                     v2 221.8 to 243.9,
+                                                                                     v3 330.1 to 352.1
+north  ``tsv_*``                                     329    M5     2.0 to 98.7       straight below ``tsvN_*``
 =====  ============================================  =====  =====  ================  ==========================
 
 The south pins lie at y 0, which is y 99.72 um in the quadrant, and the north pins at y 280.89
@@ -171,79 +185,80 @@ Latency at the clock pins
 
 Every port budget but those of the TSV ports counts from the mean clock arrival at the registers
 of its clock, so the insertion behind a clock pin is what the level above must plan with. The
-mean arrivals from the clock pin are those of the sign-off reports of release 1.2:
+mean arrivals from the clock pin are those of the sign-off reports of release 1.3:
 
 =============================  =========  ========  ========  ========
 Clock                          Pin        SS (ps)   TT (ps)   FF (ps)
 =============================  =========  ========  ========  ========
-quadrant ck_core               ck_core    569.8     415.0     326.2
-quadrant ck_link               ck_link    576.7     419.8     328.8
-quadrant ck_cfg                ck_core    558.5     400.8     311.3
-quadrant ck_scan, shift        ck_scan    598.8     434.4     339.5
-partition ck_core              ck_core    354.8     272.8     227.8
-partition ck_dram              ck_core    358.6     271.6     225.2
-partition ck_scan, shift       ck_core    345.9     266.1     222.9
+quadrant ck_core               ck_core    531.8     386.2     302.3
+quadrant ck_link               ck_link    542.3     396.3     311.7
+quadrant ck_cfg                ck_core    538.5     388.0     302.1
+quadrant ck_scan, shift        ck_scan    559.6     405.5     316.1
+partition ck_core              ck_core    353.3     270.9     225.7
+partition ck_dram              ck_core    354.7     270.3     225.5
+partition ck_scan, shift       ck_core    344.5     266.2     223.9
 =============================  =========  ========  ========  ========
 
 The partition expects ck_core at its pin about 200 ps after the top's pin (design plan, Clock
 trees). The top reaches the four pins through a trunk from the clock mux at the south centre and
 an H of equal arms, all placed by hand. In release 1.0, flat timing gave 176 to 181 ps (early)
 and 202 to 208 ps (late) at the four pins at SS, and 117 to 121 ps (early) at FF (own flat timing
-check of the fifth whole sign-off). The release 1.2 reports do not give the arrival at the pins,
-and the clock tree step estimates 227.4 ps for it at SS.
+check of the fifth whole sign-off). The release 1.2 and 1.3 reports do not give the arrival at
+the pins, and the clock tree step of release 1.3 estimates 210.9 ps for it at SS.
 
 The top's own registers are balanced to the partition's registers after its tree is built. The
-clock tree step reads the partition's timing view, whose latest clock path is 384.8 ps behind
-the pin at SS, takes the partition's mean 30 ps below that and adds the 227.4 ps it estimates at
-the pins, which gives a target of 582.3 ps. The ck_core, ck_link and ck_cfg register trees then
-got 14, 18 and 7 delay buffers ahead of them (log of the clock tree step). The ck_cfg divider is
+clock tree step reads the partition's timing view, whose latest clock path is 374.8 ps behind
+the pin at SS, takes the partition's mean 30 ps below that and adds the 210.9 ps it estimates at
+the pins, which gives a target of 555.6 ps. The ck_core, ck_link and ck_cfg register trees then
+got 14, 18 and 8 delay buffers ahead of them (log of the clock tree step). The ck_cfg divider is
 clocked from the root of the tree, ahead of its registers, which the top's sign-off configuration
 lists as a clock offset with its reason.
 
 A top that places the partition anew must give it ck_core with the same lead. The partition's
-view gives its ck_core pin a latest clock tree path of 382 to 392 ps at SS, 290 to 298 ps at TT and
+view gives its ck_core pin a latest clock tree path of 372 to 382 ps at SS, 286 to 294 ps at TT and
 240 to 247 ps at FF, for input slews of 0 to 40 ps. The earliest, 20 to 29 ps at SS, is the
 divider's register next to the pin.
 
 The forwarded clocks leave ahead of their registers. ``tsv_ck`` is taken from the ck_dram tree
 where it leads the TSV registers' mean clock by at least 25 ps at SS (design review, row R32).
-The partition's clock tree step reached 32.1 ps. In the quadrant's SS view ``tsvN_ck`` follows
-``ck_core`` by 538 to 542 ps and ``cfg_ck`` by 556 ps, at the smallest slew and load.
+The partition's clock tree step reached 29.4 ps. In the quadrant's SS view ``tsvN_ck`` follows
+``ck_core`` by 514 to 517 ps, at the smallest slew and load. ``cfg_ck`` has two arcs from
+``ck_core`` there, of 534 and 566 ps.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
 Measured from the top's clock pin in functional mode by the own clock check, flat with the four
-partitions linked from their netlist and parasitics (run record Release 1.2: layout and sign-off,
+partitions linked from their netlist and parasitics (run record Release 1.3: layout and sign-off,
 section Own checks, simulations and equivalence). The figure is the latest register.
 
 ===========================  =======  ========  ========
 Clock                        Limit    SS (ps)   FF (ps)
 ===========================  =======  ========  ========
-ck_core                      650 ps   600.3     358.4
-ck_dram, ``u_vault0``        765 ps   585.6     356.0
-ck_dram, ``u_vault1``        765 ps   584.0     354.3
-ck_dram, ``u_vault2``        765 ps   587.0     357.0
-ck_dram, ``u_vault3``        765 ps   587.9     357.9
-ck_cfg                       765 ps   564.5     313.5
-ck_link                      none     592.2     337.4
+ck_core                      650 ps   559.9     352.0
+ck_dram, ``u_vault0``        765 ps   554.8     344.5
+ck_dram, ``u_vault1``        765 ps   552.3     342.1
+ck_dram, ``u_vault2``        765 ps   555.0     344.5
+ck_dram, ``u_vault3``        765 ps   554.1     343.6
+ck_cfg                       765 ps   538.8     301.3
+ck_link                      none     556.3     321.5
 ===========================  =======  ========  ========
 
 =====================================  =======  ========  ========
 Skew                                   Limit    SS (ps)   FF (ps)
 =====================================  =======  ========  ========
-ck_core in the top                     60 ps    46.9      33.3
-ck_link in the top                     60 ps    34.8      21.3
-ck_cfg in the top                      60 ps    4.6       4.9
-ck_core in each partition              60 ps    27.1      20.8
-ck_dram in each partition              60 ps    36.8      22.8
-ck_core across the levels              120 ps   53.1      44.8
-ck_core to ck_dram at crossings        60 ps    36.8      30.1 to 33.7
+ck_core in the top                     60 ps    48.1      36.7
+ck_link in the top                     60 ps    36.6      24.7
+ck_cfg in the top                      60 ps    5.2       5.1
+ck_core in each partition              60 ps    30.9      24.0
+ck_dram in each partition              60 ps    24.0      18.2
+ck_core across the levels              120 ps   50.6      69.4
+ck_core to ck_dram at crossings        60 ps    24.4      41.3 to 43.8
 =====================================  =======  ========  ========
 
 Every pin of the clock trees is within its slew limit at SS and FF in both modes. Our constraints
 set no clock-path limit, so cells are held to 320 ps and macro clock pins to 227 ps. The tightest
-pin is a register file's write clock at 32.8 ps (SS).
+pin is a register file's read clock at 32.5 ps (SS).
 
 
 Resets and start-up
@@ -295,12 +310,12 @@ Link:
   comes after it, every tag may be reused once both readies are high, and the lines of ended
   writes and atomics must be taken as unknown.
 * It must not time out while ``link_rx_ready`` stays low after a restart, as the vaults finish the
-  ended requests. With full windows of 52 requests served one after another within the
+  ended requests. With full windows of 50 requests served one after another within the
   starvation bound (AGE_LIMIT + 256 ck_dram cycles each) that takes under 30 us at the default
   settings.
 
 The link pins are timed with 430 ps of input and output delay against the mean ck_link arrival
-(576.7 ps behind ``ck_link`` at SS).
+(542.3 ps behind ``ck_link`` at SS).
 
 
 Configuration network
@@ -322,15 +337,15 @@ Each partition drives one array on ``tsvN_*``. The array samples the outputs and
 =========================  ==============================================  ==================
 Direction                  Budget at the top port                          Flat slack
 =========================  ==============================================  ==================
-outputs to the array       560 ps output delay against ``tsvN_ck``         setup +643.5 ps SS
+outputs to the array       560 ps output delay against ``tsvN_ck``         setup +487.1 ps SS
 inputs from the array      720 ps input delay against ``tsvN_ck``          hold +27.7 ps FF
 =========================  ==============================================  ==================
 
-The setup slack is the worst of the four ports in the own flat timing check of release 1.2. The
-hold slack is release 1.0's (own flat timing check of the fifth whole sign-off), because the
-release 1.2 check reports only the worst paths of each clock, and none of them starts at an
-array. At the partition the budgets are 600 and 760 ps against ``tsv_ck``, which leaves 40 ps
-for the top's port buffer and stub (design plan, TSV ports).
+The setup slack is the worst of the four ports in the own flat timing check of release 1.3
+(``tsv2_row_act``). The hold slack is release 1.0's (own flat timing check of the fifth whole
+sign-off), because the release 1.2 and 1.3 checks report only the worst paths of each clock, and
+none of them starts at an array. At the partition the budgets are 600 and 760 ps against
+``tsv_ck``, which leaves 40 ps for the top's port buffer and stub (design plan, TSV ports).
 
 The array counts its timing in ``tsvN_ck`` cycles and must keep its state, open banks included,
 while ``tsvN_ck`` is stopped during a core reset. A core reset postpones refresh by up to one
@@ -371,20 +386,20 @@ SS (12.6 mV at 0.63 V) is shared between the levels, because their drops add:
 ===========  =================  ====================  ====================
 Level        Share              VDD                   VSS
 ===========  =================  ====================  ====================
-top          1.5% (9.45 mV)     1.269% (7.99 mV)      1.154%
+top          1.5% (9.45 mV)     1.284% (8.09 mV)      1.167%
 partition    0.5% (3.15 mV)     0.411% (2.59 mV)      0.321%
-sum          2.0% (12.6 mV)     1.680%                1.475%
+sum          2.0% (12.6 mV)     1.695%                1.488%
 ===========  =================  ====================  ====================
 
-The levels' figures are the sign-off's IR drop at each level in release 1.2, and the sum is the
-own IR sum check of the same build. The top's run counts each partition with the power of the
+The levels' figures are the sign-off's IR drop at each level in release 1.3, as the own IR sum
+check of the same build adds them. The top's run counts each partition with the power of the
 partition's run. The macros are taken at the specification's powers for analysis (4 mW per
 256x128, 2.5 mW per 128x64, 1.5 mW per 64x64), and the cells at the activity of the workload run.
 The die's own drop up to the bumps is not part of this budget. The figures are estimates, since
 they rest on typical-only macro models.
 
-The sign-off's power at SS with the workload's activity is 53.27 mW for one partition (39.2 mW of
-it in the five register files) and 297.4 mW for the quadrant, the four partitions included. No
+The sign-off's power at SS with the workload's activity is 53.88 mW for one partition (39.2 mW of
+it in the five register files) and 299.5 mW for the quadrant, the four partitions included. No
 power at TT has been recorded.
 
 
@@ -393,22 +408,22 @@ Scan
 
 Both levels have full scan. The top's chains are stitched by location after the first placement,
 and the partition's once its port registers stand at their pins. A chain gets a lockup latch
-(``DLLx1``) where it passes from one clock tree to another, and at the top after the ck_cfg
-divider registers, which are clocked ahead of the rest.
+(``DLLx1``, or ``DLLx2`` where the flow sized it up) where it passes from one clock tree to
+another, and at the top after the ck_cfg divider registers, which are clocked ahead of the rest.
 
 =========  ===========================  ==================================  =========  =======
 Level      Chains on                    Length (flops)                      Flops      Latches
 =========  ===========================  ==================================  =========  =======
-top        ``scan_in[3:0]``,            4,216, 4,216, 4,216, 4,216          16,864     4
+top        ``scan_in[3:0]``,            4,216, 4,216, 4,216, 4,216          16,864     3
            ``scan_out[3:0]``
-vault k    ``scan_in[4k+7:4k+4]``,      2,984, 2,984, 2,984, 2,981          11,933     1
+vault k    ``scan_in[4k+7:4k+4]``,      2,974, 2,974, 2,974, 2,971          11,893     1
            ``scan_out[4k+7:4k+4]``      (partition's ``scan_in[3:0]``)
 =========  ===========================  ==================================  =========  =======
 
 The last chain of each partition (``scan_out`` bits 7, 11, 15 and 19) comes out inverted against
 its input, and the top's four chains keep their polarity. The longest chain takes 4,216 shifts,
 42.2 us at 100 MHz. The lengths and polarities are those of the scan shift run on both final
-netlists of release 1.2 (``make simulations``), which passes on every chain. The latches are
+netlists of release 1.3 (``make simulations``), which passes on every chain. The latches are
 counted in the final netlists.
 
 * ``test_mode`` is static. At 1 the clock muxes on ck_core and ck_link pass ``ck_scan``, the
@@ -416,10 +431,12 @@ counted in the final netlists.
   ``tsvN_ck`` carry it. At 0, in functional operation, ``scan_en`` must be held at 0 too.
 * ``scan_en`` selects shift and is the test enable of every clock gate. It reaches the four
   partition pins through an H of its own from the port, since each partition expects it within
-  200 ps of the top's pin.
+  200 ps of the top's pin. Inside the partition it drives a balanced tree of 914 buffers in five
+  levels over 12,757 loads, built after placement (run record Release 1.3: layout and sign-off,
+  section Layout).
 * In shift mode every port has 4.0 ns of input and output delay against the mean ck_scan arrival.
   The shift constraints leave ``scan_en`` free, so the functional paths are timed at the 10 ns of
-  ck_scan as well. Flat shift timing gives +730.8 ps of setup at SS and +8.4 ps of hold at FF.
+  ck_scan as well. Flat shift timing gives +721.8 ps of setup at SS and +9.7 ps of hold at FF.
 * In functional mode the test pins carry nothing. They get 200 ps of input and output delay at
   the top and 400 ps at the partition.
 
@@ -449,8 +466,8 @@ constraints. In shift mode the top's constraints make each ``tsvN_ck`` a clock g
 ck_scan, as they make ``cfg_ck``.
 
 Each corner's session of the quadrant reads the partition's view of that corner, as the logs of
-the release 1.2 views show. The FF view gives ``ck_core`` a latest clock tree path of 364 to
-368 ps for input slews of 0 to 40 ps, where flat timing measures 358.4 ps. The quadrant's TT and
+the release 1.3 views show. The FF view gives ``ck_core`` a latest clock tree path of 355 to
+359 ps for input slews of 0 to 40 ps, where flat timing measures 352.0 ps. The quadrant's TT and
 FF views of the fifth whole sign-off, before release 1.0, still held the partition's SS view
 (484 to 488 ps in the FF view against 346.5 ps flat). The sign-off times every corner with the
 partition's own view of that corner, and was not affected.
@@ -463,10 +480,11 @@ Hand-off
 ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it) and writes ``build/handoff/manifest.txt``. On a
 current build it runs no stage of the flow, and a missing input stops it. The black-box views and
 models of the link PHY and the TSV array are copied into ``blackbox/`` beside the levels. For
-release 1.2 it wrote 37 files from the signed-off build (run record Release 1.2: layout and
-sign-off, section Hand-off). Its manifest names commit ``c6aef2a``, the checkout at the time, and
-notes that the checkout differed from it in 10 files. The layouts are those of ``f536d3a``, and
-the later commits change no input of the flow or of the sign-off (the same run record).
+release 1.3 it wrote 38 files from the signed-off build: 15 for each level and 8 black-box views
+and models. Its manifest names commit ``905fd65``, the checkout at the time (the black-box views written
+again), and notes that the checkout differed from it in 8 files, all documents, records and pictures. The layouts are
+those of ``aa77e02``, and the later commits change no input of the flow (run record Release 1.3:
+layout and sign-off).
 
 =========================  =====================================================
 File                       Content
@@ -496,11 +514,12 @@ the hand-off stops when the sign-off's record names another DEF, constraints fil
 Read back in the open timer with the sign-off's database and parasitics at SS in functional mode,
 release 1.0's copies gave the sign-off's worst slacks exactly (partition +5.385 ps setup and a
 hold of +13.845 ps, top +59.855 and +29.086 ps) and every output port's slack (run record
-Hand-off reference registers). No read-back of the release 1.2 copies is recorded.
+Hand-off reference registers). No read-back of the release 1.2 or 1.3 copies is recorded.
 
 ``LEVEL.spef`` is the layout tool's extraction, not the sign-off's. Timed on it in release 1.0,
 the reference registers arrived up to 1.3 ps later (partition) and 5.4 ps earlier to 3.4 ps later
-(top) than in the sign-off, at SS in functional mode. This has not been measured on release 1.2.
+(top) than in the sign-off, at SS in functional mode. This has not been measured on release 1.2
+or 1.3.
 
 
 SRAM models
@@ -516,7 +535,7 @@ These figures therefore rest on the typical models and are estimates:
 
 * every macro timing arc in the sign-off's setup and hold and in the own flat timing, and in every
   Liberty view of both levels;
-* the power of both levels (the register files are 39.2 mW of the partition's 53.27 mW);
+* the power of both levels (the register files are 39.2 mW of the partition's 53.88 mW);
 * the IR drop, whose macro currents are the specification's powers for analysis and not figures
   of real macros;
 * the clock slew limit of 227 ps at the macro clock pins, which is the models' default.
@@ -565,9 +584,9 @@ Footprints
 ~~~~~~~~~~
 
 Both abstracts have their pins on M5, with the quadrant's pin shape (0.024 x 0.084 um), each
-straight across from the quadrant's pin of the same name. Both obstruct M1 to M7 over their
-whole area and keep M5 clear for 0.3 um at the pin edge. M8 and M9 stay free for the die's
-power, and the abstracts carry no power pins.
+straight across from the quadrant's or the partition's pin of the same name. Both obstruct M1 to
+M7 over their whole area and keep M5 clear for 0.3 um at the pin edge. M8 and M9 stay free for
+the die's power, and the abstracts carry no power pins.
 
 =============  ==============  =====================  ===================  ===========
 View           Size (um)       Placed against         Lower left (um)      Orientation
@@ -587,10 +606,12 @@ carries the vault's TSV pins at the vault's offsets and abuts the north edge abo
 Vaults 2 and 3 are mirrored, and so are their arrays. The views are written only where every pin of
 a vault's group lines up with the array's pin in one orientation.
 
-The abstracts of release 1.2 are written from its own abstracts of the quadrant and the
-partition (``make blackbox-views``). Those of releases 1.0 and 1.1 carried release 1.0's pin
-positions, which the pins of both levels had left. The Liberty views and the joined timing below
-match pins by name and did not depend on the positions.
+The abstracts are written from release 1.3's abstracts of the quadrant and the partition
+(``make blackbox-views``), and the hand-off copies them. Placed as in the table, all 523 of the
+PHY's pins stand straight across from the quadrant's pins of the same name, and all 329 of the
+array's pins from the partition's. Those of releases 1.0 and 1.1 carried release 1.0's pin
+positions, and those of release 1.2 carried release 1.2's. The Liberty views and the joined timing below match pins by name and do not depend on
+the positions.
 
 Joined timing
 ~~~~~~~~~~~~~
@@ -605,7 +626,7 @@ timed path, on an endpoint of a group that has none, and on a missing or unread 
   for the same reason as in its constraints.
 * ck_link stays ideal, so both ends of the link count from the mean arrival. The timer places
   the view's registers at the edge, and the PHY's clock is moved by 10% of the view's mean
-  ck_link insertion (57 ps at SS, 33 ps at FF), later or earlier as is worse in each check,
+  ck_link insertion (53.5 ps at SS, 30.8 ps at FF), later or earlier as is worse in each check,
   which is the spread of the late and early derates on that tree.
 * The quadrant's view carries nominal delays, so its arcs get the 5% derates. The PHY and the
   arrays carry budgets and get none.
@@ -617,26 +638,27 @@ timed path, on an endpoint of a group that has none, and on a missing or unread 
 Worst slack (ps)       SS func   SS shift  FF func    FF shift  Sign-off  Sign-off
                                                                 SS func   FF func
 =====================  ========  ========  =========  ========  ========  ========
-setup, into quadrant   278.8     8944.1    443.0      9108.3    262.0     436.6
+setup, into quadrant   296.5     8961.8    453.4      9118.8    275.4     441.0
 (link)
-setup, into PHY        301.8     8967.2    460.8      9126.1    378.9     502.9
-setup, into arrays     642.5     8790.5    802.7      8950.7    670.6     818.9
-setup, from arrays     398.8     8522.8    623.7      8747.6    430.4     640.6
-hold, into quadrant    65.8      65.8      17.5       17.5      52.9      14.4
+setup, into PHY        329.8     8995.2    475.5      9140.8    398.5     512.9
+setup, into arrays     485.7     8633.7    706.5      8854.5    512.4     721.8
+setup, from arrays     395.3     8519.3    635.5      8759.5    423.9     652.0
+hold, into quadrant    70.1      70.1      26.3       26.3      59.8      20.0
 (link)
-hold, into PHY         65.7      65.7      21.9       21.9      129.9     55.5
-hold, into arrays      38.6      38.6      9.6        9.6       66.7      25.5
-hold, from arrays      102.3     102.3     27.7       27.7      126.6     41.8
+hold, into PHY         61.7      61.7      20.9       20.9      118.0     53.2
+hold, into arrays      41.3      41.3      10.1       10.1      67.2      25.1
+hold, from arrays      142.1     142.1     42.9       42.9      163.7     56.3
 =====================  ========  ========  =========  ========  ========  ========
 
-The figures are those of the check's reports on the release 1.2 build. The last two columns are
+The figures are those of the check's reports on the release 1.3 build. The last two columns are
 the quadrant's own sign-off at the same pins, with the budgets as port delays, taken as the worst
 slack of the pin group in the sign-off's timing tables. The joined figures are lower on every TSV
-group by about the clock reconvergence credit (14 to 32 ps), which the view cannot give because
-the common clock path lies inside it. They are lower on the PHY's side of the link by up to 77 ps
-because of the moved PHY clock. They are up to 17 ps higher on the quadrant's side of the link,
-where the sign-off stays the judge. In shift the joined hold is up to 24 ps higher than the
-sign-off's shift hold, since the functional view stands in for the shift clocking.
+group by about the clock reconvergence credit (13 to 29 ps), which the view cannot give because
+the common clock path lies inside it. They are lower on the PHY's side of the link by up to 69 ps
+because of the moved PHY clock. They are up to 21 ps higher on the quadrant's side of the link,
+where the sign-off stays the judge. In shift the joined hold is up to 36 ps higher than the
+sign-off's shift hold (from the arrays at FF), since the functional view stands in for the shift
+clocking.
 
 Ahead of the join, the check compares every arc of the four views with the port budgets that it
 reads from the quadrant's functional constraints (setup and latest clock-to-output at most the
@@ -645,8 +667,8 @@ fails there even where the quadrant's slack would still absorb it.
 
 ``make checks-blackbox-bad`` passes only when the check fails on each of four bad inputs: an
 array whose clock-to-output is 800 ps (the budget comparison), an array at 1,200 ps (the join,
-with -81.2 ps into vault 0), an array with no clock-to-output arcs and a missing array view. At
-800 ps the join alone would still pass, because the quadrant's read paths leave about 399 ps
+with -84.7 ps into vault 0), an array with no clock-to-output arcs and a missing array view. At
+800 ps the join alone would still pass, because the quadrant's read paths leave about 395 ps
 beyond their 720 ps budget at SS.
 
 Behavioural models
@@ -735,7 +757,7 @@ array with a window of 40 cycles       fail        T_FAW from the fourth activat
 
 ``make simulations-models-bad`` runs the last four and passes only when each of them fails. The
 test also fills a window with reads to eight idle banks (shortest span of four activates 12
-cycles, no violation). The results are those of the release 1.2 build.
+cycles, no violation). The results are those of the release 1.3 build.
 The models leave out:
 
 * the register write rule of section Other order (a test that changes a timing register must
@@ -760,24 +782,33 @@ Open items
 In the pending list of the sign-off configuration (``signoff/pending``):
 
 * The first changed-gate copy of each level for the equivalence proof (an AND2 made an OR2) ends
-  with no answer, so its target fails and stays out of CI. On the release 1.2 partition it is
-  the 101st AND2 (``_065167_``), which ends with no answer after about 13 minutes. Both final
-  netlists are proved equal to their RTL, and the other changed-gate copies in CI fail as they
-  must.
+  with no answer, so its target fails and stays out of CI. On the release 1.3 partition it is
+  the 101st AND2 (``_067285_``), which ends with no answer after about 14 minutes, as on the
+  netlists of releases 1.0 and 1.2. Both final netlists are proved equal to their RTL, and the
+  other changed-gate copies in CI fail as they must.
 
-Open in the README, section Release 1.2:
+Open in the README, section Release 1.3:
 
-* A stream can lose up to about 40 beats once, before it has filled the window (design plan,
-  Throughput). From their 64th beat the quadrant's workload write streams carry 9.90 GB/s in
-  vaults 0 and 2, and 10.00 GB/s once the window has filled.
-* The partition's mutant 26 and the quadrant's mutant 4 survive without a test. The partition's
-  94 and 103 and the quadrant's 7 are proved equivalent or proved up to stated facts, and the
+* At register sets where W falls below about 310 cycles (T_REFI 768 with T_RFC 158 and T_RC 255,
+  where W is 288), a 64-byte stream loses up to 33 beats at some start phases with no register
+  written (7 of 16 starts, 9.67 to 9.97 GB/s). The specification promises the stream rate only
+  with the other timing registers at their reset values. The partition's ``stream_refi`` rounds at
+  such sets carry 10.00 GB/s in the sign-off run, but run alone with seed 1 its round of T_RC 200
+  to 255 carries 9.90 GB/s.
+* A stream can lose up to about 40 beats once, before it has filled the window, where a bank just
+  above its first bank was refreshed just before its first request arrived (design plan,
+  Throughput).
+* The partition's mutant 26 and the quadrant's mutant 2 survive without a test. The partition's
+  94 and 102 and the quadrant's 7 are proved equivalent or proved up to stated facts, and the
   quadrant's 15 and 19 up to one stated fact each.
-* The black-box views carry the specification's budgets, and the join times ck_link ideal with
-  the PHY's clock moved by our own allowance (run record Black-box views of the link PHY and the
-  TSV array).
+* After a T_REFI write the testbench DRAM model's check of the refresh turns stays off until the
+  vault next idles, so the tests of release 1.3 judge refresh there by the T_REFI deadline, the
+  room and the timing checks alone. The turn check misses a lower P taken one turn late and cannot
+  see G alone at the pins.
 * The TSV and link paths rest on the specification's budgets and the macros on typical-only
   models, so their timing, power and IR figures are estimates.
+* Figures that no release 1.3 run measured stand in these notes with the release that measured
+  them.
 
 Open-row streams of 16 and 32 bytes run below the requirement's 10 GB/s per vault. The interface
 specification's stream figure covers 64-byte streams only. Each figure below is the lowest seen
@@ -823,13 +854,17 @@ Not checked in the run records:
 * The quadrant's mutants 15 and 19 are proved only up to one stated fact each, and which window
   entries the full-window rounds reach is not checked (Quadrant mutants: the seven survivors of
   the last sign-off).
-* The quadrant's mutant 4 has no proof, and no bench can tell it from the design (Release 1.2:
-  layout and sign-off).
+* The quadrant's mutant 2, whose room test for one bank follows the present T_REFI alone, was not
+  run against the partition's ``stream_refi``, and no quadrant test for it was written (Release
+  1.3: layout and sign-off, section Top).
 * In shift mode the quadrant bench judges only the forwarded clocks, and its held-low check covers
   the last 16 ck_scan cycles of each reset (Quadrant mutants: bench answers to the survivors).
 
 Also open:
 
+* The black-box views carry the specification's budgets, and the join times ck_link ideal with
+  the PHY's clock moved by our own allowance (run record Black-box views of the link PHY and the
+  TSV array).
 * No test patterns have been generated, so no fault coverage is known. Only scan shift is
   specified and simulated.
 * The start-up time after a core reset is the specification's figure. No run measures it.
