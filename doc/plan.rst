@@ -200,15 +200,15 @@ Levels and units
 ==========  ================  ==============================  =====================  =================
 Level       Module            Instances                       Cells, first estimate  Cells, synthesis
 ==========  ================  ==============================  =====================  =================
-partition   ``kvc_vault``     ``u_vault0`` to ``u_vault3``    70,000 each            61,777 each
-top         ``kvc_quadrant``  one                             28,000 of its own      43,900 of its own
+partition   ``kvc_vault``     ``u_vault0`` to ``u_vault3``    70,000 each            61,426 each
+top         ``kvc_quadrant``  one                             28,000 of its own      43,895 of its own
 ==========  ================  ==============================  =====================  =================
 
-The synthesis counts are flat, at ``WINDOW_DEPTH`` 52. The quadrant comes to 4 x 61,777 + 43,900
-= 291,008 cells with 28 SRAM macros, before scan insertion and the buffers of placement. The top
+The synthesis counts are flat, at ``WINDOW_DEPTH`` 50. The quadrant comes to 4 x 61,426 + 43,895
+= 289,599 cells with 28 SRAM macros, before scan insertion and the buffers of placement. The top
 instantiates the partition without a parameter override.
 
-The top is 15,900 cells over its estimate. Most of them are in the two link FIFOs (8 entries of
+The top is 15,895 cells over its estimate. Most of them are in the two link FIFOs (8 entries of
 257 bits each, in flops, with their read multiplexers) and in the switch, whose 16-FLIT input
 queue and four-FLIT vault queues carry the full link rate. Its band of 426 x 99 um, less the
 eight SRAMs (11,232 um2) and the keep-out (3,600 um2), leaves about 27,000 um2 for those cells,
