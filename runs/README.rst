@@ -54,6 +54,15 @@ release 1.2 (27)           vault  sign-off     +6.9       0            +6.1 (28)
 release 1.2 (27)           top    sign-off     +34.9      0            +5.5 (22)   n/a      0      10,825
 release 1.2 flat timing    all    own check    +25.4      0            +8.4 (22)   n/a      n/a    n/a
 release 1.2, vault (29)    vault  sign-off     +6.9       0            +6.1 (28)   n/a      0      10,899
+1.3 first layout (30)      vault  routed, ECO  -16.0      -1,684.4     +10.4       n/a      0      10,976
+1.3, 20 ps CTS margin      vault  routed, ECO  -11.9      -80.5        +9.7        n/a      0      10,850
+1.3, scan enable tree      vault  routed, ECO  +15.1      0            +10.3       n/a      1      11,016
+1.3, M5 off pin columns    vault  routed, ECO  +15.3      0            +5.4        n/a      0      11,129
+release 1.3 layout         top    routed, ECO  +73.8      0            +4.2        n/a      0      10,776
+release 1.3 (31)           vault  sign-off     +7.5       0            +6.6 (22)   n/a      0      11,129
+release 1.3 (31)           top    sign-off     +81.1      0            +6.8 (22)   n/a      0      10,776
+release 1.3 flat timing    all    own check    +17.3      0            +9.7 (22)   n/a      n/a    n/a
+release 1.3, vault (32)    vault  sign-off     +7.5       0            +6.6 (22)   n/a      0      11,129
 =========================  =====  ===========  =========  ===========  ==========  =======  =====  ========
 
 (1) all on paths through the partitions' ``tsv_*`` pins, which the partition's timing view times
@@ -87,7 +96,11 @@ refresh rework before its review, in a scratch build; trial floorplans at depths
 the depth (runs/refresh_release_1_2.rst). (27) both levels in one ``make signoff`` on the build
 of ``f536d3a``; SIGNOFF PASS at both, and ``make signoff`` ended with status 0. (28) shift mode
 at SS. (29) the partition alone again on the same build, with the forward test that kills the
-first run's new mutant survivor (commit ``c6aef2a``).
+first run's new mutant survivor (commit ``c6aef2a``). (30) the mended RTL with the release 1.2
+flow; every failing end a scan flop's SE pin, from ``scan_en`` (runs/refresh_release_1_3.rst).
+(31) ``make signoff`` on the build of ``aa77e02``; SIGNOFF PASS at both, and ``make signoff``
+ended with status 0. (32) the partition alone again on the same build, with the starve run that
+kills the first run's new control survivor (commit ``65156f6``).
 
 Timing in the routed rows is the flow's own report on extracted parasitics with propagated
 clocks, and in the sign-off rows the sign-off command's.
@@ -136,8 +149,16 @@ Records:
   rework and its review, the trial floorplans that set the window depth at 52, trial layouts.
 * signoff_release_1_2.rst: release 1.2 laid out at both levels and signed off (SIGNOFF PASS at
   both), the partition judged again on the final benches, own checks, simulations, equivalence.
+* refresh_release_1_3.rst: release 1.3, the stream loss after T_REFI writes on the release 1.2
+  RTL, the mend, the trial floorplans that set the window depth at 50, the trial layouts that led
+  to the scan enable tree and the M5 obstruction over the register files' pin columns.
+* signoff_release_1_3.rst: release 1.3 laid out at both levels and signed off (SIGNOFF PASS at
+  both), the partition judged again on the final benches, own checks, simulations, equivalence.
 
-Pictures: kvc_quadrant_routed_release_1_2.png and kvc_vault_routed_release_1_2.png are the routed
+Pictures: kvc_quadrant_routed_release_1_3.png and kvc_vault_routed_release_1_3.png are the routed
+levels of the build judged in signoff_release_1_3.rst (``make pictures`` with 0.5 and 0.25 um a
+pixel, scaled to 507 and 244 pixels wide with 64 colours by ImageMagick's convert).
+kvc_quadrant_routed_release_1_2.png and kvc_vault_routed_release_1_2.png are the routed
 levels of the build judged in signoff_release_1_2.rst, drawn and scaled the same way as release
 1.1's. kvc_quadrant_routed_release_1_1.png and kvc_vault_routed_release_1_1.png are the routed
 levels of the build judged in signoff_release_1_1_second.rst (``make pictures`` with 0.9 and

@@ -89,3 +89,14 @@ equal those of the judged build (runs/signoff_release_1_2.rst) byte for byte.
 A second clean clone, of ``a7831db`` (the black-box views written again from the release 1.2
 abstracts, and the integration notes brought to release 1.2), ran the same way from 00:30 to
 00:56 and passed in 25 min 32 s.
+
+Clean clone of 8600f27 (release 1.3)
+------------------------------------
+
+``.ci/run`` on a clean clone of ``8600f27`` (release 1.3 with the black-box views written again
+and the integration notes brought to release 1.3) with an empty build folder and an empty HOME,
+under ``/usr/bin/time``, on 27 December from 05:43 to 06:17, with ``CI_JOBS`` at its default of
+4: it passed (exit 0) in 33 min 49 s, and its largest process held 8.1 GB. For its first 28
+minutes the partition's second whole sign-off (``-j 6``) ran beside it, so the time is not that
+of an idle machine. The final netlists and DEFs of both levels equal those of the judged build
+(runs/signoff_release_1_3.rst) byte for byte.

@@ -9,88 +9,102 @@ divided DRAM clock. It is built in ASAP7 at a 1.25 GHz core clock as one top lev
 (`kvc_quadrant`, 8 SRAM macros) with four copies of one hardened partition (`kvc_vault`, 5
 register-file macros each).
 
-![Routed quadrant](runs/kvc_quadrant_routed_release_1_2.png)
+![Routed quadrant](runs/kvc_quadrant_routed_release_1_3.png)
 
-The picture is the routed top of release 1.2 with M4 and the layers above it hidden: the four
+The picture is the routed top of release 1.3 with M4 and the layers above it hidden: the four
 vaults along the north edge, the eight SRAMs of the ingress and egress buffers, four at each end
 of the south half, the empty keep-out below vault 2, and the top's cells with their M1 to M3
-wiring between them. It is drawn from the build judged in runs/signoff_release_1_2.rst; the
+wiring between them. It is drawn from the build judged in runs/signoff_release_1_3.rst; the
 clock tree is not marked apart.
 
-## Release 1.2 (signed off at both levels)
+## Release 1.3 (signed off at both levels)
 
-Release 1.2 changes the RTL and lays both levels out again from it:
+Release 1.3 changes the RTL and lays both levels out again from it:
 
-* no timing register write but one of T_REFI moves a bank's refresh due time, so every single
-  legal write in the quiet time, in any order, keeps every bank refreshed within T_REFI (one
-  T_RC write at T_REFI 400 had left a bank 401 cycles without a refresh); the order of timing
-  register writes that release 1.1 asked for is gone;
-* where the refresh round cannot reach L (T_RC 255, T_RFC 135, T_REFI 400, for example) the
-  block span is shorter and a per-bank credit bars only an activate whose T_RC would hold the
-  next refresh past T_REFI, so a bank with a waiting request gets activates again (the vault had
-  stopped answering at that register set); the interface specification states when every
-  request is answered;
-* the request window holds 52 entries (56 before), so that the partition, grown by the refresh
-  logic, starts at 63% of its fixed core again;
-* the interface specification gives the tenth ck_link cycle for the first credit after a restart
-  where the partner's ready rises last or with ours.
+* a 64-byte open-row stream started right after a T_REFI write, raised or lowered, carries one
+  beat per ck_dram cycle through the round of refresh turns after it (release 1.2 fell to 1.28
+  GB/s in a 1,000-cycle window after 4,875 to 8,191, and to 9.56 after 4,875 to 768): a bank's
+  room test counts against the largest T_REFI in force since its last refresh, and the early span
+  keeps its value until the spans of a new T_REFI have settled;
+* the request window holds 50 entries (52 before), so that the partition, grown by the room
+  test's counters, starts at 63% of its fixed core again;
+* the limit on T_REFI requires the three conditions under which every request is answered, so
+  every legal register set answers every request (the T_REFI 400 set of release 1.2's second
+  fault is no longer legal);
+* the specification promises the stream rate at every legal T_REFI with the other timing
+  registers at their reset values, also right after a T_REFI write, and gives the rates of 16-
+  and 32-byte streams as the lowest seen over 168 start phases, with their cause;
+* the partition's flow builds the scan enable as a balanced tree after placement and keeps M5 off
+  the register files' pin columns.
 
-Closed for release 1.2:
+Closed for release 1.3:
 
-* interface specification and design plan: Refresh (lead G from T_REFI alone, early span from
-  the T_REFI limit, when a new P or W takes effect, the activate credit, the conditions under
-  which every request is answered), Other order (no write order; T_REFI-write intervals;
-  the starvation bound from the 16th turn after the last timing write), Sizing parameter,
-  Throughput;
-* design review rows R53 to R61; R43 and R44 are answered by the mends; R56 to R60 come from a
-  review of the reworked rules by a reviewer with no part in them, worked through a cycle model;
-* benches: the partition's `refresh_deadline` and `refresh` runs carry the two faults' cases,
-  lower and higher R terms, T_RC from 151 to 255 at T_REFI 400 and 16 random single writes with
-  traffic between them; on the release 1.1 RTL they fail with "bank 8 not refreshed within T_REFI
-  400" and "169 of the 200 requests not answered", and the sign-off fault `refresh_moving_lead`
-  (the release 1.1 scheduler) fails nine of the twelve runs; the DRAM model checks the reworked
-  turns, spans and the activate credit in every run (runs/refresh_release_1_2.rst);
-* both levels laid out again at full size from the final RTL with the release 1.1 flow: SIGNOFF
-  PASS at both levels, the partition (29 checks; setup +6.9 ps, hold +6.1 ps) and the top (30
-  checks, levels and the stream goal among them; setup +34.9 ps, hold +5.5 ps); the partition was
-  judged again alone on the final benches, after a new forward test killed the one new mutant
-  survivor of its first run (runs/signoff_release_1_2.rst);
-* the starting utilization: 63.3% of the partition's core at floorplan (own floorplan check);
+* interface specification and design plan: Refresh (the room test on the largest T_REFI since
+  the refresh, the early span held while a T_REFI write settles, the P that W is derived with),
+  Vault registers (the limit on T_REFI), Throughput (the condition of the stream rate), the
+  window count (56 + floor(5 / L) one-FLIT reads while `rsp_ready` is low), Sizing parameter;
+  design review rows R62 and R63, and R58 closed;
+* benches: the partition's `stream_refi` (in the run `test=stream_refresh,stream_refi`) streams
+  right after T_REFI raises, lowerings, a raise followed by a lowering, and T_RFC and T_RC writes
+  that move P and W; the quadrant's `refresh_write` (in `test=refresh,ecc,refresh_write`) streams
+  on vaults 0 and 2 right after eight T_REFI writes. On the release 1.2 RTL both fail (lowest
+  windows 1.28 GB/s); on release 1.3 every window carries 10.00. The sign-off fault
+  `refresh_room_at_refresh` (the release 1.2 scheduler) fails the partition's bench. The DRAM
+  model's room check takes the largest T_REFI since the refresh (runs/refresh_release_1_3.rst);
+* the starve run places a victim behind a burst of row hits at every window position, which kills
+  the partition's new control survivor 110 (an entry's age counter cleared while pending);
+* both levels laid out again at full size from the final RTL: SIGNOFF PASS at both levels, the
+  partition (29 checks; setup +7.5 ps, hold +6.6 ps) and the top (30 checks, levels and the
+  stream goal among them; setup +81.1 ps, hold +6.8 ps); the partition was judged again alone
+  on the final benches, after a new starve test killed the control survivor 110 of its first run
+  (runs/signoff_release_1_3.rst);
+* the starting utilization: 63.0% of the partition's core at floorplan (own floorplan check);
 * own checks on both levels: flat timing at SS and FF in both modes, every ck_link crossing
-  bounded, clock trees, SLVT share, floorplan and IR sum pass, and `make signoff` ends with status
-  0; the divider phase, four-state, scan shift and models' runs pass; both final netlists are
-  proved equal to their RTL, and their one-gate copies in CI fail;
-* coverage and mutants above the bars: vault 29 of 30 and 18 of 20, quadrant 26 of 30 and 20 of 20.
+  bounded, clock trees, SLVT share, floorplan, IR sum and the black-box views pass, and `make
+  signoff` ends with status 0; the divider phase, four-state, scan shift and models' runs pass;
+  both final netlists are proved equal to their RTL, and their one-gate copies in CI fail;
+* the 16- and 32-byte stream figures of the integration notes and the table below (run record
+  Stream rates by request size, section Start phases).
 
-Open for release 1.2 (the two first one-gate copies stand in signoff/pending; the rest are listed
+Open for release 1.3 (the two first one-gate copies stand in signoff/pending; the rest are listed
 weaknesses):
 
-* at T_REFI 400 with T_RC 255 and T_RFC 135 (the set of the second fault) an activate to a bank
-  fits in five cycles after each of its refreshes, and activates to other banks just before them
-  could use them up, so the specification promises no bound on a request's wait there (review row
-  R58); the bench's 200 random requests at that set are all answered;
+* at register sets where W falls below about 310 cycles (T_REFI 768 with T_RFC 158 and T_RC 255,
+  where W is 288) a 64-byte stream loses up to 33 beats at some start phases with no register
+  written (7 of 16 starts, 9.67 to 9.97 GB/s); the specification promises the rate only with the
+  other timing registers at their reset values. The partition's `stream_refi` rounds at such sets
+  carry 10.00 in the sign-off run, but run alone with seed 1 the T_RC 200 to 255 round carries
+  9.90;
 * a stream can lose up to about 40 beats once, before it has filled the window, where a bank just
   above its first bank was refreshed just before its first request arrived (design plan,
-  Throughput); from their 64th beat the quadrant's workload write streams carry 9.90 GB/s in
-  vaults 0 and 2, and 10.00 once the window has filled, as the specification measures;
-* open-row streams of 16 and 32 bytes run below 10 GB/s (table below, runs/stream_rates.rst);
-* the integration notes give release 1.2's figures, except four that no release 1.2 run
-  measured and that stand there as release 1.0's (the flat clock arrival at the partition pins,
-  hold from the arrays, the read-back of the hand-off constraints and the SPEF arrival check);
+  Throughput);
+* open-row streams of 16 and 32 bytes run below 10 GB/s (table below); an early refresh of a bank
+  four ahead of a 16-byte read or 32-byte write stream costs it up to seven beats in the starts we
+  ran, and why 16-byte writes stay below their bound is not traced;
 * mutant survivors without a test: the partition's 26 (an order bit of the early choice) and the
-  quadrant's 4 (the settling wait after a T_REFI write, which the specification leaves free by a
-  turn); the partition's 94 and 103 and the quadrant's 7 are proved equivalent or proved up to
-  stated facts, and the quadrant's 15 and 19 up to one stated fact each, which no bench can reach
-  (runs/mutants_kvc_vault.rst, runs/mutants_kvc_quadrant.rst, runs/mutants_release_1_1.rst);
-* the DRAM model's refresh check misses a lower P taken one turn late (its turn candidates are
-  wider than that shift), and cannot see G alone at the pins; the review did not check the bound
-  that each command holds a refresh for at most two cycles against a cycle model of the scheduler;
+  quadrant's 2 (the largest-T_REFI register of one bank following the present T_REFI, which the
+  quadrant's streams after a lowering do not reach); the partition's 94 and 102 and the
+  quadrant's 7 are proved equivalent or proved up to stated facts, and the quadrant's 15 and 19 up
+  to one stated fact each, which no bench can reach (runs/mutants_kvc_vault.rst,
+  runs/mutants_kvc_quadrant.rst, runs/mutants_release_1_1.rst);
+* test weaknesses: the starve test's victims reach window entries 0 to about 42 only, and a
+  fresh request starving at once in a long-free entry is not tested; the lowering case of
+  `stream_refi` fails on release 1.2 only for streams from about five of the 16 banks, which its
+  four spaced streams cover at the present start-up phase; at T_REFI 768, T_RC 255 and T_RFC 158,
+  written in that order, the DRAM model found no refresh schedule in 4,304 idle cycles in one
+  trial (not traced);
+* after a T_REFI write the DRAM model's check of the refresh turns stays off until the vault next
+  idles, so the new tests judge refresh there by the T_REFI deadline, room and timing checks
+  alone; the model's turn check misses a lower P taken one turn late and cannot see G alone at
+  the pins;
+* the integration notes give release 1.3's figures, except those that no release 1.3 run
+  measured, which are marked with the release that did;
 * the TSV and link paths rest on the specification's budgets, and the register files and SRAMs on
   typical-only models, so their timing, power and IR figures are estimates;
 * the first one-gate copy of each level for the equivalence proof ends with no answer and stays
   out of CI (signoff/pending); the other copies in CI fail as they must.
 
-The release 1.2 figures come from the build of commit `f536d3a` (runs/signoff_release_1_2.rst).
+The release 1.3 figures come from the build of commit `aa77e02` (runs/signoff_release_1_3.rst).
 
 ## Earlier releases
 
@@ -103,40 +117,44 @@ refresh kept off open-row streams by early spans, and the link-up flag bounded i
 partition started at 64.9% of its core, which its README listed. The first attempt at the
 four-activate window, an ECO on the routed 1.0 partition, stays in the tree outside the build and
 CI (flow/eco, eco/t_faw, signoff/*_eco.toml, designs/*_eco.json) and runs at commit `505795a`.
+Release 1.2 (build of `f536d3a`, SIGNOFF PASS at both levels, runs/signoff_release_1_2.rst)
+reworked the refresh turns so that no single legal timing write left a bank past T_REFI, let a
+bank with a waiting request take activates again at the T_REFI 400 set of its second fault, and
+set the window depth at 52 for the starting utilization.
 
 ## Targets and results
 
-The release 1.1 column is the signed-off build of commit `4ff030b`. The release 1.2 column is
-the build of commit `f536d3a`, with the sign-off command's figures and the own checks' (`make
-signoff`, runs/signoff_release_1_2.rst).
+The release 1.2 column is the signed-off build of commit `f536d3a` (runs/signoff_release_1_2.rst).
+The release 1.3 column is the build of commit `aa77e02`, with the sign-off command's figures and
+the own checks' (`make signoff`, runs/signoff_release_1_3.rst).
 
-| Target | Specification | Release 1.1 | Release 1.2 | Run |
+| Target | Specification | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|---|
-| ck_core, ck_dram setup | 0.8 ns, 1.6 ns at SS, 5% OCV | vault +7.7 ps, top +57.5 ps (sign-off); flat +43.0 ps at SS | vault +6.9 ps, top +34.9 ps (sign-off); flat +25.4 ps at SS | signoff_release_1_1_second, signoff_release_1_2 |
-| Hold | met at FF and SS, both modes | vault +6.7 ps, top +4.4 ps (sign-off, shift at FF); flat +9.2 ps (func, FF) | vault +6.1 ps (shift, SS), top +5.5 ps (shift, FF) (sign-off); flat +10.0 ps (func, FF), +8.4 ps (shift, FF) | signoff_release_1_2 |
-| Refresh | each bank within T_REFI | at every legal register set, with the write order of release 1.1 | at every legal register set and every single legal write, in any order; the DRAM model checks it in every run | refresh_release_1_2 |
-| Every request answered | one response per request | not at T_REFI 400 with T_RC 255 and T_RFC 135 (169 of 200 unanswered) | under the conditions of the specification's Refresh section; all 200 at that set in the bench, no bound promised there | refresh_release_1_2 |
-| Stream throughput per vault, 64-byte open-row streams | 10.0 GB/s | 10.00 at both levels; 9.90 from the 64th beat in the quadrant's workload writes | 10.00 at both levels, the partition's stream rounds at T_REFI 4,875, 2,437 and 768 included; 9.90 from the 64th beat in the quadrant's workload writes, before the window has filled | signoff_release_1_2 |
-| Open-row streams of 16 and 32 bytes (quadrant, one vault at a time) | 10.0 GB/s (requirements) | 16-byte reads 5.00, writes 6.15 to 6.40; 32-byte reads 8.00, writes 10.00 | 16-byte reads 5.00, writes 6.21 to 6.29; 32-byte reads 8.00, writes 10.00 (bounded by the response path: one packet in flight per vault, two rest cycles) | stream_rates, signoff_release_1_2 |
-| Full link rate both ways | 2 FLITs per ck_link cycle | quadrant `test=linkrate` passes | quadrant `test=linkrate` passes | signoff_release_1_2 |
-| Partition size | about 70,000 cells | 63,561 synthesized, 77,500 routed (window depth 56) | 61,777 synthesized, 74,857 routed (window depth 52) | signoff_release_1_2 |
-| Starting utilization | 63% | 64.9% (listed miss) | 63.3% (vault at floorplan) | refresh_release_1_2 |
-| Outline | 3:2, die area at most 122,610 um2 (vault 18,250 um2) | 428.84 x 285.89 um, 122,600 um2 (vault 18,246 um2) | unchanged | plan |
-| Channels | at most 12 um | 7.53 um (vaults), 8.00 um (SRAMs) | unchanged | signoff_release_1_2 |
-| Insertion, ck_core | 650 ps | 601.0 ps at SS, 369.1 ps at FF | 600.3 ps at SS, 358.4 ps at FF | signoff_release_1_2 |
-| Insertion, ck_dram per vault | 765 ps | 595.9 to 601.5 ps at SS; 359.2 to 364.0 ps at FF | 584.0 to 587.9 ps at SS; 354.3 to 357.9 ps at FF | signoff_release_1_2 |
-| Insertion, ck_cfg | 765 ps | 570.9 ps at SS, 315.0 ps at FF | 564.5 ps at SS, 313.5 ps at FF | signoff_release_1_2 |
-| Skew in a domain | 60 ps | 32.5 ps at SS, 21.2 ps at FF (worst, top ck_core) | 46.9 ps at SS, 33.3 ps at FF (worst, top ck_core) | signoff_release_1_2 |
-| Skew across levels | 120 ps | 49.7 ps at SS, 55.2 ps at FF | 53.1 ps at SS, 44.8 ps at FF | signoff_release_1_2 |
-| Skew at ck_core-ck_dram crossings | 60 ps | 32.5 ps at SS, 40.8 ps at FF | 36.8 ps at SS, 33.7 ps at FF | signoff_release_1_2 |
-| Clock slew at every tree pin | library and clock-path limits | all within | all within (worst 32.8 ps at SS, a register file's write clock) | signoff_release_1_2 |
-| SLVT share | at most 28% | 17.8% vault, 8.1% top, 16.2% quadrant | 12.5% vault, 7.5% top, 11.7% quadrant | signoff_release_1_2 |
-| Static IR drop | 2% (1.5% top, 0.5% vault) | VDD 1.71% (top 1.30% + vault 0.41%), VSS 1.50%; estimate | VDD 1.68% (top 1.27% + vault 0.41%), VSS 1.48%; estimate | signoff_release_1_2 |
-| Mutants caught | at least 85% (70% control) | vault 29 of 30, 18 of 20; quadrant 27 of 30, 19 of 20 | vault 29 of 30 and 18 of 20; quadrant 26 of 30, 20 of 20 | signoff_release_1_2 |
-| Router DRC | 0 | 0 at both levels | 0 at both levels | signoff_release_1_2 |
-| Equivalence | each level's netlist proved equal to its RTL, in CI | both proved | both proved; one-gate copies fail, but each level's first copy ends with no answer (pending) | signoff_release_1_2 |
-| CI time | about 30 minutes | 25.2 minutes on a clean clone of `d181655` | 26.6 minutes on a clean clone of `ba1db2d` (four steps at a time, idle machine); final files equal the judged build's | ci_time |
-| Sign-off | SIGNOFF PASS at both levels | PASS at both levels on the build of `4ff030b` | PASS at both levels on the build of `f536d3a` | signoff_release_1_2 |
+| ck_core, ck_dram setup | 0.8 ns, 1.6 ns at SS, 5% OCV | vault +6.9 ps, top +34.9 ps (sign-off); flat +25.4 ps at SS | vault +7.5 ps, top +81.1 ps (sign-off); flat +17.3 ps at SS | signoff_release_1_3 |
+| Hold | met at FF and SS, both modes | vault +6.1 ps (shift, SS), top +5.5 ps (shift, FF) (sign-off); flat +10.0 ps (func, FF), +8.4 ps (shift, FF) | vault +6.6 ps (shift, FF), top +6.8 ps (shift, FF) (sign-off); flat +10.1 ps (func, FF), +9.7 ps (shift, FF) | signoff_release_1_3 |
+| Refresh | each bank within T_REFI | at every legal register set and every single legal write, in any order; the DRAM model checks it in every run | as release 1.2, and the room test on the largest T_REFI since each refresh; the DRAM model checks it in every run | refresh_release_1_3 |
+| Every request answered | one response per request | under the conditions of the specification's Refresh section; all 200 at that set in the bench, no bound promised there | at every legal register set: the limit on T_REFI requires the three conditions | refresh_release_1_3 |
+| Stream throughput per vault, 64-byte open-row streams | 10.0 GB/s | 10.00 at both levels, the partition's stream rounds at T_REFI 4,875, 2,437 and 768 included; 9.90 from the 64th beat in the quadrant's workload writes, before the window has filled | 10.00 at both levels, also right after T_REFI writes (partition `stream_refi`, quadrant `refresh_write`); 9.67 to 9.97 at some start phases where W is 288 (T_RFC 158, T_RC 255, T_REFI 768), outside the specified condition | refresh_release_1_3, signoff_release_1_3 |
+| Open-row streams of 16 and 32 bytes (quadrant, one vault at a time) | 10.0 GB/s (requirements) | 16-byte reads 5.00, writes 6.21 to 6.29; 32-byte reads 8.00, writes 10.00 (bounded by the response path: one packet in flight per vault, two rest cycles) | lowest over 168 start phases: 16-byte reads 4.94, writes 6.14; 32-byte reads 8.00, writes 9.93 (response path; early refresh of a bank four ahead) | stream_rates |
+| Full link rate both ways | 2 FLITs per ck_link cycle | quadrant `test=linkrate` passes | quadrant `test=linkrate` passes | signoff_release_1_3 |
+| Partition size | about 70,000 cells | 61,777 synthesized, 74,857 routed (window depth 52) | 61,426 synthesized, 79,039 routed (window depth 50) | signoff_release_1_3 |
+| Starting utilization | 63% | 63.3% (vault at floorplan) | 63.0% (vault at floorplan) | refresh_release_1_3 |
+| Outline | 3:2, die area at most 122,610 um2 (vault 18,250 um2) | unchanged | unchanged | plan |
+| Channels | at most 12 um | unchanged | unchanged | signoff_release_1_3 |
+| Insertion, ck_core | 650 ps | 600.3 ps at SS, 358.4 ps at FF | 559.9 ps at SS, 352.0 ps at FF | signoff_release_1_3 |
+| Insertion, ck_dram per vault | 765 ps | 584.0 to 587.9 ps at SS; 354.3 to 357.9 ps at FF | 552.3 to 555.0 ps at SS; 342.1 to 344.5 ps at FF | signoff_release_1_3 |
+| Insertion, ck_cfg | 765 ps | 564.5 ps at SS, 313.5 ps at FF | 538.8 ps at SS, 301.3 ps at FF | signoff_release_1_3 |
+| Skew in a domain | 60 ps | 46.9 ps at SS, 33.3 ps at FF (worst, top ck_core) | 48.1 ps at SS, 36.7 ps at FF (worst, top ck_core) | signoff_release_1_3 |
+| Skew across levels | 120 ps | 53.1 ps at SS, 44.8 ps at FF | 50.6 ps at SS, 69.4 ps at FF | signoff_release_1_3 |
+| Skew at ck_core-ck_dram crossings | 60 ps | 36.8 ps at SS, 33.7 ps at FF | 24.4 ps at SS, 43.8 ps at FF | signoff_release_1_3 |
+| Clock slew at every tree pin | library and clock-path limits | all within (worst 32.8 ps at SS, a register file's write clock) | all within (worst 32.5 ps at SS, a register file's read clock) | signoff_release_1_3 |
+| SLVT share | at most 28% | 12.5% vault, 7.5% top, 11.7% quadrant | 19.2% vault, 5.9% top, 17.1% quadrant | signoff_release_1_3 |
+| Static IR drop | 2% (1.5% top, 0.5% vault) | VDD 1.68% (top 1.27% + vault 0.41%), VSS 1.48%; estimate | VDD 1.70% (top 1.28% + vault 0.41%), VSS 1.49%; estimate | signoff_release_1_3 |
+| Mutants caught | at least 85% (70% control) | vault 29 of 30 and 18 of 20; quadrant 26 of 30, 20 of 20 | vault 29 of 30 and 18 of 20; quadrant 26 of 30, 20 of 20 | signoff_release_1_3 |
+| Router DRC | 0 | 0 at both levels | 0 at both levels | signoff_release_1_3 |
+| Equivalence | each level's netlist proved equal to its RTL, in CI | both proved; one-gate copies fail, but each level's first copy ends with no answer (pending) | both proved; one-gate copies fail, but each level's first copy ends with no answer (pending) | signoff_release_1_3 |
+| CI time | about 30 minutes | 26.6 minutes on a clean clone of `ba1db2d` (four steps at a time, idle machine); final files equal the judged build's | 33.8 minutes on a clean clone of `8600f27` (four steps at a time, beside a sign-off run); final files equal the judged build's | ci_time |
+| Sign-off | SIGNOFF PASS at both levels | PASS at both levels on the build of `f536d3a` | PASS at both levels on the build of `aa77e02` | signoff_release_1_3 |
 
 ## Building and testing
 
